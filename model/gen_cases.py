@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import channel  # noqa: E402
+import constants as c  # noqa: E402
+import frontend  # noqa: E402
+import karnali as k  # noqa: E402
+import sync  # noqa: E402
+
+
+SLOT = c.SLOT_SAMPLES
+LEAD = 768                 # samples before the first strobe, room for the set-up writes
+WRITE_SPACING = 64         # samples between set-up writes
+END_MARGIN = 64            # samples after the last expected activity
+LLR_SCALE = 16
+LOOP_GAINS = 0x6FC         # carrier shifts 12 and 15, timing shift 6
+WRONG_SYNC = 0x5A0F        # far from the sync word at every candidate
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, slots, n_bins, slot_samples=SLOT):
+        self.name = name
+        self.n_bins = n_bins
+        self.slot_samples = slot_samples
+        self.length = LEAD + (slots + 2) * slot_samples
+        self.stream = channel.Stream(self.length, seed)
+        self.rng = self.stream.rng
+        self.events = []
+        self.drops = []
+        self.ready = None
+        self.setup_next = 16
+        self.minimum_end = 0
+
+    def slot_start(self, slot):
+        return LEAD + slot * self.slot_samples
+
+    def setup(self, address, value):
+        self.write(self.setup_next, address, value)
+        self.setup_next += WRITE_SPACING
+        if self.setup_next + k.WRITE_SETTLE > LEAD:
+            raise ValueError("too many set-up writes")
+
+    def write(self, sample, address, value):
+        self.events.append((k.EVENT_WRITE, sample, address, value))
+
+    def strobe(self, slot):
+        self.events.append((k.EVENT_STROBE, self.slot_start(slot), 0, 0))
+
+    def stall(self, sample, count):
+        self.events.append((k.EVENT_STALL, sample, 0, count))
+
+    def ready_cycles(self, first, last, kind):
+        # Per-cycle ready pattern, cycle 0 being the cycle that drives sample 0
+        if self.ready is None:
+            self.ready = np.ones(3 * self.length, dtype=bool)
+        if kind == "random":
+            self.ready[first:last] = self.rng.integers(0, 2, last - first).astype(bool)
+        elif kind == "toggle":
+            self.ready[first:last] = (np.arange(first, last) % 2) == 0
+        else:
+            raise ValueError(kind)
+
+    def burst(self, slot, position, data_length, **impairments):
+        # position: slot sample index of the preamble start
+        impairments.setdefault("phase", float(self.rng.uniform(0.0, 2.0 * np.pi)))
+        impairments.setdefault("tau", float(self.rng.uniform(-0.5, 0.5)))
+        data = self.stream.random_bits(data_length)
+        record = self.stream.add_burst(self.slot_start(slot) + position, data, **impairments)
+        record["slot"] = slot
+        return record
+
+    def noise(self, es_n0_by_slot):
+        # One Es/N0 per slot (relative to the nominal amplitude), the lead and the tail take the nearest
+        edges = [0] + [self.slot_start(s) for s in range(1, len(es_n0_by_slot))] + [self.length]
+        self.es_n0 = list(es_n0_by_slot)
+        for s, es_n0 in enumerate(es_n0_by_slot):
+            self.stream.add_noise(es_n0, edges[s], edges[s + 1])
+
+
+# FILE WRITERS
+
+def hex_lines(values, digits):
+    return "".join("%0*x\n" % (digits, v) for v in values)
+
+
+def write_case(case, result, end, out_dir, expected):
+    folder = os.path.join(out_dir, case.name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    samples_i, samples_q = case.samples
+    samples_i = samples_i[:end + 1]
+    samples_q = samples_q[:end + 1]
+
+    words = ((samples_q & 0xFFF) << 12) | (samples_i & 0xFFF)
+    with open(os.path.join(folder, "samples.hex"), "w") as f:
+        f.write(hex_lines(words, 6))
+
+    events = sorted(case.events, key=lambda e: (e[1], e[0]))
+    events.append((k.EVENT_END, end, 0, 0))
+    for address, value in expected:
+        events.append((k.EVENT_EXPECT, end, address, value))
+    lines = []
+    for kind, sample, address, value in events:
+        lines.append((kind << 72) | ((sample & 0xFFFFFF) << 48) | ((address & 0xFF) << 40)
+                     | ((value & 0xFFFFFFFF) << 8))
+    lines.append(k.EVENT_END_OF_LIST << 72)
+    with open(os.path.join(folder, "events.hex"), "w") as f:
+        f.write(hex_lines(lines, 20))
+
+    beats = [(last << 48) | data for last, data in result.beats]
+    beats.append((1 << 52) - 1)
+    with open(os.path.join(folder, "expect.hex"), "w") as f:
+        f.write(hex_lines(beats, 13))
+
+    records = []
+    for b in result.bursts:
+        records.append(((b["last_sample"] & 0xFFFFFF) << 32) | ((b["bin"] & 0xFF) << 24)
+                       | ((b["candidate"] & 0xFF) << 16) | ((b["cycles"] & 0xFF) << 8) | (b["beats"] & 0xFF))
+    records.append((1 << 56) - 1)
+    with open(os.path.join(folder, "bursts.hex"), "w") as f:
+        f.write(hex_lines(records, 14))
+
+    cycles = 3 * (end + 1)
+    ready = np.ones(cycles, dtype=bool) if case.ready is None else case.ready[:cycles].copy()
+    padded = np.ones(32 * ((cycles + 31) // 32), dtype=bool)
+    padded[:cycles] = ready
+    weights = (1 << np.arange(32, dtype=np.uint64)).astype(np.uint64)
+    packed = (padded.reshape(-1, 32).astype(np.uint64) * weights).sum(axis=1)
+    with open(os.path.join(folder, "ready.hex"), "w") as f:
+        f.write(hex_lines([int(v) for v in packed], 8))
+
+
+# EXPECTED REGISTERS
+
+def expected_registers(result, end):
+    expected = [(k.BURST_COUNT, result.counters[k.BURST_COUNT]),
+                (k.DROP_COUNT, result.counters[k.DROP_COUNT]),
+                (k.MISS_COUNT, result.counters[k.MISS_COUNT]),
+                (k.REJECT_COUNT, result.counters[k.REJECT_COUNT]),
+                (k.COLLISION, 0),
+                (k.ID, k.ID_VALUE)]
+    window_open = any(w["first"] <= end < w["close"] for w in result.windows)
+    if not window_open:
+        expected.append((k.STATUS, 0))
+    if result.bursts:
+        last = result.bursts[-1]
+        estimate = last["estimate"]
+        expected.append((k.LAST_HANDOFF, (last["cycles"] & 0x3F) | ((last["candidate"] & 3) << 8)
+                         | ((last["bin"] & 0xF) << 12)))
+        expected.append((k.LAST_FREQ, int(estimate["freq"]) & 0xFFFFF))
+        expected.append((k.LAST_INDEX, int(estimate["index"]) & 0xFFFF))
+        expected.append((k.LAST_TIMING, int(estimate["timing"]) & 0x7FF))
+    return expected
+
+
+# CASES
+
+def live_settings():
+    # Live registers are written in every case, from the unit models' own defaults, so that a case
+    # does not rest on the register file's reset values
+    return [(k.PEAK_THRESHOLD, frontend.PEAK_THRESHOLD_DEFAULT),
+            (k.SYNC_THRESHOLD, sync.THRESHOLD_DEFAULT),
+            (k.LLR_SCALE, LLR_SCALE),
+            (k.LOOP_GAINS, LOOP_GAINS)]
+
+
+def common_setup(case, offset=None, length=None, beats=None):
+    for address, value in live_settings():
+        case.setup(address, value)
+    case.setup(k.CONTROL, 1)
+    if offset is not None:
+        case.setup(k.SEARCH_OFFSET, offset)
+    if length is not None:
+        case.setup(k.SEARCH_LENGTH, length)
+    if beats is not None:
+        case.setup(k.DATA_BEATS, beats - 1)
+
+
+def es_n0_list(case, count):
+    return [float(case.rng.uniform(10.0, 15.0)) for _ in range(count)]
+
+
+def case_workload(n_bins):
+    case = Case("workload", 101, 3, n_bins)
+    common_setup(case)
+    offset = 16
+    for slot in range(3):
+        case.strobe(slot)
+        case.burst(slot, offset + 8, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
+                   tau=float(case.rng.uniform(0.0, 0.5)))
+    case.noise(es_n0_list(case, 5))
+    return case
+
+
+def case_acquisition(n_bins):
+    case = Case("acquisition", 202, 2, n_bins)
+    common_setup(case, offset=4, length=SLOT - 132)
+    for slot in range(2):
+        case.strobe(slot)
+    case.noise([10.0] * 4)
+    return case
+
+
+def case_idle(n_bins):
+    case = Case("idle", 303, 1, n_bins)
+    common_setup(case)
+    case.write(LEAD + 1000, k.SEARCH_LENGTH, 512)
+    case.write(LEAD + 2500, k.LLR_SCALE, LLR_SCALE)
+    case.noise([10.0] * 3)
+    case.minimum_end = LEAD + SLOT
+    return case
+
+
+def midpoint(b, n_bins):
+    return (b + 0.5 - (n_bins - 1) / 2.0) * c.BIN_SPACING_HZ
+
+
+def case_offsets(n_bins):
+    # Short bursts need far less than a slot, so the strobes come every 2048 samples
+    plan = offsets_plan(n_bins)
+    case = Case("offsets", 404, len(plan), n_bins, slot_samples=SLOT // 2)
+    offset = 16
+    common_setup(case, offset=offset, beats=8)
+    es_n0 = es_n0_list(case, len(plan) + 2)
+    for slot, (freq, start, tau, slip, h, strong) in enumerate(plan):
+        case.strobe(slot)
+        case.burst(slot, offset + start, 64, freq_hz=freq, tau=tau, slip=slip, h=h)
+        if strong:
+            es_n0[slot] = 15.0
+    case.noise(es_n0)
+    return case
+
+
+def offsets_plan(n_bins):
+    # (frequency, preamble start in the window, tau, slip, h, strong): bin midpoints, both pull-in
+    # edges and bursts beyond the outer bins, which leave a residual of 75 kHz (60 kHz below the
+    # lowest bin, where the bank loses more) after the bank. Those two bursts get 15 dB, because
+    # the bank's margin there is small. The slip moves the sync word and data by one sample
+    # against the preamble, so that every candidate wins somewhere.
+    edge = n_bins * c.BIN_SPACING_HZ / 2.0
+    outer = (n_bins - 1) * c.BIN_SPACING_HZ / 2.0
+    return [
+        (midpoint(n_bins // 2 - 1, n_bins), 84, 0.1, 0, 0.70, False),
+        (midpoint(n_bins // 2, n_bins), 85, -0.4, 1, 0.66, False),
+        (midpoint(n_bins // 2 - 2, n_bins), 86, 0.45, -1, 0.74, False),
+        (midpoint(n_bins // 2 + 1, n_bins), 87, 0.2, 0, 0.70, False),
+        (midpoint(n_bins // 2 - 3, n_bins), 88, -0.2, -1, 0.72, False),
+        (midpoint(n_bins - 2, n_bins), 84, -0.45, 0, 0.70, False),
+        (midpoint(0, n_bins), 85, 0.3, 1, 0.68, False),
+        (edge, 86, -0.1, 1, 0.75, False),
+        (-edge, 87, 0.0, 1, 0.65, False),
+        (outer + 75e3, 88, 0.4, -1, 0.70, True),
+        (-outer - 60e3, 89, -0.3, 0, 0.70, True),
+    ]
+
+
+def case_backpressure(n_bins):
+    case = Case("backpressure", 505, 4, n_bins)
+    common_setup(case)
+    s = case.slot_start
+    case.strobe(0)
+    case.burst(0, 24, c.MAX_DATA_BITS, freq_hz=40e3)
+    case.strobe(1)
+    case.burst(1, 24, c.MAX_DATA_BITS, freq_hz=-60e3, h=0.68)
+    case.strobe(2)
+    case.burst(2, 24 + 64, 256, freq_hz=10e3)
+    case.write(s(2) + 2000, k.DATA_BEATS, 31)
+    case.strobe(3)
+    case.burst(3, 40, 256, freq_hz=-110e3)
+    case.drops = [2]
+
+    # The slot 0 burst is read from early in slot 1. A stall from slot 1 sample 1000 to slot 2
+    # sample 404 keeps its bank reading at the slot 2 opening, while the slot 1 burst still fills
+    # the other bank, so the slot 2 search is not opened.
+    case.ready_cycles(3 * s(1), 3 * (s(1) + 1000), "random")
+    case.stall(s(1) + 1000, 3500)
+    case.ready_cycles(3 * (s(2) + 404), 3 * (s(2) + 2000), "random")
+    case.ready_cycles(3 * (s(2) + 2000), 3 * (s(4) + 2048), "toggle")
+    case.noise(es_n0_list(case, 6))
+    return case
+
+
+def case_windows(n_bins, window_end_position):
+    case = Case("windows", 606, 4, n_bins)
+    offset, length = 16, 1024
+    common_setup(case, offset=offset, length=length, beats=64)
+    case.strobe(0)
+    case.burst(0, offset + window_end_position, 512, freq_hz=60e3, tau=0.25)
+    case.strobe(1)
+    case.burst(1, offset, 512, freq_hz=-90e3, tau=0.3)
+    case.strobe(2)
+
+    # A preamble with a wrong sync word is rejected, and the search goes on to find the next burst
+    # in the same window
+    case.strobe(3)
+    case.burst(3, offset + 4, 8, freq_hz=-20e3, sync_word=WRONG_SYNC)
+    case.burst(3, offset + 420, 512, freq_hz=120e3)
+    case.noise(es_n0_list(case, 6))
+    return case
+
+
+def case_lengths(n_bins):
+    case = Case("lengths", 707, 5, n_bins)
+    offset, length = 200, 1024
+    common_setup(case, offset=offset, length=length, beats=1)
+    s = case.slot_start
+    case.strobe(0)
+    case.burst(0, 400, 8, freq_hz=20e3)
+    case.write(s(1) + 50, k.DATA_BEATS, 117)               # between strobe and window
+    case.strobe(1)
+    case.burst(1, offset + 20, 944, freq_hz=-30e3, h=0.72)
+    case.write(s(1) + 2000, k.DATA_BEATS, 7)               # while the 944-bit burst is tracked
+    case.strobe(2)
+    case.burst(2, 600, 64, freq_hz=90e3)
+    case.write(s(2) + 1500, k.DATA_BEATS, 5)               # while the detector runs
+    case.strobe(3)
+    case.write(s(3) + 300, k.DATA_BEATS, 0)                # inside the window, before the preamble
+    case.burst(3, 700, 8, freq_hz=-140e3, h=0.67)
+    case.write(s(3) + 2000, k.DATA_BEATS, 44)              # after the burst, idle
+    case.strobe(4)
+    case.burst(4, 250, 360, freq_hz=130e3)
+    case.noise(es_n0_list(case, 7))
+    return case
+
+
+def case_resets(n_bins):
+    case = Case("resets", 808, 2, n_bins)
+    common_setup(case, beats=32)
+    for slot in range(2):
+        case.strobe(slot)
+        case.burst(slot, 40 + slot, 256, freq_hz=float(case.rng.uniform(-150e3, 150e3)))
+    case.noise(es_n0_list(case, 4))
+    return case
+
+
+# RUN
+
+def simulate(case):
+    case.samples = case.stream.quantised()
+    events = list(case.events)
+    result = k.run(case.samples[0], case.samples[1], events, case.n_bins, case.drops, case.ready)
+    last_close = max([w["close"] for w in result.windows] + [0])
+    end = max(result.busy_until // 3, last_close, case.minimum_end) + END_MARGIN
+    end = max(end, max(e[1] for e in events) + k.WRITE_SETTLE)
+    if end >= case.length:
+        raise AssertionError("%s: case too long for its stream" % case.name)
+    return result, end
+
+
+def bit_errors(case, result):
+    # Hard decisions (negative LLR = bit 1) against the bits sent in the burst the model tracked
+    errors = 0
+    compared = 0
+    for record in result.bursts:
+        sent = [b for b in case.stream.bursts if abs(b["first_data"] - record["data_start"]) <= 3]
+        record["sent"] = sent[0] if sent else None
+        record["errors"] = None
+        if not sent:
+            continue
+        data = sent[0]["data"]
+        hard = [1 if llr < 0 else 0 for llr in record["llrs"]]
+        count = min(len(hard), len(data))
+        record["errors"] = sum(1 for x, y in zip(hard[:count], data[:count]) if x != y)
+        errors += record["errors"]
+        compared += count
+    return compared, errors
+
+
+def window_end_position(n_bins):
+    # Latest preamble start (in window samples) that the search still finds, with this case's noise
+    for position in range(1024 - 256, 600, -1):
+        case = case_windows(n_bins, position)
+        case.samples = case.stream.quantised()
+        first = case.slot_start(0) + 16
+        found = frontend.search(case.samples[0][first:first + 1024], case.samples[1][first:first + 1024], n_bins,
+                                frontend.PEAK_THRESHOLD_DEFAULT)
+        if found is not None and abs(found["peak_index"] - 255 - position) <= 2:
+            return position
+    raise AssertionError("no window end position found")
+
+
+def all_cases(n_bins):
+    return [
+        ("workload", lambda: case_workload(n_bins)),
+        ("acquisition", lambda: case_acquisition(n_bins)),
+        ("idle", lambda: case_idle(n_bins)),
+        ("offsets", lambda: case_offsets(n_bins)),
+        ("backpressure", lambda: case_backpressure(n_bins)),
+        ("windows", lambda: case_windows(n_bins, window_end_position(n_bins))),
+        ("lengths", lambda: case_lengths(n_bins)),
+        ("resets", lambda: case_resets(n_bins)),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
+    parser.add_argument("--bins", type=int, default=c.N_BINS_DEFAULT)
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+
+    for name, make in all_cases(args.bins):
+        if args.only and name not in args.only:
+            continue
+        case = make()
+        result, end = simulate(case)
+        expected = expected_registers(result, end)
+        write_case(case, result, end, args.out, expected)
+        compared, errors = bit_errors(case, result)
+        print("%-13s samples %6d  bursts %2d of %2d sent  beats %4d  bit errors %d/%d  "
+              "burst %d drop %d miss %d reject %d"
+              % (case.name, end + 1, len(result.bursts), len(case.stream.bursts), len(result.beats),
+                 errors, compared, result.counters[k.BURST_COUNT], result.counters[k.DROP_COUNT],
+                 result.counters[k.MISS_COUNT], result.counters[k.REJECT_COUNT]))
+        if args.verbose:
+            for b in result.bursts:
+                sent = b["sent"] or {}
+                timing = 256.0 * (sent.get("offset", 0) + sent.get("tau", 0) - b["first"] - b["p_bank"])
+                print("    slot %2d  bin %2d  c %+d  d %+d  cycles %2d  beats %3d  freq %7.1f kHz (sent %7.1f)  "
+                      "timing %5d (sent %5.0f)  h %.3f  Es/N0 %4.1f dB  errors %s"
+                      % (b["slot"], b["bin"], sync.centre(b["estimate"]["timing"]), b["candidate"], b["cycles"],
+                         b["beats"],
+                         c.freq_word_to_hz(int(b["estimate"]["freq"])) / 1e3, sent.get("freq_hz", 0) / 1e3,
+                         int(b["estimate"]["timing"]), timing, sent.get("h", 0), case.es_n0[b["slot"]], b["errors"]))
+
+
+if __name__ == "__main__":
+    main()
