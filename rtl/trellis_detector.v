@@ -1,0 +1,450 @@
+// Windowed 20-state max-log trellis detector for CPFSK with h = 7/10.
+module trellis_detector (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+    input         scan_mode,
+    input         unit_enable,
+    input         detector_start,
+    input  [6:0]  detector_beats,
+    output reg    detector_done,
+    output reg    detector_read,
+    output reg [9:0] detector_address,
+    input  [31:0] detector_data,
+    output        bit_valid,
+    output [11:0] bit_llr,
+    output        bit_last,
+    input         bit_stall,
+    output reg    busy
+);
+
+    localparam [2:0] STATE_IDLE = 3'd0;
+    localparam [2:0] STATE_CLEAR = 3'd1;
+    localparam [2:0] STATE_TAIL = 3'd2;
+    localparam [2:0] STATE_RUN = 3'd3;
+    localparam [2:0] STATE_FINISH = 3'd4;
+
+    localparam [1:0] PASS_CHECKPOINT = 2'd1;
+    localparam [1:0] PASS_BACKWARD = 2'd2;
+    localparam [1:0] PASS_FORWARD = 2'd3;
+
+    localparam [1:0] INIT_ZERO = 2'd0;
+    localparam [1:0] INIT_START = 2'd1;
+    localparam [1:0] INIT_MEMORY = 2'd2;
+
+    localparam [5:0] WINDOW_STEPS = 6'd32;
+
+    // Word 63 keeps the forward metrics between windows.
+    localparam [5:0] FORWARD_WORD = 6'd63;
+
+    // CLOCK GATE
+    reg  enable_register;
+    wire gated_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_register <= 1'b0;
+        end else begin
+            enable_register <= unit_enable;
+        end
+    end
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable_register),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // SEQUENCER STATE
+    reg [2:0] state;
+    reg [1:0] pass;
+    reg [4:0] window;
+    reg [9:0] remaining;
+    reg [9:0] bit_index;
+    reg       phase;
+    reg [2:0] drain;
+    reg       first_pending;
+    reg [1:0] init_source;
+    reg [5:0] init_address;
+    reg [5:0] outstanding;
+
+    wire pop;
+    wire finish;
+
+    // BURST SIZE
+    reg  [6:0] beats;
+    wire [9:0] last_bit = {beats, 3'b111};
+    wire [4:0] last_window = beats[6:2];
+    wire [5:0] last_length = {1'b0, beats[1:0], 3'b111} + 6'd1;
+
+    always @(posedge gated_clk) begin
+        if (detector_start && state == STATE_IDLE) begin
+            beats <= detector_beats;
+        end
+    end
+
+    // NEXT PASS
+    reg        next_finish;
+    reg [1:0]  next_pass;
+    reg [4:0]  next_window;
+    reg [9:0]  next_steps;
+    reg [9:0]  next_bit;
+    reg [1:0]  next_init;
+    reg [5:0]  next_address;
+    reg [5:0]  next_length;
+    reg        next_ready;
+
+    always @(*) begin
+        next_finish = 1'b0;
+        next_pass = PASS_BACKWARD;
+        next_window = 5'd0;
+        next_init = INIT_MEMORY;
+        next_ready = 1'b1;
+        if (state == STATE_TAIL) begin
+            if (beats >= 7'd4) begin
+                next_pass = PASS_CHECKPOINT;
+            end
+        end else if (pass == PASS_BACKWARD) begin
+            next_pass = PASS_FORWARD;
+            next_window = window;
+            next_ready = (outstanding == 6'd0);
+        end else if (pass == PASS_FORWARD) begin
+            next_window = window + 5'd1;
+            next_finish = (window == last_window);
+        end
+
+        next_length = (next_window == last_window) ? last_length : WINDOW_STEPS;
+        next_address = {1'b1, next_window};
+        next_steps = {4'd0, next_length} - 10'd1;
+        next_bit = {next_window, 5'd0} + {4'd0, next_length} - 10'd1;
+
+        if (next_pass == PASS_CHECKPOINT) begin
+            next_init = INIT_ZERO;
+            next_steps = last_bit - 10'd31;
+            next_bit = last_bit;
+        end else if (next_pass == PASS_FORWARD) begin
+            next_steps = {4'd0, next_length};
+            next_bit = {next_window, 5'd0};
+            if (next_window == 5'd0) begin
+                next_init = INIT_START;
+            end else begin
+                next_address = FORWARD_WORD;
+            end
+        end
+    end
+
+    // STEP ISSUE
+    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & ~phase;
+    wire pass_end = (state == STATE_RUN) & (remaining == 10'd0) & (drain == 3'd0);
+    wire setup = (state == STATE_TAIL) | (pass_end & next_ready & ~next_finish);
+    wire last_step = (remaining == 10'd1);
+
+    reg       issue_write;
+    reg [5:0] issue_write_address;
+    reg [5:0] issue_read_address;
+
+    always @(*) begin
+        issue_write = 1'b1;
+        issue_write_address = {1'b0, bit_index[4:0] - 5'd1};
+        issue_read_address = last_step ? {1'b1, window} : {1'b0, bit_index[4:0]};
+        if (pass == PASS_CHECKPOINT) begin
+            issue_write = (bit_index[4:0] == 5'd0);
+            issue_write_address = {1'b1, bit_index[9:5] - 5'd1};
+        end else if (pass == PASS_FORWARD) begin
+            issue_write = last_step;
+            issue_write_address = FORWARD_WORD;
+        end
+    end
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            pass <= PASS_CHECKPOINT;
+            window <= 5'd0;
+            remaining <= 10'd0;
+            phase <= 1'b0;
+            drain <= 3'd0;
+            first_pending <= 1'b0;
+            init_source <= INIT_ZERO;
+            init_address <= 6'd0;
+        end else begin
+            phase <= issue;
+
+            case (state)
+                STATE_IDLE: begin
+                    if (detector_start) begin
+                        state <= STATE_CLEAR;
+                    end
+                end
+                STATE_CLEAR: begin
+                    state <= STATE_TAIL;
+                end
+                STATE_TAIL: begin
+                    state <= STATE_RUN;
+                end
+                STATE_RUN: begin
+                    if (pass_end && next_ready && next_finish) begin
+                        state <= STATE_FINISH;
+                    end
+                end
+                default: begin
+                    if (finish) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+
+            if (issue) begin
+                remaining <= remaining - 10'd1;
+                first_pending <= 1'b0;
+                if (last_step) begin
+                    drain <= 3'd4;
+                end
+            end else if (drain != 3'd0) begin
+                drain <= drain - 3'd1;
+            end
+
+            if (setup) begin
+                pass <= next_pass;
+                window <= next_window;
+                remaining <= next_steps;
+                first_pending <= 1'b1;
+                init_source <= next_init;
+                init_address <= next_address;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (setup) begin
+            bit_index <= next_bit;
+        end else if (issue) begin
+            if (pass == PASS_FORWARD) begin
+                bit_index <= bit_index + 10'd1;
+            end else begin
+                bit_index <= bit_index - 10'd1;
+            end
+        end
+    end
+
+    // WORD REQUEST
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            detector_read <= 1'b0;
+        end else begin
+            detector_read <= issue;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (issue) begin
+            detector_address <= bit_index;
+        end
+    end
+
+    // STEP TOKENS
+    // Stage n holds the step whose word was requested n cycles ago.
+    reg [9:0] token_valid;
+    reg [5:0] token_first;
+    reg [6:0] token_backward;
+    reg [9:0] token_forward;
+    reg [7:0] token_write;
+    reg [9:0] token_last;
+    reg [5:0] token_write_address [0:7];
+    reg [5:0] token_read_address [0:3];
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_valid <= 10'd0;
+        end else begin
+            token_valid <= {token_valid[8:0], issue};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        token_first <= {token_first[4:0], first_pending};
+        token_backward <= {token_backward[5:0], pass != PASS_FORWARD};
+        token_forward <= {token_forward[8:0], pass == PASS_FORWARD};
+        token_write <= {token_write[6:0], issue_write};
+        token_last <= {token_last[8:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
+    end
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 8; stage = stage + 1) begin : write_address_stage
+            always @(posedge gated_clk) begin
+                if (stage == 0) begin
+                    token_write_address[stage] <= issue_write_address;
+                end else begin
+                    token_write_address[stage] <= token_write_address[stage - 1];
+                end
+            end
+        end
+        for (stage = 0; stage < 4; stage = stage + 1) begin : read_address_stage
+            always @(posedge gated_clk) begin
+                if (stage == 0) begin
+                    token_read_address[stage] <= issue_read_address;
+                end else begin
+                    token_read_address[stage] <= token_read_address[stage - 1];
+                end
+            end
+        end
+    endgenerate
+
+    // METRIC BUFFER REQUESTS
+    // Every access is issued from a register, one cycle after the stage that asks for it.
+    wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
+    wire read_backward = token_valid[3] & token_forward[3];
+    wire write_metric = token_valid[7] & token_write[7];
+    wire write_tail = (state == STATE_TAIL);
+
+    reg       buffer_enable;
+    reg       buffer_write;
+    reg [5:0] buffer_address;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_enable <= 1'b0;
+            buffer_write <= 1'b0;
+        end else begin
+            buffer_enable <= read_init | read_backward | write_metric | write_tail;
+            buffer_write <= write_metric | write_tail;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (write_tail) begin
+            buffer_address <= {1'b1, last_window};
+        end else if (write_metric) begin
+            buffer_address <= token_write_address[7];
+        end else if (read_backward) begin
+            buffer_address <= token_read_address[3];
+        end else if (read_init) begin
+            buffer_address <= init_address;
+        end
+    end
+
+    // METRIC BUFFER
+    wire [179:0] metric_flat;
+    wire [191:0] buffer_write_data = {12'd0, metric_flat};
+    wire [191:0] buffer_read_data;
+
+    sram_64x64 u_mb0 (
+        .clk        (gated_clk),
+        .scan_mode  (scan_mode),
+        .enable     (buffer_enable),
+        .write      (buffer_write),
+        .address    (buffer_address),
+        .write_data (buffer_write_data[63:0]),
+        .read_data  (buffer_read_data[63:0])
+    );
+
+    sram_64x64 u_mb1 (
+        .clk        (gated_clk),
+        .scan_mode  (scan_mode),
+        .enable     (buffer_enable),
+        .write      (buffer_write),
+        .address    (buffer_address),
+        .write_data (buffer_write_data[127:64]),
+        .read_data  (buffer_read_data[127:64])
+    );
+
+    sram_64x64 u_mb2 (
+        .clk        (gated_clk),
+        .scan_mode  (scan_mode),
+        .enable     (buffer_enable),
+        .write      (buffer_write),
+        .address    (buffer_address),
+        .write_data (buffer_write_data[191:128]),
+        .read_data  (buffer_read_data[191:128])
+    );
+
+    // DATAPATH
+    wire [199:0] branch_flat;
+    wire [219:0] minus_flat;
+    wire [219:0] plus_flat;
+    wire [11:0]  step_llr;
+
+    branch_metric u_branch_metric (
+        .clk             (gated_clk),
+        .word_load       (token_valid[3]),
+        .projection_load (token_valid[4]),
+        .metric_load     (token_valid[5]),
+        .word            (detector_data),
+        .metric_flat     (branch_flat)
+    );
+
+    // The soft output reads the forward candidates in both cycles of a step. Stage 6
+    // of the direction holds the pass of the cycle after the request by then, which is
+    // still the same pass.
+    acs_unit u_acs_unit (
+        .clk            (gated_clk),
+        .init_load      ((token_valid[5] & token_first[5]) | (state == STATE_CLEAR)),
+        .init_source    ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
+        .init_metric    (buffer_read_data[179:0]),
+        .select_load    (token_valid[6]),
+        .normalize_load (token_valid[7]),
+        .backward       (token_backward[6]),
+        .branch_flat    (branch_flat),
+        .metric_flat    (metric_flat),
+        .minus_flat     (minus_flat),
+        .plus_flat      (plus_flat)
+    );
+
+    llr_combiner u_llr_combiner (
+        .clk           (gated_clk),
+        .group_load    ((token_valid[6] & token_forward[6]) | (token_valid[7] & token_forward[7])),
+        .one_load      (token_valid[7] & token_forward[7]),
+        .llr_load      (token_valid[8] & token_forward[8]),
+        .zero_phase    (token_valid[7]),
+        .minus_flat    (minus_flat),
+        .plus_flat     (plus_flat),
+        .backward_flat (buffer_read_data[179:0]),
+        .llr           (step_llr)
+    );
+
+    // OUTPUT QUEUE
+    llr_queue u_llr_queue (
+        .clk       (gated_clk),
+        .rst_n     (rst_n),
+        .push      (token_valid[9] & token_forward[9]),
+        .push_llr  (step_llr),
+        .push_last (token_last[9]),
+        .stall     (bit_stall),
+        .pop       (pop),
+        .bit_valid (bit_valid),
+        .bit_llr   (bit_llr),
+        .bit_last  (bit_last)
+    );
+
+    // A forward window starts only when every earlier soft bit has left, so the queue
+    // never holds more than one window.
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            outstanding <= 6'd0;
+        end else if (issue && pass == PASS_FORWARD && !pop) begin
+            outstanding <= outstanding + 6'd1;
+        end else if (pop && !(issue && pass == PASS_FORWARD)) begin
+            outstanding <= outstanding - 6'd1;
+        end
+    end
+
+    // DONE AND BUSY
+    assign finish = bit_valid & bit_last & (state == STATE_FINISH);
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            detector_done <= 1'b0;
+            busy <= 1'b0;
+        end else begin
+            detector_done <= finish;
+            if (state == STATE_IDLE && detector_start) begin
+                busy <= 1'b1;
+            end else if (finish) begin
+                busy <= 1'b0;
+            end
+        end
+    end
+
+endmodule
