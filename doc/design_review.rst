@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and who had only the
+requirements and the plan. Each finding below is a failing case that they worked
+through, with the fix that the plan now carries and the test or run that covers
+it. A second reading of the plan added S1 to S3. Bench runs are named by their
+``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back bursts with 928 data bits: the detector still holds the read bank when the next preamble is found, and the old rule dropped every second burst.
+     - serious
+     - Banks are free, filling, full or reading. A search takes a free bank when it opens, and a burst is dropped only when no bank is free.
+     - bench run workload (zero drops, FIGURE burst_cycles at most 12,288)
+   * - R2
+     - Under decoder backpressure the next capture wrote the bank that the detector was still reading.
+     - serious
+     - As R1. No search opens without a free bank, and the slot is counted as dropped.
+     - bench run backpressure (stall over 6,000 cycles, older burst's LLRs match, DROP_COUNT checked)
+   * - R3
+     - Stale delay-line and tree state near the last peak gave a false preamble when the next search opened.
+     - serious
+     - After each opening peak_search ignores the bank for 128 entries plus its pipeline depth and restarts its noise estimate.
+     - bench run windows (burst at the end of one window, then at the start of the next, then an empty slot with MISS_COUNT checked)
+   * - R4
+     - The hand-off budget left out the wait for the late sync candidate, 19 + 6K cycles at K = 3.
+     - serious
+     - Three compared candidates (K = 1), giving 19, 22 or 25 cycles.
+     - bench runs workload and offsets (every burst's LAST_HANDOFF against the table and 32, FIGURE handoff_cycles)
+   * - R5
+     - Bursts were capped at 1,008 bits against "up to 1,024".
+     - serious
+     - Data field of up to 944 bits, and the next search may open during the previous burst's last data bits.
+     - bench run workload (944 data bits, back to back)
+   * - R6
+     - A registered llr_ready sends every beat twice.
+     - serious
+     - llr_ready drives the output register's load enable and the skid select directly.
+     - bench run backpressure (random ready and ready toggling every cycle, exact beat order)
+   * - R7
+     - A reset of one domain changed address or data that the other domain was sampling.
+     - serious
+     - Address, write data, write enable and read data registers have no reset and load only when an access starts.
+     - bench run resets (each reset at every cycle of a read and of a write, at the minimum length)
+   * - R8
+     - The data length was read live, and zero was legal.
+     - serious
+     - The length is held as beats minus one and copied per bank when the burst is found.
+     - bench run lengths (length changed every slot and in each phase of the slot, 8 and 944 bits)
+   * - R9
+     - A facing pair of 64x64 macros had a dead-end channel with 250 to 276 nets through one mouth.
+     - serious
+     - All three 64x64 macros in R0, each with its own channel below it.
+     - global routing of the placed design (not run yet)
+   * - R10
+     - Acquisition-only power would have been about 84% of full load.
+     - serious
+     - The bank evaluates on every second sample with a 128-entry delay line.
+     - power estimate with the three bench activities (not run yet)
+   * - R11
+     - SRAM input hold fails with balanced clocks.
+     - serious
+     - SRAM clock pins taken about 0.75 ns ahead of the register leaves.
+     - clock-tree stage hold report at both corners (not run yet)
+   * - R12
+     - The outline was sized on pre-scan area.
+     - minor
+     - 53% is taken on the scan-inserted netlist.
+     - scripts/check_floorplan.py at the floorplan
+   * - R13
+     - Halos and blockages left no room for the capture registers in the channels.
+     - minor
+     - A placement region for each wrapper inside its channel.
+     - scripts/check_floorplan.py and the electrical check (the latter not run yet)
+   * - R14
+     - A binary adder tree costs about 1,400 cells per bin.
+     - minor
+     - Carry-save compressor trees, with the unit table corrected from the first synthesis.
+     - per-unit counts of the first synthesis in runs/
+   * - R15
+     - A regular strap pitch can miss the 64x64's 18.9 um VDDARRAY! band.
+     - minor
+     - Metal5 straps placed per instance from the pin geometry.
+     - the flow's unconnected-supply check in CI
+   * - R16
+     - The unit-enable paths cross up to 1.9 mm.
+     - minor
+     - They are register-to-register paths, and each gate's enable stays in its unit.
+     - placed timing of the enable paths
+   * - R17
+     - The residual after the bank reaches +/-75 kHz, not 25 kHz.
+     - minor
+     - Estimator and sync correlator designed for +/-75 kHz.
+     - bench run offsets (bin midpoints, +/-75 kHz residual, pull-in edges)
+   * - R18
+     - The 256 preamble samples span 129 capture words when the first sample is odd.
+     - minor
+     - Read 129 words and align the segments.
+     - bench run offsets (bursts at both sample parities)
+   * - S1
+     - The three sync candidates depend on the refined timing, which arrives after most of the sync word has passed, when capture has stopped.
+     - serious
+     - Five offsets (-2 to +2) around the bank's timing accumulate from the first sync sample, replaying the samples that passed before confirmation from the 16-sample delay line. The refined timing then picks the three compared.
+     - bench runs workload and offsets (bursts at each candidate)
+   * - S2
+     - A full-length burst right after idle cannot be searched, because the strobe's path to the enables takes cycles and there is no earlier strobe.
+     - serious
+     - The strobe leads the first preamble sample by at least SEARCH_OFFSET samples (minimum 4), and each strobe serves the burst that follows it.
+     - bench run workload (its first burst follows idle with the minimum lead)
+   * - S3
+     - A false preamble in noise always became a burst and hid a real one later in the window.
+     - serious
+     - The winning sync magnitude is compared against SYNC_THRESHOLD times the signal level. A failure cancels the hand-off and resumes the search or frees the bank.
+     - bench run windows (low PEAK_THRESHOLD, REJECT_COUNT checked, the later burst found)

@@ -1,0 +1,354 @@
+Trellis detector
+----------------
+
+The detector turns the derotated two-sample words of a burst into one 12-bit
+soft value per data bit. It runs an exact max-log forward-backward recursion on
+a 20-state trellis that takes the modulation index as 7/10. The recursion is cut
+into 32-step windows through a metric buffer of three 64x64 SRAMs, and every
+window restarts from a stored checkpoint, so the soft values equal those of the
+plain recursion over the whole burst. The reference model (``detect`` in the
+detector model) runs that plain recursion, and the unit testbench checks the RTL
+against it bit for bit.
+
+Trellis
+~~~~~~~
+
+State m (0 to 19) stands for the carrier phase m pi/10 at the start of a bit. A
+bit b has a = 2b - 1, and it moves the state to m' = (m + 7a) mod 20. Word k holds
+sample 0 at t = kT and sample 1 at t = kT + T/2, and the tracking loops have
+already removed the carrier, so the phase at the first data bit is state 0. The
+expected samples of the branch (m, b) are
+
+.. math::
+
+   s_0 = e^{j m \pi / 10}, \qquad s_1 = e^{j (m \pi / 10 + 0.35 \pi a)} ,
+
+and the branch metric is Re(r0 conj(s0)) + Re(r1 conj(s1)). Larger metrics are
+better.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+Every angle that a branch needs is a multiple of 9 degrees. Sample 0 needs the
+even multiples and sample 1 the odd ones. We form the projection onto angle
+n x 9 degrees from 7-bit constants.
+
+.. math::
+
+   P(r, n) = \left\lfloor \frac{r_I C_n + r_Q S_n}{64} \right\rfloor, \qquad n = 0 \ldots 19 ,
+
+.. list-table:: Projection constants, C_n = round(64 cos(9n degrees)) and S_n = round(64 sin(9n degrees))
+   :header-rows: 1
+
+   * - Angle index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Magnitude
+     - 64
+     - 63
+     - 61
+     - 57
+     - 52
+     - 45
+     - 38
+     - 29
+     - 20
+     - 10
+     - 0
+
+C_n is the magnitude of index n for n up to 10, and the negative magnitude of
+index 20 - n above. S_n is the magnitude of index |10 - n|. The angles from 180
+to 351 degrees are never computed, because we take P(r, n + 20) = -P(r, n). Note
+that this negates the floored value, which is not the floor of the negated sum.
+
+Each step therefore needs ten projections of sample 0, E_j = P(r0, 2j), and ten of
+sample 1, O_j = P(r1, 2j + 1), for j = 0 to 9. Each 8-bit sample is multiplied by
+its five magnitudes with shift-add terms (64, 61, 52, 38, 20 for sample 0 and 63,
+57, 45, 29, 10 for sample 1), and each projection is one sum of two products. The
+sum is at most 128 x 90 in magnitude, so every projection lies in -180 to 179.
+
+The branch metric of state m and bit b is
+
+.. math::
+
+   BM(m, b) = \sigma_0 E_{m \bmod 10} + \sigma_1 O_{j_1}, \qquad n_1 = (2m + 7a) \bmod 40, \quad j_1 = \frac{(n_1 \bmod 20) - 1}{2} ,
+
+with sigma_0 = -1 for m of 10 or more and sigma_1 = -1 for n1 of 20 or more, +1
+otherwise. Both angles of state m + 10 are those of state m turned by pi, so
+BM(m + 10, b) = -BM(m, b), and only the 20 metrics of states 0 to 9 are stored.
+Branch metrics lie in -360 to 360 (10 bits signed).
+
+State metrics
+~~~~~~~~~~~~~
+
+A state metric is stored as its distance d below the best state of the same
+step, 0 to 511 (9 bits), with 0 for the best state. One forward step is
+
+.. math::
+
+   u(m') = \max_{b} \left( BM_k(m, b) - d_k(m) \right), \qquad d_{k+1}(m') = \min\left(511, \max_{s} u(s) - u(m')\right) ,
+
+where the maximum runs over the two branches into m', from m' - 7 with bit 1
+and from m' + 7 with bit 0. The backward step is the same with the two branches
+out of m, to m + 7 with bit 1 and to m - 7 with bit 0, and BM_k(m, b) of the
+state itself. The candidates u lie in -871 to 360 (11 bits signed) and the
+distances before saturation in 0 to 1231.
+
+- The forward recursion starts at the head with d = 0 for state 0 and 511 for
+  every other state.
+- The backward recursion starts at the tail (after bit N - 1) with d = 0 for
+  every state.
+
+Soft output
+~~~~~~~~~~~
+
+For bit k the soft value is
+
+.. math::
+
+   L_k = \max_{m} \left( BM_k(m, 0) - \alpha_k(m) - \beta_{k+1}(m - 7) \right) - \max_{m} \left( BM_k(m, 1) - \alpha_k(m) - \beta_{k+1}(m + 7) \right) ,
+
+where alpha and beta are the forward and backward distances. A positive value
+means that bit 0 is the more likely. Each term lies in -1382 to 360, so L lies in
+-1742 to 1742. It is sent as 12 bits signed (bit_llr) and is never saturated.
+
+Schedule
+~~~~~~~~
+
+A burst of N = 8 x (detector_beats + 1) bits has W = floor(detector_beats / 4) + 1
+windows. Window w covers bits 32w to 32w + L - 1, where L is 32 for every window
+but the last, which holds N - 32(W - 1) bits (8, 16, 24 or 32). The work is done
+in passes, one trellis step every second cycle.
+
+1. At the start the detector clears its state metrics and writes the all-zero
+   tail metrics into word 32 + W - 1.
+2. The checkpoint pass runs the backward recursion from bit N - 1 down to bit 32
+   and writes beta_k into word 32 + k/32 - 1 for every k that is a multiple of 32.
+   It is skipped for N = 8 to 32.
+3. For each window, from the head, the backward pass loads the checkpoint of
+   word 32 + w (beta of bit 32w + L), runs L - 1 steps down to bit 32w + 1 and
+   writes beta of bit 32w + j + 1 into word j.
+4. The forward pass of the same window loads the forward metrics (the start
+   values for window 0, word 63 otherwise) and runs L steps. Step k reads word
+   k - 32w, or the checkpoint word 32 + w at the last step of the window, and
+   emits one soft value. After its last step it saves the forward metrics into
+   word 63.
+
+.. list-table:: Metric buffer words
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0 to 30
+     - backward metrics of the current window, word j = beta of bit 32w + j + 1
+   * - 32 to 32 + W - 2
+     - checkpoints, word 32 + w = beta of bit 32(w + 1)
+   * - 32 + W - 1
+     - tail metrics, all zero
+   * - 63
+     - forward metrics at the start of the next window
+
+Each 192-bit word holds state m in bits 9m + 8 to 9m, and bits 191 to 180 are
+written as zero. u_mb0 holds bits 63 to 0, u_mb1 bits 127 to 64 and u_mb2 bits 191
+to 128.
+
+A step flows through a fixed pipeline, counted from the cycle in which its word
+request is on detector_read. Steps follow each other every two cycles, so every
+metric-buffer access lands on a cycle of its own.
+
+.. list-table:: Step pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - word request (detector_read, detector_address = k)
+   * - 3
+     - word register loads detector_data, first step reads its start metrics from the buffer
+   * - 4
+     - projections load, forward steps read their backward metrics from the buffer
+   * - 5
+     - branch metrics load, first step loads its start metrics
+   * - 6
+     - compare-select loads the survivors, forward steps load the bit 1 terms reduced to five
+   * - 7
+     - normalization loads the new state metrics, forward steps load the bit 0 terms and the bit 1 maximum
+   * - 8
+     - metric write when due, forward steps load their soft value
+   * - 9
+     - forward steps push their soft value into the output queue
+
+The add-compare-select loop is cut by the survivor register, so one step takes
+cycles 6 and 7 and the next step starts its compare-select in cycle 8. The soft
+value uses the two cycles of a step, bit 1 in the first and bit 0 in the second,
+through one shared set of 20 terms. In a forward step the two candidates into
+state s are BM(s - 7, 1) - alpha(s - 7) and BM(s + 7, 0) - alpha(s + 7), so each
+term is one of them minus beta(s), and the maximum over the 20 terms of a bit is
+the maximum over its 20 transitions. A pass that follows another issues
+its first request at least 2S + 4 cycles after the first request of the earlier
+one, where S is the earlier pass's step count, so its start metrics are never read
+before the last write of the earlier pass.
+
+Without stall, the time from the cycle of detector_start to the cycle of
+detector_done is 2(S1 + 2N - W) + 4P + 10 cycles, where S1 = max(N - 32, 0) is the
+length of the checkpoint pass and P the number of passes (2W, plus 1 for N above
+32).
+
+.. list-table:: Detector time without stall
+   :header-rows: 1
+
+   * - Bits
+     - Cycles (formula and unit testbench)
+   * - 8
+     - 48
+   * - 40
+     - 202
+   * - 944
+     - 5,794
+
+Output and stall
+~~~~~~~~~~~~~~~~
+
+Soft values pass through a 32-entry queue to the output register (bit_valid,
+bit_llr, bit_last). The queue presents an entry in cycle t + 1 only if it held one
+and bit_stall was low in cycle t, so a stall from llr_output never loses or
+repeats a bit. We start a forward pass only when every earlier soft value has
+been presented, so one window always fits in the queue and the recursion itself
+never stops mid-window. With the decoder always ready the queue stays nearly
+empty and costs no time, because the backward pass between two forward passes is
+longer than the queue's drain.
+
+bit_last is high with the last bit of the burst. detector_done is high for one
+cycle in the cycle after that bit was presented, and busy falls in the same
+cycle, so the bank can be released.
+
+Interface
+~~~~~~~~~
+
+.. list-table:: trellis_detector ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk, rst_n
+     - in
+     - 1
+     - clk_core and the synchronized core reset
+   * - scan_en, scan_mode
+     - in
+     - 1
+     - scan_en opens the clock gate, scan_mode forces the SRAM enables off
+   * - unit_enable
+     - in
+     - 1
+     - from slot_control, registered on the free clock
+   * - detector_start
+     - in
+     - 1
+     - one-cycle pulse that starts a burst while busy is low
+   * - detector_beats
+     - in
+     - 7
+     - beats minus one, taken with detector_start
+   * - detector_done
+     - out
+     - 1
+     - one-cycle pulse after the last bit was presented
+   * - detector_read, detector_address
+     - out
+     - 1, 10
+     - word request to the read bank, word k for bit k
+   * - detector_data
+     - in
+     - 32
+     - {Q1, I1, Q0, I0}, valid exactly three cycles after the request
+   * - bit_valid, bit_llr, bit_last
+     - out
+     - 1, 12, 1
+     - soft value of one bit, signed, positive for bit 0
+   * - bit_stall
+     - in
+     - 1
+     - registered stall from llr_output
+   * - busy
+     - out
+     - 1
+     - high from the cycle after detector_start to the cycle before detector_done
+
+Every output comes from a flop. detector_data is taken into the word register in
+the cycle it is valid and not looked at otherwise. unit_enable must be high from
+the cycle before detector_start until detector_done. The enable register is the
+only register on the free clock, and every other register sits behind the
+unit's clock gate (clock_gate, with scan_en on its test enable). The sequencer,
+the step tokens, the queue pointers and the output valid are reset by rst_n. The
+datapath registers have no reset.
+
+Metric buffer wrapper
+~~~~~~~~~~~~~~~~~~~~~
+
+sram_64x64 holds one RM_IHPSG13_1P_64x64_c2_bm_bist. It ties the BIST pins off,
+A_BM to all ones (every bit written), A_DLY to 1 and A_REN to the inverse of
+write, and it drives A_MEN with enable and not scan_mode.
+
+.. list-table:: sram_64x64 ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk
+     - in
+     - 1
+     - macro and capture clock
+   * - scan_mode
+     - in
+     - 1
+     - forces the macro enable off
+   * - enable, write, address
+     - in
+     - 1, 1, 6
+     - access in the cycle they are applied
+   * - write_data
+     - in
+     - 64
+     - written at the end of that cycle
+   * - read_data
+     - out
+     - 64
+     - capture register
+
+A read applied in cycle t drives A_DOUT in cycle t + 1, and the capture register
+takes it at the end of that cycle, so read_data is valid from cycle t + 2 until
+the next read is captured. The read latency is two cycles. The detector drives
+enable, write and address from registers, which it loads one cycle before the
+access.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench models the read bank with its three-cycle latency and drives
+garbage on detector_data in every cycle in which the data is not valid. It runs
+eleven bursts of 8, 24, 40, 272, 480 and 944 bits from CPFSK words (amplitude 64
+and 150 with noise), from random words and from words of full-scale and near-zero
+samples. The stall patterns are none, random (35%),
+long runs of up to 300 cycles and every other cycle. It compares every soft
+value and bit_last with the model, checks that no bit follows a stall cycle and
+that detector_done follows the last bit, and drops unit_enable between bursts.
+It runs in the event simulator and in Verilator.
+
+The model's own check (running the detector model as a script) builds ideal
+CPFSK words at amplitude 64 with Gaussian noise of standard deviation 0, 8 and
+16 per component and shows no bit error over 944 bits, the same as a floating-
+point max-log detector.

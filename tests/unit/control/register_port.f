@@ -1,0 +1,5 @@
+${ROOT}/rtl/synchronizer.v
+${ROOT}/rtl/reset_sync.v
+${ROOT}/rtl/register_file.v
+${ROOT}/rtl/register_port.v
+${ROOT}/tests/unit/control/register_port_tb.sv
