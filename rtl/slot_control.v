@@ -341,7 +341,7 @@ module slot_control (
             enable_buffer <= 1'b0;
             buffer_tail <= 3'd0;
         end else begin
-            enable_sample <= run_next | acquire_next | tracking_active_next;
+            enable_sample <= run_next | drain_next | acquire_next | tracking_active_next;
             enable_bank <= run_next | drain_next;
             enable_peak <= run_next | drain_next;
             enable_estimator <= acquire_next;
