@@ -145,7 +145,7 @@ module llr_output (
 
     always @(posedge gated_clk) begin
         if (valid_c) begin
-            pack_data[6*pack_count +: 6] <= lane;
+            pack_data <= {lane, pack_data[47:6]};
         end
         if (pack_complete) begin
             pack_last <= last_c;
