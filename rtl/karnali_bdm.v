@@ -1,6 +1,6 @@
 // Burst PCM/FM demodulator with data-aided preamble acquisition.
 module karnali_bdm #(
-    parameter N_BINS = 8
+    parameter N_BINS = 6
 ) (
     input         clk_core,
     input         clk_cfg,
