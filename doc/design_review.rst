@@ -120,4 +120,4 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - A false preamble in noise always became a burst and hid a real one later in the window.
      - serious
      - The winning sync magnitude is compared against SYNC_THRESHOLD times the signal level. A failure cancels the hand-off and resumes the search or frees the bank.
-     - bench run windows (low PEAK_THRESHOLD, REJECT_COUNT checked, the later burst found)
+     - bench run windows (a preamble followed by a wrong sync word is rejected, REJECT_COUNT checked, and a later burst in the same window is found)

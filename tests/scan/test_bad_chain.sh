@@ -1,0 +1,117 @@
+#!/bin/sh
+set -eu
+
+if [ $# -ne 2 ]; then
+    echo "usage: $0 NETLIST CHAIN_FILE" >&2
+    exit 2
+fi
+netlist=$(realpath "$1")
+chains=$(realpath "$2")
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/A/scan_bad}
+mkdir -p "$build"
+build=$(realpath "$build")
+
+# BAD INPUTS
+# moved: the last flop of chain 3 listed first on chain 4, so both lengths are off by one.
+# reordered: the first 16 flops of chain 5 listed in reverse order, so 8 pairs change places.
+# swapped: the scan inputs of the first two flops of chain 2 exchanged in a netlist copy, which
+# takes the first flop out of the chain and leaves it holding itself.
+# unreset: a netlist copy with the first flop of chain 0 that has a reset moved onto scan_mode.
+# enabled: a netlist copy with the first memory's enable on scan_en.
+python3 - "$netlist" "$chains" "$build" "$root/tests/scan" <<'EOF'
+import re
+import sys
+
+netlist_path, chain_path, build, scripts = sys.argv[1:]
+sys.dont_write_bytecode = True
+sys.path.insert(0, scripts)
+import scan_chains
+with open(chain_path) as description:
+    lines = [line.split() for line in description if line.split() and not line.startswith("#")]
+chains = {int(fields[0]): fields for fields in lines}
+
+
+def write_chains(path, edited):
+    with open(path, "w") as description:
+        for index in sorted(edited):
+            fields = edited[index]
+            fields[4] = str(len(fields) - 5)
+            description.write(" ".join(fields) + "\n")
+
+
+moved = {index: list(fields) for index, fields in chains.items()}
+moved[4].insert(5, moved[3].pop())
+write_chains(f"{build}/moved_chains.txt", moved)
+
+reordered = {index: list(fields) for index, fields in chains.items()}
+reordered[5][5:21] = reversed(reordered[5][5:21])
+write_chains(f"{build}/reordered_chains.txt", reordered)
+
+with open(netlist_path) as netlist:
+    text = netlist.read()
+first, second = (name.replace("\\", "") for name in chains[2][5:7])
+
+
+def connection(text, cell, name, pin):
+    start = re.search(cell + r"\s+\\?" + re.escape(name) + r"\s*\(", text).start()
+    end = text.index(";", start)
+    match = re.compile(r"\." + pin + r"\(\s*([^()]*?)\s*\)").search(text, start, end)
+    return match.start(1), match.end(1), match.group(1)
+
+
+def write_netlist(path, text, edits):
+    for (start, end, _), replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + " " + text[end:]
+    with open(path, "w") as netlist:
+        netlist.write(text)
+
+
+scan_flop = r"sg13g2_sdfrbpq_[0-9]+"
+first_input = connection(text, scan_flop, first, "SCD")
+second_input = connection(text, scan_flop, second, "SCD")
+write_netlist(f"{build}/swapped_netlist.v", text,
+              [(first_input, second_input[2]), (second_input, first_input[2])])
+
+tied = scan_chains.tied_high(scan_chains.read_netlist(netlist_path))
+for name in chains[0][5:]:
+    reset = connection(text, scan_flop, name.replace("\\", ""), "RESET_B")
+    if scan_chains.net_name(reset[2]) not in tied:
+        break
+else:
+    sys.exit("no flop on chain 0 has a reset")
+write_netlist(f"{build}/unreset_netlist.v", text, [(reset, "scan_mode")])
+
+memory = re.search(r"RM_IHPSG13_\S+\s+(\\?\S+)\s*\(", text).group(1).lstrip("\\")
+enable = connection(text, r"RM_IHPSG13_\S+", memory, "A_MEN")
+write_netlist(f"{build}/enabled_netlist.v", text, [(enable, "scan_en")])
+EOF
+
+# EXPECTED FAILURES
+failures=0
+expect_failure() {
+    name=$1
+    pattern=$2
+    shift 2
+    if BUILD_DIR="$build/$name" "$root/tests/scan/run.sh" "$@" > "$build/$name.log" 2>&1; then
+        echo "$name: the scan shift passed on a bad input" >&2
+        failures=$((failures + 1))
+    elif ! grep -q "$pattern" "$build/$name/shift.log"; then
+        echo "$name: the scan shift failed, but not with '$pattern'" >&2
+        failures=$((failures + 1))
+    else
+        echo "$name: failed as expected, $(grep -c "$pattern" "$build/$name/shift.log") reports"
+    fi
+}
+
+expect_failure moved "scan_out\[3\] is" "$netlist" "$build/moved_chains.txt"
+expect_failure reordered "chain 5 flop" "$netlist" "$build/reordered_chains.txt"
+expect_failure swapped "scan_out\[2\] is" "$build/swapped_netlist.v" "$chains"
+expect_failure unreset "reset pins low: chain 0" "$build/unreset_netlist.v" "$chains"
+expect_failure enabled "memory enables" "$build/enabled_netlist.v" "$chains"
+
+if [ "$failures" -ne 0 ]; then
+    exit 1
+fi
+echo "PASS: every bad input was caught"
