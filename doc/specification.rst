@@ -255,3 +255,157 @@ cycle after a request.
 The SRAM inputs need about 0.9 ns of hold at the slow corner. With balanced clocks
 several hundred SRAM inputs would miss hold, so the SRAM clock pins are taken
 about 0.75 ns ahead of the register leaves.
+
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the registers, which the
+constraints take from the sign-off helper (``at_mean_arrival``). Data ports are driven
+by sg13g2_buf_4 and loaded with 20 fF, and the clock ports are driven by
+sg13g2_buf_8. Derates are 5% early and late on cells and nets.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Edge
+   * - smp_i, smp_q, smp_valid
+     - clk_core
+     - input 3.3 ns
+     - south, west part
+   * - llr_data, llr_valid, llr_last
+     - clk_core
+     - output 3.8 ns
+     - south, east part
+   * - llr_ready
+     - clk_core
+     - input 3.8 ns
+     - south, east part
+   * - slot_strobe
+     - clk_core
+     - input 4.2 ns
+     - north
+   * - cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
+     - clk_cfg
+     - 20 ns in and out
+     - north
+   * - scan_in, scan_out
+     - shift clocks
+     - 16 ns in shift
+     - north
+
+llr_ready is the one input that is not registered first. It drives the output
+register's load enable and the skid select, so its path gets the 3.8 ns input
+budget plus one mux and a register setup, which leaves about 4 ns.
+
+The register port's crossings have no clock relation. Each path into a
+synchronizer's first stage, and each path from a held register (address, write
+data, write enable, read data) into the other domain, is bounded by a maximum delay
+of 8.0 ns without clock latency and has no hold check. The held registers change
+only when an access starts and are sampled only after the synchronized request or
+acknowledge, which is at least two cycles of the sampling clock later, so 8.0 ns is
+below every sampling window. The raw reset pins get the same bound, because they
+enter through the reset synchronizers.
+
+Inside clk_core the tight paths are the 512x32 read path (about 6.6 ns of access time
+into the capture register), the two-cycle add-compare-select step of the detector,
+the bank's compressor trees (registered every five full-adder levels), and the
+unit-enable registers, which sit at their units and are loaded a cycle ahead from
+slot_control across the die.
+
+Floorplan
+---------
+
+The die follows the outline rule, a rectangle of 1.6:1 at 53% starting utilization.
+Utilization counts standard cells and macros over the core, and the starting figure
+is taken with every flop counted at the scan flop's area, since the scan swap comes
+right after the floorplan. The first synthesis at N_BINS = 6 gave the figures below
+(flow run of the commit that sets N_BINS to 6).
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan flops counted as sg13g2_sdfrbpq_1
+     - 926,866 um2
+   * - macros (four 512x32 at 416.64 x 191.34 um, three 64x64 at 784.48 x 64.36 um)
+     - 470,347 um2
+   * - core at 53%
+     - 2,636,251 um2
+   * - core width x height, snapped to the site and row grid
+     - 2,053.92 x 1,285.20 um
+   * - die, with 10.08 um and 11.34 um margins
+     - 2,074.08 x 1,307.88 um
+   * - starting utilization
+     - 52.93%
+
+We keep one level. About 60,000 cells and seven macros fit one flat run, and a
+partition would add abstracts and budgets without relieving the bank's congestion.
+
+- Pins are only on the north and south edges, so the macros go on the pin-free west
+  and east sides with their pin edges facing the logic. No macro is turned by 90
+  degrees, because that would put its Metal2 pins on a vertical edge.
+- The burst buffer is a column on the west edge, flush with the north and west core
+  edges. Bank 0 is a facing pair, u_bb0 in R0 above u_bb1 in MX, with a 60 um channel
+  between their pin edges. Bank 1 (u_bb2, u_bb3) is a second facing pair below it,
+  20 um lower. The column is 905 um high.
+- The metric buffer is in the north-east corner, flush with the north and east core
+  edges. The three macros are in R0 with their pins facing south, stacked with a
+  60 um channel under each, so each channel carries one macro's nets out of its west
+  mouth. u_mb2's channel faces the detector.
+- The north pin window lies between the two macro groups, with the register port,
+  slot_control and the clk_cfg logic below it.
+- The sample pins are on the south edge just east of the burst-buffer column, in the
+  neighbour's order (smp_i[0] westmost, then smp_i, then smp_q). correlator_bank has a
+  placement guide above them, set back 60 um from the edge. The LLR pins are on the
+  south edge in the east part in lane order, with llr_output guided above them.
+- trellis_detector is guided into the east half between the burst-buffer channels and
+  the metric buffer.
+- Guides are regions at 60% density, not fences. Each macro channel has a region for
+  its wrapper's cells (request registers, capture registers and ties), and soft
+  blockages cover the channel mouths, so the placer does not fill the channels with
+  other logic. Halos of 20 um go on the macro edges without pins.
+
+The pin-order file ``flow/karnali_bdm.pins`` is the hand-off view of the pin order.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 (vertical) and TopMetal2 (horizontal)
+stripes, 2.2 um wide at a 75.6 um pitch, cover the core. Metal5 straps cross every
+SRAM and meet its Metal4 VDD!, VDDARRAY! and VSS! pins. They are placed per instance
+from the pin shapes in the macro's LEF and its orientation, because the 64x64's
+VDDARRAY! pins cover only an 18.9 um band of its height and a regular pitch can miss
+it. The block's VDD and VSS pins are its TopMetal2 stripes, so the chip grid feeds it
+across its whole area. Signals use Metal1 to Metal5 only. Static drop must stay
+within 3% per rail at the full-load workload's power, and that 3% is the block's
+whole share, since it has no level below it.
+
+Power plan
+----------
+
+.. list-table:: What runs at each load
+   :header-rows: 1
+
+   * - Load
+     - What runs
+   * - full
+     - back-to-back bursts. Bank and estimator only in each search window, tracking during each burst, detector about half of each slot
+   * - acquisition only
+     - search window always open and no preamble in the input, so the bank, peak search and capture run continuously
+   * - idle
+     - no slot strobe. slot_control, the register file and the ungated clock trunk
+
+Standard-cell power must satisfy idle at most 15% and acquisition-only at most 65% of
+full load. The bank is the risk for the second bound, since it runs all the time
+while searching. It evaluates on every second sample, its delay line and tree input
+registers load only while it runs, and the estimator's operand registers load only
+while it runs. Each unit has one unit-level clock gate, and synthesis infers gates
+on the register banks below it, so only the synchronizers, slot_control and the
+register file stay on the free clock. The three figures are measured on the netlist
+with activity from the bench runs workload, acquisition and idle, by the project's
+power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
+acquisition-only comes out above 55% of full load, the bank is changed first.

@@ -131,6 +131,11 @@ def write_case(case, result, end, out_dir, expected):
     with open(os.path.join(folder, "bursts.hex"), "w") as f:
         f.write(hex_lines(records, 14))
 
+    estimates = [estimate_word(b["estimate"]) for b in result.bursts]
+    estimates.append((1 << 64) - 1)
+    with open(os.path.join(folder, "estimates.hex"), "w") as f:
+        f.write(hex_lines(estimates, 16))
+
     cycles = 3 * (end + 1)
     ready = np.ones(cycles, dtype=bool) if case.ready is None else case.ready[:cycles].copy()
     padded = np.ones(32 * ((cycles + 31) // 32), dtype=bool)
@@ -142,6 +147,12 @@ def write_case(case, result, end, out_dir, expected):
 
 
 # EXPECTED REGISTERS
+
+def estimate_word(estimate):
+    # LAST_TIMING, LAST_INDEX and LAST_FREQ as read after the burst's hand-off
+    return (((int(estimate["timing"]) & 0x7FF) << 48) | ((int(estimate["index"]) & 0xFFFF) << 32)
+            | (int(estimate["freq"]) & 0xFFFFF))
+
 
 def expected_registers(result, end):
     expected = [(k.BURST_COUNT, result.counters[k.BURST_COUNT]),
@@ -344,6 +355,21 @@ def case_resets(n_bins):
     return case
 
 
+def case_margins(n_bins):
+    # Bursts on the tie between the two middle bins, with the preamble's last sample midway between
+    # two bank entries, over a full turn of carrier phase. The winning bin and entry then rest on a
+    # few counts of the bank.
+    count = 32
+    case = Case("margins", 909, count, n_bins, slot_samples=SLOT // 4)
+    offset, length = 16, 512
+    common_setup(case, offset=offset, length=length, beats=8)
+    for slot in range(count):
+        case.strobe(slot)
+        case.burst(slot, offset + 84, 64, freq_hz=0.0, tau=0.0, phase=2.0 * np.pi * slot / count)
+    case.noise([15.0] * (count + 2))
+    return case
+
+
 # RUN
 
 def simulate(case):
@@ -400,6 +426,7 @@ def all_cases(n_bins):
         ("windows", lambda: case_windows(n_bins, window_end_position(n_bins))),
         ("lengths", lambda: case_lengths(n_bins)),
         ("resets", lambda: case_resets(n_bins)),
+        ("margins", lambda: case_margins(n_bins)),
     ]
 
 

@@ -153,6 +153,7 @@ module karnali_bdm_tb;
   // CASE DATA
   logic [79:0] events [0:EVENT_CAPACITY-1];
   logic [55:0] bursts [0:BURST_CAPACITY-1];
+  logic [63:0] estimates [0:BURST_CAPACITY-1];   // {LAST_TIMING, LAST_INDEX, LAST_FREQ} per burst
   int          event_count;
   int          burst_count;
   int          sample_count;
@@ -234,6 +235,7 @@ module karnali_bdm_tb;
     end
     for (int k = 0; k < BURST_CAPACITY; k++) begin
       bursts[k] = {56{1'b1}};
+      estimates[k] = {64{1'b1}};
       burst_lost[k] = 1'b0;
       burst_checked[k] = 1'b0;
     end
@@ -416,6 +418,11 @@ module karnali_bdm_tb;
       burst_count = burst_count + 1;
     end
 
+    $readmemh({folder, "/estimates.hex"}, estimates);
+    for (int b = 0; b <= burst_count && b < BURST_CAPACITY; b++)
+      if ((estimates[b] === {64{1'b1}}) != (b == burst_count))
+        fail($sformatf("estimates.hex does not close after the %0d bursts of bursts.hex", burst_count));
+
     u_sink.load_ready({folder, "/ready.hex"});
     ready_file = 1'b1;
 
@@ -512,17 +519,31 @@ module karnali_bdm_tb;
   end
 
   // HAND-OFF CHECKS
-  // LAST_HANDOFF loads at each hand-off. A burst's own hand-off lies before its first data sample plus
-  // 32 cycles, and the next one after the next burst's sync word, at least 320 samples after this
-  // burst's last data sample. A read started two samples after the last data sample therefore sees
-  // this burst's value.
+  // LAST_HANDOFF, LAST_FREQ, LAST_INDEX and LAST_TIMING load together at each hand-off. A burst's own
+  // hand-off lies before its first data sample plus 32 cycles, and the next one after the next burst's
+  // sync word, at least 320 samples after this burst's last data sample. Reads started two samples
+  // after the last data sample therefore see this burst's values.
+  task automatic check_estimate(input int burst, input logic [5:0] address, input logic [31:0] data, input int status,
+                                input logic [31:0] value);
+    if (status != DONE)
+      fail($sformatf("burst %0d: read of %0s did not complete (status %0d)", burst, register_name(address), status));
+    else if (data !== value)
+      fail($sformatf("burst %0d: %0s reads %h, expected %h", burst, register_name(address), data, value));
+  endtask
+
   task automatic check_handoffs();
     logic [31:0] data;
     int status;
+    logic [31:0] estimate_data [0:2];
+    int estimate_status [0:2];
+    logic [5:0] estimate_address [0:2];
     int last_sample;
     int expected_bin;
     int expected_candidate;
     int expected_cycles;
+    estimate_address[0] = REG_LAST_FREQ;
+    estimate_address[1] = REG_LAST_INDEX;
+    estimate_address[2] = REG_LAST_TIMING;
     for (int b = 0; b < burst_count; b++) begin
       last_sample = int'(bursts[b][55:32]);
       while (u_source.next_sample <= last_sample + 2 && !stream_done)
@@ -533,6 +554,8 @@ module karnali_bdm_tb;
         continue;
       traffic_active = traffic_active + 1;
       access(1'b0, REG_LAST_HANDOFF, 32'd0, 1'b0, data, status);
+      for (int r = 0; r < 3; r++)
+        access(1'b0, estimate_address[r], 32'd0, 1'b0, estimate_data[r], estimate_status[r]);
       traffic_active = traffic_active - 1;
       if (burst_lost[b])
         continue;
@@ -554,6 +577,9 @@ module karnali_bdm_tb;
         fail($sformatf("burst %0d: LAST_HANDOFF cycles %0d candidate %0d bin %0d, expected cycles %0d candidate %0d bin %0d",
                        b, data[5:0], $signed(data[9:8]), data[15:12], expected_cycles, expected_candidate,
                        expected_bin));
+      check_estimate(b, REG_LAST_FREQ, estimate_data[0], estimate_status[0], {12'd0, estimates[b][19:0]});
+      check_estimate(b, REG_LAST_INDEX, estimate_data[1], estimate_status[1], {16'd0, estimates[b][47:32]});
+      check_estimate(b, REG_LAST_TIMING, estimate_data[2], estimate_status[2], {21'd0, estimates[b][58:48]});
     end
   endtask
 
@@ -1173,6 +1199,86 @@ module karnali_bdm_tb;
              label, early, between, late);
   endtask
 
+  // SCAN MODE WITH SHIFT OFF
+  // In scan_mode the reset pins drive both domains directly, and with scan_en low no clock gate is
+  // forced open, so the register port and the register file must work as in func. The SRAMs are off
+  // in scan_mode, so no slot is run. The clocks keep their func periods.
+  task automatic scan_mode_checks();
+    logic [31:0] data;
+    int status;
+    bit finished;
+    longint release_edge;
+
+    align_cfg();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    #(core_reset_ns());
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    for (int a = 0; a < 64; a++)
+      shadow[a] = reset_value(6'(a));
+
+    // port working from the release
+    access(1'b0, REG_ID, 32'd0, 1'b0, data, status);
+    if (status != DONE) begin
+      fail($sformatf("scan_mode: read of ID after both resets did not complete (status %0d)", status));
+      return;
+    end
+    if (data !== ID_VALUE)
+      fail($sformatf("scan_mode: ID reads %h", data));
+    check_reset_values("scan_mode, after both resets");
+    for (int a = int'(REG_CONTROL); a <= int'(REG_LOOP_GAINS); a++)
+      timed_access(1'b1, 6'(a), ~reset_value(6'(a)), "scan_mode, register write");
+    for (int a = int'(REG_CONTROL); a <= int'(REG_LOOP_GAINS); a++)
+      timed_access(1'b0, 6'(a), shadow[a], "scan_mode, register read-back");
+
+    // clk_cfg reset alone keeps the register file
+    align_cfg();
+    pulse_cfg_reset(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+    for (int a = 0; a <= int'(REG_LOOP_GAINS); a++)
+      read_expect(6'(a), shadow[a], "scan_mode, register kept across rst_cfg_n");
+
+    // A read raised in a long core reset waits for the release and then returns the reset value.
+    align_core();
+    rst_core_n = 1'b0;
+    for (int a = 0; a < 64; a++)
+      shadow[a] = reset_value(6'(a));
+    finished = 1'b0;
+    fork
+      begin
+        access(1'b0, REG_SEARCH_LENGTH, 32'd0, 1'b0, data, status);
+        finished = 1'b1;
+      end
+    join_none
+    wait_cfg_edges(30);
+    if (finished)
+      fail("scan_mode: a read completed while rst_core_n was low");
+    align_core();
+    rst_core_n = 1'b1;
+    release_edge = cfg_edges;
+    wait (finished);
+    if (status != DONE)
+      fail($sformatf("scan_mode: read held across rst_core_n got no acknowledge (status %0d)", status));
+    else if (data !== reset_value(REG_SEARCH_LENGTH))
+      fail($sformatf("scan_mode: read held across rst_core_n returned %h, expected the reset value %h", data,
+                     reset_value(REG_SEARCH_LENGTH)));
+    $display("scan_mode: read held across rst_core_n acknowledged %0d clk_cfg edges after the release",
+             u_host.ack_edge - release_edge);
+    check_reset_values("scan_mode, after rst_core_n alone");
+
+    // back to func through both resets
+    align_cfg();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(core_reset_ns());
+    scan_mode = 1'b0;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    read_expect(REG_ID, ID_VALUE, "func again after scan_mode");
+  endtask
+
   // SWEEP RUN
   task automatic run_sweep();
     logic [31:0] data;
@@ -1219,6 +1325,7 @@ module karnali_bdm_tb;
     end
     read_expect(REG_ID, ID_VALUE, "after the sweeps");
     $display("reset sweeps: %0d transfers cut", sweep_count);
+    scan_mode_checks();
     $display("cfg_ack rose %0d to %0d and fell %0d to %0d clk_cfg edges after the request edges",
              latency_min, latency_max, fall_min, fall_max);
   endtask
