@@ -103,7 +103,7 @@ Data flow
      - clk_cfg request/acknowledge side, handshake synchronizers, clk_core register file
      - per access
 
-The bins sit at (b - (N_BINS-1)/2) x 50 kHz, so eight bins pull in about +/-200 kHz.
+The bins sit at (b - (N_BINS-1)/2) x 50 kHz.
 With a 6.4 us preamble the winning bin can be one off in noise, so the residual
 offset after the bank reaches +/-75 kHz, and the estimator and the sync
 correlator are built for that residual.
@@ -118,6 +118,41 @@ After the last sync-word sample only the angle of the best candidate and the
 phase extrapolation remain. tracking_loops starts at the first data sample,
 taken from the 16-sample delay line, so data that arrives during the hand-off is
 not lost. It writes one 32-bit word per bit into the bank, starting at word 0.
+
+.. list-table:: Synthesized size at N_BINS = 6
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - trellis_detector
+     - 17,050
+   * - tracking_loops
+     - 9,706
+   * - sync_correlator
+     - 9,053
+   * - ls_estimator
+     - 7,938
+   * - correlator_bank
+     - 6,932
+   * - peak_search
+     - 1,965
+   * - burst_buffer
+     - 1,257
+   * - llr_output
+     - 1,195
+   * - top and register_port
+     - 1,166
+   * - sample_input
+     - 816
+   * - slot_control
+     - 680
+   * - total, buffers and ties aside
+     - 57,758
+
+N_BINS (6 to 12) is the sizing parameter. The first synthesis gave about 941 cells
+per bin and 57,704 cells at six bins, so six is the legal count nearest the planned
+31,000 cells, and the block is built with six bins. They sit at -125, -75, -25, +25,
++75 and +125 kHz, so pull-in is about +/-150 kHz.
 
 The fixed-point rules of each unit follow.
 

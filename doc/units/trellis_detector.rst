@@ -66,7 +66,7 @@ n x 9 degrees from 7-bit constants.
      - 0
 
 C_n is the magnitude of index n for n up to 10, and the negative magnitude of
-index 20 - n above. S_n is the magnitude of index |10 - n|. The angles from 180
+index 20 - n above. S_n is the magnitude of index abs(10 - n). The angles from 180
 to 351 degrees are never computed, because we take P(r, n + 20) = -P(r, n). Note
 that this negates the floored value, which is not the floor of the negated sum.
 
