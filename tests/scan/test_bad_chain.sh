@@ -18,7 +18,7 @@ build=$(realpath "$build")
 # reordered: the first 16 flops of chain 5 listed in reverse order, so 8 pairs change places.
 # swapped: the scan inputs of the first two flops of chain 2 exchanged in a netlist copy, which
 # takes the first flop out of the chain and leaves it holding itself.
-# unreset: a netlist copy with the first flop of chain 0 that has a reset moved onto scan_mode.
+# unreset: a netlist copy with the first flop that has a reset, on the first chain that holds one, moved onto scan_mode.
 # enabled: a netlist copy with the first memory's enable on scan_en.
 python3 - "$netlist" "$chains" "$build" "$root/tests/scan" <<'EOF'
 import re
@@ -74,13 +74,22 @@ second_input = connection(text, scan_flop, second, "SCD")
 write_netlist(f"{build}/swapped_netlist.v", text,
               [(first_input, second_input[2]), (second_input, first_input[2])])
 
+# Chains are cut by location, so the first chain that holds a flop with a reset is taken.
 tied = scan_chains.tied_high(scan_chains.read_netlist(netlist_path))
-for name in chains[0][5:]:
-    reset = connection(text, scan_flop, name.replace("\\", ""), "RESET_B")
-    if scan_chains.net_name(reset[2]) not in tied:
+reset = None
+for index in sorted(chains):
+    chain = chains[index]
+    for name in chain[5:]:
+        candidate = connection(text, scan_flop, name.replace("\\", ""), "RESET_B")
+        if scan_chains.net_name(candidate[2]) not in tied:
+            reset = candidate
+            break
+    if reset is not None:
         break
-else:
-    sys.exit("no flop on chain 0 has a reset")
+if reset is None:
+    sys.exit("no flop on any chain has a reset")
+with open(f"{build}/unreset_chain.txt", "w") as chosen:
+    chosen.write(f"{index}\n")
 write_netlist(f"{build}/unreset_netlist.v", text, [(reset, "scan_mode")])
 
 memory = re.search(r"RM_IHPSG13_\S+\s+(\\?\S+)\s*\(", text).group(1).lstrip("\\")
@@ -108,7 +117,7 @@ expect_failure() {
 expect_failure moved "scan_out\[3\] is" "$netlist" "$build/moved_chains.txt"
 expect_failure reordered "chain 5 flop" "$netlist" "$build/reordered_chains.txt"
 expect_failure swapped "scan_out\[2\] is" "$build/swapped_netlist.v" "$chains"
-expect_failure unreset "reset pins low: chain 0" "$build/unreset_netlist.v" "$chains"
+expect_failure unreset "reset pins low: chain $(cat "$build/unreset_chain.txt")" "$build/unreset_netlist.v" "$chains"
 expect_failure enabled "memory enables" "$build/enabled_netlist.v" "$chains"
 
 if [ "$failures" -ne 0 ]; then

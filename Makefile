@@ -1,0 +1,167 @@
+TOP        := karnali_bdm
+BUILD      := build
+N_BINS     := 6
+# Units kept apart in synthesis for their cell counts and placement guides. The register port is
+# flattened into the top because its crossing constraints name its inner registers, which must
+# carry the same names in synthesis and in the flat layout.
+UNITS      := sample_input correlator_bank peak_search sync_correlator ls_estimator tracking_loops \
+              burst_buffer trellis_detector llr_output slot_control
+RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SIGNOFF_SDC_DIR := /opt/signoff
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR      := $(BUILD)/flow
+FLOW_RESULTS  := $(FLOW_DIR)/results
+FLOW_REPORTS  := $(FLOW_DIR)/reports
+FLOW_LOGS     := $(FLOW_DIR)/logs
+FLOW_ENV      :=
+STAMPS        := $(BUILD)/stamps
+FLOW_SETTINGS := flow/settings.tcl
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+        gated-flops unit function ci check-tools versions clean FORCE
+all: place
+
+# INPUT STAMPS
+# Each stage reruns when the content of its inputs changes, not their dates: the stamp holds their
+# sha256 sums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "inputs of $(1) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS))
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) flow/$(TOP).pins,$(FLOW_ENV))
+$(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
+	$(call stamp,scan,$(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS),)
+$(STAMPS)/pdn.sha: $(FLOW_RESULTS)/2_scan_swap.odb FORCE
+	$(call stamp,pdn,$(FLOW_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS),)
+$(STAMPS)/place.sha: $(FLOW_RESULTS)/3_pdn.odb FORCE
+	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	$(call run_synthesis,$(SYNTH_DIR),$(N_BINS))
+	python3 tools/unit_counts.py $(SYNTH_DIR)/synth_hierarchy.rpt > $(SYNTH_DIR)/unit_counts.rpt
+
+synth: $(SYNTH_NETLIST)
+
+unit-counts: $(SYNTH_NETLIST)
+	cat $(SYNTH_DIR)/unit_counts.rpt
+
+# The bin count is the one whose cell count, by a line through two syntheses, comes nearest the
+# planned size.
+bins:
+	$(call run_synthesis,$(BUILD)/synth_bins/6,6)
+	$(call run_synthesis,$(BUILD)/synth_bins/12,12)
+	python3 tools/choose_bins.py $(BUILD)/synth_bins/6/synth_hierarchy.rpt $(BUILD)/synth_bins/12/synth_hierarchy.rpt \
+	    | tee $(BUILD)/synth_bins/choice.rpt
+
+# LAYOUT
+$(FLOW_RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_layout,floorplan)
+$(FLOW_RESULTS)/2_scan_swap.odb: $(STAMPS)/scan.sha
+	$(call run_layout,scan_swap)
+$(FLOW_RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_layout,pdn)
+
+# A constraint that matches nothing is only a warning to the timer, so the log is read up to the
+# point where the constraints are in.
+$(FLOW_RESULTS)/4_place.odb: $(STAMPS)/place.sha
+	$(call run_layout,place)
+	awk '/place: constraints read/ { exit } /WARNING STA-/ { print; bad = 1 } END { exit bad }' $(FLOW_LOGS)/place.log
+
+floorplan: $(FLOW_RESULTS)/1_floorplan.odb
+scan: $(FLOW_RESULTS)/2_scan_swap.odb
+pdn: $(FLOW_RESULTS)/3_pdn.odb
+place: $(FLOW_RESULTS)/4_place.odb
+
+# BACK END
+include flow/backend.mk
+
+picture: $(FLOW_RESULTS)/4_place.odb
+	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) \
+	    PICTURE_DEF=$(FLOW_RESULTS)/4_place.def PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(FLOW_REPORTS)/place.png \
+	    openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# CHECKS
+equiv: $(FLOW_RESULTS)/4_place.odb
+	$(call run_equivalence,$(FLOW_RESULTS)/4_place.v)
+
+early: $(FLOW_RESULTS)/4_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_RESULTS)/4_place.def -j 4 --out $(BUILD)/signoff/early
+
+check-floorplan: $(FLOW_RESULTS)/4_place.odb
+	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --settings $(FLOW_SETTINGS) --pins flow/$(TOP).pins
+	bash scripts/test_check_floorplan.sh $(FLOW_RESULTS)
+
+# The chain file is written by the stitching step beside the placed netlist.
+scan-test: $(FLOW_RESULTS)/4_place.odb
+	BUILD_DIR=$(abspath $(BUILD))/scan sh tests/scan/run.sh $(FLOW_RESULTS)/4_place.v $(FLOW_RESULTS)/scan_chains.txt
+	BUILD_DIR=$(abspath $(BUILD))/scan_bad sh tests/scan/test_bad_chain.sh $(FLOW_RESULTS)/4_place.v $(FLOW_RESULTS)/scan_chains.txt
+
+fourstate: $(SYNTH_NETLIST)
+	BUILD_DIR=$(abspath $(BUILD))/fourstate sh tests/fourstate/run.sh rtl
+	BUILD_DIR=$(abspath $(BUILD))/fourstate sh tests/fourstate/run.sh netlist $(SYNTH_NETLIST)
+	BUILD_DIR=$(abspath $(BUILD))/fourstate_bad sh tests/fourstate/test_bad_reset.sh
+
+gated-flops: $(FLOW_RESULTS)/4_place.odb
+	python3 scripts/gated_flops.py $(FLOW_RESULTS)/4_place.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+	BUILD_DIR=$(abspath $(BUILD))/gated_flops_test sh scripts/test_gated_flops.sh
+
+# Every unit bench runs, and the target fails if any of them fails.
+unit:
+	@mkdir -p $(BUILD)/unit
+	@failed=0; for bench in tests/unit/*/run.sh; do \
+	    name=$$(basename $$(dirname $$bench)); \
+	    if BUILD_DIR=$(abspath $(BUILD))/unit/$$name sh $$bench > $(BUILD)/unit/$$name.log 2>&1; then echo "unit $$name passed"; \
+	    else tail -20 $(BUILD)/unit/$$name.log; echo "unit $$name failed, see $(BUILD)/unit/$$name.log"; failed=1; fi; \
+	done; \
+	for folder in tests/unit/*/; do [ -f $$folder/run.sh ] || echo "unit $$(basename $$folder) has no run.sh"; done; \
+	exit $$failed
+
+# POWER
+POWER_DIR     := $(BUILD)/power
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+include tools/power.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one run shows all that fails.
+CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,goals -j 8 --out $(BUILD)/signoff/function
+
+ci:
+	@failed=; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed: $(CI_STEPS)"
+
+check-tools:
+	$(tool_check)
+
+versions:
+	$(tool_versions)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/synth_bins $(BUILD)/scan $(BUILD)/scan_bad \
+	    $(BUILD)/fourstate $(BUILD)/fourstate_bad $(BUILD)/gated_flops_test $(BUILD)/unit $(POWER_DIR)

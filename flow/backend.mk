@@ -1,0 +1,53 @@
+include tools/backend_tools.mk
+
+.PHONY: cts route finish gds clock-report backend
+
+KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+             $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+LAYOUT_LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
+
+# INPUT STAMPS
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/4_place.odb FORCE
+	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+$(STAMPS)/route.sha: $(FLOW_RESULTS)/5_cts.odb FORCE
+	$(call stamp,route,$(FLOW_RESULTS)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+$(STAMPS)/finish.sha: $(FLOW_RESULTS)/6_route.odb FORCE
+	$(call stamp,finish,$(FLOW_RESULTS)/6_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+$(STAMPS)/gds.sha: $(FLOW_RESULTS)/7_final.odb FORCE
+	$(call stamp,gds,$(FLOW_RESULTS)/7_final.def flow/gds.py $(KIT_GDS) $(LAYOUT_LEFS) $(GDS_MAP),)
+
+# CLOCK TREE, ROUTING AND FINISH
+$(FLOW_RESULTS)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call run_layout,cts)
+$(FLOW_RESULTS)/6_route.odb: $(STAMPS)/route.sha
+	$(call run_layout,route)
+$(FLOW_RESULTS)/7_final.odb: $(STAMPS)/finish.sha
+	$(call run_layout,finish)
+
+# The merge reads the final DEF with absolute LEF paths, so vias do not depend on the DEF's folder.
+$(FLOW_RESULTS)/7_final.gds: $(STAMPS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_RESULTS)/7_final.def --map $(GDS_MAP) --top $(TOP) \
+	    $(foreach lef,$(LAYOUT_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(KIT_GDS),--cells $(gds)) \
+	    --out $@ > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+cts: $(FLOW_RESULTS)/5_cts.odb
+route: $(FLOW_RESULTS)/6_route.odb
+finish: $(FLOW_RESULTS)/7_final.odb
+gds: $(FLOW_RESULTS)/7_final.gds
+backend: gds clock-report
+
+# CLOCK REPORT
+# Skew and insertion delay of each clock in each mode, on the tree stage and on the final database.
+CLOCK_REPORT_STAGES := 5_cts 7_final
+clock-report: $(FLOW_RESULTS)/5_cts.odb $(FLOW_RESULTS)/7_final.odb
+	$(foreach stage,$(CLOCK_REPORT_STAGES),$(foreach mode,func shift,\
+	$(call run_layout_script,scripts/clock_report.tcl,clock_report_$(stage)_$(mode),\
+	    CLOCK_REPORT_DB=$(FLOW_RESULTS)/$(stage).odb CLOCK_REPORT_MODE=$(mode) \
+	    CLOCK_REPORT_SDC=constraints/$(mode).sdc \
+	    CLOCK_REPORT_PARASITICS=$(if $(filter 5_cts,$(stage)),placement,extracted) \
+	    CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_$(stage)_$(mode).rpt)
+	))

@@ -1,0 +1,60 @@
+source flow/settings.tcl
+
+read_layouts
+read_libraries
+read_db $results_dir/6_route.odb
+set ::clock_tree_built 1
+foreach sdc $sdc_files { read_sdc $sdc }
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected > 0} { error "finish: $unconnected supply pins are on no net" }
+
+# FINAL DATABASE
+save_stage 7_final
+write_verilog $results_dir/7_final.v
+write_verilog -include_pwr_gnd $results_dir/7_final_power.v
+
+# REPORTS
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { incr fillers }
+}
+detailed_route -check_only -output_drc $reports_dir/final_drc.rpt -verbose 0
+set drc_markers [detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $reports_dir/final_antenna.rpt]
+extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set report [open $reports_dir/final.rpt w]
+foreach corner {slow fast} {
+    puts $report "${corner}_setup_wns_ns [format %.3f [worst_slack -max -corner $corner]]"
+    puts $report "${corner}_setup_tns_ns [format %.3f [total_negative_slack -max -corner $corner]]"
+    puts $report "${corner}_hold_wns_ns [format %.3f [worst_slack -min -corner $corner]]"
+    puts $report "${corner}_hold_tns_ns [format %.3f [total_negative_slack -min -corner $corner]]"
+}
+puts $report "fill_cells $fillers"
+puts $report "router_markers $drc_markers"
+puts $report "antenna_nets $antenna_nets"
+close $report
+report_design_area > $reports_dir/final_area.rpt

@@ -1,0 +1,309 @@
+source flow/settings.tcl
+
+read_layouts
+read_libraries
+read_verilog $netlist_file
+link_design $design_top
+
+set block [ord::get_db_block]
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# AREA AFTER THE SCAN SWAP
+# The swap to scan flops comes after this stage, so each flop is counted at the scan cell's area.
+set scan_master [[ord::get_db] findMaster $scan_cell]
+set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $scan_flop_masters} {
+        set cell_area [expr {$cell_area + $scan_area}]
+        incr flop_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# DIE AND CORE
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set core_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [snap [expr {sqrt($core_area_target * $core_aspect)}] $site_width]
+set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin_x}]
+set die_y1 [expr {$core_y1 + $core_margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+source $platform_dir/make_tracks.tcl
+
+# MACROS
+# Each macro is found by its master and its wrapper's path, so a renamed wrapper stops the flow here.
+proc find_macro {master_name path} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        if {[string match "*${path}?*" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master_name under $path, expected one"
+    }
+    return [lindex $found 0]
+}
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {abs([microns [$box xMin]] - $x) > 0.001 || abs([microns [$box yMin]] - $y) > 0.001} {
+        error "floorplan: [$inst getName] landed at [microns [$box xMin]] [microns [$box yMin]], not $x $y"
+    }
+}
+
+set burst_width [microns [[[ord::get_db] findMaster $burst_macro] getWidth]]
+set burst_height [microns [[[ord::get_db] findMaster $burst_macro] getHeight]]
+set metric_width [microns [[[ord::get_db] findMaster $metric_macro] getWidth]]
+set metric_height [microns [[[ord::get_db] findMaster $metric_macro] getHeight]]
+
+# Burst buffer column on the west edge: each bank is a facing pair around its channel.
+set bb0_y [expr {$core_y1 - $burst_height}]
+set bb1_y [expr {$bb0_y - $macro_channel - $burst_height}]
+set bb2_y [expr {$bb1_y - $bank_gap - $burst_height}]
+set bb3_y [expr {$bb2_y - $macro_channel - $burst_height}]
+set burst_east [expr {$core_x0 + $burst_width}]
+if {$bb3_y < $core_y0} { error "floorplan: the burst buffer column does not fit in a core $core_height um tall" }
+foreach {path y orientation} [list u_bb0 $bb0_y R0 u_bb1 $bb1_y MX u_bb2 $bb2_y R0 u_bb3 $bb3_y MX] {
+    set inst [find_macro $burst_macro u_burst_buffer?$path]
+    put_macro $inst $core_x0 $y $orientation
+}
+
+# Metric buffer in the north-east corner, all R0 with a channel under each.
+set metric_x [expr {$core_x1 - $metric_width}]
+set y $core_y1
+foreach path {u_mb0 u_mb1 u_mb2} {
+    set y [expr {$y - $metric_height}]
+    set inst [find_macro $metric_macro u_trellis_detector?$path]
+    put_macro $inst $metric_x $y R0
+    set y [expr {$y - $macro_channel}]
+}
+set metric_bottom $y
+if {$metric_x - $macro_halo < $burst_east + $macro_halo} { error "floorplan: the macro groups overlap" }
+
+# KEEP-OUTS
+proc hard_blockage {x0 y0 x1 y1} {
+    odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+}
+
+# Halos go only on edges without pins; the pin edges face their channels.
+foreach y [list $bb0_y $bb1_y $bb2_y $bb3_y] {
+    hard_blockage $burst_east $y [expr {$burst_east + $macro_halo}] [expr {$y + $burst_height}]
+}
+hard_blockage $core_x0 [expr {$bb2_y + $burst_height}] [expr {$burst_east + $macro_halo}] $bb1_y
+hard_blockage $core_x0 [expr {max($core_y0, $bb3_y - $macro_halo)}] [expr {$burst_east + $macro_halo}] $bb3_y
+set y $core_y1
+foreach path {u_mb0 u_mb1 u_mb2} {
+    set y [expr {$y - $metric_height}]
+    hard_blockage [expr {$metric_x - $macro_halo}] $y $metric_x [expr {$y + $metric_height}]
+    if {$path ne "u_mb0"} {
+        hard_blockage $metric_x [expr {$y + $metric_height}] $core_x1 [expr {$y + $metric_height + $macro_halo}]
+    }
+    set y [expr {$y - $macro_channel}]
+}
+
+proc unit_area {members} {
+    global scan_area scan_flop_masters
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        if {[$master getName] in $scan_flop_masters} {
+            set area [expr {$area + $scan_area}]
+        } else {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+# CHANNEL REGIONS
+# Each wrapper's cells get a band along their macro's pins; the mouth and the rest of the channel are
+# soft blockages so that other logic stays out of the channel.
+proc wrapper_insts {path} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match "*${path}?*" [$inst getName]]} { lappend members $inst }
+    }
+    return $members
+}
+
+proc make_region {name members boxes} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    return [llength $members]
+}
+
+# A band holds its wrapper's cells at the wrapper density, in whole rows plus two, because the
+# macro edges do not lie on the row grid. A facing pair shares its channel, so a band takes at
+# most half of it.
+proc band_height {members width} {
+    global row_height wrapper_density macro_channel
+    set area [unit_area $members]
+    set rows [expr {int(ceil($area / $wrapper_density / $width / $row_height)) + 2}]
+    set height [expr {min($rows * $row_height, $macro_channel / 2.0)}]
+    if {$area > 0.8 * $width * ($height - 2 * $row_height)} { error "floorplan: $area um2 of wrapper cells do not fit a band of $height um" }
+    return $height
+}
+
+set band_east [expr {$burst_east - $channel_mouth}]
+set band_width [expr {$band_east - $core_x0}]
+foreach {upper_path upper lower_path lower} [list u_bb0 $bb0_y u_bb1 [expr {$bb1_y + $burst_height}] \
+        u_bb2 $bb2_y u_bb3 [expr {$bb3_y + $burst_height}]] {
+    set upper_members [wrapper_insts u_burst_buffer?$upper_path]
+    set lower_members [wrapper_insts u_burst_buffer?$lower_path]
+    set upper_band [band_height $upper_members $band_width]
+    set lower_band [band_height $lower_members $band_width]
+    soft_blockage $band_east $lower [expr {$burst_east + $macro_halo}] $upper
+    if {$upper - $upper_band > $lower + $lower_band} {
+        soft_blockage $core_x0 [expr {$lower + $lower_band}] $band_east [expr {$upper - $upper_band}]
+    }
+    make_region channel_$upper_path $upper_members [list [list $core_x0 [expr {$upper - $upper_band}] $band_east $upper]]
+    make_region channel_$lower_path $lower_members [list [list $core_x0 $lower $band_east [expr {$lower + $lower_band}]]]
+    puts "floorplan: channel_$upper_path [llength $upper_members] cells in $upper_band um, channel_$lower_path [llength $lower_members] cells in $lower_band um"
+}
+set band_west [expr {$metric_x + $channel_mouth}]
+set band_width [expr {$core_x1 - $band_west}]
+set y $core_y1
+foreach path {u_mb0 u_mb1 u_mb2} {
+    set y [expr {$y - $metric_height}]
+    set channel_low [expr {$y - $macro_channel}]
+    set members [wrapper_insts u_trellis_detector?$path]
+    set band [band_height $members $band_width]
+    soft_blockage [expr {$metric_x - $macro_halo}] $channel_low $band_west $y
+    soft_blockage $band_west $channel_low $core_x1 [expr {$y - $band}]
+    make_region channel_$path $members [list [list $band_west [expr {$y - $band}] $core_x1 $y]]
+    puts "floorplan: channel_$path [llength $members] cells in $band um"
+    set y $channel_low
+}
+
+# PINS
+# South: samples just east of the burst buffer column, LLR lanes in the east part. North: the window
+# between the two macro groups.
+set pin_groups {}
+set pin_file [open $pin_order_file]
+while {[gets $pin_file line] >= 0} {
+    if {[llength $line] != 3} continue
+    lassign $line edge group name
+    dict lappend pin_groups "$edge $group" $name
+}
+close $pin_file
+
+proc place_group {edge names x0 x1 pitch_max} {
+    global core_y0 core_y1 die_y1 pin_layer
+    set count [llength $names]
+    set pitch [expr {min($pitch_max, ($x1 - $x0) / ($count + 1))}]
+    set start [expr {($x0 + $x1) / 2.0 - $pitch * ($count - 1) / 2.0}]
+    set y [expr {$edge eq "south" ? 0.0 : $die_y1}]
+    set index 0
+    foreach name $names {
+        if {[[ord::get_db_block] findBTerm $name] eq "NULL"} { error "floorplan: pin $name of $::pin_order_file is not a port" }
+        set x [expr {$start + $index * $pitch}]
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+
+set logic_west [expr {$burst_east + $macro_halo}]
+set sample_names [dict get $pin_groups "south sample"]
+set sample_x0 [expr {$logic_west + $pin_window_margin}]
+set sample_x1 [expr {$sample_x0 + ([llength $sample_names] + 1) * $pin_pitch_max}]
+place_group south $sample_names $sample_x0 $sample_x1 $pin_pitch_max
+set llr_names [dict get $pin_groups "south llr"]
+set llr_x1 [expr {$core_x1 - $pin_window_margin}]
+set llr_x0 [expr {$llr_x1 - ([llength $llr_names] + 1) * $pin_pitch_max}]
+place_group south $llr_names $llr_x0 $llr_x1 $pin_pitch_max
+place_group north [dict get $pin_groups "north control"] \
+    [expr {$logic_west + $pin_window_margin}] [expr {$metric_x - $macro_halo - $pin_window_margin}] $pin_pitch_max
+
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "floorplan: port [$bterm getName] has no place in $pin_order_file" }
+    incr placed_pins
+}
+
+# UNIT GUIDES
+# Guides are regions, not fences: each unit's cells stay inside its box. The placer keeps other cells
+# out of a region too, so each box is sized to its unit at the guide density and no larger.
+proc unit_insts {prefix} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match "${prefix}?*" [$inst getName]]} { lappend members $inst }
+    }
+    return $members
+}
+
+proc guide_box {members x0 x1 y_edge direction} {
+    global guide_density
+    set height [expr {[unit_area $members] / $guide_density / ($x1 - $x0)}]
+    if {$direction eq "up"} { return [list $x0 $y_edge $x1 [expr {$y_edge + $height}]] }
+    return [list $x0 [expr {$y_edge - $height}] $x1 $y_edge]
+}
+
+# The bank sits above the sample pins, set back from the south edge, across the middle of the die.
+set bank_members [unit_insts u_correlator_bank]
+set bank_box [guide_box $bank_members $logic_west [expr {$metric_x - $macro_halo}] [expr {$core_y0 + $bank_setback}] up]
+make_region guide_correlator_bank $bank_members [list $bank_box]
+
+# The detector takes the east half under the metric buffer channels, the LLR output the south-east corner.
+set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
+set detector_members [unit_insts u_trellis_detector]
+set detector_box [guide_box $detector_members $core_middle $core_x1 $metric_bottom down]
+make_region guide_trellis_detector $detector_members [list $detector_box]
+
+set output_members [unit_insts u_llr_output]
+set output_box [guide_box $output_members [expr {$llr_x0 - $pin_window_margin}] $core_x1 $core_y0 up]
+make_region guide_llr_output $output_members [list $output_box]
+if {[lindex $output_box 3] > [lindex $detector_box 1] || [lindex $bank_box 3] > $bb3_y + $burst_height} {
+    error "floorplan: the unit guides overlap"
+}
+
+# ROWS
+cut_rows
+
+# REPORT
+set core_box [$block getCoreArea]
+set core_um2 [expr {[microns [$core_box dx]] * [microns [$core_box dy]]}]
+set report [open $reports_dir/floorplan.rpt w]
+puts $report "core_width_um [microns [$core_box dx]]"
+puts $report "core_height_um [microns [$core_box dy]]"
+puts $report "scan_flops $flop_count"
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]"
+puts $report "placed_pins $placed_pins"
+close $report
+
+save_stage 1_floorplan

@@ -1,0 +1,193 @@
+source flow/settings.tcl
+
+read_layouts
+read_libraries
+read_db $results_dir/3_pdn.odb
+foreach sdc $sdc_files { read_sdc $sdc }
+puts "place: constraints read"
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# CONSTRAINT CHECK
+# Any unclocked register, unconstrained endpoint or loop stops the flow here. Inputs without a delay
+# are left to the sign-off's own port check, since the resets are bounded by set_max_delay alone.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    -no_output_delay > $reports_dir/check_setup.rpt
+set report [open $reports_dir/check_setup.rpt]
+set setup_report [read $report]
+close $report
+if {[regexp {Warning} $setup_report]} { error "place: check_setup is not clean, see $reports_dir/check_setup.rpt" }
+
+# MACRO CHECK
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { error "place: macro [$inst getName] is not fixed" }
+    if {[$inst getOrient] ni {R0 MX}} { error "place: macro [$inst getName] is turned to [$inst getOrient]" }
+    incr macros
+}
+
+# FIRST GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+save_stage 4_1_global_place
+
+# SCAN STITCHING
+# Chains are cut from the placed flops: clk_core flops in vertical stripes of equal count, down the
+# west half of each stripe and back up the east half, so each chain starts and ends near the north pins.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "place: the clock of [$inst getName] has no driver" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { error "place: the clock of [$inst getName] passes [[$driver getMaster] getName]" }
+        set net [$input getNet]
+    }
+    error "place: the clock of [$inst getName] is too deep to trace"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+}
+
+set core_flops {}
+set cfg_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_cell_sizes} continue
+    switch [clock_source $inst] {
+        clk_core { lappend core_flops [centre $inst] }
+        clk_cfg { lappend cfg_flops [centre $inst] }
+        default { error "place: [$inst getName] is clocked from [clock_source $inst]" }
+    }
+}
+
+proc serpentine {flops} {
+    set by_x [lsort -integer -index 0 $flops]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 1 [lrange $by_x $half end]]
+    lmap entry [concat $west $east] { lindex $entry 2 }
+}
+
+set chains {}
+set by_x [lsort -integer -index 0 $core_flops]
+set total [llength $by_x]
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+    set first [expr {$total * $chain / $scan_core_chains}]
+    set last [expr {$total * ($chain + 1) / $scan_core_chains - 1}]
+    lappend chains $chain [serpentine [lrange $by_x $first $last]]
+}
+lappend chains $scan_cfg_chain [serpentine $cfg_flops]
+
+# A chain must not end on a synchronizer's first stage, so such a flop moves off the end.
+proc settle_end {flops} {
+    global sync_first_stage_match
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $sync_first_stage_match [[lindex $flops $index] getName]]} break
+    }
+    if {$index < 0} { error "place: a chain holds only synchronizer first stages" }
+    set tail [lindex $flops $index]
+    concat [lreplace $flops $index $index] [list $tail]
+}
+
+set chain_report [open $reports_dir/scan_chains.rpt w]
+set chain_file [open $results_dir/scan_chains.txt w]
+foreach {chain flops} $chains {
+    set flops [settle_end $flops]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $net
+    }
+    foreach flop $flops {
+        set shift_in [$flop findITerm SCD]
+        $shift_in disconnect
+        $shift_in connect $net
+        set net [[$flop findITerm Q] getNet]
+    }
+
+    # The RTL ties the scan outputs low; that driver goes.
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set inputs {}
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+                }
+                odb::dbInst_destroy $driver
+                foreach input $inputs {
+                    if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+                        set tie [[lindex [$input getITerms] 0] getInst]
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $input
+                    }
+                }
+            }
+        }
+        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $scan_out connect $net
+    puts $chain_report "chain $chain length [llength $flops] clock [clock_source [lindex $flops 0]] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+
+    # Chain file for the scan shift test, names as the Verilog netlist writes them
+    set names [lmap flop $flops { string map {\\ {}} [$flop getName] }]
+    puts $chain_file "$chain [clock_source [lindex $flops 0]] scan_in\[$chain\] scan_out\[$chain\] [llength $flops] [join $names]"
+}
+close $chain_report
+close $chain_file
+save_stage 4_2_scan_stitch
+
+# PORT BUFFERS AND DESIGN REPAIR
+# Repairs leave constant nets alone, so scan_en and scan_mode are freed here to get their buffer
+# trees and the shift paths their repairs; they are held again for the reports.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+global_placement -timing_driven -incremental -density $place_density
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports -max_utilization $repair_max_util
+save_stage 4_3_repair_design
+
+# TIMING REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $repair_max_util
+save_stage 4_4_repair_timing
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+save_stage 4_place
+write_verilog $results_dir/4_place.v
+
+# REPORTS
+# The slow corner carries the slow libraries and the fast corner the fast ones.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+set report [open $reports_dir/place_timing.rpt w]
+foreach corner {slow fast} {
+    puts $report "${corner}_setup_wns_ns [format %.3f [worst_slack -max -corner $corner]]"
+    puts $report "${corner}_hold_wns_ns [format %.3f [worst_slack -min -corner $corner]]"
+}
+puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
+puts $report "hold_tns_ns [format %.3f [total_negative_slack -min]]"
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports_dir/place_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports_dir/place_hold_paths.rpt
+report_design_area > $reports_dir/place_area.rpt
+puts "place: $macros macros fixed, [llength $core_flops] clk_core and [llength $cfg_flops] clk_cfg flops in [expr {[llength $chains] / 2}] chains"

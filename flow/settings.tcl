@@ -1,0 +1,99 @@
+# DESIGN
+set design_top     karnali_bdm
+set results_dir    $::env(FLOW_RESULTS)
+set reports_dir    $::env(FLOW_REPORTS)
+set netlist_file   $::env(FLOW_NETLIST)
+set sdc_files      [list constraints/func.sdc]
+set pin_order_file flow/karnali_bdm.pins
+
+# PLATFORM
+set kit_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The platform's technology and cell views are the ones the sign-off reads; the 512x32 SRAM comes
+# from the kit because the platform has none.
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
+set burst_macro    RM_IHPSG13_1P_512x32_c2_bm_bist
+set metric_macro   RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs     [list $kit_dir/sg13g2_sram/lef/$burst_macro.lef $platform_dir/lef/$metric_macro.lef]
+set slow_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${burst_macro}_slow_1p08V_125C.lib \
+    $platform_dir/lib/${metric_macro}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/${burst_macro}_fast_1p32V_m55C.lib \
+    $platform_dir/lib/${metric_macro}_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# FLOORPLAN
+# Utilization counts cells after the scan swap plus macros over the core.
+set core_utilization  0.53
+if {[info exists ::env(FLOW_UTILIZATION)]} {
+    set core_utilization $::env(FLOW_UTILIZATION)
+}
+set core_aspect       1.6
+set site_name         CoreSite
+set core_margin_x     10.08
+set core_margin_y     11.34
+set macro_channel     60.0
+set macro_halo        20.0
+set bank_gap          20.0
+set channel_mouth     40.0
+set wrapper_density   0.6
+set pin_layer         Metal2
+set pin_pitch_max     8.4
+set pin_window_margin 30.0
+set bank_setback      60.0
+set guide_density     0.6
+
+# SCAN
+set scan_cell              sg13g2_sdfrbpq_1
+# Timing-driven placement may upsize a scan flop, so the chains take every size.
+set scan_cell_sizes        {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set scan_flop_masters      {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+set clock_gate_master      sg13g2_slgcp_1
+set scan_core_chains       7
+set scan_cfg_chain         7
+set sync_first_stage_match {*stage_first*}
+
+# POWER GRID
+set rail_width        0.44
+set top1_width        2.2
+set top1_pitch        75.6
+set top1_offset       13.6
+set top2_width        2.2
+set top2_pitch        75.6
+set top2_offset       13.6
+set macro_strap_width 4.0
+set macro_strap_gap   4.0
+
+# ROUTING
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set place_density     0.60
+set repair_max_util   85
+set hold_margin       0.1
+
+proc read_libraries {} {
+    global tech_lef cell_lef macro_lefs slow_libs fast_libs
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
+
+proc read_layouts {} {
+    global tech_lef cell_lef macro_lefs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+}
+
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+}

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Feeds the floorplan check layouts with one fault each; every one must fail, with the fault named.
+set -u
+results=$1
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+expect_failure() {
+    local name=$1 message=$2 def=$3
+    if python3 scripts/check_floorplan.py --results "$results" --settings flow/settings.tcl \
+            --pins flow/karnali_bdm.pins --placed-def "$def" > "$work/$name.log" 2>&1; then
+        echo "FAIL $name: the check passed a faulty layout"
+        failed=$((failed + 1))
+    elif ! grep -q -- "$message" "$work/$name.log"; then
+        echo "FAIL $name: the check failed without naming the fault ($message)"
+        tail -5 "$work/$name.log"
+        failed=$((failed + 1))
+    else
+        echo "PASS $name"
+        passed=$((passed + 1))
+    fi
+}
+
+# PIN MOVED
+# smp_i[0] goes to the east end of the sample group, out of the pin order.
+python3 - "$results/4_place.def" "$work/pin_moved.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+x = int(re.search(r"- smp_q\\?\[11\\?\] \+ NET.*?(?:PLACED|FIXED) \( (\d+) ", text, re.S).group(1))
+text, count = re.subn(r"(- smp_i\\?\[0\\?\] \+ NET.*?(?:PLACED|FIXED) \( )(\d+)", lambda m: m.group(1) + str(x + 1000), text, count=1, flags=re.S)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure pin_moved "against the pin order" "$work/pin_moved.def"
+
+# PIN ON THE EAST EDGE
+python3 - "$results/4_place.def" "$work/pin_east.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+die = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text)
+text, count = re.subn(r"(- cfg_req \+ NET.*?(?:PLACED|FIXED) \( )(\d+) (\d+)", lambda m: f"{m.group(1)}{die.group(1)} {int(die.group(2)) // 2}", text, count=1, flags=re.S)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure pin_east "cfg_req is not on the north edge" "$work/pin_east.def"
+
+# MACRO TURNED
+python3 - "$results/4_place.def" "$work/macro_turned.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(u_trellis_detector\.u_mb1\.\S+ RM_IHPSG13_1P_64x64_c2_bm_bist .*?\) )N ;", r"\1E ;", text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure macro_turned "turned by 90 degrees" "$work/macro_turned.def"
+
+# CHAIN BROKEN
+# Chain 3 loses its scan output.
+python3 - "$results/4_place.def" "$work/chain_broken.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"\( PIN scan_out\\?\[3\\?\] \)", "", text)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure chain_broken "chain 3" "$work/chain_broken.def"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,99 @@
+include = "signoff/karnali_bdm.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Ports that the limits leave open in a mode keep the budgets of their neighbours there.
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "slot_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[files]
+synth = "build/synth/karnali_bdm.v"
+def = "build/flow/results/7_final.def"
+gds = "build/flow/results/7_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_out", "u_register_port.acknowledge_core"]
+reason = "register port request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_write", "u_register_port.hold_address", "u_register_port.hold_data", "u_register_port.core_read_data"]
+reason = "held address, write data, write enable and read data, loaded only when an access starts and sampled after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in scan the reset pins drive the flops directly, past the synchronizers, under the tester's control"
