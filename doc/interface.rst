@@ -298,12 +298,12 @@ Addresses are word addresses on cfg_addr. Unlisted bits and unlisted addresses r
    * - 0x05
      - PEAK_THRESHOLD
      - RW
-     - 0x40
+     - 44
      - [7:0] peak detection threshold (see the peak search section)
    * - 0x06
      - SYNC_THRESHOLD
      - RW
-     - 0x40
+     - 36
      - [7:0] sync word acceptance threshold (see the sync correlator section)
    * - 0x07
      - LLR_SCALE
@@ -313,7 +313,7 @@ Addresses are word addresses on cfg_addr. Unlisted bits and unlisted addresses r
    * - 0x08
      - LOOP_GAINS
      - RW
-     - 0x000
+     - 0x6FC
      - [3:0] carrier proportional shift, [7:4] carrier integral shift,
        [11:8] timing shift (see the tracking section)
    * - 0x10

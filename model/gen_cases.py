@@ -203,12 +203,14 @@ def es_n0_list(case, count):
 
 
 def case_workload(n_bins):
+    # Each preamble starts at the window's first sample, the minimum lead of four samples after its
+    # strobe, and the first burst follows idle with no earlier strobe
     case = Case("workload", 101, 3, n_bins)
-    common_setup(case)
-    offset = 16
+    offset = 4
+    common_setup(case, offset=offset)
     for slot in range(3):
         case.strobe(slot)
-        case.burst(slot, offset + 8, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
+        case.burst(slot, offset, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
                    tau=float(case.rng.uniform(0.0, 0.5)))
     case.noise(es_n0_list(case, 5))
     return case

@@ -47,10 +47,10 @@ def register_defaults():
         SEARCH_OFFSET: 16,
         SEARCH_LENGTH: 1024,
         DATA_BEATS: 117,
-        PEAK_THRESHOLD: 0x40,
-        SYNC_THRESHOLD: 0x40,
+        PEAK_THRESHOLD: 44,
+        SYNC_THRESHOLD: 36,
         LLR_SCALE: 16,
-        LOOP_GAINS: 0x000,
+        LOOP_GAINS: 0x6FC,
     }
 
 

@@ -35,10 +35,10 @@ module register_file (
 
     localparam [31:0] IDENTIFIER = 32'h4B42_4431;
 
-    localparam [7:0]  PEAK_THRESHOLD_RESET = 8'h40;
-    localparam [7:0]  SYNC_THRESHOLD_RESET = 8'h40;
+    localparam [7:0]  PEAK_THRESHOLD_RESET = 8'd44;
+    localparam [7:0]  SYNC_THRESHOLD_RESET = 8'd36;
     localparam [7:0]  LLR_SCALE_RESET = 8'd16;
-    localparam [11:0] LOOP_GAINS_RESET = 12'h000;
+    localparam [11:0] LOOP_GAINS_RESET = 12'h6FC;
 
     localparam [5:0] ADDRESS_ID = 6'h00;
     localparam [5:0] ADDRESS_CONTROL = 6'h01;

@@ -291,8 +291,9 @@ module karnali_bdm_tb;
       REG_SEARCH_OFFSET:  return 32'd16;
       REG_SEARCH_LENGTH:  return 32'd1024;
       REG_DATA_BEATS:     return 32'd117;
-      REG_PEAK_THRESHOLD: return 32'h40;
-      REG_SYNC_THRESHOLD: return 32'h40;
+      REG_PEAK_THRESHOLD: return 32'd44;
+      REG_SYNC_THRESHOLD: return 32'd36;
+      REG_LOOP_GAINS:     return 32'h6FC;
       REG_LLR_SCALE:      return 32'd16;
       default:            return 32'd0;
     endcase

@@ -301,7 +301,7 @@ Loop gains
      - 0.055
      - timing shift
 
-The reset value of LOOP_GAINS is 0x6C6. Larger shifts give narrower loops. With
+Larger shifts give narrower loops. The unit study below favours 0x6C6. With
 Kp = 6 and Ki = 12 the carrier loop has a damping of about 0.4 and settles in about
 200 bits. We chose the values from model runs at h = 0.7, 10 dB and error set A (see
 below), five bursts each, counting the largest drift of the bit-start phase from its
@@ -327,6 +327,11 @@ starting grid point in grid steps of 36 degrees:
      - 0.8, 2.9, 0.5, 0.8, 0.7
 
 A drift below one step is the pull-in of the initial phase error of 0.3 rad.
+
+The whole-block cases, with hand-off values from the estimator and the sync
+correlator, gave fewer bit errors with narrower carrier loops. Over the seven cases with bursts in
+the testbench (11,160 data bits at 10 to 15 dB), 0x6C6 gave 82 bit errors and 0x6FC gave 22, so the
+reset value of LOOP_GAINS is 0x6FC (Kp = 12, Ki = 15, Kt = 6).
 
 Measured operating range
 ~~~~~~~~~~~~~~~~~~~~~~~~
