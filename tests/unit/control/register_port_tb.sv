@@ -108,7 +108,7 @@ module register_port_tb;
     localparam int WRITABLE = 8;
     int unsigned writable_address [WRITABLE] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08};
     int unsigned writable_mask [WRITABLE] = '{32'h1, 32'hFFF, 32'hFFF, 32'h7F, 32'hFF, 32'hFF, 32'hFF, 32'hFFF};
-    int unsigned writable_reset [WRITABLE] = '{0, 16, 1024, 117, 32'h40, 32'h40, 16, 0};
+    int unsigned writable_reset [WRITABLE] = '{0, 16, 1024, 117, 44, 36, 16, 32'h6FC};
     int unsigned model [WRITABLE];
 
     int errors = 0;
