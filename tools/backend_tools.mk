@@ -1,5 +1,9 @@
-# Command line of the layout tool for scripts outside the flow's stages, such as reports that read a
-# saved database. The back end's make rules give the paths.
+# Options and command lines of the layout tool for the back end. The back end's make rules give the
+# paths.
+
+# Clock tree options of the layout tool beyond OpenROAD's: a bound on skew, and pin latencies built
+# into the tree as skew (the SRAM clock lead).
+CTS_TOOL_ARGS := -max_skew 0.15 -latency_as_skew
 
 # $(1) script, $(2) log name, $(3) extra environment
 define run_layout_script
