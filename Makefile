@@ -34,7 +34,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function ci check-tools versions clean FORCE
 all: place
 
@@ -99,10 +99,14 @@ place: $(FLOW_RESULTS)/4_place.odb
 # BACK END
 include flow/backend.mk
 
-picture: $(FLOW_RESULTS)/4_place.odb
+# The README's picture, doc/layout.png, is a copy of layout.png drawn here from the final DEF.
+picture: $(FLOW_RESULTS)/4_place.odb $(FLOW_RESULTS)/7_final.odb
 	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) \
 	    PICTURE_DEF=$(FLOW_RESULTS)/4_place.def PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(FLOW_REPORTS)/place.png \
 	    openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) \
+	    PICTURE_DEF=$(FLOW_RESULTS)/7_final.def PICTURE_RESOLUTION=3.5 PICTURE_FILE=$(FLOW_REPORTS)/layout.png \
+	    openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
 
 # CHECKS
 equiv: $(FLOW_RESULTS)/4_place.odb
@@ -144,6 +148,28 @@ unit:
 POWER_DIR     := $(BUILD)/power
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 include tools/power.mk
+
+# SIGN-OFF
+# The whole sign-off runs on the final database, then the project's own checks run on the final
+# netlist: scan shift through every chain, the four-state reset check, the gated-flop share, the
+# equivalence proof of the routed netlist, and the three power figures with the sign-off's parasitics.
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+signoff: gds clock-report
+	-signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1
+	tail -40 $(BUILD)/signoff_run.log
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own: $(FLOW_RESULTS)/7_final.odb
+	@failed=; \
+	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
+	BUILD_DIR=$(abspath $(BUILD))/fourstate_final sh tests/fourstate/run.sh netlist $(FLOW_RESULTS)/7_final.v || failed="$$failed fourstate"; \
+	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) || failed="$$failed gated-flops"; \
+	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(BUILD)/power_final || failed="$$failed power"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+equiv-final: $(FLOW_RESULTS)/7_final.odb
+	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.

@@ -12,7 +12,7 @@ GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 
 # INPUT STAMPS
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/4_place.odb FORCE
-	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(CTS_TOOL_ARGS))
 $(STAMPS)/route.sha: $(FLOW_RESULTS)/5_cts.odb FORCE
 	$(call stamp,route,$(FLOW_RESULTS)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
 $(STAMPS)/finish.sha: $(FLOW_RESULTS)/6_route.odb FORCE
@@ -21,6 +21,7 @@ $(STAMPS)/gds.sha: $(FLOW_RESULTS)/7_final.odb FORCE
 	$(call stamp,gds,$(FLOW_RESULTS)/7_final.def flow/gds.py $(KIT_GDS) $(LAYOUT_LEFS) $(GDS_MAP),)
 
 # CLOCK TREE, ROUTING AND FINISH
+$(FLOW_RESULTS)/5_cts.odb: FLOW_ENV += CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 $(FLOW_RESULTS)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call run_layout,cts)
 $(FLOW_RESULTS)/6_route.odb: $(STAMPS)/route.sha
@@ -42,12 +43,13 @@ backend: gds clock-report
 
 # CLOCK REPORT
 # Skew and insertion delay of each clock in each mode, on the tree stage and on the final database.
-CLOCK_REPORT_STAGES := 5_cts 7_final
+# $(1) stage, $(2) mode, $(3) parasitics (placement or extracted)
+define clock_report
+	$(call run_layout_script,scripts/clock_report.tcl,clock_report_$(1)_$(2),CLOCK_REPORT_DB=$(FLOW_RESULTS)/$(1).odb CLOCK_REPORT_MODE=$(2) CLOCK_REPORT_SDC=constraints/$(2).sdc CLOCK_REPORT_PARASITICS=$(3) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_$(1)_$(2).rpt)
+endef
+
 clock-report: $(FLOW_RESULTS)/5_cts.odb $(FLOW_RESULTS)/7_final.odb
-	$(foreach stage,$(CLOCK_REPORT_STAGES),$(foreach mode,func shift,\
-	$(call run_layout_script,scripts/clock_report.tcl,clock_report_$(stage)_$(mode),\
-	    CLOCK_REPORT_DB=$(FLOW_RESULTS)/$(stage).odb CLOCK_REPORT_MODE=$(mode) \
-	    CLOCK_REPORT_SDC=constraints/$(mode).sdc \
-	    CLOCK_REPORT_PARASITICS=$(if $(filter 5_cts,$(stage)),placement,extracted) \
-	    CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_$(stage)_$(mode).rpt)
-	))
+	$(call clock_report,5_cts,func,placement)
+	$(call clock_report,5_cts,shift,placement)
+	$(call clock_report,7_final,func,extracted)
+	$(call clock_report,7_final,shift,extracted)

@@ -42,8 +42,6 @@ set fillers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { incr fillers }
 }
-detailed_route -check_only -output_drc $reports_dir/final_drc.rpt -verbose 0
-set drc_markers [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $reports_dir/final_antenna.rpt]
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set report [open $reports_dir/final.rpt w]
@@ -54,7 +52,6 @@ foreach corner {slow fast} {
     puts $report "${corner}_hold_tns_ns [format %.3f [total_negative_slack -min -corner $corner]]"
 }
 puts $report "fill_cells $fillers"
-puts $report "router_markers $drc_markers"
 puts $report "antenna_nets $antenna_nets"
 close $report
 report_design_area > $reports_dir/final_area.rpt

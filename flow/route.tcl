@@ -25,6 +25,7 @@ foreach layer $cell_track_layers {
 }
 
 # GLOBAL ROUTE
+# Overflow stops the stage here, with the congested gcells in route_congestion.rpt.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
@@ -56,19 +57,17 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports_dir/global_route_hold_paths.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Only where the global routes cost the slack that the tree left. The scan ports are freed as in the
-# tree step, so that shift paths keep their hold repair.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    global_route -start_incremental
-    repair_timing -setup -max_utilization $repair_max_util
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    estimate_parasitics -global_routing
-    slack_report $reports_dir/global_route_repair_timing.rpt global_route_repair
-}
+# The scan ports are freed as in the tree step, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+repair_design -max_utilization $repair_max_util
+repair_timing -setup -max_utilization $repair_max_util
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+slack_report $reports_dir/global_route_repair_timing.rpt global_route_repair
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp
@@ -78,12 +77,17 @@ check_antennas -report_file $reports_dir/antenna_global_route.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
-check_antennas -report_file $reports_dir/antenna.rpt
+set router_markers [detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $reports_dir/antenna.rpt]
 save_stage 6_route
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 slack_report $reports_dir/route_timing.rpt detailed_route
+set report [open $reports_dir/route_timing.rpt a]
+puts $report "router_markers $router_markers"
+puts $report "antenna_nets $antenna_nets"
+close $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports_dir/route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports_dir/route_hold_paths.rpt
 report_design_area > $reports_dir/route_area.rpt

@@ -36,7 +36,7 @@ set core_aspect       1.6
 set site_name         CoreSite
 set core_margin_x     10.08
 set core_margin_y     11.34
-set macro_channel     60.0
+set macro_channel     120.0
 set macro_halo        20.0
 set bank_gap          20.0
 set channel_mouth     40.0

@@ -1,0 +1,47 @@
+Layout runs
+===========
+
+Each row is a back-end run from a placed design at N_BINS = 6 (about 65,700 placed
+cells, seven SRAMs, core 2,053 x 1,285 um). Slack is in ns: setup at the slow corner,
+hold as the worse of the two corners, both after the step named in the stage column.
+Overflow counts the tracks over the router's adjusted capacity at global route, and
+DRC the router's markers after detailed routing. Area is standard-cell area without
+fill, with utilization over the core including the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - channels_60 (record: burst_channels.rst)
+     - clock tree; global route stopped
+     - +1.097
+     - 0
+     - +0.100
+     - 8,317
+     - not routed
+     - 992,328 um2, 55%
+   * - channels_120 (record: burst_channels.rst)
+     - GDS
+     - +1.000
+     - 0
+     - +0.084
+     - 78
+     - 0
+     - 997,096 um2, 56%
+   * - flow_120 (the flow at 120 um channels, synthesis of 07:05)
+     - GDS
+     - +0.891
+     - 0
+     - +0.082
+     - 94
+     - 0
+     - 987,908 um2, 55%
+
+The SRAM clock lead and the tree settings are described in sram_clocks.rst.
