@@ -154,7 +154,7 @@ include tools/power.mk
 # netlist: scan shift through every chain, the four-state reset check, the gated-flop share, the
 # equivalence proof of the routed netlist, and the three power figures with the sign-off's parasitics.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
-signoff: gds clock-report
+signoff: gds clock-report views
 	-signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1
 	tail -40 $(BUILD)/signoff_run.log
 	$(MAKE) --no-print-directory signoff-own

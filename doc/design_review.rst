@@ -60,17 +60,17 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - A facing pair of 64x64 macros had a dead-end channel with 250 to 276 nets through one mouth.
      - serious
      - All three 64x64 macros in R0, each with its own channel below it.
-     - global routing of the placed design (not run yet)
+     - global routing of the placed design, no overflow in any macro channel (runs record Burst buffer channels)
    * - R10
      - Acquisition-only power would have been about 84% of full load.
      - serious
      - The bank evaluates on every second sample with a 128-entry delay line.
-     - power estimate with the three bench activities (not run yet)
+     - the power script on the routed netlist with extracted parasitics and the three bench activities: acquisition-only 51.4% and idle 11.7% of full load
    * - R11
      - SRAM input hold fails with balanced clocks.
      - serious
      - SRAM clock pins taken about 0.75 ns ahead of the register leaves.
-     - clock-tree stage hold report at both corners (not run yet)
+     - clock-tree stage and final reports: SRAM clock pins 0.63 ns ahead at the slow corner, 119 hold cells left on SRAM inputs, hold met at both corners (runs record SRAM clocks)
    * - R12
      - The outline was sized on pre-scan area.
      - minor
@@ -80,7 +80,7 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - Halos and blockages left no room for the capture registers in the channels.
      - minor
      - A placement region for each wrapper inside its channel.
-     - scripts/check_floorplan.py and the electrical check (the latter not run yet)
+     - scripts/check_floorplan.py, and the sign-off electrical check on the routed design
    * - R14
      - A binary adder tree costs about 1,400 cells per bin.
      - minor
@@ -121,3 +121,8 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - serious
      - The winning sync magnitude is compared against SYNC_THRESHOLD times the signal level. A failure cancels the hand-off and resumes the search or frees the bank.
      - bench run windows (a preamble followed by a wrong sync word is rejected, REJECT_COUNT checked, and a later burst in the same window is found)
+   * - L1
+     - Found at global routing, not in the review: each facing pair of 512x32 macros sends 320 to 390 nets through a 60 um channel mouth of about 233 tracks, and the placed design overflowed by 8,317 tracks.
+     - serious
+     - Macro channels of 120 um. The burst-buffer column grows to 1,025 um of the 1,285 um core height.
+     - global route of the flow's run: 94 tracks of overflow outside the channels, no router marker after detailed routing (runs record Burst buffer channels)

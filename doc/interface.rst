@@ -259,7 +259,8 @@ Register map
 ------------
 
 Addresses are word addresses on cfg_addr. Unlisted bits and unlisted addresses read
-0. Writes to read-only or unlisted addresses are ignored. The 16-bit counters wrap.
+0. Writes to read-only or unlisted addresses are ignored, and so are the write-data
+bits of unlisted fields. The 16-bit counters wrap.
 
 .. list-table::
    :header-rows: 1

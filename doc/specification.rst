@@ -384,13 +384,17 @@ partition would add abstracts and budgets without relieving the bank's congestio
   and east sides with their pin edges facing the logic. No macro is turned by 90
   degrees, because that would put its Metal2 pins on a vertical edge.
 - The burst buffer is a column on the west edge, flush with the north and west core
-  edges. Bank 0 is a facing pair, u_bb0 in R0 above u_bb1 in MX, with a 60 um channel
+  edges. Bank 0 is a facing pair, u_bb0 in R0 above u_bb1 in MX, with a 120 um channel
   between their pin edges. Bank 1 (u_bb2, u_bb3) is a second facing pair below it,
-  20 um lower. The column is 905 um high.
+  20 um lower. The column is 1,025 um high. The plan's 60 um channels overflowed global
+  routing by 8,317 tracks, because 320 to 390 nets leave each channel through a mouth
+  of about 233 tracks, so the channels were widened (runs record Burst buffer
+  channels).
 - The metric buffer is in the north-east corner, flush with the north and east core
   edges. The three macros are in R0 with their pins facing south, stacked with a
-  60 um channel under each, so each channel carries one macro's nets out of its west
-  mouth. u_mb2's channel faces the detector.
+  channel under each, so each channel carries one macro's nets out of its west mouth.
+  The flow uses one channel width for both macro groups, so these are 120 um too.
+  u_mb2's channel faces the detector.
 - The north pin window lies between the two macro groups, with the register port,
   slot_control and the clk_cfg logic below it.
 - The sample pins are on the south edge just east of the burst-buffer column, in the
@@ -444,3 +448,30 @@ register file stay on the free clock. The three figures are measured on the netl
 with activity from the bench runs workload, acquisition and idle, by the project's
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
+
+.. list-table:: Measured standard-cell power, typical corner (routed netlist at commit 81e1900, extracted parasitics, ``make power``)
+   :header-rows: 1
+
+   * - Load
+     - Bench run and window
+     - Standard cells
+     - SRAMs
+     - Of full load
+   * - full
+     - workload, 204.7 us
+     - 25.29 mW
+     - 2.79 mW
+     -
+   * - acquisition only
+     - acquisition, 102.4 us
+     - 12.99 mW
+     - 0.99 mW
+     - 51.4% (bound 65%)
+   * - idle
+     - idle, 102.4 us
+     - 2.96 mW
+     - 0.00 mW
+     - 11.7% (bound 15%)
+
+SRAM power comes from the kit's typical Liberty only, so those figures are estimates.
+Acquisition-only stays below 55%, so the bank was not changed.

@@ -19,7 +19,7 @@ fill, with utilization over the core including the macros.
      - Overflow
      - DRC
      - Area
-   * - channels_60 (record: burst_channels.rst)
+   * - channels_60 (record Burst buffer channels)
      - clock tree; global route stopped
      - +1.097
      - 0
@@ -27,7 +27,7 @@ fill, with utilization over the core including the macros.
      - 8,317
      - not routed
      - 992,328 um2, 55%
-   * - channels_120 (record: burst_channels.rst)
+   * - channels_120 (record Burst buffer channels)
      - GDS
      - +1.000
      - 0
@@ -35,7 +35,7 @@ fill, with utilization over the core including the macros.
      - 78
      - 0
      - 997,096 um2, 56%
-   * - flow_120 (the flow at 120 um channels, synthesis of 07:05)
+   * - flow_120 (make gds at commit 81e1900)
      - GDS
      - +0.891
      - 0
@@ -44,4 +44,5 @@ fill, with utilization over the core including the macros.
      - 0
      - 987,908 um2, 55%
 
-The SRAM clock lead and the tree settings are described in sram_clocks.rst.
+The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and
+the bin count in the record First synthesis and the bin count.

@@ -65,6 +65,13 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The widest writable register field is 12 bits (SEARCH_OFFSET, SEARCH_LENGTH, LOOP_GAINS), so
+# write data bits 12 to 31 reach no register.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a field above bit 11, and the interface gives write-data bits of unlisted fields as ignored"
+
 [files]
 synth = "build/synth/karnali_bdm.v"
 def = "build/flow/results/7_final.def"
