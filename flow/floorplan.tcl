@@ -121,8 +121,11 @@ set y $core_y1
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
     hard_blockage [expr {$metric_x - $macro_halo}] $y $metric_x [expr {$y + $metric_height}]
+    # The top halo also covers the corner west of the macro, where a row cell's n-well would
+    # otherwise sit closer to the macro's own n-well than the kit's well spacing allows.
     if {$path ne "u_mb0"} {
-        hard_blockage $metric_x [expr {$y + $metric_height}] $core_x1 [expr {$y + $metric_height + $macro_halo}]
+        hard_blockage [expr {$metric_x - $macro_halo}] [expr {$y + $metric_height}] $core_x1 \
+            [expr {$y + $metric_height + $macro_halo}]
     }
     set y [expr {$y - $macro_channel}]
 }
