@@ -65,7 +65,7 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - Acquisition-only power would have been about 84% of full load.
      - serious
      - The bank evaluates on every second sample with a 128-entry delay line.
-     - the power script on the routed netlist with extracted parasitics and the three bench activities: acquisition-only 51.4% and idle 11.7% of full load
+     - the power script on the routed netlist with extracted parasitics and the three bench activities: acquisition-only 51.1% and idle 11.5% of full load
    * - R11
      - SRAM input hold fails with balanced clocks.
      - serious

@@ -14,6 +14,13 @@ clocks and modes, the floorplan, the power grid and the budgets. The reference
 model in ``model/`` implements every truncation given here, and the RTL must match
 it bit for bit at the LLR output.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit da4c006. The outline at freeze is a die of
+2,073.60 x 1,307.88 um (2,712,020 um2) around a core of 2,053.44 x 1,285.20 um. From
+here on an RTL change needs a reason from a report, a review or a failing test.
+
 Rates and burst format
 ----------------------
 
@@ -119,35 +126,35 @@ phase extrapolation remain. tracking_loops starts at the first data sample,
 taken from the 16-sample delay line, so data that arrives during the hand-off is
 not lost. It writes one 32-bit word per bit into the bank, starting at word 0.
 
-.. list-table:: Synthesized size at N_BINS = 6
+.. list-table:: Synthesized size at N_BINS = 6, RTL at freeze
    :header-rows: 1
 
    * - Unit
      - Cells
    * - trellis_detector
-     - 17,050
+     - 16,987
    * - tracking_loops
-     - 9,706
+     - 9,639
    * - sync_correlator
-     - 9,053
+     - 8,977
    * - ls_estimator
-     - 7,938
+     - 7,827
    * - correlator_bank
-     - 6,932
+     - 6,903
    * - peak_search
-     - 1,965
+     - 1,947
    * - burst_buffer
      - 1,257
    * - llr_output
-     - 1,195
+     - 1,191
    * - top and register_port
      - 1,166
    * - sample_input
-     - 816
+     - 829
    * - slot_control
-     - 680
+     - 701
    * - total, buffers and ties aside
-     - 57,758
+     - 57,424
 
 N_BINS (6 to 12) is the sizing parameter. The first synthesis gave about 941 cells
 per bin and 57,704 cells at six bins, so six is the legal count nearest the planned
@@ -356,8 +363,8 @@ Floorplan
 The die follows the outline rule, a rectangle of 1.6:1 at 53% starting utilization.
 Utilization counts standard cells and macros over the core, and the starting figure
 is taken with every flop counted at the scan flop's area, since the scan swap comes
-right after the floorplan. The first synthesis at N_BINS = 6 gave the figures below
-(flow run of the commit that sets N_BINS to 6).
+right after the floorplan. Synthesis of the frozen RTL at N_BINS = 6 gave the figures
+below.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -365,17 +372,17 @@ right after the floorplan. The first synthesis at N_BINS = 6 gave the figures be
    * - Item
      - Value
    * - standard cells, scan flops counted as sg13g2_sdfrbpq_1
-     - 926,866 um2
+     - 925,887 um2
    * - macros (four 512x32 at 416.64 x 191.34 um, three 64x64 at 784.48 x 64.36 um)
      - 470,347 um2
    * - core at 53%
-     - 2,636,251 um2
+     - 2,634,403 um2
    * - core width x height, snapped to the site and row grid
-     - 2,053.92 x 1,285.20 um
+     - 2,053.44 x 1,285.20 um
    * - die, with 10.08 um and 11.34 um margins
-     - 2,074.08 x 1,307.88 um
+     - 2,073.60 x 1,307.88 um (2,712,020 um2)
    * - starting utilization
-     - 52.93%
+     - 52.91%
 
 We keep one level. About 60,000 cells and seven macros fit one flat run, and a
 partition would add abstracts and budgets without relieving the bank's congestion.
@@ -449,7 +456,7 @@ with activity from the bench runs workload, acquisition and idle, by the project
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
 
-.. list-table:: Measured standard-cell power, typical corner (routed netlist at commit 81e1900, extracted parasitics, ``make power``)
+.. list-table:: Measured standard-cell power, typical corner (final layout at the RTL freeze, sign-off's extracted parasitics, ``make power``)
    :header-rows: 1
 
    * - Load
@@ -459,19 +466,19 @@ acquisition-only comes out above 55% of full load, the bank is changed first.
      - Of full load
    * - full
      - workload, 204.7 us
-     - 25.29 mW
+     - 25.23 mW
      - 2.79 mW
      -
    * - acquisition only
      - acquisition, 102.4 us
-     - 12.99 mW
+     - 12.89 mW
      - 0.99 mW
-     - 51.4% (bound 65%)
+     - 51.1% (bound 65%)
    * - idle
      - idle, 102.4 us
-     - 2.96 mW
+     - 2.90 mW
      - 0.00 mW
-     - 11.7% (bound 15%)
+     - 11.5% (bound 15%)
 
 SRAM power comes from the kit's typical Liberty only, so those figures are estimates.
 Acquisition-only stays below 55%, so the bank was not changed.

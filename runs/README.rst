@@ -35,7 +35,7 @@ fill, with utilization over the core including the macros.
      - 78
      - 0
      - 997,096 um2, 56%
-   * - flow_120 (make gds at commit 81e1900)
+   * - flow_120 (make gds at commit 81e1900, first whole sign-off)
      - GDS
      - +0.891
      - 0
@@ -43,6 +43,14 @@ fill, with utilization over the core including the macros.
      - 94
      - 0
      - 987,908 um2, 55%
+   * - final (make gds at commit b8beb20, second whole sign-off)
+     - GDS, SIGNOFF PASS
+     - +0.962 (func), +0.801 (shift)
+     - 0
+     - +0.043
+     - 92
+     - 0
+     - 994,629 um2, 55.5%
 
-The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and
-the bin count in the record First synthesis and the bin count.
+The whole sign-off runs are recorded in Whole sign-off runs. The SRAM clock lead and the
+tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
