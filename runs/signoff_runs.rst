@@ -115,6 +115,22 @@ SIGNOFF PASS. Its summary lines::
      - 1
      - 0
 
+The worst paths of the second run, from the sign-off command's timing reports::
+
+    func, slow corner, setup (slack 0.962 ns)
+    Startpoint: u_trellis_detector.token_backward[6]$_DFF_P_
+    Endpoint: u_trellis_detector.u_llr_combiner.group[2][2]$_DFFE_PP_
+         8.6698   data arrival time
+         9.6314   data required time
+
+    func, fast corner, hold (slack 0.043 ns)
+    Startpoint: u_burst_buffer.u_bb0.request_data[24]$_DFFE_PP_
+    Endpoint: u_burst_buffer.u_bb0.u_macro
+
+The hold path is an SRAM data input, as review finding R11 expected. Its margin is the
+part of the 0.75 ns lead that the tree builder did not reach (0.63 ns at the slow
+corner), less the hold cells that the tree stage put in front of the SRAM inputs.
+
 The halo change moved placement enough to take 0.04 ns from the fast-corner hold
 slack, which the flow does not repair after detailed routing. Density rules were not
 checked, since the configuration does not ask for them and no metal fill is drawn.
