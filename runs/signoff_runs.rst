@@ -127,9 +127,9 @@ The worst paths of the second run, from the sign-off command's timing reports::
     Startpoint: u_burst_buffer.u_bb0.request_data[24]$_DFFE_PP_
     Endpoint: u_burst_buffer.u_bb0.u_macro
 
-The hold path is an SRAM data input, as review finding R11 expected. Its margin is the
-part of the 0.75 ns lead that the tree builder did not reach (0.63 ns at the slow
-corner), less the hold cells that the tree stage put in front of the SRAM inputs.
+The hold path is an SRAM data input, as review finding R11 expected. Its margin comes
+from the SRAM clock lead (0.63 ns of the 0.75 ns aimed at, at the slow corner) and the
+hold cells that the tree stage put in front of the SRAM inputs.
 
 The halo change moved placement enough to take 0.04 ns from the fast-corner hold
 slack, which the flow does not repair after detailed routing. Density rules were not
