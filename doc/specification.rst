@@ -302,7 +302,7 @@ Timing budgets
 --------------
 
 Every port budget counts from the mean clock arrival at the registers, which the
-constraints take from the sign-off helper (``at_mean_arrival``). Data ports are driven
+constraints take from the sign-off command's SDC procedure (``at_mean_arrival``). Data ports are driven
 by sg13g2_buf_4 and loaded with 20 fF, and the clock ports are driven by
 sg13g2_buf_8. Derates are 5% early and late on cells and nets.
 
