@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route finish gds clock-report backend views
+.PHONY: cts route finish gds clock-report backend
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -55,10 +55,4 @@ clock-report: $(FLOW_RESULTS)/5_cts.odb $(FLOW_RESULTS)/7_final.odb
 	$(call clock_report,7_final,shift,extracted)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty and SPEF at the slow and fast corners, the final netlist, the
-# constraints of both modes and the pin order, in one folder.
-VIEWS_DIR := $(BUILD)/views
-views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
-	$(call run_layout_script,flow/views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(VIEWS_DIR))
-	$(call run_layout_script,flow/views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(VIEWS_DIR))
-	cp $(FLOW_RESULTS)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
+include flow/views.mk

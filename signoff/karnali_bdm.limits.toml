@@ -92,3 +92,10 @@ max = 12288
 [[goal]]
 figure = "bench_handoff_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: die 2,073.60 x 1,307.88 um (core 2,053.44 x 1,285.20 um, 1.60:1,
+# 52.9% utilization on the scan-inserted netlist with the macros).
+[[goal]]
+figure = "die_area_um2"
+min = 2711900
+max = 2712100
