@@ -69,18 +69,18 @@ def verilog_table():
     lines.append("    input      [1:0]  row,")
     lines.append("    input      [3:0]  segment,")
     lines.append("    output reg [13:0] weight,")
-    lines.append("    output     [4:0]  shift_phase,")
     lines.append("    output     [4:0]  shift_frequency,")
     lines.append("    output     [4:0]  shift_index,")
     lines.append("    output     [4:0]  shift_timing")
     lines.append(");")
     lines.append("")
-    for name, value in zip(ROWS, shifts):
+    for name, value in zip(ROWS[1:], shifts[1:]):
         lines.append("    assign shift_%s = 5'd%d;" % (name, value))
     lines.append("")
     lines.append("    always @(*) begin")
     lines.append("        case ({row, segment})")
-    for r in range(4):
+    # The phase row is solved with the others but not reported, so it has no entries
+    for r in range(1, 4):
         for k in range(SEGMENTS):
             value = int(table[r][k]) & ((1 << WEIGHT_BITS) - 1)
             lines.append("            6'd%d: weight = 14'h%04x;" % (r * SEGMENTS + k, value))

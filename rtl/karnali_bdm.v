@@ -110,7 +110,6 @@ module karnali_bdm #(
     wire                  peak_found;
     wire [3:0]            peak_bin;
     wire [11:0]           peak_index;
-    wire [9:0]            peak_magnitude;
 
     // ESTIMATES AND HAND-OFF
     wire        est_read;
@@ -119,7 +118,6 @@ module karnali_bdm #(
     wire [19:0] est_freq;
     wire [10:0] est_timing;
     wire [15:0] est_index;
-    wire [15:0] est_phase;
     wire        estimate_done;
     wire        handoff_load;
     wire        sync_reject;
@@ -135,12 +133,10 @@ module karnali_bdm #(
     wire [9:0]  track_address;
     wire [31:0] track_data;
     wire        tracking_done;
-    wire        tracking_busy;
     wire        detector_read;
     wire [9:0]  detector_address;
     wire [31:0] detector_data;
     wire        detector_done;
-    wire        detector_busy;
     wire        bit_valid;
     wire [11:0] bit_llr;
     wire        bit_last;
@@ -205,8 +201,7 @@ module karnali_bdm #(
         .cfg_peak_threshold (cfg_peak_threshold),
         .peak_found         (peak_found),
         .peak_bin           (peak_bin),
-        .peak_index         (peak_index),
-        .peak_magnitude     (peak_magnitude)
+        .peak_index         (peak_index)
     );
 
     // ESTIMATOR AND SYNC
@@ -226,7 +221,6 @@ module karnali_bdm #(
         .est_freq      (est_freq),
         .est_timing    (est_timing),
         .est_index     (est_index),
-        .est_phase     (est_phase),
         .estimate_done (estimate_done)
     );
 
@@ -282,8 +276,7 @@ module karnali_bdm #(
         .track_write      (track_write),
         .track_address    (track_address),
         .track_data       (track_data),
-        .tracking_done    (tracking_done),
-        .busy             (tracking_busy)
+        .tracking_done    (tracking_done)
     );
 
     // BURST BUFFER
@@ -329,8 +322,7 @@ module karnali_bdm #(
         .bit_valid        (bit_valid),
         .bit_llr          (bit_llr),
         .bit_last         (bit_last),
-        .bit_stall        (bit_stall),
-        .busy             (detector_busy)
+        .bit_stall        (bit_stall)
     );
 
     llr_output u_llr_output (

@@ -1,4 +1,4 @@
-// Data-aided least-squares estimator of frequency, timing, index and phase over the captured preamble.
+// Data-aided least-squares estimator of frequency, timing and index over the captured preamble.
 module ls_estimator #(
     parameter N_BINS = 8
 ) (
@@ -15,8 +15,7 @@ module ls_estimator #(
     output reg        estimate_done,
     output reg [19:0] est_freq,
     output reg [10:0] est_timing,
-    output reg [15:0] est_index,
-    output reg [15:0] est_phase
+    output reg [15:0] est_index
 );
 
     localparam [63:0] PREAMBLE = 64'hB1F3_6A0C_D94E_2758;
@@ -263,10 +262,11 @@ module ls_estimator #(
     end
 
     // LEAST-SQUARES WEIGHTS
+    // Row 0 is the fit's phase row, which the block does not report. It keeps its slot, so the
+    // latency stays at four rows a segment, and the table gives it no weights.
     reg  [1:0]  row;
     reg         row_active;
     wire [13:0] weight;
-    wire [4:0]  shift_phase;
     wire [4:0]  shift_frequency;
     wire [4:0]  shift_index;
     wire [4:0]  shift_timing;
@@ -275,7 +275,6 @@ module ls_estimator #(
         .row             (row),
         .segment         (segment),
         .weight          (weight),
-        .shift_phase     (shift_phase),
         .shift_frequency (shift_frequency),
         .shift_index     (shift_index),
         .shift_timing    (shift_timing)
@@ -313,29 +312,26 @@ module ls_estimator #(
     // Products lose their 5 lowest bits, which stay far below the output steps
     wire signed [32:0] product_full = {{9{product_low[23]}}, product_low} + {{3{product_high[22]}}, product_high, 7'd0};
     wire signed [27:0] product = product_full[32:5];
-    reg  signed [27:0] fit_phase;
     reg  signed [27:0] fit_frequency;
     reg  signed [27:0] fit_index;
     reg  signed [27:0] fit_timing;
 
     // The accumulators start at half an output step, so the final shift rounds
-    wire signed [27:0] half_phase = 28'sd1 <<< (shift_phase - 5'd9);
     wire signed [27:0] half_frequency = 28'sd1 <<< (shift_frequency - 5'd9);
     wire signed [27:0] half_index = 28'sd1 <<< (shift_index - 5'd9);
     wire signed [27:0] half_timing = 28'sd1 <<< (shift_timing - 5'd9);
 
     always @(posedge gated_clk) begin
         if (peak_found) begin
-            fit_phase <= half_phase;
             fit_frequency <= half_frequency;
             fit_index <= half_index;
             fit_timing <= half_timing;
         end else if (valid_b) begin
             case (row_b)
-                2'd0: fit_phase <= fit_phase + product;
                 2'd1: fit_frequency <= fit_frequency + product;
                 2'd2: fit_index <= fit_index + product;
-                default: fit_timing <= fit_timing + product;
+                2'd3: fit_timing <= fit_timing + product;
+                default: ;
             endcase
         end
     end
@@ -370,7 +366,6 @@ module ls_estimator #(
     end
 
     // OUTPUTS
-    wire signed [27:0] sum_phase = fit_phase >>> (shift_phase - 5'd8);
     wire signed [27:0] sum_frequency = fit_frequency >>> (shift_frequency - 5'd8);
     wire signed [27:0] sum_index = fit_index >>> (shift_index - 5'd8);
     wire signed [27:0] sum_timing = fit_timing >>> (shift_timing - 5'd8);
@@ -388,7 +383,6 @@ module ls_estimator #(
 
     always @(posedge gated_clk) begin
         if (last_c) begin
-            est_phase <= sum_phase[15:0];
             if (total_frequency > 23'sd524287) begin
                 est_freq <= 20'h7FFFF;
             end else if (total_frequency < -23'sd524288) begin

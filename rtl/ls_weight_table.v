@@ -3,35 +3,17 @@ module ls_weight_table (
     input      [1:0]  row,
     input      [3:0]  segment,
     output reg [13:0] weight,
-    output     [4:0]  shift_phase,
     output     [4:0]  shift_frequency,
     output     [4:0]  shift_index,
     output     [4:0]  shift_timing
 );
 
-    assign shift_phase = 5'd15;
     assign shift_frequency = 5'd14;
     assign shift_index = 5'd16;
     assign shift_timing = 5'd19;
 
     always @(*) begin
         case ({row, segment})
-            6'd0: weight = 14'h03c3;
-            6'd1: weight = 14'h065e;
-            6'd2: weight = 14'h13c5;
-            6'd3: weight = 14'h1089;
-            6'd4: weight = 14'h04f0;
-            6'd5: weight = 14'h0c76;
-            6'd6: weight = 14'h0451;
-            6'd7: weight = 14'h0c50;
-            6'd8: weight = 14'h106a;
-            6'd9: weight = 14'h07c8;
-            6'd10: weight = 14'h2c07;
-            6'd11: weight = 14'h3211;
-            6'd12: weight = 14'h3d84;
-            6'd13: weight = 14'h077b;
-            6'd14: weight = 14'h1d3a;
-            6'd15: weight = 14'h1707;
             6'd16: weight = 14'h2a7c;
             6'd17: weight = 14'h2ad2;
             6'd18: weight = 14'h2f22;

@@ -14,8 +14,7 @@ module peak_search #(
     input  [7:0]            cfg_peak_threshold,
     output reg              peak_found,
     output reg [3:0]        peak_bin,
-    output reg [11:0]       peak_index,
-    output [9:0]            peak_magnitude
+    output reg [11:0]       peak_index
 );
 
     localparam [13:0] NOISE_START = (22 + N_BINS / 2) * 64;
@@ -242,16 +241,11 @@ module peak_search #(
             peak_found <= confirmed & enable_register;
     end
 
-    reg [7:0] found_magnitude;
-
     always @(posedge gated_clk) begin
         if (confirmed) begin
             peak_bin <= candidate_bin;
             peak_index <= candidate_index;
-            found_magnitude <= candidate_magnitude;
         end
     end
-
-    assign peak_magnitude = {2'd0, found_magnitude};
 
 endmodule

@@ -18,8 +18,7 @@ module tracking_loops (
     output        track_write,
     output [9:0]  track_address,
     output [31:0] track_data,
-    output        tracking_done,
-    output        busy
+    output        tracking_done
 );
 
     // CLOCK GATE
@@ -76,7 +75,6 @@ module tracking_loops (
     reg [6:0]  last_beat;
     reg [11:0] gains;
     reg        fired;
-    reg        busy_flag;
 
     wire [1:0] countdown;
     wire       due = first ? (index == first_index) : (countdown == 2'd1);
@@ -92,14 +90,12 @@ module tracking_loops (
             remaining <= 11'd0;
             output_index <= 11'd0;
             fired <= 1'b0;
-            busy_flag <= 1'b0;
         end else begin
             if (handoff_load) begin
                 running <= 1'b1;
                 first <= 1'b1;
                 remaining <= {beats_count, 4'd0};
                 output_index <= 11'd0;
-                busy_flag <= 1'b1;
             end else begin
                 if (fire) begin
                     first <= 1'b0;
@@ -108,7 +104,6 @@ module tracking_loops (
                 end
                 if (last_write) begin
                     running <= 1'b0;
-                    busy_flag <= 1'b0;
                 end
             end
             if (step0) begin
@@ -300,6 +295,5 @@ module tracking_loops (
     assign track_address = write_address;
     assign track_data = data;
     assign tracking_done = done;
-    assign busy = busy_flag;
 
 endmodule

@@ -14,8 +14,7 @@ module trellis_detector (
     output        bit_valid,
     output [11:0] bit_llr,
     output        bit_last,
-    input         bit_stall,
-    output reg    busy
+    input         bit_stall
 );
 
     localparam [2:0] STATE_IDLE = 3'd0;
@@ -430,20 +429,14 @@ module trellis_detector (
         end
     end
 
-    // DONE AND BUSY
+    // DONE
     assign finish = bit_valid & bit_last & (state == STATE_FINISH);
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             detector_done <= 1'b0;
-            busy <= 1'b0;
         end else begin
             detector_done <= finish;
-            if (state == STATE_IDLE && detector_start) begin
-                busy <= 1'b1;
-            end else if (finish) begin
-                busy <= 1'b0;
-            end
         end
     end
 

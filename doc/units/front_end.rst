@@ -155,9 +155,8 @@ state.
 
 The PEAK_THRESHOLD default is 44, which puts the limit at 2.75 times the noise mean
 (71 at the starting estimate of eight bins). peak_found is high for one cycle, six
-cycles after the sample_valid cycle of the confirming entry. peak_bin, peak_index (the
-search index of the candidate's newest entry), and peak_magnitude (0 to 128) load at
-the same edge and hold until the next confirmation. For a peak at entry e, with no
+cycles after the sample_valid cycle of the confirming entry. peak_bin and peak_index (the
+search index of the candidate's newest entry) load at the same edge and hold until the next confirmation. For a peak at entry e, with no
 later output above it and samples three cycles apart, peak_found coincides with the
 sample_valid of sample e + 6. With the peak at most one sample past the preamble's
 last sample, the estimator therefore sees peak_found within seven samples of that
@@ -179,9 +178,6 @@ sample.
    * - peak_index
      - 12
      - search index of the candidate's newest entry
-   * - peak_magnitude
-     - 10
-     - candidate magnitude, 0 to 128
 
 The cycle counts below are taken from the port cycle t of a sample.
 

@@ -69,10 +69,6 @@ Ports
      - out
      - 1
      - one-cycle pulse in the cycle after the last word write
-   * - busy
-     - out
-     - 1
-     - high from the cycle after handoff_load to the cycle of the last word write
 
 The unit registers unit_enable on the free clock and gates its own clock with one
 clock_gate whose test enable is scan_en. Everything else runs on the gated clock, so
@@ -424,7 +420,7 @@ Verification
 
 The unit testbench in tests/unit/tracking drives the delayed samples, raises
 handoff_load one cycle after the sample at handoff_start - 6 and compares every word,
-its address, the single tracking_done pulse and busy against the model. Each case runs
+its address and the single tracking_done pulse against the model. Each case runs
 once with a sample every third cycle and once with random gaps of three to six cycles.
 
 .. list-table::

@@ -228,8 +228,7 @@ empty and costs no time, because the backward pass between two forward passes is
 longer than the queue's drain.
 
 bit_last is high with the last bit of the burst. detector_done is high for one
-cycle in the cycle after that bit was presented, and busy falls in the same
-cycle, so the bank can be released.
+cycle in the cycle after that bit was presented, so the bank can be released.
 
 Interface
 ~~~~~~~~~
@@ -256,7 +255,7 @@ Interface
    * - detector_start
      - in
      - 1
-     - one-cycle pulse that starts a burst while busy is low
+     - one-cycle pulse that starts a burst while the detector is idle
    * - detector_beats
      - in
      - 7
@@ -281,10 +280,6 @@ Interface
      - in
      - 1
      - registered stall from llr_output
-   * - busy
-     - out
-     - 1
-     - high from the cycle after detector_start to the cycle before detector_done
 
 Every output comes from a flop. detector_data is taken into the word register in
 the cycle it is valid and not looked at otherwise. unit_enable must be high from

@@ -73,7 +73,6 @@ def make_case(rng, n_bins, kind, delays=(2, 11)):
         est["freq"] & 0xFFFFF,
         est["timing"] & 0x7FF,
         est["index"],
-        est["phase"],
         int(result["accept"]),
         result["phase"],
         result["freq"] & 0xFFFFF,

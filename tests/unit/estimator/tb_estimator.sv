@@ -44,7 +44,6 @@ module tb_estimator;
     logic [19:0] est_freq;
     logic [10:0] est_timing;
     logic [15:0] est_index;
-    logic [15:0] est_phase;
     logic [7:0]  cfg_sync_threshold = 8'd36;
     logic        handoff_load;
     logic        sync_reject;
@@ -69,8 +68,7 @@ module tb_estimator;
         .estimate_done (estimate_done),
         .est_freq      (est_freq),
         .est_timing    (est_timing),
-        .est_index     (est_index),
-        .est_phase     (est_phase)
+        .est_index     (est_index)
     );
 
     sync_correlator #(.N_BINS(N_BINS)) u_sync_correlator (
@@ -180,19 +178,18 @@ module tb_estimator;
             check("est_freq", est_freq, field(case_number, 5), case_number);
             check("est_timing", est_timing, field(case_number, 6), case_number);
             check("est_index", est_index, field(case_number, 7), case_number);
-            check("est_phase", est_phase, field(case_number, 8), case_number);
         end
         if (rst_n && (handoff_load || sync_reject)) begin
             outcome_seen++;
             outcome_cycle = cycle;
-            check("accept", handoff_load, field(case_number, 9), case_number);
+            check("accept", handoff_load, field(case_number, 8), case_number);
             check("both outcomes", handoff_load && sync_reject, 0, case_number);
             if (handoff_load) begin
-                check("handoff_phase", handoff_phase, field(case_number, 10), case_number);
-                check("handoff_freq", handoff_freq, field(case_number, 11), case_number);
-                check("handoff_start", handoff_start, field(case_number, 12), case_number);
-                check("handoff_fraction", handoff_fraction, field(case_number, 13), case_number);
-                check("handoff_candidate", handoff_candidate, field(case_number, 14), case_number);
+                check("handoff_phase", handoff_phase, field(case_number, 9), case_number);
+                check("handoff_freq", handoff_freq, field(case_number, 10), case_number);
+                check("handoff_start", handoff_start, field(case_number, 11), case_number);
+                check("handoff_fraction", handoff_fraction, field(case_number, 12), case_number);
+                check("handoff_candidate", handoff_candidate, field(case_number, 13), case_number);
                 check("handoff_cycles", handoff_cycles, expected_cycles, case_number);
                 check("measured latency", cycle - winner_cycle + 1, expected_cycles, case_number);
                 if (handoff_cycles > 6'd32) begin
@@ -235,7 +232,7 @@ module tb_estimator;
         if (centre < -1) begin
             centre = -1;
         end
-        candidate = int'($signed(field(n, 14)[1:0]));
+        candidate = int'($signed(field(n, 13)[1:0]));
         winner_sample = STREAM_HEAD + 319 + centre + candidate;
         late_sample = STREAM_HEAD + 320 + centre;
         drop_enable = (n % 3) == 1;
@@ -243,8 +240,8 @@ module tb_estimator;
 
         // Every fifth case has a sample every fourth cycle, which stretches the wait for the late candidate
         spacing = (n % 5 == 4) ? 4 : 3;
-        expected_cycles = int'(field(n, 15));
-        if (field(n, 9) != 0) begin
+        expected_cycles = int'(field(n, 14));
+        if (field(n, 8) != 0) begin
             expected_cycles = 19 + spacing * (1 - candidate);
         end
         found_at = -1;

@@ -53,7 +53,6 @@ module frontend_tb;
     wire        peak_found;
     wire [3:0]  peak_bin;
     wire [11:0] peak_index;
-    wire [9:0]  peak_magnitude;
 
     sample_input u_sample_input (
         .clk            (clk),
@@ -108,8 +107,7 @@ module frontend_tb;
         .cfg_peak_threshold (cfg_peak_threshold),
         .peak_found         (peak_found),
         .peak_bin           (peak_bin),
-        .peak_index         (peak_index),
-        .peak_magnitude     (peak_magnitude)
+        .peak_index         (peak_index)
     );
 
     // CHECKING STATE
@@ -215,22 +213,19 @@ module frontend_tb;
 
         if (rst_n && peak_found) begin
             if (peaks_seen >= peak_count) begin
-                fail($sformatf("unexpected peak at index %0d bin %0d magnitude %0d", peak_index, peak_bin,
-                               peak_magnitude));
+                fail($sformatf("unexpected peak at index %0d bin %0d", peak_index, peak_bin));
             end else begin
                 expect_word = peak_expect[peaks_seen];
                 confirm_sample = expect_word[43:24];
                 if (cycle != START + 3 * confirm_sample + 1 + 6)
                     fail($sformatf("peak %0d in cycle %0d, expected %0d", peaks_seen, cycle,
                                    START + 3 * confirm_sample + 7));
-                if (peak_index !== expect_word[23:12] || peak_bin !== expect_word[11:8] ||
-                    peak_magnitude !== {2'b00, expect_word[7:0]})
-                    fail($sformatf("peak %0d: index %0d bin %0d magnitude %0d, expected %0d %0d %0d", peaks_seen,
-                                   peak_index, peak_bin, peak_magnitude, expect_word[23:12], expect_word[11:8],
-                                   expect_word[7:0]));
+                if (peak_index !== expect_word[23:12] || peak_bin !== expect_word[11:8])
+                    fail($sformatf("peak %0d: index %0d bin %0d, expected %0d %0d", peaks_seen,
+                                   peak_index, peak_bin, expect_word[23:12], expect_word[11:8]));
                 else
-                    $display("peak %0d: index %0d bin %0d magnitude %0d", peaks_seen, peak_index, peak_bin,
-                             peak_magnitude);
+                    $display("peak %0d: index %0d bin %0d magnitude %0d in the model", peaks_seen, peak_index,
+                             peak_bin, expect_word[7:0]);
             end
             peaks_seen = peaks_seen + 1;
         end

@@ -22,7 +22,6 @@ module tracking_loops_tb;
     logic [9:0]  track_address;
     logic [31:0] track_data;
     logic        tracking_done;
-    logic        busy;
 
     always #4.165 clk = ~clk;
 
@@ -45,8 +44,7 @@ module tracking_loops_tb;
         .track_write      (track_write),
         .track_address    (track_address),
         .track_data       (track_data),
-        .tracking_done    (tracking_done),
-        .busy             (busy)
+        .tracking_done    (tracking_done)
     );
 
     // VECTORS
@@ -64,7 +62,6 @@ module tracking_loops_tb;
     int  errors = 0;
     int  done_count = 0;
     bit  last_was_write = 1'b0;
-    bit  loaded = 1'b0;
 
     always @(posedge clk) begin
         if (track_write) begin
@@ -84,13 +81,6 @@ module tracking_loops_tb;
                 $error("tracking_done after %0d of %0d words", written, words);
                 errors++;
             end
-        end
-        if (loaded && !busy && done_count == 0 && !tracking_done) begin
-            $error("busy low before tracking_done");
-            errors++;
-        end
-        if (handoff_load) begin
-            loaded <= 1'b1;
         end
         last_was_write <= track_write;
     end
@@ -153,10 +143,6 @@ module tracking_loops_tb;
         repeat (30) @(posedge clk);
         if (written != words || done_count != 1) begin
             $error("%0d of %0d words written, %0d done pulses", written, words, done_count);
-            errors++;
-        end
-        if (busy) begin
-            $error("busy still high after the burst");
             errors++;
         end
         if (errors == 0) begin

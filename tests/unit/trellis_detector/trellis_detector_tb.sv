@@ -20,7 +20,6 @@ module trellis_detector_tb;
     logic [11:0] bit_llr;
     logic        bit_last;
     logic        bit_stall = 1'b0;
-    logic        busy;
 
     always #4.1667 clk = ~clk;
 
@@ -39,8 +38,7 @@ module trellis_detector_tb;
         .bit_valid        (bit_valid),
         .bit_llr          (bit_llr),
         .bit_last         (bit_last),
-        .bit_stall        (bit_stall),
-        .busy             (busy)
+        .bit_stall        (bit_stall)
     );
 
     // VECTORS
@@ -186,13 +184,9 @@ module trellis_detector_tb;
             $display("burst %0d: %0d bits, stall mode %0d, %0d cycles from start to done",
                      burst, expected_bits, stall_mode, done_cycle - start_cycle);
             stall_mode <= 0;
-            if (busy) begin
-                $error("still busy in the cycle of done");
-                errors++;
-            end
             unit_enable <= 1'b0;
             repeat (4) @(posedge clk);
-            if (busy || detector_done || bit_valid) begin
+            if (detector_done || bit_valid) begin
                 $error("outputs not idle after done");
                 errors++;
             end
