@@ -397,11 +397,19 @@ partition would add abstracts and budgets without relieving the bank's congestio
   routing by 8,317 tracks, because 320 to 390 nets leave each channel through a mouth
   of about 233 tracks, so the channels were widened (runs record Burst buffer
   channels).
-- The metric buffer is in the north-east corner, flush with the north and east core
-  edges. The three macros are in R0 with their pins facing south, stacked with a
-  channel under each, so each channel carries one macro's nets out of its west mouth.
-  The flow uses one channel width for both macro groups, so these are 120 um too.
-  u_mb2's channel faces the detector.
+- The metric buffer is in the north-east corner, flush with the north core edge and
+  60.48 um back from the east one. The three macros are in R0 with their pins facing
+  south, stacked with a channel under each. The flow uses one channel width for both
+  macro groups, so these are 120 um too. u_mb2's channel faces the detector.
+- About 220 nets join the wrappers of u_mb0 and u_mb1 to the detector below u_mb2, so
+  they must pass the macro rows at one end or the other. With the stack flush east,
+  they overflowed the 10 um die margin. The strip between the stack and the east core
+  edge is kept clear as a vertical routing channel, and the west halos of the three
+  macros are 40 um wide, because the nets that take the west side turn round the
+  macro corners there (runs record Global routing congestion).
+- The rows under the burst-buffer column face no macro pins. Logic placed there had
+  to reach the bank 1 channel round the corners of u_bb3, so a soft blockage keeps
+  them for buffers.
 - The north pin window lies between the two macro groups, with the register port,
   slot_control and the clk_cfg logic below it.
 - The sample pins are on the south edge just east of the burst-buffer column, in the
@@ -410,10 +418,14 @@ partition would add abstracts and budgets without relieving the bank's congestio
   south edge in the east part in lane order, with llr_output guided above them.
 - trellis_detector is guided into the east half between the burst-buffer channels and
   the metric buffer.
-- Guides are regions at 60% density, not fences. Each macro channel has a region for
-  its wrapper's cells (request registers, capture registers and ties), and soft
-  blockages cover the channel mouths, so the placer does not fill the channels with
-  other logic. Halos of 20 um go on the macro edges without pins.
+- Guides are regions at 60% density, not fences. They steer the global placement and
+  come off after it, because the placer keeps every cell that is not a member out of
+  a region, and port, repair and clock buffers join none. Left on, they pushed the
+  detector's clock buffers to the region edges, which added five levels to the tree
+  and 0.27 ns to its spread at the tree stage. Each macro channel has a region for its
+  wrapper's cells (request registers, capture registers and ties), which stays, and
+  soft blockages cover the channel mouths, so the placer does not fill the channels
+  with other logic. Halos of 20 um go on the other macro edges without pins.
 
 The pin-order file ``flow/karnali_bdm.pins`` is the hand-off view of the pin order.
 

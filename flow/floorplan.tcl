@@ -90,8 +90,10 @@ foreach {path y orientation} [list u_bb0 $bb0_y R0 u_bb1 $bb1_y MX u_bb2 $bb2_y 
     put_macro $inst $core_x0 $y $orientation
 }
 
-# Metric buffer in the north-east corner, all R0 with a channel under each.
-set metric_x [expr {$core_x1 - $metric_width}]
+# Metric buffer in the north-east corner, all R0 with a channel under each. The stack stands back
+# from the east core edge so that the nets between the upper wrappers and the detector have a
+# vertical channel past the east end of each macro.
+set metric_x [expr {$core_x1 - $metric_setback - $metric_width}]
 set y $core_y1
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
@@ -117,10 +119,19 @@ foreach y [list $bb0_y $bb1_y $bb2_y $bb3_y] {
 }
 hard_blockage $core_x0 [expr {$bb2_y + $burst_height}] [expr {$burst_east + $macro_halo}] $bb1_y
 hard_blockage $core_x0 [expr {max($core_y0, $bb3_y - $macro_halo)}] [expr {$burst_east + $macro_halo}] $bb3_y
+
+# The rows under the column face no macro pins, and logic placed there had to reach the channels
+# round the corners of u_bb3, so they are kept for buffers only.
+if {$bb3_y - $macro_halo > $core_y0} {
+    soft_blockage $core_x0 $core_y0 [expr {$burst_east + $macro_halo}] [expr {$bb3_y - $macro_halo}]
+}
+# The west halos of the metric buffer are wider, because the wrappers' nets turn round the west ends
+# of the macros on their way to the detector. The east ends get a halo to the core edge.
 set y $core_y1
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
-    hard_blockage [expr {$metric_x - $macro_halo}] $y $metric_x [expr {$y + $metric_height}]
+    hard_blockage [expr {$metric_x - $metric_west_halo}] $y $metric_x [expr {$y + $metric_height}]
+    hard_blockage [expr {$metric_x + $metric_width}] $y $core_x1 [expr {$y + $metric_height}]
     # The top halo also covers the corner west of the macro, where a row cell's n-well would
     # otherwise sit closer to the macro's own n-well than the kit's well spacing allows.
     if {$path ne "u_mb0"} {

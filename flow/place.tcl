@@ -158,6 +158,18 @@ save_stage 4_2_scan_stitch
 # trees and the shift paths their repairs; they are held again for the reports.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 global_placement -timing_driven -incremental -density $place_density
+
+# UNIT GUIDES OFF
+# The placer keeps every cell that is not a member out of a region, and port, repair and clock
+# buffers join none, so the guides would push those to the region edges, far from their loads. They
+# have steered the global placement and come off here; the channel bands stay.
+foreach group [$block getGroups] {
+    if {![string match guide_* [$group getName]]} continue
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports -max_utilization $repair_max_util

@@ -25,9 +25,31 @@ foreach layer $cell_track_layers {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, with the congested gcells in route_congestion.rpt.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# The router accepts a route whose gcells exceed their adjusted capacity while free tracks remain,
+# so overflow is read from its congestion report: the gcell edges listed and the tracks over. A route
+# that leaves no overflow writes the markers of the one before it, so these are cleared first.
+proc clear_congestion {file} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $file
+}
+
+proc congestion {file} {
+    if {![file exists $file]} { return {0 0} }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set edges [regexp -all {violation type:} $text]
+    set tracks 0
+    foreach {match over} [regexp -all -inline {congestion:([0-9]+)} $text] { incr tracks $over }
+    if {[regexp -all {comment:} $text] != $edges} { error "route: unparsed entries in $file" }
+    list $edges $tracks
+}
+
+clear_congestion $reports_dir/route_congestion.rpt
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 save_stage 6_1_global_route
 
@@ -44,14 +66,10 @@ proc slack_report {file stage} {
 
 estimate_parasitics -global_routing
 slack_report $reports_dir/global_route_timing.rpt global_route
-set congested 0
-if {[file exists $reports_dir/route_congestion.rpt]} {
-    set file [open $reports_dir/route_congestion.rpt]
-    set congested [regexp -all {violation type} [read $file]]
-    close $file
-}
+lassign [congestion $reports_dir/route_congestion.rpt] congested_edges overflow
 set report [open $reports_dir/global_route_timing.rpt a]
-puts $report "global_route_congested_gcells $congested"
+puts $report "global_route_overflow_edges $congested_edges"
+puts $report "global_route_overflow_tracks $overflow"
 close $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports_dir/global_route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports_dir/global_route_hold_paths.rpt
@@ -64,10 +82,33 @@ repair_design -max_utilization $repair_max_util
 repair_timing -setup -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
 detailed_placement
+clear_congestion $reports_dir/route_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
 slack_report $reports_dir/global_route_repair_timing.rpt global_route_repair
+
+# OVERFLOW STOP
+# The incremental route of the repairs gets only a few passes, so where it leaves overflow every net
+# is routed again. Detailed routing starts only from a global route with no overflow.
+lassign [congestion $reports_dir/route_congestion_repair.rpt] congested_edges overflow
+set report [open $reports_dir/global_route_repair_timing.rpt a]
+puts $report "global_route_repair_overflow_edges $congested_edges"
+puts $report "global_route_repair_overflow_tracks $overflow"
+if {$overflow > 0 || $congested_edges > 0} {
+    file rename -force $reports_dir/route_congestion_repair.rpt $reports_dir/route_congestion_incremental.rpt
+    clear_congestion $reports_dir/route_congestion_repair.rpt
+    global_route -congestion_report_file $reports_dir/route_congestion_repair.rpt -verbose
+    estimate_parasitics -global_routing
+    lassign [congestion $reports_dir/route_congestion_repair.rpt] congested_edges overflow
+    puts $report "global_route_again_overflow_edges $congested_edges"
+    puts $report "global_route_again_overflow_tracks $overflow"
+}
+close $report
+if {$overflow > 0 || $congested_edges > 0} {
+    save_stage 6_1_global_route_overflow
+    error "route: global routing leaves $overflow tracks of overflow on $congested_edges gcell edges, see $reports_dir/route_congestion_repair.rpt"
+}
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp

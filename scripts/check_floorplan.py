@@ -214,6 +214,7 @@ def check_macros(failures, design, masters, settings):
     core = core_of(design)
     channel = round(float(settings["macro_channel"]) * units)
     halo = round(float(settings["macro_halo"]) * units)
+    setback = round(float(settings["metric_setback"]) * units)
     hard = [b["box"] for b in design["blockages"] if not b["soft"]]
     soft = [b["box"] for b in design["blockages"] if b["soft"]]
     macros = {name: c for name, c in design["components"].items() if masters[c["master"]]["block"]}
@@ -258,8 +259,12 @@ def check_macros(failures, design, masters, settings):
         failures.expect(bb[2][1] - bb[3][3] == channel, "the bank 1 channel is not the planned width")
         failures.expect(bb[1][1] > bb[2][3] - 1, "bank 1 is not below bank 0")
     if all(mb):
-        failures.expect(mb[0][2] == core[2] and mb[0][3] == core[3], "u_mb0 is not flush with the north and east core edges")
-        failures.expect(all(box[2] == core[2] for box in mb), "the metric buffer is not on the east edge")
+        east = core[2] - setback
+        failures.expect(mb[0][3] == core[3], "u_mb0 is not flush with the north core edge")
+        failures.expect(all(abs(box[2] - east) <= TOLERANCE * units for box in mb),
+                        f"the metric buffer does not stand {settings['metric_setback']} um back from the east edge")
+        for box in mb:
+            failures.expect(covered((box[2], box[1], core[2], box[3]), hard), "the strip east of a metric macro is not kept clear")
         failures.expect(mb[0][1] - mb[1][3] == channel and mb[1][1] - mb[2][3] == channel,
                         "the metric buffer channels are not the planned width")
     if all(bb) and all(mb):
