@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-                $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+                $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_SDC_DIR := /opt/signoff
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -49,7 +49,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS))
+	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) flow/$(TOP).pins,$(FLOW_ENV))
 $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE

@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route finish gds clock-report backend
+.PHONY: cts route eco finish gds clock-report backend
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -15,17 +15,23 @@ $(STAMPS)/cts.sha: $(FLOW_RESULTS)/4_place.odb FORCE
 	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(CTS_TOOL_ARGS))
 $(STAMPS)/route.sha: $(FLOW_RESULTS)/5_cts.odb FORCE
 	$(call stamp,route,$(FLOW_RESULTS)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
-$(STAMPS)/finish.sha: $(FLOW_RESULTS)/6_route.odb FORCE
-	$(call stamp,finish,$(FLOW_RESULTS)/6_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+$(STAMPS)/eco.sha: $(FLOW_RESULTS)/6_route.odb FORCE
+	$(call stamp,eco,$(FLOW_RESULTS)/6_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC),)
+$(STAMPS)/finish.sha: $(FLOW_RESULTS)/6_eco.odb FORCE
+	$(call stamp,finish,$(FLOW_RESULTS)/6_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
 $(STAMPS)/gds.sha: $(FLOW_RESULTS)/7_final.odb FORCE
 	$(call stamp,gds,$(FLOW_RESULTS)/7_final.def flow/gds.py $(KIT_GDS) $(LAYOUT_LEFS) $(GDS_MAP),)
 
-# CLOCK TREE, ROUTING AND FINISH
+# CLOCK TREE, ROUTING, ECO AND FINISH
+# The ECO stage repairs the routed database on extracted wires in both modes and routes the
+# changes again.
 $(FLOW_RESULTS)/5_cts.odb: FLOW_ENV += CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 $(FLOW_RESULTS)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call run_layout,cts)
 $(FLOW_RESULTS)/6_route.odb: $(STAMPS)/route.sha
 	$(call run_layout,route)
+$(FLOW_RESULTS)/6_eco.odb: $(STAMPS)/eco.sha
+	$(call run_layout,eco)
 $(FLOW_RESULTS)/7_final.odb: $(STAMPS)/finish.sha
 	$(call run_layout,finish)
 
@@ -37,6 +43,7 @@ $(FLOW_RESULTS)/7_final.gds: $(STAMPS)/gds.sha
 
 cts: $(FLOW_RESULTS)/5_cts.odb
 route: $(FLOW_RESULTS)/6_route.odb
+eco: $(FLOW_RESULTS)/6_eco.odb
 finish: $(FLOW_RESULTS)/7_final.odb
 gds: $(FLOW_RESULTS)/7_final.gds
 backend: gds clock-report

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_layouts
 read_libraries
-read_db $results_dir/6_route.odb
+read_db $results_dir/6_eco.odb
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
 source $platform_dir/setRC.tcl

@@ -28,27 +28,6 @@ foreach layer $cell_track_layers {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
-# The router accepts a route whose gcells exceed their adjusted capacity while free tracks remain,
-# so overflow is read from its congestion report: the gcell edges listed and the tracks over. A route
-# that leaves no overflow writes the markers of the one before it, so these are cleared first.
-proc clear_congestion {file} {
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-    file delete -force $file
-}
-
-proc congestion {file} {
-    if {![file exists $file]} { return {0 0} }
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set edges [regexp -all {violation type:} $text]
-    set tracks 0
-    foreach {match over} [regexp -all -inline {congestion:([0-9]+)} $text] { incr tracks $over }
-    if {[regexp -all {comment:} $text] != $edges} { error "route: unparsed entries in $file" }
-    list $edges $tracks
-}
-
 clear_congestion $reports_dir/route_congestion.rpt
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 save_stage 6_1_global_route

@@ -10,7 +10,9 @@ set pin_order_file flow/karnali_bdm.pins
 set kit_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # The platform's technology and cell views are the ones the sign-off reads; the 512x32 SRAM comes
-# from the kit because the platform has none.
+# from the kit because the platform has none. The 64x64 SRAM's Liberty comes from the kit too,
+# because the platform's copy gives its outputs a max_capacitance of 6.4e-14 pF, which the repairs
+# read as no load at all; the two copies differ in nothing else.
 set tech_lef       $platform_dir/lef/sg13g2_tech.lef
 set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
 set burst_macro    RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -19,11 +21,11 @@ set macro_lefs     [list $kit_dir/sg13g2_sram/lef/$burst_macro.lef $platform_dir
 set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${burst_macro}_slow_1p08V_125C.lib \
-    $platform_dir/lib/${metric_macro}_slow_1p08V_125C.lib]
+    $kit_dir/sg13g2_sram/lib/${metric_macro}_slow_1p08V_125C.lib]
 set fast_libs [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_dir/sg13g2_sram/lib/${burst_macro}_fast_1p32V_m55C.lib \
-    $platform_dir/lib/${metric_macro}_fast_1p32V_m55C.lib]
+    $kit_dir/sg13g2_sram/lib/${metric_macro}_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # FLOORPLAN
@@ -98,4 +100,25 @@ proc save_stage {name} {
     global results_dir
     write_db $results_dir/$name.odb
     write_def $results_dir/$name.def
+}
+
+# The router accepts a route whose gcells exceed their adjusted capacity while free tracks remain,
+# so overflow is read from its congestion report: the gcell edges listed and the tracks over. A route
+# that leaves no overflow writes the markers of the one before it, so these are cleared first.
+proc clear_congestion {file} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $file
+}
+
+proc congestion {file} {
+    if {![file exists $file]} { return {0 0} }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set edges [regexp -all {violation type:} $text]
+    set tracks 0
+    foreach {match over} [regexp -all -inline {congestion:([0-9]+)} $text] { incr tracks $over }
+    if {[regexp -all {comment:} $text] != $edges} { error "unparsed entries in $file" }
+    list $edges $tracks
 }
