@@ -34,7 +34,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function ci check-tools versions clean FORCE
 all: place
 
@@ -108,6 +108,12 @@ picture: $(FLOW_RESULTS)/4_place.odb $(FLOW_RESULTS)/7_final.odb
 	    PICTURE_DEF=$(FLOW_RESULTS)/7_final.def PICTURE_RESOLUTION=3.5 PICTURE_FILE=$(FLOW_REPORTS)/layout.png \
 	    openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
 
+# Each unit's standard cells in their own colour, with the SRAMs and the pin groups, for reading the
+# floorplan against the data flow.
+unit-picture: $(FLOW_RESULTS)/4_place.odb
+	$(PYTHON_EXE) scripts/unit_picture.py --pins flow/$(TOP).pins $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	    $(FLOW_RESULTS)/4_place.def runs/placement_units.png
+
 # CHECKS
 equiv: $(FLOW_RESULTS)/4_place.odb
 	$(call run_equivalence,$(FLOW_RESULTS)/4_place.v)
@@ -153,11 +159,21 @@ include tools/power.mk
 # The whole sign-off runs on the final database, then the project's own checks run on the final
 # netlist: scan shift through every chain, the four-state reset check, the gated-flop share, the
 # equivalence proof of the routed netlist, and the three power figures with the sign-off's parasitics.
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+# Every step runs, and the target fails unless the verdict line is SIGNOFF PASS and every own check
+# passed. SIGNOFF_CONFIG and SIGNOFF_ARGS let a faulty configuration show that.
+SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_ARGS   :=
 signoff: gds clock-report views
-	-signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1
-	tail -40 $(BUILD)/signoff_run.log
-	$(MAKE) --no-print-directory signoff-own
+	@failed=; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1; status=$$?; \
+	tail -40 $(BUILD)/signoff_run.log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff_run.log | tail -1); \
+	case "$$verdict" in "SIGNOFF PASS"*) [ $$status -eq 0 ] || failed=" sign-off (exit $$status)";; \
+	    *) failed=" sign-off ($${verdict:-no verdict line}, exit $$status)";; esac; \
+	$(MAKE) --no-print-directory signoff-own || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed: $$verdict"
 
 signoff-own: $(FLOW_RESULTS)/7_final.odb
 	@failed=; \
