@@ -90,8 +90,8 @@
       "+test=backpressure +ready=random +seed=1",
       "+test=windows",
       "+test=lengths",
-      "+test=lengths +ready=toggle",
       "+test=margins +ready=random +seed=2",
+      "+test=thresholds",
       "+test=resets +mode=core",
       "+test=resets +mode=cfg",
       "+test=resets +mode=sweep"

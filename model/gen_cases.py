@@ -204,14 +204,16 @@ def es_n0_list(case, count):
 
 def case_workload(n_bins):
     # Each preamble starts at the window's first sample, the minimum lead of four samples after its
-    # strobe, and the first burst follows idle with no earlier strobe
+    # strobe, and the first burst follows idle with no earlier strobe. The slips make the on-time,
+    # early and late sync candidates win in turn, so the run sees every hand-off length. The late
+    # one goes last because its burst is one sample longer than the slot.
     case = Case("workload", 101, 3, n_bins)
     offset = 4
     common_setup(case, offset=offset)
-    for slot in range(3):
+    for slot, slip in enumerate((0, -1, 1)):
         case.strobe(slot)
         case.burst(slot, offset, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
-                   tau=float(case.rng.uniform(0.0, 0.5)))
+                   tau=float(case.rng.uniform(0.0, 0.5)), slip=slip)
     case.noise(es_n0_list(case, 5))
     return case
 
@@ -343,6 +345,10 @@ def case_lengths(n_bins):
     case.write(s(3) + 2000, k.DATA_BEATS, 44)              # after the burst, idle
     case.strobe(4)
     case.burst(4, 250, 360, freq_hz=130e3)
+
+    # The decoder takes every second beat from the slot 2 strobe on, so the writes during detection
+    # and the last three bursts also meet a slow output
+    case.ready_cycles(3 * s(2), 3 * case.length, "toggle")
     case.noise(es_n0_list(case, 7))
     return case
 
@@ -370,6 +376,94 @@ def case_margins(n_bins):
         case.burst(slot, offset + 84, 64, freq_hz=0.0, tau=0.0, phase=2.0 * np.pi * slot / count)
     case.noise([15.0] * (count + 2))
     return case
+
+
+def case_thresholds(n_bins):
+    # Bursts on either side of the peak and sync thresholds, each threshold written before its slot.
+    # In slots 0 to 3 a burst in bin 0 meets the largest PEAK_THRESHOLD that still finds it, or the
+    # next one up, which misses it, and its carrier phase is the first that leaves the outcome to the
+    # lowest stored bit of bin 0's real correlation. In slots 4 and 5 a burst meets the smallest
+    # SYNC_THRESHOLD that rejects it, or the next one down, which accepts it.
+    plan = [("peak", "found"), ("peak", "missed"), ("peak", "found"), ("peak", "missed"),
+            ("sync", "rejected"), ("sync", "accepted")]
+    phases = [0.0] * len(plan)
+    peak = [frontend.PEAK_THRESHOLD_DEFAULT] * len(plan)
+    sync_bar = [sync.THRESHOLD_DEFAULT] * len(plan)
+    for slot, (kind, outcome) in enumerate(plan):
+        if kind != "peak":
+            continue
+        for step in range(THRESHOLD_PHASES):
+            phases[slot] = 2.0 * np.pi * step / THRESHOLD_PHASES
+            window = threshold_window(build_thresholds(n_bins, plan, phases, peak, sync_bar), slot)
+            exact = window_magnitudes(window, n_bins, False)
+            cleared = window_magnitudes(window, n_bins, True)
+            highest = next((t for t in range(255, 0, -1) if peak_outcome(exact, n_bins, t) is not None), None)
+            if highest is None or highest == 255:
+                continue
+            peak[slot] = highest + (1 if outcome == "missed" else 0)
+            if peak_outcome(exact, n_bins, peak[slot]) != peak_outcome(cleared, n_bins, peak[slot]):
+                break
+        else:
+            raise AssertionError("thresholds: no phase leaves slot %d to the lowest bit of bin 0" % slot)
+
+    # Sync bars from the accepted bursts' own magnitude and level
+    case = build_thresholds(n_bins, plan, phases, peak, sync_bar)
+    result = k.run(*case.stream.quantised(), case.events, n_bins)
+    for record in result.bursts:
+        kind, outcome = plan[record["slot"]]
+        if kind == "sync":
+            rejecting = (record["handoff"]["magnitude"] << sync.THRESHOLD_SHIFT) // record["handoff"]["level"] + 1
+            sync_bar[record["slot"]] = rejecting if outcome == "rejected" else rejecting - 1
+    return build_thresholds(n_bins, plan, phases, peak, sync_bar)
+
+
+THRESHOLD_PHASES = 48
+THRESHOLD_SLOT = SLOT // 4
+THRESHOLD_OFFSET = 16
+THRESHOLD_LENGTH = 512
+THRESHOLD_START = 84
+THRESHOLD_WRITE_LEAD = 200   # samples from a threshold write to its slot's strobe
+
+
+def build_thresholds(n_bins, plan, phases, peak, sync_bar):
+    case = Case("thresholds", 1010, len(plan), n_bins, slot_samples=THRESHOLD_SLOT)
+    common_setup(case, offset=THRESHOLD_OFFSET, length=THRESHOLD_LENGTH, beats=8)
+    for slot, (kind, _) in enumerate(plan):
+        when = case.slot_start(slot) - THRESHOLD_WRITE_LEAD
+        case.write(when, k.PEAK_THRESHOLD, peak[slot])
+        case.write(when + WRITE_SPACING, k.SYNC_THRESHOLD, sync_bar[slot])
+        case.strobe(slot)
+        freq = c.bin_frequency_hz(0 if kind == "peak" else n_bins // 2, n_bins)
+        case.burst(slot, THRESHOLD_OFFSET + THRESHOLD_START, 64, freq_hz=freq, tau=0.0, phase=phases[slot])
+    case.noise([12.0] * (len(plan) + 2))
+    return case
+
+
+def threshold_window(case, slot):
+    samples_i, samples_q = case.stream.quantised()
+    first = case.slot_start(slot) + THRESHOLD_OFFSET
+    return samples_i[first:first + THRESHOLD_LENGTH], samples_q[first:first + THRESHOLD_LENGTH]
+
+
+def window_magnitudes(window, n_bins, low_bit_cleared):
+    # Bank outputs of one window, optionally with the lowest stored bit of bin 0's real correlation
+    # cleared (the bank stores each correlation halved)
+    entry_i, entry_q, index = frontend.window_entries(*window)
+    re, im, _ = frontend.entry_correlations(entry_i, entry_q, n_bins)
+    if low_bit_cleared:
+        re = re.copy()
+        re[:, 0] = 2 * ((re[:, 0] >> 1) & ~1)
+    return index, frontend.magnitude(re, im)
+
+
+def peak_outcome(outputs, n_bins, threshold):
+    index, mags = outputs
+    search = frontend.PeakSearch(threshold, n_bins)
+    for entry in range(len(index)):
+        found = search.output(entry == 0, int(index[entry]), mags[entry])
+        if found is not None:
+            return (found["peak_index"], found["bin"])
+    return None
 
 
 # RUN
@@ -429,6 +523,7 @@ def all_cases(n_bins):
         ("lengths", lambda: case_lengths(n_bins)),
         ("resets", lambda: case_resets(n_bins)),
         ("margins", lambda: case_margins(n_bins)),
+        ("thresholds", lambda: case_thresholds(n_bins)),
     ]
 
 
