@@ -1,0 +1,306 @@
+Karnali-BDM integration notes
+=============================
+
+Karnali-BDM is delivered as one flat hard macro, karnali_bdm, on IHP SG13G2. The chip takes
+two copies. These notes give what the chip team needs to place, supply, clock, time and
+test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
+the block's own plan is in the Karnali-BDM specification.
+
+The figures below come from the views that ``make views`` wrote on the release layout
+(see the README's release section for its commit) unless a line names another run.
+
+Views
+-----
+
+``make views`` writes one folder (``build/views``) and checks it with
+``scripts/check_views.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - karnali_bdm.gds
+     - merged layout, standard cells and SRAMs included
+   * - karnali_bdm.lef
+     - abstract: size, pins with antenna data, obstructions
+   * - karnali_bdm.slow.lib, karnali_bdm.fast.lib
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written with only its corner
+       loaded, from the final database with its extracted parasitics
+   * - karnali_bdm.v, karnali_bdm.power.v
+     - scan-inserted final netlist, without and with supply pins
+   * - karnali_bdm.spef
+     - parasitics of the final database
+   * - karnali_bdm.func.sdc, karnali_bdm.shift.sdc
+     - plain constraints of each mode
+   * - karnali_bdm.pins
+     - pin order: edge, group and pin name, west to east
+   * - karnali_bdm.slow.arrival, karnali_bdm.fast.arrival
+     - mean clock arrival at the registers, per clock
+
+The kit's extraction rules give one RC model, so the one SPEF serves both corners. The
+sign-off scales its capacitance by 1.12 and 0.88 for the slow and fast corners, and the
+Liberty views were written from the nominal SPEF. No view is committed: each is rebuilt
+from the repository.
+
+Outline and orientation
+-----------------------
+
+The die is 2,073.60 x 1,307.88 um with its origin at the lower-left corner. The core is
+inset by 10.08 um on the west and east edges and 11.34 um on the south and north edges.
+Pins lie on the north and south edges only, on Metal2, which runs vertically. The macro
+can be placed in R0, MX, MY or R180. A turn by 90 degrees would put the Metal2 pins on
+vertical edges and is not allowed.
+
+The four 512x32 SRAMs form a column on the west edge and the three 64x64 SRAMs a stack
+in the north-east corner. ``runs/placement_units.png`` shows where each unit lies.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 22 30
+
+   * - Edge
+     - Group
+     - Pins
+     - x of pin centres (um)
+     - Order and pitch
+   * - south
+     - samples
+     - 25
+     - 485.10 to 686.70
+     - smp_i[0] to smp_i[11], smp_q[0] to smp_q[11], smp_valid, 8.40 um
+   * - south
+     - LLR stream
+     - 51
+     - 1,605.24 to 2,025.24
+     - llr_data[0] to llr_data[47], llr_valid, llr_last, llr_ready, 8.40 um
+   * - north
+     - control
+     - 96
+     - 483.84 to 1,161.30
+     - as in the pin-order file, scan_mode first and rst_core_n last, 7.13 um
+
+Each pin is a Metal2 rectangle 0.20 um wide, 0.72 um deep, on the die edge. The
+pin-order file is the reference, and the views check fails on any pin that leaves its
+edge, its layer or its place in that order.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are its own TopMetal2
+stripes: 17 VDD and 17 VSS, horizontal, 2.2 um wide at a 75.6 um pitch across the core
+from x = 10.08 to 2,063.52 um. Below them TopMetal1 stripes run vertically at the same
+pitch, and Metal5 straps cross every SRAM. The chip grid must meet the block on
+TopMetal2: its TopMetal2 straps over the block must lie on the block's stripes, or the
+chip must drop onto the stripes from its own pads or bumps. The LEF leaves TopMetal2
+open and blocks TopMetal1 only where the block's stripes are.
+
+The sign-off's static drop at the full-load workload, fed at all 34 pin shapes with ideal
+supplies, was 0.058% on VDD and 0.069% on VSS (0.83 mV) in the run of commit 4934b43. The
+whole 3% per rail is the block's share, so the chip's grid and package may take up to
+2.9% before the block's cells see more than 3%.
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5. The abstract blocks Metal1 to Metal5 over the whole die,
+and TopMetal1 over the block's stripes. The chip may route over the block on TopMetal1
+between the block's stripes and on TopMetal2 between its pin stripes, keeping the kit's
+spacing to them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean register arrival, slow
+     - Mean register arrival, fast
+     - Sinks
+   * - clk_core
+     - 8.33 ns (func), 40 ns (shift)
+     - 1.650 ns
+     - 0.730 ns
+     - 6,659 registers, 7 SRAM clock pins
+   * - clk_cfg
+     - 40 ns
+     - 0.353 ns
+     - 0.160 ns
+     - 58 registers
+
+The arrivals are from the port to the register clock pins, with the final parasitics,
+and are what the chip's tree must balance the macro against. The port budgets of the
+interface count from these mean arrivals, so a chip that drives clk_core with the mean
+insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
+of clk_core are taken about 0.7 ns ahead of the registers on purpose, for the SRAMs'
+input hold. Inside the block the registers of clk_core spread over 0.20 ns at the slow
+corner and 0.07 ns at the fast one (``make clock-report``). The two clocks are
+asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
+handshake takes care of the crossing.
+
+Timing views
+------------
+
+The Liberty views carry setup, hold and clock-to-output arcs of every port. At the slow
+corner they leave, against the budgets of the interface, these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Least setup margin
+     - Least hold margin
+   * - smp_i, smp_q, smp_valid
+     - 3.3 ns in
+     - 1.93 ns
+     - 0.46 ns
+   * - slot_strobe
+     - 4.2 ns in
+     - 2.85 ns
+     - 0.48 ns
+   * - llr_ready
+     - 3.8 ns in
+     - 1.99 ns
+     - 0.49 ns
+   * - llr_data, llr_valid, llr_last
+     - 3.8 ns out
+     - 3.11 ns
+     - 0.57 ns
+   * - cfg_* (40 ns)
+     - 20 ns in and out
+     - 18.11 ns
+     - 0.44 ns
+
+At the fast corner the least hold margin is 0.15 ns (the register port). The clock-to-output
+arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
+to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
+from their 8 ns bound, with no recovery or removal arcs, so the chip should bound
+rst_core_n and rst_cfg_n directly (below).
+
+The hand-off SDCs are written by the timer after the clock tree with the final
+parasitics. The source constraints place each port delay at the mean clock arrival
+through a helper of the sign-off command, and the written files give that point as the
+clock pin of one register whose arrival is nearest the mean at both corners
+(``-reference_pin``). They read alone in a fresh timer session against the hand-off
+netlist and give every port the same slack as the source constraints, within 1 ps.
+
+Resets
+------
+
+rst_core_n and rst_cfg_n are asynchronous, active low, and released through a two-flop
+synchronizer in their own domain. rst_core_n must be low for at least 24 clk_core cycles
+(200 ns) and rst_cfg_n for at least 4 clk_cfg cycles (160 ns). Either may be applied
+alone. A reset of clk_core alone clears the register file, the counters, both banks and
+every unit's state, drops any burst in flight and lowers llr_valid, while the clk_cfg side
+keeps waiting and still gets its acknowledge. A reset of clk_cfg alone lowers cfg_ack and
+cancels the host's view of an access in flight, and the core keeps running. The interface,
+section Resets, gives the outcome of an access that meets either reset. The reset pins have
+an 8 ns bound from the pin to every register (``set_max_delay``) in both modes, because in
+scan they reach the flops directly.
+
+Register port
+-------------
+
+The host makes one access at a time with a four-phase request/acknowledge handshake on
+clk_cfg: it sets cfg_we, cfg_addr and cfg_wdata, raises cfg_req, waits for cfg_ack, lowers
+cfg_req and waits for cfg_ack to fall. cfg_ack rises in the fifth or sixth clk_cfg cycle
+with clk_core at 120 MHz, and the host must wait for it rather than count cycles. The
+interface, sections Register port and Register map, is the reference.
+
+Scan
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1), in eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length
+   * - 0 to 6
+     - scan_in[0..6], scan_out[0..6]
+     - clk_core
+     - 951 or 952 flops
+   * - 7
+     - scan_in[7], scan_out[7]
+     - clk_cfg
+     - 58 flops
+
+In shift, scan_mode and scan_en are 1 and both clocks run at 25 MHz. The shift budgets are
+16 ns in and out at 40 ns. scan_en opens every clock gate, and scan_mode bypasses the reset
+synchronizers with the reset pins and holds the SRAM enables off. No chain crosses a
+clock domain and no chain ends on a synchronizer's first stage, so no lockup latch is
+needed at the chip. Capture is not a signed-off mode: the chip's test plan must time
+capture itself if it uses one. The chain order is in ``scan_chains.txt`` beside the final
+database, and ``tests/scan`` flushes every chain through the final netlist.
+
+SRAMs
+-----
+
+The macros are the kit's RM_IHPSG13_1P_512x32_c2_bm_bist (four) and
+RM_IHPSG13_1P_64x64_c2_bm_bist (three). Their wrappers tie every BIST input low, so the
+BIST port is never selected, tie the bit mask high so that a write changes every bit, and
+tie A_DLY to 1 as the kit asks. No BIST controller is built, and no SRAM test pin reaches a block port, so the SRAMs can
+be tested only through the function or by a chip-level test that this macro does not
+support. The SRAMs' timing comes from the kit's Liberty at the slow, typical and fast
+corners. Their power comes from the typical Liberty alone, so the SRAM share of every
+power figure is an estimate. LVS treats the SRAMs as black boxes.
+
+Fill and decoupling
+-------------------
+
+The rows hold filler cells only. No metal fill and no decap cells are drawn: the kit's
+decap cells break its Metal1 spacing rule (M1.b) beside other cells, and metal fill is
+left to the chip, whose fill must cover the macro's area with the block's shapes as
+keep-outs, so that density is judged over the whole chip. The sign-off's DRC ran on the
+block without fill and found no error.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Load
+     - Standard cells
+     - Share of full load
+     - Activity
+   * - full load
+     - see the README
+     - 100%
+     - bench run workload: three back-to-back full-length bursts
+   * - acquisition only
+     - see the README
+     - bound 65%
+     - bench run acquisition: search running, no burst found
+   * - idle
+     - see the README
+     - bound 15%
+     - bench run idle: no slot strobe
+
+The figures, their windows, the share of annotated pins and a per-unit breakdown are in
+the README's power report, measured by ``make power`` on the routed netlist with the
+sign-off's typical-corner parasitics.
+
+What was not checked
+--------------------
+
+- Crosstalk, signal integrity and electromigration were not analysed. The drop analysis
+  is static only, with ideal supplies at the pins.
+- Timing of the scan capture mode, and of any chip-level SRAM test, was not signed off.
+- The SRAMs' insides were checked neither by LVS nor by DRC beyond what the kit's views
+  carry.
+- The hand-off SDCs were read by one timer; another timer's reading of ``-reference_pin``
+  was not tried.
+- The macro was not placed in a chip, so the chip-level tree, grid and fill that these
+  notes ask for were not tried against it.
