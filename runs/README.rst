@@ -52,5 +52,62 @@ fill, with utilization over the core including the macros.
      - 0
      - 994,629 um2, 55.5%
 
+   * - unread_out (make gds at commit 33aea2b, RTL without the unread registers)
+     - GDS
+     - +0.461
+     - 0
+     - +0.066
+     - 80
+     - 0
+     - not kept
+   * - guides_off (record Closure at the fixed outline)
+     - global route stopped on overflow
+     - +0.736
+     - 0
+     - +0.101
+     - 78
+     - not routed
+     - not kept
+   * - setback_20
+     - global route stopped on overflow
+     - +0.829
+     - 0
+     - +0.100
+     - 190
+     - not routed
+     - not kept
+   * - setback_60
+     - global route stopped on overflow
+     - +0.828
+     - 0
+     - +0.100
+     - 1
+     - not routed
+     - not kept
+   * - west_halo_40 (commit 7767998)
+     - GDS
+     - +0.817
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - not kept
+   * - eco (commit 4934b43, kit Liberty of the 64x64 SRAM, ECO stage)
+     - GDS, sign-off failed only on bench cases then being changed
+     - +1.010 (sign-off +0.933)
+     - 0
+     - +0.139 (sign-off +0.133)
+     - 0
+     - 0
+     - 993,840 um2, 55.5%
+   * - signed (make signoff at commit 6555ab7)
+     - GDS, views, SIGNOFF PASS, own checks passed
+     - +0.933 (func), +1.138 (shift, reset bound)
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 993,840 um2, 55.5%
+
 The whole sign-off runs are recorded in Whole sign-off runs. The SRAM clock lead and the
 tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.

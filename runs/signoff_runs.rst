@@ -141,3 +141,32 @@ through all eight chains (PASS, 2,838 output bits), the four-state reset bench (
 unknown control output), the gated-flop count (92.76%), the equivalence proof of the
 routed netlist against the synthesized one and of that against the RTL (EQUIVALENT,
 exit 0, both), and the power script (POWER PASS, acquisition-only 51.1%, idle 11.5%).
+
+Third run: make signoff after closure
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 6555ab7 rebuilt nothing of the layout
+(its stages' inputs were unchanged since 4934b43), wrote and checked the views, ran the
+whole sign-off and the own checks, and renewed ``runs/signoff.csv``. It took 36 min 10 s::
+
+    PASS  slack        39 of 39 items passed, 128 s
+    PASS  clocks       16 of 16 items passed, 219 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  ir           2 of 2 items passed, 469 s
+    PASS  lvs          11 of 11 items passed, 545 s
+    PASS  mutants      2 of 2 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 1766 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS karnali_bdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own checks passed
+    make signoff passed: SIGNOFF PASS karnali_bdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst paths::
+
+    setup/func/slow   0.933 ns  u_trellis_detector.u_acs_unit.survivor[7][2] to metric[12][8]
+    hold/func/fast    0.133 ns  u_llr_output.product_low[14] to u_tracking_loops.u_tracking_angle.z1[0]/SCD
+    hold/func/slow    0.376 ns  u_burst_buffer.u_bb2.request_data[22] to u_bb2.u_macro/A_DIN[22]
+    setup/shift/slow  1.138 ns  rst_core_n to u_trellis_detector.u_llr_queue.read_pointer[2]/RESET_B (8 ns bound)
+
+The SRAM data inputs no longer bind hold. The own checks' power figures were
+acquisition-only 53.8% and idle 11.9% of 25.45 mW.
