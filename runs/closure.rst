@@ -191,8 +191,17 @@ make signoff
 ``make signoff`` ran the sign-off command with its exit ignored and returned the own checks'
 status alone. It now runs every step and fails unless the last verdict line is SIGNOFF PASS
 with exit 0 and every own check passed, and it names what failed. SIGNOFF_CONFIG and
-SIGNOFF_ARGS let a faulty configuration show that; the failing run is listed under
-the sign-off record below.
+SIGNOFF_ARGS let a faulty configuration show that. A copy of the configuration whose limits
+file says cells = 31000 (``build/bad/``, not committed) failed the lock check, and
+``make signoff SIGNOFF_CONFIG=build/bad/karnali_bdm.toml SIGNOFF_ARGS="--only lock"
+SIGNOFF_DIR=build/signoff/bad`` ended with exit 2 and::
+
+    make signoff failed: sign-off (SIGNOFF FAIL karnali_bdm (not signed off): 0 passed;
+    failed: lock; ..., exit 1)
+
+In that run the own power check passed on the reports of the run before, although its
+netlist path named a folder that held no netlist: the power rules follow file dates, so a
+missing intermediate with a newer report is not rebuilt. That weakness is left open.
 
 Figures read by the goals
 -------------------------
