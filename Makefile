@@ -40,10 +40,10 @@ all: place
 
 # INPUT STAMPS
 # Each stage reruns when the content of its inputs changes, not their dates: the stamp holds their
-# sha256 sums and is rewritten only when these differ.
+# sha256 sums and is rewritten only when these differ. A missing input stops the stage.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@{ sha256sum $(2) && echo '$(3)'; } > $(STAMPS)/$(1).new || { rm -f $(STAMPS)/$(1).new; echo "an input of $(1) is missing"; exit 1; }
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; \
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "inputs of $(1) changed"; fi
 endef
