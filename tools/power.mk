@@ -40,9 +40,16 @@ power_simulate = $(POWER_SIM) +define+FUNCTIONAL -nospecify -initreg 0 --threads
 .PHONY: power power-test
 .SECONDARY: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).start $(POWER_DIR)/$(load).saif)
 
+# The runs follow the content of their inputs, not their dates: one stamp for each power folder
+# (the stamp rule is the Makefile's). A missing netlist or parasitics file stops the run.
+POWER_STAMP := $(STAMPS)/power_$(notdir $(POWER_DIR)).sha
+$(POWER_STAMP): FORCE
+	$(call stamp,power_$(notdir $(POWER_DIR)),$(POWER_NETLIST) $(POWER_SPEF) $(POWER_BENCH) $(POWER_MODELS) $(POWER_LIBS) \
+	  $(POWER_LEFS) scripts/power.tcl tools/power.mk constraints/func.sdc,$(foreach load,$(POWER_LOADS),$(POWER_WINDOW_$(load))))
+
 # The simulator takes the start of its activity as a time, so a first run finds the time at which
 # the window opens and the second one checks it again.
-$(POWER_DIR)/%.start: $(POWER_NETLIST) $(POWER_BENCH)
+$(POWER_DIR)/%.start: $(POWER_STAMP)
 	mkdir -p $(POWER_DIR)
 	$(call power_simulate,$*) +power_probe > $(POWER_DIR)/$*.probe.log 2>&1
 	sed -n 's/^power window opens at sample [0-9]*, \([0-9]*\) ps$$/\1/p' $(POWER_DIR)/$*.probe.log > $@
@@ -53,7 +60,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.start
 	  --activity-scope power_harness.u_bench.dut --activity-from $$(cat $<) > $(POWER_DIR)/$*.sim.log 2>&1
 	grep -q "^power window closes" $(POWER_DIR)/$*.sim.log || (rm -f $@; echo "window not closed in $(POWER_DIR)/$*.sim.log"; exit 1)
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power.tcl
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
 	POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_TOP=karnali_bdm \
 	POWER_SDC=constraints/func.sdc POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$< POWER_SCOPE=power_harness/u_bench/dut \
 	POWER_REPORT=$@ $(POWER_PNR) -threads $(POWER_THREADS) -exit scripts/power.tcl > $(POWER_DIR)/$*.log 2>&1 \
