@@ -1,6 +1,10 @@
 include tools/views_tools.mk
 
-.PHONY: views
+.PHONY: views views-commit
+
+# The committed views: abstract, timing models, constraints and pin order. The sign-off's [[rebuilt]]
+# entries compare them with the ones that each run builds.
+COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc pins)
 
 # GDS, abstract LEF, Liberty at the slow and fast corners, one SPEF, the final netlist with and
 # without supply pins, the constraints of both modes and the pin order, in one folder.
@@ -27,8 +31,14 @@ views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
 	$(call run_layout_script,flow/views.tcl,views_shift,VIEW_STEP=constraints VIEW_MODE=shift VIEW_DIR=$(VIEWS_DIR))
 	cp $(FLOW_RESULTS)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp flow/$(TOP).pins $(VIEWS_DIR)/$(TOP).pins
+	$(call neutral_header,$(addprefix $(VIEWS_DIR)/$(TOP).,lef slow.lib fast.lib func.sdc shift.sdc))
 	$(call check_handoff_sdc,func)
 	$(call check_handoff_sdc,shift)
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(TOP) --def $(FLOW_RESULTS)/7_final.def
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) VIEW_TIMER='$(VIEW_TIMER)' \
 	    bash scripts/test_check_views.sh $(VIEWS_DIR) $(FLOW_RESULTS)/7_final.def $(FLOW_REPORTS)
+
+# Copies the built views into views/ to be committed; run it after make views.
+views-commit:
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$view views/$$view; done

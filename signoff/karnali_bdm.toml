@@ -104,3 +104,21 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "in scan the reset pins drive the flops directly, past the synchronizers, under the tester's control"
+
+# The committed hand-off views (views/, written by make views-commit) equal those that make views
+# builds from the final database.
+[[rebuilt]]
+committed = "views/karnali_bdm.lef"
+built = "build/views/karnali_bdm.lef"
+
+[[rebuilt]]
+committed = "views/karnali_bdm.*.lib"
+built = "build/views/karnali_bdm.*.lib"
+
+[[rebuilt]]
+committed = "views/karnali_bdm.*.sdc"
+built = "build/views/karnali_bdm.*.sdc"
+
+[[rebuilt]]
+committed = "views/karnali_bdm.pins"
+built = "build/views/karnali_bdm.pins"
