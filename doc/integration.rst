@@ -41,8 +41,11 @@ Views
 
 The kit's extraction rules give one RC model, so the one SPEF serves both corners. The
 sign-off scales its capacitance by 1.12 and 0.88 for the slow and fast corners, and the
-Liberty views were written from the nominal SPEF. No view is committed: each is rebuilt
-from the repository.
+Liberty views were written from the nominal SPEF. The LEF, both Liberty views, both SDCs
+and the pin order are committed in ``views/`` (copied there by ``make views-commit``), and
+each sign-off run compares them with the ones it has just built. The GDS, SPEF and netlists
+are rebuilt from the repository by ``make views``. The first line of each committed view
+says that ``make views`` wrote it; the tools' versions are in tools/README.rst.
 
 Outline and orientation
 -----------------------

@@ -201,7 +201,14 @@ SIGNOFF_DIR=build/signoff/bad`` ended with exit 2 and::
 
 In that run the own power check passed on the reports of the run before, although its
 netlist path named a folder that held no netlist: the power rules follow file dates, so a
-missing intermediate with a newer report is not rebuilt. That weakness is left open.
+missing intermediate with a newer report is not rebuilt. At commit b66e908 the power rules
+follow an input stamp over the netlist, parasitics, bench, libraries, script and windows, and
+the stamp stops on a missing input. ``make power POWER_NETLIST=build/nonexistent/final.v
+POWER_SPEF=build/nonexistent/typ.spef POWER_DIR=build/power_final`` then failed with::
+
+    sha256sum: build/nonexistent/final.v: No such file or directory
+    an input of power_power_final is missing
+    make: *** [tools/power.mk:47: build/stamps/power_power_final.sha] Error 1
 
 Figures read by the goals
 -------------------------
