@@ -6,8 +6,10 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views that ``make signoff`` wrote at commit 6555ab7,
-whose sign-off ended in SIGNOFF PASS, unless a line names another run.
+The figures below come from the views that ``make signoff`` wrote in the Release 1.0 run
+(a clean checkout of commit fead860 with an empty build folder), whose sign-off ended in
+SIGNOFF PASS, unless a line names another run. Its views and clock reports are identical
+to those of the earlier run of commit 6555ab7, and the sign-off figures read here are equal.
 
 Views
 -----
@@ -103,7 +105,7 @@ chip must drop onto the stripes from its own pads or bumps. The LEF leaves TopMe
 open and blocks TopMetal1 only where the block's stripes are.
 
 The sign-off's static drop at the full-load workload, fed at all 34 pin shapes with ideal
-supplies, was 0.058% on VDD and 0.069% on VSS (0.83 mV) in the run of commit 6555ab7. The
+supplies, was 0.058% on VDD and 0.069% on VSS (0.83 mV) in the release run. The
 whole 3% per rail is the block's share, so the chip's grid and package may take up to
 2.9% before the block's cells see more than 3%.
 

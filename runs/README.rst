@@ -108,6 +108,14 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 993,840 um2, 55.5%
+   * - release 1.0 (make signoff on a clean checkout of commit fead860, empty build folder)
+     - GDS, views, SIGNOFF PASS (also with --release), own checks passed
+     - +0.933 (func), +1.138 (shift, reset bound)
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 993,845 um2, 55.5%
 
-The whole sign-off runs are recorded in Whole sign-off runs. The SRAM clock lead and the
-tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
+The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
+Release 1.0. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
