@@ -57,7 +57,7 @@ $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
 $(STAMPS)/pdn.sha: $(FLOW_RESULTS)/2_scan_swap.odb FORCE
 	$(call stamp,pdn,$(FLOW_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS),)
 $(STAMPS)/place.sha: $(FLOW_RESULTS)/3_pdn.odb FORCE
-	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/reset_tree.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -164,7 +164,7 @@ include tools/power.mk
 SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_ARGS   :=
-signoff: gds clock-report views
+signoff: gds clock-report reset-report views
 	@failed=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1; status=$$?; \
 	tail -40 $(BUILD)/signoff_run.log; \

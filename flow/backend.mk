@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds clock-report backend
+.PHONY: cts route eco finish gds clock-report reset-report backend
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -46,7 +46,7 @@ route: $(FLOW_RESULTS)/6_route.odb
 eco: $(FLOW_RESULTS)/6_eco.odb
 finish: $(FLOW_RESULTS)/7_final.odb
 gds: $(FLOW_RESULTS)/7_final.gds
-backend: gds clock-report
+backend: gds clock-report reset-report
 
 # CLOCK REPORT
 # Skew and insertion delay of each clock in each mode, on the tree stage and on the final database.
@@ -60,6 +60,17 @@ clock-report: $(FLOW_RESULTS)/5_cts.odb $(FLOW_RESULTS)/7_final.odb
 	$(call clock_report,5_cts,shift,placement)
 	$(call clock_report,7_final,func,extracted)
 	$(call clock_report,7_final,shift,extracted)
+
+# RESET REPORT
+# Depth, arrival spread, recovery and removal slack and the port bound of each reset tree, on the
+# final database with the layout tool's extraction and no derate.
+define reset_report
+	$(call run_layout_script,scripts/reset_report.tcl,reset_report_$(1),RESET_REPORT_DB=$(FLOW_RESULTS)/7_final.odb RESET_REPORT_MODE=$(1) RESET_REPORT_FILE=$(FLOW_REPORTS)/reset_7_final_$(1).rpt)
+endef
+
+reset-report: $(FLOW_RESULTS)/7_final.odb
+	$(call reset_report,func)
+	$(call reset_report,shift)
 
 # HAND-OFF VIEWS
 include flow/views.mk

@@ -170,6 +170,14 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+# RESET TREES
+source flow/reset_tree.tcl
+set report [open $reports_dir/reset_tree.rpt w]
+build_reset_tree $block rst_core_n core $report
+build_reset_tree $block rst_cfg_n cfg $report
+close $report
+
+# PORT BUFFERS AND REPAIR
 buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports -max_utilization $repair_max_util
