@@ -101,8 +101,7 @@ stripes: 17 VDD and 17 VSS, horizontal, 2.2 um wide at a 75.6 um pitch across th
 from x = 10.08 to 2,063.52 um. Below them TopMetal1 stripes run vertically at the same
 pitch, and Metal5 straps cross every SRAM. The chip grid must meet the block on
 TopMetal2: its TopMetal2 straps over the block must lie on the block's stripes, or the
-chip must drop onto the stripes from its own pads or bumps. The LEF leaves TopMetal2
-open and blocks TopMetal1 only where the block's stripes are.
+chip must drop onto the stripes from its own pads or bumps.
 
 The sign-off's static drop at the full-load workload, fed at all 34 pin shapes with ideal
 supplies, was 0.058% on VDD and 0.069% on VSS (0.83 mV) in the release run. The
@@ -112,10 +111,18 @@ whole 3% per rail is the block's share, so the chip's grid and package may take 
 Routing layers
 --------------
 
-Signals use Metal1 to Metal5. The abstract blocks Metal1 to Metal5 over the whole die,
-and TopMetal1 over the block's stripes. The chip may route over the block on TopMetal1
-between the block's stripes and on TopMetal2 between its pin stripes, keeping the kit's
-spacing to them.
+Signals use Metal1 to Metal5. The abstract blocks Metal1 to TopMetal1 over the whole
+die, and TopMetal2 only by the VDD and VSS pin stripes. The chip may route over the block
+on TopMetal2 alone, between the pin stripes and at the kit's spacing to them, with signals
+or with its own straps.
+
+TopMetal1 is kept whole for the block because it carries the block's vertical supply
+stripes and the via stacks from Metal5 up to the pins, and because the block was extracted,
+timed and checked with nothing else on that layer. A chip wire on TopMetal1 between two
+stripes would sit one dielectric above the block's Metal5 signals, and its coupling would
+be in no figure of the block's sign-off. A TopMetal2 wire is two layers above Metal5, with
+the TopMetal1 stripes between, and the chip's extraction must still include its coupling
+to the block's Metal5 wires, which this abstract does not show.
 
 Clocks
 ------

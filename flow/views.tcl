@@ -20,9 +20,10 @@ set block [ord::get_db_block]
 switch $step {
     layout {
         # ABSTRACT
-        # The abstract blocks every layer in use over the whole die. Signals stop at Metal5, and the
-        # chip reaches the VDD and VSS pins on TopMetal2, so the TopMetal2 blockage is dropped and the
-        # TopMetal1 one is cut down to the block's own stripes.
+        # The abstract blocks Metal1 to TopMetal1 over the whole die, and TopMetal2 only where its
+        # VDD and VSS pins are. TopMetal1 carries the block's vertical supply stripes and their vias
+        # up to the pins, and the block was timed and checked with nothing else on that layer, so the
+        # chip gets none of it. TopMetal2 stays open to the chip between the pin stripes.
         set lef_file $views_dir/$design_top.lef
         write_abstract_lef -bloat_occupied_layers $lef_file
         set in [open $lef_file]
@@ -31,19 +32,10 @@ switch $step {
         if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs_range]} { error "views: no OBS section in $lef_file" }
 
         set units [$block getDbUnitsPerMicron]
-        set stripes {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} continue
-            foreach swire [$net getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-                    lappend stripes [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$box xMin]) / $units}] \
-                        [expr {double([$box yMin]) / $units}] [expr {double([$box xMax]) / $units}] \
-                        [expr {double([$box yMax]) / $units}]]
-                }
-            }
-        }
-        if {![llength $stripes]} { error "views: no TopMetal1 stripes in the supply nets" }
+        set die [$block getDieArea]
+        set die_rect [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] \
+            [expr {double([$die yMin]) / $units}] [expr {double([$die xMax]) / $units}] \
+            [expr {double([$die yMax]) / $units}]]
 
         set obs [list "  OBS"]
         set layer ""
@@ -54,7 +46,7 @@ switch $step {
                 if {$layer ni {TopMetal1 TopMetal2}} { lappend obs $line }
             }
         }
-        lappend obs "    LAYER TopMetal1 ;" {*}$stripes "  END"
+        lappend obs "    LAYER TopMetal1 ;" $die_rect "  END"
         set out [open $lef_file w]
         puts -nonewline $out [string replace $text [lindex $obs_range 0] [lindex $obs_range 1] "\n[join $obs \n]\n"]
         close $out

@@ -315,10 +315,11 @@ def check_lef(failures, lef, die, order, pin_layer, top_layer, supply_layer, por
         layers = {layer for layer, _ in pin["shapes"]} if pin else set()
         failures.expect(pin is not None and pin["use"] == use and layers == {supply_layer},
                         f"supply pin {name} missing, not {use} or not on {supply_layer} alone ({sorted(layers)})")
-    for number in range(1, int(top_layer.removeprefix("Metal")) + 1):
-        boxes = lef["obs"].get(f"Metal{number}", [])
+    blocked = [f"Metal{number}" for number in range(1, int(top_layer.removeprefix("Metal")) + 1)] + ["TopMetal1"]
+    for layer in blocked:
+        boxes = lef["obs"].get(layer, [])
         failures.expect(any(b[0] <= die[0] and b[1] <= die[1] and b[2] >= die[2] and b[3] >= die[3] for b in boxes),
-                        f"Metal{number} is not blocked over the whole die")
+                        f"{layer} is not blocked over the whole die")
     failures.expect(supply_layer not in lef["obs"], f"{supply_layer} carries a blockage over the supply pins")
 
 

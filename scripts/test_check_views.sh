@@ -79,6 +79,13 @@ awk '/^  PIN VSS/ { inside = 1 } inside && /LAYER TopMetal2/ { sub(/TopMetal2/, 
 mv "$folder/$top.lef.new" "$folder/$top.lef"
 expect_failure supply_layer "supply pin VSS missing, not GROUND or not on TopMetal2 alone (['TopMetal1'])" "$folder"
 
+# TOPMETAL1 OPEN BETWEEN STRIPES
+folder=$(case_folder top_metal_open)
+awk '/^  OBS/ { obs = 1 } obs && /LAYER TopMetal1/ { print; getline; print "     RECT  0.000 0.000 2.200 1307.880 ;"; next } { print }' \
+    "$views/$top.lef" > "$folder/$top.lef.new"
+mv "$folder/$top.lef.new" "$folder/$top.lef"
+expect_failure top_metal_open "TopMetal1 is not blocked over the whole die" "$folder"
+
 # SETUP OVER THE BUDGET
 # The slow model's setup at smp_q[7] grows by 5 ns.
 folder=$(case_folder setup_over)
