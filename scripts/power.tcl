@@ -99,3 +99,134 @@ report_power -digits 4 -instances [get_cells -quiet * -filter "is_memory == 0"] 
 if {[llength $memories] > 0} {
     report_power -digits 4 -instances $memories > $report.macros
 }
+
+# CELL ROLES
+# Each cell's role, for the split of the top's power: clock gates and flops by their library
+# cells, then the clock tree, the port buffers and the rest.
+set corner [sta::cmd_corner]
+set roles [dict create]
+set flops {}
+foreach cell [get_cells * -filter "is_memory == 0"] {
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $library_cell is_clock_gate]} {
+        dict set roles [get_full_name $cell] clock_gate
+    } elseif {[get_property $library_cell is_sequential]} {
+        dict set roles [get_full_name $cell] flop
+        lappend flops $cell
+    }
+}
+
+# CLOCK NETS
+# Switching power is booked to a net's driver and is proportional to the net's whole load, pins
+# and wire, so the flops' clock pins take their share of it by capacitance.
+set clock_nets [open $report.clock_nets w]
+puts $clock_nets "driver net flop_pins flop_pin_cap pin_cap wire_cap net_cap"
+foreach net [get_nets *] {
+    set drivers {}
+    set flop_pins 0
+    set flop_cap 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[get_property $pin direction] eq "output"} {
+            if {[sta::is_clock $pin]} {
+                lappend drivers $cell
+            }
+        } elseif {[get_property $pin is_register_clock] && [dict exists $roles $cell]
+                  && [dict get $roles $cell] eq "flop"} {
+            incr flop_pins
+            set flop_cap [expr {$flop_cap + [[$pin liberty_port] capacitance $corner max]}]
+        }
+    }
+    foreach driver $drivers {
+        if {![dict exists $roles $driver]} {
+            dict set roles $driver clock_tree
+        }
+        puts $clock_nets [format "%s %s %d %.6e %.6e %.6e %.6e" $driver [get_full_name $net] $flop_pins $flop_cap \
+            [$net pin_capacitance $corner max] [$net wire_capacitance $corner max] [$net capacitance $corner max]]
+    }
+}
+close $clock_nets
+
+# PORT BUFFERS
+# A port buffer is a cell on a port's net, or a buffer that passes a port's signal on its own to
+# such a cell. The hold buffers of the outputs sit between the output buffer and the port, so the
+# chain is followed through buffers whose net between them has no other load.
+proc buffer_cell {cell} {
+    set library_cell [get_lib_cells -of_objects $cell]
+    expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}
+}
+proc pins_facing {object direction} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $object] {
+        if {[get_property $pin direction] eq $direction} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {[get_full_name $port] in $clock_sources || $net eq ""} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -of_objects $pin]
+        while 1 {
+            if {![dict exists $roles [get_full_name $cell]]} {
+                dict set roles [get_full_name $cell] port_buffer
+            }
+            if {![buffer_cell $cell]} {
+                break
+            }
+            if {[get_property $port direction] eq "input"} {
+                set ends [pins_facing [get_nets -of_objects [pins_facing $cell output]] input]
+            } else {
+                set between [get_nets -of_objects [pins_facing $cell input]]
+                set ends [pins_facing $between output]
+                if {[llength [pins_facing $between input]] != 1} {
+                    break
+                }
+            }
+            if {[llength $ends] != 1 || ![buffer_cell [get_cells -of_objects $ends]]} {
+                break
+            }
+            set cell [get_cells -of_objects $ends]
+        }
+    }
+}
+
+set stream [open $report.roles w]
+foreach cell [get_cells * -filter "is_memory == 0"] {
+    set name [get_full_name $cell]
+    set role other
+    if {[dict exists $roles $name]} {
+        set role [dict get $roles $name]
+    }
+    puts $stream "$role [get_property $cell ref_name] $name"
+}
+close $stream
+
+# FLOP CLOCK POWER
+# The flops' own clock power is their internal power with every pin but the clock at rest. Each
+# pin keeps its duty, since the clock pin's power depends on the state of the others. All duties
+# are read before the first is set, because a read after a change propagates the activity of the
+# whole design again.
+set rests {}
+foreach flop $flops {
+    foreach pin [get_pins -of_objects $flop] {
+        if {![get_property $pin is_register_clock]} {
+            lappend rests $pin [lindex [get_property $pin activity] 1]
+        }
+    }
+}
+foreach {pin duty} $rests {
+    set_power_activity -pins $pin -density 0 -duty $duty
+}
+report_power -digits 4 -instances $flops > $report.flop_clock
