@@ -70,8 +70,11 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
 power: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).rpt)
 	tclsh scripts/power_units.tcl $(foreach load,$(POWER_LOADS),$(load) $(POWER_DIR)/$(load).rpt.instances) \
 	  | tee $(POWER_DIR)/units.txt
+	tclsh scripts/power_clock_split.tcl $(POWER_DIR)/units.txt $(foreach load,$(POWER_LOADS),$(load) $(POWER_DIR)/$(load).rpt) \
+	  > $(POWER_DIR)/clock_split.txt 2>&1; status=$$?; cat $(POWER_DIR)/clock_split.txt; exit $$status
 	tclsh scripts/power_check.tcl $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).rpt) > $(POWER_DIR)/check.txt; \
 	  status=$$?; cat $(POWER_DIR)/check.txt; exit $$status
 
 power-test:
 	tclsh tests/power/power_check_test.tcl
+	tclsh tests/power/power_clock_split_test.tcl
