@@ -9,10 +9,12 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 
-# FILL
-# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get plain fill cells only.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
+# DECAP AND FILL
+# The rows take decap wherever it fits, largest first, and plain fill closes the gaps that are
+# narrower than the smallest decap cell.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells  {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement [concat $decap_cells $fill_cells]
 check_placement -verbose
 
 # SUPPLY CONNECTIONS
@@ -39,8 +41,16 @@ write_verilog -include_pwr_gnd $results_dir/7_final_power.v
 
 # REPORTS
 set fillers 0
+set decap_area 0.0
+set units [$block getDbUnitsPerMicron]
+foreach name $decap_cells { set count($name) 0 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_cells} { incr fillers }
+    set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} { incr fillers }
+    if {[$master getName] in $decap_cells} {
+        incr count([$master getName])
+        set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
 }
 set antenna_nets [check_antennas -report_file $reports_dir/final_antenna.rpt]
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -52,6 +62,10 @@ foreach corner {slow fast} {
     puts $report "${corner}_hold_tns_ns [format %.3f [total_negative_slack -min -corner $corner]]"
 }
 puts $report "fill_cells $fillers"
+foreach name $decap_cells {
+    puts $report "decap_cells_$name $count($name)"
+}
+puts $report "decap_area_um2 [format %.1f $decap_area]"
 puts $report "antenna_nets $antenna_nets"
 close $report
 report_design_area > $reports_dir/final_area.rpt
