@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function ci check-tools versions clean FORCE
+        gated-flops unit function ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -76,6 +76,17 @@ bins:
 	$(call run_synthesis,$(BUILD)/synth_bins/12,12)
 	python3 tools/choose_bins.py $(BUILD)/synth_bins/6/synth_hierarchy.rpt $(BUILD)/synth_bins/12/synth_hierarchy.rpt \
 	    | tee $(BUILD)/synth_bins/choice.rpt
+
+# DECAP CAPACITANCE
+# ngspice runs the deck with the kit's models and cell netlists beside a copy of the kit's
+# .spiceinit in the build folder.
+decap-capacitance:
+	mkdir -p $(BUILD)/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(BUILD)/decap/
+	cp scripts/decap_capacitance.sp $(BUILD)/decap/
+	cd $(BUILD)/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1
+	grep -E '^decap[48]_ff = [0-9.e+-]+$$' $(BUILD)/decap/decap_capacitance.log | tee $(BUILD)/decap/decap_capacitance.txt
+	test $$(wc -l < $(BUILD)/decap/decap_capacitance.txt) -eq 2
 
 # LAYOUT
 $(FLOW_RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha
