@@ -70,7 +70,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -max_utilization $repair_max_util
-repair_timing -setup -max_utilization $repair_max_util
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
 detailed_placement
 check_placement -verbose

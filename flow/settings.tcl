@@ -82,6 +82,12 @@ set place_density     0.60
 set repair_max_util   85
 set hold_margin       0.1
 
+# ECO
+# The repairs before routing stop at zero slack on estimated wires, and routing left some drivers
+# weak for their wires (a 1x gate on 380 um of wire cost 0.9 ns). The ECO repair on extracted wires
+# therefore works on every path under this slack, mostly by resizing.
+set eco_setup_margin  0.9
+
 proc read_libraries {} {
     global tech_lef cell_lef macro_lefs slow_libs fast_libs
     define_corners slow fast
