@@ -217,6 +217,12 @@ section Resets, gives the outcome of an access that meets either reset. The rese
 an 8 ns bound from the pin to every register (``set_max_delay``) in both modes, because in
 scan they reach the flops directly.
 
+Inside the block each reset is a buffer tree from its bypass mux, with the synchronizer
+beside the mux and one strong buffer at the pin. The 599 core reset pins sit four buffers
+deep and the five of clk_cfg two deep. At the slow corner the core's reset arrival spreads
+over 0.19 ns, and in shift the core pins are reached 1.29 ns after rst_core_n
+(record Reset trees).
+
 Register port
 -------------
 
@@ -270,11 +276,13 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows hold filler cells only. No metal fill and no decap cells are drawn: the kit's
-decap cells break its Metal1 spacing rule (M1.b) beside other cells, and metal fill is
-left to the chip, whose fill must cover the macro's area with the block's shapes as
-keep-outs, so that density is judged over the whole chip. The sign-off's DRC ran on the
-block without fill and found no error.
+The rows carry the kit's decap cells wherever they fit (69,990 sg13g2_decap_8 and 12,771
+sg13g2_decap_4, 981,616 um2), and fill_2 and fill_1 close the narrower gaps. By an AC
+analysis of each cell with the kit's typical models the decap adds about 2.71 nF between
+VDD and VSS, which holds roughly one cycle's charge at full load over a 60 mV droop (record
+Decap in the rows). The sign-off's DRC and LVS passed with the decap in place. No metal
+fill is drawn. It is left to the chip, whose fill must cover the macro's area with the
+block's shapes as keep-outs, so that density is judged over the whole chip.
 
 Power
 -----
