@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function ci check-tools versions clean decap-capacitance FORCE
+        gated-flops unit function mutant-proofs ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -160,6 +160,19 @@ unit:
 	done; \
 	for folder in tests/unit/*/; do [ -f $$folder/run.sh ] || echo "unit $$(basename $$folder) has no run.sh"; done; \
 	exit $$failed
+
+# MUTANT PROOFS
+# A surviving mutant that no legal input reaches is proved equal to the original RTL in a harness of
+# tests/mutants/proofs (patch:harness). Only a finished proof passes, and the harness must still
+# find the difference of a mutant that does change an output.
+MUTANT_PROOFS := slot_miss:slot_miss
+mutant-proofs:
+	@failed=; for pair in $(MUTANT_PROOFS); do \
+	    BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/prove.sh $${pair%%:*} $${pair##*:} \
+	        || failed="$$failed $${pair%%:*}"; \
+	done; \
+	BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/test_proof_fails.sh || failed="$$failed test_proof_fails"; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs failed:$$failed"; exit 1; fi
 
 # POWER
 POWER_DIR     := $(BUILD)/power
