@@ -226,11 +226,47 @@ SYNC_THRESHOLD. 14, the correlator bank's gate with its test pin inverted, shows
 because the RTL drives scan_out with 0; ``tests/mutants/scan_gates_tb.sv`` catches it with
 the rule that every clock gate passes the clock while scan_en is high. 94 was proved
 equivalent to the original tracking unit from reset (``make -f tools/mutant_equiv.mk
-mutant-equiv``). Three remain: 13 cannot be reached (a peak comes at most a few cycles into
-the 64-cycle drain), 15 differs only when samples come in consecutive cycles, which the
-interface rules out, and 108 loads a value that is already settled. The equivalence checker
-gave no answer for 13, 15 and 108 within its budget. ``sh tests/mutants/run.sh`` shows each
-directed run passing on the RTL and failing on its mutant.
+mutant-equiv``). 13 is now proved equal to the original (``make mutant-proofs``). Its miss condition
+differs only when a peak is accepted in the last of the 64 drain cycles, and the harness
+``tests/mutants/proofs/slot_miss`` runs the original and the mutated slot control on the same
+inputs beside the sample input, correlator bank and peak search, with free correlations,
+register values, strobes and resets and the interface's sample spacing as the one assumption.
+abc pdr proved it in 159 s, and the same harness found the window floor lowered to 3
+(``slot_offset_low``) different at step 21 in 7 s.
+
+15 and 108 stay open. 15 differs only with samples in consecutive cycles, which the interface
+rules out, and 108 only if the frequency estimate or the fraction changes in the cycle before
+the angle is done. No legal sequence was found for either. Their closed-loop harnesses
+(``farrow_hold``, ``sync_reach``) gave no answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Engine
+     - Result
+   * - 108
+     - abc pdr
+     - time-out after 3000 s
+   * - 108
+     - abc scorr, then pdr
+     - time-out after 2100 s
+   * - 108
+     - abc dprove
+     - undecided after 834 s
+   * - 15
+     - abc pdr
+     - stopped after 43 min without an answer
+   * - 15
+     - abc dprove
+     - undecided after 328 s
+   * - 15
+     - abc scorr, then pdr
+     - time-out after 3600 s
+
+The equivalence checker had given no answer for 13, 15 and 108 within its budget.
+``sh tests/mutants/run.sh`` shows each directed run passing on the RTL and failing on its
+mutant.
 
 Not done
 --------
