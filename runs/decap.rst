@@ -32,14 +32,15 @@ Result
 
 The fill step now places decap_8, then decap_4, wherever they fit, and closes the
 narrower gaps with fill_2 and fill_1. The figures are from the final database of the
-release 1.1 build (``final.rpt`` of the fill step, ``make decap-capacitance``).
+build at commit 77cb851, on which make signoff passed (``final.rpt`` of the fill step,
+``make decap-capacitance``, the sign-off's ir check).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - Revision
    * - decap cells
      - none
      - 69,990 decap_8 and 12,771 decap_4
@@ -51,7 +52,7 @@ release 1.1 build (``final.rpt`` of the fill step, ``make decap-capacitance``).
      - 2.71 nF
    * - static drop, VDD / VSS (sign-off ir)
      - 0.0578 / 0.0693%
-     - see record Release 1.1
+     - 0.0823 / 0.0710%
 
 The capacitance is an estimate: an AC analysis in ngspice of each cell from the kit's
 cell netlist with its typical models at 1.2 V and 100 MHz gave 35.5 fF for decap_8 and

@@ -70,14 +70,14 @@ Results
 
 ``make reset-report`` walks each tree on the final database and times it with the
 layout tool's extraction, without derate. Before is the release 1.0 build (fead860),
-after is the build of this revision (figures below equal in the release 1.1 run).
+after is the build of the revision at commit 77cb851, on which make signoff passed.
 
 .. list-table:: core reset (599 pins)
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - Revision
    * - buffers in the tree
      - 153
      - 129, and 1 at the pin
@@ -105,7 +105,7 @@ after is the build of this revision (figures below equal in the release 1.1 run)
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - Revision
    * - buffers, depth
      - 1, depth 1
      - 4, depth 2 (three groups, as the pins lie up to 290 um apart)
@@ -118,8 +118,8 @@ after is the build of this revision (figures below equal in the release 1.1 run)
 
 The depth of 4 equals the logarithm of 599 to the base 8, rounded up. At sign-off (5% OCV,
 the sign-off's extraction) the least recovery slack in func at the slow corner rose
-from +1.3448 to +6.065 ns, and the shift mode's binding path is no longer the reset: the
-least setup slack in shift is now +6.38 ns (record Release 1.1).
+from +1.3448 to +6.0663 ns, and the shift mode's least setup slack rose from +1.1378 ns,
+set by the reset bound, to +6.3808 ns (make signoff at commit 77cb851).
 
 The reset report is the flow's own timing and was checked against the sign-off only at
 those two figures. The tree is built for the flops' positions after global placement,
