@@ -6,10 +6,11 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views that ``make signoff`` wrote in the Release 1.0 run
-(a clean checkout of commit fead860 with an empty build folder), whose sign-off ended in
-SIGNOFF PASS, unless a line names another run. Its views and clock reports are identical
-to those of the earlier run of commit 6555ab7, and the sign-off figures read here are equal.
+The figures below come from the views and reports that ``make signoff`` wrote in the
+Release 1.1 run (a clean checkout of commit d10c3cd with an empty build folder), whose
+sign-off ended in SIGNOFF PASS, unless a line names another run. Its sign-off figures are
+equal to those of the earlier run of commit 77cb851 on which ``runs/signoff.csv`` was
+recorded.
 
 Views
 -----
@@ -104,7 +105,8 @@ TopMetal2: its TopMetal2 straps over the block must lie on the block's stripes, 
 chip must drop onto the stripes from its own pads or bumps.
 
 The sign-off's static drop at the full-load workload, fed at all 34 pin shapes with ideal
-supplies, was 0.058% on VDD and 0.069% on VSS (0.83 mV) in the release run. The
+supplies, was 0.082% on VDD (0.99 mV, beside a burst-buffer SRAM) and 0.071% on VSS (0.85 mV) in
+the release run. The
 whole 3% per rail is the block's share, so the chip's grid and package may take up to
 2.9% before the block's cells see more than 3%.
 
@@ -137,13 +139,13 @@ Clocks
      - Sinks
    * - clk_core
      - 8.33 ns (func), 40 ns (shift)
-     - 1.650 ns
-     - 0.730 ns
+     - 1.584 ns
+     - 0.697 ns
      - 6,659 registers, 7 SRAM clock pins
    * - clk_cfg
      - 40 ns
-     - 0.353 ns
-     - 0.160 ns
+     - 0.464 ns
+     - 0.199 ns
      - 58 registers
 
 The arrivals are from the port to the register clock pins, with the final parasitics,
@@ -151,8 +153,10 @@ and are what the chip's tree must balance the macro against. The port budgets of
 interface count from these mean arrivals, so a chip that drives clk_core with the mean
 insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
 of clk_core are taken about 0.7 ns ahead of the registers on purpose, for the SRAMs'
-input hold. Inside the block the registers of clk_core spread over 0.20 ns at the slow
-corner and 0.07 ns at the fast one (``make clock-report``). The two clocks are
+input hold. Inside the block the registers of clk_core spread over 0.24 ns at the slow
+corner and 0.08 ns at the fast one (``make clock-report``, with the final parasitics and
+the SDC's driving cell on the clock port; the ``.arrival`` files are written without
+that driving cell and read 1.495 and 0.669 ns for clk_core). The two clocks are
 asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
 handshake takes care of the crossing.
 
@@ -171,26 +175,27 @@ corner they leave, against the budgets of the interface, these margins:
      - Least hold margin
    * - smp_i, smp_q, smp_valid
      - 3.3 ns in
-     - 1.93 ns
-     - 0.46 ns
+     - 1.73 ns
+     - 0.44 ns
    * - slot_strobe
      - 4.2 ns in
-     - 2.85 ns
-     - 0.48 ns
+     - 2.78 ns
+     - 0.55 ns
    * - llr_ready
      - 3.8 ns in
-     - 1.99 ns
-     - 0.49 ns
+     - 2.05 ns
+     - 0.54 ns
    * - llr_data, llr_valid, llr_last
      - 3.8 ns out
-     - 3.11 ns
-     - 0.57 ns
+     - 3.26 ns
+     - 0.46 ns
    * - cfg_* (40 ns)
      - 20 ns in and out
-     - 18.11 ns
-     - 0.44 ns
+     - 17.94 ns
+     - 0.43 ns
 
-At the fast corner the least hold margin is 0.15 ns (the register port). The clock-to-output
+At the fast corner the least hold margin is 0.145 ns (the register port). The margins are
+those that the views check (``scripts/check_views.py``) reads from the Liberty views. The clock-to-output
 arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
 to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
 from their 8 ns bound, with no recovery or removal arcs, so the chip should bound

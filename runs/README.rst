@@ -124,7 +124,15 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 994,193 um2, 55.5%
+   * - release 1.1 (make signoff on a clean checkout of commit d10c3cd, empty build folder)
+     - GDS, views, SIGNOFF PASS (also with --release), own checks passed
+     - +0.740 (func), +6.381 (shift)
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 994,193 um2, 55.5%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
+Release 1.0 and Release 1.1. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
