@@ -101,6 +101,10 @@ the fixed outline); 13 is proved equal to the original in closed loop (``make
 mutant-proofs``, tests/mutants/README.rst), a proof that the sign-off does not read; 15 and
 108 stay undecided.
 
+``make mutant-proofs`` was run again in the same clone after the release run (6 min 3 s):
+mutant 13 (slot_miss) proved equal to the original in 354 s, and the window-floor mutant
+(slot_offset_low) found different in 8 s.
+
 Figures before and after
 ------------------------
 
