@@ -466,6 +466,90 @@ def peak_outcome(outputs, n_bins, threshold):
     return None
 
 
+# FULL-LOAD LEAD
+# With maximum-length bursts in consecutive slots, the window of slot j needs the bank of burst j - 2,
+# whose last data sample came 2 slots less the lead and the burst before the window's first sample.
+# The leads below follow the model's own bank release bounds, so they move with the detector figures.
+
+LEAD_SLOTS = 4
+LEAD_OFFSET = 16
+LEAD_WINDOW_TAIL = 2 * c.PREAMBLE_SAMPLES     # window samples after the preamble start
+LEAD_SEARCH = 16                              # leads tried on either side of the derived one
+BURST_SAMPLES = c.PREAMBLE_SAMPLES + c.SYNC_SAMPLES + c.SAMPLES_PER_BIT * c.MAX_DATA_BITS
+
+
+def release_bounds(bits):
+    # Cycles from the last data sample at the port to the bank being freed, decoder always ready
+    return k.detector_bounds(k.TRACKING_LAG, bits, k.Ready([], None))
+
+
+def lead_gap_cycles(lead):
+    # From burst j - 2's last data sample to the first sample of slot j's window
+    return c.CYCLES_PER_SAMPLE * (2 * SLOT - lead - BURST_SAMPLES + 1)
+
+
+def case_lead(name, seed, n_bins, lead, drops):
+    case = Case(name, seed, LEAD_SLOTS, n_bins)
+    common_setup(case, offset=LEAD_OFFSET, length=lead + LEAD_WINDOW_TAIL, beats=c.MAX_DATA_BITS // 8)
+    for slot in range(LEAD_SLOTS):
+        case.strobe(slot)
+        case.burst(slot, LEAD_OFFSET + lead, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
+                   tau=float(case.rng.uniform(0.0, 0.5)))
+    case.noise(es_n0_list(case, LEAD_SLOTS + 2))
+    case.drops = list(drops)
+    return case
+
+
+def lead_outcome(make, lead):
+    # True when the model runs the case with the drops it was built for. A refusal because the bank
+    # state at an opening is not decided, or a drop outcome other than the case's, gives False.
+    case = make(lead)
+    samples = case.stream.quantised()
+    try:
+        k.run(samples[0], samples[1], case.events, case.n_bins, case.drops, case.ready)
+    except AssertionError as error:
+        if "bank state" in str(error) or "drop is" in str(error):
+            return False
+        raise
+    return True
+
+
+def limit_lead(n_bins):
+    # Largest lead at which every bank is surely free at the opening that needs it
+    _, release_max = release_bounds(c.MAX_DATA_BITS)
+    needed = release_max + k.MARGIN
+    derived = 2 * SLOT - BURST_SAMPLES + 1 - (needed + 2) // 3
+    make = lambda lead: case_lead("lead_limit", 1111, n_bins, lead, [])
+    lead = derived
+    while not lead_outcome(make, lead):
+        lead -= 1
+        if lead < derived - LEAD_SEARCH:
+            raise AssertionError("lead_limit: no lead near %d passes without a drop" % derived)
+    while lead_outcome(make, lead + 1):
+        lead += 1
+        if lead > derived + LEAD_SEARCH:
+            raise AssertionError("lead_limit: leads beyond %d keep passing" % derived)
+    print("lead_limit    lead %d samples: D at most %d cycles, gap %d cycles, margin %d"
+          % (lead, release_max, lead_gap_cycles(lead), k.MARGIN))
+    return make(lead)
+
+
+def drop_lead(n_bins):
+    # Smallest lead at which burst 0's bank is surely still held when slot 2's window should open
+    release_min, _ = release_bounds(c.MAX_DATA_BITS)
+    allowed = release_min - k.MARGIN
+    derived = 2 * SLOT - BURST_SAMPLES + 1 - (allowed + 2) // 3 + 1
+    make = lambda lead: case_lead("lead_drop", 1212, n_bins, lead, [2])
+    lead = derived
+    while not lead_outcome(make, lead):
+        lead += 1
+        if lead > derived + LEAD_SEARCH:
+            raise AssertionError("lead_drop: no lead near %d gives a drop" % derived)
+    print("lead_drop     lead %d samples: D at least %d cycles, gap %d cycles, margin %d"
+          % (lead, release_min, lead_gap_cycles(lead), k.MARGIN))
+    return make(lead)
+
+
 # RUN
 
 def simulate(case):
@@ -524,6 +608,8 @@ def all_cases(n_bins):
         ("resets", lambda: case_resets(n_bins)),
         ("margins", lambda: case_margins(n_bins)),
         ("thresholds", lambda: case_thresholds(n_bins)),
+        ("lead_limit", lambda: limit_lead(n_bins)),
+        ("lead_drop", lambda: drop_lead(n_bins)),
     ]
 
 
