@@ -94,7 +94,9 @@
       "+test=thresholds",
       "+test=resets +mode=core",
       "+test=resets +mode=cfg",
-      "+test=resets +mode=sweep"
+      "+test=resets +mode=sweep",
+      "+test=lead_limit",
+      "+test=lead_drop"
     ],
     "timescale": "1ns/1ps"
   },
