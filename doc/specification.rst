@@ -14,12 +14,24 @@ clocks and modes, the floorplan, the power grid and the budgets. The reference
 model in ``model/`` implements every truncation given here, and the RTL must match
 it bit for bit at the LLR output.
 
-RTL freeze
-----------
+Releases
+--------
 
-The RTL is frozen as it stands at commit da4c006. The outline at freeze is a die of
-2,073.60 x 1,307.88 um (2,712,020 um2) around a core of 2,053.44 x 1,285.20 um. From
-here on an RTL change needs a reason from a report, a review or a failing test.
+Release 1.1 (commit d10c3cd) froze its RTL at commit da4c006, with a die of
+2,073.60 x 1,307.88 um (2,712,020 um2) around a core of 2,053.44 x 1,285.20 um, and
+was signed off at 57,821 synthesized logic cells.
+
+Release 2.0 is the same block in fewer cells. Most units of release 1.1 finish a
+result in every cycle, although every sample gives clk_core three cycles and every
+bank evaluation six, and the detector is idle for about half of each slot. Release 2.0
+shares the arithmetic of those units over the cycles they are given (section
+Folded schedules). The function, the ports with their pin order and edges, the
+register map, the LLR stream and every output bit stay as they are, and so does
+the arithmetic of the reference model. Only schedule figures change: the hand-off
+counts, the detector time and, with it, the search lead that full load allows.
+Release 2.0 freezes its RTL with an outline derived from the folded synthesis by
+the rule of section Floorplan. Until then the outline, the floorplan and the
+measured figures in this document are those of release 1.1.
 
 Rates and burst format
 ----------------------
@@ -99,7 +111,7 @@ Data flow
      - per word
    * - trellis_detector
      - 20-state max-log detector with h = 7/10, windowed through three 64x64 SRAMs
-     - 2 cycles per trellis step
+     - 3 cycles per trellis step
    * - llr_output
      - scale, round half to even, saturate to 6 bits, pack 8 lanes, output register and skid buffer
      - per beat
@@ -121,12 +133,12 @@ peak_search confirms a preamble, capture stops and ls_estimator reads the 129
 words that hold the 256 preamble samples back, one per cycle, during the sync
 word. The sync correlator has accumulated its candidates meanwhile, replaying
 the samples that passed before the confirmation from the sample delay line.
-After the last sync-word sample only the angle of the best candidate and the
-phase extrapolation remain. tracking_loops starts at the first data sample,
+After the last sync-word sample only the choice of the candidate, its angle and
+the final sum remain. tracking_loops starts at the first data sample,
 taken from the 16-sample delay line, so data that arrives during the hand-off is
 not lost. It writes one 32-bit word per bit into the bank, starting at word 0.
 
-.. list-table:: Synthesized size at N_BINS = 6, RTL at freeze
+.. list-table:: Synthesized size at N_BINS = 6, release 1.1 RTL at freeze
    :header-rows: 1
 
    * - Unit
@@ -161,6 +173,38 @@ per bin and 57,704 cells at six bins, so six is the legal count nearest the plan
 31,000 cells, and the block is built with six bins. They sit at -125, -75, -25, +25,
 +75 and +125 kHz, so pull-in is about +/-150 kHz.
 
+The fold of release 2.0 aims at the sizes below, about 40,400 synthesized cells and
+about 46,000 placed with buffers, ties and the clock tree.
+
+.. list-table:: Release 2.0 aims at N_BINS = 6
+   :header-rows: 1
+
+   * - Unit
+     - Shared over the cycles
+     - Aim (cells)
+   * - trellis_detector
+     - compare-select lanes, projections and soft-value terms, one third of the states per cycle
+     - 12,000
+   * - correlator_bank
+     - each carry-save tree, three popcounts per evaluation
+     - 3,000
+   * - peak_search
+     - one magnitude and compare path, one bin per cycle
+     - 1,000
+   * - sync_correlator and ls_estimator
+     - one vectoring CORDIC and one multiplier for both units
+     - 10,500
+   * - tracking_loops
+     - the derotator's four products on two multipliers
+     - 8,700
+   * - the rest
+     - unchanged
+     - 5,200
+
+N_BINS is set again after the folded synthesis, to the legal count whose placed
+estimate comes nearest 31,000 cells. A folded bin costs a few hundred cells, so six
+stays unless the block comes in below 31,000.
+
 The fixed-point rules of each unit follow.
 
 .. include:: units/front_end.rst
@@ -170,6 +214,76 @@ The fixed-point rules of each unit follow.
 .. include:: units/tracking_loops.rst
 
 .. include:: units/trellis_detector.rst
+
+Folded schedules
+----------------
+
+Release 2.0 gives each unit's arithmetic the cycles that its data allows. A sample
+comes at most every third cycle, and the bank evaluates on every second sample, so
+an evaluation has six cycles. The unit sections above give each schedule cycle by
+cycle. Here we state what each fold shares and what it must keep.
+
+Trellis detector
+~~~~~~~~~~~~~~~~
+
+A trellis step takes three cycles. The 20 states are split into groups of 7, 7 and
+6, and each cycle of a step runs the compare-select of one group, so the detector
+needs about two thirds of the lanes of release 1.1. The projections and the
+soft-value terms are shared over the three cycles in the same way.
+
+Release 1.1 normalized each new state metric u to the best one, M, as
+min(511, M - u) in a cycle of its own. In release 2.0 the next compare-select takes
+u and M as they are and forms each candidate as
+
+.. math::
+
+   BM - \min(511, M - u) = \max(BM - 511, BM + u - M)
+
+which is exact, so the step needs no cycle for the normalization and every soft
+value stays as the model gives it. The compare-select, the maximum and the
+saturation of one group must fit one cycle.
+
+A 944-bit burst takes about 8,600 cycles from detector_start to detector_done
+without stall, against 5,794 in release 1.1, which is about 70% of a slot.
+
+Correlator bank and peak search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank still evaluates on every second sample, with the same delay line, taps and
+references. Each carry-save tree serves three of the bank's popcounts in the six
+cycles of an evaluation, and the reference of the bin is selected at the tree input.
+A delay-line entry stays in place for all six cycles, and the tree input registers
+still load only while the bank runs.
+
+peak_search has one magnitude and compare path, fed bin by bin over the six cycles
+of an evaluation. Six bins fill those cycles, so a block with more than six bins
+needs a second path. The opening, blanking, noise estimate, threshold and
+confirmation rules are unchanged, and so are peak_bin and peak_index. peak_found
+comes later than in release 1.1 by the cycles that the bank and the bin-by-bin
+maximum add, and it must still leave the estimator time to finish before the last
+sync-word sample (section Hand-off latency).
+
+Estimator and sync correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One vectoring CORDIC and one multiplier serve both units. ls_estimator uses them
+from peak_found to estimate_done. Between estimate_done and the last sync-word
+sample the sync correlator uses them for every hand-off term that depends on the
+estimate alone: the frequency extrapolation R, the index correction G and the
+fraction bars of the candidate choice. After the last sample the CORDIC takes the
+winner's angle, and only the final sum follows. The estimator's use and the
+hand-off's use never meet, because estimate_done must come before the last
+sync-word sample, and a rejection blanks the search for at least 128 entries (768
+cycles) before the next peak_found.
+
+Tracking loops
+~~~~~~~~~~~~~~
+
+The derotator's four products go on two multipliers, two products each in the three
+cycles of a sample. The two interpolator rails keep a multiplier each, because a
+countdown-1 event (mu + step < 0) keeps both busy in all three cycles. The words
+written to the bank stay independent of the sample spacing down to one sample
+every three cycles.
 
 Bank states and drops
 ---------------------
@@ -181,6 +295,29 @@ as soon as it releases the other one. If no bank is free when a search should
 open, because the decoder held llr_ready low long enough to keep the detector on
 the older burst, that slot's search is not opened, and the slot is counted in
 DROP_COUNT. Capture therefore never writes a bank that the detector holds.
+
+The bank release time D is counted from the port cycle of a burst's last data
+sample to the cycle in which the detector frees its bank. It holds the tracking
+lag, the detector time and the output of the last beats. For a 944-bit burst with
+the decoder always ready, D must be at most 9,000 cycles. Release 1.1 took about
+5,900 (5,865 cycles from the last data sample to the last beat in the workload run).
+
+At full load, with maximum-length bursts in consecutive slots, the window of slot
+k + 1 opens while burst k still fills its bank, so it needs the bank of burst k - 1.
+The last data sample of that burst came 12,288 - 3L cycles before the window opens,
+where L is the lead in samples from the window's first sample to the first
+preamble sample. No burst is dropped while
+
+.. math::
+
+   D + S + 3L \le 12{,}288 \text{ cycles}
+
+where S is the stall per burst, the cycles by which llr_ready low delays the
+release of the bank. With D at most 9,000 and the decoder always ready, L may be up
+to 1,096 samples, and the 3,288 cycles beyond D are shared between 3L and S.
+Release 1.1, with D about 5,900, allowed a lead of about 2,100 samples. Past the
+rule the window finds no free bank, its burst is dropped, and at a steady lead one
+burst in three is lost.
 
 A confirmed preamble whose best sync candidate fails the sync threshold is
 rejected. The hand-off is cancelled, and the search resumes in the same bank if
@@ -210,15 +347,20 @@ three compared candidates wins (d = -1, 0 or +1, early, on time or late).
      - 4
    * - CORDIC vectoring, 16 iterations at 2 per cycle
      - 8
-   * - phase extrapolation multiply
-     - 3
    * - sum, wrap and load
      - 2
    * - total for d = +1, 0, -1
-     - 19, 22, 25
+     - 16, 19, 22
+
+Release 1.1 read 19, 22 and 25, because its frequency extrapolation R took a
+pipelined multiply of three cycles after the last sample. In release 2.0, R, G and
+the fraction bars are formed before the last sample, which holds when estimate_done
+comes early enough for them (section Folded schedules). A later estimate delays the
+hand-off by the same number of cycles, and LAST_HANDOFF shows it. The worst count,
+22 cycles, leaves 10 of the 32 for timing fixes in closure.
 
 The count is readable in LAST_HANDOFF, and the testbench checks every burst
-against this table and against 32.
+against the model's count and against 32.
 
 Clocks, resets and modes
 ------------------------
@@ -352,10 +494,10 @@ below every sampling window. The raw reset pins get the same bound, because they
 enter through the reset synchronizers.
 
 Inside clk_core the tight paths are the 512x32 read path (about 6.6 ns of access time
-into the capture register), the two-cycle add-compare-select step of the detector,
-the bank's compressor trees (registered every five full-adder levels), and the
-unit-enable registers, which sit at their units and are loaded a cycle ahead from
-slot_control across the die.
+into the capture register), the detector's compare-select, maximum and saturation of
+one state group in one cycle, the bank's compressor trees (registered every five
+full-adder levels), and the unit-enable registers, which sit at their units and are
+loaded a cycle ahead from slot_control across the die.
 
 Floorplan
 ---------
@@ -364,7 +506,8 @@ The die follows the outline rule, a rectangle of 1.6:1 at 53% starting utilizati
 Utilization counts standard cells and macros over the core, and the starting figure
 is taken with every flop counted at the scan flop's area, since the scan swap comes
 right after the floorplan. Synthesis of the frozen RTL at N_BINS = 6 gave the figures
-below.
+below. They and the placement that follows are those of release 1.1, and release 2.0
+applies the same rule to its folded synthesis.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -451,7 +594,7 @@ Power plan
    * - Load
      - What runs
    * - full
-     - back-to-back bursts. Bank and estimator only in each search window, tracking during each burst, detector about half of each slot
+     - back-to-back bursts. Bank and estimator only in each search window, tracking during each burst, detector about 70% of each slot
    * - acquisition only
      - search window always open and no preamble in the input, so the bank, peak search and capture run continuously
    * - idle
@@ -468,7 +611,7 @@ with activity from the bench runs workload, acquisition and idle, by the project
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
 
-.. list-table:: Measured standard-cell power, typical corner (final layout at the RTL freeze, sign-off's extracted parasitics, ``make power``)
+.. list-table:: Measured standard-cell power, typical corner (release 1.1 final layout, sign-off's extracted parasitics, ``make power``)
    :header-rows: 1
 
    * - Load
