@@ -194,14 +194,22 @@ winning candidate d (in samples, relative to the predicted sync position):
 
    * - Candidate d
      - Hand-off cycles
+     - Release 1.1
    * - +1
+     - 16
      - 19
    * - 0
+     - 19
      - 22
    * - -1
+     - 22
      - 25
 
-The count of each burst is readable in LAST_HANDOFF and never exceeds 32.
+The count of each burst is readable in LAST_HANDOFF and never exceeds 32. Release 2.0
+shortens every count by three cycles, because the part of the hand-off phase that
+depends on the estimate alone is formed before the last sync-word sample. LAST_HANDOFF
+keeps its fields and their meaning, so only a host that checks the count against a
+table needs the new column.
 
 LLR stream
 ----------
@@ -421,9 +429,45 @@ in a bank, not in a register write. DATA_BEATS is copied into that bank when its
 is found, and the tracking loops, the bank swap and the detector use only that copy.
 
 The detector releases its bank only when llr_output has taken every bit, so the
-decoder holding llr_ready low keeps the bank in the reading state. With back-to-back
-maximum-length bursts and the decoder always ready, the detector frees its bank about
-6,400 cycles into the next slot and no burst is dropped.
+decoder holding llr_ready low keeps the bank in the reading state. Section Full load
+gives the time to that release and the search lead that it allows.
+
+Full load
+---------
+
+The bank release time D runs from the clk_core cycle in which a burst's last data
+sample is at the ports to the cycle in which its bank becomes free. For a burst of 944
+data bits with llr_ready always high, D is at most 9,000 cycles.
+
+With maximum-length bursts in consecutive slots, each window opens while the previous
+burst still fills its bank, so it needs the bank of the burst before that. No burst is
+dropped while
+
+   D + S + 3L <= 12,288 cycles
+
+where L is the lead in samples from the window's first sample (slot sample
+SEARCH_OFFSET) to the first preamble sample, and S is the number of cycles by which
+llr_ready low delays the release of that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - D at 944 bits without stall
+     - Largest lead with llr_ready always high
+   * - 2.0
+     - at most 9,000 cycles
+     - 1,096 samples
+   * - 1.1
+     - about 5,900 cycles
+     - about 2,100 samples
+
+Below the largest lead the remaining cycles are shared between 3L and S, 3,288 cycles
+in all with release 2.0. Past the rule the window that needs the bank finds none free,
+so its burst is dropped and DROP_COUNT steps, and at a steady lead one burst in three
+is dropped. This is a change of release 2.0: a full-load setting that placed the
+preamble 1,400 samples into the window passed with release 1.1 and drops bursts with
+release 2.0.
 
 Concurrent events
 -----------------
