@@ -12,6 +12,48 @@ sign-off ended in SIGNOFF PASS, unless a line names another run. Its sign-off fi
 equal to those of the earlier run of commit 77cb851 on which ``runs/signoff.csv`` was
 recorded.
 
+Release 2.0
+-----------
+
+Release 2.0 is the same block in fewer cells. The ports, their order and edges, the
+register map and the LLR stream stay as they are, but the outline is new, so the chip
+takes a new LEF, and the views and figures of these notes are replaced when release 2.0
+is signed off. Two figures that the chip's slot plan and software rely on change with it.
+
+**Hand-off count.** LAST_HANDOFF keeps its fields and their meaning, and its count reads
+three cycles less than in release 1.1. It never exceeds 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate d
+     - Release 2.0
+     - Release 1.1
+   * - +1
+     - 16
+     - 19
+   * - 0
+     - 19
+     - 22
+   * - -1
+     - 22
+     - 25
+
+**Search lead at full load.** The bank release time D, from the cycle of a burst's last
+data sample at the ports to the release of its bank, is at most 9,000 cycles for a
+944-bit burst with llr_ready always high (about 5,900 in release 1.1). With
+maximum-length bursts in consecutive slots no burst is dropped while
+
+   D + S + 3L <= 12,288 cycles
+
+where L is the lead in samples from the window's first sample (slot sample
+SEARCH_OFFSET) to the first preamble sample, and S is the number of cycles by which the
+decoder's llr_ready delays that release. The slot plan must therefore put each preamble
+at most 1,096 samples after its window opens when the decoder is always ready, and one
+sample less for every three cycles of stall per burst. Release 1.1 allowed about 2,100
+samples. Past the rule a window finds no free bank, its burst is dropped and
+DROP_COUNT steps, one burst in three at a steady lead.
+
 Views
 -----
 
