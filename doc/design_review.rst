@@ -4,8 +4,9 @@ Design review
 The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
-it. A second reading of the plan added S1 to S3. Bench runs are named by their
-``+test`` plusarg.
+it. A second reading of the plan added S1 to S3, and a reading of the fold of
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. Bench runs
+are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,23 @@ it. A second reading of the plan added S1 to S3. Bench runs are named by their
      - serious
      - Macro channels of 120 um. The burst-buffer column grows to 1,025 um of the 1,285 um core height.
      - global route of the flow's run: 94 tracks of overflow outside the channels, no router marker after detailed routing (runs record Burst buffer channels)
+   * - A1
+     - A three-cycle trellis step on groups of 7, 7 and 6 states leaves no cycle for the normalization. Group 0 of the next step needs the maximum of all 20 new metrics and the saturated distance min(511, M - u), and as a stage of its own beside the worst path of release 1.1 (survivor to metric) it makes the step four cycles: 4 x 2,770 + 4 x 61 + 10 = 11,334 cycles at 944 bits, against a release budget of 9,000.
+     - serious
+     - The saturation moves into the next compare-select, which is exact because BM - min(511, M - u) = max(BM - 511, BM + u - M). The step is timed at the detector's trial synthesis before the schedule is built on it, and the detector keeps its two-cycle step if it does not close.
+     - the detector's trial synthesis and placed timing, and the detector unit testbench's bit-exact runs against the model
+   * - A2
+     - Back-to-back 944-bit bursts with a ready decoder, SEARCH_OFFSET 16, SEARCH_LENGTH 2,048 and the preamble at slot sample 1,416 (a lead of 1,400 samples). The window of slot k + 1 needs the bank of burst k - 1, which ended 12,288 - 3 x 1,400 = 8,088 cycles before it opens. Release 1.1 frees that bank after about 5,900 cycles, but a detector of 8,600 to 9,000 cycles does not, so one burst in three is dropped at settings that the interface allows.
+     - serious
+     - The interface and integration notes state the rule D + S + 3L <= 12,288 cycles with release 2.0's D, which allows a lead of up to 1,096 samples with a ready decoder.
+     - bench runs lead_limit (no drop at the largest lead that the model's release bound allows) and lead_drop (a drop counted in DROP_COUNT past it), and bench run workload (FIGURE burst_cycles)
+   * - A3
+     - The interpolator rails cannot share a multiplier. A countdown-1 event (mu + step < 0) with samples three cycles apart keeps each rail's multiplier busy in all three cycles, so one shared multiplier would need six products in three cycles, and moving a Horner step would change the model's arithmetic.
+     - minor
+     - Only the derotator's four products are folded, onto two multipliers, and the tracking aim is raised from 7,000 to 8,700 cells.
+     - the tracking unit testbench at three-cycle spacing with countdown-1 events, and the unit's synthesized cell count
+   * - A4
+     - LAST_HANDOFF changes although the registers were to stay as they are. A burst won by the on-time candidate reads 22 in release 1.1 and 19 once R, G and the fraction bars are formed before the last sync sample.
+     - minor
+     - The register keeps its meaning, and the interface and integration notes publish the new table as a change of release 2.0.
+     - bench runs workload and offsets (every burst's LAST_HANDOFF against the model's count and 32), and scripts/compare_cases.py, which lets only the hand-off count of a burst differ from release 1.1
