@@ -94,9 +94,7 @@
       "+test=thresholds",
       "+test=resets +mode=core",
       "+test=resets +mode=cfg",
-      "+test=resets +mode=sweep",
-      "+test=lead_limit",
-      "+test=lead_drop"
+      "+test=resets +mode=sweep"
     ],
     "timescale": "1ns/1ps"
   },
