@@ -17,6 +17,20 @@ EXACT_FILES = ("expect.hex", "estimates.hex")
 BURST_FILE = "bursts.hex"
 HANDOFF_FIELD = 0xFF << 8
 
+# EXTENDED CASES
+# A case listed here has new slots after those of the release, and says why. Its beats, burst records
+# and estimates at the release must come first in the new files. So must its samples and its events
+# (without the end and the reads at the end), which shows that the appended part left the stream and
+# the settings before it alone.
+EXTENDED = {
+    "windows": "the full-load lead test is appended, because the bench has no room for a run of its own",
+}
+PREFIX_FILES = ("samples.hex", "events.hex")
+EVENT_KIND_SHIFT = 72
+EVENT_LIST_END = 0
+EVENT_END = 4
+EVENT_EXPECT = 5
+
 
 def git(*arguments):
     return subprocess.run(["git", "-C", ROOT] + list(arguments), check=True, capture_output=True,
@@ -58,10 +72,34 @@ def handoff_changes(old, new):
                if (int(old_line, 16) ^ int(new_line, 16)) & HANDOFF_FIELD)
 
 
+def case_events(lines):
+    # The end of a case, the reads at its end and the closing word follow the schedule or the length
+    return [line for line in lines
+            if int(line, 16) >> EVENT_KIND_SHIFT not in (EVENT_LIST_END, EVENT_END, EVENT_EXPECT)]
+
+
+def records(lines):
+    # Records of a file closed by an all-ones word, or None when that word is missing
+    if not lines or int(lines[-1], 16) != (1 << (4 * len(lines[-1]))) - 1:
+        return None
+    return lines[:-1]
+
+
+def prefix_fault(old, new, commit, mask=0):
+    if len(new) < len(old):
+        return "is cut short (%d lines here, %d at %s)" % (len(new), len(old), commit)
+    line = first_difference(old, new[:len(old)], mask)
+    if line is not None:
+        return "differs from line %d (%d lines at %s, %d here)" % (line + 1, len(old), commit, len(new))
+    return None
+
+
 def compare_case(folder, commit, case):
     faults = []
     notes = []
-    for name in EXACT_FILES + (BURST_FILE,):
+    extended = case in EXTENDED
+    appended = {}
+    for name in EXACT_FILES + (BURST_FILE,) + (PREFIX_FILES if extended else ()):
         old = read_at(commit, case, name)
         new = read_here(folder, case, name)
         if old is None or new is None:
@@ -69,15 +107,32 @@ def compare_case(folder, commit, case):
             continue
         mask = HANDOFF_FIELD if name == BURST_FILE else 0
         try:
-            line = first_difference(old, new, mask)
+            if name == "events.hex":
+                fault = prefix_fault(case_events(old), case_events(new), commit)
+            elif name in PREFIX_FILES:
+                fault = prefix_fault(old, new, commit)
+            elif extended:
+                old, new = records(old), records(new)
+                if old is None or new is None:
+                    fault = "is not closed by an all-ones word %s" % ("at " + commit if old is None else "here")
+                else:
+                    fault = prefix_fault(old, new, commit, mask)
+                    appended[name] = (len(old), len(new) - len(old))
+            else:
+                line = first_difference(old, new, mask)
+                fault = None if line is None else "differs from line %d (%d lines at %s, %d here)" \
+                    % (line + 1, len(old), commit, len(new))
         except ValueError as error:
-            faults.append("%s unreadable (%s)" % (name, error))
-            continue
-        if line is not None:
-            faults.append("%s differs from line %d (%d lines at %s, %d here)"
-                          % (name, line + 1, len(old), commit, len(new)))
+            fault = "unreadable (%s)" % error
+        if fault is not None:
+            faults.append("%s %s" % (name, fault))
         elif name == BURST_FILE and handoff_changes(old, new):
-            notes.append("handoff_cycles changed in %d of %d bursts" % (handoff_changes(old, new), len(old) - 1))
+            count = len(old) if extended else len(old) - 1
+            notes.append("handoff_cycles changed in %d of %d bursts" % (handoff_changes(old, new), count))
+    if extended and not faults:
+        beats, bursts = appended["expect.hex"], appended[BURST_FILE]
+        notes.insert(0, "extended: the %d beats and %d bursts at %s come first, %d beats and %d bursts appended"
+                     % (beats[0], bursts[0], commit, beats[1], bursts[1]))
     return faults, notes
 
 

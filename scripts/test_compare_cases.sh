@@ -70,6 +70,36 @@ fresh_copy
 flip "$work/cases/windows/bursts.hex" 1 1000000
 expect burst_bin fail "FAIL windows       bursts.hex differs from line 2"
 
+# EXTENDED CASE, BEAT OF THE RELEASE PART
+fresh_copy
+flip "$work/cases/windows/expect.hex" 100 1
+expect extended_beat fail "FAIL windows       expect.hex differs from line 101"
+
+# EXTENDED CASE, ESTIMATE OF THE RELEASE PART
+fresh_copy
+flip "$work/cases/windows/estimates.hex" 2 1
+expect extended_estimate fail "FAIL windows       estimates.hex differs from line 3"
+
+# EXTENDED CASE, SAMPLE OF THE RELEASE PART
+fresh_copy
+flip "$work/cases/windows/samples.hex" 5000 800
+expect extended_sample fail "FAIL windows       samples.hex differs from line 5001"
+
+# EXTENDED CASE, WRITE OF THE RELEASE PART
+fresh_copy
+flip "$work/cases/windows/events.hex" 3 100
+expect extended_write fail "FAIL windows       events.hex differs from line 4"
+
+# EXTENDED CASE, HAND-OFF COUNT ONLY
+fresh_copy
+flip "$work/cases/windows/bursts.hex" 2 100
+expect extended_handoff pass "handoff_cycles changed in 1 of"
+
+# EXTENDED CASE CUT SHORT
+fresh_copy
+sed -i '1,2d' "$work/cases/windows/bursts.hex"
+expect extended_short fail "FAIL windows       bursts.hex is cut short"
+
 # BEAT LOST
 fresh_copy
 sed -i '5d' "$work/cases/lengths/expect.hex"
