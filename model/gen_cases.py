@@ -40,6 +40,7 @@ class Case:
         self.ready = None
         self.setup_next = 16
         self.minimum_end = 0
+        self.part_openings = []
 
     def slot_start(self, slot):
         return LEAD + slot * self.slot_samples
@@ -470,11 +471,16 @@ def peak_outcome(outputs, n_bins, threshold):
 # With maximum-length bursts in consecutive slots, the window of slot j needs the bank of burst j - 2,
 # whose last data sample came 2 slots less the lead and the burst before the window's first sample.
 # The leads below follow the model's own bank release bounds, so they move with the detector figures.
+# The windows case carries both tests after its own four slots, one part at the largest lead with no
+# drop and one at the smallest lead past it that drops slot 2 of its part.
 
 LEAD_SLOTS = 4
-LEAD_OFFSET = 16
+LEAD_SETUP = 256                              # samples from the start of a part to its first strobe
 LEAD_WINDOW_TAIL = 2 * c.PREAMBLE_SAMPLES     # window samples after the preamble start
 LEAD_SEARCH = 16                              # leads tried on either side of the derived one
+LEAD_DROP_SLOT = 2
+LIMIT_SEED = 6161
+DROP_SEED = 6262
 BURST_SAMPLES = c.PREAMBLE_SAMPLES + c.SYNC_SAMPLES + c.SAMPLES_PER_BIT * c.MAX_DATA_BITS
 
 
@@ -488,22 +494,64 @@ def lead_gap_cycles(lead):
     return c.CYCLES_PER_SAMPLE * (2 * SLOT - lead - BURST_SAMPLES + 1)
 
 
-def case_lead(name, seed, n_bins, lead, drops):
-    case = Case(name, seed, LEAD_SLOTS, n_bins)
-    common_setup(case, offset=LEAD_OFFSET, length=lead + LEAD_WINDOW_TAIL, beats=c.MAX_DATA_BITS // 8)
-    for slot in range(LEAD_SLOTS):
-        case.strobe(slot)
-        case.burst(slot, LEAD_OFFSET + lead, c.MAX_DATA_BITS, freq_hz=float(case.rng.uniform(-150e3, 150e3)),
-                   tau=float(case.rng.uniform(0.0, 0.5)))
-    case.noise(es_n0_list(case, LEAD_SLOTS + 2))
-    case.drops = list(drops)
+def cycles_to_samples(cycles):
+    return -(-cycles // c.CYCLES_PER_SAMPLE)
+
+
+def append_lead_part(case, seed, lead, drops, writes):
+    # The part has a stream and a random generator of its own and starts after the case's last sample,
+    # so no draw, sample or setting before it changes. It ends once the model's release bound, the
+    # output drain and the margin have passed after its last burst, so every bank is free again there.
+    base = case.length
+    offset = max(k.Registers(w[1:] for w in case.events if w[0] == k.EVENT_WRITE).value(k.SEARCH_OFFSET, base)
+                 & 0xFFF, 4)
+    _, release_max = release_bounds(c.MAX_DATA_BITS)
+    strobes = [LEAD_SETUP + slot * SLOT for slot in range(LEAD_SLOTS)]
+    last_data = strobes[-1] + offset + lead + BURST_SAMPLES - 1
+    length = last_data + 1 + cycles_to_samples(release_max + k.OUTPUT_DRAIN + k.MARGIN) + END_MARGIN
+    stream = channel.Stream(length, seed)
+    rng = stream.rng
+    for strobe in strobes:
+        freq = float(rng.uniform(-150e3, 150e3))
+        tau = float(rng.uniform(0.0, 0.5))
+        phase = float(rng.uniform(0.0, 2.0 * np.pi))
+        stream.add_burst(strobe + offset + lead, stream.random_bits(c.MAX_DATA_BITS), tau=tau, freq_hz=freq,
+                         phase=phase)
+    es_n0 = [float(rng.uniform(10.0, 15.0)) for _ in range(LEAD_SLOTS + 1)]
+    edges = [0] + strobes[1:] + [strobes[-1] + SLOT, length]
+    for span, value in enumerate(es_n0):
+        stream.add_noise(value, edges[span], edges[span + 1])
+
+    # Slots in the model count every strobe of the case
+    slots_before = sum(1 for e in case.events if e[0] == k.EVENT_STROBE)
+    for when, (address, value) in enumerate(writes):
+        case.write(base + 16 + when * WRITE_SPACING, address, value)
+    for strobe in strobes:
+        case.events.append((k.EVENT_STROBE, base + strobe, 0, 0))
+    for record in stream.bursts:
+        for field in ("offset", "first_data", "last_data"):
+            record[field] += base
+        case.stream.bursts.append(record)
+    case.stream.x = np.concatenate((case.stream.x, stream.x))
+    case.length += length
+    case.drops += [slots_before + slot for slot in drops]
+    case.es_n0 = case.es_n0[:slots_before] + es_n0[:LEAD_SLOTS]
+    case.part_openings.append(base + strobes[0] + offset)
     return case
 
 
-def lead_outcome(make, lead):
+def limit_part(case, lead):
+    return append_lead_part(case, LIMIT_SEED, lead, [],
+                            [(k.SEARCH_LENGTH, lead + LEAD_WINDOW_TAIL), (k.DATA_BEATS, c.MAX_DATA_BITS // 8 - 1)])
+
+
+def drop_part(case, lead):
+    return append_lead_part(case, DROP_SEED, lead, [LEAD_DROP_SLOT], [(k.SEARCH_LENGTH, lead + LEAD_WINDOW_TAIL)])
+
+
+def lead_outcome(case):
     # True when the model runs the case with the drops it was built for. A refusal because the bank
     # state at an opening is not decided, or a drop outcome other than the case's, gives False.
-    case = make(lead)
     samples = case.stream.quantised()
     try:
         k.run(samples[0], samples[1], case.events, case.n_bins, case.drops, case.ready)
@@ -514,40 +562,81 @@ def lead_outcome(make, lead):
     return True
 
 
-def limit_lead(n_bins):
+def limit_lead(plain):
     # Largest lead at which every bank is surely free at the opening that needs it
     _, release_max = release_bounds(c.MAX_DATA_BITS)
     needed = release_max + k.MARGIN
-    derived = 2 * SLOT - BURST_SAMPLES + 1 - (needed + 2) // 3
-    make = lambda lead: case_lead("lead_limit", 1111, n_bins, lead, [])
+    derived = 2 * SLOT - BURST_SAMPLES + 1 - cycles_to_samples(needed)
+    passes = lambda lead: lead_outcome(limit_part(plain(), lead))
     lead = derived
-    while not lead_outcome(make, lead):
+    while not passes(lead):
         lead -= 1
         if lead < derived - LEAD_SEARCH:
-            raise AssertionError("lead_limit: no lead near %d passes without a drop" % derived)
-    while lead_outcome(make, lead + 1):
+            raise AssertionError("windows: no full-load lead near %d passes without a drop" % derived)
+    while passes(lead + 1):
         lead += 1
         if lead > derived + LEAD_SEARCH:
-            raise AssertionError("lead_limit: leads beyond %d keep passing" % derived)
-    print("lead_limit    lead %d samples: D at most %d cycles, gap %d cycles, margin %d"
+            raise AssertionError("windows: full-load leads beyond %d keep passing" % derived)
+    print("windows       full-load lead %d samples, no drop: D at most %d cycles, gap %d cycles, margin %d"
           % (lead, release_max, lead_gap_cycles(lead), k.MARGIN))
-    return make(lead)
+    return lead
 
 
-def drop_lead(n_bins):
-    # Smallest lead at which burst 0's bank is surely still held when slot 2's window should open
+def drop_lead(plain, limit):
+    # Smallest lead at which the bank of the part's burst 0 is surely still held when its slot 2 window
+    # should open
     release_min, _ = release_bounds(c.MAX_DATA_BITS)
     allowed = release_min - k.MARGIN
-    derived = 2 * SLOT - BURST_SAMPLES + 1 - (allowed + 2) // 3 + 1
-    make = lambda lead: case_lead("lead_drop", 1212, n_bins, lead, [2])
+    derived = 2 * SLOT - BURST_SAMPLES + 1 - cycles_to_samples(allowed) + 1
+    passes = lambda lead: lead_outcome(drop_part(limit_part(plain(), limit), lead))
     lead = derived
-    while not lead_outcome(make, lead):
+    while not passes(lead):
         lead += 1
         if lead > derived + LEAD_SEARCH:
-            raise AssertionError("lead_drop: no lead near %d gives a drop" % derived)
-    print("lead_drop     lead %d samples: D at least %d cycles, gap %d cycles, margin %d"
+            raise AssertionError("windows: no full-load lead near %d gives a drop" % derived)
+    print("windows       full-load lead %d samples, one drop: D at least %d cycles, gap %d cycles, margin %d"
           % (lead, release_min, lead_gap_cycles(lead), k.MARGIN))
-    return make(lead)
+    return lead
+
+
+def check_release_part(plain, case):
+    # The appended parts must leave the stream, the events and the model's outputs of the four slots
+    # before them exactly as they were
+    alone = plain()
+    alone_i, alone_q = alone.stream.quantised()
+    case_i, case_q = case.stream.quantised()
+    count = alone.length
+    if not (np.array_equal(alone_i, case_i[:count]) and np.array_equal(alone_q, case_q[:count])):
+        raise AssertionError("windows: the full-load parts change the samples before them")
+    if case.events[:len(alone.events)] != alone.events:
+        raise AssertionError("windows: the full-load parts change the events before them")
+    before = k.run(alone_i, alone_q, alone.events, alone.n_bins, alone.drops, alone.ready)
+    after = k.run(case_i, case_q, case.events, case.n_bins, case.drops, case.ready)
+    fields = ("slot", "last_sample", "bin", "candidate", "cycles", "beats")
+    records = lambda result: [tuple(b[f] for f in fields) + (estimate_word(b["estimate"]),) for b in result.bursts]
+    if after.beats[:len(before.beats)] != before.beats or \
+            records(after)[:len(before.bursts)] != records(before):
+        raise AssertionError("windows: the full-load parts change the beats or bursts before them")
+
+    # Every bank free again, by the model's upper bounds and margin, when a part's first window opens.
+    # A missed window's bank is held 8 cycles past its close, as in the model.
+    for opening in case.part_openings:
+        held = [b["detector_done"][1] for b in after.bursts if b["first"] < opening]
+        held += [c.CYCLES_PER_SAMPLE * (w["close"] - 1) + k.WINDOW_CLOSE_DELAY + 8
+                 for w in after.windows if w["outcome"] == "miss" and w["first"] < opening]
+        if max(held) + k.MARGIN > c.CYCLES_PER_SAMPLE * opening:
+            raise AssertionError("windows: a bank may still be held when the part at sample %d opens" % opening)
+
+
+def case_windows_full_load(n_bins):
+    position = window_end_position(n_bins)
+
+    plain = lambda: case_windows(n_bins, position)
+    limit = limit_lead(plain)
+    drop = drop_lead(plain, limit)
+    case = drop_part(limit_part(plain(), limit), drop)
+    check_release_part(plain, case)
+    return case
 
 
 # RUN
@@ -603,13 +692,11 @@ def all_cases(n_bins):
         ("idle", lambda: case_idle(n_bins)),
         ("offsets", lambda: case_offsets(n_bins)),
         ("backpressure", lambda: case_backpressure(n_bins)),
-        ("windows", lambda: case_windows(n_bins, window_end_position(n_bins))),
+        ("windows", lambda: case_windows_full_load(n_bins)),
         ("lengths", lambda: case_lengths(n_bins)),
         ("resets", lambda: case_resets(n_bins)),
         ("margins", lambda: case_margins(n_bins)),
         ("thresholds", lambda: case_thresholds(n_bins)),
-        ("lead_limit", lambda: limit_lead(n_bins)),
-        ("lead_drop", lambda: drop_lead(n_bins)),
     ]
 
 

@@ -95,9 +95,17 @@ fresh_copy
 flip "$work/cases/windows/bursts.hex" 2 100
 expect extended_handoff pass "handoff_cycles changed in 1 of"
 
+# EXTENDED CASE, LAST BEAT OF THE RELEASE PART AND FIRST APPENDED BEAT
+fresh_copy
+flip "$work/cases/windows/expect.hex" 191 1
+expect extended_last_beat fail "FAIL windows       expect.hex differs from line 192"
+fresh_copy
+flip "$work/cases/windows/expect.hex" 192 1
+expect extended_appended_beat pass "192 beats and 3 bursts at d10c3cd come first"
+
 # EXTENDED CASE CUT SHORT
 fresh_copy
-sed -i '1,2d' "$work/cases/windows/bursts.hex"
+sed -i '3,$ {$!d}' "$work/cases/windows/bursts.hex"
 expect extended_short fail "FAIL windows       bursts.hex is cut short"
 
 # BEAT LOST
