@@ -136,7 +136,7 @@ are named by their ``+test`` plusarg.
      - Back-to-back 944-bit bursts with a ready decoder, SEARCH_OFFSET 16, SEARCH_LENGTH 2,048 and the preamble at slot sample 1,416 (a lead of 1,400 samples). The window of slot k + 1 needs the bank of burst k - 1, which ended 12,288 - 3 x 1,400 = 8,088 cycles before it opens. Release 1.1 frees that bank after about 5,900 cycles, but a detector of 8,600 to 9,000 cycles does not, so one burst in three is dropped at settings that the interface allows.
      - serious
      - The interface and integration notes state the rule D + S + 3L <= 12,288 cycles with release 2.0's D, which allows a lead of up to 1,096 samples with a ready decoder.
-     - bench runs lead_limit (no drop at the largest lead that the model's release bound allows) and lead_drop (a drop counted in DROP_COUNT past it), and bench run workload (FIGURE burst_cycles)
+     - bench run windows, its full-load part (back-to-back 944-bit bursts with no drop at the largest lead that the model's release bound allows, then a drop counted in DROP_COUNT at the smallest lead past it), and bench run workload (FIGURE burst_cycles)
    * - A3
      - The interpolator rails cannot share a multiplier. A countdown-1 event (mu + step < 0) with samples three cycles apart keeps each rail's multiplier busy in all three cycles, so one shared multiplier would need six products in three cycles, and moving a Horner step would change the model's arithmetic.
      - minor
