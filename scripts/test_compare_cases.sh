@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Feeds the case comparison copies of tests/cases with one change each. A change of function or a
-# missing file must fail with the case and file named, and a hand-off count alone must pass.
+# missing file must fail with the case and file named. A hand-off count alone must pass, and so must
+# a beat that an extended case appends after its release part, which only the bench checks.
 set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
