@@ -199,11 +199,57 @@ The derotator computes, with c and s the cosine and sine of p,
    I = sat8(floor((y_i c + y_q s + 4096) / 8192))
    Q = sat8(floor((y_q c - y_i s + 4096) / 8192))
 
-where sat8 saturates to [-128, 127]. The products are formed from 5-bit halves of c and
-s and the sums before the shift fit 24 bits. The values before saturation are kept as
-10-bit signed numbers, whose magnitude never exceeds 320. The gain from the input to the output is
+where sat8 saturates to [-128, 127]. The values before saturation are kept as 10-bit
+signed numbers, whose magnitude never exceeds 320. The gain from the input to the output is
 1.5 x 341 / 8192 = 0.0624, so a sample of amplitude 1024 gives 63.9. The output
 saturates only near the full scale of the input (127.5 / 0.0624 = 2040).
+
+Derotator schedule
+~~~~~~~~~~~~~~~~~~
+
+We form the complex product from three real products instead of four, on one
+multiplier-accumulator that works in all three steps of event E2:
+
+.. code-block:: text
+
+   k1 = (y_i + y_q) c
+   Q  = k1 + y_i (-s - c)  = y_q c - y_i s
+   I  = k1 + y_q (s - c)   = y_i c + y_q s
+
+The identity is exact in integers, so the rounded and saturated words are those of the
+four-product form above. The NCO registers c, -s - c and s - c at the end of E1, so no
+adder sits between its registers and the multiplier on the c side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 20 32
+
+   * - Step of E2
+     - Product
+     - Added to
+     - Result at the end of the step
+   * - 0
+     - (y_i + y_q) x c
+     - 4096
+     - accumulator
+   * - 1
+     - y_i x (-s - c)
+     - accumulator
+     - Q before saturation, sum[22:13]
+   * - 2
+     - y_q x (s - c)
+     - accumulator
+     - I before saturation, sum[22:13]
+
+The multiplier takes a 14-bit signed operand (y_i + y_q, y_i or y_q) and a 10-bit signed
+one (c, -s - c or s - c). Over the table, abs(s) + abs(c) is at most 482, so the 10 bits
+hold both sums. The sums are kept modulo 2^23. This is exact because the true values lie
+within plus or minus 2^22 even for 13-bit inputs at full scale, and only bits 22 to 13 are used.
+
+I and Q are both ready at the end of E2, as in release 1.1, so the derotator's latency is
+one event and the word writes and the angle pipeline keep their timing. After a
+countdown-1 event the interpolator and the NCO load the next sample's operands at the end
+of step 2 of E2, which is after the derotator's last read of them.
 
 Angle and phase steps
 ~~~~~~~~~~~~~~~~~~~~~
