@@ -1,4 +1,4 @@
-// Complex derotator of the interpolated samples, one shared set of partial products per rail.
+// Complex derotator of the interpolated samples, three real products on one multiplier-accumulator.
 module derotator (
     input                    clk,
     input                    rst_n,
@@ -10,7 +10,8 @@ module derotator (
     input      signed [12:0] y_i,
     input      signed [12:0] y_q,
     input      signed [9:0]  cosine,
-    input      signed [9:0]  sine,
+    input      signed [9:0]  negative_sum,       // -sin - cos
+    input      signed [9:0]  difference,         // sin - cos
     output reg               z_valid,
     output reg [2:0]         z_tag,
     output reg signed [7:0]  out_i,
@@ -18,53 +19,45 @@ module derotator (
 );
 
     // OPERANDS
-    // Step 0 forms the partial products of I = y_i*cos + y_q*sin, step 1 those of
-    // Q = y_q*cos - y_i*sin, and each sum is taken one cycle later.
-    wire signed [9:0]  sine_negative = -sine;
-    wire signed [12:0] first = step0 ? y_i : y_q;
-    wire signed [12:0] second = step0 ? y_q : y_i;
-    wire signed [9:0]  rotation = step0 ? sine : sine_negative;
-    wire signed [5:0]  cosine_low = {1'b0, cosine[4:0]};
-    wire signed [4:0]  cosine_high = cosine[9:5];
-    wire signed [5:0]  rotation_low = {1'b0, rotation[4:0]};
-    wire signed [4:0]  rotation_high = rotation[9:5];
+    wire signed [13:0] y_i_wide = y_i;
+    wire signed [13:0] y_q_wide = y_q;
+    reg  signed [13:0] operand_y;
+    reg  signed [9:0]  operand_c;
 
-    wire signed [18:0] first_low = first * cosine_low;
-    wire signed [17:0] first_high = first * cosine_high;
-    wire signed [18:0] second_low = second * rotation_low;
-    wire signed [17:0] second_high = second * rotation_high;
-
-    reg signed [17:0] product_first_low;
-    reg signed [17:0] product_first_high;
-    reg signed [17:0] product_second_low;
-    reg signed [17:0] product_second_high;
-
-    always @(posedge clk) begin
-        if (step0 || step1) begin
-            product_first_low <= first_low[17:0];
-            product_first_high <= first_high;
-            product_second_low <= second_low[17:0];
-            product_second_high <= second_high;
+    always @(*) begin
+        if (step0) begin
+            operand_y = y_i_wide + y_q_wide;
+            operand_c = cosine;
+        end else if (step1) begin
+            operand_y = y_i_wide;
+            operand_c = negative_sum;
+        end else begin
+            operand_y = y_q_wide;
+            operand_c = difference;
         end
     end
 
-    // SUM AND ROUND
-    wire signed [23:0] term_first_low = product_first_low;
-    wire signed [23:0] term_first_high = product_first_high;
-    wire signed [23:0] term_second_low = product_second_low;
-    wire signed [23:0] term_second_high = product_second_high;
-    wire signed [23:0] sum = term_first_low + (term_first_high <<< 5) + term_second_low
-                             + (term_second_high <<< 5) + 24'sd4096;
+    // MULTIPLY AND ACCUMULATE
+    // The sums are kept to 23 bits, which wrap exactly because I and Q before the shift lie
+    // within plus or minus 2^22.
+    reg  signed [22:0] accumulator;
+    wire signed [22:0] product_y = operand_y;
+    wire signed [22:0] product_c = operand_c;
+    wire signed [22:0] addend = step0 ? 23'sd4096 : accumulator;
+    wire signed [22:0] sum = product_y * product_c + addend;
 
     reg signed [9:0] rotated_i;
     reg signed [9:0] rotated_q;
 
     always @(posedge clk) begin
+        if (step0) begin
+            accumulator <= sum;
+        end
         if (step1) begin
-            rotated_i <= sum[22:13];
+            rotated_q <= sum[22:13];
         end
         if (step2) begin
-            rotated_q <= sum[22:13];
+            rotated_i <= sum[22:13];
         end
     end
 

@@ -10,7 +10,8 @@ module nco (
     input      signed [19:0] nu,
     input      signed [21:0] kick,
     output reg signed [9:0]  cosine,
-    output reg signed [9:0]  sine
+    output reg signed [9:0]  negative_sum,       // -sin - cos
+    output reg signed [9:0]  difference          // sin - cos
 );
 
     reg        [23:0] phase;
@@ -43,8 +44,9 @@ module nco (
             sine_next <= table_value;
         end
         if (step2 && advance) begin
-            sine <= sine_next;
             cosine <= table_value;
+            negative_sum <= -sine_next - table_value;
+            difference <= sine_next - table_value;
         end
     end
 

@@ -151,20 +151,22 @@ module tracking_loops (
     wire signed [19:0] nu;
     wire signed [21:0] kick;
     wire signed [9:0]  cosine;
-    wire signed [9:0]  sine;
+    wire signed [9:0]  negative_sum;
+    wire signed [9:0]  difference;
 
     nco u_nco (
-        .clk        (gated_clk),
-        .load       (handoff_load),
-        .load_phase (handoff_phase),
-        .load_freq  (handoff_freq),
-        .step1      (step1),
-        .step2      (step2),
-        .advance    (second_valid),
-        .nu         (nu),
-        .kick       (kick),
-        .cosine     (cosine),
-        .sine       (sine)
+        .clk          (gated_clk),
+        .load         (handoff_load),
+        .load_phase   (handoff_phase),
+        .load_freq    (handoff_freq),
+        .step1        (step1),
+        .step2        (step2),
+        .advance      (second_valid),
+        .nu           (nu),
+        .kick         (kick),
+        .cosine       (cosine),
+        .negative_sum (negative_sum),
+        .difference   (difference)
     );
 
     wire              z_valid;
@@ -173,21 +175,22 @@ module tracking_loops (
     wire signed [7:0] out_q;
 
     derotator u_derotator (
-        .clk     (gated_clk),
-        .rst_n   (rst_n),
-        .step0   (step0),
-        .step1   (step1),
-        .step2   (step2),
-        .y_valid (y_valid),
-        .y_tag   (y_tag),
-        .y_i     (y_i),
-        .y_q     (y_q),
-        .cosine  (cosine),
-        .sine    (sine),
-        .z_valid (z_valid),
-        .z_tag   (z_tag),
-        .out_i   (out_i),
-        .out_q   (out_q)
+        .clk          (gated_clk),
+        .rst_n        (rst_n),
+        .step0        (step0),
+        .step1        (step1),
+        .step2        (step2),
+        .y_valid      (y_valid),
+        .y_tag        (y_tag),
+        .y_i          (y_i),
+        .y_q          (y_q),
+        .cosine       (cosine),
+        .negative_sum (negative_sum),
+        .difference   (difference),
+        .z_valid      (z_valid),
+        .z_tag        (z_tag),
+        .out_i        (out_i),
+        .out_q        (out_q)
     );
 
     // PHASE DETECTORS AND LOOPS

@@ -32,7 +32,7 @@ fi
 
 # VERILATOR
 cd "$build"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -f files.f --top-module tracking_loops_tb -Mdir verilator -o tracking_loops_tb > verilator.log 2>&1
 for name in $cases; do
     for gaps in 0 1; do
