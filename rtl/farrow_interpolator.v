@@ -22,7 +22,6 @@ module farrow_interpolator (
     reg       first_valid;
     reg [2:0] first_tag;
     reg [2:0] second_tag;
-    reg [7:0] fraction_second;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -46,38 +45,35 @@ module farrow_interpolator (
         end
         if (step2) begin
             second_tag <= first_tag;
-            fraction_second <= fraction;
             y_tag <= second_tag;
         end
     end
 
     // RAILS
     farrow_channel u_channel_i (
-        .clk             (clk),
-        .sample_valid    (sample_valid),
-        .sample          (sample_i),
-        .step0           (step0),
-        .step1           (step1),
-        .step2           (step2),
-        .fire            (fire),
-        .fraction_now    (fraction),
-        .fraction_second (fraction_second),
-        .second_valid    (second_valid),
-        .value           (y_i)
+        .clk          (clk),
+        .sample_valid (sample_valid),
+        .sample       (sample_i),
+        .step0        (step0),
+        .step1        (step1),
+        .step2        (step2),
+        .fraction     (fraction),
+        .first_valid  (first_valid),
+        .second_valid (second_valid),
+        .value        (y_i)
     );
 
     farrow_channel u_channel_q (
-        .clk             (clk),
-        .sample_valid    (sample_valid),
-        .sample          (sample_q),
-        .step0           (step0),
-        .step1           (step1),
-        .step2           (step2),
-        .fire            (fire),
-        .fraction_now    (fraction),
-        .fraction_second (fraction_second),
-        .second_valid    (second_valid),
-        .value           (y_q)
+        .clk          (clk),
+        .sample_valid (sample_valid),
+        .sample       (sample_q),
+        .step0        (step0),
+        .step1        (step1),
+        .step2        (step2),
+        .fraction     (fraction),
+        .first_valid  (first_valid),
+        .second_valid (second_valid),
+        .value        (y_q)
     );
 
 endmodule

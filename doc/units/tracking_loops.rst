@@ -98,9 +98,9 @@ events.
    * - Event
      - Work for output sample m
    * - E0
-     - decide whether the event fires, first two Horner steps, next position and countdown
+     - decide whether the event fires, the three Horner steps, next position and countdown
    * - E1
-     - third Horner step, sine and cosine of the NCO phase, NCO phase step
+     - sine and cosine of the NCO phase, NCO phase step
    * - E2
      - complex multiply and rounding to 10 bits
    * - E3
@@ -155,10 +155,15 @@ x(-1), x(0), x(1), x(2) with u = mu[15:8] (the fraction truncated to 8 bits):
    y  = floor(h3 / 4)                           13 bits signed, |y| <= 3840
 
 so y is 1.5 times the interpolated sample. The bounds hold for every 12-bit window and
-every u, and no step saturates. Each rail has one multiplier of 16 x 8 bits, split into
-two 16 x 4 partial products that are registered and summed with the shifted addend in
-the next cycle. Step 0 issues u d3 of the new output, step 2 its second step and step 1
-the third step of the previous output.
+every u, and no step saturates. Each rail has one multiplier-accumulator of 16 x 8 bits
+plus the addend shifted by 8, which forms h1, h2 and h3 in steps 0, 1 and 2 of the event
+that fires. The window and u hold until the end of step 2, so the addends 3 d2, d1 and
+6 x(0) are taken straight from the window. Only d3 is registered, when the sample
+arrives, because it feeds the multiplier at the start of step 0.
+
+y is ready at the end of E0 but waits there for one event, because after a countdown-1
+event the next sample's y arrives at the end of E1, while the derotator reads this one in
+E2. Both rails therefore use their multipliers in every step of back-to-back events.
 
 Positions advance in 1/65536 sample. In E0 of each output sample
 
