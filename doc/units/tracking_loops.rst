@@ -474,6 +474,12 @@ handoff_load one cycle after the sample at handoff_start - 6 and compares every 
 its address and the single tracking_done pulse against the model. Each case runs
 once with a sample every third cycle and once with random gaps of three to six cycles.
 
+The testbench also counts the countdown-1 events, in which an output sample is taken in
+the event right after the previous one, and checks their number against the model's.
+These events keep both Farrow multipliers busy in every step of two events in a row, so
+``run.sh`` fails when the three-cycle runs of a simulator hold none between them. The
+cases below give 67 such events, 31 of them in quick_steps.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 10 14 10 36
@@ -520,6 +526,12 @@ once with a sample every third cycle and once with random gaps of three to six c
      - 0x6C6
      - 64
      - handoff_start = 4095 with a negative fraction, so the first event index wraps to 0
+   * - quick_steps
+     - 0.70
+     - 10 dB
+     - 0x2C6
+     - 192
+     - fast timing loop and a timing error of -0.45 sample, many countdown-1 events
    * - random_0 to random_5
      - 0.65 to 0.75
      - 6 to 40 dB
@@ -527,7 +539,7 @@ once with a sample every third cycle and once with random gaps of three to six c
      - 8 to 160
      - random carrier, timing, errors, amplitude (400 to 2400) and burst position
 
-All 24 runs match the model bit for bit in the event simulator and in Verilator, and
+All 26 runs match the model bit for bit in the event simulator and in Verilator, and
 each case also passes in the event simulator from a random two-state start of the
 unit. ``run.sh`` generates the vectors and runs all of them. A further 40 random cases
 passed in the event simulator.

@@ -22,6 +22,7 @@ CASES = {
     "clipped": (0.70, 20.0, -60e3, 0.55, 0.4, 4e3, -0.30, 12, 0x000, 2000, 137),
     "fast_gains": (0.70, 12.0, 75e3, 0.90, -0.3, -2e3, 0.35, 24, 0xF21, 1024, 137),
     "index_wrap": (0.70, 15.0, 20e3, 0.00, 0.1, 1e3, -0.45, 8, 0x6C6, 1024, 3775),
+    "quick_steps": (0.70, 10.0, 30e3, 0.50, 0.2, 1e3, -0.45, 24, 0x2C6, 1024, 137),
 }
 
 
@@ -60,18 +61,32 @@ def build(name, seed):
     handoff = dict(phase=c.phase_to_word(carrier + modulation + phase_error),
                    freq=c.hz_to_freq_word(freq_hz + freq_error) & 0xFFFFF,
                    start=start, fraction=fraction & 0xFF)
-    words = tracking.track(x_i, x_q, handoff, beats, gains)
-    return x_i, x_q, handoff, beats, gains, words, data
+    trace = tracking.new_trace()
+    words = tracking.track(x_i, x_q, handoff, beats, gains, trace=trace)
+    return x_i, x_q, handoff, beats, gains, words, data, quick_fires(handoff, trace)
 
 
-def write(directory, x_i, x_q, handoff, beats, gains, words):
+def quick_fires(handoff, trace):
+    # Output samples taken in the event right after the previous one (mu + step < 0). Each
+    # traced position is n - 2 + total / 65536, and the next fire comes total >> 16 events later.
+    fraction = handoff["fraction"] & 255
+    event = (handoff["start"] & tracking.INDEX_MASK) - (1 if fraction & 128 else 0) + 2
+    events = []
+    for position in trace["position"]:
+        events.append(event)
+        total = round((position - (event - 2)) * 65536)
+        event += total >> tracking.FRACTION_BITS
+    return sum(1 for a, b in zip(events, events[1:]) if b - a == 1)
+
+
+def write(directory, x_i, x_q, handoff, beats, gains, words, quick):
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "samples.hex"), "w") as f:
         for i, q in zip(x_i, x_q):
             f.write(f"{((int(q) & 0xFFF) << 12) | (int(i) & 0xFFF):06x}\n")
     with open(os.path.join(directory, "setup.hex"), "w") as f:
         for value in (handoff["phase"], handoff["freq"], handoff["start"], handoff["fraction"], beats - 1, gains,
-                      len(x_i), handoff["start"] - 6):
+                      len(x_i), handoff["start"] - 6, quick):
             f.write(f"{value:08x}\n")
     with open(os.path.join(directory, "expect.hex"), "w") as f:
         for word in words:
@@ -86,9 +101,10 @@ def main():
     args = parser.parse_args()
     random_cases(args.random, args.seed)
     for index, name in enumerate(CASES):
-        x_i, x_q, handoff, beats, gains, words, _ = build(name, args.seed + index)
-        write(os.path.join(args.out, name), x_i, x_q, handoff, beats, gains, words)
-        print(f"{name}: {len(words)} words, start {handoff['start']}, fraction {handoff['fraction']}")
+        x_i, x_q, handoff, beats, gains, words, _, quick = build(name, args.seed + index)
+        write(os.path.join(args.out, name), x_i, x_q, handoff, beats, gains, words, quick)
+        print(f"{name}: {len(words)} words, start {handoff['start']}, fraction {handoff['fraction']}, "
+              f"{quick} countdown-1 events")
 
 
 if __name__ == "__main__":

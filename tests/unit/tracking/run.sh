@@ -3,11 +3,22 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/D/tracking}
-cases="nominal low_index high_index clipped fast_gains index_wrap random_0 random_1 random_2 random_3 random_4 random_5"
+cases="nominal low_index high_index clipped fast_gains index_wrap quick_steps random_0 random_1 random_2 random_3 random_4 random_5"
 mkdir -p "$build"
 
 # VECTORS
 python3 "$root/tests/unit/tracking/gen_vectors.py" --out "$build"
+
+# COUNTDOWN-1 EVENTS
+# require_quick LOG...: fail unless the runs took output samples in back-to-back events
+require_quick() {
+    total=$(sed -n 's/^PASS .*, \([0-9]*\) countdown-1 events$/\1/p' "$@" | awk '{ sum += $1 } END { print sum + 0 }')
+    echo "countdown-1 events at three-cycle spacing: $total"
+    if [ "$total" -eq 0 ]; then
+        echo "FAIL: no countdown-1 event at three-cycle spacing" >&2
+        exit 1
+    fi
+}
 
 # FILE LIST
 sed -e "s#\${ROOT}#$root#g" "$root/tests/unit/tracking/tracking_loops.f" > "$build/files.f"
@@ -26,6 +37,7 @@ if [ -f "$root/tools/simulator.sh" ]; then
             | tee "$build/random_start_${name}.log"
         grep -q "^PASS" "$build/random_start_${name}.log"
     done
+    require_quick $(for name in $cases; do echo "$build/event_${name}_0.log"; done)
 else
     echo "tools/simulator.sh is missing; skipping the event simulator" >&2
 fi
@@ -40,3 +52,4 @@ for name in $cases; do
         grep -q "^PASS" "verilator_${name}_$gaps.log"
     done
 done
+require_quick $(for name in $cases; do echo "verilator_${name}_0.log"; done)

@@ -49,13 +49,14 @@ module tracking_loops_tb;
 
     // VECTORS
     logic [23:0] samples [0:16383];
-    logic [31:0] setup [0:7];
+    logic [31:0] setup [0:8];
     logic [31:0] expected [0:1023];
     string       case_dir;
     int          gaps;
     int          words;
     int          sample_count;
     int          handoff_at;
+    int          quick_expected;
 
     // WRITE CHECKER
     int  written = 0;
@@ -85,6 +86,21 @@ module tracking_loops_tb;
         last_was_write <= track_write;
     end
 
+    // COUNTDOWN-1 EVENTS
+    // An output sample taken in the event right after the previous one keeps both Farrow
+    // multipliers busy in every step, so the bench counts them against the model.
+    int quick_count = 0;
+    bit fired_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (dut.step0) begin
+            if (dut.fire && fired_before) begin
+                quick_count++;
+            end
+            fired_before <= dut.fire;
+        end
+    end
+
     // STIMULUS
     task automatic drive_sample(input int n);
         sample_valid <= 1'b1;
@@ -108,6 +124,7 @@ module tracking_loops_tb;
         words = 8 * (setup[4] + 1);
         sample_count = setup[6];
         handoff_at = setup[7];
+        quick_expected = setup[8];
 
         // The reset must fall after time zero, because the gated registers see no clock during it.
         #1 rst_n = 1'b0;
@@ -145,8 +162,12 @@ module tracking_loops_tb;
             $error("%0d of %0d words written, %0d done pulses", written, words, done_count);
             errors++;
         end
+        if (quick_count != quick_expected) begin
+            $error("%0d countdown-1 events, the model has %0d", quick_count, quick_expected);
+            errors++;
+        end
         if (errors == 0) begin
-            $display("PASS %s: %0d words", case_dir, written);
+            $display("PASS %s: %0d words, %0d countdown-1 events", case_dir, written, quick_count);
         end else begin
             $display("FAIL %s: %0d errors", case_dir, errors);
         end
