@@ -39,12 +39,12 @@ module derotator (
 
     // MULTIPLY AND ACCUMULATE
     // The sums are kept to 23 bits, which wrap exactly because I and Q before the shift lie
-    // within plus or minus 2^22.
+    // within plus or minus 2^22. The accumulator is set to the rounding constant in step 2,
+    // so that step 0 needs no multiplexer on the addend.
     reg  signed [22:0] accumulator;
     wire signed [22:0] product_y = operand_y;
     wire signed [22:0] product_c = operand_c;
-    wire signed [22:0] addend = step0 ? 23'sd4096 : accumulator;
-    wire signed [22:0] sum = product_y * product_c + addend;
+    wire signed [22:0] sum = product_y * product_c + accumulator;
 
     reg signed [9:0] rotated_i;
     reg signed [9:0] rotated_q;
@@ -52,6 +52,8 @@ module derotator (
     always @(posedge clk) begin
         if (step0) begin
             accumulator <= sum;
+        end else if (step2) begin
+            accumulator <= 23'sd4096;
         end
         if (step1) begin
             rotated_q <= sum[22:13];
