@@ -161,9 +161,10 @@ that fires. The window and u hold until the end of step 2, so the addends 3 d2, 
 6 x(0) are taken straight from the window. Only d3 is registered, when the sample
 arrives, because it feeds the multiplier at the start of step 0.
 
-y is ready at the end of E0 but waits there for one event, because after a countdown-1
-event the next sample's y arrives at the end of E1, while the derotator reads this one in
-E2. Both rails therefore use their multipliers in every step of back-to-back events.
+y is ready at the end of E0 and passes to the derotator's input register at the end of
+E1. The second register is needed because after a countdown-1 event the next sample's y
+is ready at the end of E1, while the derotator still reads this one in E2. Both rails
+then use their multipliers in every step of two events in a row.
 
 Positions advance in 1/65536 sample. In E0 of each output sample
 
@@ -235,7 +236,7 @@ adder sits between its registers and the multiplier on the c side.
      - Result at the end of the step
    * - 0
      - (y_i + y_q) x c
-     - 4096
+     - accumulator (4096)
      - accumulator
    * - 1
      - y_i x (-s - c)
@@ -244,12 +245,15 @@ adder sits between its registers and the multiplier on the c side.
    * - 2
      - y_q x (s - c)
      - accumulator
-     - I before saturation, sum[22:13]
+     - I before saturation, sum[22:13], and 4096 into the accumulator
 
 The multiplier takes a 14-bit signed operand (y_i + y_q, y_i or y_q) and a 10-bit signed
 one (c, -s - c or s - c). Over the table, abs(s) + abs(c) is at most 482, so the 10 bits
 hold both sums. The sums are kept modulo 2^23. This is exact because the true values lie
 within plus or minus 2^22 even for 13-bit inputs at full scale, and only bits 22 to 13 are used.
+The rounding constant is written into the accumulator in step 2 of every event, so the
+adder never needs a multiplexer. The accumulator has no reset, but a valid sample reaches
+the derotator only after two events of its own, and each has a step 2.
 
 I and Q are both ready at the end of E2, as in release 1.1, so the derotator's latency is
 one event and the word writes and the angle pipeline keep their timing. After a
@@ -544,8 +548,31 @@ each case also passes in the event simulator from a random two-state start of th
 unit. ``run.sh`` generates the vectors and runs all of them. A further 40 random cases
 passed in the event simulator.
 
-Trial synthesis (slow corner, 8.33 ns, no clock-gate inference) gives 9,856 cells with
-1,037 registers and an estimated slack of 0.02 ns after area recovery. The tool reports
-that a build for speed would leave about 2.9 ns. With inferred clock gates the count is
-7,841 cells. The two interpolator rails take about 2,000 cells each, the CORDIC 1,860,
-the derotator 1,650, the NCO with its table 700 and the two loops 950.
+In the block's synthesis (``make synth``, units kept apart) tracking_loops has 8,345
+cells and 827 registers, buffers and ties aside. Release 1.1 had 9,763 cells and 1,048
+registers in the same synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - Cells
+     - Registers
+     - Saved cells
+   * - release 1.1
+     - 9,763
+     - 1,048
+     -
+   * - derotator on one multiplier-accumulator
+     - 9,205
+     - 1,009
+     - 558
+   * - three Horner steps in the firing event
+     - 8,367
+     - 827
+     - 838
+   * - accumulator preset, no addend multiplexer
+     - 8,345
+     - 827
+     - 22
