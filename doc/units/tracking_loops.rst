@@ -249,9 +249,9 @@ adder sits between its registers and the multiplier on the c side.
 
 The multiplier takes a 14-bit signed operand (y_i + y_q, y_i or y_q) and a 10-bit signed
 one (c, -s - c or s - c). Over the table, abs(s) + abs(c) is at most 482, so the 10 bits
-hold both sums. The sums are kept modulo 2^23. This is exact because the true values lie
-within plus or minus 2^22 even for 13-bit inputs at full scale, and only bits 22 to 13 are used.
-The rounding constant is written into the accumulator in step 2 of every event, so the
+hold both sums. The sums are kept modulo 2^23. This is exact because the true values
+lie within plus or minus 2^22 even for 13-bit inputs at full scale, and only bits 22 to
+13 are used. The rounding constant is written into the accumulator in step 2 of every event, so the
 adder never needs a multiplexer. The accumulator has no reset, but a valid sample reaches
 the derotator only after two events of its own, and each has a step 2.
 
@@ -546,7 +546,7 @@ cases below give 67 such events, 31 of them in quick_steps.
 All 26 runs match the model bit for bit in the event simulator and in Verilator, and
 each case also passes in the event simulator from a random two-state start of the
 unit. ``run.sh`` generates the vectors and runs all of them. A further 40 random cases
-passed in the event simulator.
+(``gen_vectors.py --seed 11 --random 40``) passed in the event simulator at both spacings.
 
 In the block's synthesis (``make synth``, units kept apart) tracking_loops has 8,345
 cells and 827 registers, buffers and ties aside. Release 1.1 had 9,763 cells and 1,048
