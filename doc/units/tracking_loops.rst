@@ -98,9 +98,9 @@ events.
    * - Event
      - Work for output sample m
    * - E0
-     - decide whether the event fires, first two Horner steps, next position and countdown
+     - decide whether the event fires, the three Horner steps, next position and countdown
    * - E1
-     - third Horner step, sine and cosine of the NCO phase, NCO phase step
+     - sine and cosine of the NCO phase, NCO phase step
    * - E2
      - complex multiply and rounding to 10 bits
    * - E3
@@ -155,10 +155,16 @@ x(-1), x(0), x(1), x(2) with u = mu[15:8] (the fraction truncated to 8 bits):
    y  = floor(h3 / 4)                           13 bits signed, |y| <= 3840
 
 so y is 1.5 times the interpolated sample. The bounds hold for every 12-bit window and
-every u, and no step saturates. Each rail has one multiplier of 16 x 8 bits, split into
-two 16 x 4 partial products that are registered and summed with the shifted addend in
-the next cycle. Step 0 issues u d3 of the new output, step 2 its second step and step 1
-the third step of the previous output.
+every u, and no step saturates. Each rail has one multiplier-accumulator of 16 x 8 bits
+plus the addend shifted by 8, which forms h1, h2 and h3 in steps 0, 1 and 2 of the event
+that fires. The window and u hold until the end of step 2, so the addends 3 d2, d1 and
+6 x(0) are taken straight from the window. Only d3 is registered, when the sample
+arrives, because it feeds the multiplier at the start of step 0.
+
+y is ready at the end of E0 and passes to the derotator's input register at the end of
+E1. The second register is needed because after a countdown-1 event the next sample's y
+is ready at the end of E1, while the derotator still reads this one in E2. Both rails
+then use their multipliers in every step of two events in a row.
 
 Positions advance in 1/65536 sample. In E0 of each output sample
 
@@ -199,11 +205,60 @@ The derotator computes, with c and s the cosine and sine of p,
    I = sat8(floor((y_i c + y_q s + 4096) / 8192))
    Q = sat8(floor((y_q c - y_i s + 4096) / 8192))
 
-where sat8 saturates to [-128, 127]. The products are formed from 5-bit halves of c and
-s and the sums before the shift fit 24 bits. The values before saturation are kept as
-10-bit signed numbers, whose magnitude never exceeds 320. The gain from the input to the output is
+where sat8 saturates to [-128, 127]. The values before saturation are kept as 10-bit
+signed numbers, whose magnitude never exceeds 320. The gain from the input to the output is
 1.5 x 341 / 8192 = 0.0624, so a sample of amplitude 1024 gives 63.9. The output
 saturates only near the full scale of the input (127.5 / 0.0624 = 2040).
+
+Derotator schedule
+~~~~~~~~~~~~~~~~~~
+
+We form the complex product from three real products instead of four, on one
+multiplier-accumulator that works in all three steps of event E2:
+
+.. code-block:: text
+
+   k1 = (y_i + y_q) c
+   Q  = k1 + y_i (-s - c)  = y_q c - y_i s
+   I  = k1 + y_q (s - c)   = y_i c + y_q s
+
+The identity is exact in integers, so the rounded and saturated words are those of the
+four-product form above. The NCO registers c, -s - c and s - c at the end of E1, so no
+adder sits between its registers and the multiplier on the c side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 20 32
+
+   * - Step of E2
+     - Product
+     - Added to
+     - Result at the end of the step
+   * - 0
+     - (y_i + y_q) x c
+     - accumulator (4096)
+     - accumulator
+   * - 1
+     - y_i x (-s - c)
+     - accumulator
+     - Q before saturation, sum[22:13]
+   * - 2
+     - y_q x (s - c)
+     - accumulator
+     - I before saturation, sum[22:13], and 4096 into the accumulator
+
+The multiplier takes a 14-bit signed operand (y_i + y_q, y_i or y_q) and a 10-bit signed
+one (c, -s - c or s - c). Over the table, abs(s) + abs(c) is at most 482, so the 10 bits
+hold both sums. The sums are kept modulo 2^23. This is exact because the true values
+lie within plus or minus 2^22 even for 13-bit inputs at full scale, and only bits 22 to
+13 are used. The rounding constant is written into the accumulator in step 2 of every event, so the
+adder never needs a multiplexer. The accumulator has no reset, but a valid sample reaches
+the derotator only after two events of its own, and each has a step 2.
+
+I and Q are both ready at the end of E2, as in release 1.1, so the derotator's latency is
+one event and the word writes and the angle pipeline keep their timing. After a
+countdown-1 event the interpolator and the NCO load the next sample's operands at the end
+of step 2 of E2, which is after the derotator's last read of them.
 
 Angle and phase steps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -423,6 +478,12 @@ handoff_load one cycle after the sample at handoff_start - 6 and compares every 
 its address and the single tracking_done pulse against the model. Each case runs
 once with a sample every third cycle and once with random gaps of three to six cycles.
 
+The testbench also counts the countdown-1 events, in which an output sample is taken in
+the event right after the previous one, and checks their number against the model's.
+These events keep both Farrow multipliers busy in every step of two events in a row, so
+``run.sh`` fails when the three-cycle runs of a simulator hold none between them. The
+cases below give 67 such events, 31 of them in quick_steps.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 10 14 10 36
@@ -469,6 +530,12 @@ once with a sample every third cycle and once with random gaps of three to six c
      - 0x6C6
      - 64
      - handoff_start = 4095 with a negative fraction, so the first event index wraps to 0
+   * - quick_steps
+     - 0.70
+     - 10 dB
+     - 0x2C6
+     - 192
+     - fast timing loop and a timing error of -0.45 sample, many countdown-1 events
    * - random_0 to random_5
      - 0.65 to 0.75
      - 6 to 40 dB
@@ -476,13 +543,36 @@ once with a sample every third cycle and once with random gaps of three to six c
      - 8 to 160
      - random carrier, timing, errors, amplitude (400 to 2400) and burst position
 
-All 24 runs match the model bit for bit in the event simulator and in Verilator, and
+All 26 runs match the model bit for bit in the event simulator and in Verilator, and
 each case also passes in the event simulator from a random two-state start of the
 unit. ``run.sh`` generates the vectors and runs all of them. A further 40 random cases
-passed in the event simulator.
+(``gen_vectors.py --seed 11 --random 40``) passed in the event simulator at both spacings.
 
-Trial synthesis (slow corner, 8.33 ns, no clock-gate inference) gives 9,856 cells with
-1,037 registers and an estimated slack of 0.02 ns after area recovery. The tool reports
-that a build for speed would leave about 2.9 ns. With inferred clock gates the count is
-7,841 cells. The two interpolator rails take about 2,000 cells each, the CORDIC 1,860,
-the derotator 1,650, the NCO with its table 700 and the two loops 950.
+In the block's synthesis (``make synth``, units kept apart) tracking_loops has 8,345
+cells and 827 registers, buffers and ties aside. Release 1.1 had 9,763 cells and 1,048
+registers in the same synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - Cells
+     - Registers
+     - Saved cells
+   * - release 1.1
+     - 9,763
+     - 1,048
+     -
+   * - derotator on one multiplier-accumulator
+     - 9,205
+     - 1,009
+     - 558
+   * - three Horner steps in the firing event
+     - 8,367
+     - 827
+     - 838
+   * - accumulator preset, no addend multiplexer
+     - 8,345
+     - 827
+     - 22
