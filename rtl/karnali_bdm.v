@@ -128,6 +128,19 @@ module karnali_bdm #(
     wire [1:0]  handoff_candidate;
     wire [5:0]  handoff_cycles;
 
+    // SHARED ARITHMETIC
+    wire [19:0] bin_word;
+    wire        sync_running;
+    wire        sync_multiply;
+    wire [19:0] sync_multiplicand;
+    wire [14:0] sync_multiplier;
+    wire [34:0] shared_product;
+    wire        sync_cordic_start;
+    wire [15:0] sync_cordic_x;
+    wire [15:0] sync_cordic_y;
+    wire [15:0] shared_angle;
+    wire        sync_angle_done;
+
     // TRACKING AND DETECTION
     wire        track_write;
     wire [9:0]  track_address;
@@ -208,20 +221,31 @@ module karnali_bdm #(
     ls_estimator #(
         .N_BINS (N_BINS)
     ) u_ls_estimator (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .unit_enable   (enable_estimator),
-        .peak_found    (peak_found),
-        .peak_bin      (peak_bin),
-        .peak_index    (peak_index),
-        .est_read      (est_read),
-        .est_address   (est_address),
-        .est_data      (est_data),
-        .est_freq      (est_freq),
-        .est_timing    (est_timing),
-        .est_index     (est_index),
-        .estimate_done (estimate_done)
+        .clk               (clk_core),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .unit_enable       (enable_estimator),
+        .peak_found        (peak_found),
+        .peak_bin          (peak_bin),
+        .peak_index        (peak_index),
+        .est_read          (est_read),
+        .est_address       (est_address),
+        .est_data          (est_data),
+        .est_freq          (est_freq),
+        .est_timing        (est_timing),
+        .est_index         (est_index),
+        .estimate_done     (estimate_done),
+        .bin_word          (bin_word),
+        .sync_running      (sync_running),
+        .sync_multiply     (sync_multiply),
+        .sync_multiplicand (sync_multiplicand),
+        .sync_multiplier   (sync_multiplier),
+        .shared_product    (shared_product),
+        .sync_cordic_start (sync_cordic_start),
+        .sync_cordic_x     (sync_cordic_x),
+        .sync_cordic_y     (sync_cordic_y),
+        .shared_angle      (shared_angle),
+        .sync_angle_done   (sync_angle_done)
     );
 
     sync_correlator #(
@@ -253,7 +277,18 @@ module karnali_bdm #(
         .handoff_fraction   (handoff_fraction),
         .handoff_candidate  (handoff_candidate),
         .handoff_cycles     (handoff_cycles),
-        .sync_reject        (sync_reject)
+        .sync_reject        (sync_reject),
+        .bin_word           (bin_word),
+        .sync_running       (sync_running),
+        .sync_multiply      (sync_multiply),
+        .sync_multiplicand  (sync_multiplicand),
+        .sync_multiplier    (sync_multiplier),
+        .shared_product     (shared_product),
+        .sync_cordic_start  (sync_cordic_start),
+        .sync_cordic_x      (sync_cordic_x),
+        .sync_cordic_y      (sync_cordic_y),
+        .shared_angle       (shared_angle),
+        .sync_angle_done    (sync_angle_done)
     );
 
     // TRACKING

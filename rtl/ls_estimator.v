@@ -1,4 +1,4 @@
-// Data-aided least-squares estimator of frequency, timing and index over the captured preamble.
+// Data-aided least-squares estimator over the captured preamble, host of the CORDIC and multiplier shared with the sync correlator.
 module ls_estimator #(
     parameter N_BINS = 8
 ) (
@@ -15,17 +15,29 @@ module ls_estimator #(
     output reg        estimate_done,
     output reg [19:0] est_freq,
     output reg [10:0] est_timing,
-    output reg [15:0] est_index
+    output reg [15:0] est_index,
+    output reg [19:0] bin_word,
+    input             sync_running,
+    input             sync_multiply,
+    input      [19:0] sync_multiplicand,
+    input      [14:0] sync_multiplier,
+    output reg [34:0] shared_product,
+    input             sync_cordic_start,
+    input      [15:0] sync_cordic_x,
+    input      [15:0] sync_cordic_y,
+    output     [15:0] shared_angle,
+    output            sync_angle_done
 );
 
     localparam [63:0] PREAMBLE = 64'hB1F3_6A0C_D94E_2758;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
-    localparam signed [19:0] BIN_HALF_STEP = 20'sd10486;
+    localparam signed [14:0] BIN_HALF_STEP = 15'sd10486;
     localparam [15:0] INDEX_NOMINAL = 16'd22938;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
 
     // CLOCK GATE
-    // peak_found opens the gate by itself, so the unit can stay off while the search runs
+    // peak_found opens the gate by itself, so the unit can stay off while the search runs. The shared
+    // CORDIC and multiplier run on this clock, so it also stays on while the sync correlator runs.
     reg  enable_register;
     reg  running;
     wire gated_clk;
@@ -40,25 +52,24 @@ module ls_estimator #(
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (enable_register | running | peak_found),
+        .enable      (enable_register | running | peak_found | sync_running),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 
     // START
+    // The bin word comes from the shared multiplier, which takes the bin job in the cycle of peak_found.
     wire [11:0] bank_start = peak_index - 12'd255;
+    wire [5:0]  bin_code = {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
     reg         parity;
-    reg  [5:0]  bin_code;
-    reg  [19:0] bin_word;
     reg         setup;
 
     always @(posedge gated_clk) begin
         if (peak_found) begin
             parity <= bank_start[0];
-            bin_code <= {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
         end
         if (setup) begin
-            bin_word <= $signed(bin_code) * BIN_HALF_STEP;
+            bin_word <= shared_product[19:0];
         end
     end
 
@@ -229,19 +240,37 @@ module ls_estimator #(
         end
     end
 
-    // SEGMENT ANGLES
+    // SHARED CORDIC
+    // Segments use it until the last angle, the sync correlator only after estimate_done, so a start never
+    // meets a busy CORDIC. Each done goes back to the unit that made the start.
     wire [15:0] angle;
-    wire        angle_done;
+    wire        cordic_done;
+    wire        cordic_start = segment_valid | sync_cordic_start;
+    wire [15:0] cordic_x = sync_cordic_start ? sync_cordic_x : segment_i[17:2];
+    wire [15:0] cordic_y = sync_cordic_start ? sync_cordic_y : segment_q[17:2];
+    reg         cordic_for_sync;
+    wire        angle_done = cordic_done & !cordic_for_sync;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_for_sync <= 1'b0;
+        end else if (cordic_start) begin
+            cordic_for_sync <= sync_cordic_start;
+        end
+    end
 
     cordic_vectoring u_cordic (
         .clk   (gated_clk),
         .rst_n (rst_n),
-        .start (segment_valid),
-        .x_in  (segment_i[17:2]),
-        .y_in  (segment_q[17:2]),
+        .start (cordic_start),
+        .x_in  (cordic_x),
+        .y_in  (cordic_y),
         .angle (angle),
-        .done  (angle_done)
+        .done  (cordic_done)
     );
+
+    assign shared_angle = angle;
+    assign sync_angle_done = cordic_done & cordic_for_sync;
 
     // UNWRAP
     reg  [3:0]         segment;
@@ -280,15 +309,11 @@ module ls_estimator #(
         .shift_timing    (shift_timing)
     );
 
-    // The fit drops the three lowest bits of the unwrapped phase, well below the phase noise of a segment.
-    // The weight splits into an unsigned low part and a signed high part so that each product
-    // takes one cycle.
+    // The fit drops the three lowest bits of the unwrapped phase, well below the phase noise of a segment
     wire signed [15:0] operand = unwrapped[18:3];
     reg  signed [13:0] weight_hold;
     reg        [1:0]  row_a;
     reg               valid_a;
-    reg signed [23:0] product_low;
-    reg signed [22:0] product_high;
     reg        [1:0]  row_b;
     reg               valid_b;
     reg               last_a;
@@ -302,16 +327,38 @@ module ls_estimator #(
             last_a <= (segment == 4'd15) && (row == 2'd3);
         end
         if (valid_a) begin
-            product_low <= operand * $signed({1'b0, weight_hold[6:0]});
-            product_high <= operand * $signed(weight_hold[13:7]);
             row_b <= row_a;
             last_b <= last_a;
         end
     end
 
+    // SHARED MULTIPLIER
+    // Jobs never overlap: the bin job at peak_found, the fit jobs before estimate_done and the sync
+    // correlator's jobs after it.
+    reg signed [19:0] multiplicand;
+    reg signed [14:0] multiplier;
+
+    always @(*) begin
+        if (peak_found) begin
+            multiplicand = {{14{bin_code[5]}}, bin_code};
+            multiplier = BIN_HALF_STEP;
+        end else if (sync_multiply) begin
+            multiplicand = sync_multiplicand;
+            multiplier = sync_multiplier;
+        end else begin
+            multiplicand = {{4{operand[15]}}, operand};
+            multiplier = {weight_hold[13], weight_hold};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (peak_found || sync_multiply || valid_a) begin
+            shared_product <= multiplicand * multiplier;
+        end
+    end
+
     // Products lose their 5 lowest bits, which stay far below the output steps
-    wire signed [32:0] product_full = {{9{product_low[23]}}, product_low} + {{3{product_high[22]}}, product_high, 7'd0};
-    wire signed [27:0] product = product_full[32:5];
+    wire signed [27:0] product = shared_product[32:5];
     reg  signed [27:0] fit_frequency;
     reg  signed [27:0] fit_index;
     reg  signed [27:0] fit_timing;

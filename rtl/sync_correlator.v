@@ -28,14 +28,24 @@ module sync_correlator #(
     output reg [11:0] handoff_start,
     output reg [7:0]  handoff_fraction,
     output reg [1:0]  handoff_candidate,
-    output reg [5:0]  handoff_cycles
+    output reg [5:0]  handoff_cycles,
+    input      [19:0] bin_word,
+    output            sync_running,
+    output            sync_multiply,
+    output reg [19:0] sync_multiplicand,
+    output reg [14:0] sync_multiplier,
+    input      [34:0] shared_product,
+    output reg        sync_cordic_start,
+    output reg [15:0] sync_cordic_x,
+    output reg [15:0] sync_cordic_y,
+    input      [15:0] shared_angle,
+    input             sync_angle_done
 );
 
     localparam [15:0] SYNC = 16'hEB90;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
-    localparam signed [19:0] BIN_HALF_STEP = 20'sd10486;
     localparam [15:0] INDEX_NOMINAL = 16'd22938;
-    localparam signed [11:0] INDEX_GAIN = 12'sd672;
+    localparam [14:0] INDEX_GAIN = 15'd672;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
     localparam [6:0] PROCESSED = 7'd68;
 
@@ -74,20 +84,19 @@ module sync_correlator #(
     end
 
     // START
+    // The bin word comes from the estimator, which forms it on the shared multiplier at peak_found
     reg  [11:0] first_index;
     reg  [5:0]  bin_code;
-    reg  [19:0] bin_word;
     reg  [23:0] reference_phase;
     reg         setup;
     reg         primed;
 
-    wire [5:0] peak_code = {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
+    assign sync_running = running;
 
     always @(posedge gated_clk) begin
         if (peak_found) begin
             first_index <= peak_index - 12'd1;
-            bin_code <= peak_code;
-            bin_word <= $signed(peak_code) * BIN_HALF_STEP;
+            bin_code <= {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
         end
     end
 
@@ -169,9 +178,10 @@ module sync_correlator #(
     integer            k;
 
     always @(posedge gated_clk) begin
-        // The preamble is balanced, so the modulation phase at its end is zero and only the bin rotation remains
+        // The preamble is balanced, so the modulation phase at its end is zero and only the bin rotation
+        // remains. The bin word is still in the shared product register during setup.
         if (setup) begin
-            reference_phase <= {bin_word[15:0], 8'd0};
+            reference_phase <= {shared_product[15:0], 8'd0};
         end else if (accumulate) begin
             reference_phase <= reference_phase + {{4{bin_word[19]}}, bin_word} + (sync_bit ? MODULATION_STEP : -MODULATION_STEP);
         end
@@ -250,18 +260,24 @@ module sync_correlator #(
     end
 
     // ESTIMATE
+    // The centre and fraction load with estimate_done. The reach and index jobs follow on the shared
+    // multiplier, and their sum with the table offset is ready four cycles after estimate_done.
     reg                est_ready;
-    reg                est_pending;
+    reg  [2:0]         est_step;
     // The estimator holds its outputs until the next peak_found, so they are used without a copy
     wire signed [19:0] frequency = est_freq;
     wire signed [10:0] timing = est_timing;
     reg  signed [1:0]  centre;
     reg  signed [7:0]  fraction;
     wire signed [16:0] index_delta = $signed({1'b0, est_index}) - $signed({1'b0, INDEX_NOMINAL});
+    reg  [15:0]        reach_phase;
     reg  [15:0]        offset;
-    wire signed [11:0] rounded_centre = ($signed({est_timing[10], est_timing}) + 12'sd128) >>> 8;
-    wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre[1]}}, centre, 8'd0});
-    wire signed [28:0] index_product = index_delta * INDEX_GAIN + 29'sd128;
+    wire signed [11:0] rounded_centre = ($signed({timing[10], timing}) + 12'sd128) >>> 8;
+    wire signed [1:0]  centre_next = (rounded_centre > 12'sd1) ? 2'sd1 :
+                                     ((rounded_centre < -12'sd1) ? -2'sd1 : rounded_centre[1:0]);
+    wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre_next[1]}}, centre_next, 8'd0});
+    wire [16:0]        reach_words = shared_product[31:15];
+    wire [23:0]        index_rounded = shared_product[23:0] + 24'd128;
     wire [15:0]        table_offset;
 
     sync_phase_table u_phase_table (
@@ -271,15 +287,7 @@ module sync_correlator #(
 
     always @(posedge gated_clk) begin
         if (estimate_done) begin
-            if (rounded_centre > 12'sd1) begin
-                centre <= 2'sd1;
-            end else if (rounded_centre < -12'sd1) begin
-                centre <= -2'sd1;
-            end else begin
-                centre <= rounded_centre[1:0];
-            end
-        end
-        if (est_pending) begin
+            centre <= centre_next;
             if (fraction_wide > 12'sd127) begin
                 fraction <= 8'sd127;
             end else if (fraction_wide < -12'sd128) begin
@@ -287,7 +295,12 @@ module sync_correlator #(
             end else begin
                 fraction <= fraction_wide[7:0];
             end
-            offset <= table_offset + index_product[23:8];
+        end
+        if (est_step[1]) begin
+            reach_phase <= reach_words[16:1] + {15'd0, reach_words[0]};
+        end
+        if (est_step[2]) begin
+            offset <= table_offset + index_rounded[23:8] + reach_phase;
         end
     end
 
@@ -302,25 +315,34 @@ module sync_correlator #(
     wire        level_done = (position >= 7'd64);
     wire [7:0]  plus_weight = fraction ^ 8'h80;
     wire        bar_start = est_ready && level_done && !bars_ready && (bar_step == 2'd0);
-    reg  [3:0]  threshold_upper;
-    wire [3:0]  threshold_digit = bar_start ? cfg_sync_threshold[3:0] : threshold_upper;
-    wire [3:0]  plus_digit = bar_start ? plus_weight[3:0] : plus_weight[7:4];
-    wire [18:0] threshold_part = level * threshold_digit;
-    wire [18:0] plus_part = level * plus_digit;
 
     always @(posedge gated_clk) begin
-        // The upper digit is held so that both digits come from the same register value
-        if (bar_start) begin
-            threshold_upper <= cfg_sync_threshold[7:4];
-            threshold_bar <= {3'd0, threshold_part};
-            plus_bar <= {4'd0, plus_part};
-        end
         if (bar_step[0]) begin
-            threshold_bar <= threshold_bar + {threshold_part[17:0], 4'd0};
-            plus_bar <= plus_bar + {plus_part, 4'd0};
+            threshold_bar <= shared_product[21:0];
         end
         if (bar_step[1]) begin
-            minus_bar <= {level, 8'd0} - plus_bar;
+            plus_bar <= shared_product[22:0];
+            minus_bar <= {level, 8'd0} - shared_product[22:0];
+        end
+    end
+
+    // MULTIPLIER JOBS
+    // The jobs come in this order: reach, index, threshold, plus. The last two read the level.
+    assign sync_multiply = est_step[0] | est_step[1] | bar_start | bar_step[0];
+
+    always @(*) begin
+        if (est_step[0]) begin
+            sync_multiplicand = frequency;
+            sync_multiplier = {2'b01, 5'd0, plus_weight};
+        end else if (est_step[1]) begin
+            sync_multiplicand = {{3{index_delta[16]}}, index_delta};
+            sync_multiplier = INDEX_GAIN;
+        end else if (bar_step[0]) begin
+            sync_multiplicand = {5'd0, level};
+            sync_multiplier = {7'd0, plus_weight};
+        end else begin
+            sync_multiplicand = {5'd0, level};
+            sync_multiplier = {7'd0, cfg_sync_threshold};
         end
     end
 
@@ -375,9 +397,6 @@ module sync_correlator #(
     reg  [2:0]         pass_hold;
     reg  signed [1:0]  candidate;
     reg  [2:0]         winner;
-    reg  [15:0]        winner_i;
-    reg  [15:0]        winner_q;
-    reg                winner_valid;
     wire               pass = (candidate == -2'sd1) ? pass_hold[0] : ((candidate == 2'sd1) ? pass_hold[2] : pass_hold[1]);
 
     assign pass_each[0] = ({magnitude[0], 6'd0} >= {1'b0, threshold_bar});
@@ -391,50 +410,19 @@ module sync_correlator #(
             pass_hold <= pass_each;
         end
         if (stage[2]) begin
-            winner_i <= sum_i[winner];
-            winner_q <= sum_q[winner];
+            sync_cordic_x <= sum_i[winner];
+            sync_cordic_y <= sum_q[winner];
         end
     end
 
-    // ANGLE
-    wire [15:0] angle;
-    wire        angle_done;
-
-    cordic_vectoring u_cordic (
-        .clk   (gated_clk),
-        .rst_n (rst_n),
-        .start (winner_valid),
-        .x_in  (winner_i),
-        .y_in  (winner_q),
-        .angle (angle),
-        .done  (angle_done)
-    );
-
-    // EXTRAPOLATION
-    // The distance from the centre of the sync window to the first data sample is 32.5 samples plus the
-    // fraction, 8320 + fraction in 1/256 sample. The fixed part is formed by shifts.
-    reg  signed [27:0] reach_fraction;
-    reg         [16:0] reach;
-    reg         [15:0] reach_phase;
-    reg         [15:0] angle_hold;
-    reg         [15:0] total_phase;
-    reg         [3:0]  tail;
-    wire signed [34:0] frequency_wide = {{15{frequency[19]}}, frequency};
-    wire signed [34:0] reach_sum = (frequency_wide <<< 13) + (frequency_wide <<< 7) + {{7{reach_fraction[27]}}, reach_fraction};
+    // PHASE
+    // The angle comes from the shared CORDIC, and every other term is already in the offset
+    reg  [15:0] total_phase;
+    reg         tail;
 
     always @(posedge gated_clk) begin
-        if (angle_done) begin
-            angle_hold <= angle;
-            reach_fraction <= frequency * fraction;
-        end
-        if (tail[0]) begin
-            reach <= reach_sum[31:15];
-        end
-        if (tail[1]) begin
-            reach_phase <= reach[16:1] + {15'd0, reach[0]};
-        end
-        if (tail[2]) begin
-            total_phase <= angle_hold + offset + reach_phase;
+        if (sync_angle_done) begin
+            total_phase <= shared_angle + offset;
         end
     end
 
@@ -442,7 +430,7 @@ module sync_correlator #(
     wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, stamp[winner]};
 
     always @(posedge gated_clk) begin
-        if (tail[3]) begin
+        if (tail) begin
             handoff_phase <= total_phase;
             handoff_freq <= frequency;
             handoff_start <= first_index + 12'd66 + {{10{centre[1]}}, centre} + {{10{candidate[1]}}, candidate};
@@ -461,25 +449,25 @@ module sync_correlator #(
             primed <= 1'b0;
             index_fresh <= 1'b0;
             est_ready <= 1'b0;
-            est_pending <= 1'b0;
+            est_step <= 3'd0;
             bar_step <= 2'd0;
             bars_ready <= 1'b0;
             stage <= 3'd0;
             fired <= 1'b0;
-            winner_valid <= 1'b0;
-            tail <= 4'd0;
+            sync_cordic_start <= 1'b0;
+            tail <= 1'b0;
             handoff_load <= 1'b0;
             sync_reject <= 1'b0;
         end else begin
             setup <= peak_found;
             primed <= !peak_found && processing && (primed || setup);
             index_fresh <= sample_valid || (index_fresh && !peak_found);
-            est_pending <= estimate_done;
+            est_step <= {est_step[1:0], estimate_done};
             stage <= {stage[1:0], trigger};
-            winner_valid <= stage[2] && pass;
-            tail <= {tail[2:0], angle_done};
+            sync_cordic_start <= stage[2] && pass;
+            tail <= sync_angle_done;
             bar_step <= {bar_step[0], bar_start};
-            handoff_load <= tail[3];
+            handoff_load <= tail;
             sync_reject <= (stage[2] && !pass) || lost;
             if (peak_found) begin
                 running <= 1'b1;
@@ -488,7 +476,7 @@ module sync_correlator #(
                 bars_ready <= 1'b0;
                 fired <= 1'b0;
             end else begin
-                if (est_pending) begin
+                if (est_step[2]) begin
                     est_ready <= 1'b1;
                 end
                 if (bar_step[1]) begin
@@ -500,7 +488,7 @@ module sync_correlator #(
                 if ((stage[2] && !pass) || lost) begin
                     processing <= 1'b0;
                 end
-                if (tail[3]) begin
+                if (tail) begin
                     processing <= 1'b0;
                 end
                 if (handoff_load || sync_reject) begin

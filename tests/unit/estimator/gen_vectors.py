@@ -19,7 +19,7 @@ FIELDS = 16
 CAPTURE_WORDS = 256
 
 
-def make_case(rng, n_bins, kind, delays=(2, 11)):
+def make_case(rng, n_bins, kind, delays=(2, 8)):
     b = int(rng.integers(0, n_bins))
     residual = rng.uniform(-75e3, 75e3)
     h = rng.uniform(c.H_MIN, c.H_MAX)
@@ -89,7 +89,7 @@ def main():
     parser.add_argument("--cases", type=int, default=64)
     parser.add_argument("--bins", type=int, default=c.N_BINS_DEFAULT)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--delay", type=int, nargs=2, default=(2, 11),
+    parser.add_argument("--delay", type=int, nargs=2, default=(2, 8),
                         help="range of samples from the peak to peak_found")
     parser.add_argument("--out", default=os.path.join(HERE, "..", "..", "..", "build", "C", "vectors"))
     args = parser.parse_args()

@@ -53,22 +53,44 @@ module tb_estimator;
     logic [7:0]  handoff_fraction;
     logic [1:0]  handoff_candidate;
     logic [5:0]  handoff_cycles;
+    logic [19:0] bin_word;
+    logic        sync_running;
+    logic        sync_multiply;
+    logic [19:0] sync_multiplicand;
+    logic [14:0] sync_multiplier;
+    logic [34:0] shared_product;
+    logic        sync_cordic_start;
+    logic [15:0] sync_cordic_x;
+    logic [15:0] sync_cordic_y;
+    logic [15:0] shared_angle;
+    logic        sync_angle_done;
 
     ls_estimator #(.N_BINS(N_BINS)) u_ls_estimator (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (1'b0),
-        .unit_enable   (unit_enable),
-        .peak_found    (peak_found),
-        .peak_bin      (peak_bin),
-        .peak_index    (peak_index),
-        .est_read      (est_read),
-        .est_address   (est_address),
-        .est_data      (est_data),
-        .estimate_done (estimate_done),
-        .est_freq      (est_freq),
-        .est_timing    (est_timing),
-        .est_index     (est_index)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .unit_enable       (unit_enable),
+        .peak_found        (peak_found),
+        .peak_bin          (peak_bin),
+        .peak_index        (peak_index),
+        .est_read          (est_read),
+        .est_address       (est_address),
+        .est_data          (est_data),
+        .estimate_done     (estimate_done),
+        .est_freq          (est_freq),
+        .est_timing        (est_timing),
+        .est_index         (est_index),
+        .bin_word          (bin_word),
+        .sync_running      (sync_running),
+        .sync_multiply     (sync_multiply),
+        .sync_multiplicand (sync_multiplicand),
+        .sync_multiplier   (sync_multiplier),
+        .shared_product    (shared_product),
+        .sync_cordic_start (sync_cordic_start),
+        .sync_cordic_x     (sync_cordic_x),
+        .sync_cordic_y     (sync_cordic_y),
+        .shared_angle      (shared_angle),
+        .sync_angle_done   (sync_angle_done)
     );
 
     sync_correlator #(.N_BINS(N_BINS)) u_sync_correlator (
@@ -98,7 +120,18 @@ module tb_estimator;
         .handoff_start      (handoff_start),
         .handoff_fraction   (handoff_fraction),
         .handoff_candidate  (handoff_candidate),
-        .handoff_cycles     (handoff_cycles)
+        .handoff_cycles     (handoff_cycles),
+        .bin_word           (bin_word),
+        .sync_running       (sync_running),
+        .sync_multiply      (sync_multiply),
+        .sync_multiplicand  (sync_multiplicand),
+        .sync_multiplier    (sync_multiplier),
+        .shared_product     (shared_product),
+        .sync_cordic_start  (sync_cordic_start),
+        .sync_cordic_x      (sync_cordic_x),
+        .sync_cordic_y      (sync_cordic_y),
+        .shared_angle       (shared_angle),
+        .sync_angle_done    (sync_angle_done)
     );
 
     // DELAY LINE MODEL
@@ -157,7 +190,9 @@ module tb_estimator;
     longint found_cycle;
     longint late_cycle;
     int     spacing = 3;
+    int     late_cycles = 0;
     int     expected_cycles;
+    int     expected_reject;
 
     task automatic check(string name, longint got, longint want, int n);
         if (got != want) begin
@@ -200,7 +235,7 @@ module tb_estimator;
                     worst_cycles = int'(handoff_cycles);
                 end
             end else if (late_cycle >= 0) begin
-                check("reject latency", cycle - late_cycle + 1, 6, case_number);
+                check("reject latency", cycle - late_cycle + 1, expected_reject, case_number);
             end
         end
     end
@@ -216,6 +251,8 @@ module tb_estimator;
         int  timing;
         int  candidate;
         int  found_at;
+        int  found_sample;
+        int  found_step;
         bit  drop_enable;
         bit  late_enable;
         logic [11:0] first;
@@ -239,11 +276,14 @@ module tb_estimator;
         late_enable = (n % 3) == 2;
 
         // Every fifth case has a sample every fourth cycle, which stretches the wait for the late candidate
+        // by one cycle per sample from the model's count at three cycles per sample
         spacing = (n % 5 == 4) ? 4 : 3;
-        expected_cycles = int'(field(n, 14));
-        if (field(n, 8) != 0) begin
-            expected_cycles = 19 + spacing * (1 - candidate);
-        end
+        expected_cycles = int'(field(n, 14)) + (spacing - 3) * (1 - candidate);
+        expected_reject = int'(field(n, 14));
+
+        // peak_found comes late_cycles after its cycle in the vectors
+        found_sample = peak_sample + (phase_cycle + late_cycles) / spacing;
+        found_step = (phase_cycle + late_cycles) % spacing;
         found_at = -1;
         done_seen = 0;
         outcome_seen = 0;
@@ -273,7 +313,7 @@ module tb_estimator;
                         late_cycle = cycle;
                     end
                 end
-                if (k == peak_sample && t == phase_cycle) begin
+                if (k == found_sample && t == found_step) begin
                     peak_found = 1'b1;
                     peak_bin = field(n, 1);
                     peak_index = field(n, 0);
@@ -310,6 +350,9 @@ module tb_estimator;
         if (!$value$plusargs("vectors=%s", folder)) begin
             folder = "build/C/vectors";
         end
+        if (!$value$plusargs("late=%d", late_cycles)) begin
+            late_cycles = 0;
+        end
         file = $fopen({folder, "/count.txt"}, "r");
         if (file == 0) begin
             $fatal(1, "no vectors in %s", folder);
@@ -336,7 +379,8 @@ module tb_estimator;
             $display("%0d reads outside the capture region", bad_address);
             failed++;
         end
-        $display("worst hand-off latency %0d cycles over %0d cases", worst_cycles, case_count);
+        $display("peak_found %0d cycles late, worst hand-off latency %0d cycles over %0d cases", late_cycles,
+                 worst_cycles, case_count);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "estimator bench failed");
