@@ -347,48 +347,51 @@ module sync_correlator #(
     end
 
     // MAGNITUDES
+    // One path measures every candidate in the cycles after its last sample goes in, so only the late
+    // candidate's magnitude is left to form after the last sample. The same select takes the winner's sums
+    // to the CORDIC, in a cycle where no candidate that is compared can still be closing.
     reg  [2:0]  stage;
-    reg  [15:0] larger [0:2];
-    reg  [15:0] smaller [0:2];
-    reg  [16:0] magnitude [0:2];
+    reg         closing;
+    reg  [2:0]  closing_index;
+    reg         measuring;
+    reg  [2:0]  magnitude_index;
+    reg  [15:0] larger;
+    reg  [15:0] smaller;
+    reg  [16:0] magnitude [0:4];
     reg         fired;
+    reg  [2:0]  winner;
     wire [2:0]  late = {centre[1], centre} + 3'd3;
-    wire [2:0]  pick_early = late - 3'd2;
-    wire [2:0]  pick_centre = late - 3'd1;
-    wire [15:0] absolute_i [0:2];
-    wire [15:0] absolute_q [0:2];
+    wire [2:0]  sum_select = stage[2] ? winner : closing_index;
+    wire [15:0] selected_i = sum_i[sum_select];
+    wire [15:0] selected_q = sum_q[sum_select];
+    wire [15:0] absolute_i = selected_i[15] ? -selected_i : selected_i;
+    wire [15:0] absolute_q = selected_q[15] ? -selected_q : selected_q;
     wire        trigger = processing && est_ready && bars_ready && (stage == 3'd0) && !fired
                           && (position >= {4'd0, late} + 7'd64);
-    integer     j;
-
-    function [15:0] absolute;
-        input [15:0] value;
-        begin
-            absolute = value[15] ? -value : value;
-        end
-    endfunction
-
-    assign absolute_i[0] = absolute(sum_i[pick_early]);
-    assign absolute_q[0] = absolute(sum_q[pick_early]);
-    assign absolute_i[1] = absolute(sum_i[pick_centre]);
-    assign absolute_q[1] = absolute(sum_q[pick_centre]);
-    assign absolute_i[2] = absolute(sum_i[late]);
-    assign absolute_q[2] = absolute(sum_q[late]);
 
     always @(posedge gated_clk) begin
-        for (j = 0; j < 3; j = j + 1) begin
-            if (trigger) begin
-                larger[j] <= (absolute_i[j] > absolute_q[j]) ? absolute_i[j] : absolute_q[j];
-                smaller[j] <= (absolute_i[j] > absolute_q[j]) ? absolute_q[j] : absolute_i[j];
-            end
-            if (stage[0]) begin
-                magnitude[j] <= {1'b0, larger[j]} + {2'b0, smaller[j][15:1]};
-            end
+        if (accumulate) begin
+            closing_index <= position[2:0] + 3'd1;
+        end
+        if (closing) begin
+            larger <= (absolute_i > absolute_q) ? absolute_i : absolute_q;
+            smaller <= (absolute_i > absolute_q) ? absolute_q : absolute_i;
+            magnitude_index <= closing_index;
+        end
+        if (measuring) begin
+            magnitude[magnitude_index] <= {1'b0, larger} + {2'b0, smaller[15:1]};
+        end
+        if (stage[2]) begin
+            sync_cordic_x <= selected_i;
+            sync_cordic_y <= selected_q;
         end
     end
 
     // CHOICE
-    wire signed [17:0] difference = {1'b0, magnitude[2]} - {1'b0, magnitude[0]};
+    wire [16:0]        magnitude_early = magnitude[late - 3'd2];
+    wire [16:0]        magnitude_centre = magnitude[late - 3'd1];
+    wire [16:0]        magnitude_late = magnitude[late];
+    wire signed [17:0] difference = {1'b0, magnitude_late} - {1'b0, magnitude_early};
     wire signed [17:0] difference_negative = -difference;
     wire               choose_plus = (difference > 18'sd0) && ({difference[14:0], 9'd0} > {1'b0, plus_bar});
     wire               choose_minus = (difference < 18'sd0) && ({difference_negative[14:0], 9'd0} > {1'b0, minus_bar});
@@ -396,22 +399,17 @@ module sync_correlator #(
     wire [2:0]         pass_each;
     reg  [2:0]         pass_hold;
     reg  signed [1:0]  candidate;
-    reg  [2:0]         winner;
     wire               pass = (candidate == -2'sd1) ? pass_hold[0] : ((candidate == 2'sd1) ? pass_hold[2] : pass_hold[1]);
 
-    assign pass_each[0] = ({magnitude[0], 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[1] = ({magnitude[1], 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[2] = ({magnitude[2], 6'd0} >= {1'b0, threshold_bar});
+    assign pass_each[0] = ({magnitude_early, 6'd0} >= {1'b0, threshold_bar});
+    assign pass_each[1] = ({magnitude_centre, 6'd0} >= {1'b0, threshold_bar});
+    assign pass_each[2] = ({magnitude_late, 6'd0} >= {1'b0, threshold_bar});
 
     always @(posedge gated_clk) begin
         if (stage[1]) begin
             candidate <= choice;
             winner <= {centre[1], centre} + {choice[1], choice} + 3'd2;
             pass_hold <= pass_each;
-        end
-        if (stage[2]) begin
-            sync_cordic_x <= sum_i[winner];
-            sync_cordic_y <= sum_q[winner];
         end
     end
 
@@ -456,6 +454,8 @@ module sync_correlator #(
             fired <= 1'b0;
             sync_cordic_start <= 1'b0;
             tail <= 1'b0;
+            closing <= 1'b0;
+            measuring <= 1'b0;
             handoff_load <= 1'b0;
             sync_reject <= 1'b0;
         end else begin
@@ -465,6 +465,8 @@ module sync_correlator #(
             est_step <= {est_step[1:0], estimate_done};
             stage <= {stage[1:0], trigger};
             sync_cordic_start <= stage[2] && pass;
+            closing <= accumulate && (position >= 7'd63) && (position <= 7'd67);
+            measuring <= closing && !stage[2];
             tail <= sync_angle_done;
             bar_step <= {bar_step[0], bar_start};
             handoff_load <= tail;
