@@ -333,8 +333,9 @@ module ls_estimator #(
     end
 
     // SHARED MULTIPLIER
-    // Jobs never overlap: the bin job at peak_found, the fit jobs before estimate_done and the sync
-    // correlator's jobs after it.
+    // Jobs never overlap: the bin job at peak_found, the fit jobs while the unit runs and the sync
+    // correlator's jobs after estimate_done. The operands are therefore chosen by the unit's own
+    // running flag, which leaves the correlator's request off the path into the multiplier.
     reg signed [19:0] multiplicand;
     reg signed [14:0] multiplier;
 
@@ -342,12 +343,12 @@ module ls_estimator #(
         if (peak_found) begin
             multiplicand = {{14{bin_code[5]}}, bin_code};
             multiplier = BIN_HALF_STEP;
-        end else if (sync_multiply) begin
-            multiplicand = sync_multiplicand;
-            multiplier = sync_multiplier;
-        end else begin
+        end else if (running) begin
             multiplicand = {{4{operand[15]}}, operand};
             multiplier = {weight_hold[13], weight_hold};
+        end else begin
+            multiplicand = sync_multiplicand;
+            multiplier = sync_multiplier;
         end
     end
 
@@ -368,6 +369,10 @@ module ls_estimator #(
     wire signed [27:0] half_index = 28'sd1 <<< (shift_index - 5'd9);
     wire signed [27:0] half_timing = 28'sd1 <<< (shift_timing - 5'd9);
 
+    // Rows take turns, so one adder serves the three sums
+    wire signed [27:0] fit_row = (row_b == 2'd1) ? fit_frequency : ((row_b == 2'd2) ? fit_index : fit_timing);
+    wire signed [27:0] fit_next = fit_row + product;
+
     always @(posedge gated_clk) begin
         if (peak_found) begin
             fit_frequency <= half_frequency;
@@ -375,9 +380,9 @@ module ls_estimator #(
             fit_timing <= half_timing;
         end else if (valid_b) begin
             case (row_b)
-                2'd1: fit_frequency <= fit_frequency + product;
-                2'd2: fit_index <= fit_index + product;
-                2'd3: fit_timing <= fit_timing + product;
+                2'd1: fit_frequency <= fit_next;
+                2'd2: fit_index <= fit_next;
+                2'd3: fit_timing <= fit_next;
                 default: ;
             endcase
         end

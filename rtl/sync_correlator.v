@@ -23,11 +23,11 @@ module sync_correlator #(
     input      [7:0]  cfg_sync_threshold,
     output reg        handoff_load,
     output reg        sync_reject,
-    output reg [15:0] handoff_phase,
-    output reg [19:0] handoff_freq,
-    output reg [11:0] handoff_start,
-    output reg [7:0]  handoff_fraction,
-    output reg [1:0]  handoff_candidate,
+    output     [15:0] handoff_phase,
+    output     [19:0] handoff_freq,
+    output     [11:0] handoff_start,
+    output     [7:0]  handoff_fraction,
+    output     [1:0]  handoff_candidate,
     output reg [5:0]  handoff_cycles,
     input      [19:0] bin_word,
     output            sync_running,
@@ -44,7 +44,7 @@ module sync_correlator #(
 
     localparam [15:0] SYNC = 16'hEB90;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
-    localparam [15:0] INDEX_NOMINAL = 16'd22938;
+    localparam [23:0] INDEX_ROUNDING = 24'd1363008;
     localparam [14:0] INDEX_GAIN = 15'd672;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
     localparam [6:0] PROCESSED = 7'd68;
@@ -269,15 +269,15 @@ module sync_correlator #(
     wire signed [10:0] timing = est_timing;
     reg  signed [1:0]  centre;
     reg  signed [7:0]  fraction;
-    wire signed [16:0] index_delta = $signed({1'b0, est_index}) - $signed({1'b0, INDEX_NOMINAL});
-    reg  [15:0]        reach_phase;
     reg  [15:0]        offset;
     wire signed [11:0] rounded_centre = ($signed({timing[10], timing}) + 12'sd128) >>> 8;
     wire signed [1:0]  centre_next = (rounded_centre > 12'sd1) ? 2'sd1 :
                                      ((rounded_centre < -12'sd1) ? -2'sd1 : rounded_centre[1:0]);
     wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre_next[1]}}, centre_next, 8'd0});
     wire [16:0]        reach_words = shared_product[31:15];
-    wire [23:0]        index_rounded = shared_product[23:0] + 24'd128;
+    // The index job multiplies est_index itself, so the nominal index times the gain comes off here,
+    // with the rounding half: 128 - 22938 x 672 = 1363008 (mod 2^24)
+    wire [23:0]        index_rounded = shared_product[23:0] + INDEX_ROUNDING;
     wire [15:0]        table_offset;
 
     sync_phase_table u_phase_table (
@@ -297,10 +297,10 @@ module sync_correlator #(
             end
         end
         if (est_step[1]) begin
-            reach_phase <= reach_words[16:1] + {15'd0, reach_words[0]};
+            offset <= table_offset + reach_words[16:1] + {15'd0, reach_words[0]};
         end
         if (est_step[2]) begin
-            offset <= table_offset + index_rounded[23:8] + reach_phase;
+            offset <= offset + index_rounded[23:8];
         end
     end
 
@@ -310,7 +310,7 @@ module sync_correlator #(
     reg  [1:0]  bar_step;
     reg  [21:0] threshold_bar;
     reg  [22:0] plus_bar;
-    reg  [22:0] minus_bar;
+    wire [22:0] minus_bar = {level, 8'd0} - plus_bar;
     reg         bars_ready;
     wire        level_done = (position >= 7'd64);
     wire [7:0]  plus_weight = fraction ^ 8'h80;
@@ -322,7 +322,6 @@ module sync_correlator #(
         end
         if (bar_step[1]) begin
             plus_bar <= shared_product[22:0];
-            minus_bar <= {level, 8'd0} - shared_product[22:0];
         end
     end
 
@@ -335,7 +334,7 @@ module sync_correlator #(
             sync_multiplicand = frequency;
             sync_multiplier = {2'b01, 5'd0, plus_weight};
         end else if (est_step[1]) begin
-            sync_multiplicand = {{3{index_delta[16]}}, index_delta};
+            sync_multiplicand = {4'd0, est_index};
             sync_multiplier = INDEX_GAIN;
         end else if (bar_step[0]) begin
             sync_multiplicand = {5'd0, level};
@@ -389,27 +388,19 @@ module sync_correlator #(
 
     // CHOICE
     wire [16:0]        magnitude_early = magnitude[late - 3'd2];
-    wire [16:0]        magnitude_centre = magnitude[late - 3'd1];
     wire [16:0]        magnitude_late = magnitude[late];
     wire signed [17:0] difference = {1'b0, magnitude_late} - {1'b0, magnitude_early};
     wire signed [17:0] difference_negative = -difference;
     wire               choose_plus = (difference > 18'sd0) && ({difference[14:0], 9'd0} > {1'b0, plus_bar});
     wire               choose_minus = (difference < 18'sd0) && ({difference_negative[14:0], 9'd0} > {1'b0, minus_bar});
     wire signed [1:0]  choice = choose_minus ? -2'sd1 : (choose_plus ? 2'sd1 : 2'sd0);
-    wire [2:0]         pass_each;
-    reg  [2:0]         pass_hold;
     reg  signed [1:0]  candidate;
-    wire               pass = (candidate == -2'sd1) ? pass_hold[0] : ((candidate == 2'sd1) ? pass_hold[2] : pass_hold[1]);
-
-    assign pass_each[0] = ({magnitude_early, 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[1] = ({magnitude_centre, 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[2] = ({magnitude_late, 6'd0} >= {1'b0, threshold_bar});
+    wire               pass = ({magnitude[winner], 6'd0} >= {1'b0, threshold_bar});
 
     always @(posedge gated_clk) begin
         if (stage[1]) begin
             candidate <= choice;
             winner <= {centre[1], centre} + {choice[1], choice} + 3'd2;
-            pass_hold <= pass_each;
         end
     end
 
@@ -425,15 +416,18 @@ module sync_correlator #(
     end
 
     // HAND-OFF
+    // Tracking and the register file take the hand-off values only with handoff_load, and every source
+    // below holds from before it until the next estimate, so only the measured count needs a register.
     wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, stamp[winner]};
+
+    assign handoff_phase = total_phase;
+    assign handoff_freq = frequency;
+    assign handoff_start = first_index + 12'd66 + {{10{centre[1]}}, centre} + {{10{candidate[1]}}, candidate};
+    assign handoff_fraction = fraction;
+    assign handoff_candidate = candidate;
 
     always @(posedge gated_clk) begin
         if (tail) begin
-            handoff_phase <= total_phase;
-            handoff_freq <= frequency;
-            handoff_start <= first_index + 12'd66 + {{10{centre[1]}}, centre} + {{10{candidate[1]}}, candidate};
-            handoff_fraction <= fraction;
-            handoff_candidate <= candidate;
             handoff_cycles <= (measured > 8'd63) ? 6'd63 : measured[5:0];
         end
     end
