@@ -164,7 +164,6 @@ module ls_estimator #(
     reg signed [5:0]  rotor_sine_low;
     reg signed [5:0]  rotor_cosine_high;
     reg signed [5:0]  rotor_sine_high;
-    reg        [7:0]  word_one;
     reg               valid_one;
 
     always @(posedge gated_clk) begin
@@ -174,7 +173,6 @@ module ls_estimator #(
             rotor_sine_low <= sine_low;
             rotor_cosine_high <= cosine_high;
             rotor_sine_high <= sine_high;
-            word_one <= word_count;
         end
     end
 
@@ -183,28 +181,18 @@ module ls_estimator #(
     wire signed [7:0] high_i = word_hold[23:16];
     wire signed [7:0] high_q = word_hold[31:24];
 
-    reg signed [14:0] low_y_i;
-    reg signed [14:0] low_y_q;
-    reg signed [14:0] high_y_i;
-    reg signed [14:0] high_y_q;
-    reg        [7:0]  word_two;
-    reg               valid_two;
-
-    always @(posedge gated_clk) begin
-        if (valid_one) begin
-            low_y_i <= low_i * rotor_cosine_low + low_q * rotor_sine_low;
-            low_y_q <= low_q * rotor_cosine_low - low_i * rotor_sine_low;
-            high_y_i <= high_i * rotor_cosine_high + high_q * rotor_sine_high;
-            high_y_q <= high_q * rotor_cosine_high - high_i * rotor_sine_high;
-            word_two <= word_one;
-        end
-    end
+    // The products go straight into the segment sums in the same cycle
+    wire signed [14:0] low_y_i = low_i * rotor_cosine_low + low_q * rotor_sine_low;
+    wire signed [14:0] low_y_q = low_q * rotor_cosine_low - low_i * rotor_sine_low;
+    wire signed [14:0] high_y_i = high_i * rotor_cosine_high + high_q * rotor_sine_high;
+    wire signed [14:0] high_y_q = high_q * rotor_cosine_high - high_i * rotor_sine_high;
 
     // SEGMENT SUMS
     // A segment starts on every eighth word, with the low sample (even parity) or the high sample (odd parity).
-    wire               boundary = (word_two[2:0] == 3'd0);
+    // word_count has already stepped past the word in this stage
+    wire               boundary = (word_count[2:0] == 3'd1);
     wire               start_high = boundary && parity;
-    wire               emit = boundary && (word_two != 8'd0);
+    wire               emit = boundary && (word_count != 8'd1);
     reg signed  [17:0] segment_i;
     reg signed  [17:0] segment_q;
     reg signed  [17:0] sum_i;
@@ -218,11 +206,11 @@ module ls_estimator #(
     wire signed [14:0] close_low_q = start_high ? low_y_q : 15'sd0;
 
     always @(posedge gated_clk) begin
-        if (valid_two) begin
+        if (valid_one) begin
             sum_i <= carry_i + keep_low_i + high_y_i;
             sum_q <= carry_q + keep_low_q + high_y_q;
         end
-        if (valid_two && emit) begin
+        if (valid_one && emit) begin
             segment_i <= sum_i + close_low_i;
             segment_q <= sum_q + close_low_q;
         end
@@ -231,12 +219,10 @@ module ls_estimator #(
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_one <= 1'b0;
-            valid_two <= 1'b0;
             segment_valid <= 1'b0;
         end else begin
             valid_one <= data_valid;
-            valid_two <= valid_one;
-            segment_valid <= valid_two && emit;
+            segment_valid <= valid_one && emit;
         end
     end
 
@@ -274,14 +260,13 @@ module ls_estimator #(
 
     // UNWRAP
     reg  [3:0]         segment;
-    reg  [15:0]        angle_before;
     reg  signed [18:0] unwrapped;
-    wire [15:0]        angle_step = angle - angle_before;
+    // The unwrapped phase keeps the last angle in its low 16 bits
+    wire [15:0]        angle_step = angle - unwrapped[15:0];
     wire               first_segment = (segment == 4'd0);
 
     always @(posedge gated_clk) begin
         if (angle_done) begin
-            angle_before <= angle;
             if (first_segment) begin
                 unwrapped <= {{3{angle[15]}}, angle};
             end else begin

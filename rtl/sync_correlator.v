@@ -346,16 +346,12 @@ module sync_correlator #(
     end
 
     // MAGNITUDES
-    // One path measures every candidate in the cycles after its last sample goes in, so only the late
+    // One path measures every candidate in the cycle after its last sample goes in, so only the late
     // candidate's magnitude is left to form after the last sample. The same select takes the winner's sums
     // to the CORDIC, in a cycle where no candidate that is compared can still be closing.
     reg  [2:0]  stage;
     reg         closing;
     reg  [2:0]  closing_index;
-    reg         measuring;
-    reg  [2:0]  magnitude_index;
-    reg  [15:0] larger;
-    reg  [15:0] smaller;
     reg  [16:0] magnitude [0:4];
     reg         fired;
     reg  [2:0]  winner;
@@ -365,6 +361,8 @@ module sync_correlator #(
     wire [15:0] selected_q = sum_q[sum_select];
     wire [15:0] absolute_i = selected_i[15] ? -selected_i : selected_i;
     wire [15:0] absolute_q = selected_q[15] ? -selected_q : selected_q;
+    wire [15:0] larger = (absolute_i > absolute_q) ? absolute_i : absolute_q;
+    wire [15:0] smaller = (absolute_i > absolute_q) ? absolute_q : absolute_i;
     wire        trigger = processing && est_ready && bars_ready && (stage == 3'd0) && !fired
                           && (position >= {4'd0, late} + 7'd64);
 
@@ -372,13 +370,8 @@ module sync_correlator #(
         if (accumulate) begin
             closing_index <= position[2:0] + 3'd1;
         end
-        if (closing) begin
-            larger <= (absolute_i > absolute_q) ? absolute_i : absolute_q;
-            smaller <= (absolute_i > absolute_q) ? absolute_q : absolute_i;
-            magnitude_index <= closing_index;
-        end
-        if (measuring) begin
-            magnitude[magnitude_index] <= {1'b0, larger} + {2'b0, smaller[15:1]};
+        if (closing && !stage[2]) begin
+            magnitude[closing_index] <= {1'b0, larger} + {2'b0, smaller[15:1]};
         end
         if (stage[2]) begin
             sync_cordic_x <= selected_i;
@@ -449,7 +442,6 @@ module sync_correlator #(
             sync_cordic_start <= 1'b0;
             tail <= 1'b0;
             closing <= 1'b0;
-            measuring <= 1'b0;
             handoff_load <= 1'b0;
             sync_reject <= 1'b0;
         end else begin
@@ -460,7 +452,6 @@ module sync_correlator #(
             stage <= {stage[1:0], trigger};
             sync_cordic_start <= stage[2] && pass;
             closing <= accumulate && (position >= 7'd63) && (position <= 7'd67);
-            measuring <= closing && !stage[2];
             tail <= sync_angle_done;
             bar_step <= {bar_step[0], bar_start};
             handoff_load <= tail;

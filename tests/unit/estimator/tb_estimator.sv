@@ -209,7 +209,7 @@ module tb_estimator;
         end
         if (rst_n && estimate_done) begin
             done_seen++;
-            check("estimate latency", cycle - found_cycle, 151, case_number);
+            check("estimate latency", cycle - found_cycle, 150, case_number);
             check("est_freq", est_freq, field(case_number, 5), case_number);
             check("est_timing", est_timing, field(case_number, 6), case_number);
             check("est_index", est_index, field(case_number, 7), case_number);
