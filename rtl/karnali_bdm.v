@@ -133,8 +133,8 @@ module karnali_bdm #(
     wire        sync_running;
     wire        sync_multiply;
     wire [19:0] sync_multiplicand;
-    wire [14:0] sync_multiplier;
-    wire [34:0] shared_product;
+    wire [8:0]  sync_multiplier;
+    wire [28:0] shared_product;
     wire        sync_cordic_start;
     wire [15:0] sync_cordic_x;
     wire [15:0] sync_cordic_y;

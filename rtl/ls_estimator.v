@@ -20,8 +20,8 @@ module ls_estimator #(
     input             sync_running,
     input             sync_multiply,
     input      [19:0] sync_multiplicand,
-    input      [14:0] sync_multiplier,
-    output reg [34:0] shared_product,
+    input      [8:0]  sync_multiplier,
+    output reg [28:0] shared_product,
     input             sync_cordic_start,
     input      [15:0] sync_cordic_x,
     input      [15:0] sync_cordic_y,
@@ -31,7 +31,7 @@ module ls_estimator #(
 
     localparam [63:0] PREAMBLE = 64'hB1F3_6A0C_D94E_2758;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
-    localparam signed [14:0] BIN_HALF_STEP = 15'sd10486;
+    localparam signed [19:0] BIN_HALF_STEP = 20'sd10486;
     localparam [15:0] INDEX_NOMINAL = 16'd22938;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
 
@@ -276,10 +276,14 @@ module ls_estimator #(
     end
 
     // LEAST-SQUARES WEIGHTS
-    // Row 0 is the fit's phase row, which the block does not report. It keeps its slot, so the
-    // latency stays at four rows a segment, and the table gives it no weights.
-    reg  [1:0]  row;
-    reg         row_active;
+    // Only the frequency, index and timing rows are formed, since the table holds no phase weights.
+    // Each weight goes through the multiplier in two passes, the unsigned low 7 bits first and the
+    // signed high 7 bits second: floor(v w / 32) = floor(v w_low / 32) + 4 v w_high exactly, because
+    // w_high is weighted by 128.
+    reg  [2:0]  pass;
+    reg         pass_active;
+    wire [1:0]  row = pass[2:1] + 2'd1;
+    wire        high_half = pass[0];
     wire [13:0] weight;
     wire [4:0]  shift_frequency;
     wire [4:0]  shift_index;
@@ -296,23 +300,27 @@ module ls_estimator #(
 
     // The fit drops the three lowest bits of the unwrapped phase, well below the phase noise of a segment
     wire signed [15:0] operand = unwrapped[18:3];
-    reg  signed [13:0] weight_hold;
+    reg  signed [8:0]  weight_part;
     reg        [1:0]  row_a;
+    reg               high_a;
     reg               valid_a;
     reg        [1:0]  row_b;
+    reg               high_b;
     reg               valid_b;
     reg               last_a;
     reg               last_b;
     reg               last_c;
 
     always @(posedge gated_clk) begin
-        if (row_active) begin
-            weight_hold <= weight;
+        if (pass_active) begin
+            weight_part <= high_half ? {{2{weight[13]}}, weight[13:7]} : {2'b00, weight[6:0]};
             row_a <= row;
-            last_a <= (segment == 4'd15) && (row == 2'd3);
+            high_a <= high_half;
+            last_a <= (segment == 4'd15) && (pass == 3'd5);
         end
         if (valid_a) begin
             row_b <= row_a;
+            high_b <= high_a;
             last_b <= last_a;
         end
     end
@@ -322,15 +330,15 @@ module ls_estimator #(
     // correlator's jobs after estimate_done. The operands are therefore chosen by the unit's own
     // running flag, which leaves the correlator's request off the path into the multiplier.
     reg signed [19:0] multiplicand;
-    reg signed [14:0] multiplier;
+    reg signed [8:0]  multiplier;
 
     always @(*) begin
         if (peak_found) begin
-            multiplicand = {{14{bin_code[5]}}, bin_code};
-            multiplier = BIN_HALF_STEP;
+            multiplicand = BIN_HALF_STEP;
+            multiplier = {{3{bin_code[5]}}, bin_code};
         end else if (running) begin
             multiplicand = {{4{operand[15]}}, operand};
-            multiplier = {weight_hold[13], weight_hold};
+            multiplier = weight_part;
         end else begin
             multiplicand = sync_multiplicand;
             multiplier = sync_multiplier;
@@ -343,8 +351,9 @@ module ls_estimator #(
         end
     end
 
-    // Products lose their 5 lowest bits, which stay far below the output steps
-    wire signed [27:0] product = shared_product[32:5];
+    // A low pass loses its 5 lowest bits, which stay far below the output steps
+    wire signed [27:0] product = high_b ? {shared_product[25:0], 2'd0}
+                                        : {{4{shared_product[28]}}, shared_product[28:5]};
     reg  signed [27:0] fit_frequency;
     reg  signed [27:0] fit_index;
     reg  signed [27:0] fit_timing;
@@ -367,8 +376,7 @@ module ls_estimator #(
             case (row_b)
                 2'd1: fit_frequency <= fit_next;
                 2'd2: fit_index <= fit_next;
-                2'd3: fit_timing <= fit_next;
-                default: ;
+                default: fit_timing <= fit_next;
             endcase
         end
     end
@@ -376,26 +384,26 @@ module ls_estimator #(
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment <= 4'd0;
-            row <= 2'd0;
-            row_active <= 1'b0;
+            pass <= 3'd0;
+            pass_active <= 1'b0;
             valid_a <= 1'b0;
             valid_b <= 1'b0;
             last_c <= 1'b0;
         end else begin
-            valid_a <= row_active;
+            valid_a <= pass_active;
             valid_b <= valid_a;
             last_c <= valid_b && last_b;
             if (peak_found) begin
                 segment <= 4'd0;
-                row <= 2'd0;
-                row_active <= 1'b0;
+                pass <= 3'd0;
+                pass_active <= 1'b0;
             end else if (angle_done) begin
-                row_active <= 1'b1;
-                row <= 2'd0;
-            end else if (row_active) begin
-                row <= row + 2'd1;
-                if (row == 2'd3) begin
-                    row_active <= 1'b0;
+                pass_active <= 1'b1;
+                pass <= 3'd0;
+            end else if (pass_active) begin
+                pass <= pass + 3'd1;
+                if (pass == 3'd5) begin
+                    pass_active <= 1'b0;
                     segment <= segment + 4'd1;
                 end
             end

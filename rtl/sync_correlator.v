@@ -33,8 +33,8 @@ module sync_correlator #(
     output            sync_running,
     output            sync_multiply,
     output reg [19:0] sync_multiplicand,
-    output reg [14:0] sync_multiplier,
-    input      [34:0] shared_product,
+    output reg [8:0]  sync_multiplier,
+    input      [28:0] shared_product,
     output reg        sync_cordic_start,
     output reg [15:0] sync_cordic_x,
     output reg [15:0] sync_cordic_y,
@@ -45,7 +45,7 @@ module sync_correlator #(
     localparam [15:0] SYNC = 16'hEB90;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
     localparam [23:0] INDEX_ROUNDING = 24'd1363008;
-    localparam [14:0] INDEX_GAIN = 15'd672;
+    localparam [8:0]  INDEX_GAIN = 9'd21;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
     localparam [6:0] PROCESSED = 7'd68;
 
@@ -274,10 +274,12 @@ module sync_correlator #(
     wire signed [1:0]  centre_next = (rounded_centre > 12'sd1) ? 2'sd1 :
                                      ((rounded_centre < -12'sd1) ? -2'sd1 : rounded_centre[1:0]);
     wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre_next[1]}}, centre_next, 8'd0});
-    wire [16:0]        reach_words = shared_product[31:15];
-    // The index job multiplies est_index itself, so the nominal index times the gain comes off here,
-    // with the rounding half: 128 - 22938 x 672 = 1363008 (mod 2^24)
-    wire [23:0]        index_rounded = shared_product[23:0] + INDEX_ROUNDING;
+    // The reach job forms est_freq x (128 + f), and est_freq x 8192 is added here by a shift
+    wire [31:0]        reach_product = {frequency[18:0], 13'd0} + {{3{shared_product[28]}}, shared_product};
+    wire [16:0]        reach_words = reach_product[31:15];
+    // The index job forms est_index x 21, and the gain of 672 is that times 32. The nominal index times
+    // the gain comes off here, with the rounding half: 128 - 22938 x 672 = 1363008 (mod 2^24).
+    wire [23:0]        index_rounded = {shared_product[18:0], 5'd0} + INDEX_ROUNDING;
     wire [15:0]        table_offset;
 
     sync_phase_table u_phase_table (
@@ -332,33 +334,34 @@ module sync_correlator #(
     always @(*) begin
         if (est_step[0]) begin
             sync_multiplicand = frequency;
-            sync_multiplier = {2'b01, 5'd0, plus_weight};
+            sync_multiplier = {1'b0, plus_weight};
         end else if (est_step[1]) begin
             sync_multiplicand = {4'd0, est_index};
             sync_multiplier = INDEX_GAIN;
         end else if (bar_step[0]) begin
             sync_multiplicand = {5'd0, level};
-            sync_multiplier = {7'd0, plus_weight};
+            sync_multiplier = {1'b0, plus_weight};
         end else begin
             sync_multiplicand = {5'd0, level};
-            sync_multiplier = {7'd0, cfg_sync_threshold};
+            sync_multiplier = {1'b0, cfg_sync_threshold};
         end
     end
 
     // MAGNITUDES
     // One path measures every candidate in the cycle after its last sample goes in, so only the late
     // candidate's magnitude is left to form after the last sample. The same select takes the winner's sums
-    // to the CORDIC, in a cycle where no candidate that is compared can still be closing.
+    // to the CORDIC. The select is a register, which loads the winner with the choice, in a cycle where
+    // no candidate that is compared can still be closing.
     reg  [2:0]  stage;
     reg         closing;
     reg  [2:0]  closing_index;
     reg  [16:0] magnitude [0:4];
     reg         fired;
     reg  [2:0]  winner;
+    wire [2:0]  winner_next;
     wire [2:0]  late = {centre[1], centre} + 3'd3;
-    wire [2:0]  sum_select = stage[2] ? winner : closing_index;
-    wire [15:0] selected_i = sum_i[sum_select];
-    wire [15:0] selected_q = sum_q[sum_select];
+    wire [15:0] selected_i = sum_i[closing_index];
+    wire [15:0] selected_q = sum_q[closing_index];
     wire [15:0] absolute_i = selected_i[15] ? -selected_i : selected_i;
     wire [15:0] absolute_q = selected_q[15] ? -selected_q : selected_q;
     wire [15:0] larger = (absolute_i > absolute_q) ? absolute_i : absolute_q;
@@ -367,7 +370,11 @@ module sync_correlator #(
                           && (position >= {4'd0, late} + 7'd64);
 
     always @(posedge gated_clk) begin
-        if (accumulate) begin
+        // Loaded in every cycle, so that the live accumulate path carries no extra load. It is read only
+        // in the cycle after an accumulation, or after the choice.
+        if (stage[1]) begin
+            closing_index <= winner_next;
+        end else begin
             closing_index <= position[2:0] + 3'd1;
         end
         if (closing && !stage[2]) begin
@@ -387,13 +394,14 @@ module sync_correlator #(
     wire               choose_plus = (difference > 18'sd0) && ({difference[14:0], 9'd0} > {1'b0, plus_bar});
     wire               choose_minus = (difference < 18'sd0) && ({difference_negative[14:0], 9'd0} > {1'b0, minus_bar});
     wire signed [1:0]  choice = choose_minus ? -2'sd1 : (choose_plus ? 2'sd1 : 2'sd0);
+    assign winner_next = {centre[1], centre} + {choice[1], choice} + 3'd2;
     reg  signed [1:0]  candidate;
     wire               pass = ({magnitude[winner], 6'd0} >= {1'b0, threshold_bar});
 
     always @(posedge gated_clk) begin
         if (stage[1]) begin
             candidate <= choice;
-            winner <= {centre[1], centre} + {choice[1], choice} + 3'd2;
+            winner <= winner_next;
         end
     end
 

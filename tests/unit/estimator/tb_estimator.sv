@@ -57,8 +57,8 @@ module tb_estimator;
     logic        sync_running;
     logic        sync_multiply;
     logic [19:0] sync_multiplicand;
-    logic [14:0] sync_multiplier;
-    logic [34:0] shared_product;
+    logic [8:0]  sync_multiplier;
+    logic [28:0] shared_product;
     logic        sync_cordic_start;
     logic [15:0] sync_cordic_x;
     logic [15:0] sync_cordic_y;
@@ -209,7 +209,7 @@ module tb_estimator;
         end
         if (rst_n && estimate_done) begin
             done_seen++;
-            check("estimate latency", cycle - found_cycle, 150, case_number);
+            check("estimate latency", cycle - found_cycle, 152, case_number);
             check("est_freq", est_freq, field(case_number, 5), case_number);
             check("est_timing", est_timing, field(case_number, 6), case_number);
             check("est_index", est_index, field(case_number, 7), case_number);
