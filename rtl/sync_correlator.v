@@ -104,12 +104,14 @@ module sync_correlator #(
     // Samples that passed before the peak are read back from the delay line, at most one per cycle and
     // never in a cycle with a new sample, because the line shifts then.
     reg  [11:0] next_index;
-    reg  [6:0]  fetch_count;
+    reg  [6:0]  position;
     reg         processing;
     reg         replay_valid;
     reg  [7:0]  replay_i;
     reg  [7:0]  replay_q;
-    wire        fetching = processing && primed && index_fresh && (fetch_count != PROCESSED);
+    // Every fetch is accumulated, a replayed one a cycle later, so the fetch count is the position plus
+    // a replay in flight
+    wire        fetching = processing && primed && index_fresh && ({1'b0, position} + {7'd0, replay_valid} != {1'b0, PROCESSED});
     wire        live_hit = fetching && sample_valid && (search_index == next_index) && !replay_valid;
     wire [11:0] tap_index = register_index - {8'd0, tap_select};
     wire        tap_hit = fetching && !sample_valid && (tap_index == next_index);
@@ -135,16 +137,11 @@ module sync_correlator #(
         if (!rst_n) begin
             tap_select <= 4'd0;
             replay_valid <= 1'b0;
-            fetch_count <= 7'd0;
         end else begin
             replay_valid <= tap_hit;
             if (peak_found) begin
-                fetch_count <= 7'd0;
                 tap_select <= 4'd0;
             end else begin
-                if (fetch) begin
-                    fetch_count <= fetch_count + 7'd1;
-                end
                 if (!processing || caught_up || lost) begin
                     tap_select <= 4'd0;
                 end else begin
@@ -158,7 +155,6 @@ module sync_correlator #(
     wire        accumulate = live_hit || replay_valid;
     wire [7:0]  sample_i = live_hit ? sample_round_i : replay_i;
     wire [7:0]  sample_q = live_hit ? sample_round_q : replay_q;
-    reg  [6:0]  position;
     reg  [7:0]  reference_history;
     wire        head_negative_c = reference_phase[23] ^ reference_phase[22];
     wire        head_negative_s = reference_phase[23];
@@ -233,11 +229,11 @@ module sync_correlator #(
     end
 
     // LATENCY STAMPS
-    // A free count starts at the live arrival of the earliest candidate's last sample, and each
-    // candidate's last arrival is stamped on it.
+    // A free count starts at the live arrival of the earliest candidate's last sample, and each later
+    // candidate's last arrival is stamped on it. The earliest one's stamp is zero.
     wire [11:0] live_position = search_index - first_index;
     reg  [6:0]  elapsed;
-    reg  [6:0]  stamp [0:4];
+    reg  [6:0]  stamp [1:4];
     reg         counting;
     integer     s;
 
@@ -252,9 +248,9 @@ module sync_correlator #(
         end else if (counting && (elapsed != 7'd127)) begin
             elapsed <= elapsed + 7'd1;
         end
-        for (s = 0; s < 5; s = s + 1) begin
+        for (s = 1; s < 5; s = s + 1) begin
             if (processing && sample_valid && (live_position == 12'd63 + s[11:0])) begin
-                stamp[s] <= (s == 0) ? 7'd0 : elapsed + 7'd1;
+                stamp[s] <= elapsed + 7'd1;
             end
         end
     end
@@ -419,7 +415,8 @@ module sync_correlator #(
     // HAND-OFF
     // Tracking and the register file take the hand-off values only with handoff_load, and every source
     // below holds from before it until the next estimate, so only the measured count needs a register.
-    wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, stamp[winner]};
+    wire [6:0]  winner_stamp = (winner == 3'd0) ? 7'd0 : stamp[winner];
+    wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, winner_stamp};
 
     assign handoff_phase = total_phase;
     assign handoff_freq = frequency;
