@@ -1,4 +1,4 @@
-// Data-aided least-squares estimator of frequency, timing and index over the captured preamble.
+// Data-aided least-squares estimator over the captured preamble, host of the CORDIC and multiplier shared with the sync correlator.
 module ls_estimator #(
     parameter N_BINS = 8
 ) (
@@ -15,7 +15,18 @@ module ls_estimator #(
     output reg        estimate_done,
     output reg [19:0] est_freq,
     output reg [10:0] est_timing,
-    output reg [15:0] est_index
+    output reg [15:0] est_index,
+    output reg [19:0] bin_word,
+    input             sync_running,
+    input             sync_multiply,
+    input      [19:0] sync_multiplicand,
+    input      [8:0]  sync_multiplier,
+    output reg [28:0] shared_product,
+    input             sync_cordic_start,
+    input      [15:0] sync_cordic_x,
+    input      [15:0] sync_cordic_y,
+    output     [15:0] shared_angle,
+    output            sync_angle_done
 );
 
     localparam [63:0] PREAMBLE = 64'hB1F3_6A0C_D94E_2758;
@@ -25,7 +36,8 @@ module ls_estimator #(
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
 
     // CLOCK GATE
-    // peak_found opens the gate by itself, so the unit can stay off while the search runs
+    // peak_found opens the gate by itself, so the unit can stay off while the search runs. The shared
+    // CORDIC and multiplier run on this clock, so it also stays on while the sync correlator runs.
     reg  enable_register;
     reg  running;
     wire gated_clk;
@@ -40,25 +52,24 @@ module ls_estimator #(
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (enable_register | running | peak_found),
+        .enable      (enable_register | running | peak_found | sync_running),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 
     // START
+    // The bin word comes from the shared multiplier, which takes the bin job in the cycle of peak_found.
     wire [11:0] bank_start = peak_index - 12'd255;
+    wire [5:0]  bin_code = {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
     reg         parity;
-    reg  [5:0]  bin_code;
-    reg  [19:0] bin_word;
     reg         setup;
 
     always @(posedge gated_clk) begin
         if (peak_found) begin
             parity <= bank_start[0];
-            bin_code <= {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
         end
         if (setup) begin
-            bin_word <= $signed(bin_code) * BIN_HALF_STEP;
+            bin_word <= shared_product[19:0];
         end
     end
 
@@ -153,7 +164,6 @@ module ls_estimator #(
     reg signed [5:0]  rotor_sine_low;
     reg signed [5:0]  rotor_cosine_high;
     reg signed [5:0]  rotor_sine_high;
-    reg        [7:0]  word_one;
     reg               valid_one;
 
     always @(posedge gated_clk) begin
@@ -163,7 +173,6 @@ module ls_estimator #(
             rotor_sine_low <= sine_low;
             rotor_cosine_high <= cosine_high;
             rotor_sine_high <= sine_high;
-            word_one <= word_count;
         end
     end
 
@@ -172,28 +181,18 @@ module ls_estimator #(
     wire signed [7:0] high_i = word_hold[23:16];
     wire signed [7:0] high_q = word_hold[31:24];
 
-    reg signed [14:0] low_y_i;
-    reg signed [14:0] low_y_q;
-    reg signed [14:0] high_y_i;
-    reg signed [14:0] high_y_q;
-    reg        [7:0]  word_two;
-    reg               valid_two;
-
-    always @(posedge gated_clk) begin
-        if (valid_one) begin
-            low_y_i <= low_i * rotor_cosine_low + low_q * rotor_sine_low;
-            low_y_q <= low_q * rotor_cosine_low - low_i * rotor_sine_low;
-            high_y_i <= high_i * rotor_cosine_high + high_q * rotor_sine_high;
-            high_y_q <= high_q * rotor_cosine_high - high_i * rotor_sine_high;
-            word_two <= word_one;
-        end
-    end
+    // The products go straight into the segment sums in the same cycle
+    wire signed [14:0] low_y_i = low_i * rotor_cosine_low + low_q * rotor_sine_low;
+    wire signed [14:0] low_y_q = low_q * rotor_cosine_low - low_i * rotor_sine_low;
+    wire signed [14:0] high_y_i = high_i * rotor_cosine_high + high_q * rotor_sine_high;
+    wire signed [14:0] high_y_q = high_q * rotor_cosine_high - high_i * rotor_sine_high;
 
     // SEGMENT SUMS
     // A segment starts on every eighth word, with the low sample (even parity) or the high sample (odd parity).
-    wire               boundary = (word_two[2:0] == 3'd0);
+    // word_count has already stepped past the word in this stage
+    wire               boundary = (word_count[2:0] == 3'd1);
     wire               start_high = boundary && parity;
-    wire               emit = boundary && (word_two != 8'd0);
+    wire               emit = boundary && (word_count != 8'd1);
     reg signed  [17:0] segment_i;
     reg signed  [17:0] segment_q;
     reg signed  [17:0] sum_i;
@@ -207,11 +206,11 @@ module ls_estimator #(
     wire signed [14:0] close_low_q = start_high ? low_y_q : 15'sd0;
 
     always @(posedge gated_clk) begin
-        if (valid_two) begin
+        if (valid_one) begin
             sum_i <= carry_i + keep_low_i + high_y_i;
             sum_q <= carry_q + keep_low_q + high_y_q;
         end
-        if (valid_two && emit) begin
+        if (valid_one && emit) begin
             segment_i <= sum_i + close_low_i;
             segment_q <= sum_q + close_low_q;
         end
@@ -220,39 +219,54 @@ module ls_estimator #(
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_one <= 1'b0;
-            valid_two <= 1'b0;
             segment_valid <= 1'b0;
         end else begin
             valid_one <= data_valid;
-            valid_two <= valid_one;
-            segment_valid <= valid_two && emit;
+            segment_valid <= valid_one && emit;
         end
     end
 
-    // SEGMENT ANGLES
+    // SHARED CORDIC
+    // Segments use it until the last angle, the sync correlator only after estimate_done, so a start never
+    // meets a busy CORDIC. Each done goes back to the unit that made the start.
     wire [15:0] angle;
-    wire        angle_done;
+    wire        cordic_done;
+    wire        cordic_start = segment_valid | sync_cordic_start;
+    wire [15:0] cordic_x = sync_cordic_start ? sync_cordic_x : segment_i[17:2];
+    wire [15:0] cordic_y = sync_cordic_start ? sync_cordic_y : segment_q[17:2];
+    reg         cordic_for_sync;
+    wire        angle_done = cordic_done & !cordic_for_sync;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_for_sync <= 1'b0;
+        end else if (cordic_start) begin
+            cordic_for_sync <= sync_cordic_start;
+        end
+    end
 
     cordic_vectoring u_cordic (
         .clk   (gated_clk),
         .rst_n (rst_n),
-        .start (segment_valid),
-        .x_in  (segment_i[17:2]),
-        .y_in  (segment_q[17:2]),
+        .start (cordic_start),
+        .x_in  (cordic_x),
+        .y_in  (cordic_y),
         .angle (angle),
-        .done  (angle_done)
+        .done  (cordic_done)
     );
+
+    assign shared_angle = angle;
+    assign sync_angle_done = cordic_done & cordic_for_sync;
 
     // UNWRAP
     reg  [3:0]         segment;
-    reg  [15:0]        angle_before;
     reg  signed [18:0] unwrapped;
-    wire [15:0]        angle_step = angle - angle_before;
+    // The unwrapped phase keeps the last angle in its low 16 bits
+    wire [15:0]        angle_step = angle - unwrapped[15:0];
     wire               first_segment = (segment == 4'd0);
 
     always @(posedge gated_clk) begin
         if (angle_done) begin
-            angle_before <= angle;
             if (first_segment) begin
                 unwrapped <= {{3{angle[15]}}, angle};
             end else begin
@@ -262,10 +276,14 @@ module ls_estimator #(
     end
 
     // LEAST-SQUARES WEIGHTS
-    // Row 0 is the fit's phase row, which the block does not report. It keeps its slot, so the
-    // latency stays at four rows a segment, and the table gives it no weights.
-    reg  [1:0]  row;
-    reg         row_active;
+    // Only the frequency, index and timing rows are formed, since the table holds no phase weights.
+    // Each weight goes through the multiplier in two passes, the unsigned low 7 bits first and the
+    // signed high 7 bits second: floor(v w / 32) = floor(v w_low / 32) + 4 v w_high exactly, because
+    // w_high is weighted by 128.
+    reg  [2:0]  pass;
+    reg         pass_active;
+    wire [1:0]  row = pass[2:1] + 2'd1;
+    wire        high_half = pass[0];
     wire [13:0] weight;
     wire [4:0]  shift_frequency;
     wire [4:0]  shift_index;
@@ -280,38 +298,62 @@ module ls_estimator #(
         .shift_timing    (shift_timing)
     );
 
-    // The fit drops the three lowest bits of the unwrapped phase, well below the phase noise of a segment.
-    // The weight splits into an unsigned low part and a signed high part so that each product
-    // takes one cycle.
+    // The fit drops the three lowest bits of the unwrapped phase, well below the phase noise of a segment
     wire signed [15:0] operand = unwrapped[18:3];
-    reg  signed [13:0] weight_hold;
+    reg  signed [8:0]  weight_part;
     reg        [1:0]  row_a;
+    reg               high_a;
     reg               valid_a;
-    reg signed [23:0] product_low;
-    reg signed [22:0] product_high;
     reg        [1:0]  row_b;
+    reg               high_b;
     reg               valid_b;
     reg               last_a;
     reg               last_b;
     reg               last_c;
 
     always @(posedge gated_clk) begin
-        if (row_active) begin
-            weight_hold <= weight;
+        if (pass_active) begin
+            weight_part <= high_half ? {{2{weight[13]}}, weight[13:7]} : {2'b00, weight[6:0]};
             row_a <= row;
-            last_a <= (segment == 4'd15) && (row == 2'd3);
+            high_a <= high_half;
+            last_a <= (segment == 4'd15) && (pass == 3'd5);
         end
         if (valid_a) begin
-            product_low <= operand * $signed({1'b0, weight_hold[6:0]});
-            product_high <= operand * $signed(weight_hold[13:7]);
             row_b <= row_a;
+            high_b <= high_a;
             last_b <= last_a;
         end
     end
 
-    // Products lose their 5 lowest bits, which stay far below the output steps
-    wire signed [32:0] product_full = {{9{product_low[23]}}, product_low} + {{3{product_high[22]}}, product_high, 7'd0};
-    wire signed [27:0] product = product_full[32:5];
+    // SHARED MULTIPLIER
+    // Jobs never overlap: the bin job at peak_found, the fit jobs while the unit runs and the sync
+    // correlator's jobs after estimate_done. The operands are therefore chosen by the unit's own
+    // running flag, which leaves the correlator's request off the path into the multiplier.
+    reg signed [19:0] multiplicand;
+    reg signed [8:0]  multiplier;
+
+    always @(*) begin
+        if (peak_found) begin
+            multiplicand = BIN_HALF_STEP;
+            multiplier = {{3{bin_code[5]}}, bin_code};
+        end else if (running) begin
+            multiplicand = {{4{operand[15]}}, operand};
+            multiplier = weight_part;
+        end else begin
+            multiplicand = sync_multiplicand;
+            multiplier = sync_multiplier;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (peak_found || sync_multiply || valid_a) begin
+            shared_product <= multiplicand * multiplier;
+        end
+    end
+
+    // A low pass loses its 5 lowest bits, which stay far below the output steps
+    wire signed [27:0] product = high_b ? {shared_product[25:0], 2'd0}
+                                        : {{4{shared_product[28]}}, shared_product[28:5]};
     reg  signed [27:0] fit_frequency;
     reg  signed [27:0] fit_index;
     reg  signed [27:0] fit_timing;
@@ -321,6 +363,10 @@ module ls_estimator #(
     wire signed [27:0] half_index = 28'sd1 <<< (shift_index - 5'd9);
     wire signed [27:0] half_timing = 28'sd1 <<< (shift_timing - 5'd9);
 
+    // Rows take turns, so one adder serves the three sums
+    wire signed [27:0] fit_row = (row_b == 2'd1) ? fit_frequency : ((row_b == 2'd2) ? fit_index : fit_timing);
+    wire signed [27:0] fit_next = fit_row + product;
+
     always @(posedge gated_clk) begin
         if (peak_found) begin
             fit_frequency <= half_frequency;
@@ -328,10 +374,9 @@ module ls_estimator #(
             fit_timing <= half_timing;
         end else if (valid_b) begin
             case (row_b)
-                2'd1: fit_frequency <= fit_frequency + product;
-                2'd2: fit_index <= fit_index + product;
-                2'd3: fit_timing <= fit_timing + product;
-                default: ;
+                2'd1: fit_frequency <= fit_next;
+                2'd2: fit_index <= fit_next;
+                default: fit_timing <= fit_next;
             endcase
         end
     end
@@ -339,26 +384,26 @@ module ls_estimator #(
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment <= 4'd0;
-            row <= 2'd0;
-            row_active <= 1'b0;
+            pass <= 3'd0;
+            pass_active <= 1'b0;
             valid_a <= 1'b0;
             valid_b <= 1'b0;
             last_c <= 1'b0;
         end else begin
-            valid_a <= row_active;
+            valid_a <= pass_active;
             valid_b <= valid_a;
             last_c <= valid_b && last_b;
             if (peak_found) begin
                 segment <= 4'd0;
-                row <= 2'd0;
-                row_active <= 1'b0;
+                pass <= 3'd0;
+                pass_active <= 1'b0;
             end else if (angle_done) begin
-                row_active <= 1'b1;
-                row <= 2'd0;
-            end else if (row_active) begin
-                row <= row + 2'd1;
-                if (row == 2'd3) begin
-                    row_active <= 1'b0;
+                pass_active <= 1'b1;
+                pass <= 3'd0;
+            end else if (pass_active) begin
+                pass <= pass + 3'd1;
+                if (pass == 3'd5) begin
+                    pass_active <= 1'b0;
                     segment <= segment + 4'd1;
                 end
             end

@@ -23,19 +23,29 @@ module sync_correlator #(
     input      [7:0]  cfg_sync_threshold,
     output reg        handoff_load,
     output reg        sync_reject,
-    output reg [15:0] handoff_phase,
-    output reg [19:0] handoff_freq,
-    output reg [11:0] handoff_start,
-    output reg [7:0]  handoff_fraction,
-    output reg [1:0]  handoff_candidate,
-    output reg [5:0]  handoff_cycles
+    output     [15:0] handoff_phase,
+    output     [19:0] handoff_freq,
+    output     [11:0] handoff_start,
+    output     [7:0]  handoff_fraction,
+    output     [1:0]  handoff_candidate,
+    output reg [5:0]  handoff_cycles,
+    input      [19:0] bin_word,
+    output            sync_running,
+    output            sync_multiply,
+    output reg [19:0] sync_multiplicand,
+    output reg [8:0]  sync_multiplier,
+    input      [28:0] shared_product,
+    output reg        sync_cordic_start,
+    output reg [15:0] sync_cordic_x,
+    output reg [15:0] sync_cordic_y,
+    input      [15:0] shared_angle,
+    input             sync_angle_done
 );
 
     localparam [15:0] SYNC = 16'hEB90;
     localparam signed [23:0] MODULATION_STEP = 24'sd1468006;
-    localparam signed [19:0] BIN_HALF_STEP = 20'sd10486;
-    localparam [15:0] INDEX_NOMINAL = 16'd22938;
-    localparam signed [11:0] INDEX_GAIN = 12'sd672;
+    localparam [23:0] INDEX_ROUNDING = 24'd1363008;
+    localparam [8:0]  INDEX_GAIN = 9'd21;
     localparam signed [5:0] BIN_CENTRE = N_BINS - 1;
     localparam [6:0] PROCESSED = 7'd68;
 
@@ -74,20 +84,19 @@ module sync_correlator #(
     end
 
     // START
+    // The bin word comes from the estimator, which forms it on the shared multiplier at peak_found
     reg  [11:0] first_index;
     reg  [5:0]  bin_code;
-    reg  [19:0] bin_word;
     reg  [23:0] reference_phase;
     reg         setup;
     reg         primed;
 
-    wire [5:0] peak_code = {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
+    assign sync_running = running;
 
     always @(posedge gated_clk) begin
         if (peak_found) begin
             first_index <= peak_index - 12'd1;
-            bin_code <= peak_code;
-            bin_word <= $signed(peak_code) * BIN_HALF_STEP;
+            bin_code <= {1'b0, peak_bin, 1'b0} - BIN_CENTRE;
         end
     end
 
@@ -95,12 +104,14 @@ module sync_correlator #(
     // Samples that passed before the peak are read back from the delay line, at most one per cycle and
     // never in a cycle with a new sample, because the line shifts then.
     reg  [11:0] next_index;
-    reg  [6:0]  fetch_count;
+    reg  [6:0]  position;
     reg         processing;
     reg         replay_valid;
     reg  [7:0]  replay_i;
     reg  [7:0]  replay_q;
-    wire        fetching = processing && primed && index_fresh && (fetch_count != PROCESSED);
+    // Every fetch is accumulated, a replayed one a cycle later, so the fetch count is the position plus
+    // a replay in flight
+    wire        fetching = processing && primed && index_fresh && ({1'b0, position} + {7'd0, replay_valid} != {1'b0, PROCESSED});
     wire        live_hit = fetching && sample_valid && (search_index == next_index) && !replay_valid;
     wire [11:0] tap_index = register_index - {8'd0, tap_select};
     wire        tap_hit = fetching && !sample_valid && (tap_index == next_index);
@@ -126,16 +137,11 @@ module sync_correlator #(
         if (!rst_n) begin
             tap_select <= 4'd0;
             replay_valid <= 1'b0;
-            fetch_count <= 7'd0;
         end else begin
             replay_valid <= tap_hit;
             if (peak_found) begin
-                fetch_count <= 7'd0;
                 tap_select <= 4'd0;
             end else begin
-                if (fetch) begin
-                    fetch_count <= fetch_count + 7'd1;
-                end
                 if (!processing || caught_up || lost) begin
                     tap_select <= 4'd0;
                 end else begin
@@ -149,7 +155,6 @@ module sync_correlator #(
     wire        accumulate = live_hit || replay_valid;
     wire [7:0]  sample_i = live_hit ? sample_round_i : replay_i;
     wire [7:0]  sample_q = live_hit ? sample_round_q : replay_q;
-    reg  [6:0]  position;
     reg  [7:0]  reference_history;
     wire        head_negative_c = reference_phase[23] ^ reference_phase[22];
     wire        head_negative_s = reference_phase[23];
@@ -169,9 +174,10 @@ module sync_correlator #(
     integer            k;
 
     always @(posedge gated_clk) begin
-        // The preamble is balanced, so the modulation phase at its end is zero and only the bin rotation remains
+        // The preamble is balanced, so the modulation phase at its end is zero and only the bin rotation
+        // remains. The bin word is still in the shared product register during setup.
         if (setup) begin
-            reference_phase <= {bin_word[15:0], 8'd0};
+            reference_phase <= {shared_product[15:0], 8'd0};
         end else if (accumulate) begin
             reference_phase <= reference_phase + {{4{bin_word[19]}}, bin_word} + (sync_bit ? MODULATION_STEP : -MODULATION_STEP);
         end
@@ -223,11 +229,11 @@ module sync_correlator #(
     end
 
     // LATENCY STAMPS
-    // A free count starts at the live arrival of the earliest candidate's last sample, and each
-    // candidate's last arrival is stamped on it.
+    // A free count starts at the live arrival of the earliest candidate's last sample, and each later
+    // candidate's last arrival is stamped on it. The earliest one's stamp is zero.
     wire [11:0] live_position = search_index - first_index;
     reg  [6:0]  elapsed;
-    reg  [6:0]  stamp [0:4];
+    reg  [6:0]  stamp [1:4];
     reg         counting;
     integer     s;
 
@@ -242,26 +248,34 @@ module sync_correlator #(
         end else if (counting && (elapsed != 7'd127)) begin
             elapsed <= elapsed + 7'd1;
         end
-        for (s = 0; s < 5; s = s + 1) begin
+        for (s = 1; s < 5; s = s + 1) begin
             if (processing && sample_valid && (live_position == 12'd63 + s[11:0])) begin
-                stamp[s] <= (s == 0) ? 7'd0 : elapsed + 7'd1;
+                stamp[s] <= elapsed + 7'd1;
             end
         end
     end
 
     // ESTIMATE
+    // The centre and fraction load with estimate_done. The reach and index jobs follow on the shared
+    // multiplier, and their sum with the table offset is ready four cycles after estimate_done.
     reg                est_ready;
-    reg                est_pending;
+    reg  [2:0]         est_step;
     // The estimator holds its outputs until the next peak_found, so they are used without a copy
     wire signed [19:0] frequency = est_freq;
     wire signed [10:0] timing = est_timing;
     reg  signed [1:0]  centre;
     reg  signed [7:0]  fraction;
-    wire signed [16:0] index_delta = $signed({1'b0, est_index}) - $signed({1'b0, INDEX_NOMINAL});
     reg  [15:0]        offset;
-    wire signed [11:0] rounded_centre = ($signed({est_timing[10], est_timing}) + 12'sd128) >>> 8;
-    wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre[1]}}, centre, 8'd0});
-    wire signed [28:0] index_product = index_delta * INDEX_GAIN + 29'sd128;
+    wire signed [11:0] rounded_centre = ($signed({timing[10], timing}) + 12'sd128) >>> 8;
+    wire signed [1:0]  centre_next = (rounded_centre > 12'sd1) ? 2'sd1 :
+                                     ((rounded_centre < -12'sd1) ? -2'sd1 : rounded_centre[1:0]);
+    wire signed [11:0] fraction_wide = $signed({timing[10], timing}) - $signed({{2{centre_next[1]}}, centre_next, 8'd0});
+    // The reach job forms est_freq x (128 + f), and est_freq x 8192 is added here by a shift
+    wire [31:0]        reach_product = {frequency[18:0], 13'd0} + {{3{shared_product[28]}}, shared_product};
+    wire [16:0]        reach_words = reach_product[31:15];
+    // The index job forms est_index x 21, and the gain of 672 is that times 32. The nominal index times
+    // the gain comes off here, with the rounding half: 128 - 22938 x 672 = 1363008 (mod 2^24).
+    wire [23:0]        index_rounded = {shared_product[18:0], 5'd0} + INDEX_ROUNDING;
     wire [15:0]        table_offset;
 
     sync_phase_table u_phase_table (
@@ -271,15 +285,7 @@ module sync_correlator #(
 
     always @(posedge gated_clk) begin
         if (estimate_done) begin
-            if (rounded_centre > 12'sd1) begin
-                centre <= 2'sd1;
-            end else if (rounded_centre < -12'sd1) begin
-                centre <= -2'sd1;
-            end else begin
-                centre <= rounded_centre[1:0];
-            end
-        end
-        if (est_pending) begin
+            centre <= centre_next;
             if (fraction_wide > 12'sd127) begin
                 fraction <= 8'sd127;
             end else if (fraction_wide < -12'sd128) begin
@@ -287,7 +293,12 @@ module sync_correlator #(
             end else begin
                 fraction <= fraction_wide[7:0];
             end
-            offset <= table_offset + index_product[23:8];
+        end
+        if (est_step[1]) begin
+            offset <= table_offset + reach_words[16:1] + {15'd0, reach_words[0]};
+        end
+        if (est_step[2]) begin
+            offset <= offset + index_rounded[23:8];
         end
     end
 
@@ -297,157 +308,124 @@ module sync_correlator #(
     reg  [1:0]  bar_step;
     reg  [21:0] threshold_bar;
     reg  [22:0] plus_bar;
-    reg  [22:0] minus_bar;
+    wire [22:0] minus_bar = {level, 8'd0} - plus_bar;
     reg         bars_ready;
     wire        level_done = (position >= 7'd64);
     wire [7:0]  plus_weight = fraction ^ 8'h80;
     wire        bar_start = est_ready && level_done && !bars_ready && (bar_step == 2'd0);
-    reg  [3:0]  threshold_upper;
-    wire [3:0]  threshold_digit = bar_start ? cfg_sync_threshold[3:0] : threshold_upper;
-    wire [3:0]  plus_digit = bar_start ? plus_weight[3:0] : plus_weight[7:4];
-    wire [18:0] threshold_part = level * threshold_digit;
-    wire [18:0] plus_part = level * plus_digit;
 
     always @(posedge gated_clk) begin
-        // The upper digit is held so that both digits come from the same register value
-        if (bar_start) begin
-            threshold_upper <= cfg_sync_threshold[7:4];
-            threshold_bar <= {3'd0, threshold_part};
-            plus_bar <= {4'd0, plus_part};
-        end
         if (bar_step[0]) begin
-            threshold_bar <= threshold_bar + {threshold_part[17:0], 4'd0};
-            plus_bar <= plus_bar + {plus_part, 4'd0};
+            threshold_bar <= shared_product[21:0];
         end
         if (bar_step[1]) begin
-            minus_bar <= {level, 8'd0} - plus_bar;
+            plus_bar <= shared_product[22:0];
+        end
+    end
+
+    // MULTIPLIER JOBS
+    // The jobs come in this order: reach, index, threshold, plus. The last two read the level.
+    assign sync_multiply = est_step[0] | est_step[1] | bar_start | bar_step[0];
+
+    always @(*) begin
+        if (est_step[0]) begin
+            sync_multiplicand = frequency;
+            sync_multiplier = {1'b0, plus_weight};
+        end else if (est_step[1]) begin
+            sync_multiplicand = {4'd0, est_index};
+            sync_multiplier = INDEX_GAIN;
+        end else if (bar_step[0]) begin
+            sync_multiplicand = {5'd0, level};
+            sync_multiplier = {1'b0, plus_weight};
+        end else begin
+            sync_multiplicand = {5'd0, level};
+            sync_multiplier = {1'b0, cfg_sync_threshold};
         end
     end
 
     // MAGNITUDES
+    // One path measures every candidate in the cycle after its last sample goes in, so only the late
+    // candidate's magnitude is left to form after the last sample. The same select takes the winner's sums
+    // to the CORDIC. The select is a register, which loads the winner with the choice, in a cycle where
+    // no candidate that is compared can still be closing.
     reg  [2:0]  stage;
-    reg  [15:0] larger [0:2];
-    reg  [15:0] smaller [0:2];
-    reg  [16:0] magnitude [0:2];
+    reg         closing;
+    reg  [2:0]  closing_index;
+    reg  [16:0] magnitude [0:4];
     reg         fired;
+    reg  [2:0]  winner;
+    wire [2:0]  winner_next;
     wire [2:0]  late = {centre[1], centre} + 3'd3;
-    wire [2:0]  pick_early = late - 3'd2;
-    wire [2:0]  pick_centre = late - 3'd1;
-    wire [15:0] absolute_i [0:2];
-    wire [15:0] absolute_q [0:2];
+    wire [15:0] selected_i = sum_i[closing_index];
+    wire [15:0] selected_q = sum_q[closing_index];
+    wire [15:0] absolute_i = selected_i[15] ? -selected_i : selected_i;
+    wire [15:0] absolute_q = selected_q[15] ? -selected_q : selected_q;
+    wire [15:0] larger = (absolute_i > absolute_q) ? absolute_i : absolute_q;
+    wire [15:0] smaller = (absolute_i > absolute_q) ? absolute_q : absolute_i;
     wire        trigger = processing && est_ready && bars_ready && (stage == 3'd0) && !fired
                           && (position >= {4'd0, late} + 7'd64);
-    integer     j;
-
-    function [15:0] absolute;
-        input [15:0] value;
-        begin
-            absolute = value[15] ? -value : value;
-        end
-    endfunction
-
-    assign absolute_i[0] = absolute(sum_i[pick_early]);
-    assign absolute_q[0] = absolute(sum_q[pick_early]);
-    assign absolute_i[1] = absolute(sum_i[pick_centre]);
-    assign absolute_q[1] = absolute(sum_q[pick_centre]);
-    assign absolute_i[2] = absolute(sum_i[late]);
-    assign absolute_q[2] = absolute(sum_q[late]);
 
     always @(posedge gated_clk) begin
-        for (j = 0; j < 3; j = j + 1) begin
-            if (trigger) begin
-                larger[j] <= (absolute_i[j] > absolute_q[j]) ? absolute_i[j] : absolute_q[j];
-                smaller[j] <= (absolute_i[j] > absolute_q[j]) ? absolute_q[j] : absolute_i[j];
-            end
-            if (stage[0]) begin
-                magnitude[j] <= {1'b0, larger[j]} + {2'b0, smaller[j][15:1]};
-            end
+        // Loaded in every cycle, so that the live accumulate path carries no extra load. It is read only
+        // in the cycle after an accumulation, or after the choice.
+        if (stage[1]) begin
+            closing_index <= winner_next;
+        end else begin
+            closing_index <= position[2:0] + 3'd1;
+        end
+        if (closing && !stage[2]) begin
+            magnitude[closing_index] <= {1'b0, larger} + {2'b0, smaller[15:1]};
+        end
+        if (stage[2]) begin
+            sync_cordic_x <= selected_i;
+            sync_cordic_y <= selected_q;
         end
     end
 
     // CHOICE
-    wire signed [17:0] difference = {1'b0, magnitude[2]} - {1'b0, magnitude[0]};
+    wire [16:0]        magnitude_early = magnitude[late - 3'd2];
+    wire [16:0]        magnitude_late = magnitude[late];
+    wire signed [17:0] difference = {1'b0, magnitude_late} - {1'b0, magnitude_early};
     wire signed [17:0] difference_negative = -difference;
     wire               choose_plus = (difference > 18'sd0) && ({difference[14:0], 9'd0} > {1'b0, plus_bar});
     wire               choose_minus = (difference < 18'sd0) && ({difference_negative[14:0], 9'd0} > {1'b0, minus_bar});
     wire signed [1:0]  choice = choose_minus ? -2'sd1 : (choose_plus ? 2'sd1 : 2'sd0);
-    wire [2:0]         pass_each;
-    reg  [2:0]         pass_hold;
+    assign winner_next = {centre[1], centre} + {choice[1], choice} + 3'd2;
     reg  signed [1:0]  candidate;
-    reg  [2:0]         winner;
-    reg  [15:0]        winner_i;
-    reg  [15:0]        winner_q;
-    reg                winner_valid;
-    wire               pass = (candidate == -2'sd1) ? pass_hold[0] : ((candidate == 2'sd1) ? pass_hold[2] : pass_hold[1]);
-
-    assign pass_each[0] = ({magnitude[0], 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[1] = ({magnitude[1], 6'd0} >= {1'b0, threshold_bar});
-    assign pass_each[2] = ({magnitude[2], 6'd0} >= {1'b0, threshold_bar});
+    wire               pass = ({magnitude[winner], 6'd0} >= {1'b0, threshold_bar});
 
     always @(posedge gated_clk) begin
         if (stage[1]) begin
             candidate <= choice;
-            winner <= {centre[1], centre} + {choice[1], choice} + 3'd2;
-            pass_hold <= pass_each;
-        end
-        if (stage[2]) begin
-            winner_i <= sum_i[winner];
-            winner_q <= sum_q[winner];
+            winner <= winner_next;
         end
     end
 
-    // ANGLE
-    wire [15:0] angle;
-    wire        angle_done;
-
-    cordic_vectoring u_cordic (
-        .clk   (gated_clk),
-        .rst_n (rst_n),
-        .start (winner_valid),
-        .x_in  (winner_i),
-        .y_in  (winner_q),
-        .angle (angle),
-        .done  (angle_done)
-    );
-
-    // EXTRAPOLATION
-    // The distance from the centre of the sync window to the first data sample is 32.5 samples plus the
-    // fraction, 8320 + fraction in 1/256 sample. The fixed part is formed by shifts.
-    reg  signed [27:0] reach_fraction;
-    reg         [16:0] reach;
-    reg         [15:0] reach_phase;
-    reg         [15:0] angle_hold;
-    reg         [15:0] total_phase;
-    reg         [3:0]  tail;
-    wire signed [34:0] frequency_wide = {{15{frequency[19]}}, frequency};
-    wire signed [34:0] reach_sum = (frequency_wide <<< 13) + (frequency_wide <<< 7) + {{7{reach_fraction[27]}}, reach_fraction};
+    // PHASE
+    // The angle comes from the shared CORDIC, and every other term is already in the offset
+    reg  [15:0] total_phase;
+    reg         tail;
 
     always @(posedge gated_clk) begin
-        if (angle_done) begin
-            angle_hold <= angle;
-            reach_fraction <= frequency * fraction;
-        end
-        if (tail[0]) begin
-            reach <= reach_sum[31:15];
-        end
-        if (tail[1]) begin
-            reach_phase <= reach[16:1] + {15'd0, reach[0]};
-        end
-        if (tail[2]) begin
-            total_phase <= angle_hold + offset + reach_phase;
+        if (sync_angle_done) begin
+            total_phase <= shared_angle + offset;
         end
     end
 
     // HAND-OFF
-    wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, stamp[winner]};
+    // Tracking and the register file take the hand-off values only with handoff_load, and every source
+    // below holds from before it until the next estimate, so only the measured count needs a register.
+    wire [6:0]  winner_stamp = (winner == 3'd0) ? 7'd0 : stamp[winner];
+    wire [7:0]  measured = {1'b0, elapsed} + 8'd3 - {1'b0, winner_stamp};
+
+    assign handoff_phase = total_phase;
+    assign handoff_freq = frequency;
+    assign handoff_start = first_index + 12'd66 + {{10{centre[1]}}, centre} + {{10{candidate[1]}}, candidate};
+    assign handoff_fraction = fraction;
+    assign handoff_candidate = candidate;
 
     always @(posedge gated_clk) begin
-        if (tail[3]) begin
-            handoff_phase <= total_phase;
-            handoff_freq <= frequency;
-            handoff_start <= first_index + 12'd66 + {{10{centre[1]}}, centre} + {{10{candidate[1]}}, candidate};
-            handoff_fraction <= fraction;
-            handoff_candidate <= candidate;
+        if (tail) begin
             handoff_cycles <= (measured > 8'd63) ? 6'd63 : measured[5:0];
         end
     end
@@ -461,25 +439,27 @@ module sync_correlator #(
             primed <= 1'b0;
             index_fresh <= 1'b0;
             est_ready <= 1'b0;
-            est_pending <= 1'b0;
+            est_step <= 3'd0;
             bar_step <= 2'd0;
             bars_ready <= 1'b0;
             stage <= 3'd0;
             fired <= 1'b0;
-            winner_valid <= 1'b0;
-            tail <= 4'd0;
+            sync_cordic_start <= 1'b0;
+            tail <= 1'b0;
+            closing <= 1'b0;
             handoff_load <= 1'b0;
             sync_reject <= 1'b0;
         end else begin
             setup <= peak_found;
             primed <= !peak_found && processing && (primed || setup);
             index_fresh <= sample_valid || (index_fresh && !peak_found);
-            est_pending <= estimate_done;
+            est_step <= {est_step[1:0], estimate_done};
             stage <= {stage[1:0], trigger};
-            winner_valid <= stage[2] && pass;
-            tail <= {tail[2:0], angle_done};
+            sync_cordic_start <= stage[2] && pass;
+            closing <= accumulate && (position >= 7'd63) && (position <= 7'd67);
+            tail <= sync_angle_done;
             bar_step <= {bar_step[0], bar_start};
-            handoff_load <= tail[3];
+            handoff_load <= tail;
             sync_reject <= (stage[2] && !pass) || lost;
             if (peak_found) begin
                 running <= 1'b1;
@@ -488,7 +468,7 @@ module sync_correlator #(
                 bars_ready <= 1'b0;
                 fired <= 1'b0;
             end else begin
-                if (est_pending) begin
+                if (est_step[2]) begin
                     est_ready <= 1'b1;
                 end
                 if (bar_step[1]) begin
@@ -500,7 +480,7 @@ module sync_correlator #(
                 if ((stage[2] && !pass) || lost) begin
                     processing <= 1'b0;
                 end
-                if (tail[3]) begin
+                if (tail) begin
                     processing <= 1'b0;
                 end
                 if (handoff_load || sync_reject) begin
