@@ -108,6 +108,19 @@ distances before saturation in 0 to 1231.
 - The backward recursion starts at the tail (after bit N - 1) with d = 0 for
   every state.
 
+The datapath does not form d between steps. It keeps the raw candidates u of the
+last step and their maximum M, and each compare-select forms the distance of its
+two neighbours itself. Because
+
+.. math::
+
+   BM - \min(511, M - u) = \max(BM - 511, BM + u - M) ,
+
+this is exact, so no step needs a normalization stage of its own. The difference
+M - u lies in 0 to 1231 and is saturated by forcing its low nine bits to ones
+when either of its two upper bits is set. Start values are loaded as M = 511 and
+u = 511 - d, which is the bitwise inverse of the stored distance.
+
 Soft output
 ~~~~~~~~~~~
 
@@ -127,7 +140,7 @@ Schedule
 A burst of N = 8 x (detector_beats + 1) bits has W = floor(detector_beats / 4) + 1
 windows. Window w covers bits 32w to 32w + L - 1, where L is 32 for every window
 but the last, which holds N - 32(W - 1) bits (8, 16, 24 or 32). The work is done
-in passes, one trellis step every second cycle.
+in passes, one trellis step every three cycles.
 
 1. At the start the detector clears its state metrics and writes the all-zero
    tail metrics into word 32 + W - 1.
@@ -161,9 +174,57 @@ Each 192-bit word holds state m in bits 9m + 8 to 9m, and bits 191 to 180 are
 written as zero. u_mb0 holds bits 63 to 0, u_mb1 bits 127 to 64 and u_mb2 bits 191
 to 128.
 
+Compare-select groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Seven compare-select lanes serve the 20 states in three groups, one group per
+cycle. Every new metric depends only on the states m - 7 and m + 7 of the last
+step, so the states are grouped as runs of the chain 0, 7, 14, 1, 8 and so on, in
+which each state is the neighbour of the next. Lane i of group g serves the state
+at place 7g + i of the chain.
+
+.. list-table:: Groups
+   :header-rows: 1
+
+   * - Group
+     - Step cycle
+     - States, lane 0 first
+   * - 0
+     - 0
+     - 0, 7, 14, 1, 8, 15, 2
+   * - 1
+     - 1
+     - 9, 16, 3, 10, 17, 4, 11
+   * - 2
+     - 2
+     - 18, 5, 12, 19, 6, 13
+
+A group writes its new u over the old ones, so the three old values that a later
+group of the same step still reads are held for it: state 2 (read by state 9),
+state 0 (read by state 13) and state 11 (read by state 18). In group 2, lane 6
+repeats lane 5, so its result joins the maximum without changing it and is not
+stored.
+
+In each cycle a lane forms the saturated distances of its two neighbours from M,
+subtracts them from its two branch metrics and keeps the larger candidate. The
+maximum of the group's survivors and of the running maximum of the earlier groups
+is registered as the new running maximum, and in group 2 as the step's M. This
+compare-select, maximum and saturation is the loop of the detector and must close
+in one cycle. The branch metrics of each group are selected and negated into lane
+registers one cycle ahead, so the loop never waits for them.
+
+The soft value is shared the same way. In a forward step each lane's two
+candidates are registered, and in the next cycle the seven bit 1 terms and the
+seven bit 0 terms of the group each go through a maximum into a running maximum.
+The difference of the two is taken in the cycle after group 2.
+
+Step pipeline
+~~~~~~~~~~~~~
+
 A step flows through a fixed pipeline, counted from the cycle in which its word
-request is on detector_read. Steps follow each other every two cycles, so every
-metric-buffer access lands on a cycle of its own.
+request is on detector_read. Steps follow each other every three cycles, so group
+0 of the next step runs in the cycle after group 2, and every metric-buffer access
+lands on a cycle of its own.
 
 .. list-table:: Step pipeline
    :header-rows: 1
@@ -172,36 +233,53 @@ metric-buffer access lands on a cycle of its own.
      - Work
    * - 0
      - word request (detector_read, detector_address = k)
+   * - 2
+     - first step of a pass reads its start metrics from the buffer
    * - 3
-     - word register loads detector_data, first step reads its start metrics from the buffer
+     - word register loads detector_data
    * - 4
-     - projections load, forward steps read their backward metrics from the buffer
+     - lane branch metrics of group 0 load, forward steps read their backward metrics from the buffer, first step loads its start metrics
    * - 5
-     - branch metrics load, first step loads its start metrics
+     - group 0 compare-select, lane branch metrics of group 1 load
    * - 6
-     - compare-select loads the survivors, forward steps load the bit 1 terms reduced to five
+     - group 1 compare-select, lane branch metrics of group 2 load, soft-value terms of group 0
    * - 7
-     - normalization loads the new state metrics, forward steps load the bit 0 terms and the bit 1 maximum
+     - group 2 compare-select loads M, soft-value terms of group 1
    * - 8
-     - metric write when due, forward steps load their soft value
+     - metric write when due, soft-value terms of group 2
    * - 9
+     - forward steps load their soft value
+   * - 10
      - forward steps push their soft value into the output queue
 
-The add-compare-select loop is cut by the survivor register, so one step takes
-cycles 6 and 7 and the next step starts its compare-select in cycle 8. The soft
-value uses the two cycles of a step, bit 1 in the first and bit 0 in the second,
-through one shared set of 20 terms. In a forward step the two candidates into
-state s are BM(s - 7, 1) - alpha(s - 7) and BM(s + 7, 0) - alpha(s + 7), so each
-term is one of them minus beta(s), and the maximum over the 20 terms of a bit is
-the maximum over its 20 transitions. A pass that follows another issues
-its first request at least 2S + 4 cycles after the first request of the earlier
-one, where S is the earlier pass's step count, so its start metrics are never read
-before the last write of the earlier pass.
+The word register holds for cycles 4 to 6, and the projections and branch metrics
+are formed from it in the cycle that each group's lane registers load. The write of
+step k lands in cycle 8, the only cycle in which all 20 of its u and its M are
+held, because group 0 of the next step overwrites its states at the end of that
+cycle. The written distances are formed from u and M at the buffer's inputs.
+
+A forward step's backward metrics are read in cycle 4 and held by the buffer's
+capture register until the next read is captured, which covers the terms in cycles
+6 to 8. Within a pass, reads fall in cycle 1 of the step modulo three and writes in
+cycle 2, so they never meet.
+
+A pass that follows another issues its first request 3S + 4 cycles after the
+first request of the earlier one, where S is the earlier pass's step count, so
+seven cycles separate the last request of one pass from the first of the next.
+That spacing meets three rules at once:
+
+- the start metrics are read in cycle 9 after the earlier pass's last request,
+  after its last write in cycle 8, which matters where the backward pass of window
+  0 starts from the checkpoint that the checkpoint pass has just written,
+- the first backward metrics of a forward pass are read after the backward pass
+  has written them,
+- the start metrics of a backward pass are captured only after the terms of the
+  forward pass before it have used its last backward metrics.
 
 Without stall, the time from the cycle of detector_start to the cycle of
-detector_done is 2(S1 + 2N - W) + 4P + 10 cycles, where S1 = max(N - 32, 0) is the
+detector_done is 3(S1 + 2N - W) + 4P + 10 cycles, where S1 = max(N - 32, 0) is the
 length of the checkpoint pass and P the number of passes (2W, plus 1 for N above
-32).
+32). This is 9N + 5W - 82 for N above 32 and 6N + 15 up to 32.
 
 .. list-table:: Detector time without stall
    :header-rows: 1
@@ -209,11 +287,11 @@ length of the checkpoint pass and P the number of passes (2W, plus 1 for N above
    * - Bits
      - Cycles (formula and unit testbench)
    * - 8
-     - 48
+     - 63
    * - 40
-     - 202
+     - 288
    * - 944
-     - 5,794
+     - 8,564
 
 Output and stall
 ~~~~~~~~~~~~~~~~
