@@ -1,17 +1,16 @@
-// Branch metrics of one trellis step from a two-sample data word.
+// Branch metrics of one trellis step, selected group by group into seven lane pairs.
 module branch_metric (
     input          clk,
     input          word_load,
-    input          projection_load,
-    input          metric_load,
+    input  [2:0]   group,          // one-hot, group whose lane registers load this cycle
+    input          backward,
     input  [31:0]  word,
-    output [199:0] metric_flat
+    output [139:0] lane_flat       // minus lanes in 69:0, plus lanes in 139:70
 );
 
     reg [31:0] word_register;
-    reg signed [8:0] even_register [0:9];
-    reg signed [8:0] odd_register [0:9];
-    reg [9:0] metric_register [0:19];
+    reg [9:0]  minus_register [0:6];
+    reg [9:0]  plus_register [0:6];
 
     // WORD REGISTER
     always @(posedge clk) begin
@@ -32,6 +31,9 @@ module branch_metric (
     coefficient_products #(.ODD(1)) u_odd_q (.sample(word_register[31:24]), .product_flat(odd_q_products));
 
     // PROJECTIONS
+    wire signed [8:0] even_projection [0:9];
+    wire signed [8:0] odd_projection [0:9];
+
     // Angle n * 9 degrees takes cosine magnitude |n| folded below 10 and sine magnitude
     // |10 - n|, with the cosine negative above 90 degrees.
     genvar index;
@@ -80,18 +82,16 @@ module branch_metric (
             end
 
             // Floor division by 64, every projection lies in -180..179
-            always @(posedge clk) begin
-                if (projection_load) begin
-                    even_register[index] <= even_sum[14:6];
-                    odd_register[index] <= odd_sum[14:6];
-                end
-            end
+            assign even_projection[index] = even_sum[14:6];
+            assign odd_projection[index] = odd_sum[14:6];
         end
     endgenerate
 
     // BRANCH METRICS
     // Only states 0..9 are formed, because both angles of state m + 10 are those of m
     // turned by pi, which negates the metric.
+    wire signed [9:0] branch [0:19][0:1];
+
     genvar state;
     genvar bit_value;
     generate
@@ -99,8 +99,8 @@ module branch_metric (
             for (bit_value = 0; bit_value < 2; bit_value = bit_value + 1) begin : branch_bit
                 localparam integer SECOND_ANGLE = (2 * state + 7 * (2 * bit_value - 1) + 40) % 40;
                 localparam integer ODD_INDEX = ((SECOND_ANGLE % 20) - 1) / 2;
-                wire signed [9:0] even_term = even_register[state];
-                wire signed [9:0] odd_term = odd_register[ODD_INDEX];
+                wire signed [9:0] even_term = even_projection[state];
+                wire signed [9:0] odd_term = odd_projection[ODD_INDEX];
                 wire signed [9:0] sum;
 
                 if (SECOND_ANGLE < 20) begin : same_half
@@ -109,14 +109,57 @@ module branch_metric (
                     assign sum = even_term - odd_term;
                 end
 
-                always @(posedge clk) begin
-                    if (metric_load) begin
-                        metric_register[2 * state + bit_value] <= sum;
-                    end
-                end
-
-                assign metric_flat[10 * (2 * state + bit_value) +: 10] = metric_register[2 * state + bit_value];
+                assign branch[state][bit_value] = sum;
+                assign branch[state + 10][bit_value] = -sum;
             end
+        end
+    endgenerate
+
+    // LANE REGISTERS
+    // Lane i of group g serves the state at place 7g + i of the chain 0, 7, 14, ... (lane 6
+    // of group 2 repeats place 19). Forward, the minus lane takes bit 1 of state s - 7 and the
+    // plus lane bit 0 of s + 7. Backward, both take the branches of s itself.
+    function integer lane_state;
+        input integer group_index;
+        input integer lane_index;
+        begin
+            if (group_index == 2 && lane_index == 6) begin
+                lane_state = (7 * 19) % 20;
+            end else begin
+                lane_state = (7 * (7 * group_index + lane_index)) % 20;
+            end
+        end
+    endfunction
+
+    genvar lane;
+    genvar group_index;
+    generate
+        for (lane = 0; lane < 7; lane = lane + 1) begin : lane_unit
+            wire [9:0] minus_choice [0:2];
+            wire [9:0] plus_choice [0:2];
+
+            for (group_index = 0; group_index < 3; group_index = group_index + 1) begin : choice
+                localparam integer STATE = lane_state(group_index, lane);
+                localparam integer MINUS = (STATE + 13) % 20;
+                localparam integer PLUS = (STATE + 7) % 20;
+
+                assign minus_choice[group_index] = backward ? branch[STATE][0] : branch[MINUS][1];
+                assign plus_choice[group_index] = backward ? branch[STATE][1] : branch[PLUS][0];
+            end
+
+            always @(posedge clk) begin
+                if (|group) begin
+                    minus_register[lane] <= ({10{group[0]}} & minus_choice[0])
+                                          | ({10{group[1]}} & minus_choice[1])
+                                          | ({10{group[2]}} & minus_choice[2]);
+                    plus_register[lane] <= ({10{group[0]}} & plus_choice[0])
+                                         | ({10{group[1]}} & plus_choice[1])
+                                         | ({10{group[2]}} & plus_choice[2]);
+                end
+            end
+
+            assign lane_flat[10 * lane +: 10] = minus_register[lane];
+            assign lane_flat[70 + 10 * lane +: 10] = plus_register[lane];
         end
     endgenerate
 

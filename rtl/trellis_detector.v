@@ -1,4 +1,4 @@
-// Windowed 20-state max-log trellis detector for CPFSK with h = 7/10.
+// Windowed 20-state max-log trellis detector for CPFSK with h = 7/10, one step in three cycles.
 module trellis_detector (
     input         clk,
     input         rst_n,
@@ -61,7 +61,7 @@ module trellis_detector (
     reg [4:0] window;
     reg [9:0] remaining;
     reg [9:0] bit_index;
-    reg       phase;
+    reg [1:0] phase;
     reg [2:0] drain;
     reg       first_pending;
     reg [1:0] init_source;
@@ -134,7 +134,7 @@ module trellis_detector (
     end
 
     // STEP ISSUE
-    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & ~phase;
+    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & (phase == 2'd0);
     wire pass_end = (state == STATE_RUN) & (remaining == 10'd0) & (drain == 3'd0);
     wire setup = (state == STATE_TAIL) | (pass_end & next_ready & ~next_finish);
     wire last_step = (remaining == 10'd1);
@@ -162,13 +162,19 @@ module trellis_detector (
             pass <= PASS_CHECKPOINT;
             window <= 5'd0;
             remaining <= 10'd0;
-            phase <= 1'b0;
+            phase <= 2'd0;
             drain <= 3'd0;
             first_pending <= 1'b0;
             init_source <= INIT_ZERO;
             init_address <= 6'd0;
         end else begin
-            phase <= issue;
+            if (issue) begin
+                phase <= 2'd1;
+            end else if (phase == 2'd1) begin
+                phase <= 2'd2;
+            end else begin
+                phase <= 2'd0;
+            end
 
             case (state)
                 STATE_IDLE: begin
@@ -198,7 +204,7 @@ module trellis_detector (
                 remaining <= remaining - 10'd1;
                 first_pending <= 1'b0;
                 if (last_step) begin
-                    drain <= 3'd4;
+                    drain <= 3'd5;
                 end
             end else if (drain != 3'd0) begin
                 drain <= drain - 3'd1;
@@ -244,29 +250,29 @@ module trellis_detector (
 
     // STEP TOKENS
     // Stage n holds the step whose word was requested n cycles ago.
-    reg [9:0] token_valid;
-    reg [5:0] token_first;
-    reg [6:0] token_backward;
-    reg [9:0] token_forward;
-    reg [7:0] token_write;
-    reg [9:0] token_last;
+    reg [10:0] token_valid;
+    reg [4:0]  token_first;
+    reg [6:0]  token_backward;
+    reg [10:0] token_forward;
+    reg [7:0]  token_write;
+    reg [10:0] token_last;
     reg [5:0] token_write_address [0:7];
     reg [5:0] token_read_address [0:3];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            token_valid <= 10'd0;
+            token_valid <= 11'd0;
         end else begin
-            token_valid <= {token_valid[8:0], issue};
+            token_valid <= {token_valid[9:0], issue};
         end
     end
 
     always @(posedge gated_clk) begin
-        token_first <= {token_first[4:0], first_pending};
+        token_first <= {token_first[3:0], first_pending};
         token_backward <= {token_backward[5:0], pass != PASS_FORWARD};
-        token_forward <= {token_forward[8:0], pass == PASS_FORWARD};
+        token_forward <= {token_forward[9:0], pass == PASS_FORWARD};
         token_write <= {token_write[6:0], issue_write};
-        token_last <= {token_last[8:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
+        token_last <= {token_last[9:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
     end
 
     genvar stage;
@@ -293,7 +299,7 @@ module trellis_detector (
 
     // METRIC BUFFER REQUESTS
     // Every access is issued from a register, one cycle after the stage that asks for it.
-    wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
+    wire read_init = token_valid[1] & token_first[1] & (init_source == INIT_MEMORY);
     wire read_backward = token_valid[3] & token_forward[3];
     wire write_metric = token_valid[7] & token_write[7];
     wire write_tail = (state == STATE_TAIL);
@@ -360,56 +366,57 @@ module trellis_detector (
     );
 
     // DATAPATH
-    wire [199:0] branch_flat;
-    wire [219:0] minus_flat;
-    wire [219:0] plus_flat;
+    // Stages 4 to 6 load the lane branch metrics of groups 0 to 2, stages 5 to 7 run their
+    // compare-select and stages 6 to 8 their soft-value terms.
+    wire [2:0] branch_group = token_valid[6:4];
+    wire       branch_backward = (token_valid[4] & token_backward[4]) | (token_valid[5] & token_backward[5])
+                               | (token_valid[6] & token_backward[6]);
+    wire [2:0] select_group = token_valid[7:5];
+    wire [2:0] term_group = token_valid[8:6] & token_forward[8:6];
+    wire [139:0] branch_flat;
+    wire [76:0]  minus_flat;
+    wire [76:0]  plus_flat;
     wire [11:0]  step_llr;
 
     branch_metric u_branch_metric (
-        .clk             (gated_clk),
-        .word_load       (token_valid[3]),
-        .projection_load (token_valid[4]),
-        .metric_load     (token_valid[5]),
-        .word            (detector_data),
-        .metric_flat     (branch_flat)
+        .clk       (gated_clk),
+        .word_load (token_valid[3]),
+        .group     (branch_group),
+        .backward  (branch_backward),
+        .word      (detector_data),
+        .lane_flat (branch_flat)
     );
 
-    // The soft output reads the forward candidates in both cycles of a step. Stage 6
-    // of the direction holds the pass of the cycle after the request by then, which is
-    // still the same pass.
     acs_unit u_acs_unit (
-        .clk            (gated_clk),
-        .init_load      ((token_valid[5] & token_first[5]) | (state == STATE_CLEAR)),
-        .init_source    ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
-        .init_metric    (buffer_read_data[179:0]),
-        .select_load    (token_valid[6]),
-        .normalize_load (token_valid[7]),
-        .backward       (token_backward[6]),
-        .branch_flat    (branch_flat),
-        .metric_flat    (metric_flat),
-        .minus_flat     (minus_flat),
-        .plus_flat      (plus_flat)
+        .clk         (gated_clk),
+        .init_load   ((token_valid[4] & token_first[4]) | (state == STATE_CLEAR)),
+        .init_source ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
+        .init_metric (buffer_read_data[179:0]),
+        .group       (select_group),
+        .branch_flat (branch_flat),
+        .metric_flat (metric_flat),
+        .minus_flat  (minus_flat),
+        .plus_flat   (plus_flat)
     );
 
     llr_combiner u_llr_combiner (
-        .clk           (gated_clk),
-        .group_load    ((token_valid[6] & token_forward[6]) | (token_valid[7] & token_forward[7])),
-        .one_load      (token_valid[7] & token_forward[7]),
-        .llr_load      (token_valid[8] & token_forward[8]),
-        .zero_phase    (token_valid[7]),
-        .minus_flat    (minus_flat),
-        .plus_flat     (plus_flat),
-        .backward_flat (buffer_read_data[179:0]),
-        .llr           (step_llr)
+        .clk            (gated_clk),
+        .candidate_load (|(select_group & token_forward[7:5])),
+        .group          (term_group),
+        .llr_load       (token_valid[9] & token_forward[9]),
+        .minus_flat     (minus_flat),
+        .plus_flat      (plus_flat),
+        .backward_flat  (buffer_read_data[179:0]),
+        .llr            (step_llr)
     );
 
     // OUTPUT QUEUE
     llr_queue u_llr_queue (
         .clk       (gated_clk),
         .rst_n     (rst_n),
-        .push      (token_valid[9] & token_forward[9]),
+        .push      (token_valid[10] & token_forward[10]),
         .push_llr  (step_llr),
-        .push_last (token_last[9]),
+        .push_last (token_last[10]),
         .stall     (bit_stall),
         .pop       (pop),
         .bit_valid (bit_valid),

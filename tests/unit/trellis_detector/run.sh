@@ -23,7 +23,7 @@ fi
 
 # VERILATOR
 cd "$build"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -f files.f --top-module trellis_detector_tb -Mdir verilator -o trellis_detector_tb > verilator.log 2>&1
 ./verilator/trellis_detector_tb | tee verilator_run.log
 grep -q "^PASS" verilator_run.log
