@@ -2,6 +2,7 @@
 module branch_metric (
     input          clk,
     input          word_load,
+    input          projection_load,
     input  [2:0]   group,          // one-hot, group whose lane registers load this cycle
     input          backward,
     input  [31:0]  word,
@@ -31,8 +32,8 @@ module branch_metric (
     coefficient_products #(.ODD(1)) u_odd_q (.sample(word_register[31:24]), .product_flat(odd_q_products));
 
     // PROJECTIONS
-    wire signed [8:0] even_projection [0:9];
-    wire signed [8:0] odd_projection [0:9];
+    reg signed [8:0] even_projection [0:9];
+    reg signed [8:0] odd_projection [0:9];
 
     // Angle n * 9 degrees takes cosine magnitude |n| folded below 10 and sine magnitude
     // |10 - n|, with the cosine negative above 90 degrees.
@@ -82,8 +83,12 @@ module branch_metric (
             end
 
             // Floor division by 64, every projection lies in -180..179
-            assign even_projection[index] = even_sum[14:6];
-            assign odd_projection[index] = odd_sum[14:6];
+            always @(posedge clk) begin
+                if (projection_load) begin
+                    even_projection[index] <= even_sum[14:6];
+                    odd_projection[index] <= odd_sum[14:6];
+                end
+            end
         end
     endgenerate
 

@@ -250,34 +250,34 @@ module trellis_detector (
 
     // STEP TOKENS
     // Stage n holds the step whose word was requested n cycles ago.
-    reg [10:0] token_valid;
-    reg [4:0]  token_first;
-    reg [6:0]  token_backward;
-    reg [10:0] token_forward;
-    reg [7:0]  token_write;
-    reg [10:0] token_last;
-    reg [5:0] token_write_address [0:7];
-    reg [5:0] token_read_address [0:3];
+    reg [11:0] token_valid;
+    reg [5:0]  token_first;
+    reg [7:0]  token_backward;
+    reg [11:0] token_forward;
+    reg [8:0]  token_write;
+    reg [11:0] token_last;
+    reg [5:0]  token_write_address [0:8];
+    reg [5:0]  token_read_address [0:4];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            token_valid <= 11'd0;
+            token_valid <= 12'd0;
         end else begin
-            token_valid <= {token_valid[9:0], issue};
+            token_valid <= {token_valid[10:0], issue};
         end
     end
 
     always @(posedge gated_clk) begin
-        token_first <= {token_first[3:0], first_pending};
-        token_backward <= {token_backward[5:0], pass != PASS_FORWARD};
-        token_forward <= {token_forward[9:0], pass == PASS_FORWARD};
-        token_write <= {token_write[6:0], issue_write};
-        token_last <= {token_last[9:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
+        token_first <= {token_first[4:0], first_pending};
+        token_backward <= {token_backward[6:0], pass != PASS_FORWARD};
+        token_forward <= {token_forward[10:0], pass == PASS_FORWARD};
+        token_write <= {token_write[7:0], issue_write};
+        token_last <= {token_last[10:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
     end
 
     genvar stage;
     generate
-        for (stage = 0; stage < 8; stage = stage + 1) begin : write_address_stage
+        for (stage = 0; stage < 9; stage = stage + 1) begin : write_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_write_address[stage] <= issue_write_address;
@@ -286,7 +286,7 @@ module trellis_detector (
                 end
             end
         end
-        for (stage = 0; stage < 4; stage = stage + 1) begin : read_address_stage
+        for (stage = 0; stage < 5; stage = stage + 1) begin : read_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_read_address[stage] <= issue_read_address;
@@ -299,9 +299,9 @@ module trellis_detector (
 
     // METRIC BUFFER REQUESTS
     // Every access is issued from a register, one cycle after the stage that asks for it.
-    wire read_init = token_valid[1] & token_first[1] & (init_source == INIT_MEMORY);
-    wire read_backward = token_valid[3] & token_forward[3];
-    wire write_metric = token_valid[7] & token_write[7];
+    wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
+    wire read_backward = token_valid[4] & token_forward[4];
+    wire write_metric = token_valid[8] & token_write[8];
     wire write_tail = (state == STATE_TAIL);
 
     reg       buffer_enable;
@@ -322,9 +322,9 @@ module trellis_detector (
         if (write_tail) begin
             buffer_address <= {1'b1, last_window};
         end else if (write_metric) begin
-            buffer_address <= token_write_address[7];
+            buffer_address <= token_write_address[8];
         end else if (read_backward) begin
-            buffer_address <= token_read_address[3];
+            buffer_address <= token_read_address[4];
         end else if (read_init) begin
             buffer_address <= init_address;
         end
@@ -366,30 +366,39 @@ module trellis_detector (
     );
 
     // DATAPATH
-    // Stages 4 to 6 load the lane branch metrics of groups 0 to 2, stages 5 to 7 run their
-    // compare-select and stages 6 to 8 their soft-value terms.
-    wire [2:0] branch_group = token_valid[6:4];
-    wire       branch_backward = (token_valid[4] & token_backward[4]) | (token_valid[5] & token_backward[5])
-                               | (token_valid[6] & token_backward[6]);
-    wire [2:0] select_group = token_valid[7:5];
-    wire [2:0] term_group = token_valid[8:6] & token_forward[8:6];
+    // Stages 5 to 7 load the lane branch metrics of groups 0 to 2, stages 6 to 8 run their
+    // compare-select and stages 7 to 9 their soft-value terms.
+    wire [2:0] branch_group = token_valid[7:5];
+    wire       branch_backward = (token_valid[5] & token_backward[5]) | (token_valid[6] & token_backward[6])
+                               | (token_valid[7] & token_backward[7]);
+    wire [2:0] select_group = token_valid[8:6];
+    reg  [2:0] term_group;
     wire [139:0] branch_flat;
     wire [76:0]  minus_flat;
     wire [76:0]  plus_flat;
     wire [11:0]  step_llr;
 
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_group <= 3'd0;
+        end else begin
+            term_group <= token_valid[8:6] & token_forward[8:6];
+        end
+    end
+
     branch_metric u_branch_metric (
         .clk       (gated_clk),
-        .word_load (token_valid[3]),
-        .group     (branch_group),
-        .backward  (branch_backward),
-        .word      (detector_data),
-        .lane_flat (branch_flat)
+        .word_load       (token_valid[3]),
+        .projection_load (token_valid[4]),
+        .group           (branch_group),
+        .backward        (branch_backward),
+        .word            (detector_data),
+        .lane_flat       (branch_flat)
     );
 
     acs_unit u_acs_unit (
         .clk         (gated_clk),
-        .init_load   ((token_valid[4] & token_first[4]) | (state == STATE_CLEAR)),
+        .init_load   ((token_valid[5] & token_first[5]) | (state == STATE_CLEAR)),
         .init_source ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
         .init_metric (buffer_read_data[179:0]),
         .group       (select_group),
@@ -401,9 +410,9 @@ module trellis_detector (
 
     llr_combiner u_llr_combiner (
         .clk            (gated_clk),
-        .candidate_load (|(select_group & token_forward[7:5])),
+        .candidate_load (|(select_group & token_forward[8:6])),
         .group          (term_group),
-        .llr_load       (token_valid[9] & token_forward[9]),
+        .llr_load       (token_valid[10] & token_forward[10]),
         .minus_flat     (minus_flat),
         .plus_flat      (plus_flat),
         .backward_flat  (buffer_read_data[179:0]),
@@ -414,9 +423,9 @@ module trellis_detector (
     llr_queue u_llr_queue (
         .clk       (gated_clk),
         .rst_n     (rst_n),
-        .push      (token_valid[10] & token_forward[10]),
+        .push      (token_valid[11] & token_forward[11]),
         .push_llr  (step_llr),
-        .push_last (token_last[10]),
+        .push_last (token_last[11]),
         .stall     (bit_stall),
         .pop       (pop),
         .bit_valid (bit_valid),
