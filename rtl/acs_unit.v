@@ -4,7 +4,9 @@ module acs_unit (
     input          init_load,
     input  [1:0]   init_source,
     input  [179:0] init_metric,
-    input  [2:0]   group,          // one-hot, group whose compare-select runs this cycle
+    input  [2:0]   group,          // one-hot, group that the lanes serve this cycle
+    input          update,         // the lanes' results are stored (low in a flush)
+    input  [2:0]   capture,        // one-hot, group whose distances of the last step are captured
     input  [139:0] branch_flat,    // lane branch metrics, minus lanes in 69:0, plus lanes in 139:70
     output [179:0] metric_flat,
     output [76:0]  minus_flat,
@@ -74,13 +76,20 @@ module acs_unit (
         end
     endfunction
 
-    // Raw candidates of the last step, and their maximum
+    // Raw candidates of the last step
     reg signed [10:0] metric [0:19];
     reg signed [10:0] held_zero;
     reg signed [10:0] held_two;
     reg signed [10:0] held_eleven;
+
+    // The step maximum is kept as two partial maxima and joined one cycle later, next to the
+    // metric selection, so the loop carries two levels of maximum after the survivors.
+    reg signed [10:0] partial_low;
+    reg signed [10:0] partial_high;
     reg signed [10:0] maximum;
-    reg signed [10:0] running;
+
+    wire signed [10:0] joined = (partial_high > partial_low) ? partial_high : partial_low;
+    wire signed [10:0] step_maximum = (group[1] | group[2]) ? maximum : joined;
 
     wire signed [10:0] source [0:22];
 
@@ -97,6 +106,7 @@ module acs_unit (
 
     // LANES
     wire signed [10:0] survivor [0:6];
+    wire [8:0]         minus_saturated [0:6];
 
     genvar lane;
     generate
@@ -111,12 +121,13 @@ module acs_unit (
             wire signed [9:0] plus_branch = branch_flat[70 + 10 * lane +: 10];
 
             // Distances below the maximum lie in 0..1231, so eleven bits wrap exactly.
-            wire [10:0] minus_distance = maximum - minus_metric;
-            wire [10:0] plus_distance = maximum - plus_metric;
-            wire [8:0] minus_saturated = minus_distance[8:0] | {9{|minus_distance[10:9]}};
+            wire [10:0] minus_distance = step_maximum - minus_metric;
+            wire [10:0] plus_distance = step_maximum - plus_metric;
             wire [8:0] plus_saturated = plus_distance[8:0] | {9{|plus_distance[10:9]}};
 
-            wire signed [10:0] minus_candidate = minus_branch - $signed({2'b00, minus_saturated});
+            assign minus_saturated[lane] = minus_distance[8:0] | {9{|minus_distance[10:9]}};
+
+            wire signed [10:0] minus_candidate = minus_branch - $signed({2'b00, minus_saturated[lane]});
             wire signed [10:0] plus_candidate = plus_branch - $signed({2'b00, plus_saturated});
 
             assign survivor[lane] = (plus_candidate > minus_candidate) ? plus_candidate : minus_candidate;
@@ -125,31 +136,33 @@ module acs_unit (
         end
     endgenerate
 
-    // GROUP MAXIMUM
-    wire signed [10:0] earlier = group[0] ? METRIC_FLOOR : running;
-    wire signed [10:0] level_one [0:3];
-    wire signed [10:0] level_two [0:1];
-    wire signed [10:0] best;
+    // PARTIAL MAXIMA
+    wire signed [10:0] earlier = group[0] ? METRIC_FLOOR : joined;
+    wire signed [10:0] low_pair [0:1];
+    wire signed [10:0] high_pair [0:1];
+    wire signed [10:0] low_best;
+    wire signed [10:0] high_best;
 
-    assign level_one[0] = (survivor[1] > survivor[0]) ? survivor[1] : survivor[0];
-    assign level_one[1] = (survivor[3] > survivor[2]) ? survivor[3] : survivor[2];
-    assign level_one[2] = (survivor[5] > survivor[4]) ? survivor[5] : survivor[4];
-    assign level_one[3] = (earlier > survivor[6]) ? earlier : survivor[6];
-    assign level_two[0] = (level_one[1] > level_one[0]) ? level_one[1] : level_one[0];
-    assign level_two[1] = (level_one[3] > level_one[2]) ? level_one[3] : level_one[2];
-    assign best = (level_two[1] > level_two[0]) ? level_two[1] : level_two[0];
+    assign low_pair[0] = (survivor[1] > survivor[0]) ? survivor[1] : survivor[0];
+    assign low_pair[1] = (survivor[3] > survivor[2]) ? survivor[3] : survivor[2];
+    assign high_pair[0] = (survivor[5] > survivor[4]) ? survivor[5] : survivor[4];
+    assign high_pair[1] = (earlier > survivor[6]) ? earlier : survivor[6];
+    assign low_best = (low_pair[1] > low_pair[0]) ? low_pair[1] : low_pair[0];
+    assign high_best = (high_pair[1] > high_pair[0]) ? high_pair[1] : high_pair[0];
 
     always @(posedge clk) begin
-        if (group[0] || group[1]) begin
-            running <= best;
+        if (init_load) begin
+            partial_low <= 11'sd511;
+            partial_high <= 11'sd511;
+        end else if (update) begin
+            partial_low <= low_best;
+            partial_high <= high_best;
         end
     end
 
     always @(posedge clk) begin
-        if (init_load) begin
-            maximum <= 11'sd511;
-        end else if (group[2]) begin
-            maximum <= best;
+        if (group[0]) begin
+            maximum <= joined;
         end
     end
 
@@ -169,7 +182,7 @@ module acs_unit (
     // STATE UPDATE
     // Start values are loaded as 511 - d under a maximum of 511.
     generate
-        for (state = 0; state < 20; state = state + 1) begin : update
+        for (state = 0; state < 20; state = state + 1) begin : update_state
             localparam integer PLACE = (3 * state) % 20;
             localparam integer GROUP = PLACE / 7;
             localparam integer LANE = PLACE % 7;
@@ -186,14 +199,30 @@ module acs_unit (
             always @(posedge clk) begin
                 if (init_load) begin
                     metric[state] <= {2'b00, init_value};
-                end else if (group[GROUP]) begin
+                end else if (update && group[GROUP]) begin
                     metric[state] <= survivor[LANE];
                 end
             end
+        end
+    endgenerate
 
-            // Written distances
-            wire [10:0] distance = maximum - metric[state];
-            assign metric_flat[9 * state +: 9] = distance[8:0] | {9{|distance[10:9]}};
+    // WRITE REGISTER
+    // The lanes form the saturated distance of every state of the last step once as a minus
+    // neighbour during the next three cycles, so the written word is captured from them.
+    generate
+        for (state = 0; state < 20; state = state + 1) begin : write_state
+            localparam integer READER = ((3 * state) % 20 + 1) % 20;
+            localparam integer GROUP = READER / 7;
+            localparam integer LANE = READER % 7;
+            reg [8:0] distance;
+
+            always @(posedge clk) begin
+                if (capture[GROUP]) begin
+                    distance <= minus_saturated[LANE];
+                end
+            end
+
+            assign metric_flat[9 * state +: 9] = distance;
         end
     endgenerate
 

@@ -3,6 +3,7 @@ module llr_combiner (
     input          clk,
     input          candidate_load,
     input  [2:0]   group,          // one-hot, group whose registered candidates form terms this cycle
+    input  [2:0]   backward_group, // the same, low where the backward metrics are zero
     input          llr_load,
     input  [76:0]  minus_flat,
     input  [76:0]  plus_flat,
@@ -26,10 +27,26 @@ module llr_combiner (
         end
     endfunction
 
+    function signed [11:0] maximum_of_four;
+        input signed [11:0] first;
+        input signed [11:0] second;
+        input signed [11:0] third;
+        input signed [11:0] fourth;
+        reg signed [11:0] left;
+        reg signed [11:0] right;
+        begin
+            left = (second > first) ? second : first;
+            right = (fourth > third) ? fourth : third;
+            maximum_of_four = (right > left) ? right : left;
+        end
+    endfunction
+
     reg signed [10:0] minus_register [0:6];
     reg signed [10:0] plus_register [0:6];
-    reg signed [11:0] one_running;
-    reg signed [11:0] zero_running;
+    reg signed [11:0] one_low;
+    reg signed [11:0] one_high;
+    reg signed [11:0] zero_low;
+    reg signed [11:0] zero_high;
 
     // TERMS
     // The forward candidates into state s already hold the branch and the forward
@@ -52,72 +69,37 @@ module llr_combiner (
                 end
             end
 
-            wire [8:0] backward_metric = ({9{group[0]}} & backward_flat[9 * STATE_ZERO +: 9])
-                                       | ({9{group[1]}} & backward_flat[9 * STATE_ONE +: 9])
-                                       | ({9{group[2]}} & backward_flat[9 * STATE_TWO +: 9]);
+            wire [8:0] backward_metric = ({9{backward_group[0]}} & backward_flat[9 * STATE_ZERO +: 9])
+                                       | ({9{backward_group[1]}} & backward_flat[9 * STATE_ONE +: 9])
+                                       | ({9{backward_group[2]}} & backward_flat[9 * STATE_TWO +: 9]);
 
             assign one_term[lane] = minus_register[lane] - $signed({3'b000, backward_metric});
             assign zero_term[lane] = plus_register[lane] - $signed({3'b000, backward_metric});
         end
     endgenerate
 
-    // GROUP MAXIMUM
-    wire signed [11:0] one_earlier = group[0] ? TERM_FLOOR : one_running;
-    wire signed [11:0] zero_earlier = group[0] ? TERM_FLOOR : zero_running;
-    wire signed [11:0] one_best;
-    wire signed [11:0] zero_best;
-
-    maximum_of_eight u_one_maximum (
-        .value_flat ({one_earlier, one_term[6], one_term[5], one_term[4],
-                      one_term[3], one_term[2], one_term[1], one_term[0]}),
-        .best       (one_best)
-    );
-
-    maximum_of_eight u_zero_maximum (
-        .value_flat ({zero_earlier, zero_term[6], zero_term[5], zero_term[4],
-                      zero_term[3], zero_term[2], zero_term[1], zero_term[0]}),
-        .best       (zero_best)
-    );
+    // PARTIAL MAXIMA
+    // As in the compare-select, each bit keeps two partial maxima, which are joined one cycle
+    // later.
+    wire signed [11:0] one_joined = (one_high > one_low) ? one_high : one_low;
+    wire signed [11:0] zero_joined = (zero_high > zero_low) ? zero_high : zero_low;
+    wire signed [11:0] one_earlier = group[0] ? TERM_FLOOR : one_joined;
+    wire signed [11:0] zero_earlier = group[0] ? TERM_FLOOR : zero_joined;
 
     always @(posedge clk) begin
         if (|group) begin
-            one_running <= one_best;
-            zero_running <= zero_best;
+            one_low <= maximum_of_four(one_term[0], one_term[1], one_term[2], one_term[3]);
+            one_high <= maximum_of_four(one_term[4], one_term[5], one_term[6], one_earlier);
+            zero_low <= maximum_of_four(zero_term[0], zero_term[1], zero_term[2], zero_term[3]);
+            zero_high <= maximum_of_four(zero_term[4], zero_term[5], zero_term[6], zero_earlier);
         end
     end
 
     // DIFFERENCE
     always @(posedge clk) begin
         if (llr_load) begin
-            llr <= zero_running - one_running;
+            llr <= zero_joined - one_joined;
         end
     end
-
-endmodule
-
-// Signed maximum of eight 12-bit values as a three-level tree.
-module maximum_of_eight (
-    input  [95:0]  value_flat,
-    output [11:0]  best
-);
-
-    wire signed [11:0] value [0:7];
-    wire signed [11:0] level_one [0:3];
-    wire signed [11:0] level_two [0:1];
-
-    genvar index;
-    generate
-        for (index = 0; index < 8; index = index + 1) begin : input_value
-            assign value[index] = value_flat[12 * index +: 12];
-        end
-        for (index = 0; index < 4; index = index + 1) begin : first_level
-            assign level_one[index] = (value[2 * index + 1] > value[2 * index]) ? value[2 * index + 1]
-                                                                              : value[2 * index];
-        end
-    endgenerate
-
-    assign level_two[0] = (level_one[1] > level_one[0]) ? level_one[1] : level_one[0];
-    assign level_two[1] = (level_one[3] > level_one[2]) ? level_one[3] : level_one[2];
-    assign best = (level_two[1] > level_two[0]) ? level_two[1] : level_two[0];
 
 endmodule

@@ -17,11 +17,10 @@ module trellis_detector (
     input         bit_stall
 );
 
-    localparam [2:0] STATE_IDLE = 3'd0;
-    localparam [2:0] STATE_CLEAR = 3'd1;
-    localparam [2:0] STATE_TAIL = 3'd2;
-    localparam [2:0] STATE_RUN = 3'd3;
-    localparam [2:0] STATE_FINISH = 3'd4;
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_SETUP = 2'd1;
+    localparam [1:0] STATE_RUN = 2'd2;
+    localparam [1:0] STATE_FINISH = 2'd3;
 
     localparam [1:0] PASS_CHECKPOINT = 2'd1;
     localparam [1:0] PASS_BACKWARD = 2'd2;
@@ -30,6 +29,7 @@ module trellis_detector (
     localparam [1:0] INIT_ZERO = 2'd0;
     localparam [1:0] INIT_START = 2'd1;
     localparam [1:0] INIT_MEMORY = 2'd2;
+    localparam [1:0] INIT_KEEP = 2'd3;
 
     localparam [5:0] WINDOW_STEPS = 6'd32;
 
@@ -56,7 +56,7 @@ module trellis_detector (
     );
 
     // SEQUENCER STATE
-    reg [2:0] state;
+    reg [1:0] state;
     reg [1:0] pass;
     reg [4:0] window;
     reg [9:0] remaining;
@@ -100,7 +100,7 @@ module trellis_detector (
         next_window = 5'd0;
         next_init = INIT_MEMORY;
         next_ready = 1'b1;
-        if (state == STATE_TAIL) begin
+        if (state == STATE_SETUP) begin
             if (beats >= 7'd4) begin
                 next_pass = PASS_CHECKPOINT;
             end
@@ -118,6 +118,14 @@ module trellis_detector (
         next_steps = {4'd0, next_length} - 10'd1;
         next_bit = {next_window, 5'd0} + {4'd0, next_length} - 10'd1;
 
+        // The last window starts from the zero tail, and window 0 after the checkpoint pass
+        // from the metrics that pass has just formed.
+        if (next_window == last_window) begin
+            next_init = INIT_ZERO;
+        end else if (pass == PASS_CHECKPOINT && state != STATE_SETUP) begin
+            next_init = INIT_KEEP;
+        end
+
         if (next_pass == PASS_CHECKPOINT) begin
             next_init = INIT_ZERO;
             next_steps = last_bit - 10'd31;
@@ -125,6 +133,7 @@ module trellis_detector (
         end else if (next_pass == PASS_FORWARD) begin
             next_steps = {4'd0, next_length};
             next_bit = {next_window, 5'd0};
+            next_init = INIT_MEMORY;
             if (next_window == 5'd0) begin
                 next_init = INIT_START;
             end else begin
@@ -136,7 +145,7 @@ module trellis_detector (
     // STEP ISSUE
     wire issue = (state == STATE_RUN) & (remaining != 10'd0) & (phase == 2'd0);
     wire pass_end = (state == STATE_RUN) & (remaining == 10'd0) & (drain == 3'd0);
-    wire setup = (state == STATE_TAIL) | (pass_end & next_ready & ~next_finish);
+    wire setup = (state == STATE_SETUP) | (pass_end & next_ready & ~next_finish);
     wire last_step = (remaining == 10'd1);
 
     reg       issue_write;
@@ -179,13 +188,10 @@ module trellis_detector (
             case (state)
                 STATE_IDLE: begin
                     if (detector_start) begin
-                        state <= STATE_CLEAR;
+                        state <= STATE_SETUP;
                     end
                 end
-                STATE_CLEAR: begin
-                    state <= STATE_TAIL;
-                end
-                STATE_TAIL: begin
+                STATE_SETUP: begin
                     state <= STATE_RUN;
                 end
                 STATE_RUN: begin
@@ -203,8 +209,10 @@ module trellis_detector (
             if (issue) begin
                 remaining <= remaining - 10'd1;
                 first_pending <= 1'b0;
+                // A forward pass waits for the backward metrics of this pass's last
+                // write, and a backward pass only for the lanes.
                 if (last_step) begin
-                    drain <= 3'd5;
+                    drain <= (pass == PASS_BACKWARD) ? 3'd6 : 3'd4;
                 end
             end else if (drain != 3'd0) begin
                 drain <= drain - 3'd1;
@@ -254,9 +262,9 @@ module trellis_detector (
     reg [5:0]  token_first;
     reg [7:0]  token_backward;
     reg [11:0] token_forward;
-    reg [8:0]  token_write;
+    reg [11:0] token_write;
     reg [11:0] token_last;
-    reg [5:0]  token_write_address [0:8];
+    reg [5:0]  token_write_address [0:11];
     reg [5:0]  token_read_address [0:4];
 
     always @(posedge gated_clk or negedge rst_n) begin
@@ -271,13 +279,13 @@ module trellis_detector (
         token_first <= {token_first[4:0], first_pending};
         token_backward <= {token_backward[6:0], pass != PASS_FORWARD};
         token_forward <= {token_forward[10:0], pass == PASS_FORWARD};
-        token_write <= {token_write[7:0], issue_write};
+        token_write <= {token_write[10:0], issue_write};
         token_last <= {token_last[10:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
     end
 
     genvar stage;
     generate
-        for (stage = 0; stage < 9; stage = stage + 1) begin : write_address_stage
+        for (stage = 0; stage < 12; stage = stage + 1) begin : write_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_write_address[stage] <= issue_write_address;
@@ -301,8 +309,7 @@ module trellis_detector (
     // Every access is issued from a register, one cycle after the stage that asks for it.
     wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
     wire read_backward = token_valid[4] & token_forward[4];
-    wire write_metric = token_valid[8] & token_write[8];
-    wire write_tail = (state == STATE_TAIL);
+    wire write_metric = token_valid[11] & token_write[11];
 
     reg       buffer_enable;
     reg       buffer_write;
@@ -313,16 +320,14 @@ module trellis_detector (
             buffer_enable <= 1'b0;
             buffer_write <= 1'b0;
         end else begin
-            buffer_enable <= read_init | read_backward | write_metric | write_tail;
-            buffer_write <= write_metric | write_tail;
+            buffer_enable <= read_init | read_backward | write_metric;
+            buffer_write <= write_metric;
         end
     end
 
     always @(posedge gated_clk) begin
-        if (write_tail) begin
-            buffer_address <= {1'b1, last_window};
-        end else if (write_metric) begin
-            buffer_address <= token_write_address[8];
+        if (write_metric) begin
+            buffer_address <= token_write_address[11];
         end else if (read_backward) begin
             buffer_address <= token_read_address[4];
         end else if (read_init) begin
@@ -367,12 +372,16 @@ module trellis_detector (
 
     // DATAPATH
     // Stages 5 to 7 load the lane branch metrics of groups 0 to 2, stages 6 to 8 run their
-    // compare-select and stages 7 to 9 their soft-value terms.
+    // compare-select and stages 7 to 9 their soft-value terms. In stages 9 to 11 the lanes
+    // form the written distances, as the next step's compare-select or as a flush after
+    // the last step of a pass.
     wire [2:0] branch_group = token_valid[7:5];
     wire       branch_backward = (token_valid[5] & token_backward[5]) | (token_valid[6] & token_backward[6])
                                | (token_valid[7] & token_backward[7]);
     wire [2:0] select_group = token_valid[8:6];
+    wire [2:0] capture_group = token_valid[11:9] & token_write[11:9];
     reg  [2:0] term_group;
+    reg  [2:0] backward_group;
     wire [139:0] branch_flat;
     wire [76:0]  minus_flat;
     wire [76:0]  plus_flat;
@@ -381,8 +390,10 @@ module trellis_detector (
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             term_group <= 3'd0;
+            backward_group <= 3'd0;
         end else begin
             term_group <= token_valid[8:6] & token_forward[8:6];
+            backward_group <= token_valid[8:6] & token_forward[8:6] & ~token_last[8:6];
         end
     end
 
@@ -398,10 +409,12 @@ module trellis_detector (
 
     acs_unit u_acs_unit (
         .clk         (gated_clk),
-        .init_load   ((token_valid[5] & token_first[5]) | (state == STATE_CLEAR)),
-        .init_source ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
+        .init_load   (token_valid[5] & token_first[5] & (init_source != INIT_KEEP)),
+        .init_source (init_source),
         .init_metric (buffer_read_data[179:0]),
-        .group       (select_group),
+        .group       (select_group | capture_group),
+        .update      (|select_group),
+        .capture     (capture_group),
         .branch_flat (branch_flat),
         .metric_flat (metric_flat),
         .minus_flat  (minus_flat),
@@ -412,6 +425,7 @@ module trellis_detector (
         .clk            (gated_clk),
         .candidate_load (|(select_group & token_forward[8:6])),
         .group          (term_group),
+        .backward_group (backward_group),
         .llr_load       (token_valid[10] & token_forward[10]),
         .minus_flat     (minus_flat),
         .plus_flat      (plus_flat),
