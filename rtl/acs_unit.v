@@ -7,7 +7,8 @@ module acs_unit (
     input  [2:0]   group,          // one-hot, group that the lanes serve this cycle
     input          update,         // the lanes' results are stored (low in a flush)
     input  [2:0]   capture,        // one-hot, group whose distances of the last step are captured
-    input  [139:0] branch_flat,    // lane branch metrics, minus lanes in 69:0, plus lanes in 139:70
+    input          backward,
+    input  [199:0] branch_flat,    // branch metrics of states 0..9, bit b of state m in 20m + 10b
     output [179:0] metric_flat,
     output [76:0]  minus_flat,
     output [76:0]  plus_flat
@@ -76,6 +77,61 @@ module acs_unit (
         end
     endfunction
 
+    // BRANCH CHOICE
+    // Forward, the minus lane takes bit 1 of state s - 7 and the plus lane bit 0 of s + 7.
+    // Backward, both take the branches of s itself. States 10 to 19 negate those of 0 to 9.
+    function integer branch_state;
+        input integer group_index;
+        input integer lane_index;
+        input integer backward_pass;
+        input integer plus_lane;
+        integer state_index;
+        begin
+            state_index = state_at(place(group_index, lane_index));
+            if (backward_pass) begin
+                branch_state = state_index;
+            end else if (plus_lane) begin
+                branch_state = (state_index + 7) % 20;
+            end else begin
+                branch_state = (state_index + 13) % 20;
+            end
+        end
+    endfunction
+
+    function integer branch_index;
+        input integer group_index;
+        input integer lane_index;
+        input integer backward_pass;
+        input integer plus_lane;
+        integer bit_value;
+        begin
+            bit_value = backward_pass ? plus_lane : 1 - plus_lane;
+            branch_index = 2 * (branch_state(group_index, lane_index, backward_pass, plus_lane) % 10) + bit_value;
+        end
+    endfunction
+
+    function integer branch_negated;
+        input integer group_index;
+        input integer lane_index;
+        input integer backward_pass;
+        input integer plus_lane;
+        begin
+            branch_negated = (branch_state(group_index, lane_index, backward_pass, plus_lane) >= 10) ? 1 : 0;
+        end
+    endfunction
+
+    wire [9:0] branch_base [0:9][0:1];
+
+    genvar base_state;
+    generate
+        for (base_state = 0; base_state < 20; base_state = base_state + 1) begin : branch_base_index
+            assign branch_base[base_state / 2][base_state % 2] = branch_flat[10 * base_state +: 10];
+        end
+    endgenerate
+
+    // One-hot choice of group and direction
+    wire [5:0] choice = {group & {3{backward}}, group & {3{~backward}}};
+
     // Raw candidates of the last step
     reg signed [10:0] metric [0:19];
     reg signed [10:0] held_zero;
@@ -117,8 +173,36 @@ module acs_unit (
             wire signed [10:0] plus_metric = ({11{group[0]}} & source[plus_source(0, lane)])
                                            | ({11{group[1]}} & source[plus_source(1, lane)])
                                            | ({11{group[2]}} & source[plus_source(2, lane)]);
-            wire signed [9:0] minus_branch = branch_flat[10 * lane +: 10];
-            wire signed [9:0] plus_branch = branch_flat[70 + 10 * lane +: 10];
+            wire [9:0] minus_base;
+            wire [9:0] plus_base;
+            wire [5:0] minus_negated;
+            wire [5:0] plus_negated;
+            wire [9:0] minus_terms [0:5];
+            wire [9:0] plus_terms [0:5];
+
+            genvar option;
+            for (option = 0; option < 6; option = option + 1) begin : branch_option
+                localparam integer OPTION_GROUP = option % 3;
+                localparam integer OPTION_BACKWARD = option / 3;
+                localparam integer MINUS_INDEX = branch_index(OPTION_GROUP, lane, OPTION_BACKWARD, 0);
+                localparam integer PLUS_INDEX = branch_index(OPTION_GROUP, lane, OPTION_BACKWARD, 1);
+
+                assign minus_terms[option] = {10{choice[option]}} & branch_base[MINUS_INDEX / 2][MINUS_INDEX % 2];
+                assign plus_terms[option] = {10{choice[option]}} & branch_base[PLUS_INDEX / 2][PLUS_INDEX % 2];
+                assign minus_negated[option] = choice[option] & (branch_negated(OPTION_GROUP, lane, OPTION_BACKWARD, 0) == 1);
+                assign plus_negated[option] = choice[option] & (branch_negated(OPTION_GROUP, lane, OPTION_BACKWARD, 1) == 1);
+            end
+
+            assign minus_base = minus_terms[0] | minus_terms[1] | minus_terms[2]
+                              | minus_terms[3] | minus_terms[4] | minus_terms[5];
+            assign plus_base = plus_terms[0] | plus_terms[1] | plus_terms[2]
+                             | plus_terms[3] | plus_terms[4] | plus_terms[5];
+
+            // A negated branch enters as its inverse plus one, the one joining the subtraction.
+            wire minus_sign = |minus_negated;
+            wire plus_sign = |plus_negated;
+            wire signed [9:0] minus_branch = minus_base ^ {10{minus_sign}};
+            wire signed [9:0] plus_branch = plus_base ^ {10{plus_sign}};
 
             // Distances below the maximum lie in 0..1231, so eleven bits wrap exactly.
             wire [10:0] minus_distance = step_maximum - minus_metric;
@@ -127,8 +211,10 @@ module acs_unit (
 
             assign minus_saturated[lane] = minus_distance[8:0] | {9{|minus_distance[10:9]}};
 
-            wire signed [10:0] minus_candidate = minus_branch - $signed({2'b00, minus_saturated[lane]});
-            wire signed [10:0] plus_candidate = plus_branch - $signed({2'b00, plus_saturated});
+            wire signed [10:0] minus_candidate = minus_branch - $signed({2'b00, minus_saturated[lane]})
+                                               + $signed({10'd0, minus_sign});
+            wire signed [10:0] plus_candidate = plus_branch - $signed({2'b00, plus_saturated})
+                                              + $signed({10'd0, plus_sign});
 
             assign survivor[lane] = (plus_candidate > minus_candidate) ? plus_candidate : minus_candidate;
             assign minus_flat[11 * lane +: 11] = minus_candidate;

@@ -1,17 +1,16 @@
-// Branch metrics of one trellis step, selected group by group into seven lane pairs.
+// Branch metrics of one trellis step from a two-sample data word.
 module branch_metric (
     input          clk,
     input          word_load,
-    input          projection_load,
-    input  [2:0]   group,          // one-hot, group whose lane registers load this cycle
-    input          backward,
+    input          metric_load,
     input  [31:0]  word,
-    output [139:0] lane_flat       // minus lanes in 69:0, plus lanes in 139:70
+    output [199:0] metric_flat
 );
 
     reg [31:0] word_register;
-    reg [9:0]  minus_register [0:6];
-    reg [9:0]  plus_register [0:6];
+    wire signed [8:0] even_projection [0:9];
+    wire signed [8:0] odd_projection [0:9];
+    reg [9:0] metric_register [0:19];
 
     // WORD REGISTER
     always @(posedge clk) begin
@@ -32,9 +31,6 @@ module branch_metric (
     coefficient_products #(.ODD(1)) u_odd_q (.sample(word_register[31:24]), .product_flat(odd_q_products));
 
     // PROJECTIONS
-    reg signed [8:0] even_projection [0:9];
-    reg signed [8:0] odd_projection [0:9];
-
     // Angle n * 9 degrees takes cosine magnitude |n| folded below 10 and sine magnitude
     // |10 - n|, with the cosine negative above 90 degrees.
     genvar index;
@@ -83,20 +79,14 @@ module branch_metric (
             end
 
             // Floor division by 64, every projection lies in -180..179
-            always @(posedge clk) begin
-                if (projection_load) begin
-                    even_projection[index] <= even_sum[14:6];
-                    odd_projection[index] <= odd_sum[14:6];
-                end
-            end
+            assign even_projection[index] = even_sum[14:6];
+            assign odd_projection[index] = odd_sum[14:6];
         end
     endgenerate
 
     // BRANCH METRICS
     // Only states 0..9 are formed, because both angles of state m + 10 are those of m
     // turned by pi, which negates the metric.
-    wire signed [9:0] branch [0:19][0:1];
-
     genvar state;
     genvar bit_value;
     generate
@@ -114,57 +104,14 @@ module branch_metric (
                     assign sum = even_term - odd_term;
                 end
 
-                assign branch[state][bit_value] = sum;
-                assign branch[state + 10][bit_value] = -sum;
-            end
-        end
-    endgenerate
-
-    // LANE REGISTERS
-    // Lane i of group g serves the state at place 7g + i of the chain 0, 7, 14, ... (lane 6
-    // of group 2 repeats place 19). Forward, the minus lane takes bit 1 of state s - 7 and the
-    // plus lane bit 0 of s + 7. Backward, both take the branches of s itself.
-    function integer lane_state;
-        input integer group_index;
-        input integer lane_index;
-        begin
-            if (group_index == 2 && lane_index == 6) begin
-                lane_state = (7 * 19) % 20;
-            end else begin
-                lane_state = (7 * (7 * group_index + lane_index)) % 20;
-            end
-        end
-    endfunction
-
-    genvar lane;
-    genvar group_index;
-    generate
-        for (lane = 0; lane < 7; lane = lane + 1) begin : lane_unit
-            wire [9:0] minus_choice [0:2];
-            wire [9:0] plus_choice [0:2];
-
-            for (group_index = 0; group_index < 3; group_index = group_index + 1) begin : choice
-                localparam integer STATE = lane_state(group_index, lane);
-                localparam integer MINUS = (STATE + 13) % 20;
-                localparam integer PLUS = (STATE + 7) % 20;
-
-                assign minus_choice[group_index] = backward ? branch[STATE][0] : branch[MINUS][1];
-                assign plus_choice[group_index] = backward ? branch[STATE][1] : branch[PLUS][0];
-            end
-
-            always @(posedge clk) begin
-                if (|group) begin
-                    minus_register[lane] <= ({10{group[0]}} & minus_choice[0])
-                                          | ({10{group[1]}} & minus_choice[1])
-                                          | ({10{group[2]}} & minus_choice[2]);
-                    plus_register[lane] <= ({10{group[0]}} & plus_choice[0])
-                                         | ({10{group[1]}} & plus_choice[1])
-                                         | ({10{group[2]}} & plus_choice[2]);
+                always @(posedge clk) begin
+                    if (metric_load) begin
+                        metric_register[2 * state + bit_value] <= sum;
+                    end
                 end
-            end
 
-            assign lane_flat[10 * lane +: 10] = minus_register[lane];
-            assign lane_flat[70 + 10 * lane +: 10] = plus_register[lane];
+                assign metric_flat[10 * (2 * state + bit_value) +: 10] = metric_register[2 * state + bit_value];
+            end
         end
     endgenerate
 

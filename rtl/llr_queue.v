@@ -1,4 +1,4 @@
-// Output queue that holds one window of soft bits against the registered stall.
+// Output queue of eight soft bits against the registered stall.
 module llr_queue (
     input         clk,
     input         rst_n,
@@ -12,17 +12,17 @@ module llr_queue (
     output reg    bit_last
 );
 
-    reg [12:0] entry [0:31];
-    reg [4:0]  write_pointer;
-    reg [4:0]  read_pointer;
-    reg [5:0]  count;
+    reg [12:0] entry [0:7];
+    reg [2:0]  write_pointer;
+    reg [2:0]  read_pointer;
+    reg [3:0]  count;
 
-    assign pop = (count != 6'd0) & ~stall;
+    assign pop = (count != 4'd0) & ~stall;
 
     // STORAGE
     genvar index;
     generate
-        for (index = 0; index < 32; index = index + 1) begin : slot
+        for (index = 0; index < 8; index = index + 1) begin : slot
             always @(posedge clk) begin
                 if (push && write_pointer == index) begin
                     entry[index] <= {push_last, push_llr};
@@ -34,20 +34,20 @@ module llr_queue (
     // POINTERS
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 5'd0;
-            read_pointer <= 5'd0;
-            count <= 6'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 5'd1;
+                write_pointer <= write_pointer + 3'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 5'd1;
+                read_pointer <= read_pointer + 3'd1;
             end
             if (push && !pop) begin
-                count <= count + 6'd1;
+                count <= count + 4'd1;
             end else if (pop && !push) begin
-                count <= count - 6'd1;
+                count <= count - 4'd1;
             end
         end
     end

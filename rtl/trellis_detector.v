@@ -66,7 +66,7 @@ module trellis_detector (
     reg       first_pending;
     reg [1:0] init_source;
     reg [5:0] init_address;
-    reg [5:0] outstanding;
+    reg [3:0] outstanding;
 
     wire pop;
     wire finish;
@@ -107,7 +107,7 @@ module trellis_detector (
         end else if (pass == PASS_BACKWARD) begin
             next_pass = PASS_FORWARD;
             next_window = window;
-            next_ready = (outstanding == 6'd0);
+            next_ready = (outstanding == 4'd0);
         end else if (pass == PASS_FORWARD) begin
             next_window = window + 5'd1;
             next_finish = (window == last_window);
@@ -143,7 +143,10 @@ module trellis_detector (
     end
 
     // STEP ISSUE
-    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & (phase == 2'd0);
+    // A forward step issues only while the queue has room for its soft value, and steps keep
+    // to the three-cycle grid of their pass, so a held step never meets a flush.
+    wire room = (pass != PASS_FORWARD) | (outstanding != 4'd8);
+    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & (phase == 2'd0) & room;
     wire pass_end = (state == STATE_RUN) & (remaining == 10'd0) & (drain == 3'd0);
     wire setup = (state == STATE_SETUP) | (pass_end & next_ready & ~next_finish);
     wire last_step = (remaining == 10'd1);
@@ -177,12 +180,10 @@ module trellis_detector (
             init_source <= INIT_ZERO;
             init_address <= 6'd0;
         end else begin
-            if (issue) begin
-                phase <= 2'd1;
-            end else if (phase == 2'd1) begin
-                phase <= 2'd2;
-            end else begin
+            if (setup || phase == 2'd2) begin
                 phase <= 2'd0;
+            end else begin
+                phase <= phase + 2'd1;
             end
 
             case (state)
@@ -258,34 +259,34 @@ module trellis_detector (
 
     // STEP TOKENS
     // Stage n holds the step whose word was requested n cycles ago.
-    reg [11:0] token_valid;
-    reg [5:0]  token_first;
+    reg [10:0] token_valid;
+    reg [4:0]  token_first;
     reg [7:0]  token_backward;
-    reg [11:0] token_forward;
-    reg [11:0] token_write;
-    reg [11:0] token_last;
-    reg [5:0]  token_write_address [0:11];
-    reg [5:0]  token_read_address [0:4];
+    reg [10:0] token_forward;
+    reg [10:0] token_write;
+    reg [10:0] token_last;
+    reg [5:0]  token_write_address [0:10];
+    reg [5:0]  token_read_address [0:3];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            token_valid <= 12'd0;
+            token_valid <= 11'd0;
         end else begin
-            token_valid <= {token_valid[10:0], issue};
+            token_valid <= {token_valid[9:0], issue};
         end
     end
 
     always @(posedge gated_clk) begin
-        token_first <= {token_first[4:0], first_pending};
+        token_first <= {token_first[3:0], first_pending};
         token_backward <= {token_backward[6:0], pass != PASS_FORWARD};
-        token_forward <= {token_forward[10:0], pass == PASS_FORWARD};
-        token_write <= {token_write[10:0], issue_write};
-        token_last <= {token_last[10:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
+        token_forward <= {token_forward[9:0], pass == PASS_FORWARD};
+        token_write <= {token_write[9:0], issue_write};
+        token_last <= {token_last[9:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
     end
 
     genvar stage;
     generate
-        for (stage = 0; stage < 12; stage = stage + 1) begin : write_address_stage
+        for (stage = 0; stage < 11; stage = stage + 1) begin : write_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_write_address[stage] <= issue_write_address;
@@ -294,7 +295,7 @@ module trellis_detector (
                 end
             end
         end
-        for (stage = 0; stage < 5; stage = stage + 1) begin : read_address_stage
+        for (stage = 0; stage < 4; stage = stage + 1) begin : read_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_read_address[stage] <= issue_read_address;
@@ -307,9 +308,9 @@ module trellis_detector (
 
     // METRIC BUFFER REQUESTS
     // Every access is issued from a register, one cycle after the stage that asks for it.
-    wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
-    wire read_backward = token_valid[4] & token_forward[4];
-    wire write_metric = token_valid[11] & token_write[11];
+    wire read_init = token_valid[1] & token_first[1] & (init_source == INIT_MEMORY);
+    wire read_backward = token_valid[3] & token_forward[3];
+    wire write_metric = token_valid[10] & token_write[10];
 
     reg       buffer_enable;
     reg       buffer_write;
@@ -327,9 +328,9 @@ module trellis_detector (
 
     always @(posedge gated_clk) begin
         if (write_metric) begin
-            buffer_address <= token_write_address[11];
+            buffer_address <= token_write_address[10];
         end else if (read_backward) begin
-            buffer_address <= token_read_address[4];
+            buffer_address <= token_read_address[3];
         end else if (read_init) begin
             buffer_address <= init_address;
         end
@@ -371,18 +372,15 @@ module trellis_detector (
     );
 
     // DATAPATH
-    // Stages 5 to 7 load the lane branch metrics of groups 0 to 2, stages 6 to 8 run their
-    // compare-select and stages 7 to 9 their soft-value terms. In stages 9 to 11 the lanes
-    // form the written distances, as the next step's compare-select or as a flush after
-    // the last step of a pass.
-    wire [2:0] branch_group = token_valid[7:5];
-    wire       branch_backward = (token_valid[5] & token_backward[5]) | (token_valid[6] & token_backward[6])
-                               | (token_valid[7] & token_backward[7]);
-    wire [2:0] select_group = token_valid[8:6];
-    wire [2:0] capture_group = token_valid[11:9] & token_write[11:9];
+    // Stage 4 loads the branch metrics, stages 5 to 7 run the compare-select of groups 0 to 2
+    // and stages 6 to 8 their soft-value terms. In stages 8 to 10 the lanes form the written
+    // distances, as the next step's compare-select or as a flush after the last step of a pass.
+    wire [2:0] select_group = token_valid[7:5];
+    wire [2:0] capture_group = token_valid[10:8] & token_write[10:8];
+    wire       select_backward = |(token_valid[7:5] & token_backward[7:5]);
     reg  [2:0] term_group;
     reg  [2:0] backward_group;
-    wire [139:0] branch_flat;
+    wire [199:0] branch_flat;
     wire [76:0]  minus_flat;
     wire [76:0]  plus_flat;
     wire [11:0]  step_llr;
@@ -392,29 +390,28 @@ module trellis_detector (
             term_group <= 3'd0;
             backward_group <= 3'd0;
         end else begin
-            term_group <= token_valid[8:6] & token_forward[8:6];
-            backward_group <= token_valid[8:6] & token_forward[8:6] & ~token_last[8:6];
+            term_group <= token_valid[7:5] & token_forward[7:5];
+            backward_group <= token_valid[7:5] & token_forward[7:5] & ~token_last[7:5];
         end
     end
 
     branch_metric u_branch_metric (
-        .clk       (gated_clk),
-        .word_load       (token_valid[3]),
-        .projection_load (token_valid[4]),
-        .group           (branch_group),
-        .backward        (branch_backward),
-        .word            (detector_data),
-        .lane_flat       (branch_flat)
+        .clk         (gated_clk),
+        .word_load   (token_valid[3]),
+        .metric_load (token_valid[4]),
+        .word        (detector_data),
+        .metric_flat (branch_flat)
     );
 
     acs_unit u_acs_unit (
         .clk         (gated_clk),
-        .init_load   (token_valid[5] & token_first[5] & (init_source != INIT_KEEP)),
+        .init_load   (token_valid[4] & token_first[4] & (init_source != INIT_KEEP)),
         .init_source (init_source),
         .init_metric (buffer_read_data[179:0]),
         .group       (select_group | capture_group),
         .update      (|select_group),
         .capture     (capture_group),
+        .backward    (select_backward),
         .branch_flat (branch_flat),
         .metric_flat (metric_flat),
         .minus_flat  (minus_flat),
@@ -423,10 +420,10 @@ module trellis_detector (
 
     llr_combiner u_llr_combiner (
         .clk            (gated_clk),
-        .candidate_load (|(select_group & token_forward[8:6])),
+        .candidate_load (|(select_group & token_forward[7:5])),
         .group          (term_group),
         .backward_group (backward_group),
-        .llr_load       (token_valid[10] & token_forward[10]),
+        .llr_load       (token_valid[9] & token_forward[9]),
         .minus_flat     (minus_flat),
         .plus_flat      (plus_flat),
         .backward_flat  (buffer_read_data[179:0]),
@@ -437,9 +434,9 @@ module trellis_detector (
     llr_queue u_llr_queue (
         .clk       (gated_clk),
         .rst_n     (rst_n),
-        .push      (token_valid[11] & token_forward[11]),
+        .push      (token_valid[10] & token_forward[10]),
         .push_llr  (step_llr),
-        .push_last (token_last[11]),
+        .push_last (token_last[10]),
         .stall     (bit_stall),
         .pop       (pop),
         .bit_valid (bit_valid),
@@ -447,15 +444,15 @@ module trellis_detector (
         .bit_last  (bit_last)
     );
 
-    // A forward window starts only when every earlier soft bit has left, so the queue
-    // never holds more than one window.
+    // Forward steps issued and not yet presented. A forward window also starts only when
+    // every earlier soft value has left.
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            outstanding <= 6'd0;
+            outstanding <= 4'd0;
         end else if (issue && pass == PASS_FORWARD && !pop) begin
-            outstanding <= outstanding + 6'd1;
+            outstanding <= outstanding + 4'd1;
         end else if (pop && !(issue && pass == PASS_FORWARD)) begin
-            outstanding <= outstanding - 6'd1;
+            outstanding <= outstanding - 4'd1;
         end
     end
 
