@@ -1,8 +1,7 @@
 // Soft output of one forward step, gathered over the three groups of its compare-select.
 module llr_combiner (
     input          clk,
-    input          candidate_load,
-    input  [2:0]   group,          // one-hot, group whose registered candidates form terms this cycle
+    input  [2:0]   group,          // one-hot, forward group in compare-select this cycle
     input  [2:0]   backward_group, // the same, low where the backward metrics are zero
     input          llr_load,
     input  [76:0]  minus_flat,
@@ -41,8 +40,6 @@ module llr_combiner (
         end
     endfunction
 
-    reg signed [10:0] minus_register [0:6];
-    reg signed [10:0] plus_register [0:6];
     reg signed [11:0] one_low;
     reg signed [11:0] one_high;
     reg signed [11:0] zero_low;
@@ -62,19 +59,14 @@ module llr_combiner (
             localparam integer STATE_ONE = lane_state(1, lane);
             localparam integer STATE_TWO = lane_state(2, lane);
 
-            always @(posedge clk) begin
-                if (candidate_load) begin
-                    minus_register[lane] <= minus_flat[11 * lane +: 11];
-                    plus_register[lane] <= plus_flat[11 * lane +: 11];
-                end
-            end
-
+            wire signed [10:0] minus_candidate = minus_flat[11 * lane +: 11];
+            wire signed [10:0] plus_candidate = plus_flat[11 * lane +: 11];
             wire [8:0] backward_metric = ({9{backward_group[0]}} & backward_flat[9 * STATE_ZERO +: 9])
                                        | ({9{backward_group[1]}} & backward_flat[9 * STATE_ONE +: 9])
                                        | ({9{backward_group[2]}} & backward_flat[9 * STATE_TWO +: 9]);
 
-            assign one_term[lane] = minus_register[lane] - $signed({3'b000, backward_metric});
-            assign zero_term[lane] = plus_register[lane] - $signed({3'b000, backward_metric});
+            assign one_term[lane] = minus_candidate - $signed({3'b000, backward_metric});
+            assign zero_term[lane] = plus_candidate - $signed({3'b000, backward_metric});
         end
     endgenerate
 
