@@ -60,8 +60,8 @@ def register_defaults():
 WRITE_SETTLE = 96
 CYCLES_PER_SAMPLE = c.CYCLES_PER_SAMPLE
 TRACKING_LAG = (0, 360)              # cycles from the last data sample at the port to the bank being full
-DETECTOR_FIXED = (0, 900)            # cycles beyond six per bit (turnaround, checkpoints, memory latency)
-DETECTOR_PER_WINDOW = 40             # extra cycles per 32-step window, upper bound
+DETECTOR_FIXED = (-87, 40)           # cycles beyond nine per bit and the per-window cycles (pipeline, start and release)
+DETECTOR_PER_WINDOW = (6, 16)        # cycles per 32-step window (pass turnaround)
 DETECTOR_FREE_WORK = 256             # detector cycles that can proceed while the output is stalled
 OUTPUT_DRAIN = 400                   # cycles from detector done to the last beat leaving, upper bound
 MARGIN = 300                         # cycles between a bound and a window opening
@@ -141,8 +141,8 @@ class Ready:
 
 def detector_bounds(start, bits, ready):
     windows = (bits + 31) // 32
-    work_min = 6 * bits + DETECTOR_FIXED[0]
-    work_max = 6 * bits + DETECTOR_FIXED[1] + DETECTOR_PER_WINDOW * windows
+    work_min = 9 * bits + DETECTOR_FIXED[0] + DETECTOR_PER_WINDOW[0] * windows
+    work_max = 9 * bits + DETECTOR_FIXED[1] + DETECTOR_PER_WINDOW[1] * windows
 
     done_max = start[1] + work_max
     for _ in range(64):
@@ -155,7 +155,7 @@ def detector_bounds(start, bits, ready):
     for begin, end in ready.stalls:
         if begin >= done_min or end <= start[0]:
             continue
-        progress = max(begin - start[0], 2 * bits) + DETECTOR_FREE_WORK
+        progress = max(begin - start[0], 3 * bits) + DETECTOR_FREE_WORK
         remaining = work_min - progress
         if remaining > 0:
             done_min = max(done_min, end + remaining)
