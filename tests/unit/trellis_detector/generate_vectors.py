@@ -5,6 +5,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 import detector  # noqa: E402
+import karnali  # noqa: E402
 
 WORDS_PER_BURST = 1024
 LLRS_PER_BURST = 944
@@ -22,6 +23,9 @@ BURSTS = (
     (4, "random", 0),
     (117, "cpfsk", 3),
     (59, "extreme", 1),
+    (1, "cpfsk", 0),
+    (3, "cpfsk", 0),
+    (3, "random", 2),
 )
 
 
@@ -53,7 +57,10 @@ def main():
                 words_file.write(f"{words[index] if index < bits else 0:08x}\n")
             for index in range(LLRS_PER_BURST):
                 llrs_file.write(f"{(llrs[index] if index < bits else 0) & 0xFFF:03x}\n")
-            bursts_file.write(f"{beats_minus_one:02x}{stall:02x}\n")
+            # The model's bounds on the cycles from detector_start to detector_done without stall.
+            # The testbench adds the stall cycles it drives to the upper bound.
+            fastest, slowest = karnali.detector_bounds((0, 0), bits, karnali.Ready([], None))
+            bursts_file.write(f"{beats_minus_one:02x}{stall:02x}{max(fastest, 0):04x}{slowest:04x}\n")
     print(f"{len(BURSTS)} bursts written to {out}")
 
 

@@ -4,7 +4,7 @@ module trellis_detector_tb;
 
     localparam int WORDS_PER_BURST = 1024;
     localparam int LLRS_PER_BURST = 944;
-    localparam int BURSTS = 11;
+    localparam int BURSTS = 14;
     localparam int TIMEOUT = 400000;
 
     logic        clk = 1'b0;
@@ -44,7 +44,7 @@ module trellis_detector_tb;
     // VECTORS
     logic [31:0] words [0:BURSTS*WORDS_PER_BURST-1];
     logic [11:0] llrs [0:BURSTS*LLRS_PER_BURST-1];
-    logic [15:0] bursts [0:BURSTS-1];
+    logic [47:0] bursts [0:BURSTS-1];
 
     initial begin
         $readmemh("words.hex", words);
@@ -100,11 +100,20 @@ module trellis_detector_tb;
     int cycle_count = 0;
     int start_cycle = 0;
     int done_cycle = 0;
+    int stall_cycles = 0;
+    logic running = 1'b0;
 
     always @(posedge clk) begin
         cycle_count <= cycle_count + 1;
         if (detector_start) begin
             start_cycle <= cycle_count;
+            stall_cycles <= 0;
+            running <= 1'b1;
+        end else if (running && bit_stall) begin
+            stall_cycles <= stall_cycles + 1;
+        end
+        if (detector_done) begin
+            running <= 1'b0;
         end
         if (rst_n) begin
             if (bit_valid && stall_previous) begin
@@ -155,14 +164,14 @@ module trellis_detector_tb;
         for (int burst = 0; burst < BURSTS; burst++) begin
             bank_base = burst * WORDS_PER_BURST;
             llr_base = burst * LLRS_PER_BURST;
-            expected_bits = 8 * (bursts[burst][14:8] + 1);
-            stall_mode <= bursts[burst][7:0];
+            expected_bits = 8 * (bursts[burst][46:40] + 1);
+            stall_mode <= bursts[burst][39:32];
             received = 0;
             done_seen = 0;
             // The unit enable rises one cycle ahead of the start and falls after done.
             unit_enable <= 1'b1;
             @(posedge clk);
-            detector_beats <= bursts[burst][14:8];
+            detector_beats <= bursts[burst][46:40];
             detector_start <= 1'b1;
             @(posedge clk);
             detector_start <= 1'b0;
@@ -181,8 +190,17 @@ module trellis_detector_tb;
                 $error("burst %0d: %0d bits, expected %0d", burst, received, expected_bits);
                 errors++;
             end
-            $display("burst %0d: %0d bits, stall mode %0d, %0d cycles from start to done",
-                     burst, expected_bits, stall_mode, done_cycle - start_cycle);
+            $display("burst %0d: %0d bits, stall mode %0d, %0d cycles from start to done, %0d of them stalled",
+                     burst, expected_bits, stall_mode, done_cycle - start_cycle, stall_cycles);
+
+            // DETECTOR TIME
+            // A stall can only lengthen the burst, by at most the cycles it lasts.
+            if (done_cycle - start_cycle < int'(bursts[burst][31:16])
+                || done_cycle - start_cycle > int'(bursts[burst][15:0]) + stall_cycles) begin
+                $error("burst %0d: %0d cycles from start to done, the model allows %0d to %0d plus %0d stalled",
+                       burst, done_cycle - start_cycle, bursts[burst][31:16], bursts[burst][15:0], stall_cycles);
+                errors++;
+            end
             stall_mode <= 0;
             unit_enable <= 1'b0;
             repeat (4) @(posedge clk);
