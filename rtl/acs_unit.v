@@ -6,10 +6,9 @@ module acs_unit (
     input  [179:0] init_metric,
     input  [2:0]   group,          // one-hot, group that the lanes serve this cycle
     input          update,         // the lanes' results are stored (low in a flush)
-    input  [2:0]   capture,        // one-hot, group whose distances of the last step are captured
     input          backward,
     input  [199:0] branch_flat,    // branch metrics of states 0..9, bit b of state m in 20m + 10b
-    output [179:0] metric_flat,
+    output [62:0]  distance_flat,  // the lanes' minus distances, lane i in 9i + 8:9i
     output [76:0]  minus_flat,
     output [76:0]  plus_flat
 );
@@ -254,15 +253,14 @@ module acs_unit (
 
     // HELD VALUES
     // Groups 1 and 2 still read these three states of the last step after group 0 or 1 has
-    // replaced them.
+    // replaced them. States 2 and 11 are read in the very next cycle, so their copies follow
+    // the state in every cycle without a load enable.
     always @(posedge clk) begin
         if (group[0]) begin
             held_zero <= metric[0];
-            held_two <= metric[2];
         end
-        if (group[1]) begin
-            held_eleven <= metric[11];
-        end
+        held_two <= metric[2];
+        held_eleven <= metric[11];
     end
 
     // STATE UPDATE
@@ -292,23 +290,12 @@ module acs_unit (
         end
     endgenerate
 
-    // WRITE REGISTER
-    // The lanes form the saturated distance of every state of the last step once as a minus
-    // neighbour during the next three cycles, so the written word is captured from them.
+    // WRITTEN DISTANCES
+    // Over the three cycles after a step, the lanes form the saturated distance of every state
+    // of that step once as a minus neighbour, and these are written to the metric buffer.
     generate
-        for (state = 0; state < 20; state = state + 1) begin : write_state
-            localparam integer READER = ((3 * state) % 20 + 1) % 20;
-            localparam integer GROUP = READER / 7;
-            localparam integer LANE = READER % 7;
-            reg [8:0] distance;
-
-            always @(posedge clk) begin
-                if (capture[GROUP]) begin
-                    distance <= minus_saturated[LANE];
-                end
-            end
-
-            assign metric_flat[9 * state +: 9] = distance;
+        for (lane = 0; lane < 7; lane = lane + 1) begin : written
+            assign distance_flat[9 * lane +: 9] = minus_saturated[lane];
         end
     endgenerate
 

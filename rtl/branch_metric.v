@@ -2,7 +2,6 @@
 module branch_metric (
     input          clk,
     input          word_load,
-    input          metric_load,
     input  [31:0]  word,
     output [199:0] metric_flat
 );
@@ -104,10 +103,10 @@ module branch_metric (
                     assign sum = even_term - odd_term;
                 end
 
+                // The word register holds for the three cycles of a step, so these follow it
+                // in every cycle without a load enable.
                 always @(posedge clk) begin
-                    if (metric_load) begin
-                        metric_register[2 * state + bit_value] <= sum;
-                    end
+                    metric_register[2 * state + bit_value] <= sum;
                 end
 
                 assign metric_flat[10 * (2 * state + bit_value) +: 10] = metric_register[2 * state + bit_value];

@@ -3,7 +3,6 @@ module llr_combiner (
     input          clk,
     input  [2:0]   group,          // one-hot, forward group in compare-select this cycle
     input  [2:0]   backward_group, // the same, low where the backward metrics are zero
-    input          llr_load,
     input  [76:0]  minus_flat,
     input  [76:0]  plus_flat,
     input  [179:0] backward_flat,
@@ -72,26 +71,23 @@ module llr_combiner (
 
     // PARTIAL MAXIMA
     // As in the compare-select, each bit keeps two partial maxima, which are joined one cycle
-    // later.
+    // later. They and the soft value load in every cycle, because each is read only in the
+    // cycle after a forward group.
     wire signed [11:0] one_joined = (one_high > one_low) ? one_high : one_low;
     wire signed [11:0] zero_joined = (zero_high > zero_low) ? zero_high : zero_low;
     wire signed [11:0] one_earlier = group[0] ? TERM_FLOOR : one_joined;
     wire signed [11:0] zero_earlier = group[0] ? TERM_FLOOR : zero_joined;
 
     always @(posedge clk) begin
-        if (|group) begin
-            one_low <= maximum_of_four(one_term[0], one_term[1], one_term[2], one_term[3]);
-            one_high <= maximum_of_four(one_term[4], one_term[5], one_term[6], one_earlier);
-            zero_low <= maximum_of_four(zero_term[0], zero_term[1], zero_term[2], zero_term[3]);
-            zero_high <= maximum_of_four(zero_term[4], zero_term[5], zero_term[6], zero_earlier);
-        end
+        one_low <= maximum_of_four(one_term[0], one_term[1], one_term[2], one_term[3]);
+        one_high <= maximum_of_four(one_term[4], one_term[5], one_term[6], one_earlier);
+        zero_low <= maximum_of_four(zero_term[0], zero_term[1], zero_term[2], zero_term[3]);
+        zero_high <= maximum_of_four(zero_term[4], zero_term[5], zero_term[6], zero_earlier);
     end
 
     // DIFFERENCE
     always @(posedge clk) begin
-        if (llr_load) begin
-            llr <= zero_joined - one_joined;
-        end
+        llr <= zero_joined - one_joined;
     end
 
 endmodule

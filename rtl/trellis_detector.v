@@ -66,6 +66,7 @@ module trellis_detector (
     reg       first_pending;
     reg [1:0] init_source;
     reg [5:0] init_address;
+    reg       prefetch;
     reg [3:0] outstanding;
 
     wire pop;
@@ -179,6 +180,7 @@ module trellis_detector (
             first_pending <= 1'b0;
             init_source <= INIT_ZERO;
             init_address <= 6'd0;
+            prefetch <= 1'b0;
         end else begin
             if (setup || phase == 2'd2) begin
                 phase <= 2'd0;
@@ -213,7 +215,7 @@ module trellis_detector (
                 // A forward pass waits for the backward metrics of this pass's last
                 // write, and a backward pass only for the lanes.
                 if (last_step) begin
-                    drain <= (pass == PASS_BACKWARD) ? 3'd7 : 3'd4;
+                    drain <= (pass == PASS_BACKWARD) ? 3'd6 : 3'd4;
                 end
             end else if (drain != 3'd0) begin
                 drain <= drain - 3'd1;
@@ -226,6 +228,7 @@ module trellis_detector (
                 first_pending <= 1'b1;
                 init_source <= next_init;
                 init_address <= next_address;
+                prefetch <= (next_pass == PASS_BACKWARD) && (next_window != 5'd0);
             end
         end
     end
@@ -265,7 +268,7 @@ module trellis_detector (
     reg [10:0] token_forward;
     reg [10:0] token_write;
     reg [10:0] token_last;
-    reg [5:0]  token_write_address [0:10];
+    reg [5:0]  token_write_address [0:9];
     reg [5:0]  token_read_address [0:2];
 
     always @(posedge gated_clk or negedge rst_n) begin
@@ -286,7 +289,7 @@ module trellis_detector (
 
     genvar stage;
     generate
-        for (stage = 0; stage < 11; stage = stage + 1) begin : write_address_stage
+        for (stage = 0; stage < 10; stage = stage + 1) begin : write_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_write_address[stage] <= issue_write_address;
@@ -307,67 +310,93 @@ module trellis_detector (
     endgenerate
 
     // METRIC BUFFER REQUESTS
-    // Every access is issued from a register, one cycle after the stage that asks for it.
-    wire read_init = token_valid[0] & token_first[0] & (init_source == INIT_MEMORY);
-    wire read_backward = token_valid[2] & token_forward[2];
-    wire write_metric = token_valid[10] & token_write[10];
+    // Every access is issued from a register, one cycle after the stage that asks for it. Reads
+    // take all three macros. A write takes one macro, macro m in stage 8 + m, while the lanes
+    // form the distances that it holds. A backward pass that precedes a forward pass with
+    // stored start metrics reads them early, and the capture registers hold them through the
+    // pass, because no other read comes before the forward pass.
+    wire       read_init = token_valid[0] & token_first[0] & token_backward[0] & (init_source == INIT_MEMORY);
+    wire       read_forward = token_valid[4] & token_first[4] & prefetch;
+    wire       read_backward = token_valid[2] & token_forward[2];
+    wire       read_any = read_init | read_forward | read_backward;
+    wire [2:0] write_metric = token_valid[9:7] & token_write[9:7];
 
-    reg       buffer_enable;
+    reg [2:0] buffer_enable;
     reg       buffer_write;
     reg [5:0] buffer_address;
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            buffer_enable <= 1'b0;
+            buffer_enable <= 3'd0;
             buffer_write <= 1'b0;
         end else begin
-            buffer_enable <= read_init | read_backward | write_metric;
-            buffer_write <= write_metric;
+            buffer_enable <= {3{read_any}} | write_metric;
+            buffer_write <= |write_metric;
         end
     end
 
     always @(posedge gated_clk) begin
-        if (write_metric) begin
-            buffer_address <= token_write_address[10];
+        if (write_metric[0]) begin
+            buffer_address <= token_write_address[7];
+        end else if (write_metric[1]) begin
+            buffer_address <= token_write_address[8];
+        end else if (write_metric[2]) begin
+            buffer_address <= token_write_address[9];
         end else if (read_backward) begin
             buffer_address <= token_read_address[2];
+        end else if (read_forward) begin
+            buffer_address <= FORWARD_WORD;
         end else if (read_init) begin
             buffer_address <= init_address;
         end
     end
 
     // METRIC BUFFER
-    wire [179:0] metric_flat;
-    wire [191:0] buffer_write_data = {12'd0, metric_flat};
+    // Macro m holds the seven states whose distances the lanes form in stage 8 + m, lane i in
+    // bits 9i + 8:9i. Bit 63 is written as zero, and u_mb2 takes lane 6 as a copy of lane 5.
+    wire [62:0]  distance_flat;
+    wire [63:0]  buffer_write_data = {1'b0, distance_flat};
     wire [191:0] buffer_read_data;
+    wire [179:0] stored_flat;
+
+    genvar stored_state;
+    generate
+        for (stored_state = 0; stored_state < 20; stored_state = stored_state + 1) begin : stored
+            localparam integer READER = ((3 * stored_state) % 20 + 1) % 20;
+            localparam integer MACRO = (READER < 14) ? READER / 7 : 2;
+            localparam integer SLOT = (READER < 14) ? READER % 7 : READER - 14;
+
+            assign stored_flat[9 * stored_state +: 9] = buffer_read_data[64 * MACRO + 9 * SLOT +: 9];
+        end
+    endgenerate
 
     sram_64x64 u_mb0 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[0]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[63:0]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[63:0])
     );
 
     sram_64x64 u_mb1 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[1]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[127:64]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[127:64])
     );
 
     sram_64x64 u_mb2 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[2]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[191:128]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[191:128])
     );
 
@@ -388,7 +417,6 @@ module trellis_detector (
     branch_metric u_branch_metric (
         .clk         (gated_clk),
         .word_load   (token_valid[3]),
-        .metric_load (token_valid[4]),
         .word        (detector_data),
         .metric_flat (branch_flat)
     );
@@ -397,13 +425,12 @@ module trellis_detector (
         .clk         (gated_clk),
         .init_load   (token_valid[4] & token_first[4] & (init_source != INIT_KEEP)),
         .init_source (init_source),
-        .init_metric (buffer_read_data[179:0]),
+        .init_metric (stored_flat),
         .group       (select_group | capture_group),
         .update      (|select_group),
-        .capture     (capture_group),
         .backward    (select_backward),
         .branch_flat (branch_flat),
-        .metric_flat (metric_flat),
+        .distance_flat (distance_flat),
         .minus_flat  (minus_flat),
         .plus_flat   (plus_flat)
     );
@@ -412,10 +439,9 @@ module trellis_detector (
         .clk            (gated_clk),
         .group          (term_group),
         .backward_group (backward_group),
-        .llr_load       (token_valid[8] & token_forward[8]),
         .minus_flat     (minus_flat),
         .plus_flat      (plus_flat),
-        .backward_flat  (buffer_read_data[179:0]),
+        .backward_flat  (stored_flat),
         .llr            (step_llr)
     );
 
