@@ -142,19 +142,22 @@ windows. Window w covers bits 32w to 32w + L - 1, where L is 32 for every window
 but the last, which holds N - 32(W - 1) bits (8, 16, 24 or 32). The work is done
 in passes, one trellis step every three cycles.
 
-1. At the start the detector clears its state metrics and writes the all-zero
-   tail metrics into word 32 + W - 1.
-2. The checkpoint pass runs the backward recursion from bit N - 1 down to bit 32
-   and writes beta_k into word 32 + k/32 - 1 for every k that is a multiple of 32.
-   It is skipped for N = 8 to 32.
-3. For each window, from the head, the backward pass loads the checkpoint of
-   word 32 + w (beta of bit 32w + L), runs L - 1 steps down to bit 32w + 1 and
-   writes beta of bit 32w + j + 1 into word j.
-4. The forward pass of the same window loads the forward metrics (the start
-   values for window 0, word 63 otherwise) and runs L steps. Step k reads word
-   k - 32w, or the checkpoint word 32 + w at the last step of the window, and
-   emits one soft value. After its last step it saves the forward metrics into
-   word 63.
+1. The checkpoint pass runs the backward recursion from the zero tail after bit
+   N - 1 down to bit 32 and writes beta_k into word 32 + k/32 - 1 for every k that is a
+   multiple of 32. It is skipped for N = 8 to 32.
+2. For each window, from the head, the backward pass starts from beta of bit
+   32w + L, runs L - 1 steps down to bit 32w + 1 and writes beta of bit
+   32w + j + 1 into word j. Window 0 starts from the metrics that the checkpoint
+   pass has just formed, the last window from the zero tail, and every other
+   window from the checkpoint in word 32 + w.
+3. The forward pass of the same window starts from the start values (window 0) or
+   from word 63 and runs L steps. Step k reads word k - 32w, or the checkpoint word
+   32 + w at the last step of the window, and emits one soft value. At the last bit
+   of the burst zero takes the place of the word read.
+   After its last step the pass saves the forward metrics into word 63.
+
+The tail is never stored, because the passes that would read it start from zero
+or take zero in its place.
 
 .. list-table:: Metric buffer words
    :header-rows: 1
@@ -165,14 +168,8 @@ in passes, one trellis step every three cycles.
      - backward metrics of the current window, word j = beta of bit 32w + j + 1
    * - 32 to 32 + W - 2
      - checkpoints, word 32 + w = beta of bit 32(w + 1)
-   * - 32 + W - 1
-     - tail metrics, all zero
    * - 63
      - forward metrics at the start of the next window
-
-Each 192-bit word holds state m in bits 9m + 8 to 9m, and bits 191 to 180 are
-written as zero. u_mb0 holds bits 63 to 0, u_mb1 bits 127 to 64 and u_mb2 bits 191
-to 128.
 
 Compare-select groups
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,31 +197,63 @@ at place 7g + i of the chain.
      - 18, 5, 12, 19, 6, 13
 
 A group writes its new u over the old ones, so the three old values that a later
-group of the same step still reads are held for it: state 2 (read by state 9),
-state 0 (read by state 13) and state 11 (read by state 18). In group 2, lane 6
-repeats lane 5, so its result joins the maximum without changing it and is not
-stored.
+group of the same step still reads are kept: state 2 (read by state 9), state 0
+(read by state 13) and state 11 (read by state 18). The copies of states 2 and 11
+are read in the cycle after they are taken and follow their state in every cycle.
+In group 2, lane 6 repeats lane 5, so its result joins the maximum without
+changing it and is not stored.
 
 In each cycle a lane forms the saturated distances of its two neighbours from M,
 subtracts them from its two branch metrics and keeps the larger candidate. The
-maximum of the group's survivors and of the running maximum of the earlier groups
-is registered as the new running maximum, and in group 2 as the step's M. This
-compare-select, maximum and saturation is the loop of the detector and must close
-in one cycle. The branch metrics of each group are selected and negated into lane
-registers one cycle ahead, so the loop never waits for them.
+branch metrics of all 20 branches of states 0 to 9 are registered once per step,
+and each lane picks its two from them by group and direction. A branch of states
+10 to 19 enters as the inverse of its base value, and the missing one is added in
+the lane's subtraction.
+
+The maximum of a step is kept as two partial maxima, one over lanes 0 to 3 and one
+over lanes 4 to 6 and the earlier groups. They are joined in the next cycle, next to
+the selection of the neighbour metrics, so the loop carries only two levels of
+maximum after the survivors. The joined value is stored as M in group 0 and used by
+groups 1 and 2. This compare-select, partial maximum and saturation is the loop of
+the detector and must close in one cycle.
 
 The soft value is shared the same way. In a forward step each lane's two
-candidates are registered, and in the next cycle the seven bit 1 terms and the
-seven bit 0 terms of the group each go through a maximum into a running maximum.
-The difference of the two is taken in the cycle after group 2.
+candidates, less the backward metric of the lane's state, are its bit 1 and bit 0
+terms, and they go into two partial maxima per bit in the same cycle. The
+difference of the joined maxima is taken in the cycle after group 2.
+
+Written metrics
+~~~~~~~~~~~~~~~
+
+In the three cycles after a step, every state of that step is the minus neighbour
+of exactly one lane, so the lanes form all 20 saturated distances once: in the
+compare-select of the next step, or in a flush after the last step of a pass, in
+which the lanes run without storing. Each macro takes the seven distances of one
+of these cycles straight from the lanes, lane i in bits 9i + 8 to 9i, and bit 63 is
+zero. A write therefore takes one macro, and a read takes all three.
+
+.. list-table:: Metric word layout
+   :header-rows: 1
+
+   * - Macro
+     - Written in cycle
+     - States, bits 8 to 0 first
+   * - u_mb0
+     - 8
+     - 13, 0, 7, 14, 1, 8, 15
+   * - u_mb1
+     - 9
+     - 2, 9, 16, 3, 10, 17, 4
+   * - u_mb2
+     - 10
+     - 11, 18, 5, 12, 19, 6 (bits 62 to 54 repeat state 6)
 
 Step pipeline
 ~~~~~~~~~~~~~
 
 A step flows through a fixed pipeline, counted from the cycle in which its word
-request is on detector_read. Steps follow each other every three cycles, so group
-0 of the next step runs in the cycle after group 2, and every metric-buffer access
-lands on a cycle of its own.
+request is on detector_read. Steps of a pass follow each other every three cycles,
+so group 0 of the next step runs in the cycle after group 2.
 
 .. list-table:: Step pipeline
    :header-rows: 1
@@ -233,53 +262,50 @@ lands on a cycle of its own.
      - Work
    * - 0
      - word request (detector_read, detector_address = k)
-   * - 2
-     - first step of a pass reads its start metrics from the buffer
+   * - 1
+     - first step of a backward pass reads its start metrics from the buffer
    * - 3
-     - word register loads detector_data
+     - word register loads detector_data, forward steps read their backward metrics
    * - 4
-     - lane branch metrics of group 0 load, forward steps read their backward metrics from the buffer, first step loads its start metrics
+     - branch metrics load, first step loads its start metrics
    * - 5
-     - group 0 compare-select, lane branch metrics of group 1 load
-   * - 6
-     - group 1 compare-select, lane branch metrics of group 2 load, soft-value terms of group 0
-   * - 7
-     - group 2 compare-select loads M, soft-value terms of group 1
+     - first step of a backward pass before a forward pass with stored start metrics reads word 63
+   * - 5 to 7
+     - compare-select of groups 0 to 2, with the soft-value terms of forward steps
    * - 8
-     - metric write when due, soft-value terms of group 2
-   * - 9
      - forward steps load their soft value
-   * - 10
+   * - 8 to 10
+     - distances of the step written to u_mb0, u_mb1 and u_mb2 when due
+   * - 9
      - forward steps push their soft value into the output queue
 
-The word register holds for cycles 4 to 6, and the projections and branch metrics
-are formed from it in the cycle that each group's lane registers load. The write of
-step k lands in cycle 8, the only cycle in which all 20 of its u and its M are
-held, because group 0 of the next step overwrites its states at the end of that
-cycle. The written distances are formed from u and M at the buffer's inputs.
+The word register holds for cycles 4 to 6, and the branch metric registers follow
+it, so they hold the step's metrics for cycles 5 to 7. A forward step's backward
+metrics are read in cycle 3 and stay in the buffer's capture registers until the
+next read is captured, which covers the terms in cycles 5 to 7. Within a pass,
+reads fall in cycle 0 of the step modulo three and each write in its own cycle, so
+no two accesses to a macro meet.
 
-A forward step's backward metrics are read in cycle 4 and held by the buffer's
-capture register until the next read is captured, which covers the terms in cycles
-6 to 8. Within a pass, reads fall in cycle 1 of the step modulo three and writes in
-cycle 2, so they never meet.
+A backward pass issues no read after its start, so word 63, which it reads in its
+first step, waits in the capture registers for the forward pass that follows,
+which then needs no read of its own before its first backward metrics.
 
-A pass that follows another issues its first request 3S + 4 cycles after the
-first request of the earlier one, where S is the earlier pass's step count, so
-seven cycles separate the last request of one pass from the first of the next.
-That spacing meets three rules at once:
+Between passes, the first request of a pass comes six cycles after the last request
+of the pass before it, or eight cycles where a forward pass follows a backward pass:
 
-- the start metrics are read in cycle 9 after the earlier pass's last request,
-  after its last write in cycle 8, which matters where the backward pass of window
-  0 starts from the checkpoint that the checkpoint pass has just written,
-- the first backward metrics of a forward pass are read after the backward pass
-  has written them,
-- the start metrics of a backward pass are captured only after the terms of the
-  forward pass before it have used its last backward metrics.
+- a backward pass reads its checkpoint in cycle 7 after the earlier pass's last
+  request, after the forward pass before it has used its last backward metrics and
+  before that pass writes word 63 in cycles 8 to 10, and its compare-select starts in
+  cycle 11, after the flush,
+- it reads word 63 in cycle 11, after the last of those writes,
+- a forward pass reads its first backward metrics in cycle 11, after the backward
+  pass has written them in cycles 8 to 10.
 
 Without stall, the time from the cycle of detector_start to the cycle of
-detector_done is 3(S1 + 2N - W) + 4P + 10 cycles, where S1 = max(N - 32, 0) is the
-length of the checkpoint pass and P the number of passes (2W, plus 1 for N above
-32). This is 9N + 5W - 82 for N above 32 and 6N + 15 up to 32.
+detector_done is 9N + 5W - 84 cycles for N above 32 and 6N + 14 cycles up to 32. It
+is made of three cycles for each of the S1 + 2N - W steps (S1 = N - 32 in the
+checkpoint pass), three more cycles between passes, or five before a forward pass,
+and 12 cycles of start-up and pipeline.
 
 .. list-table:: Detector time without stall
    :header-rows: 1
@@ -287,26 +313,61 @@ length of the checkpoint pass and P the number of passes (2W, plus 1 for N above
    * - Bits
      - Cycles (formula and unit testbench)
    * - 8
-     - 63
+     - 62
+   * - 32
+     - 206
    * - 40
-     - 288
+     - 286
    * - 944
-     - 8,564
+     - 8,562
+
+In the top-level testbench's full-load run, every 944-bit bank is released 8,628
+cycles after the port cycle of its last data sample (66 cycles of tracking and
+hand-over, then 8,562 in the detector), within the 9,000 cycles that full load
+allows.
 
 Output and stall
 ~~~~~~~~~~~~~~~~
 
-Soft values pass through a 32-entry queue to the output register (bit_valid,
+Soft values pass through an eight-entry queue to the output register (bit_valid,
 bit_llr, bit_last). The queue presents an entry in cycle t + 1 only if it held one
 and bit_stall was low in cycle t, so a stall from llr_output never loses or
-repeats a bit. We start a forward pass only when every earlier soft value has
-been presented, so one window always fits in the queue and the recursion itself
-never stops mid-window. With the decoder always ready the queue stays nearly
-empty and costs no time, because the backward pass between two forward passes is
-longer than the queue's drain.
+repeats a bit. A forward step is issued only while fewer than eight forward steps
+are issued and not yet presented, so the queue never overflows. A held step waits
+for the next cycle of its pass's three-cycle grid, so it never meets the flush of
+the step before it. A forward pass also starts only when every earlier soft value
+has been presented. With the decoder always ready the limit is never reached, so
+the queue costs no time.
 
 bit_last is high with the last bit of the burst. detector_done is high for one
 cycle in the cycle after that bit was presented, so the bank can be released.
+
+Timing
+~~~~~~
+
+The compare-select loop and the soft-value terms are the detector's longest paths.
+They were timed after placement at the slow corner with the 5% derate and 0.25 ns
+of setup uncertainty, on the current floorplan.
+
+.. list-table:: Detector paths after placement
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+   * - partial maximum to soft-value partial maximum (terms)
+     - +0.86
+   * - partial maximum or group select to partial maximum (compare-select loop)
+     - +0.88
+   * - partial maximum to state metric
+     - +1.11
+   * - word register to branch metric register
+     - +1.25
+   * - lane distance to metric buffer data input
+     - +3.11
+
+The loop therefore keeps about 10% of the 8.33 ns period. Hold at the metric-buffer
+inputs is not judged here, because the macros' early clock comes only with the
+clock tree.
 
 Interface
 ~~~~~~~~~
@@ -406,20 +467,23 @@ A read applied in cycle t drives A_DOUT in cycle t + 1, and the capture register
 takes it at the end of that cycle, so read_data is valid from cycle t + 2 until
 the next read is captured. The read latency is two cycles. The detector drives
 enable, write and address from registers, which it loads one cycle before the
-access.
+access, and each macro has an enable of its own. The write data come from the
+compare-select lanes in the cycle of the write.
 
 Verification
 ~~~~~~~~~~~~
 
 The unit testbench models the read bank with its three-cycle latency and drives
 garbage on detector_data in every cycle in which the data is not valid. It runs
-eleven bursts of 8, 24, 40, 272, 480 and 944 bits from CPFSK words (amplitude 64
-and 150 with noise), from random words and from words of full-scale and near-zero
-samples. The stall patterns are none, random (35%),
-long runs of up to 300 cycles and every other cycle. It compares every soft
-value and bit_last with the model, checks that no bit follows a stall cycle and
-that detector_done follows the last bit, and drops unit_enable between bursts.
-It runs in the event simulator and in Verilator.
+fourteen bursts of 8, 16, 24, 32, 40, 272, 480 and 944 bits from CPFSK words
+(amplitude 64 and 150 with noise), from random words and from words of full-scale
+and near-zero samples. The stall patterns are none, random (35%), long runs of up
+to 300 cycles and every other cycle. It compares every soft value and bit_last
+with the model, checks that no bit follows a stall cycle and that detector_done
+follows the last bit, and drops unit_enable between bursts. It also measures the
+cycles from detector_start to detector_done of each burst and fails where they
+lie below the model's lower bound for that length or above its upper bound plus
+the stall cycles it drove. It runs in the event simulator and in Verilator.
 
 The model's own check (running the detector model as a script) builds ideal
 CPFSK words at amplitude 64 with Gaussian noise of standard deviation 0, 8 and
