@@ -1,7 +1,7 @@
 // Soft output of one forward step, gathered over the three groups of its compare-select.
 module llr_combiner (
     input          clk,
-    input  [2:0]   group,          // one-hot, forward group in compare-select this cycle
+    input  [2:0]   group,          // one-hot, forward group whose candidates are registered
     input  [2:0]   backward_group, // the same, low where the backward metrics are zero
     input  [76:0]  minus_flat,
     input  [76:0]  plus_flat,
@@ -58,8 +58,15 @@ module llr_combiner (
             localparam integer STATE_ONE = lane_state(1, lane);
             localparam integer STATE_TWO = lane_state(2, lane);
 
-            wire signed [10:0] minus_candidate = minus_flat[11 * lane +: 11];
-            wire signed [10:0] plus_candidate = plus_flat[11 * lane +: 11];
+            // The candidates are read only in the cycle after their group, so they load in
+            // every cycle without a load enable.
+            reg signed [10:0] minus_candidate;
+            reg signed [10:0] plus_candidate;
+
+            always @(posedge clk) begin
+                minus_candidate <= minus_flat[11 * lane +: 11];
+                plus_candidate <= plus_flat[11 * lane +: 11];
+            end
             wire [8:0] backward_metric = ({9{backward_group[0]}} & backward_flat[9 * STATE_ZERO +: 9])
                                        | ({9{backward_group[1]}} & backward_flat[9 * STATE_ONE +: 9])
                                        | ({9{backward_group[2]}} & backward_flat[9 * STATE_TWO +: 9]);

@@ -215,7 +215,7 @@ module trellis_detector (
                 // A forward pass waits for the backward metrics of this pass's last
                 // write, and a backward pass only for the lanes.
                 if (last_step) begin
-                    drain <= (pass == PASS_BACKWARD) ? 3'd6 : 3'd4;
+                    drain <= (pass == PASS_BACKWARD) ? 3'd5 : 3'd4;
                 end
             end else if (drain != 3'd0) begin
                 drain <= drain - 3'd1;
@@ -269,7 +269,7 @@ module trellis_detector (
     reg [10:0] token_write;
     reg [10:0] token_last;
     reg [5:0]  token_write_address [0:9];
-    reg [5:0]  token_read_address [0:2];
+    reg [5:0]  token_read_address [0:3];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -298,7 +298,7 @@ module trellis_detector (
                 end
             end
         end
-        for (stage = 0; stage < 3; stage = stage + 1) begin : read_address_stage
+        for (stage = 0; stage < 4; stage = stage + 1) begin : read_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_read_address[stage] <= issue_read_address;
@@ -317,7 +317,7 @@ module trellis_detector (
     // pass, because no other read comes before the forward pass.
     wire       read_init = token_valid[0] & token_first[0] & token_backward[0] & (init_source == INIT_MEMORY);
     wire       read_forward = token_valid[4] & token_first[4] & prefetch;
-    wire       read_backward = token_valid[2] & token_forward[2];
+    wire       read_backward = token_valid[3] & token_forward[3];
     wire       read_any = read_init | read_forward | read_backward;
     wire [2:0] write_metric = token_valid[9:7] & token_write[9:7];
 
@@ -343,7 +343,7 @@ module trellis_detector (
         end else if (write_metric[2]) begin
             buffer_address <= token_write_address[9];
         end else if (read_backward) begin
-            buffer_address <= token_read_address[2];
+            buffer_address <= token_read_address[3];
         end else if (read_forward) begin
             buffer_address <= FORWARD_WORD;
         end else if (read_init) begin
@@ -401,14 +401,14 @@ module trellis_detector (
     );
 
     // DATAPATH
-    // Stage 4 loads the branch metrics, and stages 5 to 7 run the compare-select and the
-    // soft-value terms of groups 0 to 2. In stages 8 to 10 the lanes form the written
+    // Stage 4 loads the branch metrics, stages 5 to 7 run the compare-select of groups 0 to 2
+    // and stages 6 to 8 their soft-value terms. In stages 8 to 10 the lanes form the written
     // distances, as the next step's compare-select or as a flush after the last step of a pass.
     wire [2:0] select_group = token_valid[7:5];
     wire [2:0] capture_group = token_valid[10:8] & token_write[10:8];
     wire       select_backward = |(token_valid[7:5] & token_backward[7:5]);
-    wire [2:0] term_group = token_valid[7:5] & token_forward[7:5];
-    wire [2:0] backward_group = term_group & ~token_last[7:5];
+    wire [2:0] term_group = token_valid[8:6] & token_forward[8:6];
+    wire [2:0] backward_group = term_group & ~token_last[8:6];
     wire [199:0] branch_flat;
     wire [76:0]  minus_flat;
     wire [76:0]  plus_flat;
@@ -449,9 +449,9 @@ module trellis_detector (
     llr_queue u_llr_queue (
         .clk       (gated_clk),
         .rst_n     (rst_n),
-        .push      (token_valid[9] & token_forward[9]),
+        .push      (token_valid[10] & token_forward[10]),
         .push_llr  (step_llr),
-        .push_last (token_last[9]),
+        .push_last (token_last[10]),
         .stall     (bit_stall),
         .pop       (pop),
         .bit_valid (bit_valid),
