@@ -218,9 +218,10 @@ groups 1 and 2. This compare-select, partial maximum and saturation is the loop 
 the detector and must close in one cycle.
 
 The soft value is shared the same way. In a forward step each lane's two
-candidates, less the backward metric of the lane's state, are its bit 1 and bit 0
-terms, and they go into two partial maxima per bit in the same cycle. The
-difference of the joined maxima is taken in the cycle after group 2.
+candidates are registered, and in the next cycle, less the backward metric of the
+lane's state, they are its bit 1 and bit 0 terms, which go into two partial maxima
+per bit. The difference of the joined maxima is taken in the cycle after the terms
+of group 2.
 
 Written metrics
 ~~~~~~~~~~~~~~~
@@ -265,25 +266,27 @@ so group 0 of the next step runs in the cycle after group 2.
    * - 1
      - first step of a backward pass reads its start metrics from the buffer
    * - 3
-     - word register loads detector_data, forward steps read their backward metrics
+     - word register loads detector_data
    * - 4
-     - branch metrics load, first step loads its start metrics
+     - branch metrics load, first step loads its start metrics, forward steps read their backward metrics
    * - 5
      - first step of a backward pass before a forward pass with stored start metrics reads word 63
    * - 5 to 7
-     - compare-select of groups 0 to 2, with the soft-value terms of forward steps
-   * - 8
-     - forward steps load their soft value
+     - compare-select of groups 0 to 2
+   * - 6 to 8
+     - soft-value terms of groups 0 to 2 in forward steps
    * - 8 to 10
      - distances of the step written to u_mb0, u_mb1 and u_mb2 when due
    * - 9
+     - forward steps load their soft value
+   * - 10
      - forward steps push their soft value into the output queue
 
 The word register holds for cycles 4 to 6, and the branch metric registers follow
 it, so they hold the step's metrics for cycles 5 to 7. A forward step's backward
-metrics are read in cycle 3 and stay in the buffer's capture registers until the
-next read is captured, which covers the terms in cycles 5 to 7. Within a pass,
-reads fall in cycle 0 of the step modulo three and each write in its own cycle, so
+metrics are read in cycle 4 and stay in the buffer's capture registers until the
+next read is captured, which covers the terms in cycles 6 to 8. Within a pass,
+reads fall in cycle 1 of the step modulo three and each write in its own cycle, so
 no two accesses to a macro meet.
 
 A backward pass issues no read after its start, so word 63, which it reads in its
@@ -291,21 +294,22 @@ first step, waits in the capture registers for the forward pass that follows,
 which then needs no read of its own before its first backward metrics.
 
 Between passes, the first request of a pass comes six cycles after the last request
-of the pass before it, or eight cycles where a forward pass follows a backward pass:
+of the pass before it, or seven cycles where a forward pass follows a backward pass:
 
 - a backward pass reads its checkpoint in cycle 7 after the earlier pass's last
-  request, after the forward pass before it has used its last backward metrics and
-  before that pass writes word 63 in cycles 8 to 10, and its compare-select starts in
-  cycle 11, after the flush,
+  request, before the forward pass before it writes word 63 in cycles 8 to 10. The
+  read is captured at the end of cycle 8, when that pass's last terms are done, and
+  the compare-select starts in cycle 11, after the flush,
 - it reads word 63 in cycle 11, after the last of those writes,
 - a forward pass reads its first backward metrics in cycle 11, after the backward
-  pass has written them in cycles 8 to 10.
+  pass has written them in cycles 8 to 10, and loads its start metrics at the end of
+  that cycle, after the flush.
 
 Without stall, the time from the cycle of detector_start to the cycle of
-detector_done is 9N + 5W - 84 cycles for N above 32 and 6N + 14 cycles up to 32. It
+detector_done is 9N + 4W - 83 cycles for N above 32 and 6N + 14 cycles up to 32. It
 is made of three cycles for each of the S1 + 2N - W steps (S1 = N - 32 in the
-checkpoint pass), three more cycles between passes, or five before a forward pass,
-and 12 cycles of start-up and pipeline.
+checkpoint pass), three more cycles between passes, or four before a forward pass,
+and 13 cycles of start-up and pipeline.
 
 .. list-table:: Detector time without stall
    :header-rows: 1
@@ -317,13 +321,13 @@ and 12 cycles of start-up and pipeline.
    * - 32
      - 206
    * - 40
-     - 286
+     - 285
    * - 944
-     - 8,562
+     - 8,533
 
-In the top-level testbench's full-load run, every 944-bit bank is released 8,628
+In the top-level testbench's full-load run, every 944-bit bank is released 8,599
 cycles after the port cycle of its last data sample (66 cycles of tracking and
-hand-over, then 8,562 in the detector), within the 9,000 cycles that full load
+hand-over, then 8,533 in the detector), within the 9,000 cycles that full load
 allows.
 
 Output and stall
@@ -354,18 +358,18 @@ of setup uncertainty, on the current floorplan.
 
    * - Path
      - Slack (ns)
-   * - partial maximum to soft-value partial maximum (terms)
-     - +0.86
-   * - partial maximum or group select to partial maximum (compare-select loop)
-     - +0.88
-   * - partial maximum to state metric
-     - +1.11
+   * - group select to partial maximum (compare-select loop)
+     - +0.90
+   * - soft-value partial maximum to soft-value partial maximum (terms)
+     - +0.99
+   * - group select to state metric
+     - +1.00
    * - word register to branch metric register
-     - +1.25
-   * - lane distance to metric buffer data input
-     - +3.11
+     - +1.38
+   * - partial maximum to metric buffer data input
+     - +3.06
 
-The loop therefore keeps about 10% of the 8.33 ns period. Hold at the metric-buffer
+The loop therefore keeps about 11% of the 8.33 ns period. Hold at the metric-buffer
 inputs is not judged here, because the macros' early clock comes only with the
 clock tree.
 
