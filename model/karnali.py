@@ -60,8 +60,8 @@ def register_defaults():
 WRITE_SETTLE = 96
 CYCLES_PER_SAMPLE = c.CYCLES_PER_SAMPLE
 TRACKING_LAG = (0, 360)              # cycles from the last data sample at the port to the bank being full
-DETECTOR_FIXED = (-86, 40)           # cycles beyond nine per bit and the per-window cycles (pipeline, start and release)
-DETECTOR_PER_WINDOW = (4, 16)        # cycles per 32-step window (pass turnaround)
+DETECTOR_FIXED = (-86, 0)            # cycles beyond nine per bit and the per-window cycles (pipeline, start and release)
+DETECTOR_PER_WINDOW = (4, 6)         # cycles per 32-step window (pass turnaround)
 DETECTOR_FREE_WORK = 256             # detector cycles that can proceed while the output is stalled
 OUTPUT_DRAIN = 400                   # cycles from detector done to the last beat leaving, upper bound
 MARGIN = 300                         # cycles between a bound and a window opening
