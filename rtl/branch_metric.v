@@ -2,15 +2,13 @@
 module branch_metric (
     input          clk,
     input          word_load,
-    input          projection_load,
-    input          metric_load,
     input  [31:0]  word,
     output [199:0] metric_flat
 );
 
     reg [31:0] word_register;
-    reg signed [8:0] even_register [0:9];
-    reg signed [8:0] odd_register [0:9];
+    wire signed [8:0] even_projection [0:9];
+    wire signed [8:0] odd_projection [0:9];
     reg [9:0] metric_register [0:19];
 
     // WORD REGISTER
@@ -80,12 +78,8 @@ module branch_metric (
             end
 
             // Floor division by 64, every projection lies in -180..179
-            always @(posedge clk) begin
-                if (projection_load) begin
-                    even_register[index] <= even_sum[14:6];
-                    odd_register[index] <= odd_sum[14:6];
-                end
-            end
+            assign even_projection[index] = even_sum[14:6];
+            assign odd_projection[index] = odd_sum[14:6];
         end
     endgenerate
 
@@ -99,8 +93,8 @@ module branch_metric (
             for (bit_value = 0; bit_value < 2; bit_value = bit_value + 1) begin : branch_bit
                 localparam integer SECOND_ANGLE = (2 * state + 7 * (2 * bit_value - 1) + 40) % 40;
                 localparam integer ODD_INDEX = ((SECOND_ANGLE % 20) - 1) / 2;
-                wire signed [9:0] even_term = even_register[state];
-                wire signed [9:0] odd_term = odd_register[ODD_INDEX];
+                wire signed [9:0] even_term = even_projection[state];
+                wire signed [9:0] odd_term = odd_projection[ODD_INDEX];
                 wire signed [9:0] sum;
 
                 if (SECOND_ANGLE < 20) begin : same_half
@@ -109,10 +103,10 @@ module branch_metric (
                     assign sum = even_term - odd_term;
                 end
 
+                // The word register holds for the three cycles of a step, so these follow it
+                // in every cycle without a load enable.
                 always @(posedge clk) begin
-                    if (metric_load) begin
-                        metric_register[2 * state + bit_value] <= sum;
-                    end
+                    metric_register[2 * state + bit_value] <= sum;
                 end
 
                 assign metric_flat[10 * (2 * state + bit_value) +: 10] = metric_register[2 * state + bit_value];

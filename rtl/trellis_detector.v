@@ -1,4 +1,4 @@
-// Windowed 20-state max-log trellis detector for CPFSK with h = 7/10.
+// Windowed 20-state max-log trellis detector for CPFSK with h = 7/10, one step in three cycles.
 module trellis_detector (
     input         clk,
     input         rst_n,
@@ -17,11 +17,10 @@ module trellis_detector (
     input         bit_stall
 );
 
-    localparam [2:0] STATE_IDLE = 3'd0;
-    localparam [2:0] STATE_CLEAR = 3'd1;
-    localparam [2:0] STATE_TAIL = 3'd2;
-    localparam [2:0] STATE_RUN = 3'd3;
-    localparam [2:0] STATE_FINISH = 3'd4;
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_SETUP = 2'd1;
+    localparam [1:0] STATE_RUN = 2'd2;
+    localparam [1:0] STATE_FINISH = 2'd3;
 
     localparam [1:0] PASS_CHECKPOINT = 2'd1;
     localparam [1:0] PASS_BACKWARD = 2'd2;
@@ -30,6 +29,7 @@ module trellis_detector (
     localparam [1:0] INIT_ZERO = 2'd0;
     localparam [1:0] INIT_START = 2'd1;
     localparam [1:0] INIT_MEMORY = 2'd2;
+    localparam [1:0] INIT_KEEP = 2'd3;
 
     localparam [5:0] WINDOW_STEPS = 6'd32;
 
@@ -56,17 +56,18 @@ module trellis_detector (
     );
 
     // SEQUENCER STATE
-    reg [2:0] state;
+    reg [1:0] state;
     reg [1:0] pass;
     reg [4:0] window;
     reg [9:0] remaining;
     reg [9:0] bit_index;
-    reg       phase;
+    reg [1:0] phase;
     reg [2:0] drain;
     reg       first_pending;
     reg [1:0] init_source;
     reg [5:0] init_address;
-    reg [5:0] outstanding;
+    reg       prefetch;
+    reg [3:0] outstanding;
 
     wire pop;
     wire finish;
@@ -100,14 +101,14 @@ module trellis_detector (
         next_window = 5'd0;
         next_init = INIT_MEMORY;
         next_ready = 1'b1;
-        if (state == STATE_TAIL) begin
+        if (state == STATE_SETUP) begin
             if (beats >= 7'd4) begin
                 next_pass = PASS_CHECKPOINT;
             end
         end else if (pass == PASS_BACKWARD) begin
             next_pass = PASS_FORWARD;
             next_window = window;
-            next_ready = (outstanding == 6'd0);
+            next_ready = (outstanding == 4'd0);
         end else if (pass == PASS_FORWARD) begin
             next_window = window + 5'd1;
             next_finish = (window == last_window);
@@ -118,6 +119,14 @@ module trellis_detector (
         next_steps = {4'd0, next_length} - 10'd1;
         next_bit = {next_window, 5'd0} + {4'd0, next_length} - 10'd1;
 
+        // The last window starts from the zero tail, and window 0 after the checkpoint pass
+        // from the metrics that pass has just formed.
+        if (next_window == last_window) begin
+            next_init = INIT_ZERO;
+        end else if (pass == PASS_CHECKPOINT && state != STATE_SETUP) begin
+            next_init = INIT_KEEP;
+        end
+
         if (next_pass == PASS_CHECKPOINT) begin
             next_init = INIT_ZERO;
             next_steps = last_bit - 10'd31;
@@ -125,6 +134,7 @@ module trellis_detector (
         end else if (next_pass == PASS_FORWARD) begin
             next_steps = {4'd0, next_length};
             next_bit = {next_window, 5'd0};
+            next_init = INIT_MEMORY;
             if (next_window == 5'd0) begin
                 next_init = INIT_START;
             end else begin
@@ -134,9 +144,12 @@ module trellis_detector (
     end
 
     // STEP ISSUE
-    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & ~phase;
+    // A forward step issues only while the queue has room for its soft value, and steps keep
+    // to the three-cycle grid of their pass, so a held step never meets a flush.
+    wire room = (pass != PASS_FORWARD) | (outstanding != 4'd8);
+    wire issue = (state == STATE_RUN) & (remaining != 10'd0) & (phase == 2'd0) & room;
     wire pass_end = (state == STATE_RUN) & (remaining == 10'd0) & (drain == 3'd0);
-    wire setup = (state == STATE_TAIL) | (pass_end & next_ready & ~next_finish);
+    wire setup = (state == STATE_SETUP) | (pass_end & next_ready & ~next_finish);
     wire last_step = (remaining == 10'd1);
 
     reg       issue_write;
@@ -162,24 +175,26 @@ module trellis_detector (
             pass <= PASS_CHECKPOINT;
             window <= 5'd0;
             remaining <= 10'd0;
-            phase <= 1'b0;
+            phase <= 2'd0;
             drain <= 3'd0;
             first_pending <= 1'b0;
             init_source <= INIT_ZERO;
             init_address <= 6'd0;
+            prefetch <= 1'b0;
         end else begin
-            phase <= issue;
+            if (setup || phase == 2'd2) begin
+                phase <= 2'd0;
+            end else begin
+                phase <= phase + 2'd1;
+            end
 
             case (state)
                 STATE_IDLE: begin
                     if (detector_start) begin
-                        state <= STATE_CLEAR;
+                        state <= STATE_SETUP;
                     end
                 end
-                STATE_CLEAR: begin
-                    state <= STATE_TAIL;
-                end
-                STATE_TAIL: begin
+                STATE_SETUP: begin
                     state <= STATE_RUN;
                 end
                 STATE_RUN: begin
@@ -197,8 +212,10 @@ module trellis_detector (
             if (issue) begin
                 remaining <= remaining - 10'd1;
                 first_pending <= 1'b0;
+                // A forward pass waits for the backward metrics of this pass's last
+                // write, and a backward pass only for the lanes.
                 if (last_step) begin
-                    drain <= 3'd4;
+                    drain <= (pass == PASS_BACKWARD) ? 3'd5 : 3'd4;
                 end
             end else if (drain != 3'd0) begin
                 drain <= drain - 3'd1;
@@ -211,6 +228,7 @@ module trellis_detector (
                 first_pending <= 1'b1;
                 init_source <= next_init;
                 init_address <= next_address;
+                prefetch <= (next_pass == PASS_BACKWARD) && (next_window != 5'd0);
             end
         end
     end
@@ -244,34 +262,34 @@ module trellis_detector (
 
     // STEP TOKENS
     // Stage n holds the step whose word was requested n cycles ago.
-    reg [9:0] token_valid;
-    reg [5:0] token_first;
-    reg [6:0] token_backward;
-    reg [9:0] token_forward;
-    reg [7:0] token_write;
-    reg [9:0] token_last;
-    reg [5:0] token_write_address [0:7];
-    reg [5:0] token_read_address [0:3];
+    reg [10:0] token_valid;
+    reg [4:0]  token_first;
+    reg [7:0]  token_backward;
+    reg [10:0] token_forward;
+    reg [10:0] token_write;
+    reg [10:0] token_last;
+    reg [5:0]  token_write_address [0:9];
+    reg [5:0]  token_read_address [0:3];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            token_valid <= 10'd0;
+            token_valid <= 11'd0;
         end else begin
-            token_valid <= {token_valid[8:0], issue};
+            token_valid <= {token_valid[9:0], issue};
         end
     end
 
     always @(posedge gated_clk) begin
-        token_first <= {token_first[4:0], first_pending};
-        token_backward <= {token_backward[5:0], pass != PASS_FORWARD};
-        token_forward <= {token_forward[8:0], pass == PASS_FORWARD};
-        token_write <= {token_write[6:0], issue_write};
-        token_last <= {token_last[8:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
+        token_first <= {token_first[3:0], first_pending};
+        token_backward <= {token_backward[6:0], pass != PASS_FORWARD};
+        token_forward <= {token_forward[9:0], pass == PASS_FORWARD};
+        token_write <= {token_write[9:0], issue_write};
+        token_last <= {token_last[9:0], (pass == PASS_FORWARD) && (bit_index == last_bit)};
     end
 
     genvar stage;
     generate
-        for (stage = 0; stage < 8; stage = stage + 1) begin : write_address_stage
+        for (stage = 0; stage < 10; stage = stage + 1) begin : write_address_stage
             always @(posedge gated_clk) begin
                 if (stage == 0) begin
                     token_write_address[stage] <= issue_write_address;
@@ -292,124 +310,148 @@ module trellis_detector (
     endgenerate
 
     // METRIC BUFFER REQUESTS
-    // Every access is issued from a register, one cycle after the stage that asks for it.
-    wire read_init = token_valid[2] & token_first[2] & (init_source == INIT_MEMORY);
-    wire read_backward = token_valid[3] & token_forward[3];
-    wire write_metric = token_valid[7] & token_write[7];
-    wire write_tail = (state == STATE_TAIL);
+    // Every access is issued from a register, one cycle after the stage that asks for it. Reads
+    // take all three macros. A write takes one macro, macro m in stage 8 + m, while the lanes
+    // form the distances that it holds. A backward pass that precedes a forward pass with
+    // stored start metrics reads them early, and the capture registers hold them through the
+    // pass, because no other read comes before the forward pass.
+    wire       read_init = token_valid[0] & token_first[0] & token_backward[0] & (init_source == INIT_MEMORY);
+    wire       read_forward = token_valid[4] & token_first[4] & prefetch;
+    wire       read_backward = token_valid[3] & token_forward[3];
+    wire       read_any = read_init | read_forward | read_backward;
+    wire [2:0] write_metric = token_valid[9:7] & token_write[9:7];
 
-    reg       buffer_enable;
+    reg [2:0] buffer_enable;
     reg       buffer_write;
     reg [5:0] buffer_address;
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            buffer_enable <= 1'b0;
+            buffer_enable <= 3'd0;
             buffer_write <= 1'b0;
         end else begin
-            buffer_enable <= read_init | read_backward | write_metric | write_tail;
-            buffer_write <= write_metric | write_tail;
+            buffer_enable <= {3{read_any}} | write_metric;
+            buffer_write <= |write_metric;
         end
     end
 
     always @(posedge gated_clk) begin
-        if (write_tail) begin
-            buffer_address <= {1'b1, last_window};
-        end else if (write_metric) begin
+        if (write_metric[0]) begin
             buffer_address <= token_write_address[7];
+        end else if (write_metric[1]) begin
+            buffer_address <= token_write_address[8];
+        end else if (write_metric[2]) begin
+            buffer_address <= token_write_address[9];
         end else if (read_backward) begin
             buffer_address <= token_read_address[3];
+        end else if (read_forward) begin
+            buffer_address <= FORWARD_WORD;
         end else if (read_init) begin
             buffer_address <= init_address;
         end
     end
 
     // METRIC BUFFER
-    wire [179:0] metric_flat;
-    wire [191:0] buffer_write_data = {12'd0, metric_flat};
+    // Macro m holds the seven states whose distances the lanes form in stage 8 + m, lane i in
+    // bits 9i + 8:9i. Bit 63 is written as zero, and u_mb2 takes lane 6 as a copy of lane 5.
+    wire [62:0]  distance_flat;
+    wire [63:0]  buffer_write_data = {1'b0, distance_flat};
     wire [191:0] buffer_read_data;
+    wire [179:0] stored_flat;
+
+    genvar stored_state;
+    generate
+        for (stored_state = 0; stored_state < 20; stored_state = stored_state + 1) begin : stored
+            localparam integer READER = ((3 * stored_state) % 20 + 1) % 20;
+            localparam integer MACRO = (READER < 14) ? READER / 7 : 2;
+            localparam integer SLOT = (READER < 14) ? READER % 7 : READER - 14;
+
+            assign stored_flat[9 * stored_state +: 9] = buffer_read_data[64 * MACRO + 9 * SLOT +: 9];
+        end
+    endgenerate
 
     sram_64x64 u_mb0 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[0]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[63:0]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[63:0])
     );
 
     sram_64x64 u_mb1 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[1]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[127:64]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[127:64])
     );
 
     sram_64x64 u_mb2 (
         .clk        (gated_clk),
         .scan_mode  (scan_mode),
-        .enable     (buffer_enable),
+        .enable     (buffer_enable[2]),
         .write      (buffer_write),
         .address    (buffer_address),
-        .write_data (buffer_write_data[191:128]),
+        .write_data (buffer_write_data),
         .read_data  (buffer_read_data[191:128])
     );
 
     // DATAPATH
+    // Stage 4 loads the branch metrics, stages 5 to 7 run the compare-select of groups 0 to 2
+    // and stages 6 to 8 their soft-value terms. In stages 8 to 10 the lanes form the written
+    // distances, as the next step's compare-select or as a flush after the last step of a pass.
+    wire [2:0] select_group = token_valid[7:5];
+    wire [2:0] capture_group = token_valid[10:8] & token_write[10:8];
+    wire       select_backward = |(token_valid[7:5] & token_backward[7:5]);
+    wire [2:0] term_group = token_valid[8:6] & token_forward[8:6];
+    wire [2:0] backward_group = term_group & ~token_last[8:6];
     wire [199:0] branch_flat;
-    wire [219:0] minus_flat;
-    wire [219:0] plus_flat;
+    wire [76:0]  minus_flat;
+    wire [76:0]  plus_flat;
     wire [11:0]  step_llr;
 
     branch_metric u_branch_metric (
-        .clk             (gated_clk),
-        .word_load       (token_valid[3]),
-        .projection_load (token_valid[4]),
-        .metric_load     (token_valid[5]),
-        .word            (detector_data),
-        .metric_flat     (branch_flat)
+        .clk         (gated_clk),
+        .word_load   (token_valid[3]),
+        .word        (detector_data),
+        .metric_flat (branch_flat)
     );
 
-    // The soft output reads the forward candidates in both cycles of a step. Stage 6
-    // of the direction holds the pass of the cycle after the request by then, which is
-    // still the same pass.
     acs_unit u_acs_unit (
-        .clk            (gated_clk),
-        .init_load      ((token_valid[5] & token_first[5]) | (state == STATE_CLEAR)),
-        .init_source    ((state == STATE_CLEAR) ? INIT_ZERO : init_source),
-        .init_metric    (buffer_read_data[179:0]),
-        .select_load    (token_valid[6]),
-        .normalize_load (token_valid[7]),
-        .backward       (token_backward[6]),
-        .branch_flat    (branch_flat),
-        .metric_flat    (metric_flat),
-        .minus_flat     (minus_flat),
-        .plus_flat      (plus_flat)
+        .clk         (gated_clk),
+        .init_load   (token_valid[4] & token_first[4] & (init_source != INIT_KEEP)),
+        .init_source (init_source),
+        .init_metric (stored_flat),
+        .group       (select_group | capture_group),
+        .update      (|select_group),
+        .backward    (select_backward),
+        .branch_flat (branch_flat),
+        .distance_flat (distance_flat),
+        .minus_flat  (minus_flat),
+        .plus_flat   (plus_flat)
     );
 
     llr_combiner u_llr_combiner (
-        .clk           (gated_clk),
-        .group_load    ((token_valid[6] & token_forward[6]) | (token_valid[7] & token_forward[7])),
-        .one_load      (token_valid[7] & token_forward[7]),
-        .llr_load      (token_valid[8] & token_forward[8]),
-        .zero_phase    (token_valid[7]),
-        .minus_flat    (minus_flat),
-        .plus_flat     (plus_flat),
-        .backward_flat (buffer_read_data[179:0]),
-        .llr           (step_llr)
+        .clk            (gated_clk),
+        .group          (term_group),
+        .backward_group (backward_group),
+        .minus_flat     (minus_flat),
+        .plus_flat      (plus_flat),
+        .backward_flat  (stored_flat),
+        .llr            (step_llr)
     );
 
     // OUTPUT QUEUE
     llr_queue u_llr_queue (
         .clk       (gated_clk),
         .rst_n     (rst_n),
-        .push      (token_valid[9] & token_forward[9]),
+        .push      (token_valid[10] & token_forward[10]),
         .push_llr  (step_llr),
-        .push_last (token_last[9]),
+        .push_last (token_last[10]),
         .stall     (bit_stall),
         .pop       (pop),
         .bit_valid (bit_valid),
@@ -417,15 +459,15 @@ module trellis_detector (
         .bit_last  (bit_last)
     );
 
-    // A forward window starts only when every earlier soft bit has left, so the queue
-    // never holds more than one window.
+    // Forward steps issued and not yet presented. A forward window also starts only when
+    // every earlier soft value has left.
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            outstanding <= 6'd0;
+            outstanding <= 4'd0;
         end else if (issue && pass == PASS_FORWARD && !pop) begin
-            outstanding <= outstanding + 6'd1;
+            outstanding <= outstanding + 4'd1;
         end else if (pop && !(issue && pass == PASS_FORWARD)) begin
-            outstanding <= outstanding - 6'd1;
+            outstanding <= outstanding - 4'd1;
         end
     end
 
