@@ -78,31 +78,38 @@ set burst_height [microns [[[ord::get_db] findMaster $burst_macro] getHeight]]
 set metric_width [microns [[[ord::get_db] findMaster $metric_macro] getWidth]]
 set metric_height [microns [[[ord::get_db] findMaster $metric_macro] getHeight]]
 
-# Burst buffer column on the west edge: each bank is a facing pair around its channel.
+# Burst buffer: two facing pairs side by side along the north edge, bank 0 in the north-west corner.
+# Each pair faces its pins across its channel, and the street between the pairs takes the mouth of
+# bank 0's channel.
+set pair_x0 $core_x0
+set pair_x1 [expr {$core_x0 + $burst_width + $burst_street}]
 set bb0_y [expr {$core_y1 - $burst_height}]
 set bb1_y [expr {$bb0_y - $macro_channel - $burst_height}]
-set bb2_y [expr {$bb1_y - $bank_gap - $burst_height}]
-set bb3_y [expr {$bb2_y - $macro_channel - $burst_height}]
-set burst_east [expr {$core_x0 + $burst_width}]
-if {$bb3_y < $core_y0} { error "floorplan: the burst buffer column does not fit in a core $core_height um tall" }
-foreach {path y orientation} [list u_bb0 $bb0_y R0 u_bb1 $bb1_y MX u_bb2 $bb2_y R0 u_bb3 $bb3_y MX] {
+set bb2_y $bb0_y
+set bb3_y $bb1_y
+set burst_east [expr {$pair_x1 + $burst_width}]
+foreach {path x y orientation} [list u_bb0 $pair_x0 $bb0_y R0 u_bb1 $pair_x0 $bb1_y MX \
+        u_bb2 $pair_x1 $bb2_y R0 u_bb3 $pair_x1 $bb3_y MX] {
     set inst [find_macro $burst_macro u_burst_buffer?$path]
-    put_macro $inst $core_x0 $y $orientation
+    put_macro $inst $x $y $orientation
 }
 
-# Metric buffer in the north-east corner, all R0 with a channel under each. The stack stands back
-# from the east core edge so that the nets between the upper wrappers and the detector have a
-# vertical channel past the east end of each macro.
+# Metric buffer on the east edge, its top a drop below the north edge so that the control logic under
+# the north pins has room. All R0 with a channel under each, the stack standing back from the east
+# core edge so that the nets between the upper wrappers and the detector have a vertical channel past
+# the east end of each macro.
 set metric_x [expr {$core_x1 - $metric_setback - $metric_width}]
-set y $core_y1
+set metric_top [expr {$core_y1 - $metric_drop}]
+set y $metric_top
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
     set inst [find_macro $metric_macro u_trellis_detector?$path]
     put_macro $inst $metric_x $y R0
-    set y [expr {$y - $macro_channel}]
+    set y [expr {$y - $metric_channel}]
 }
 set metric_bottom $y
-if {$metric_x - $macro_halo < $burst_east + $macro_halo} { error "floorplan: the macro groups overlap" }
+if {$metric_x - $metric_west_halo < $burst_east + $macro_halo} { error "floorplan: the macro groups overlap" }
+if {$metric_bottom < $core_y0 + $output_room} { error "floorplan: the metric buffer leaves less than $output_room um above the south edge" }
 
 # KEEP-OUTS
 proc hard_blockage {x0 y0 x1 y1} {
@@ -114,31 +121,30 @@ proc soft_blockage {x0 y0 x1 y1} {
 }
 
 # Halos go only on edges without pins; the pin edges face their channels.
-foreach y [list $bb0_y $bb1_y $bb2_y $bb3_y] {
-    hard_blockage $burst_east $y [expr {$burst_east + $macro_halo}] [expr {$y + $burst_height}]
+foreach x [list $pair_x0 $pair_x1] {
+    set east [expr {$x + $burst_width}]
+    foreach y [list $bb0_y $bb1_y] {
+        if {$x > $core_x0} {
+            hard_blockage [expr {$x - $macro_halo}] $y $x [expr {$y + $burst_height}]
+        }
+        hard_blockage $east $y [expr {$east + $macro_halo}] [expr {$y + $burst_height}]
+    }
+    set west [expr {$x > $core_x0 ? $x - $macro_halo : $x}]
+    hard_blockage $west [expr {$bb1_y - $macro_halo}] [expr {$east + $macro_halo}] $bb1_y
 }
-hard_blockage $core_x0 [expr {$bb2_y + $burst_height}] [expr {$burst_east + $macro_halo}] $bb1_y
-hard_blockage $core_x0 [expr {max($core_y0, $bb3_y - $macro_halo)}] [expr {$burst_east + $macro_halo}] $bb3_y
 
-# The rows under the column face no macro pins, and logic placed there had to reach the channels
-# round the corners of u_bb3, so they are kept for buffers only.
-if {$bb3_y - $macro_halo > $core_y0} {
-    soft_blockage $core_x0 $core_y0 [expr {$burst_east + $macro_halo}] [expr {$bb3_y - $macro_halo}]
-}
 # The west halos of the metric buffer are wider, because the wrappers' nets turn round the west ends
-# of the macros on their way to the detector. The east ends get a halo to the core edge.
-set y $core_y1
+# of the macros on their way to the detector. The east ends get a halo to the core edge. The top halo
+# also covers the corner west of the macro, where a row cell's n-well would otherwise sit closer to
+# the macro's own n-well than the kit's well spacing allows.
+set y $metric_top
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
     hard_blockage [expr {$metric_x - $metric_west_halo}] $y $metric_x [expr {$y + $metric_height}]
     hard_blockage [expr {$metric_x + $metric_width}] $y $core_x1 [expr {$y + $metric_height}]
-    # The top halo also covers the corner west of the macro, where a row cell's n-well would
-    # otherwise sit closer to the macro's own n-well than the kit's well spacing allows.
-    if {$path ne "u_mb0"} {
-        hard_blockage [expr {$metric_x - $macro_halo}] [expr {$y + $metric_height}] $core_x1 \
-            [expr {$y + $metric_height + $macro_halo}]
-    }
-    set y [expr {$y - $macro_channel}]
+    hard_blockage [expr {$metric_x - $macro_halo}] [expr {$y + $metric_height}] $core_x1 \
+        [expr {$y + $metric_height + $macro_halo}]
+    set y [expr {$y - $metric_channel}]
 }
 
 proc unit_area {members} {
@@ -182,39 +188,39 @@ proc make_region {name members boxes} {
 # A band holds its wrapper's cells at the wrapper density, in whole rows plus two, because the
 # macro edges do not lie on the row grid. A facing pair shares its channel, so a band takes at
 # most half of it.
-proc band_height {members width} {
-    global row_height wrapper_density macro_channel
+proc band_height {members width limit} {
+    global row_height wrapper_density
     set area [unit_area $members]
     set rows [expr {int(ceil($area / $wrapper_density / $width / $row_height)) + 2}]
-    set height [expr {min($rows * $row_height, $macro_channel / 2.0)}]
+    set height [expr {min($rows * $row_height, $limit)}]
     if {$area > 0.8 * $width * ($height - 2 * $row_height)} { error "floorplan: $area um2 of wrapper cells do not fit a band of $height um" }
     return $height
 }
 
-set band_east [expr {$burst_east - $channel_mouth}]
-set band_width [expr {$band_east - $core_x0}]
-foreach {upper_path upper lower_path lower} [list u_bb0 $bb0_y u_bb1 [expr {$bb1_y + $burst_height}] \
-        u_bb2 $bb2_y u_bb3 [expr {$bb3_y + $burst_height}]] {
+foreach {x upper_path upper lower_path lower} [list $pair_x0 u_bb0 $bb0_y u_bb1 [expr {$bb1_y + $burst_height}] \
+        $pair_x1 u_bb2 $bb2_y u_bb3 [expr {$bb3_y + $burst_height}]] {
+    set band_east [expr {$x + $burst_width - $channel_mouth}]
+    set band_width [expr {$band_east - $x}]
     set upper_members [wrapper_insts u_burst_buffer?$upper_path]
     set lower_members [wrapper_insts u_burst_buffer?$lower_path]
-    set upper_band [band_height $upper_members $band_width]
-    set lower_band [band_height $lower_members $band_width]
-    soft_blockage $band_east $lower [expr {$burst_east + $macro_halo}] $upper
+    set upper_band [band_height $upper_members $band_width [expr {$macro_channel / 2.0}]]
+    set lower_band [band_height $lower_members $band_width [expr {$macro_channel / 2.0}]]
+    soft_blockage $band_east $lower [expr {$x + $burst_width + $macro_halo}] $upper
     if {$upper - $upper_band > $lower + $lower_band} {
-        soft_blockage $core_x0 [expr {$lower + $lower_band}] $band_east [expr {$upper - $upper_band}]
+        soft_blockage $x [expr {$lower + $lower_band}] $band_east [expr {$upper - $upper_band}]
     }
-    make_region channel_$upper_path $upper_members [list [list $core_x0 [expr {$upper - $upper_band}] $band_east $upper]]
-    make_region channel_$lower_path $lower_members [list [list $core_x0 $lower $band_east [expr {$lower + $lower_band}]]]
+    make_region channel_$upper_path $upper_members [list [list $x [expr {$upper - $upper_band}] $band_east $upper]]
+    make_region channel_$lower_path $lower_members [list [list $x $lower $band_east [expr {$lower + $lower_band}]]]
     puts "floorplan: channel_$upper_path [llength $upper_members] cells in $upper_band um, channel_$lower_path [llength $lower_members] cells in $lower_band um"
 }
 set band_west [expr {$metric_x + $channel_mouth}]
 set band_width [expr {$core_x1 - $band_west}]
-set y $core_y1
+set y $metric_top
 foreach path {u_mb0 u_mb1 u_mb2} {
     set y [expr {$y - $metric_height}]
-    set channel_low [expr {$y - $macro_channel}]
+    set channel_low [expr {$y - $metric_channel}]
     set members [wrapper_insts u_trellis_detector?$path]
-    set band [band_height $members $band_width]
+    set band [band_height $members $band_width [expr {$metric_channel / 2.0}]]
     soft_blockage [expr {$metric_x - $macro_halo}] $channel_low $band_west $y
     soft_blockage $band_west $channel_low $core_x1 [expr {$y - $band}]
     make_region channel_$path $members [list [list $band_west [expr {$y - $band}] $core_x1 $y]]
@@ -223,8 +229,8 @@ foreach path {u_mb0 u_mb1 u_mb2} {
 }
 
 # PINS
-# South: samples just east of the burst buffer column, LLR lanes in the east part. North: the window
-# between the two macro groups.
+# South: samples in the west part, LLR lanes in the east part. North: the window east of the burst
+# buffer.
 set pin_groups {}
 set pin_file [open $pin_order_file]
 while {[gets $pin_file line] >= 0} {
@@ -249,9 +255,8 @@ proc place_group {edge names x0 x1 pitch_max} {
     }
 }
 
-set logic_west [expr {$burst_east + $macro_halo}]
 set sample_names [dict get $pin_groups "south sample"]
-set sample_x0 [expr {$logic_west + $pin_window_margin}]
+set sample_x0 [expr {$core_x0 + $pin_window_margin}]
 set sample_x1 [expr {$sample_x0 + ([llength $sample_names] + 1) * $pin_pitch_max}]
 place_group south $sample_names $sample_x0 $sample_x1 $pin_pitch_max
 set llr_names [dict get $pin_groups "south llr"]
@@ -259,7 +264,7 @@ set llr_x1 [expr {$core_x1 - $pin_window_margin}]
 set llr_x0 [expr {$llr_x1 - ([llength $llr_names] + 1) * $pin_pitch_max}]
 place_group south $llr_names $llr_x0 $llr_x1 $pin_pitch_max
 place_group north [dict get $pin_groups "north control"] \
-    [expr {$logic_west + $pin_window_margin}] [expr {$metric_x - $macro_halo - $pin_window_margin}] $pin_pitch_max
+    [expr {$burst_east + $macro_halo + $pin_window_margin}] [expr {$core_x1 - $pin_window_margin}] $pin_pitch_max
 
 set placed_pins 0
 foreach bterm [$block getBTerms] {
@@ -286,13 +291,14 @@ proc guide_box {members x0 x1 y_edge direction} {
     return [list $x0 [expr {$y_edge - $height}] $x1 $y_edge]
 }
 
-# The bank sits above the sample pins, set back from the south edge, across the middle of the die.
+# The bank sits above the sample pins, set back from the south edge, in the west half.
+set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
 set bank_members [unit_insts u_correlator_bank]
-set bank_box [guide_box $bank_members $logic_west [expr {$metric_x - $macro_halo}] [expr {$core_y0 + $bank_setback}] up]
+set bank_box [guide_box $bank_members $core_x0 $core_middle [expr {$core_y0 + $bank_setback}] up]
 make_region guide_correlator_bank $bank_members [list $bank_box]
 
-# The detector takes the east half under the metric buffer channels, the LLR output the south-east corner.
-set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
+# The detector takes the east half under the metric buffer channels, the LLR output the south-east
+# corner.
 set detector_members [unit_insts u_trellis_detector]
 set detector_box [guide_box $detector_members $core_middle $core_x1 $metric_bottom down]
 make_region guide_trellis_detector $detector_members [list $detector_box]
@@ -300,9 +306,15 @@ make_region guide_trellis_detector $detector_members [list $detector_box]
 set output_members [unit_insts u_llr_output]
 set output_box [guide_box $output_members [expr {$llr_x0 - $pin_window_margin}] $core_x1 $core_y0 up]
 make_region guide_llr_output $output_members [list $output_box]
-if {[lindex $output_box 3] > [lindex $detector_box 1] || [lindex $bank_box 3] > $bb3_y + $burst_height} {
+proc boxes_overlap {a b} {
+    expr {min([lindex $a 2], [lindex $b 2]) > max([lindex $a 0], [lindex $b 0])
+          && min([lindex $a 3], [lindex $b 3]) > max([lindex $a 1], [lindex $b 1])}
+}
+if {[lindex $output_box 3] > $metric_bottom || [lindex $bank_box 3] > $bb1_y - $macro_halo
+        || [boxes_overlap $bank_box $detector_box] || [boxes_overlap $output_box $detector_box]} {
     error "floorplan: the unit guides overlap"
 }
+puts "floorplan: guides bank $bank_box detector $detector_box output $output_box"
 
 # ROWS
 cut_rows

@@ -253,23 +253,30 @@ def check_macros(failures, design, masters, settings):
     bb = [boxes.get(f"u_burst_buffer?u_bb{index}") for index in range(4)]
     mb = [boxes.get(f"u_trellis_detector?u_mb{index}") for index in range(3)]
     if all(bb):
+        street = round(float(settings["burst_street"]) * units)
         failures.expect(bb[0][0] == core[0] and bb[0][3] == core[3], "u_bb0 is not flush with the north and west core edges")
-        failures.expect(all(box[0] == core[0] for box in bb), "the burst buffer column is not on the west edge")
+        failures.expect(bb[1][0] == core[0], "bank 0 is not on the west edge")
+        failures.expect(bb[2][3] == core[3], "u_bb2 is not flush with the north core edge")
+        failures.expect(bb[2][0] - bb[0][2] == street and bb[3][0] == bb[2][0],
+                        f"bank 1 does not stand {settings['burst_street']} um east of bank 0")
         failures.expect(bb[0][1] - bb[1][3] == channel, "the bank 0 channel is not the planned width")
         failures.expect(bb[2][1] - bb[3][3] == channel, "the bank 1 channel is not the planned width")
-        failures.expect(bb[1][1] > bb[2][3] - 1, "bank 1 is not below bank 0")
     if all(mb):
         east = core[2] - setback
-        failures.expect(mb[0][3] == core[3], "u_mb0 is not flush with the north core edge")
+        metric_channel = round(float(settings["metric_channel"]) * units)
+        drop = round(float(settings["metric_drop"]) * units)
+        failures.expect(abs(core[3] - mb[0][3] - drop) <= TOLERANCE * units,
+                        f"u_mb0 does not stand {settings['metric_drop']} um below the north core edge")
         failures.expect(all(abs(box[2] - east) <= TOLERANCE * units for box in mb),
                         f"the metric buffer does not stand {settings['metric_setback']} um back from the east edge")
         for box in mb:
             failures.expect(covered((box[2], box[1], core[2], box[3]), hard), "the strip east of a metric macro is not kept clear")
-        failures.expect(mb[0][1] - mb[1][3] == channel and mb[1][1] - mb[2][3] == channel,
+        failures.expect(mb[0][1] - mb[1][3] == metric_channel and mb[1][1] - mb[2][3] == metric_channel,
                         "the metric buffer channels are not the planned width")
     if all(bb) and all(mb):
-        channels = [(core[0], bb[1][3], bb[0][2], bb[0][1]), (core[0], bb[3][3], bb[2][2], bb[2][1])]
-        channels += [(box[0], box[1] - channel, box[2], box[1]) for box in mb]
+        failures.expect(mb[0][0] > bb[2][2] + halo, "the metric buffer reaches the burst buffer")
+        channels = [(bb[0][0], bb[1][3], bb[0][2], bb[0][1]), (bb[2][0], bb[3][3], bb[2][2], bb[2][1])]
+        channels += [(box[0], box[1] - metric_channel, box[2], box[1]) for box in mb]
         for index, area in enumerate(channels):
             failures.expect(any(overlaps(area, box) for box in soft), f"channel {index} has no soft blockage")
     return macros

@@ -56,6 +56,17 @@ open(sys.argv[2], "w").write(text)
 PY
 expect_failure macro_turned "turned by 90 degrees" "$work/macro_turned.def"
 
+# BANK 1 MOVED
+# u_bb2 moves 10 um east, off its street.
+python3 - "$results/4_place.def" "$work/bank_moved.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(u_burst_buffer\.u_bb2\.\S+ RM_IHPSG13_1P_512x32_c2_bm_bist .*?\( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 10000), text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure bank_moved "east of bank 0" "$work/bank_moved.def"
+
 # CHAIN BROKEN
 # Chain 3 loses its scan output.
 python3 - "$results/4_place.def" "$work/chain_broken.def" <<'PY'
