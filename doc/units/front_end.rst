@@ -82,18 +82,135 @@ sign(x) conj(ref) is +1:
   the reference imaginary sign.
 
 The correlation is 2 P - 128, where P is the number of ones (0 to 128). The values are
-always even and lie in -128 to 128. Both are given as 9-bit two's complement in
-corr_re_flat and corr_im_flat, bin b in bits 9b + 8 to 9b.
+always even and lie in -128 to 128.
 
-Each popcount is a carry-save tree in two register stages. The first stage counts
-eight groups of 15 bits with 15:4 counters (eleven full adders, five adder levels) and
-bits 120 to 126 with a 7:3 counter. Its register holds 36 bits, including bit 127. The
-second stage compresses the nine partial counts with four levels of carry-save adders
-and adds the last two rows and bit 127 as carry-in in one carry-propagate adder. The
-output register holds P - 64, which is the correlation divided by two. We keep five
-adder levels in a stage instead of three, because a synthesis for speed at the slow
-corner closes the whole bank at a 3.05 ns period, and each further register stage
-would cost about 50 flops per bin.
+Folded schedule
+^^^^^^^^^^^^^^^
+
+A sample arrives at most every third cycle and the bank takes every second sample, so
+an entry stays in the line for at least six cycles. We compute the bins one after the
+other in that time instead of all at once. The bank is built of lanes, and each lane
+is a pair of popcount trees, one for the real and one for the imaginary part, which
+computes one bin per cycle. The bins of an evaluation are taken in groups, one bin
+per lane in each group:
+
+- LANES = ceil(N_BINS / 6) and GROUPS = ceil(N_BINS / LANES);
+- group g (g = 0 to GROUPS - 1) is computed in the g-th cycle of the evaluation;
+- lane l computes bin b = LANES g + l in group g. A slot with b >= N_BINS (only with 7,
+  9 or 11 bins, in the last group of lane 1) is computed but never used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 18 42
+
+   * - N_BINS
+     - Lanes
+     - Groups
+     - Popcounts per tree
+     - Trees
+   * - 6
+     - 1
+     - 6
+     - 6
+     - 2
+   * - 7, 8
+     - 2
+     - 4
+     - 4
+     - 4
+   * - 9, 10
+     - 2
+     - 5
+     - 5
+     - 4
+   * - 11, 12
+     - 2
+     - 6
+     - 6
+     - 4
+
+Each tree therefore serves up to six popcounts of an evaluation, one in each cycle.
+A pair of trees fed in every cycle gives exactly one bin per cycle, which is the rate
+at which one magnitude path of peak_search takes them, so a second pair per lane
+would only stand idle in every other cycle.
+
+The bin's reference is selected at the tree input. A group counter, cleared by the
+shift that takes the entry, selects the reference rows of the lane's bins, and every
+agreement bit is the tap compared with the selected reference bit. Bits whose
+reference does not change over the lane's bins need no selection at all.
+
+Each popcount is a carry-save tree in two register stages, as in release 1.1. The
+first stage counts eight groups of 15 bits with 15:4 counters (eleven full adders,
+five adder levels) and bits 120 to 126 with a 7:3 counter. Its register holds 36 bits,
+including bit 127. The second stage compresses the nine partial counts with four
+levels of carry-save adders and adds the last two rows and bit 127 as carry-in in one
+carry-propagate adder. The output register holds P - 64, which is the correlation
+divided by two. The stage register loads in the cycles of the evaluation only, and
+the output register in the cycle after each of them.
+
+For a sample at the port in cycle t that makes an entry, at three cycles per sample
+and with six bins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Cycle
+     - Delay line
+     - First stage
+     - Second stage
+     - Bank output
+   * - t + 1
+     - shifts at the end
+     -
+     -
+     -
+   * - t + 2
+     - holds the entry
+     - bin 0
+     -
+     -
+   * - t + 3
+     -
+     - bin 1
+     - bin 0
+     -
+   * - t + 4
+     -
+     - bin 2
+     - bin 1
+     - bin 0
+   * - t + 5
+     -
+     - bin 3
+     - bin 2
+     - bin 1
+   * - t + 6
+     -
+     - bin 4
+     - bin 3
+     - bin 2
+   * - t + 7
+     - shifts at the end (next entry)
+     - bin 5
+     - bin 4
+     - bin 3
+   * - t + 8
+     -
+     -
+     - bin 5
+     - bin 4
+   * - t + 9
+     -
+     -
+     -
+     - bin 5
+
+The first stage of group g reads the line in cycle t + 2 + g, so the line must hold
+the entry for GROUPS cycles. Entries are at least six cycles apart, which covers every
+legal bin count. The first stage of the next evaluation starts at t + 8 at the
+earliest, while the second stage of this one still runs, and the two never use the
+same register in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +221,7 @@ would cost about 50 flops per bin.
      - Value
    * - corr_valid
      - 1
-     - one bank evaluation (one cycle)
+     - one group of a bank evaluation, GROUPS consecutive cycles for each evaluation
    * - corr_first
      - 1
      - the newest entry is the first since a search_first
@@ -112,55 +229,67 @@ would cost about 50 flops per bin.
      - 12
      - search index e of the newest entry
    * - corr_re_flat, corr_im_flat
-     - 9 N_BINS
-     - correlation of bin b in bits 9b + 8 to 9b, bit 9b always 0
+     - 9 LANES
+     - correlation of lane l in bits 9l + 8 to 9l, bit 9l always 0
 
-The bank has a fixed latency. corr_valid is high for one cycle, three cycles after the
-sample_valid cycle of the newest entry, with corr_index = e. corr_first marks the first
-entry taken at or after a search_first sample. When search_first falls on an odd
-sample, the flag waits for the next entry. peak_search takes the restart from corr_first, so
-it is aligned with the bank pipeline and needs no search_first of its own. The delay line and both register stages sit
-behind the unit's clock gate and load only with their own valid bits, so they are still
-while the bank is off and between entries.
+corr_valid is high for GROUPS consecutive cycles, the first three cycles after the
+sample_valid cycle of the newest entry. The n-th of them carries group n, and
+corr_first and corr_index hold for all of them. peak_search counts the groups from
+corr_valid itself. corr_first marks the first entry taken at or after a search_first
+sample. When search_first falls on an odd sample, the flag waits for the next entry.
+peak_search takes the restart from corr_first, so it is aligned with the bank pipeline
+and needs no search_first of its own.
+
+The delay line, the group counter and both register stages sit behind the unit's clock
+gate and load only with their own valid bits, so they are still while the bank is off
+and between evaluations. The valid bits run on the free clock and are cleared while
+the unit is off, so an evaluation cut short by unit_enable is never finished later.
 
 Peak search
 ~~~~~~~~~~~
 
-peak_search works on every bank output in three register stages. The first forms the
-bin magnitudes, the second the maximum over the bins and the third updates the search
-state.
+peak_search has one magnitude and compare path per lane. It takes the groups of an
+evaluation in the cycles in which the bank presents them, and it settles the
+evaluation in the cycle of the last group.
 
 - Magnitude of a bin: with R = abs(corr_re) / 2 and I = abs(corr_im) / 2, the magnitude
   is 2 max(R, I) + min(R, I). This equals max + min/2 in correlation units and is exact,
   because both values are even. It lies in 0 to 128, since abs(re) + abs(im) never
   exceeds 128.
-- Maximum: the largest magnitude over the bins, with the lowest bin on a tie.
-- Blanking: the output flagged by corr_first restarts the search and is itself ignored.
-  The next 126 outputs are ignored as well, so the first output evaluated is the
-  128th entry after the restart, when every tap holds a new entry.
+- Maximum: the largest magnitude over the bins, with the lowest bin on a tie. A group
+  takes lane 0 unless lane 1 is strictly larger, and it replaces the running maximum
+  only when strictly larger. The bins arrive in rising order, so the lowest bin wins
+  every tie. An unused slot counts as magnitude 0 and never wins. The running maximum
+  is registered after every group, and in the last group the maximum over all bins is
+  formed in the same cycle and goes straight to the search state.
+- An evaluation counts only when peak_search was enabled for all its groups.
+- Blanking: the evaluation flagged by corr_first restarts the search and is itself
+  ignored. The next 126 are ignored as well, so the first evaluation used is the 128th
+  entry after the restart, when every tap holds a new entry.
 - Noise estimate: an accumulator N restarts at (22 + floor(N_BINS / 2)) x 64 with each
   restart. This is 64 times the mean maximum on noise, which we measured as 24.8, 26.3
-  and 28.5 for 6, 8 and 12 bins. Every evaluated output that is not above the limit
+  and 28.5 for 6, 8 and 12 bins. Every evaluation used that is not above the limit
   updates it as N = N + M - floor(N / 64), where M is the maximum. N never exceeds
   8255, so it is held in 14 bits. It is frozen while a candidate is open.
 - Limit: floor(N x PEAK_THRESHOLD / 1024), computed in the two cycles after each update
-  of N. The next output is at least six cycles away, so it always sees the new limit.
-  PEAK_THRESHOLD is read at that computation.
-- Crossing: an evaluated output with M greater than the limit opens a candidate
-  (bin, index and M).
-- Confirmation: while the candidate is open, an output with a larger M replaces it and
-  restarts the count. The candidate is confirmed by the second following output that
-  does not exceed it. peak_found then pulses, and the search stays idle until the next
-  restart.
+  of N. The next evaluation is settled at least six cycles later, so it always sees the
+  new limit. PEAK_THRESHOLD is read at that computation.
+- Crossing: an evaluation with M greater than the limit opens a candidate (bin, index
+  and M).
+- Confirmation: while the candidate is open, an evaluation with a larger M replaces it
+  and restarts the count. The candidate is confirmed by the second following evaluation
+  that does not exceed it. peak_found then pulses, and the search stays idle until the
+  next restart.
 
 The PEAK_THRESHOLD default is 44, which puts the limit at 2.75 times the noise mean
-(71 at the starting estimate of eight bins). peak_found is high for one cycle, six
-cycles after the sample_valid cycle of the confirming entry. peak_bin and peak_index (the
-search index of the candidate's newest entry) load at the same edge and hold until the next confirmation. For a peak at entry e, with no
-later output above it and samples three cycles apart, peak_found coincides with the
-sample_valid of sample e + 6. With the peak at most one sample past the preamble's
-last sample, the estimator therefore sees peak_found within seven samples of that
-sample.
+(71 at the starting estimate of eight bins). peak_found is high for one cycle,
+GROUPS + 3 cycles after the sample_valid cycle of the confirming entry (nine cycles
+with six bins). peak_bin and peak_index (the search index of the candidate's newest
+entry) load at the same edge and hold until the next confirmation. For a peak at entry
+e, with no later evaluation above it and samples three cycles apart, peak_found
+coincides with the sample_valid of sample e + 7 with six bins. With the peak at
+most one sample past the preamble's last sample, the estimator therefore sees
+peak_found within eight samples of that sample.
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +308,39 @@ sample.
      - 12
      - search index of the candidate's newest entry
 
+Latency
+~~~~~~~
+
 The cycle counts below are taken from the port cycle t of a sample.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 48 26 26
 
    * - Event
      - Cycle
+     - Release 1.1
    * - sample at the port with smp_valid
+     - t
      - t
    * - sample_valid, search controls for that sample
      - t + 1
+     - t + 1
    * - entry in the delay line
      - t + 2
-   * - corr_valid for that entry
+     - t + 2
+   * - corr_valid, first group of that entry
      - t + 4
+     - t + 4 (all bins)
+   * - corr_valid, last group of that entry
+     - t + 3 + GROUPS
+     -
    * - peak_found, when that entry confirms a peak
+     - t + 4 + GROUPS
      - t + 7
+
+With six bins peak_found comes at t + 10, three cycles later than in release 1.1.
+With 7 or 8 bins it comes at t + 8, and with 9 or 10 bins at t + 9.
 
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~
