@@ -1,15 +1,14 @@
-// One frequency bin of the preamble correlator, real and imaginary popcounts.
-module correlator_bin #(
-    parameter [63:0] REFERENCE_I = 64'd0,
-    parameter [63:0] REFERENCE_Q = 64'd0
-) (
-    input        clk,
+// One lane of the preamble correlator, real and imaginary popcounts of the bin selected in each cycle.
+module correlator_bin (
+    input         clk,
     input  [63:0] tap_i,
     input  [63:0] tap_q,
-    input        stage_load,
-    input        output_load,
-    output [8:0] corr_re,
-    output [8:0] corr_im
+    input  [63:0] reference_i,
+    input  [63:0] reference_q,
+    input         stage_load,
+    input         output_load,
+    output [8:0]  corr_re,
+    output [8:0]  corr_im
 );
 
     // AGREEMENT BITS
@@ -17,8 +16,8 @@ module correlator_bin #(
     wire [127:0] agree_re;
     wire [127:0] agree_im;
 
-    assign agree_re = {~(tap_q ^ REFERENCE_Q), ~(tap_i ^ REFERENCE_I)};
-    assign agree_im = {tap_i ^ REFERENCE_Q, ~(tap_q ^ REFERENCE_I)};
+    assign agree_re = {~(tap_q ^ reference_q), ~(tap_i ^ reference_i)};
+    assign agree_im = {tap_i ^ reference_q, ~(tap_q ^ reference_i)};
 
     // POPCOUNTS
     wire [7:0] count_re;

@@ -102,11 +102,13 @@ module karnali_bdm #(
     wire [3:0]  tap_select;
 
     // SEARCH
+    localparam LANES = (N_BINS + 5) / 6;
+
     wire                  corr_valid;
     wire                  corr_first;
     wire [11:0]           corr_index;
-    wire [9*N_BINS-1:0]   corr_re_flat;
-    wire [9*N_BINS-1:0]   corr_im_flat;
+    wire [9*LANES-1:0]    corr_re_flat;
+    wire [9*LANES-1:0]    corr_im_flat;
     wire                  peak_found;
     wire [3:0]            peak_bin;
     wire [11:0]           peak_index;

@@ -136,8 +136,13 @@ would only stand idle in every other cycle.
 
 The bin's reference is selected at the tree input. A group counter, cleared by the
 shift that takes the entry, selects the reference rows of the lane's bins, and every
-agreement bit is the tap compared with the selected reference bit. Bits whose
-reference does not change over the lane's bins need no selection at all.
+agreement bit is the tap compared with the selected reference bit. The selected row
+(64 bits each for the real and imaginary reference signs) is held in a register of the
+lane that loads together with the group counter, so it holds group g's row in the
+cycle in which group g is computed. We register it because the selection drives all
+256 tree inputs of the lane, and unregistered it took half the cycle before the first
+full adder. After the last group the register and the counter hold, so the trees see
+no change until the next entry.
 
 Each popcount is a carry-save tree in two register stages, as in release 1.1. The
 first stage counts eight groups of 15 bits with 15:4 counters (eleven full adders,
@@ -240,17 +245,20 @@ sample. When search_first falls on an odd sample, the flag waits for the next en
 peak_search takes the restart from corr_first, so it is aligned with the bank pipeline
 and needs no search_first of its own.
 
-The delay line, the group counter and both register stages sit behind the unit's clock
-gate and load only with their own valid bits, so they are still while the bank is off
-and between evaluations. The valid bits run on the free clock and are cleared while
-the unit is off, so an evaluation cut short by unit_enable is never finished later.
+The delay line, the group counter, the reference registers and both register stages
+sit behind the unit's clock gate and load only with their own valid bits, so they are
+still while the bank is off and between evaluations. The valid bits run on the free
+clock and are cleared while the unit is off, so an evaluation cut short by unit_enable
+is never finished later.
 
 Peak search
 ~~~~~~~~~~~
 
-peak_search has one magnitude and compare path per lane. It takes the groups of an
-evaluation in the cycles in which the bank presents them, and it settles the
-evaluation in the cycle of the last group.
+peak_search has one magnitude and compare path per lane. It forms the magnitudes of
+each group in the cycle in which the bank presents it and registers them, compares
+them with the running maximum in the next cycle, and settles the evaluation in the
+cycle after the last group. The index and the restart flag of the evaluation are
+registered at its first group.
 
 - Magnitude of a bin: with R = abs(corr_re) / 2 and I = abs(corr_im) / 2, the magnitude
   is 2 max(R, I) + min(R, I). This equals max + min/2 in correlation units and is exact,
@@ -260,9 +268,10 @@ evaluation in the cycle of the last group.
   takes lane 0 unless lane 1 is strictly larger, and it replaces the running maximum
   only when strictly larger. The bins arrive in rising order, so the lowest bin wins
   every tie. An unused slot counts as magnitude 0 and never wins. The running maximum
-  is registered after every group, and in the last group the maximum over all bins is
-  formed in the same cycle and goes straight to the search state.
-- An evaluation counts only when peak_search was enabled for all its groups.
+  is registered after every group. The last group is compared with it in the cycle in
+  which the evaluation settles, and the result goes straight to the search state.
+- An evaluation counts only when peak_search was enabled for all its groups and in the
+  cycle in which it settles.
 - Blanking: the evaluation flagged by corr_first restarts the search and is itself
   ignored. The next 126 are ignored as well, so the first evaluation used is the 128th
   entry after the restart, when every tap holds a new entry.
@@ -270,10 +279,12 @@ evaluation in the cycle of the last group.
   restart. This is 64 times the mean maximum on noise, which we measured as 24.8, 26.3
   and 28.5 for 6, 8 and 12 bins. Every evaluation used that is not above the limit
   updates it as N = N + M - floor(N / 64), where M is the maximum. N never exceeds
-  8255, so it is held in 14 bits. It is frozen while a candidate is open.
+  8255, so it is held in 14 bits. It is frozen while a candidate is open. N is written
+  in the cycle after the evaluation, which keeps its adder off the path from the bank.
 - Limit: floor(N x PEAK_THRESHOLD / 1024), computed in the two cycles after each update
-  of N. The next evaluation is settled at least six cycles later, so it always sees the
-  new limit. PEAK_THRESHOLD is read at that computation.
+  of N. The next evaluation settles at least six cycles after the last one and the
+  limit is ready three cycles after it, so every evaluation sees the new limit.
+  PEAK_THRESHOLD is read at that computation.
 - Crossing: an evaluation with M greater than the limit opens a candidate (bin, index
   and M).
 - Confirmation: while the candidate is open, an evaluation with a larger M replaces it
@@ -282,14 +293,27 @@ evaluation in the cycle of the last group.
   next restart.
 
 The PEAK_THRESHOLD default is 44, which puts the limit at 2.75 times the noise mean
-(71 at the starting estimate of eight bins). peak_found is high for one cycle,
-GROUPS + 3 cycles after the sample_valid cycle of the confirming entry (nine cycles
-with six bins). peak_bin and peak_index (the search index of the candidate's newest
-entry) load at the same edge and hold until the next confirmation. For a peak at entry
-e, with no later evaluation above it and samples three cycles apart, peak_found
-coincides with the sample_valid of sample e + 7 with six bins. With the peak at
-most one sample past the preamble's last sample, the estimator therefore sees
-peak_found within eight samples of that sample.
+(71 at the starting estimate of eight bins). peak_found is high for one cycle, ten
+cycles after the sample_valid cycle of the confirming entry, for every bin count. With
+fewer than six groups the result waits 6 - GROUPS cycles before it is presented. The
+candidate cannot change in that wait, because the search is idle from the
+confirmation until the next restart. peak_bin and peak_index (the search index of the
+candidate's newest entry) load at the same edge as peak_found and hold until the next
+confirmation. For a peak at entry e, with no later evaluation above it and samples
+three cycles apart, peak_found comes in the cycle after the sample_valid of sample
+e + 7. With the peak at most one sample past the preamble's last sample, the estimator
+therefore sees peak_found within eight samples of that sample.
+
+We keep peak_found off the sample_valid cycle of an odd sample. With samples three
+cycles apart, a peak_found one cycle earlier would coincide with the sample_valid of
+sample e + 7, whose capture word is written to the burst buffer in the next cycle,
+together with the estimator's first read of the capture. The burst buffer gives the
+capture write priority, counts a collision and the estimate is wrong. The top-level
+testbench failed nine of its twelve runs that way with peak_found at t + 10. Release
+1.1 gives peak_found in the sample_valid cycle of sample e + 6, which is even, so it
+never met this case at three cycles a sample. Note that slower spacings can still
+meet it (ten cycles a sample here, six in release 1.1, by the RTL's timing), so the
+rule belongs in the capture and the estimator's read as well.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +359,18 @@ The cycle counts below are taken from the port cycle t of a sample.
    * - corr_valid, last group of that entry
      - t + 3 + GROUPS
      -
-   * - peak_found, when that entry confirms a peak
+   * - evaluation settled in peak_search
      - t + 4 + GROUPS
+     - t + 6
+   * - peak_found, when that entry confirms a peak
+     - t + 11
      - t + 7
 
-With six bins peak_found comes at t + 10, three cycles later than in release 1.1.
-With 7 or 8 bins it comes at t + 8, and with 9 or 10 bins at t + 9.
+peak_found comes four cycles later than in release 1.1, at every bin count. The six
+groups add five cycles, and peak_search has one register stage fewer than in release
+1.1, because the maximum over the bins is formed as the groups arrive. Without the
+magnitude register peak_found would come at t + 10, on the sample_valid of an odd
+sample.
 
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~

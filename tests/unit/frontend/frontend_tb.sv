@@ -5,6 +5,9 @@ module frontend_tb;
     parameter MAX_SAMPLES = 8192;
     parameter MAX_OUTPUTS = 4096;
     localparam START = 20;
+    localparam LANES = (N_BINS + 5) / 6;
+    localparam GROUPS = (N_BINS + LANES - 1) / LANES;
+    localparam PEAK_LATENCY = 11;        // port cycle of the confirming sample to peak_found
 
     // CLOCK AND RESET
     logic clk = 1'b0;
@@ -28,6 +31,8 @@ module frontend_tb;
     logic [11:0] search_index = '0;
     logic        enable_sample = 1'b0;
     logic        enable_bank = 1'b0;
+    logic        enable_peak;
+    logic        peak_gap = 1'b0;
     logic        scan_en = 1'b0;
     logic [7:0]  cfg_peak_threshold;
 
@@ -47,8 +52,8 @@ module frontend_tb;
     wire                  corr_valid;
     wire                  corr_first;
     wire [11:0]           corr_index;
-    wire [9*N_BINS-1:0]   corr_re_flat;
-    wire [9*N_BINS-1:0]   corr_im_flat;
+    wire [9*LANES-1:0]    corr_re_flat;
+    wire [9*LANES-1:0]    corr_im_flat;
 
     wire        peak_found;
     wire [3:0]  peak_bin;
@@ -98,7 +103,7 @@ module frontend_tb;
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
-        .unit_enable        (enable_bank),
+        .unit_enable        (enable_peak),
         .corr_valid         (corr_valid),
         .corr_first         (corr_first),
         .corr_index         (corr_index),
@@ -120,6 +125,18 @@ module frontend_tb;
     integer peaks_seen = 0;
     integer samples_checked = 0;
     integer outputs_checked = 0;
+    integer spacing = 3;
+    integer group_seen = 0;
+    integer stage_loads = 0;
+    integer gap_sample = -1;
+    integer gap_delay = 2;
+    integer groups_taken = 0;
+    integer evaluations_checked = 0;
+    integer evaluations_dropped = 0;
+    logic   peak_clock_on = 1'b0;
+    logic [15:0] evaluation_expect [0:MAX_OUTPUTS-1];
+
+    assign enable_peak = enable_bank & ~peak_gap;
 
     task automatic fail(input string message);
         errors = errors + 1;
@@ -136,8 +153,8 @@ module frontend_tb;
 
         cycle = cycle + 1;
         if (rst_n && cycle >= START) begin
-            phase = (cycle - START) % 3;
-            k = (cycle - START) / 3;
+            phase = (cycle - START) % spacing;
+            k = (cycle - START) / spacing;
             if (phase == 1 && k < sample_count) begin
                 expect_word = sample_expect[k];
                 if (sample_valid !== 1'b1)
@@ -155,6 +172,10 @@ module frontend_tb;
                 fail("sample_valid outside a sample cycle");
             end
 
+            // With +gap=K the peak search alone is off for three cycles, from gap_delay cycles after
+            // the port cycle of sample K.
+            peak_gap = (gap_sample >= 0 && cycle >= START + spacing * gap_sample + gap_delay &&
+                        cycle < START + spacing * gap_sample + gap_delay + 3);
             smp_valid = 1'b0;
             if (phase == 2)
                 search_first = 1'b0;
@@ -172,38 +193,162 @@ module frontend_tb;
         end
     end
 
-    // BANK OUTPUT CHECKS
+    // BANK OUTPUT AND EVALUATION CHECKS
+    // Each evaluation is GROUPS consecutive cycles of corr_valid, lane l of group g holding bin
+    // LANES * g + l. The maximum and its bin are read where the peak search settles the
+    // evaluation, in the cycle after its last group, so ties and unused slots are checked on
+    // every evaluation and not only at the few peaks. An evaluation settles only if the peak
+    // search took all its groups and still runs in that cycle.
+    integer settle_output = -1;
+    logic   settle_expected = 1'b0;
+
+    always @(posedge clk)
+        peak_clock_on <= enable_peak;
+
     always @(negedge clk) begin
         logic [255:0] expect_word;
         integer entry_sample;
+        integer bin;
+
+        if (rst_n && settle_output >= 0) begin
+            if (!(settle_expected && peak_clock_on)) begin
+                evaluations_dropped = evaluations_dropped + 1;
+                if (u_peak_search.settle !== 1'b0)
+                    fail($sformatf("evaluation %0d settled with the peak search off in one of its cycles", settle_output));
+            end else if (u_peak_search.settle !== 1'b1) begin
+                fail($sformatf("evaluation %0d did not settle", settle_output));
+            end else if (corr_expect[settle_output][229]) begin
+                if (u_peak_search.best_magnitude !== evaluation_expect[settle_output][7:0] ||
+                    u_peak_search.best_bin !== evaluation_expect[settle_output][11:8])
+                    fail($sformatf("evaluation %0d: maximum %0d in bin %0d, expected %0d in bin %0d",
+                                   settle_output, u_peak_search.best_magnitude, u_peak_search.best_bin,
+                                   evaluation_expect[settle_output][7:0], evaluation_expect[settle_output][11:8]));
+                evaluations_checked = evaluations_checked + 1;
+            end
+        end else if (rst_n && u_peak_search.settle) begin
+            fail("evaluation settled without a bank output");
+        end
+        settle_output = -1;
 
         if (rst_n && corr_valid) begin
+            groups_taken = groups_taken + (peak_clock_on ? 1 : 0);
+            if (group_seen == GROUPS - 1 && outputs_seen < output_count) begin
+                settle_output = outputs_seen;
+                settle_expected = (groups_taken == GROUPS);
+                groups_taken = 0;
+            end
             if (outputs_seen >= output_count) begin
                 fail("bank output beyond the expected list");
             end else begin
                 expect_word = corr_expect[outputs_seen];
                 entry_sample = expect_word[255:232];
-                if (cycle != START + 3 * entry_sample + 1 + 3)
-                    fail($sformatf("bank output %0d in cycle %0d, expected %0d", outputs_seen, cycle,
-                                   START + 3 * entry_sample + 4));
+                if (cycle != START + spacing * entry_sample + 4 + group_seen)
+                    fail($sformatf("bank output %0d group %0d in cycle %0d, expected %0d", outputs_seen, group_seen,
+                                   cycle, START + spacing * entry_sample + 4 + group_seen));
                 if (corr_index !== expect_word[227:216])
                     fail($sformatf("bank output %0d: index %0d, expected %0d", outputs_seen, corr_index,
                                    expect_word[227:216]));
                 if (corr_first !== expect_word[228])
                     fail($sformatf("bank output %0d: restart flag", outputs_seen));
                 if (expect_word[229]) begin
-                    for (int b = 0; b < N_BINS; b++) begin
-                        if (corr_re_flat[9 * b +: 9] !== expect_word[9 * b +: 9] ||
-                            corr_im_flat[9 * b +: 9] !== expect_word[108 + 9 * b +: 9])
-                            fail($sformatf("bank output %0d bin %0d: %0d %0d, expected %0d %0d", outputs_seen, b,
-                                           $signed(corr_re_flat[9 * b +: 9]), $signed(corr_im_flat[9 * b +: 9]),
-                                           $signed(expect_word[9 * b +: 9]), $signed(expect_word[108 + 9 * b +: 9])));
+                    for (int l = 0; l < LANES; l++) begin
+                        bin = LANES * group_seen + l;
+                        if (bin < N_BINS && (corr_re_flat[9 * l +: 9] !== expect_word[9 * bin +: 9] ||
+                                             corr_im_flat[9 * l +: 9] !== expect_word[108 + 9 * bin +: 9]))
+                            fail($sformatf("bank output %0d bin %0d: %0d %0d, expected %0d %0d", outputs_seen, bin,
+                                           $signed(corr_re_flat[9 * l +: 9]), $signed(corr_im_flat[9 * l +: 9]),
+                                           $signed(expect_word[9 * bin +: 9]),
+                                           $signed(expect_word[108 + 9 * bin +: 9])));
                     end
-                    outputs_checked = outputs_checked + 1;
+                    if (group_seen == GROUPS - 1)
+                        outputs_checked = outputs_checked + 1;
                 end
             end
+            if (group_seen == GROUPS - 1) begin
+                outputs_seen = outputs_seen + 1;
+                group_seen = 0;
+            end else begin
+                group_seen = group_seen + 1;
+            end
+        end else if (rst_n && group_seen != 0) begin
+            fail($sformatf("bank output %0d ends after %0d groups", outputs_seen, group_seen));
+            group_seen = 0;
+            groups_taken = 0;
             outputs_seen = outputs_seen + 1;
         end
+
+    end
+
+    // TREE LOADS
+    // The delay line may change only at an edge that takes an entry, and the popcount stage and
+    // output registers may load only in the GROUPS cycles after it and the cycle after each of
+    // those. The expected edges come from the stimulus, and the load enables are read at the
+    // popcount trees themselves.
+    logic         bank_clock_on = 1'b0;
+    logic [126:0] line_i_before;
+    logic [126:0] line_q_before;
+    logic         shift_before = 1'b0;
+    integer       stage_window = 0;
+    integer       output_window = 0;
+    logic         inputs_may_change = 1'b0;
+    logic [LANES-1:0] stage_load_seen;
+    logic [LANES-1:0] output_load_seen;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : tree_probe
+            assign stage_load_seen[lane] = u_correlator_bank.lanes[lane].u_bin.u_popcount_re.stage_load &
+                                           u_correlator_bank.lanes[lane].u_bin.u_popcount_im.stage_load;
+            assign output_load_seen[lane] = u_correlator_bank.lanes[lane].u_bin.output_load;
+
+            logic [255:0] tree_inputs;
+            logic [255:0] tree_inputs_before;
+
+            assign tree_inputs = {u_correlator_bank.lanes[lane].u_bin.u_popcount_re.bits,
+                                  u_correlator_bank.lanes[lane].u_bin.u_popcount_im.bits};
+
+            // The tree inputs may change only with an entry or a new group, so the trees are
+            // still between evaluations.
+            always @(posedge clk) begin
+                if (rst_n && cycle > START && !inputs_may_change && tree_inputs !== tree_inputs_before)
+                    fail($sformatf("lane %0d: tree inputs change between evaluations", lane));
+                tree_inputs_before = tree_inputs;
+            end
+
+            always @(posedge clk) begin
+                if (rst_n && cycle > START && bank_clock_on) begin
+                    if (u_correlator_bank.lanes[lane].u_bin.u_popcount_re.stage_load !==
+                        u_correlator_bank.lanes[lane].u_bin.u_popcount_im.stage_load)
+                        fail($sformatf("lane %0d: the two trees load apart", lane));
+                    if (stage_load_seen[lane] && stage_window == 0)
+                        fail($sformatf("lane %0d: popcount stage registers load outside an evaluation", lane));
+                    if (output_load_seen[lane] && output_window == 0)
+                        fail($sformatf("lane %0d: bank output registers load outside an evaluation", lane));
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        logic shift_now;
+
+        shift_now = sample_valid && search_sample && !search_index[0] && bank_clock_on;
+        if (rst_n && cycle > START) begin
+            if (!shift_before && (u_correlator_bank.line_i !== line_i_before || u_correlator_bank.line_q !== line_q_before))
+                fail("delay line changed without an entry");
+            if (bank_clock_on && stage_load_seen[0])
+                stage_loads = stage_loads + 1;
+        end
+        output_window <= (stage_window > 0 && bank_clock_on) ? 1 : 0;
+        inputs_may_change <= shift_now || (stage_window > 1 && bank_clock_on);
+        if (shift_now)
+            stage_window <= GROUPS;
+        else if (stage_window > 0)
+            stage_window <= bank_clock_on ? stage_window - 1 : 0;
+        shift_before = shift_now;
+        line_i_before = u_correlator_bank.line_i;
+        line_q_before = u_correlator_bank.line_q;
+        bank_clock_on <= enable_bank;
     end
 
     // PEAK CHECKS
@@ -217,9 +362,9 @@ module frontend_tb;
             end else begin
                 expect_word = peak_expect[peaks_seen];
                 confirm_sample = expect_word[43:24];
-                if (cycle != START + 3 * confirm_sample + 1 + 6)
+                if (cycle != START + spacing * confirm_sample + PEAK_LATENCY)
                     fail($sformatf("peak %0d in cycle %0d, expected %0d", peaks_seen, cycle,
-                                   START + 3 * confirm_sample + 7));
+                                   START + spacing * confirm_sample + PEAK_LATENCY));
                 if (peak_index !== expect_word[23:12] || peak_bin !== expect_word[11:8])
                     fail($sformatf("peak %0d: index %0d bin %0d, expected %0d %0d", peaks_seen,
                                    peak_index, peak_bin, expect_word[23:12], expect_word[11:8]));
@@ -240,11 +385,20 @@ module frontend_tb;
             $fatal(1, "no vector folder, give +vectors=FOLDER");
         if (!$value$plusargs("threshold=%d", threshold))
             threshold = 44;
+        if (!$value$plusargs("spacing=%d", spacing))
+            spacing = 3;
+        if (spacing < 3)
+            $fatal(1, "samples must be at least three cycles apart");
+        if (!$value$plusargs("gap=%d", gap_sample))
+            gap_sample = -1;
+        if (!$value$plusargs("gap_delay=%d", gap_delay))
+            gap_delay = 2;
         cfg_peak_threshold = threshold[7:0];
         $readmemh({folder, "/stimulus.hex"}, stimulus);
         $readmemh({folder, "/samples.hex"}, sample_expect);
         $readmemh({folder, "/corr.hex"}, corr_expect);
         $readmemh({folder, "/peaks.hex"}, peak_expect);
+        $readmemh({folder, "/evaluations.hex"}, evaluation_expect);
         $readmemh({folder, "/counts.hex"}, counts);
         sample_count = counts[0];
         output_count = counts[1];
@@ -253,14 +407,19 @@ module frontend_tb;
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
         enable_sample = 1'b1;
-        wait (cycle > START + 3 * sample_count + 40);
+        wait (cycle > START + spacing * sample_count + 40);
 
         if (outputs_seen != output_count)
             fail($sformatf("%0d bank outputs, expected %0d", outputs_seen, output_count));
         if (peaks_seen != peak_count)
             fail($sformatf("%0d peaks, expected %0d", peaks_seen, peak_count));
-        $display("checked %0d samples, %0d of %0d bank outputs, %0d peaks", samples_checked, outputs_checked,
-                 outputs_seen, peaks_seen);
+        if (gap_sample >= 0 && evaluations_dropped == 0)
+            fail("the peak search gap dropped no evaluation");
+        if (stage_loads != GROUPS * output_count)
+            fail($sformatf("%0d popcount stage loads, expected %0d", stage_loads, GROUPS * output_count));
+        $display("checked %0d samples, %0d of %0d bank outputs, %0d evaluations (%0d dropped), %0d peaks, %0d stage loads at %0d cycles a sample",
+                 samples_checked, outputs_checked, outputs_seen, evaluations_checked, evaluations_dropped, peaks_seen,
+                 stage_loads, spacing);
         if (errors != 0)
             $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");

@@ -124,6 +124,12 @@ def write(folder, n_bins, threshold, seed):
             word |= int(valid[k]) << 229
             word |= n << 232
             handle.write("%064x\n" % word)
+    # largest bin magnitude of every bank output, lowest bin on a tie
+    magnitudes = frontend.magnitude(re, im)
+    with open(os.path.join(folder, "evaluations.hex"), "w") as handle:
+        for k in range(len(entries)):
+            best = int(np.argmax(magnitudes[k]))
+            handle.write("%04x\n" % (int(magnitudes[k, best]) | (best << 8)))
     with open(os.path.join(folder, "peaks.hex"), "w") as handle:
         for found, confirm_sample in peaks:
             word = found["magnitude"] | (found["bin"] << 8) | (found["peak_index"] << 12) | (confirm_sample << 24)
