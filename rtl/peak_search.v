@@ -189,7 +189,7 @@ module peak_search #(
     reg [1:0]  state;
     reg [6:0]  blank_count;
     reg [13:0] noise;
-    reg [11:0] limit;
+    wire [11:0] limit;
     reg [7:0]  candidate_magnitude;
     reg [3:0]  candidate_bin;
     reg [11:0] candidate_index;
@@ -285,33 +285,34 @@ module peak_search #(
     end
 
     // THRESHOLD
-    // noise * threshold / 1024 in two stages after each update of N. The limit is in place three
-    // cycles after an evaluation, and the next one settles six or more cycles after it.
-    reg [1:0]  limit_pending;
-    reg [17:0] product_low;
-    reg [17:0] product_high;
-    wire [21:0] product;
+    // floor(N x PEAK_THRESHOLD / 1024), two bits of the threshold a step in the four cycles after
+    // each update of N. Each step drops the two lowest bits of its sum, which is exact because
+    // floor division by powers of two can be taken a piece at a time. The limit is read only when
+    // an evaluation settles, six or more cycles after the last one, when the steps are over.
+    reg  [3:0]  limit_step;
+    reg  [13:0] limit_sum;
+    wire [1:0]  digit;
+    wire [13:0] base;
+    wire [15:0] sum;
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n)
-            limit_pending <= 2'd0;
+            limit_step <= 4'd0;
         else
-            limit_pending <= {limit_pending[0], noise_restart | noise_step};
+            limit_step <= {limit_step[2:0], noise_restart | noise_step};
     end
+
+    assign digit = ({2{limit_step[0]}} & cfg_peak_threshold[1:0]) | ({2{limit_step[1]}} & cfg_peak_threshold[3:2]) |
+                   ({2{limit_step[2]}} & cfg_peak_threshold[5:4]) | ({2{limit_step[3]}} & cfg_peak_threshold[7:6]);
+    assign base = limit_step[0] ? 14'd0 : limit_sum;
+    assign sum = {2'd0, base} + ({16{digit[1]}} & {1'b0, noise, 1'b0}) + ({16{digit[0]}} & {2'd0, noise});
 
     always @(posedge gated_clk) begin
-        if (limit_pending[0]) begin
-            product_low <= noise * cfg_peak_threshold[3:0];
-            product_high <= noise * cfg_peak_threshold[7:4];
-        end
+        if (limit_step != 4'd0)
+            limit_sum <= sum[15:2];
     end
 
-    assign product = {4'd0, product_low} + {product_high, 4'd0};
-
-    always @(posedge gated_clk) begin
-        if (limit_pending[1])
-            limit <= product[21:10];
-    end
+    assign limit = limit_sum[13:2];
 
     // RESULT
     // With fewer than six groups the result waits, so peak_found keeps one latency for every bin

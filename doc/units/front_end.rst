@@ -281,10 +281,15 @@ registered at its first group.
   updates it as N = N + M - floor(N / 64), where M is the maximum. N never exceeds
   8255, so it is held in 14 bits. It is frozen while a candidate is open. N is written
   in the cycle after the evaluation, which keeps its adder off the path from the bank.
-- Limit: floor(N x PEAK_THRESHOLD / 1024), computed in the two cycles after each update
-  of N. The next evaluation settles at least six cycles after the last one and the
-  limit is ready three cycles after it, so every evaluation sees the new limit.
-  PEAK_THRESHOLD is read at that computation.
+- Limit: floor(N x PEAK_THRESHOLD / 1024), computed in the four cycles after each
+  update of N, two bits of PEAK_THRESHOLD a cycle from the lowest. Each step adds N
+  times the two bits to the running sum and drops its two lowest bits, which gives
+  exactly floor(N x PEAK_THRESHOLD / 256) after the fourth step, and the limit is that
+  divided by 4. The limit is ready six cycles after the evaluation, and the next
+  evaluation settles six or more cycles after it, so every evaluation sees the new
+  limit. A PEAK_THRESHOLD write during a search can give one limit made from parts of
+  the old and the new value, which is why the interface asks for writes while no
+  search runs.
 - Crossing: an evaluation with M greater than the limit opens a candidate (bin, index
   and M).
 - Confirmation: while the candidate is open, an evaluation with a larger M replaces it

@@ -133,6 +133,7 @@ module frontend_tb;
     integer groups_taken = 0;
     integer evaluations_checked = 0;
     integer evaluations_dropped = 0;
+    integer limits_checked = 0;
     logic   peak_clock_on = 1'b0;
     logic [15:0] evaluation_expect [0:MAX_OUTPUTS-1];
 
@@ -217,7 +218,16 @@ module frontend_tb;
                     fail($sformatf("evaluation %0d settled with the peak search off in one of its cycles", settle_output));
             end else if (u_peak_search.settle !== 1'b1) begin
                 fail($sformatf("evaluation %0d did not settle", settle_output));
-            end else if (corr_expect[settle_output][229]) begin
+            end else begin
+                // The limit must follow the noise estimate before the evaluation that uses it.
+                if (u_peak_search.state != 0) begin
+                    if (u_peak_search.limit !== 12'((32'(u_peak_search.noise) * 32'(cfg_peak_threshold)) >> 10))
+                        fail($sformatf("evaluation %0d: limit %0d for noise %0d", settle_output,
+                                       u_peak_search.limit, u_peak_search.noise));
+                    limits_checked = limits_checked + 1;
+                end
+            end
+            if (settle_expected && peak_clock_on && u_peak_search.settle === 1'b1 && corr_expect[settle_output][229]) begin
                 if (u_peak_search.best_magnitude !== evaluation_expect[settle_output][7:0] ||
                     u_peak_search.best_bin !== evaluation_expect[settle_output][11:8])
                     fail($sformatf("evaluation %0d: maximum %0d in bin %0d, expected %0d in bin %0d",
@@ -417,9 +427,11 @@ module frontend_tb;
             fail("the peak search gap dropped no evaluation");
         if (stage_loads != GROUPS * output_count)
             fail($sformatf("%0d popcount stage loads, expected %0d", stage_loads, GROUPS * output_count));
-        $display("checked %0d samples, %0d of %0d bank outputs, %0d evaluations (%0d dropped), %0d peaks, %0d stage loads at %0d cycles a sample",
-                 samples_checked, outputs_checked, outputs_seen, evaluations_checked, evaluations_dropped, peaks_seen,
-                 stage_loads, spacing);
+        if (limits_checked == 0)
+            fail("no limit was checked");
+        $display("checked %0d samples, %0d of %0d bank outputs, %0d evaluations (%0d dropped), %0d limits, %0d peaks, %0d stage loads at %0d cycles a sample",
+                 samples_checked, outputs_checked, outputs_seen, evaluations_checked, evaluations_dropped, limits_checked,
+                 peaks_seen, stage_loads, spacing);
         if (errors != 0)
             $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");

@@ -35,3 +35,13 @@ for bins in 6 7 8 9 10 11 12; do
     done
     echo "front end at $bins bins passed"
 done
+
+# A low threshold opens candidates on noise, and its two-bit digits differ from those of 44 in
+# every place.
+for bins in 6 12; do
+    python3 "$root/tests/unit/frontend/gen_vectors.py" "$build/vectors_${bins}_27" "$bins" 27 1
+    "$build/verilator_$bins/frontend_tb" "+vectors=$build/vectors_${bins}_27" +threshold=27 \
+        > "$build/verilator_${bins}_threshold_27.log" 2>&1
+    grep -q "^PASS" "$build/verilator_${bins}_threshold_27.log"
+    echo "front end at $bins bins and threshold 27 passed"
+done
