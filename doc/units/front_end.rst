@@ -377,6 +377,44 @@ groups add five cycles, and peak_search has one register stage fewer than in rel
 magnitude register peak_found would come at t + 10, on the sample_valid of an odd
 sample.
 
+Size and power
+~~~~~~~~~~~~~~
+
+Synthesis of the whole block at six bins (``make synth``) gives the counts below,
+buffers and ties aside. The power figures are from ``make power`` on the synthesized
+netlist, at the typical corner and without a clock tree, so they compare the two
+releases but are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Folded
+   * - correlator_bank, cells and flops
+     - 6,890 and 826
+     - 3,055 and 519
+   * - peak_search, cells and flops
+     - 1,952 and 201
+     - 872 and 137
+   * - correlator_bank in acquisition
+     - 4.04 mW
+     - 3.23 mW
+   * - peak_search in acquisition
+     - 0.82 mW
+     - 0.65 mW
+   * - standard cells, acquisition over full load
+     - 51.1%
+     - 45.4%
+   * - standard cells, idle over full load
+     - 8.5%
+     - 8.5%
+
+The folded bank makes about as many tree evaluations as before, since each bin is still
+counted once for every entry. It has fewer flops to clock, and the reference registers
+add 128 loads a cycle only while an evaluation runs.
+
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~
 
