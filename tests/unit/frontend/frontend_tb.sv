@@ -427,8 +427,8 @@ module frontend_tb;
             fail("the peak search gap dropped no evaluation");
         if (stage_loads != GROUPS * output_count)
             fail($sformatf("%0d popcount stage loads, expected %0d", stage_loads, GROUPS * output_count));
-        if (limits_checked == 0)
-            fail("no limit was checked");
+        if (limits_checked == 0 || evaluations_checked == 0)
+            fail("no limit or no evaluation was checked");
         $display("checked %0d samples, %0d of %0d bank outputs, %0d evaluations (%0d dropped), %0d limits, %0d peaks, %0d stage loads at %0d cycles a sample",
                  samples_checked, outputs_checked, outputs_seen, evaluations_checked, evaluations_dropped, limits_checked,
                  peaks_seen, stage_loads, spacing);
