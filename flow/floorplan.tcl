@@ -94,22 +94,24 @@ foreach {path x y orientation} [list u_bb0 $pair_x0 $bb0_y R0 u_bb1 $pair_x0 $bb
     put_macro $inst $x $y $orientation
 }
 
-# Metric buffer on the east edge, its top a drop below the north edge so that the control logic under
-# the north pins has room. All R0 with a channel under each, the stack standing back from the east
-# core edge so that the nets between the upper wrappers and the detector have a vertical channel past
+# Metric buffer on the east edge, low enough that the north-east quarter stays open from the north
+# pins down to the middle of the die. All MX, with their pins facing north and a channel above each,
+# so that u_mb0's channel faces the detector above the stack. The stack stands back from the east
+# core edge so that the nets between the lower wrappers and the detector have a vertical channel past
 # the east end of each macro.
 set metric_x [expr {$core_x1 - $metric_setback - $metric_width}]
-set metric_top [expr {$core_y1 - $metric_drop}]
-set y $metric_top
-foreach path {u_mb0 u_mb1 u_mb2} {
-    set y [expr {$y - $metric_height}]
+set metric_bottom [expr {$core_y0 + $output_room}]
+set y $metric_bottom
+foreach path {u_mb2 u_mb1 u_mb0} {
+    set metric_y($path) $y
     set inst [find_macro $metric_macro u_trellis_detector?$path]
-    put_macro $inst $metric_x $y R0
-    set y [expr {$y - $metric_channel}]
+    put_macro $inst $metric_x $y MX
+    set y [expr {$y + $metric_height + $metric_channel}]
 }
-set metric_bottom $y
-if {$metric_x - $metric_west_halo < $burst_east + $macro_halo} { error "floorplan: the macro groups overlap" }
-if {$metric_bottom < $core_y0 + $output_room} { error "floorplan: the metric buffer leaves less than $output_room um above the south edge" }
+set metric_top $y
+if {$metric_top > $bb1_y - $macro_halo && $metric_x - $metric_west_halo < $burst_east + $macro_halo} {
+    error "floorplan: the macro groups overlap"
+}
 
 # KEEP-OUTS
 proc hard_blockage {x0 y0 x1 y1} {
@@ -134,17 +136,14 @@ foreach x [list $pair_x0 $pair_x1] {
 }
 
 # The west halos of the metric buffer are wider, because the wrappers' nets turn round the west ends
-# of the macros on their way to the detector. The east ends get a halo to the core edge. The top halo
-# also covers the corner west of the macro, where a row cell's n-well would otherwise sit closer to
-# the macro's own n-well than the kit's well spacing allows.
-set y $metric_top
+# of the macros on their way to the detector. The east ends get a halo to the core edge. The bottom
+# halo also covers the corner west of the macro, where a row cell's n-well would otherwise sit closer
+# to the macro's own n-well than the kit's well spacing allows.
 foreach path {u_mb0 u_mb1 u_mb2} {
-    set y [expr {$y - $metric_height}]
+    set y $metric_y($path)
     hard_blockage [expr {$metric_x - $metric_west_halo}] $y $metric_x [expr {$y + $metric_height}]
     hard_blockage [expr {$metric_x + $metric_width}] $y $core_x1 [expr {$y + $metric_height}]
-    hard_blockage [expr {$metric_x - $macro_halo}] [expr {$y + $metric_height}] $core_x1 \
-        [expr {$y + $metric_height + $macro_halo}]
-    set y [expr {$y - $metric_channel}]
+    hard_blockage [expr {$metric_x - $macro_halo}] [expr {max($core_y0, $y - $macro_halo)}] $core_x1 $y
 }
 
 proc unit_area {members} {
@@ -215,17 +214,15 @@ foreach {x upper_path upper lower_path lower} [list $pair_x0 u_bb0 $bb0_y u_bb1 
 }
 set band_west [expr {$metric_x + $channel_mouth}]
 set band_width [expr {$core_x1 - $band_west}]
-set y $metric_top
 foreach path {u_mb0 u_mb1 u_mb2} {
-    set y [expr {$y - $metric_height}]
-    set channel_low [expr {$y - $metric_channel}]
+    set channel_low [expr {$metric_y($path) + $metric_height}]
+    set channel_high [expr {$channel_low + $metric_channel}]
     set members [wrapper_insts u_trellis_detector?$path]
     set band [band_height $members $band_width [expr {$metric_channel / 2.0}]]
-    soft_blockage [expr {$metric_x - $macro_halo}] $channel_low $band_west $y
-    soft_blockage $band_west $channel_low $core_x1 [expr {$y - $band}]
-    make_region channel_$path $members [list [list $band_west [expr {$y - $band}] $core_x1 $y]]
+    soft_blockage [expr {$metric_x - $macro_halo}] $channel_low $band_west $channel_high
+    soft_blockage $band_west [expr {$channel_low + $band}] $core_x1 $channel_high
+    make_region channel_$path $members [list [list $band_west $channel_low $core_x1 [expr {$channel_low + $band}]]]
     puts "floorplan: channel_$path [llength $members] cells in $band um"
-    set y $channel_low
 }
 
 # PINS
@@ -297,10 +294,12 @@ set bank_members [unit_insts u_correlator_bank]
 set bank_box [guide_box $bank_members $core_x0 $core_middle [expr {$core_y0 + $bank_setback}] up]
 make_region guide_correlator_bank $bank_members [list $bank_box]
 
-# The detector takes the east half under the metric buffer channels, the LLR output the south-east
-# corner.
+# The detector stands on the metric buffer, the LLR output in the south-east corner under the stack.
+# A corridor between the detector and the burst buffer carries the nets between the north-east
+# quarter and the units west of the stack.
 set detector_members [unit_insts u_trellis_detector]
-set detector_box [guide_box $detector_members $core_middle $core_x1 $metric_bottom down]
+set detector_west [expr {max($core_middle, $burst_east + $macro_halo + $detector_corridor)}]
+set detector_box [guide_box $detector_members $detector_west $core_x1 $metric_top up]
 make_region guide_trellis_detector $detector_members [list $detector_box]
 
 set output_members [unit_insts u_llr_output]
@@ -310,7 +309,8 @@ proc boxes_overlap {a b} {
     expr {min([lindex $a 2], [lindex $b 2]) > max([lindex $a 0], [lindex $b 0])
           && min([lindex $a 3], [lindex $b 3]) > max([lindex $a 1], [lindex $b 1])}
 }
-if {[lindex $output_box 3] > $metric_bottom || [lindex $bank_box 3] > $bb1_y - $macro_halo
+if {[lindex $output_box 3] > $metric_bottom - $macro_halo || [lindex $bank_box 3] > $bb1_y - $macro_halo
+        || [lindex $detector_box 3] > $core_y1
         || [boxes_overlap $bank_box $detector_box] || [boxes_overlap $output_box $detector_box]} {
     error "floorplan: the unit guides overlap"
 }

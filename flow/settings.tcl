@@ -41,11 +41,11 @@ set core_margin_y     11.34
 set macro_channel     120.0
 set metric_channel    60.0
 set macro_halo        20.0
-set metric_setback    90.72
-set metric_drop       160.0
+set metric_setback    80.64
 set metric_west_halo  40.0
-set burst_street      100.0
+set burst_street      120.0
 set output_room       120.0
+set detector_corridor 60.0
 set channel_mouth     40.0
 set wrapper_density   0.6
 set pin_layer         Metal2

@@ -11,7 +11,7 @@ ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W"
 PLANNED = {
     "u_burst_buffer?u_bb0?*": "R0", "u_burst_buffer?u_bb1?*": "MX",
     "u_burst_buffer?u_bb2?*": "R0", "u_burst_buffer?u_bb3?*": "MX",
-    "u_trellis_detector?u_mb0?*": "R0", "u_trellis_detector?u_mb1?*": "R0", "u_trellis_detector?u_mb2?*": "R0",
+    "u_trellis_detector?u_mb0?*": "MX", "u_trellis_detector?u_mb1?*": "MX", "u_trellis_detector?u_mb2?*": "MX",
 }
 TOLERANCE = 0.01
 ROW_HEIGHT = 3780
@@ -264,19 +264,21 @@ def check_macros(failures, design, masters, settings):
     if all(mb):
         east = core[2] - setback
         metric_channel = round(float(settings["metric_channel"]) * units)
-        drop = round(float(settings["metric_drop"]) * units)
-        failures.expect(abs(core[3] - mb[0][3] - drop) <= TOLERANCE * units,
-                        f"u_mb0 does not stand {settings['metric_drop']} um below the north core edge")
+        room = round(float(settings["output_room"]) * units)
+        failures.expect(abs(mb[2][1] - core[1] - room) <= TOLERANCE * units,
+                        f"u_mb2 does not stand {settings['output_room']} um above the south core edge")
         failures.expect(all(abs(box[2] - east) <= TOLERANCE * units for box in mb),
                         f"the metric buffer does not stand {settings['metric_setback']} um back from the east edge")
         for box in mb:
             failures.expect(covered((box[2], box[1], core[2], box[3]), hard), "the strip east of a metric macro is not kept clear")
         failures.expect(mb[0][1] - mb[1][3] == metric_channel and mb[1][1] - mb[2][3] == metric_channel,
                         "the metric buffer channels are not the planned width")
+        failures.expect(mb[0][1] > mb[1][1] > mb[2][1], "the metric buffer is not stacked u_mb0 over u_mb1 over u_mb2")
     if all(bb) and all(mb):
-        failures.expect(mb[0][0] > bb[2][2] + halo, "the metric buffer reaches the burst buffer")
+        failures.expect(mb[0][0] > bb[2][2] + halo or mb[0][3] + metric_channel < bb[3][1] - halo,
+                        "the metric buffer reaches the burst buffer")
         channels = [(bb[0][0], bb[1][3], bb[0][2], bb[0][1]), (bb[2][0], bb[3][3], bb[2][2], bb[2][1])]
-        channels += [(box[0], box[1] - metric_channel, box[2], box[1]) for box in mb]
+        channels += [(box[0], box[3], box[2], box[3] + metric_channel) for box in mb]
         for index, area in enumerate(channels):
             failures.expect(any(overlaps(area, box) for box in soft), f"channel {index} has no soft blockage")
     return macros
