@@ -50,7 +50,7 @@ expect_failure pin_east "cfg_req is not on the north edge" "$work/pin_east.def"
 python3 - "$results/4_place.def" "$work/macro_turned.def" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text, count = re.subn(r"(u_trellis_detector\.u_mb1\.\S+ RM_IHPSG13_1P_64x64_c2_bm_bist .*?\) )N ;", r"\1E ;", text, count=1)
+text, count = re.subn(r"(u_trellis_detector\.u_mb1\.\S+ RM_IHPSG13_1P_64x64_c2_bm_bist .*?\) )FS ;", r"\1E ;", text, count=1)
 assert count == 1
 open(sys.argv[2], "w").write(text)
 PY
