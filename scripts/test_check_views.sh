@@ -64,7 +64,8 @@ expect_failure pins_swapped "south edge out of pin order: smp_i[4] stands where 
 folder=$(case_folder wrong_size)
 sed -e 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 1300 ;/' "$views/$top.lef" > "$folder/$top.lef.new"
 mv "$folder/$top.lef.new" "$folder/$top.lef"
-expect_failure wrong_size "LEF size 2073.6 x 1300.0 differs from the die" "$folder"
+width=$(sed -n 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/\1/p' "$views/$top.lef" | head -1)
+expect_failure wrong_size "LEF size $(python3 -c "print(float('$width'))") x 1300.0 differs from the die" "$folder"
 
 # PIN MISSING FROM THE PIN ORDER
 folder=$(case_folder pin_unlisted)
