@@ -30,8 +30,8 @@ register map, the LLR stream and every output bit stay as they are, and so does
 the arithmetic of the reference model. Only schedule figures change: the hand-off
 counts, the detector time and, with it, the search lead that full load allows.
 Release 2.0 freezes its RTL with an outline derived from the folded synthesis by
-the rule of section Floorplan. Until then the outline, the floorplan and the
-measured figures in this document are those of release 1.1.
+the rule of section Floorplan. Until then the outline, the floorplan and the layout
+and power figures in this document are those of release 1.1.
 
 Rates and burst format
 ----------------------
@@ -92,7 +92,7 @@ Data flow
      - input register, sign quantizer for the bank, 16-sample delay line for tracking and sync replay
      - per sample
    * - correlator_bank
-     - N_BINS bins, each a 64-tap correlator against the preamble rotated to its own offset, shared 128-entry delay line of sign bits
+     - N_BINS bins, each a 64-tap correlator against the preamble rotated to its own offset, shared delay line of the last 127 sign-bit entries
      - every second sample
    * - peak_search
      - per-bin magnitude, maximum over bins, threshold against a running noise estimate, blanking after each opening, peak confirmation
@@ -183,19 +183,19 @@ about 46,000 placed with buffers, ties and the clock tree.
      - Shared over the cycles
      - Aim (cells)
    * - trellis_detector
-     - compare-select lanes, projections and soft-value terms, one third of the states per cycle
+     - seven compare-select lanes and the soft-value terms, one group of states per cycle
      - 12,000
    * - correlator_bank
-     - each carry-save tree, three popcounts per evaluation
+     - a pair of carry-save trees per lane, one bin per lane and cycle
      - 3,000
    * - peak_search
-     - one magnitude and compare path, one bin per cycle
+     - one magnitude and compare path per lane, one bin per cycle
      - 1,000
    * - sync_correlator and ls_estimator
      - one vectoring CORDIC and one multiplier for both units
      - 10,500
    * - tracking_loops
-     - the derotator's four products on two multipliers
+     - the derotator's complex product on one multiplier-accumulator, each rail's Horner steps on one
      - 8,700
    * - the rest
      - unchanged
@@ -226,10 +226,10 @@ cycle. Here we state what each fold shares and what it must keep.
 Trellis detector
 ~~~~~~~~~~~~~~~~
 
-A trellis step takes three cycles. The 20 states are split into groups of 7, 7 and
-6, and each cycle of a step runs the compare-select of one group, so the detector
-needs about two thirds of the lanes of release 1.1. The projections and the
-soft-value terms are shared over the three cycles in the same way.
+A trellis step takes three cycles. Seven compare-select lanes serve the 20 states in
+groups of 7, 7 and 6, one group per cycle, where release 1.1 had a lane for every state.
+The branch metrics of a step are formed once and registered, and the soft-value terms
+are shared over the three cycles in the same way as the compare-select.
 
 Release 1.1 normalized each new state metric u to the best one, M, as
 min(511, M - u) in a cycle of its own. In release 2.0 the next compare-select takes
@@ -240,50 +240,63 @@ u and M as they are and forms each candidate as
    BM - \min(511, M - u) = \max(BM - 511, BM + u - M)
 
 which is exact, so the step needs no cycle for the normalization and every soft
-value stays as the model gives it. The compare-select, the maximum and the
-saturation of one group must fit one cycle.
+value stays as the model gives it. The compare-select, the partial maximum and the
+saturation of one group must fit one cycle. After placement this loop has a slack of
++0.90 ns at the slow corner (section Trellis detector).
 
-A 944-bit burst takes about 8,600 cycles from detector_start to detector_done
-without stall, against 5,794 in release 1.1, which is about 70% of a slot.
+Without stall, a 944-bit burst takes 8,533 cycles from detector_start to
+detector_done (9N + 4W - 83 cycles for N bits in W windows of 32 bits), against 5,794
+in release 1.1. That is about 70% of a slot.
 
 Correlator bank and peak search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank still evaluates on every second sample, with the same delay line, taps and
-references. Each carry-save tree serves three of the bank's popcounts in the six
-cycles of an evaluation, and the reference of the bin is selected at the tree input.
-A delay-line entry stays in place for all six cycles, and the tree input registers
-still load only while the bank runs.
+references. It computes one bin per lane and cycle, where a lane is a pair of
+carry-save trees, one for the real and one for the imaginary part. At six bins one
+lane serves all six bins in the six cycles of an evaluation, and seven to twelve bins
+take two lanes. The reference row of each bin is selected at the tree input and
+registered. A delay-line entry stays in place for all six cycles. The delay line, the
+reference registers and the tree stages load only with their own valid bits, so they
+are still between evaluations and while the bank is off.
 
-peak_search has one magnitude and compare path, fed bin by bin over the six cycles
-of an evaluation. Six bins fill those cycles, so a block with more than six bins
-needs a second path. The opening, blanking, noise estimate, threshold and
-confirmation rules are unchanged, and so are peak_bin and peak_index. peak_found
-comes later than in release 1.1 by the cycles that the bank and the bin-by-bin
-maximum add, and it must still leave the estimator time to finish before the last
-sync-word sample (section Hand-off latency).
+peak_search has one magnitude and compare path per lane and forms the maximum over
+the bins as the bank presents them. The opening, blanking, noise estimate, threshold
+and confirmation rules are unchanged, and so are peak_bin and peak_index. peak_found
+comes 11 cycles after the port cycle of the confirming entry's sample, four cycles
+later than in release 1.1. With samples three cycles apart and the peak at entry e,
+that is the cycle after the sample_valid of sample e + 7, 12 cycles before the latest
+peak_found that the estimator allows (section Estimator and sync correlator).
 
 Estimator and sync correlator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One vectoring CORDIC and one multiplier serve both units. ls_estimator uses them
-from peak_found to estimate_done. Between estimate_done and the last sync-word
-sample the sync correlator uses them for every hand-off term that depends on the
-estimate alone: the frequency extrapolation R, the index correction G and the
-fraction bars of the candidate choice. After the last sample the CORDIC takes the
-winner's angle, and only the final sum follows. The estimator's use and the
-hand-off's use never meet, because estimate_done must come before the last
-sync-word sample, and a rejection blanks the search for at least 128 entries (768
-cycles) before the next peak_found.
+from peak_found to estimate_done, which comes 152 cycles later. Between
+estimate_done and the last sync-word sample the sync correlator uses them for every
+hand-off term that depends on the estimate alone: the frequency extrapolation R, the
+index correction G and the fraction bars of the candidate choice. After the last
+sample the CORDIC takes the winner's angle, and only the final sum follows. The
+estimator's use and the hand-off's use never meet, because estimate_done must come
+before the last sync-word sample, and a rejection blanks the search for at least 128
+entries (768 cycles) before the next peak_found.
+
+The hand-off table of section Hand-off latency holds while peak_found comes no later
+than the cycle after the sample_valid of sample peak_index + 11, with samples three
+cycles apart. The front end gives it 12 cycles before that.
 
 Tracking loops
 ~~~~~~~~~~~~~~
 
-The derotator's four products go on two multipliers, two products each in the three
-cycles of a sample. The two interpolator rails keep a multiplier each, because a
-countdown-1 event (mu + step < 0) keeps both busy in all three cycles. The words
-written to the bank stay independent of the sample spacing down to one sample
-every three cycles.
+The derotator forms its complex product from three real products, (y_i + y_q) c,
+y_i (-s - c) and y_q (s - c), on one multiplier-accumulator, one product in each
+cycle of a sample event. The identity is exact in integers, so the output words are
+those of the four-product form. Each interpolator rail keeps one
+multiplier-accumulator, which takes the three Horner steps in the three cycles of the
+event in which an output sample is taken. The rails cannot share one, because after
+a countdown-1 event (mu + step < 0) both are busy in every cycle of two events in a
+row. The words written to the bank stay independent of the sample spacing down to one
+sample every three cycles.
 
 Bank states and drops
 ---------------------
@@ -298,9 +311,18 @@ DROP_COUNT. Capture therefore never writes a bank that the detector holds.
 
 The bank release time D is counted from the port cycle of a burst's last data
 sample to the cycle in which the detector frees its bank. It holds the tracking
-lag, the detector time and the output of the last beats. For a 944-bit burst with
-the decoder always ready, D must be at most 9,000 cycles. Release 1.1 took about
-5,900 (5,865 cycles from the last data sample to the last beat in the workload run).
+lag, the detector time and the output of the last bits. For a 944-bit burst with
+the decoder always ready, the budget for D is 9,000 cycles. The testbench's workload
+run measures 8,604 cycles from a burst's last data sample to its last LLR beat
+(FIGURE burst_cycles), where release 1.1 took 5,865.
+
+The full-load rule below does not rest on that measurement but on the reference
+model's upper bound on D, which is 9,036 cycles for a 944-bit burst with the decoder
+always ready. detector_bounds in ``model/karnali.py`` gives it as the upper tracking
+lag of 360 cycles (TRACKING_LAG) plus nine cycles per bit and six per window
+(DETECTOR_PER_WINDOW). It lies 36 cycles above the budget, because it allows a
+tracking lag of up to 360 cycles and a detector time of 8,676 cycles, 143 more than
+the RTL takes. The leads that full load allows are taken from this bound.
 
 At full load, with maximum-length bursts in consecutive slots, the window of slot
 k + 1 opens while burst k still fills its bank, so it needs the bank of burst k - 1.
@@ -313,11 +335,18 @@ preamble sample. No burst is dropped while
    D + S + 3L \le 12{,}288 \text{ cycles}
 
 where S is the stall per burst, the cycles by which llr_ready low delays the
-release of the bank. With D at most 9,000 and the decoder always ready, L may be up
-to 1,096 samples, and the 3,288 cycles beyond D are shared between 3L and S.
-Release 1.1, with D about 5,900, allowed a lead of about 2,100 samples. Past the
-rule the window finds no free bank, its burst is dropped, and at a steady lead one
-burst in three is lost.
+release of the bank. With the model's bound of 9,036 cycles for D and the decoder
+always ready, L may be up to floor((12,288 - 9,036) / 3) = 1,084 samples, and the
+3,252 cycles beyond D are shared between 3L and S. Release 1.1, with D about 5,900,
+allowed a lead of about 2,100 samples. Past the rule the window finds no free bank,
+its burst is dropped, and at a steady lead one burst in three is lost.
+
+The windows case tests the rule with back-to-back 944-bit bursts and a ready decoder.
+Its full-load part puts the preambles 985 samples after their windows open, the
+largest lead at which the model's upper bound plus its margin of 300 cycles still
+frees the bank in time, and no burst is dropped. It then runs at 1,354 samples, the
+smallest lead at which the model's lower bound of 8,530 cycles less the margin still
+holds the bank, and one drop is counted in DROP_COUNT.
 
 A confirmed preamble whose best sync candidate fails the sync threshold is
 rejected. The hand-off is cancelled, and the search resumes in the same bank if
@@ -343,7 +372,7 @@ three compared candidates wins (d = -1, 0 or +1, early, on time or late).
      - 0 to 6
    * - sync accumulation of the last sample
      - 1
-   * - candidate magnitudes and maximum
+   * - candidate magnitudes, choice and CORDIC inputs
      - 4
    * - CORDIC vectoring, 16 iterations at 2 per cycle
      - 8
@@ -360,7 +389,8 @@ hand-off by the same number of cycles, and LAST_HANDOFF shows it. The worst coun
 22 cycles, leaves 10 of the 32 for timing fixes in closure.
 
 The count is readable in LAST_HANDOFF, and the testbench checks every burst
-against the model's count and against 32.
+against the model's count and against 32. The largest count in the workload run is
+22 cycles (FIGURE handoff_cycles).
 
 Clocks, resets and modes
 ------------------------
@@ -494,8 +524,8 @@ below every sampling window. The raw reset pins get the same bound, because they
 enter through the reset synchronizers.
 
 Inside clk_core the tight paths are the 512x32 read path (about 6.6 ns of access time
-into the capture register), the detector's compare-select, maximum and saturation of
-one state group in one cycle, the bank's compressor trees (registered every five
+into the capture register), the detector's compare-select, partial maximum and
+saturation of one state group in one cycle (+0.90 ns after placement), the bank's compressor trees (registered every five
 full-adder levels), and the unit-enable registers, which sit at their units and are
 loaded a cycle ahead from slot_control across the die.
 
