@@ -437,7 +437,9 @@ Full load
 
 The bank release time D runs from the clk_core cycle in which a burst's last data
 sample is at the ports to the cycle in which its bank becomes free. For a burst of 944
-data bits with llr_ready always high, D is at most 9,000 cycles.
+data bits with llr_ready always high, the reference model bounds D by 9,036 cycles, and
+the largest lead below rests on that bound. The top-level testbench measures 8,604
+cycles from the last data sample of such a burst to its last beat.
 
 With maximum-length bursts in consecutive slots, each window opens while the previous
 burst still fills its bank, so it needs the bank of the burst before that. No burst is
@@ -456,13 +458,13 @@ llr_ready low delays the release of that bank.
      - D at 944 bits without stall
      - Largest lead with llr_ready always high
    * - 2.0
-     - at most 9,000 cycles
-     - 1,096 samples
+     - at most 9,036 cycles (model bound)
+     - 1,084 samples
    * - 1.1
      - about 5,900 cycles
      - about 2,100 samples
 
-Below the largest lead the remaining cycles are shared between 3L and S, 3,288 cycles
+Below the largest lead the remaining cycles are shared between 3L and S, 3,252 cycles
 in all with release 2.0. Past the rule the window that needs the bank finds none free,
 so its burst is dropped and DROP_COUNT steps, and at a steady lead one burst in three
 is dropped. This is a change of release 2.0: a full-load setting that placed the
