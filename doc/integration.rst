@@ -39,20 +39,23 @@ three cycles less than in release 1.1. It never exceeds 32.
      - 22
      - 25
 
-**Search lead at full load.** The bank release time D, from the cycle of a burst's last
-data sample at the ports to the release of its bank, is at most 9,000 cycles for a
-944-bit burst with llr_ready always high (about 5,900 in release 1.1). With
-maximum-length bursts in consecutive slots no burst is dropped while
+**Search lead at full load.** The bank release time D runs from the cycle of a burst's
+last data sample at the ports to the release of its bank. For a 944-bit burst with
+llr_ready always high the reference model bounds it by 9,036 cycles (about 5,900 in
+release 1.1), and the top-level testbench measures 8,604 cycles from the last data
+sample to the last beat. With maximum-length bursts in consecutive slots no burst is
+dropped while
 
    D + S + 3L <= 12,288 cycles
 
 where L is the lead in samples from the window's first sample (slot sample
 SEARCH_OFFSET) to the first preamble sample, and S is the number of cycles by which the
 decoder's llr_ready delays that release. The slot plan must therefore put each preamble
-at most 1,096 samples after its window opens when the decoder is always ready, and one
-sample less for every three cycles of stall per burst. Release 1.1 allowed about 2,100
-samples. Past the rule a window finds no free bank, its burst is dropped and
-DROP_COUNT steps, one burst in three at a steady lead.
+at most 1,084 samples after its window opens when the decoder is always ready, and one
+sample less for every three cycles of stall per burst. That limit rests on the model's
+bound, not on the measured time. Release 1.1 allowed about 2,100 samples. Past the
+rule a window finds no free bank, its burst is dropped and DROP_COUNT steps, one burst
+in three at a steady lead.
 
 Views
 -----
