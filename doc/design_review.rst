@@ -35,8 +35,8 @@ are named by their ``+test`` plusarg.
    * - R4
      - The hand-off budget left out the wait for the late sync candidate, 19 + 6K cycles at K = 3.
      - serious
-     - Three compared candidates (K = 1), giving 19, 22 or 25 cycles.
-     - bench runs workload and offsets (every burst's LAST_HANDOFF against the table and 32, FIGURE handoff_cycles)
+     - Three compared candidates (K = 1), giving 19, 22 or 25 cycles in release 1.1 and 16, 19 or 22 in release 2.0.
+     - bench runs workload and offsets (every burst's LAST_HANDOFF against the table and 32, FIGURE handoff_cycles, 22 in release 2.0's workload run)
    * - R5
      - Bursts were capped at 1,008 bits against "up to 1,024".
      - serious
@@ -60,18 +60,18 @@ are named by their ``+test`` plusarg.
    * - R9
      - A facing pair of 64x64 macros had a dead-end channel with 250 to 276 nets through one mouth.
      - serious
-     - All three 64x64 macros in R0, each with its own channel below it.
+     - All three 64x64 macros in one orientation, each with its own channel on its pin side (R0 with the channel below in release 1.1, MX with the channel above in release 2.0).
      - global routing of the placed design, no overflow in any macro channel (runs record Burst buffer channels)
    * - R10
      - Acquisition-only power would have been about 84% of full load.
      - serious
      - The bank evaluates on every second sample with a 128-entry delay line.
-     - the power script on the routed netlist with extracted parasitics and the three bench activities: acquisition-only 51.1% and idle 11.5% of full load
+     - the power script on the routed netlist with extracted parasitics and the three bench activities: acquisition-only 51.1% and idle 11.5% of full load in release 1.1
    * - R11
      - SRAM input hold fails with balanced clocks.
      - serious
      - SRAM clock pins taken about 0.75 ns ahead of the register leaves.
-     - clock-tree stage and final reports: SRAM clock pins 0.63 ns ahead at the slow corner, 119 hold cells left on SRAM inputs, hold met at both corners (runs record SRAM clocks)
+     - clock-tree stage and final reports of release 1.1: SRAM clock pins 0.63 ns ahead at the slow corner, 119 hold cells left on SRAM inputs, hold met at both corners (runs record SRAM clocks)
    * - R12
      - The outline was sized on pre-scan area.
      - minor
@@ -125,23 +125,23 @@ are named by their ``+test`` plusarg.
    * - L1
      - Found at global routing, not in the review: each facing pair of 512x32 macros sends 320 to 390 nets through a 60 um channel mouth of about 233 tracks, and the placed design overflowed by 8,317 tracks.
      - serious
-     - Macro channels of 120 um. The burst-buffer column grows to 1,025 um of the 1,285 um core height.
-     - global route of the flow's run: 94 tracks of overflow outside the channels, no router marker after detailed routing (runs record Burst buffer channels)
+     - Macro channels of 120 um. In release 1.1 the burst-buffer column grows to 1,025 um of the 1,285 um core height.
+     - global route of release 1.1's flow run: 94 tracks of overflow outside the channels, no router marker after detailed routing (runs record Burst buffer channels)
    * - A1
      - A three-cycle trellis step on groups of 7, 7 and 6 states leaves no cycle for the normalization. Group 0 of the next step needs the maximum of all 20 new metrics and the saturated distance min(511, M - u), and as a stage of its own beside the worst path of release 1.1 (survivor to metric) it makes the step four cycles: 4 x 2,770 + 4 x 61 + 10 = 11,334 cycles at 944 bits, against a release budget of 9,000.
      - serious
      - The saturation moves into the next compare-select, which is exact because BM - min(511, M - u) = max(BM - 511, BM + u - M). The step is timed at the detector's trial synthesis before the schedule is built on it, and the detector keeps its two-cycle step if it does not close.
-     - the detector's trial synthesis and placed timing, and the detector unit testbench's bit-exact runs against the model
+     - the detector's trial synthesis and placed timing (the compare-select loop closes with +0.90 ns after placement, so the step is three cycles and a 944-bit burst takes 8,533 cycles), and the detector unit testbench's bit-exact runs against the model
    * - A2
      - Back-to-back 944-bit bursts with a ready decoder, SEARCH_OFFSET 16, SEARCH_LENGTH 2,048 and the preamble at slot sample 1,416 (a lead of 1,400 samples). The window of slot k + 1 needs the bank of burst k - 1, which ended 12,288 - 3 x 1,400 = 8,088 cycles before it opens. Release 1.1 frees that bank after about 5,900 cycles, but a detector of 8,600 to 9,000 cycles does not, so one burst in three is dropped at settings that the interface allows.
      - serious
-     - The interface and integration notes state the rule D + S + 3L <= 12,288 cycles with release 2.0's D, which allows a lead of up to 1,096 samples with a ready decoder.
-     - bench run windows, its full-load part (back-to-back 944-bit bursts with no drop at the largest lead that the model's release bound allows, then a drop counted in DROP_COUNT at the smallest lead past it), and bench run workload (FIGURE burst_cycles)
+     - The interface and integration notes state the rule D + S + 3L <= 12,288 cycles with the model's upper bound on release 2.0's D, 9,036 cycles, which allows a lead of up to 1,084 samples with a ready decoder.
+     - bench run windows, its full-load part (back-to-back 944-bit bursts with no drop at 985 samples, the largest lead that the model's release bound and margin allow, then a drop counted in DROP_COUNT at 1,354 samples, the smallest lead past it), and bench run workload (FIGURE burst_cycles, 8,604 cycles)
    * - A3
      - The interpolator rails cannot share a multiplier. A countdown-1 event (mu + step < 0) with samples three cycles apart keeps each rail's multiplier busy in all three cycles, so one shared multiplier would need six products in three cycles, and moving a Horner step would change the model's arithmetic.
      - minor
-     - Only the derotator's four products are folded, onto two multipliers, and the tracking aim is raised from 7,000 to 8,700 cells.
-     - the tracking unit testbench at three-cycle spacing with countdown-1 events, and the unit's synthesized cell count
+     - The rails keep a multiplier each, and the tracking aim is raised from 7,000 to 8,700 cells. The derotator forms its complex product from three products on one multiplier-accumulator, and each rail's multiplier-accumulator takes its three Horner steps in the three cycles of the firing event.
+     - the tracking unit testbench at three-cycle spacing with countdown-1 events (67 in its cases, counted against the model), and the unit's synthesized cell count
    * - A4
      - LAST_HANDOFF changes although the registers were to stay as they are. A burst won by the on-time candidate reads 22 in release 1.1 and 19 once R, G and the fraction bars are formed before the last sync sample.
      - minor
