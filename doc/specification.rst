@@ -242,7 +242,7 @@ u and M as they are and forms each candidate as
 which is exact, so the step needs no cycle for the normalization and every soft
 value stays as the model gives it. The compare-select, the partial maximum and the
 saturation of one group must fit one cycle. After placement this loop has a slack of
-+0.90 ns at the slow corner (section Trellis detector).
++0.90 ns at the slow corner (detector section, Timing).
 
 Without stall, a 944-bit burst takes 8,533 cycles from detector_start to
 detector_done (9N + 4W - 83 cycles for N bits in W windows of 32 bits), against 5,794
@@ -266,7 +266,7 @@ and confirmation rules are unchanged, and so are peak_bin and peak_index. peak_f
 comes 11 cycles after the port cycle of the confirming entry's sample, four cycles
 later than in release 1.1. With samples three cycles apart and the peak at entry e,
 that is the cycle after the sample_valid of sample e + 7, 12 cycles before the latest
-peak_found that the estimator allows (section Estimator and sync correlator).
+peak_found that the estimator allows (below).
 
 Estimator and sync correlator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
