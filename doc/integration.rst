@@ -41,8 +41,8 @@ three cycles less than in release 1.1. It never exceeds 32.
 
 **Search lead at full load.** The bank release time D runs from the cycle of a burst's
 last data sample at the ports to the release of its bank. For a 944-bit burst with
-llr_ready always high the reference model bounds it by 9,036 cycles (about 5,900 in
-release 1.1), and the top-level testbench measures 8,604 cycles from the last data
+llr_ready always high the reference model bounds it by 9,036 cycles, where release 1.1
+took about 5,900, and the top-level testbench measures 8,604 cycles from the last data
 sample to the last beat. With maximum-length bursts in consecutive slots no burst is
 dropped while
 
