@@ -134,7 +134,7 @@ The first output sample (m = 0) is taken in the event whose sample_index equals 
 first event index. Its window holds the samples at search indices b - 1 to b + 2 with
 b = handoff_start - s, and mu / 65536 = handoff_fraction / 256 + s places it at the
 first data sample. handoff_load must therefore come no later than the cycle in which
-the sample at b + 2 leaves the delay line. With the hand-off latency of 19 to 25 cycles
+the sample at b + 2 leaves the delay line. With the hand-off latency of 16 to 22 cycles
 the margin is about six samples. A later hand-off is not detected, and the unit would
 wait for the index to come round again.
 
