@@ -30,8 +30,7 @@ register map, the LLR stream and every output bit stay as they are, and so does
 the arithmetic of the reference model. Only schedule figures change: the hand-off
 counts, the detector time and, with it, the search lead that full load allows.
 Release 2.0 freezes its RTL with an outline derived from the folded synthesis by
-the rule of section Floorplan. Until then the outline, the floorplan and the layout
-and power figures in this document are those of release 1.1.
+the rule of section Floorplan.
 
 Rates and burst format
 ----------------------
@@ -138,35 +137,48 @@ the final sum remain. tracking_loops starts at the first data sample,
 taken from the 16-sample delay line, so data that arrives during the hand-off is
 not lost. It writes one 32-bit word per bit into the bank, starting at word 0.
 
-.. list-table:: Synthesized size at N_BINS = 6, release 1.1 RTL at freeze
+.. list-table:: Synthesized size at N_BINS = 6, RTL at each freeze (cells)
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - Release 1.1
+     - Release 2.0
    * - trellis_detector
      - 16,987
+     - 11,873
    * - tracking_loops
      - 9,639
+     - 8,270
    * - sync_correlator
      - 8,977
+     - 4,749
    * - ls_estimator
      - 7,827
+     - 7,140
    * - correlator_bank
      - 6,903
+     - 3,056
    * - peak_search
      - 1,947
+     - 876
    * - burst_buffer
      - 1,257
+     - 1,261
    * - llr_output
      - 1,191
+     - 1,193
    * - top and register_port
      - 1,166
+     - 1,182
    * - sample_input
      - 829
+     - 822
    * - slot_control
      - 701
+     - 676
    * - total, buffers and ties aside
      - 57,424
+     - 41,098
 
 N_BINS (6 to 12) is the sizing parameter. The first synthesis gave about 941 cells
 per bin and 57,704 cells at six bins, so six is the legal count nearest the planned
@@ -202,8 +214,9 @@ about 46,000 placed with buffers, ties and the clock tree.
      - 5,200
 
 N_BINS is set again after the folded synthesis, to the legal count whose placed
-estimate comes nearest 31,000 cells. A folded bin costs a few hundred cells, so six
-stays unless the block comes in below 31,000.
+estimate comes nearest 31,000 cells. A folded bin costs 377 cells, and the placed
+estimate at six bins is about 48,400 cells (synthesized cells times release 1.1's
+ratio of placed to synthesized cells), so six stays (runs record Folded synthesis).
 
 The fixed-point rules of each unit follow.
 
@@ -535,70 +548,78 @@ Floorplan
 The die follows the outline rule, a rectangle of 1.6:1 at 53% starting utilization.
 Utilization counts standard cells and macros over the core, and the starting figure
 is taken with every flop counted at the scan flop's area, since the scan swap comes
-right after the floorplan. Synthesis of the frozen RTL at N_BINS = 6 gave the figures
-below. They and the placement that follows are those of release 1.1, and release 2.0
-applies the same rule to its folded synthesis.
+right after the floorplan. The folded RTL of release 2.0 at N_BINS = 6 gave the
+figures below (the floorplan report of the layout flow). Release 1.1 gave a core of
+2,053.44 x 1,285.20 um from 925,887 um2 of standard cells.
 
-.. list-table:: Outline derivation
+.. list-table:: Outline derivation, release 2.0
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells, scan flops counted as sg13g2_sdfrbpq_1
-     - 925,887 um2
+   * - standard cells, 5,251 scan flops counted as sg13g2_sdfrbpq_1
+     - 691,718 um2
    * - macros (four 512x32 at 416.64 x 191.34 um, three 64x64 at 784.48 x 64.36 um)
      - 470,347 um2
    * - core at 53%
-     - 2,634,403 um2
+     - 2,192,575 um2
    * - core width x height, snapped to the site and row grid
-     - 2,053.44 x 1,285.20 um
+     - 1,873.44 x 1,171.80 um
    * - die, with 10.08 um and 11.34 um margins
-     - 2,073.60 x 1,307.88 um (2,712,020 um2)
+     - 1,893.60 x 1,194.48 um (2,261,867 um2)
    * - starting utilization
-     - 52.91%
+     - 52.93%
 
-We keep one level. About 60,000 cells and seven macros fit one flat run, and a
-partition would add abstracts and budgets without relieving the bank's congestion.
+We keep one level. About 41,000 cells and seven macros fit one flat run, and a
+partition would add abstracts and budgets without relieving any congestion.
 
-- Pins are only on the north and south edges, so the macros go on the pin-free west
-  and east sides with their pin edges facing the logic. No macro is turned by 90
-  degrees, because that would put its Metal2 pins on a vertical edge.
-- The burst buffer is a column on the west edge, flush with the north and west core
-  edges. Bank 0 is a facing pair, u_bb0 in R0 above u_bb1 in MX, with a 120 um channel
-  between their pin edges. Bank 1 (u_bb2, u_bb3) is a second facing pair below it,
-  20 um lower. The column is 1,025 um high. The plan's 60 um channels overflowed global
-  routing by 8,317 tracks, because 320 to 390 nets leave each channel through a mouth
-  of about 233 tracks, so the channels were widened (runs record Burst buffer
-  channels).
-- The metric buffer is in the north-east corner, flush with the north core edge and
-  60.48 um back from the east one. The three macros are in R0 with their pins facing
-  south, stacked with a channel under each. The flow uses one channel width for both
-  macro groups, so these are 120 um too. u_mb2's channel faces the detector.
-- About 220 nets join the wrappers of u_mb0 and u_mb1 to the detector below u_mb2, so
-  they must pass the macro rows at one end or the other. With the stack flush east,
-  they overflowed the 10 um die margin. The strip between the stack and the east core
-  edge is kept clear as a vertical routing channel, and the west halos of the three
-  macros are 40 um wide, because the nets that take the west side turn round the
-  macro corners there (runs record Global routing congestion).
-- The rows under the burst-buffer column face no macro pins. Logic placed there had
-  to reach the bank 1 channel round the corners of u_bb3, so a soft blockage keeps
-  them for buffers.
-- The north pin window lies between the two macro groups, with the register port,
+The macros take a fifth of the smaller core, and release 1.1's burst-buffer column,
+1,025 um high with its channels, would fill 87% of its height. The placement was
+therefore drawn again from the data flow rather than scaled. The sample pins and the
+bank are in the south-west, the estimator, sync correlator and tracking loops in the
+middle under the burst buffer that they read and write, and the detector between the
+burst buffer and the metric buffer, above the LLR output in the south-east.
+
+- Pins are only on the north and south edges, on the same edges and in the same
+  order as in release 1.1. No macro is turned by 90 degrees, because that would put
+  its Metal2 pins on a vertical edge.
+- The burst buffer is two facing pairs side by side along the north edge. Bank 0
+  (u_bb0 in R0 above u_bb1 in MX) is flush with the north and west core edges, and
+  bank 1 (u_bb2 above u_bb3) stands 120 um east of it. Each pair has a 120 um channel
+  between its pin edges, as in release 1.1, and the street between the pairs takes
+  the mouth of bank 0's channel. At 90 um the street overflowed global routing by
+  22 tracks where bank 0's nets turn south out of the mouth (runs record Release 2.0
+  floorplan).
+- The metric buffer is a stack on the east edge, 80.64 um back from it, with u_mb2
+  120 um above the south core edge. The three macros are in MX with their pins facing
+  north and a 60 um channel above each, so u_mb0's channel faces the detector, which
+  stands on the stack. The nets between the lower wrappers and the detector pass the
+  ends of the upper macros, so the strip east of the stack is kept clear as a
+  vertical routing channel, and the west halos are 40 um wide. The 64x64 macros have
+  their pins on one edge and are not facing pairs, so their channels are half the
+  burst buffer's.
+- In a first try the stack was flush under the north pin window, beside bank 1. The
+  north band was then macros from edge to edge but for two gaps of about 65 um, and
+  the nets between the north pins and the units in the south-west overflowed global
+  routing by 892 tracks there. Low on the east edge, the stack leaves the north-east
+  quarter open from the pin window down to the middle of the die.
+- The north pin window lies east of the burst buffer, with the register port,
   slot_control and the clk_cfg logic below it.
-- The sample pins are on the south edge just east of the burst-buffer column, in the
-  neighbour's order (smp_i[0] westmost, then smp_i, then smp_q). correlator_bank has a
-  placement guide above them, set back 60 um from the edge. The LLR pins are on the
+- The sample pins are on the south edge at the west end, in the neighbour's order
+  (smp_i[0] westmost, then smp_i, then smp_q). correlator_bank has a placement guide
+  above them in the west half, set back 60 um from the edge. The LLR pins are on the
   south edge in the east part in lane order, with llr_output guided above them.
-- trellis_detector is guided into the east half between the burst-buffer channels and
-  the metric buffer.
+- trellis_detector is guided onto the metric buffer, in the east half, with a 60 um
+  corridor between its guide and the burst buffer. Without the corridor the nets
+  between the north-east quarter and the units west of the stack crossed the
+  detector and overflowed global routing by 11 tracks beside u_bb3.
 - Guides are regions at 60% density, not fences. They steer the global placement and
   come off after it, because the placer keeps every cell that is not a member out of
-  a region, and port, repair and clock buffers join none. Left on, they pushed the
-  detector's clock buffers to the region edges, which added five levels to the tree
-  and 0.27 ns to its spread at the tree stage. Each macro channel has a region for its
-  wrapper's cells (request registers, capture registers and ties), which stays, and
-  soft blockages cover the channel mouths, so the placer does not fill the channels
-  with other logic. Halos of 20 um go on the other macro edges without pins.
+  a region, and port, repair and clock buffers join none. Each macro channel has a
+  region for its wrapper's cells (request registers, capture registers and ties),
+  which stays, and soft blockages cover the channel mouths, so the placer does not
+  fill the channels with other logic. Halos of 20 um go on the other macro edges
+  without pins.
 
 The pin-order file ``flow/karnali_bdm.pins`` is the hand-off view of the pin order.
 
