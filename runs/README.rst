@@ -132,7 +132,17 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 994,193 um2, 55.5%
+   * - release 2.0 first pass (make signoff --record at commit b19e3e8, folded RTL, core 1,873 x 1,172 um)
+     - GDS, views, sign-off failed only on the locked die-area goal (pending), own checks passed
+     - +0.845 (func), +6.617 (shift)
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 744,354 um2, 55%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0 and Release 1.1. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
+Release 1.0 and Release 1.1. The folded design's synthesis, floorplan and first full pass
+are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass; its rows
+are at N_BINS = 6 with about 49,100 placed cells in a core of 1,873 x 1,172 um. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
