@@ -1,8 +1,8 @@
 Layout runs
 ===========
 
-Each row is a back-end run from a placed design at N_BINS = 6 (about 65,700 placed
-cells, seven SRAMs, core 2,053 x 1,285 um). Slack is in ns: setup at the slow corner,
+Each row is a back-end run from a placed design at N_BINS = 6 with seven SRAMs, up to
+release 1.1 with about 65,700 placed cells in a core of 2,053 x 1,285 um. Slack is in ns: setup at the slow corner,
 hold as the worse of the two corners, both after the step named in the stage column.
 Overflow counts the tracks over the router's adjusted capacity at global route, and
 DRC the router's markers after detailed routing. Area is standard-cell area without
