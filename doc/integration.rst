@@ -6,19 +6,21 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views and reports that ``make signoff`` wrote in the
-Release 1.1 run (a clean checkout of commit d10c3cd with an empty build folder), whose
-sign-off ended in SIGNOFF PASS, unless a line names another run. Its sign-off figures are
-equal to those of the earlier run of commit 77cb851 on which ``runs/signoff.csv`` was
-recorded.
+The figures below come from the views and reports of the first full pass of release 2.0,
+``make signoff`` with ``--record`` at commit b19e3e8 on main (the RTL frozen at commit
+0cb81c4), unless a line names another run. Its sign-off ended in SIGNOFF FAIL only on the
+locked die-area goal, which still holds release 1.1's outline and is listed as pending.
+The figures of that run are recorded in ``runs/signoff.csv``, and its views are the ones
+committed in ``views/``.
 
 Release 2.0
 -----------
 
 Release 2.0 is the same block in fewer cells. The ports, their order and edges, the
 register map and the LLR stream stay as they are, but the outline is new, so the chip
-takes a new LEF, and the views and figures of these notes are replaced when release 2.0
-is signed off. Two figures that the chip's slot plan and software rely on change with it.
+takes a new LEF. The views and the layout figures of these notes are now those of
+release 2.0's first full layout. Two figures that the chip's slot plan and software rely
+on change with release 2.0.
 
 **Hand-off count.** LAST_HANDOFF keeps its fields and their meaning, and its count reads
 three cycles less than in release 1.1. It never exceeds 32.
@@ -98,14 +100,18 @@ says that ``make views`` wrote it; the tools' versions are in tools/README.rst.
 Outline and orientation
 -----------------------
 
-The die is 2,073.60 x 1,307.88 um with its origin at the lower-left corner. The core is
+The die is 1,893.60 x 1,194.48 um with its origin at the lower-left corner. The core is
 inset by 10.08 um on the west and east edges and 11.34 um on the south and north edges.
 Pins lie on the north and south edges only, on Metal2, which runs vertically. The macro
 can be placed in R0, MX, MY or R180. A turn by 90 degrees would put the Metal2 pins on
 vertical edges and is not allowed.
 
-The four 512x32 SRAMs form a column on the west edge and the three 64x64 SRAMs a stack
-in the north-east corner. ``runs/placement_units.png`` shows where each unit lies.
+The four 512x32 SRAMs of the burst buffer are two facing pairs side by side along the
+north edge, from the north-west corner. Bank 0 is at the west and bank 1 stands 120 um
+east of it. The three 64x64 SRAMs of the metric buffer are a stack in MX on the east
+edge, 80.64 um back from it and 120 um above the south core edge, and the detector sits
+on top of the stack. The specification, section Floorplan, gives the reasons, and
+``runs/placement_units.png`` shows where each unit lies.
 
 Pins
 ----
@@ -122,38 +128,40 @@ Pins
    * - south
      - samples
      - 25
-     - 485.10 to 686.70
+     - 48.30 to 249.90
      - smp_i[0] to smp_i[11], smp_q[0] to smp_q[11], smp_valid, 8.40 um
    * - south
      - LLR stream
      - 51
-     - 1,605.24 to 2,025.24
+     - 1,425.06 to 1,845.06
      - llr_data[0] to llr_data[47], llr_valid, llr_last, llr_ready, 8.40 um
    * - north
      - control
      - 96
-     - 483.84 to 1,161.30
-     - as in the pin-order file, scan_mode first and rst_core_n last, 7.13 um
+     - 1,034.46 to 1,832.46
+     - as in the pin-order file, scan_mode first and rst_core_n last, 8.40 um
 
-Each pin is a Metal2 rectangle 0.20 um wide, 0.72 um deep, on the die edge. The
-pin-order file is the reference, and the views check fails on any pin that leaves its
-edge, its layer or its place in that order.
+The positions are the pin centres of the committed LEF. Each pin is a Metal2 rectangle
+0.20 um wide, 0.72 um deep, on the die edge. The pin-order file is the reference, and
+the views check fails on any pin that leaves its edge, its layer or its place in that
+order.
 
 Supply
 ------
 
 The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are its own TopMetal2
-stripes: 17 VDD and 17 VSS, horizontal, 2.2 um wide at a 75.6 um pitch across the core
-from x = 10.08 to 2,063.52 um. Below them TopMetal1 stripes run vertically at the same
-pitch, and Metal5 straps cross every SRAM. The chip grid must meet the block on
-TopMetal2: its TopMetal2 straps over the block must lie on the block's stripes, or the
-chip must drop onto the stripes from its own pads or bumps.
+stripes: 15 VDD and 16 VSS, horizontal, 2.2 um wide at a 75.6 um pitch across the core
+from x = 10.08 to 1,883.52 um. Below them 25 VDD and 25 VSS TopMetal1 stripes run
+vertically at the same pitch (the LEF and the final DEF), and Metal5 straps cross every
+SRAM. The chip grid must meet the block on TopMetal2: its TopMetal2 straps over the
+block must lie on the block's stripes, or the chip must drop onto the stripes from its
+own pads or bumps.
 
-The sign-off's static drop at the full-load workload, fed at all 34 pin shapes with ideal
-supplies, was 0.082% on VDD (0.99 mV, beside a burst-buffer SRAM) and 0.071% on VSS (0.85 mV) in
-the release run. The
-whole 3% per rail is the block's share, so the chip's grid and package may take up to
-2.9% before the block's cells see more than 3%.
+The sign-off's static drop at the full-load workload, fed at all 31 pin shapes with ideal
+supplies, was 0.078% on VDD (0.935 mV, in the trellis detector above the metric buffer)
+and 0.063% on VSS (0.757 mV, in the tracking loops). The whole 3% per rail is the block's
+share, so the chip's grid and package may take up to 2.9% before the block's cells see
+more than 3%.
 
 Routing layers
 --------------
@@ -184,24 +192,25 @@ Clocks
      - Sinks
    * - clk_core
      - 8.33 ns (func), 40 ns (shift)
-     - 1.584 ns
-     - 0.697 ns
-     - 6,659 registers, 7 SRAM clock pins
+     - 1.831 ns
+     - 0.797 ns
+     - 5,193 registers, 7 SRAM clock pins
    * - clk_cfg
      - 40 ns
-     - 0.464 ns
-     - 0.199 ns
+     - 0.419 ns
+     - 0.185 ns
      - 58 registers
 
-The arrivals are from the port to the register clock pins, with the final parasitics,
-and are what the chip's tree must balance the macro against. The port budgets of the
+The arrivals are from the port to the register clock pins, with the final parasitics
+(``make clock-report``, the same in both modes), and are what the chip's tree must
+balance the macro against. The port budgets of the
 interface count from these mean arrivals, so a chip that drives clk_core with the mean
 insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
-of clk_core are taken about 0.7 ns ahead of the registers on purpose, for the SRAMs'
-input hold. Inside the block the registers of clk_core spread over 0.24 ns at the slow
-corner and 0.08 ns at the fast one (``make clock-report``, with the final parasitics and
-the SDC's driving cell on the clock port; the ``.arrival`` files are written without
-that driving cell and read 1.495 and 0.669 ns for clk_core). The two clocks are
+of clk_core are taken ahead of the registers on purpose, for the SRAMs' input hold, by
+0.719 ns at the slow corner and 0.311 ns at the fast one. Inside the block the registers
+of clk_core spread over 0.146 ns at the slow corner and 0.071 ns at the fast one. The
+report puts the SDC's driving cell on the clock port. The ``.arrival`` files are written
+without that driving cell and read 1.765 and 0.775 ns for clk_core. The two clocks are
 asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
 handshake takes care of the crossing.
 
@@ -220,26 +229,26 @@ corner they leave, against the budgets of the interface, these margins:
      - Least hold margin
    * - smp_i, smp_q, smp_valid
      - 3.3 ns in
-     - 1.73 ns
-     - 0.44 ns
+     - 2.462 ns
+     - 0.474 ns
    * - slot_strobe
      - 4.2 ns in
-     - 2.78 ns
-     - 0.55 ns
+     - 2.549 ns
+     - 0.666 ns
    * - llr_ready
      - 3.8 ns in
-     - 2.05 ns
-     - 0.54 ns
+     - 1.913 ns
+     - 0.548 ns
    * - llr_data, llr_valid, llr_last
      - 3.8 ns out
-     - 3.26 ns
-     - 0.46 ns
+     - 3.196 ns
+     - 0.465 ns
    * - cfg_* (40 ns)
      - 20 ns in and out
-     - 17.94 ns
-     - 0.43 ns
+     - 18.017 ns
+     - 0.356 ns
 
-At the fast corner the least hold margin is 0.145 ns (the register port). The margins are
+At the fast corner the least hold margin is 0.119 ns (the register port). The margins are
 those that the views check (``scripts/check_views.py``) reads from the Liberty views. The clock-to-output
 arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
 to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
@@ -268,10 +277,11 @@ an 8 ns bound from the pin to every register (``set_max_delay``) in both modes, 
 scan they reach the flops directly.
 
 Inside the block each reset is a buffer tree from its bypass mux, with the synchronizer
-beside the mux and one strong buffer at the pin. The 599 core reset pins sit four buffers
+beside the mux and one strong buffer at the pin. The 594 core reset pins sit four buffers
 deep and the five of clk_cfg two deep. At the slow corner the core's reset arrival spreads
-over 0.19 ns, and in shift the core pins are reached 1.29 ns after rst_core_n
-(record Reset trees).
+over 0.271 ns, and in shift the core pins are reached at most 1.430 ns after rst_core_n
+(``reset_7_final_func.rpt`` and ``reset_7_final_shift.rpt`` of the flow, built as in the
+record Reset trees).
 
 Register port
 -------------
@@ -297,7 +307,7 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1), in eight chains.
    * - 0 to 6
      - scan_in[0..6], scan_out[0..6]
      - clk_core
-     - 951 or 952 flops
+     - 741 or 742 flops
    * - 7
      - scan_in[7], scan_out[7]
      - clk_cfg
@@ -326,13 +336,15 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows carry the kit's decap cells wherever they fit (69,990 sg13g2_decap_8 and 12,771
-sg13g2_decap_4, 981,616 um2), and fill_2 and fill_1 close the narrower gaps. By an AC
-analysis of each cell with the kit's typical models the decap adds about 2.71 nF between
-VDD and VSS, which holds roughly one cycle's charge at full load over a 60 mV droop (record
-Decap in the rows). The sign-off's DRC and LVS passed with the decap in place. No metal
-fill is drawn. It is left to the chip, whose fill must cover the macro's area with the
-block's shapes as keep-outs, so that density is judged over the whole chip.
+The rows carry the kit's decap cells wherever they fit (55,582 sg13g2_decap_8 and 9,294
+sg13g2_decap_4, 773,388 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
+the narrower gaps. At the per-cell figures of the AC analysis in the record Decap in the
+rows (35.5 fF and 17.9 fF) the decap adds about 2.14 nF between VDD and VSS. Over a 60 mV
+droop it holds 128 pC, about three quarters of the 176 pC that the block draws in one
+cycle at full load (25.36 mW at 1.2 V, the sign-off's power check). The sign-off's DRC
+and LVS passed with the decap in place. No metal fill is drawn. It is left to the chip,
+whose fill must cover the macro's area with the block's shapes as keep-outs, so that
+density is judged over the whole chip.
 
 Power
 -----
@@ -365,6 +377,10 @@ sign-off's typical-corner parasitics.
 What was not checked
 --------------------
 
+- Release 2.0 is not signed off. The sign-off's goals check still holds release 1.1's die
+  area, and the new outline fails it until the goal is moved.
+- The decap's capacitance was not analysed again on this layout. The figure above is the
+  new cell counts times the per-cell figures of the earlier analysis.
 - Crosstalk, signal integrity and electromigration were not analysed. The drop analysis
   is static only, with ideal supplies at the pins.
 - Timing of the scan capture mode, and of any chip-level SRAM test, was not signed off.
