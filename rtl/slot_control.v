@@ -231,7 +231,11 @@ module slot_control (
         end
     end
 
-    assign capture_enable = search_sample;
+    // The capture stops in the cycle that a peak is accepted, because the
+    // estimator's first read of the bank comes in the next cycle and a capture
+    // write would take its port. The sample in that cycle lies past the
+    // preamble, so the estimator never reads it.
+    assign capture_enable = search_sample & ~peak_accept;
     assign slot_index = (new_slot & sample_present) ? 12'd0 : slot_count;
 
     // DETECTOR SCHEDULE

@@ -309,16 +309,21 @@ three cycles apart, peak_found comes in the cycle after the sample_valid of samp
 e + 7. With the peak at most one sample past the preamble's last sample, the estimator
 therefore sees peak_found within eight samples of that sample.
 
-We keep peak_found off the sample_valid cycle of an odd sample. With samples three
-cycles apart, a peak_found one cycle earlier would coincide with the sample_valid of
-sample e + 7, whose capture word is written to the burst buffer in the next cycle,
-together with the estimator's first read of the capture. The burst buffer gives the
-capture write priority, counts a collision and the estimate is wrong. The top-level
-testbench failed nine of its twelve runs that way with peak_found at t + 10. Release
-1.1 gives peak_found in the sample_valid cycle of sample e + 6, which is even, so it
-never met this case at three cycles a sample. Note that slower spacings can still
-meet it (ten cycles a sample here, six in release 1.1, by the RTL's timing), so the
-rule belongs in the capture and the estimator's read as well.
+The capture and the estimator's first read must not meet in the burst buffer. An odd
+sample whose sample_valid falls in the cycle of peak_found has its capture word written
+in the next cycle, together with the estimator's first read. The buffer gives the write
+priority, counts a collision and the estimator takes a wrong word, so the estimate and
+the whole burst differ from the model. With peak_found at t + 10 and samples three
+cycles apart this hit sample e + 7, and the top-level testbench failed nine of its
+twelve runs. At t + 11 it still hits sample c + 1 of the confirming entry c at ten
+cycles a sample, and samples c + 1 or c + 3 at uneven spacings (3, 3 and 4 cycles, for
+example). By the same timing release 1.1 (t + 7) meets it at six cycles a sample. slot_control therefore drops capture_enable in the cycle in which it
+accepts peak_found. That sample is at least five samples past the peak, so it lies
+outside the 129 words that the estimator reads, and the capture stops one cycle earlier
+than before with no other effect. The capture bench (tests/unit/capture) sends a
+preamble at every spacing from 3 to 12 cycles, with peak_found at every offset over two
+sample periods after the confirming entry and at random spacings, and checks for a
+collision and every word the estimator reads.
 
 .. list-table::
    :header-rows: 1
