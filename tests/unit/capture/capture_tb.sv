@@ -273,8 +273,9 @@ module capture_tb;
     end
 
     // ONE PREAMBLE
-    // Samples come every spacing cycles (or at random spacings of 3 to 12
-    // when spacing is 0). peak_found pulses offset cycles after the
+    // Samples come every spacing cycles. A spacing of 0 gives random gaps of
+    // 3 to 12 cycles, and a negative one repeats gaps of 3, 3 and 4 cycles
+    // from rotation -spacing - 1. peak_found pulses offset cycles after the
     // sample_valid of entry PEAK_ENTRY, which is even like every
     // evaluation of a search opened by a slot.
     int failures;
@@ -282,6 +283,7 @@ module capture_tb;
 
     task automatic run_preamble(input int spacing, input int offset, output int result);
         int countdown;
+        int gap;
         int peak_cycle;
         int stop_cycle;
         logic [11:0] bank_start;
@@ -297,6 +299,7 @@ module capture_tb;
 
         cycle = 0;
         countdown = 0;
+        gap = (spacing < 0) ? -spacing - 1 : 0;
         peak_cycle = -1;
         stop_cycle = -1;
         bank_start = PEAK_ENTRY - PEAK_LEAD - 255;
@@ -309,7 +312,14 @@ module capture_tb;
                 smp_i = 12'($urandom);
                 smp_q = 12'($urandom);
                 slot_strobe = (cycle == 0);
-                countdown = (spacing == 0) ? $urandom_range(12, 3) : spacing;
+                if (spacing > 0) begin
+                    countdown = spacing;
+                end else if (spacing == 0) begin
+                    countdown = $urandom_range(12, 3);
+                end else begin
+                    countdown = (gap == 2) ? 4 : 3;
+                    gap = (gap + 1) % 3;
+                end
             end
             countdown = countdown - 1;
             if (peak_cycle < 0 && sample_valid && searching && search_index == PEAK_ENTRY) begin
@@ -359,6 +369,23 @@ module capture_tb;
                 $display("capture_tb: spacing %0d, offsets 0 to %0d clean", spacing, offset_last);
             end else begin
                 $display("capture_tb: spacing %0d, failing offsets:%s", spacing, offsets);
+            end
+        end
+
+        for (int rotation = 0; rotation < 3; rotation++) begin
+            offsets = "";
+            for (int offset = 0; offset <= 12; offset++) begin
+                run_preamble(-rotation - 1, offset, result);
+                runs++;
+                if (result != 0) begin
+                    failures++;
+                    offsets = {offsets, $sformatf(" %0d(c%0d r%0d w%0d)", offset, collisions, read_errors, read_count)};
+                end
+            end
+            if (offsets == "") begin
+                $display("capture_tb: gaps 3, 3, 4 from rotation %0d, offsets 0 to 12 clean", rotation);
+            end else begin
+                $display("capture_tb: gaps 3, 3, 4 from rotation %0d, failing offsets:%s", rotation, offsets);
             end
         end
 
