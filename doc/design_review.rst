@@ -5,7 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
 it. A second reading of the plan added S1 to S3, and a reading of the fold of
-release 2.0, with the documents of release 1.1 at hand, added A1 to A4. Bench runs
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. Bench runs
 are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -147,3 +147,8 @@ are named by their ``+test`` plusarg.
      - minor
      - The register keeps its meaning, and the interface and integration notes publish the new table as a change of release 2.0.
      - bench runs workload and offsets (every burst's LAST_HANDOFF against the model's count and 32), and scripts/compare_cases.py, which lets only the hand-off count of a burst differ from release 1.1
+   * - C1
+     - Found while folding the peak search, not in the review: when peak_found meets the sample_valid of an odd sample that is still being captured, that sample's capture write lands on the estimator's first read of the bank and wins it, so the estimator reads a wrong word and COLLISION counts. With peak_found at t + 11 it happens at ten cycles a sample and at repeating gaps of 3, 3 and 4 cycles, which the interface allows. By the same timing release 1.1 (t + 7) would collide at six cycles a sample; that was worked out, not simulated.
+     - serious
+     - slot_control drops capture_enable in the cycle that peak_found is accepted. The samples from that cycle on lie after the 129 words that the estimator reads.
+     - unit testbench capture (a preamble at every spacing from 3 to 12 cycles, gaps of 3, 3 and 4 in every rotation and random gaps, at every peak_found offset, checking for a collision and every word the estimator reads: 27 of 305 preambles failed before the fix, none after)
