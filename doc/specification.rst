@@ -29,8 +29,10 @@ Folded schedules). The function, the ports with their pin order and edges, the
 register map, the LLR stream and every output bit stay as they are, and so does
 the arithmetic of the reference model. Only schedule figures change: the hand-off
 counts, the detector time and, with it, the search lead that full load allows.
-Release 2.0 freezes its RTL with an outline derived from the folded synthesis by
-the rule of section Floorplan.
+Release 2.0 froze its RTL at commit 6ca0a13, with a die of 1,891.20 x 1,194.48 um
+(2,259,001 um2) around a core of 1,871.04 x 1,171.80 um (2,192,485 um2), derived from
+the folded synthesis by the rule of section Floorplan. From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 Rates and burst format
 ----------------------
@@ -145,40 +147,40 @@ not lost. It writes one 32-bit word per bit into the bank, starting at word 0.
      - Release 2.0
    * - trellis_detector
      - 16,987
-     - 11,873
+     - 11,776
    * - tracking_loops
      - 9,639
-     - 8,270
+     - 8,301
    * - sync_correlator
      - 8,977
-     - 4,749
+     - 4,704
    * - ls_estimator
      - 7,827
-     - 7,140
+     - 7,124
    * - correlator_bank
      - 6,903
-     - 3,056
+     - 3,078
    * - peak_search
      - 1,947
-     - 876
+     - 885
    * - burst_buffer
      - 1,257
-     - 1,261
+     - 1,275
    * - llr_output
      - 1,191
-     - 1,193
+     - 1,194
    * - top and register_port
      - 1,166
-     - 1,182
+     - 1,180
    * - sample_input
      - 829
-     - 822
+     - 828
    * - slot_control
      - 701
-     - 676
+     - 690
    * - total, buffers and ties aside
      - 57,424
-     - 41,098
+     - 41,035
 
 N_BINS (6 to 12) is the sizing parameter. The first synthesis gave about 941 cells
 per bin and 57,704 cells at six bins, so six is the legal count nearest the planned
@@ -548,7 +550,7 @@ Floorplan
 The die follows the outline rule, a rectangle of 1.6:1 at 53% starting utilization.
 Utilization counts standard cells and macros over the core, and the starting figure
 is taken with every flop counted at the scan flop's area, since the scan swap comes
-right after the floorplan. The folded RTL of release 2.0 at N_BINS = 6 gave the
+right after the floorplan. The frozen RTL of release 2.0 at N_BINS = 6 gave the
 figures below (the floorplan report of the layout flow). Release 1.1 gave a core of
 2,053.44 x 1,285.20 um from 925,887 um2 of standard cells.
 
@@ -558,17 +560,17 @@ figures below (the floorplan report of the layout flow). Release 1.1 gave a core
    * - Item
      - Value
    * - standard cells, 5,251 scan flops counted as sg13g2_sdfrbpq_1
-     - 691,718 um2
+     - 688,777 um2
    * - macros (four 512x32 at 416.64 x 191.34 um, three 64x64 at 784.48 x 64.36 um)
      - 470,347 um2
    * - core at 53%
-     - 2,192,575 um2
+     - 2,187,027 um2
    * - core width x height, snapped to the site and row grid
-     - 1,873.44 x 1,171.80 um
+     - 1,871.04 x 1,171.80 um (2,192,485 um2)
    * - die, with 10.08 um and 11.34 um margins
-     - 1,893.60 x 1,194.48 um (2,261,867 um2)
+     - 1,891.20 x 1,194.48 um (2,259,001 um2)
    * - starting utilization
-     - 52.93%
+     - 52.87%
 
 We keep one level. About 41,000 cells and seven macros fit one flat run, and a
 partition would add abstracts and budgets without relieving any congestion.

@@ -59,6 +59,14 @@ and macros.
      - 41,098
      - 5,251
 
+The RTL was then changed once more before its freeze at commit 6ca0a13, where
+slot_control stops the capture in the cycle that peak_found is accepted (design review
+C1). Synthesis of the frozen RTL gave 41,035 cells with the same 5,251 flops:
+trellis_detector 11,776, tracking_loops 8,301, ls_estimator 7,124, sync_correlator
+4,704, correlator_bank 3,078, peak_search 885 and the rest 5,167 (slot_control 690).
+These differ from the table by synthesis noise, and the outline of the freeze comes
+from this synthesis.
+
 Every unit lands within about 20% of its aim. The shared estimator and sync
 correlator miss theirs by 13% (11,889 against 10,500), because the derotation, the
 CORDIC at two iterations a cycle and the ten sync accumulators must keep their rate,
