@@ -80,9 +80,10 @@ set metric_height [microns [[[ord::get_db] findMaster $metric_macro] getHeight]]
 
 # Burst buffer: two facing pairs side by side along the north edge, bank 0 in the north-west corner.
 # Each pair faces its pins across its channel, and the street between the pairs takes the mouth of
-# bank 0's channel.
-set pair_x0 $core_x0
-set pair_x1 [expr {$core_x0 + $burst_width + $burst_street}]
+# bank 0's channel. Bank 0 stands back from the west core edge so that the nets leaving the west end
+# of its channel have a vertical channel past u_bb1.
+set pair_x0 [expr {$core_x0 + $burst_setback}]
+set pair_x1 [expr {$pair_x0 + $burst_width + $burst_street}]
 set bb0_y [expr {$core_y1 - $burst_height}]
 set bb1_y [expr {$bb0_y - $macro_channel - $burst_height}]
 set bb2_y $bb0_y
@@ -126,14 +127,12 @@ proc soft_blockage {x0 y0 x1 y1} {
 foreach x [list $pair_x0 $pair_x1] {
     set east [expr {$x + $burst_width}]
     foreach y [list $bb0_y $bb1_y] {
-        if {$x > $core_x0} {
-            hard_blockage [expr {$x - $macro_halo}] $y $x [expr {$y + $burst_height}]
-        }
+        hard_blockage [expr {$x - $macro_halo}] $y $x [expr {$y + $burst_height}]
         hard_blockage $east $y [expr {$east + $macro_halo}] [expr {$y + $burst_height}]
     }
-    set west [expr {$x > $core_x0 ? $x - $macro_halo : $x}]
-    hard_blockage $west [expr {$bb1_y - $macro_halo}] [expr {$east + $macro_halo}] $bb1_y
+    hard_blockage [expr {$x - $macro_halo}] [expr {$bb1_y - $macro_halo}] [expr {$east + $macro_halo}] $bb1_y
 }
+hard_blockage $core_x0 [expr {$bb1_y - $macro_halo}] $pair_x0 $core_y1
 
 # The west halos of the metric buffer are wider, because the wrappers' nets turn round the west ends
 # of the macros on their way to the detector. The east ends get a halo to the core edge. The bottom

@@ -44,6 +44,7 @@ set macro_halo        20.0
 set metric_setback    80.64
 set metric_west_halo  40.0
 set burst_street      120.0
+set burst_setback     20.16
 set output_room       120.0
 set detector_corridor 60.0
 set channel_mouth     40.0

@@ -254,8 +254,11 @@ def check_macros(failures, design, masters, settings):
     mb = [boxes.get(f"u_trellis_detector?u_mb{index}") for index in range(3)]
     if all(bb):
         street = round(float(settings["burst_street"]) * units)
-        failures.expect(bb[0][0] == core[0] and bb[0][3] == core[3], "u_bb0 is not flush with the north and west core edges")
-        failures.expect(bb[1][0] == core[0], "bank 0 is not on the west edge")
+        west = round(float(settings["burst_setback"]) * units)
+        failures.expect(bb[0][3] == core[3], "u_bb0 is not flush with the north core edge")
+        failures.expect(bb[0][0] - core[0] == west and bb[1][0] == bb[0][0],
+                        f"bank 0 does not stand {settings['burst_setback']} um back from the west edge")
+        failures.expect(covered((core[0], bb[1][1], bb[0][0], core[3]), hard), "the strip west of bank 0 is not kept clear")
         failures.expect(bb[2][3] == core[3], "u_bb2 is not flush with the north core edge")
         failures.expect(bb[2][0] - bb[0][2] == street and bb[3][0] == bb[2][0],
                         f"bank 1 does not stand {settings['burst_street']} um east of bank 0")
