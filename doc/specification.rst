@@ -586,8 +586,11 @@ burst buffer and the metric buffer, above the LLR output in the south-east.
   order as in release 1.1. No macro is turned by 90 degrees, because that would put
   its Metal2 pins on a vertical edge.
 - The burst buffer is two facing pairs side by side along the north edge. Bank 0
-  (u_bb0 in R0 above u_bb1 in MX) is flush with the north and west core edges, and
-  bank 1 (u_bb2 above u_bb3) stands 120 um east of it. Each pair has a 120 um channel
+  (u_bb0 in R0 above u_bb1 in MX) is flush with the north core edge and 20.16 um back
+  from the west one, and bank 1 (u_bb2 above u_bb3) stands 120 um east of it. The strip
+  west of bank 0 is kept clear for the nets that leave the west end of its channel;
+  with bank 0 flush west, they overflowed the 10 um die margin beside u_bb1 by one
+  track. Each pair has a 120 um channel
   between its pin edges, as in release 1.1, and the street between the pairs takes
   the mouth of bank 0's channel. At 90 um the street overflowed global routing by
   22 tracks where bank 0's nets turn south out of the mouth (runs record Release 2.0

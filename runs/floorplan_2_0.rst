@@ -46,9 +46,18 @@ the partly and the fully folded netlists.
      - 60 um corridor between the detector's guide and the burst buffer
      - 1 track after the incremental route of the repairs, 0 after the full reroute
      -
+   * - frozen RTL (41,035), core 2.4 um narrower
+     - the same
+     - 4 tracks after the incremental route, 1 after the full reroute
+     - the 10 um die margin west of u_bb1, nets leaving the west end of bank 0's channel
+   * - frozen RTL
+     - bank 0 20.16 um back from the west core edge, the strip kept clear
+     - 1 track after the incremental route, 0 after the full reroute
+     -
 
-The last floorplan routed to GDS with no marker after detailed routing (commit cff2593).
-Its timing at each stage, slow corner setup and fast corner hold in func mode, with
+The corridor floorplan routed the fully folded netlist to GDS with no marker after
+detailed routing (commit cff2593), and the set-back bank 0 does the same for the frozen
+RTL (commit c8d3b6b). The corridor run's timing at each stage, slow corner setup and fast corner hold in func mode, with
 the SDC's 5% derate and uncertainty::
 
     place     slow_setup_wns_ns 0.972
