@@ -55,6 +55,9 @@ module slot_miss_proof (
     // SEARCH UNITS
     // These run once, on the outputs of the original slot control. The mutant sees the same inputs,
     // so the loop is exact up to the first cycle in which the two slot controls differ.
+    localparam N_BINS = 6;
+    localparam LANES = (N_BINS + 5) / 6;
+
     wire        search_sample;
     wire        search_first;
     wire [11:0] search_index;
@@ -67,8 +70,8 @@ module slot_miss_proof (
     wire        corr_valid;
     wire        corr_first;
     wire [11:0] corr_index;
-    wire [53:0] corr_re_flat;
-    wire [53:0] corr_im_flat;
+    wire [9*LANES-1:0] corr_re_flat;
+    wire [9*LANES-1:0] corr_im_flat;
     wire        peak_found;
     wire [3:0]  peak_bin;
     wire [11:0] peak_index;
@@ -96,7 +99,7 @@ module slot_miss_proof (
     );
 
     correlator_bank #(
-        .N_BINS (6)
+        .N_BINS (N_BINS)
     ) u_correlator_bank (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -116,7 +119,7 @@ module slot_miss_proof (
     );
 
     peak_search #(
-        .N_BINS (6)
+        .N_BINS (N_BINS)
     ) u_peak_search (
         .clk                (clk),
         .rst_n              (rst_n),
