@@ -165,7 +165,7 @@ unit:
 # A surviving mutant that no legal input reaches is proved equal to the original RTL in a harness of
 # tests/mutants/proofs (patch:harness). Only a finished proof passes, and the harness must still
 # find the difference of a mutant that does change an output.
-MUTANT_PROOFS := slot_miss:slot_miss
+MUTANT_PROOFS := slot_miss:slot_miss sample_round_bit6:sample_round
 mutant-proofs:
 	@failed=; for pair in $(MUTANT_PROOFS); do \
 	    BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/prove.sh $${pair%%:*} $${pair##*:} \
