@@ -140,9 +140,17 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 744,354 um2, 55%
+   * - release 2.0 at the RTL freeze (make signoff --record at commit c46b8ef, RTL 6ca0a13, bank 0 set back 20.16 um)
+     - GDS, views, SIGNOFF OPEN on the pending die-area goal alone, own checks passed
+     - +0.760 (func), +6.805 (shift)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 744,272 um2, 55.4%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
 Release 1.0 and Release 1.1. The folded design's synthesis, floorplan and first full pass
-are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass; its rows
+are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass and the freeze; its rows
 are at N_BINS = 6 with about 49,100 placed cells in a core of 1,873 x 1,172 um. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
