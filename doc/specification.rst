@@ -667,7 +667,7 @@ with activity from the bench runs workload, acquisition and idle, by the project
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
 
-.. list-table:: Measured standard-cell power, typical corner (release 1.1 final layout, sign-off's extracted parasitics, ``make power``)
+.. list-table:: Measured standard-cell power, typical corner (release 2.0 layout at the RTL freeze, sign-off's extracted parasitics, ``make power``; release 1.1 in brackets)
    :header-rows: 1
 
    * - Load
@@ -677,19 +677,21 @@ acquisition-only comes out above 55% of full load, the bank is changed first.
      - Of full load
    * - full
      - workload, 204.7 us
-     - 25.23 mW
-     - 2.79 mW
+     - 24.71 mW (25.23)
+     - 3.78 mW (2.79)
      -
    * - acquisition only
      - acquisition, 102.4 us
-     - 12.89 mW
-     - 0.99 mW
-     - 51.1% (bound 65%)
+     - 12.03 mW (12.89)
+     - 0.99 mW (0.99)
+     - 48.7% (51.1%), bound 65%
    * - idle
      - idle, 102.4 us
-     - 2.90 mW
+     - 3.16 mW (2.90)
      - 0.00 mW
-     - 11.5% (bound 15%)
+     - 12.8% (11.5%), bound 15%
 
 SRAM power comes from the kit's typical Liberty only, so those figures are estimates.
-Acquisition-only stays below 55%, so the bank was not changed.
+Acquisition-only stays below 55%, so the bank was not changed. On the synthesized netlist
+of release 2.0, before any layout, the same runs gave 45.7% and 8.6% (runs record Folded
+synthesis).
