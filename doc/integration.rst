@@ -6,21 +6,22 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views and reports of the first full pass of release 2.0,
-``make signoff`` with ``--record`` at commit b19e3e8 on main (the RTL frozen at commit
-0cb81c4), unless a line names another run. Its sign-off ended in SIGNOFF FAIL only on the
-locked die-area goal, which still holds release 1.1's outline and is listed as pending.
-The figures of that run are recorded in ``runs/signoff.csv``, and its views are the ones
-committed in ``views/``.
+The figures below come from the views and reports of the whole sign-off run of the
+frozen release 2.0 RTL, ``make signoff SIGNOFF_ARGS=--record`` at commit c46b8ef on main
+(the RTL frozen at commit 6ca0a13, with bank 0 set back from the west edge), unless a line
+names another run. It ended in SIGNOFF OPEN, not signed off, only on the locked die-area
+goal, which still holds release 1.1's outline and is listed as pending. Every other check
+that applies passed. The figures of that run are recorded in ``runs/signoff.csv``, and its views are
+the ones committed in ``views/``.
 
 Release 2.0
 -----------
 
 Release 2.0 is the same block in fewer cells. The ports, their order and edges, the
 register map and the LLR stream stay as they are, but the outline is new, so the chip
-takes a new LEF. The views and the layout figures of these notes are now those of
-release 2.0's first full layout. Two figures that the chip's slot plan and software rely
-on change with release 2.0.
+takes a new LEF. The views and the layout figures of these notes are now those of the
+layout of release 2.0's frozen RTL. Two figures that the chip's slot plan and software
+rely on change with release 2.0.
 
 **Hand-off count.** LAST_HANDOFF keeps its fields and their meaning, and its count reads
 three cycles less than in release 1.1. It never exceeds 32.
@@ -100,18 +101,18 @@ says that ``make views`` wrote it; the tools' versions are in tools/README.rst.
 Outline and orientation
 -----------------------
 
-The die is 1,893.60 x 1,194.48 um with its origin at the lower-left corner. The core is
-inset by 10.08 um on the west and east edges and 11.34 um on the south and north edges.
-Pins lie on the north and south edges only, on Metal2, which runs vertically. The macro
-can be placed in R0, MX, MY or R180. A turn by 90 degrees would put the Metal2 pins on
-vertical edges and is not allowed.
+The die is 1,891.20 x 1,194.48 um with its origin at the lower-left corner. The core,
+1,871.04 x 1,171.80 um, is inset by 10.08 um on the west and east edges and 11.34 um on
+the south and north edges. Pins lie on the north and south edges only, on Metal2, which
+runs vertically. The macro can be placed in R0, MX, MY or R180. A turn by 90 degrees would
+put the Metal2 pins on vertical edges and is not allowed.
 
 The four 512x32 SRAMs of the burst buffer are two facing pairs side by side along the
-north edge, from the north-west corner. Bank 0 is at the west and bank 1 stands 120 um
-east of it. The three 64x64 SRAMs of the metric buffer are a stack in MX on the east
-edge, 80.64 um back from it and 120 um above the south core edge, and the detector sits
-on top of the stack. The specification, section Floorplan, gives the reasons, and
-``runs/placement_units.png`` shows where each unit lies.
+north edge. Bank 0 is at the west, 20.16 um back from the west core edge, and bank 1
+stands 120 um east of it. The three 64x64 SRAMs of the metric buffer are a stack in MX on
+the east edge, 80.64 um back from it and 120 um above the south core edge, and the
+detector sits on top of the stack. The specification, section Floorplan, gives the
+reasons, and ``runs/placement_units.png`` shows where each unit lies.
 
 Pins
 ----
@@ -133,12 +134,12 @@ Pins
    * - south
      - LLR stream
      - 51
-     - 1,425.06 to 1,845.06
+     - 1,422.54 to 1,842.54
      - llr_data[0] to llr_data[47], llr_valid, llr_last, llr_ready, 8.40 um
    * - north
      - control
      - 96
-     - 1,034.46 to 1,832.46
+     - 1,043.28 to 1,841.28
      - as in the pin-order file, scan_mode first and rst_core_n last, 8.40 um
 
 The positions are the pin centres of the committed LEF. Each pin is a Metal2 rectangle
@@ -151,17 +152,18 @@ Supply
 
 The block has one supply, VDD and VSS at 1.2 V nominal. Its pins are its own TopMetal2
 stripes: 15 VDD and 16 VSS, horizontal, 2.2 um wide at a 75.6 um pitch across the core
-from x = 10.08 to 1,883.52 um. Below them 25 VDD and 25 VSS TopMetal1 stripes run
-vertically at the same pitch (the LEF and the final DEF), and Metal5 straps cross every
-SRAM. The chip grid must meet the block on TopMetal2: its TopMetal2 straps over the
-block must lie on the block's stripes, or the chip must drop onto the stripes from its
-own pads or bumps.
+from x = 10.08 to 1,881.12 um, with centres from y = 24.94 to 1,158.94 um. Below them 25
+VDD and 25 VSS TopMetal1 stripes run vertically at the same pitch, with centres from
+x = 23.68 to 1,875.88 um, and two short VDD pieces at x = 15.14 um lie in the strip west
+of bank 0 (the final DEF). Metal5 straps cross every SRAM. The chip grid must meet the
+block on TopMetal2: its TopMetal2 straps over the block must lie on the block's stripes,
+or the chip must drop onto the stripes from its own pads or bumps.
 
 The sign-off's static drop at the full-load workload, fed at all 31 pin shapes with ideal
-supplies, was 0.078% on VDD (0.935 mV, in the trellis detector above the metric buffer)
-and 0.063% on VSS (0.757 mV, in the tracking loops). The whole 3% per rail is the block's
-share, so the chip's grid and package may take up to 2.9% before the block's cells see
-more than 3%.
+supplies, was 0.088% on VDD (1.05 mV, at a leaf clock buffer of the sample input at
+x = 26.9, y = 241.5 um) and 0.072% on VSS (0.861 mV, at a clk_core tree buffer at
+x = 1,715.7, y = 918.2 um). The whole 3% per rail is the block's share, so the chip's grid
+and package may take up to 2.9% before the block's cells see more than 3%.
 
 Routing layers
 --------------
@@ -192,13 +194,13 @@ Clocks
      - Sinks
    * - clk_core
      - 8.33 ns (func), 40 ns (shift)
-     - 1.831 ns
-     - 0.797 ns
+     - 1.627 ns
+     - 0.713 ns
      - 5,193 registers, 7 SRAM clock pins
    * - clk_cfg
      - 40 ns
-     - 0.419 ns
-     - 0.185 ns
+     - 0.402 ns
+     - 0.177 ns
      - 58 registers
 
 The arrivals are from the port to the register clock pins, with the final parasitics
@@ -207,10 +209,10 @@ balance the macro against. The port budgets of the
 interface count from these mean arrivals, so a chip that drives clk_core with the mean
 insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
 of clk_core are taken ahead of the registers on purpose, for the SRAMs' input hold, by
-0.719 ns at the slow corner and 0.311 ns at the fast one. Inside the block the registers
-of clk_core spread over 0.146 ns at the slow corner and 0.071 ns at the fast one. The
+0.684 ns at the slow corner and 0.301 ns at the fast one. Inside the block the registers
+of clk_core spread over 0.210 ns at the slow corner and 0.076 ns at the fast one. The
 report puts the SDC's driving cell on the clock port. The ``.arrival`` files are written
-without that driving cell and read 1.765 and 0.775 ns for clk_core. The two clocks are
+without that driving cell and read 1.5665 and 0.6922 ns for clk_core. The two clocks are
 asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
 handshake takes care of the crossing.
 
@@ -229,26 +231,26 @@ corner they leave, against the budgets of the interface, these margins:
      - Least hold margin
    * - smp_i, smp_q, smp_valid
      - 3.3 ns in
-     - 2.462 ns
-     - 0.474 ns
+     - 2.250 ns
+     - 0.490 ns
    * - slot_strobe
      - 4.2 ns in
-     - 2.549 ns
-     - 0.666 ns
+     - 2.843 ns
+     - 0.481 ns
    * - llr_ready
      - 3.8 ns in
-     - 1.913 ns
-     - 0.548 ns
+     - 1.624 ns
+     - 0.586 ns
    * - llr_data, llr_valid, llr_last
      - 3.8 ns out
-     - 3.196 ns
-     - 0.465 ns
+     - 3.318 ns
+     - 0.410 ns
    * - cfg_* (40 ns)
      - 20 ns in and out
-     - 18.017 ns
-     - 0.356 ns
+     - 18.043 ns
+     - 0.423 ns
 
-At the fast corner the least hold margin is 0.119 ns (the register port). The margins are
+At the fast corner the least hold margin is 0.138 ns (the register port). The margins are
 those that the views check (``scripts/check_views.py``) reads from the Liberty views. The clock-to-output
 arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
 to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
@@ -278,8 +280,8 @@ scan they reach the flops directly.
 
 Inside the block each reset is a buffer tree from its bypass mux, with the synchronizer
 beside the mux and one strong buffer at the pin. The 594 core reset pins sit four buffers
-deep and the five of clk_cfg two deep. At the slow corner the core's reset arrival spreads
-over 0.271 ns, and in shift the core pins are reached at most 1.430 ns after rst_core_n
+deep and the five of clk_cfg one deep. At the slow corner the core's reset arrival spreads
+over 0.277 ns, and in shift the core pins are reached at most 1.419 ns after rst_core_n
 (``reset_7_final_func.rpt`` and ``reset_7_final_shift.rpt`` of the flow, built as in the
 record Reset trees).
 
@@ -336,15 +338,15 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows carry the kit's decap cells wherever they fit (55,582 sg13g2_decap_8 and 9,294
-sg13g2_decap_4, 773,388 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
+The rows carry the kit's decap cells wherever they fit (54,708 sg13g2_decap_8 and 9,234
+sg13g2_decap_4, 761,852 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
 the narrower gaps. At the per-cell figures of the AC analysis in the record Decap in the
-rows (35.5 fF and 17.9 fF) the decap adds about 2.14 nF between VDD and VSS. Over a 60 mV
-droop it holds 128 pC, about three quarters of the 176 pC that the block draws in one
-cycle at full load (25.36 mW at 1.2 V, the sign-off's power check). The sign-off's DRC
-and LVS passed with the decap in place. No metal fill is drawn. It is left to the chip,
-whose fill must cover the macro's area with the block's shapes as keep-outs, so that
-density is judged over the whole chip.
+rows (35.5 fF and 17.9 fF) the decap adds about 2.11 nF between VDD and VSS, derived from
+the counts. Over a 60 mV droop it holds 126 pC, about 72% of the 176 pC that the block
+draws in one cycle at full load (25.38 mW at 1.2 V, the sign-off's power check). The
+sign-off's DRC and LVS passed with the decap in place. No metal fill is drawn. It is left
+to the chip, whose fill must cover the macro's area with the block's shapes as keep-outs,
+so that density is judged over the whole chip.
 
 Power
 -----
