@@ -165,5 +165,10 @@ for SIGNOFF PASS.
      -
      - 97.07% / 96.31%
 
-Not done at either pass: the density check (the sign-off's note), a run on a clean
-checkout, and the release run of the sign-off (``--release``).
+A clean checkout of commit 2776f56 with an empty build folder then ran ``make signoff``
+(40 min 8 s). It ended in ``SIGNOFF OPEN karnali_bdm (not signed off): 30 passed; open:
+goals``, with ``PASS rebuilt 6 of 6`` and ``PASS record 19 of 19`` against the figures
+above, and every own check passed.
+
+Not done: the density check (the sign-off's note) and the release run of the sign-off
+(``--release``).
