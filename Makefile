@@ -57,7 +57,7 @@ $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
 $(STAMPS)/pdn.sha: $(FLOW_RESULTS)/2_scan_swap.odb FORCE
 	$(call stamp,pdn,$(FLOW_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS),)
 $(STAMPS)/place.sha: $(FLOW_RESULTS)/3_pdn.odb FORCE
-	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/reset_tree.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/reset_tree.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha

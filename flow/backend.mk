@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds clock-report reset-report backend
+.PHONY: cts route eco finish gds clock-report reset-report backend layout-cells
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -74,3 +74,18 @@ reset-report: $(FLOW_RESULTS)/7_final.odb
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# CELLS THE LAYOUT ADDS
+# Each saved stage's instances are written out, and scripts/layout_cells.py counts the cells that the
+# layout adds to the synthesized netlist by the step that inserted them and by unit and net class.
+CELL_STAGES := 3_pdn 4_1_global_place 4_2_scan_stitch 4_3_repair_design 4_4_repair_timing 4_place \
+               5_1_cts_tree 5_2_channel_bands 5_cts 6_route 6_eco 7_final
+
+$(FLOW_DIR)/cells/%.tsv: $(FLOW_RESULTS)/%.odb scripts/cell_dump.tcl
+	mkdir -p $(FLOW_DIR)/cells
+	$(call run_layout_script,scripts/cell_dump.tcl,cell_dump_$*,CELL_DUMP_DB=$< CELL_DUMP_FILE=$@)
+
+layout-cells: $(foreach stage,$(CELL_STAGES),$(FLOW_DIR)/cells/$(stage).tsv) scripts/layout_cells.py
+	python3 scripts/layout_cells.py $(foreach stage,$(CELL_STAGES),--dump $(stage)=$(FLOW_DIR)/cells/$(stage).tsv) \
+	    --out $(FLOW_REPORTS)/layout_cells.rpt --csv $(FLOW_DIR)/cells/layout_cells.csv
+	grep -v '^class_master\|^unit_class' $(FLOW_REPORTS)/layout_cells.rpt

@@ -37,8 +37,13 @@ global_placement -timing_driven -density $place_density
 save_stage 4_1_global_place
 
 # SCAN STITCHING
-# Chains are cut from the placed flops: clk_core flops in vertical stripes of equal count, down the
-# west half of each stripe and back up the east half, so each chain starts and ends near the north pins.
+# A hop between flops of two clock gates crosses two branches of the tree, whose arrivals differ by
+# up to the tree's whole spread, and in release 2.0's first pass 241 of the 251 scan hops that needed
+# hold cells did so. The clk_core flops are therefore taken gate by gate, from west to east by the
+# gates' mean place, each gate's flops in vertical stripes of about scan_stripe_flops run down and up
+# in turn, and the whole order is cut into chains of equal length. A chain then changes branch only
+# where one gate's flops end.
+set scan_stripe_flops 110
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -61,12 +66,30 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
 }
 
+# The clock gate that a flop's clock comes through, or the port where none does.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "place: the clock of [$inst getName] has no driver" }
+        if {[[$driver getMaster] getName] eq $::clock_gate_master} { return [$driver getName] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { error "place: the clock of [$inst getName] passes [[$driver getMaster] getName]" }
+        set net [$input getNet]
+    }
+    error "place: the clock of [$inst getName] is too deep to trace"
+}
+
 set core_flops {}
 set cfg_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_cell_sizes} continue
     switch [clock_source $inst] {
-        clk_core { lappend core_flops [centre $inst] }
+        clk_core { lappend core_flops [concat [centre $inst] [list [clock_gate $inst]]] }
         clk_cfg { lappend cfg_flops [centre $inst] }
         default { error "place: [$inst getName] is clocked from [clock_source $inst]" }
     }
@@ -80,13 +103,45 @@ proc serpentine {flops} {
     lmap entry [concat $west $east] { lindex $entry 2 }
 }
 
+# Stripes of one gate's flops, down and up in turn
+proc stripes {flops direction} {
+    global scan_stripe_flops
+    set by_x [lsort -integer -index 0 $flops]
+    set count [llength $by_x]
+    set stripes [expr {max(1, ($count + $scan_stripe_flops / 2) / $scan_stripe_flops)}]
+    set order {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set part [lrange $by_x [expr {$count * $stripe / $stripes}] [expr {$count * ($stripe + 1) / $stripes - 1}]]
+        if {$direction} {
+            set part [lsort -integer -decreasing -index 1 $part]
+        } else {
+            set part [lsort -integer -index 1 $part]
+        }
+        lappend order {*}[lmap entry $part { lindex $entry 2 }]
+        set direction [expr {!$direction}]
+    }
+    list $order $direction
+}
+
+set by_gate {}
+foreach flop $core_flops { dict lappend by_gate [lindex $flop 3] $flop }
+set gate_order {}
+dict for {gate flops} $by_gate {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / double([llength $flops])}]
+    lappend gate_order [list $mean_x $gate]
+}
+set core_order {}
+set direction 1
+foreach entry [lsort -real -index 0 $gate_order] {
+    lassign [stripes [dict get $by_gate [lindex $entry 1]] $direction] order direction
+    lappend core_order {*}$order
+}
 set chains {}
-set by_x [lsort -integer -index 0 $core_flops]
-set total [llength $by_x]
+set total [llength $core_order]
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
     set first [expr {$total * $chain / $scan_core_chains}]
     set last [expr {$total * ($chain + 1) / $scan_core_chains - 1}]
-    lappend chains $chain [serpentine [lrange $by_x $first $last]]
+    lappend chains $chain [lrange $core_order $first $last]
 }
 lappend chains $scan_cfg_chain [serpentine $cfg_flops]
 
@@ -175,6 +230,13 @@ source flow/reset_tree.tcl
 set report [open $reports_dir/reset_tree.rpt w]
 build_reset_tree $block rst_core_n core $report
 build_reset_tree $block rst_cfg_n cfg $report
+close $report
+
+# TIES AND THE SCAN ENABLE TREE
+source flow/fanout_trees.tcl
+set report [open $reports_dir/fanout_trees.rpt w]
+build_tie_cells $block $report
+build_port_tree $block scan_en scan_enable $report
 close $report
 
 # PORT BUFFERS AND REPAIR
