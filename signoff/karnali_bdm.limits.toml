@@ -93,9 +93,11 @@ max = 12288
 figure = "bench_handoff_cycles"
 max = 32
 
-# Outline fixed at RTL freeze: die 2,073.60 x 1,307.88 um (core 2,053.44 x 1,285.20 um, 1.60:1,
-# 52.9% utilization on the scan-inserted netlist with the macros).
+# Outline fixed at the RTL freeze of release 2.0 (RTL 6ca0a13): die 1,891.20 x 1,194.48 um
+# (core 1,871.04 x 1,171.80 um, 1.6:1, 52.87% starting utilization on the scan-inserted netlist
+# with the macros). Release 1.1 was signed off with this goal at its own outline, die
+# 2,073.60 x 1,307.88 um (2,711,900 to 2,712,100 um2).
 [[goal]]
 figure = "die_area_um2"
-min = 2711900
-max = 2712100
+min = 2258900
+max = 2259100
