@@ -8,10 +8,12 @@
 #
 # Ties: the pins of each constant are cut into groups of at most tree_fanout and tie_span um of half
 # perimeter, and each group gets one tie cell at its centre. SRAM pins are grouped by macro, at their
-# own places on its edge and within tie_macro_span, so that the ties' wires in the channels stay short.
+# own places on its edge and within tie_macro_span, so that the ties' wires in the channels stay short,
+# and the pins of cells fenced in an SRAM's channel band are grouped apart from the rest.
 #
 # Scan enable: a tree cut from the placed pins like the reset trees, with a strong root beside the
-# port. scan_en is held by case analysis in both modes, so the tree is built for slew and fanout only.
+# port, its leaf groups kept within one channel band. scan_en is held by case analysis in both modes,
+# so the tree is built for slew and fanout only.
 set tree_fanout       8
 set tie_span          150.0
 set tie_macro_span    40.0
@@ -59,6 +61,22 @@ proc tree_groups {items fanout max_span} {
     set cut [expr {($count * $first_groups + $groups / 2) / $groups}]
     concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $fanout $max_span] \
         [tree_groups [lrange $sorted $cut end] $fanout $max_span]
+}
+
+# The channel band that a pin's cell is fenced in, or an empty string. Leaf groups stay within one
+# band, so that no leaf net runs from a band past an SRAM to the logic beyond it.
+proc tree_band {iterm} {
+    set group [[$iterm getInst] getGroup]
+    if {$group eq "NULL" || ![string match channel_* [$group getName]]} { return "" }
+    return [$group getName]
+}
+
+proc tree_band_groups {items fanout max_span} {
+    set parts {}
+    foreach item $items { dict lappend parts [tree_band [lindex $item 2]] $item }
+    set groups {}
+    dict for {band part} $parts { lappend groups {*}[tree_groups $part $fanout $max_span] }
+    return $groups
 }
 
 proc tree_cell {block master_name name x y} {
@@ -153,15 +171,18 @@ proc build_tie_cells {block report} {
         set parts {}
         foreach item $items {
             set inst [[lindex $item 2] getInst]
-            set key [expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}]
+            set key [expr {[[$inst getMaster] isBlock] ? [$inst getName] : "cells"}]
             dict lappend parts $key $item
         }
         set groups {}
         set macro_ties 0
         dict for {key part} $parts {
-            set span [expr {$key eq "" ? $tie_span : $tie_macro_span}]
-            set part_groups [tree_groups $part $tree_fanout [expr {$span * $units}]]
-            if {$key ne ""} { incr macro_ties [llength $part_groups] }
+            if {$key eq "cells"} {
+                set part_groups [tree_band_groups $part $tree_fanout [expr {$tie_span * $units}]]
+            } else {
+                set part_groups [tree_groups $part $tree_fanout [expr {$tie_macro_span * $units}]]
+                incr macro_ties [llength $part_groups]
+            }
             lappend groups {*}$part_groups
         }
         puts $report "ties $value cells [llength $groups] at_sram_pins $macro_ties"
@@ -211,8 +232,11 @@ proc build_port_tree {block port prefix report} {
     set cells 0
     set kept {}
     while {1} {
-        set max_span [expr {$level == 0 ? $scan_enable_span * $units : 1e12}]
-        set groups [tree_groups $items $tree_fanout $max_span]
+        if {$level == 0} {
+            set groups [tree_band_groups $items $tree_fanout [expr {$scan_enable_span * $units}]]
+        } else {
+            set groups [tree_groups $items $tree_fanout 1e12]
+        }
         set last [expr {[llength $groups] == 1}]
         set cell [expr {$last ? $scan_enable_root_cell : ($level == 0 ? $scan_enable_leaf_cell : $scan_enable_branch_cell)}]
         set parents {}

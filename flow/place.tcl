@@ -42,7 +42,8 @@ save_stage 4_1_global_place
 # hold cells did so. The clk_core flops are therefore taken gate by gate, from west to east by the
 # gates' mean place, each gate's flops in vertical stripes of about scan_stripe_flops run down and up
 # in turn, and the whole order is cut into chains of equal length. A chain then changes branch only
-# where one gate's flops end.
+# where one gate's flops end. The flops fenced in an SRAM's channel band are taken apart from the
+# rest of their gate's, so that stripes do not run from a band past the SRAM.
 set scan_stripe_flops 110
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -64,6 +65,13 @@ proc clock_source {inst} {
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+}
+
+# The channel band that a flop is fenced in, or an empty string.
+proc band {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![string match channel_* [$group getName]]} { return "" }
+    return [$group getName]
 }
 
 # The clock gate that a flop's clock comes through, or the port where none does.
@@ -89,7 +97,7 @@ set cfg_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_cell_sizes} continue
     switch [clock_source $inst] {
-        clk_core { lappend core_flops [concat [centre $inst] [list [clock_gate $inst]]] }
+        clk_core { lappend core_flops [concat [centre $inst] [list "[clock_gate $inst] [band $inst]"]] }
         clk_cfg { lappend cfg_flops [centre $inst] }
         default { error "place: [$inst getName] is clocked from [clock_source $inst]" }
     }

@@ -79,7 +79,7 @@ set macro_strap_gap   4.0
 # ROUTING
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
-set layer_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density     0.60
