@@ -3,7 +3,7 @@
 
 # Clock tree options of the layout tool beyond OpenROAD's: a bound on skew, and pin latencies built
 # into the tree as skew (the SRAM clock lead).
-CTS_TOOL_ARGS := -max_skew 0.15 -latency_as_skew
+CTS_TOOL_ARGS := -max_skew 0.15 -latency_as_skew -max_slew 0.15
 
 # $(1) script, $(2) log name, $(3) extra environment
 define run_layout_script
