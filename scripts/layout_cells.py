@@ -235,6 +235,24 @@ def main():
         area = inst["w"] * inst["h"] / 1e6
         rows.append((name, inst["master"], step, cls, unit, area))
 
+    # The least repeaters that a class's nets need at the library's fanout limit of 8: a net of N
+    # pins needs ceil((N - 8) / 7) buffers, and N tied pins need ceil(N / 8) tie cells.
+    least = collections.Counter()
+    roots = collections.defaultdict(set)
+    for name, _, _, cls, _, _ in rows:
+        if name in buffer_like and cls in ("high-fanout data nets (over 8 loads)", "scan enable and mode"):
+            roots[cls].add(root(name)[1])
+    for cls, nets in roots.items():
+        for net in nets:
+            if net is not None:
+                least[cls] += max(0, -(-(len(leaves(net)) - 8) // 7))
+    tied_pins = 0
+    for name, inst in insts.items():
+        if inst["master"] in ("sg13g2_tielo", "sg13g2_tiehi"):
+            net = output_net(name)
+            tied_pins += len(leaves(net)) if net else 0
+    least["tie cells"] = -(-tied_pins // 8)
+
     by_step = collections.Counter(row[2] for row in rows)
     by_class = collections.Counter(row[3] for row in rows)
     by_unit = collections.Counter(row[4] for row in rows)
@@ -262,6 +280,9 @@ def main():
         out.write("\n# by net class\n")
         for cls, count in by_class.most_common():
             out.write(f"class\t{count}\t{area_class[cls]:.1f}\t{cls}\n")
+        out.write("\n# least at the fanout limit, for the classes that it bounds\n")
+        for cls, count in sorted(least.items()):
+            out.write(f"least\t{count}\t{by_class.get(cls, 0)}\t{cls}\n")
         out.write("\n# by unit\n")
         for unit, count in by_unit.most_common():
             out.write(f"unit\t{count}\t{unit}\n")
