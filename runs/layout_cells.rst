@@ -273,7 +273,7 @@ flow's own, at the ECO stage.
   The ties are kept from the later repairs.
 - *Gain.* 1,928 cells become 817 (least 714).
 - *Trials.* A 60 um span gave 1,386 ties. A 15 um span at the SRAMs gave 1,204 ties.
-- *Weakness, listed.* The layout tool warns (RSZ-9918) that 191 of these tie outputs hold
+- *Weakness, listed.* The layout tool warns that 191 of these tie outputs hold
   more pins or wire than it would give one tie. Its own repair, when allowed, gives each
   SRAM pin a tie of its own again (1,666 ties in a trial). No limit of the kit or of the
   sign-off names such a bound. The sign-off's electrical and antenna checks judge the
@@ -291,7 +291,7 @@ flow's own, at the ECO stage.
 - *Gain.* 1,035 cells become 804 (least 772), for 1,800 um2 more area, because the
   leaves are 2x.
 - *Trials.* 1x leaves saved that area, but the design repair then reported three leaves
-  over their slew and load limits (RSZ-9430, RSZ-9601). A 100 um leaf span gave 1,003
+  over their slew and load limits. A 100 um leaf span gave 1,003
   cells.
 
 **Scan hops (285).**
@@ -337,7 +337,7 @@ flow's own, at the ECO stage.
 - *Left, and why.*
   - 2,305 cells remain, 628 over the least. Of the added inverters on these nets, 352 stand
     behind another added inverter: pairs that the timing repair chose for delay.
-  - A trial with the placer's own repair off (``-keep_resize_below_overflow 0``) kept
+  - A trial with the placer's own repair off kept
     synthesis's buffers and gave the same total (47,122 against 47,139) and 2,500 um2
     less added area. It was not taken: no gain in count, and 960 nets touched by the ECO.
   - The constraints set no slew, load or fanout limit tighter than the kit's, so no
@@ -359,7 +359,7 @@ flow's own, at the ECO stage.
   routing overflow at one gcell, at the south-east corner of u_mb0. The vertical column
   east of the metric stack carries the u_mb1 and u_mb2 capture nets up to the detector.
 - *Change.* Leaf groups were kept within channel bands. The Metal2 adjustment went from
-  0.65 to 0.5 (the help's advice for this kit reads 0.65, 0.5 and 0.15), which gives
+  0.65 to 0.5 (the sign-off's notes for this kit give 0.65, 0.5 and 0.15), which gives
   Metal2 more room.
 - *Gain.* The route leaves no overflow, and detailed routing and the ECO end with no
   router markers and no antenna violations.
