@@ -6,22 +6,83 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views and reports of the whole sign-off run of the
-frozen release 2.0 RTL, ``make signoff SIGNOFF_ARGS=--record`` at commit c46b8ef on main
-(the RTL frozen at commit 6ca0a13, with bank 0 set back from the west edge), unless a line
-names another run. It ended in SIGNOFF OPEN, not signed off, only on the locked die-area
-goal, which still holds release 1.1's outline and is listed as pending. Every other check
-that applies passed. The figures of that run are recorded in ``runs/signoff.csv``, and its views are
-the ones committed in ``views/``.
+The figures below come from the views and reports of the whole sign-off run of release
+2.0's layout, ``make signoff SIGNOFF_ARGS=--record``, whose figures and views were committed
+as commit d49a4ab (the RTL frozen at commit 6ca0a13), unless a line names another run. It
+ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own check passed. The figures of
+that run are recorded in ``runs/signoff.csv``, and its views are the ones committed in
+``views/``. The release runs of that commit are in the record Release 2.0 of ``runs/``.
 
 Release 2.0
 -----------
 
 Release 2.0 is the same block in fewer cells. The ports, their order and edges, the
 register map and the LLR stream stay as they are, but the outline is new, so the chip
-takes a new LEF. The views and the layout figures of these notes are now those of the
-layout of release 2.0's frozen RTL. Two figures that the chip's slot plan and software
-rely on change with release 2.0.
+takes a new LEF. The views and the layout figures of these notes are those of release
+2.0. Two figures that the chip's slot plan and software rely on change with release 2.0
+(below), and the table lists what else the chip sees change. Release 1.1's figures are
+those of its own integration notes at commit d10c3cd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - die
+     - 1,891.20 x 1,194.48 um (2,259,001 um2)
+     - 2,073.60 x 1,307.88 um (2,712,020 um2)
+   * - core and its inset
+     - 1,871.04 x 1,171.80 um, inset 10.08 um west and east, 11.34 um south and north
+     - 2,053.44 x 1,285.20 um, the same inset
+   * - 512x32 SRAMs (four)
+     - two facing pairs side by side along the north edge, bank 0 20.16 um back from the
+       west core edge, 120 um between the pairs
+     - one column on the west edge
+   * - 64x64 SRAMs (three)
+     - a stack in MX on the east edge, 80.64 um back from it and 120 um above the south
+       core edge, the detector on top
+     - a stack in the north-east corner
+   * - pins
+     - the same edges, layer and order; south samples at x = 48.30 to 249.90 um, south LLR
+       stream at 1,422.54 to 1,842.54 um, north control at 1,043.28 to 1,841.28 um, all at
+       8.40 um
+     - south samples at 485.10 to 686.70 um, LLR stream at 1,605.24 to 2,025.24 um, north
+       control at 483.84 to 1,161.30 um at 7.13 um
+   * - supply pins (TopMetal2 stripes)
+     - 15 VDD and 16 VSS, 2.2 um at 75.6 um pitch
+     - 17 VDD and 17 VSS, the same width and pitch
+   * - static drop at full load, VDD / VSS
+     - 0.090% / 0.078%
+     - 0.058% / 0.069% (release run of release 1.1's integration notes)
+   * - mean register arrival of clk_core, slow / fast
+     - 2.099 / 0.904 ns
+     - 1.650 / 0.730 ns
+   * - SRAM clock lead, slow / fast
+     - 0.713 / 0.314 ns
+     - about 0.7 ns
+   * - core reset: pins, depth, spread at the slow corner
+     - 594 pins, 4 buffers, 0.201 ns
+     - 599 pins, 4 buffers, 0.19 ns
+   * - least setup margin of an input (slow)
+     - 1.128 ns, llr_ready
+     - 1.93 ns, smp_i, smp_q, smp_valid
+   * - least hold margin of a port (fast)
+     - 0.143 ns, llr_data and the register port
+     - 0.15 ns, the register port
+   * - decap in the rows
+     - 55,848 decap_8 and 8,967 decap_4, about 2.14 nF
+     - 69,990 decap_8 and 12,771 decap_4, about 2.71 nF
+   * - metal fill
+     - none; the chip fills
+     - none; the chip fills
+   * - full-load search lead
+     - at most 1,084 samples with a ready decoder
+     - about 2,100 samples
+   * - hand-off count, by candidate +1, 0, -1
+     - 16, 19, 22
+     - 19, 22, 25
 
 **Hand-off count.** LAST_HANDOFF keeps its fields and their meaning, and its count reads
 three cycles less than in release 1.1. It never exceeds 32.
@@ -160,9 +221,8 @@ block on TopMetal2: its TopMetal2 straps over the block must lie on the block's 
 or the chip must drop onto the stripes from its own pads or bumps.
 
 The sign-off's static drop at the full-load workload, fed at all 31 pin shapes with ideal
-supplies, was 0.088% on VDD (1.05 mV, at a leaf clock buffer of the sample input at
-x = 26.9, y = 241.5 um) and 0.072% on VSS (0.861 mV, at a clk_core tree buffer at
-x = 1,715.7, y = 918.2 um). The whole 3% per rail is the block's share, so the chip's grid
+supplies, was 0.090% on VDD (1.08 mV, in the rows at x = 1,475.8, y = 914.2 um) and 0.078%
+on VSS (0.932 mV, at a register of the register file at x = 1,492.3, y = 911.3 um). The whole 3% per rail is the block's share, so the chip's grid
 and package may take up to 2.9% before the block's cells see more than 3%.
 
 Routing layers
@@ -194,13 +254,13 @@ Clocks
      - Sinks
    * - clk_core
      - 8.33 ns (func), 40 ns (shift)
-     - 1.627 ns
-     - 0.713 ns
+     - 2.099 ns
+     - 0.904 ns
      - 5,193 registers, 7 SRAM clock pins
    * - clk_cfg
      - 40 ns
-     - 0.402 ns
-     - 0.177 ns
+     - 0.475 ns
+     - 0.206 ns
      - 58 registers
 
 The arrivals are from the port to the register clock pins, with the final parasitics
@@ -209,10 +269,12 @@ balance the macro against. The port budgets of the
 interface count from these mean arrivals, so a chip that drives clk_core with the mean
 insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
 of clk_core are taken ahead of the registers on purpose, for the SRAMs' input hold, by
-0.684 ns at the slow corner and 0.301 ns at the fast one. Inside the block the registers
-of clk_core spread over 0.210 ns at the slow corner and 0.076 ns at the fast one. The
+0.713 ns at the slow corner and 0.314 ns at the fast one. Inside the block the registers
+of clk_core spread over 0.178 ns at the slow corner and 0.110 ns at the fast one. The
 report puts the SDC's driving cell on the clock port. The ``.arrival`` files are written
-without that driving cell and read 1.5665 and 0.6922 ns for clk_core. The two clocks are
+without that driving cell and read 2.0340 and 0.8817 ns for clk_core. The tree aims at a
+clock-pin slew of 150 ps at the slow corner, which made it about 0.45 ns longer than
+release 1.1's; the sign-off read 95 ps at the typical corner against its 150 ps bound. The two clocks are
 asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
 handshake takes care of the crossing.
 
@@ -231,26 +293,26 @@ corner they leave, against the budgets of the interface, these margins:
      - Least hold margin
    * - smp_i, smp_q, smp_valid
      - 3.3 ns in
-     - 2.250 ns
-     - 0.490 ns
+     - 2.550 ns
+     - 0.494 ns
    * - slot_strobe
      - 4.2 ns in
-     - 2.843 ns
-     - 0.481 ns
+     - 2.405 ns
+     - 0.827 ns
    * - llr_ready
      - 3.8 ns in
-     - 1.624 ns
-     - 0.586 ns
+     - 1.128 ns
+     - 0.908 ns
    * - llr_data, llr_valid, llr_last
      - 3.8 ns out
-     - 3.318 ns
-     - 0.410 ns
+     - 3.162 ns
+     - 0.318 ns
    * - cfg_* (40 ns)
      - 20 ns in and out
-     - 18.043 ns
-     - 0.423 ns
+     - 18.056 ns
+     - 0.418 ns
 
-At the fast corner the least hold margin is 0.138 ns (the register port). The margins are
+At the fast corner the least hold margin is 0.143 ns (llr_data and the register port). The margins are
 those that the views check (``scripts/check_views.py``) reads from the Liberty views. The clock-to-output
 arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
 to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
@@ -281,7 +343,7 @@ scan they reach the flops directly.
 Inside the block each reset is a buffer tree from its bypass mux, with the synchronizer
 beside the mux and one strong buffer at the pin. The 594 core reset pins sit four buffers
 deep and the five of clk_cfg one deep. At the slow corner the core's reset arrival spreads
-over 0.277 ns, and in shift the core pins are reached at most 1.419 ns after rst_core_n
+over 0.201 ns, and in shift the core pins are reached at most 1.337 ns after rst_core_n
 (``reset_7_final_func.rpt`` and ``reset_7_final_shift.rpt`` of the flow, built as in the
 record Reset trees).
 
@@ -338,12 +400,13 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows carry the kit's decap cells wherever they fit (54,708 sg13g2_decap_8 and 9,234
-sg13g2_decap_4, 761,852 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
+The rows carry the kit's decap cells wherever they fit (55,848 sg13g2_decap_8 and 8,967
+sg13g2_decap_4, 774,393 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
 the narrower gaps. At the per-cell figures of the AC analysis in the record Decap in the
-rows (35.5 fF and 17.9 fF) the decap adds about 2.11 nF between VDD and VSS, derived from
-the counts. Over a 60 mV droop it holds 126 pC, about 72% of the 176 pC that the block
-draws in one cycle at full load (25.38 mW at 1.2 V, the sign-off's power check). The
+rows (35.5 fF and 17.9 fF) the decap adds about 2.14 nF between VDD and VSS, derived from
+the counts. Over a 60 mV droop it holds 129 pC, about 74% of the 174 pC that the block
+draws in one cycle at full load (25.03 mW at 1.2 V and 120 MHz, the sign-off's power
+check). The
 sign-off's DRC and LVS passed with the decap in place. No metal fill is drawn. It is left
 to the chip, whose fill must cover the macro's area with the block's shapes as keep-outs,
 so that density is judged over the whole chip.
@@ -379,10 +442,11 @@ sign-off's typical-corner parasitics.
 What was not checked
 --------------------
 
-- Release 2.0 is not signed off. The sign-off's goals check still holds release 1.1's die
-  area, and the new outline fails it until the goal is moved.
 - The decap's capacitance was not analysed again on this layout. The figure above is the
   new cell counts times the per-cell figures of the earlier analysis.
+- The sign-off's density check was not run (its note on the release run), so the block's
+  own layer densities were not judged; the chip's fill and its density check cover them.
+- Dynamic drop was not analysed.
 - Crosstalk, signal integrity and electromigration were not analysed. The drop analysis
   is static only, with ideal supplies at the pins.
 - Timing of the scan capture mode, and of any chip-level SRAM test, was not signed off.
