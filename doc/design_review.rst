@@ -152,3 +152,38 @@ are named by their ``+test`` plusarg.
      - serious
      - slot_control drops capture_enable in the cycle that peak_found is accepted. The samples from that cycle on lie after the 129 words that the estimator reads.
      - unit testbench capture (a preamble at every spacing from 3 to 12 cycles, gaps of 3, 3 and 4 in every rotation and random gaps, at every peak_found offset, checking for a collision and every word the estimator reads: 27 of 305 preambles failed before the fix, none after)
+
+Results at release 2.0
+----------------------
+
+These are the results of the tests and runs that the rows A1 to A4 and C1 name, from a clean
+checkout of release 2.0's commit (d49a4ab) with an empty build folder: its ``make signoff``
+(SIGNOFF PASS, 31 passed, with the bench runs), ``make unit`` and
+``scripts/compare_cases.py``, all run there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - A1
+     - The detector unit testbench passed. The sign-off's worst setup path is the detector's
+       compare-select (token_valid[5] to partial_high[0]) with +0.798 ns at the slow corner,
+       so the three-cycle step holds. Bench run workload passed with FIGURE burst_cycles
+       8,604.
+   * - A2
+     - Bench run windows passed: 1,018 beats, none mismatched, and DROP_COUNT read 1 at the
+       end of the full-load part, as expected. Bench run workload passed with FIGURE
+       burst_cycles 8,604.
+   * - A3
+     - The tracking unit testbench passed, with its countdown-1 events at three-cycle
+       spacing. Tracking synthesizes to 8,301 cells (the same netlist, since the RTL is
+       frozen).
+   * - A4
+     - Bench runs workload and offsets passed, with every burst's LAST_HANDOFF checked, and
+       FIGURE handoff_cycles read 22 and 19 to 22 across the runs. ``scripts/compare_cases.py``
+       found 0 of 10 cases different from d10c3cd outside handoff_cycles.
+   * - C1
+     - The capture unit testbench passed, with no collision and every word that the
+       estimator reads correct.
