@@ -443,8 +443,8 @@ change data that the other side is sampling.
 
 The modes are func and shift. In shift, scan_mode and scan_en are 1 and both
 clocks run at 25 MHz. In func both are 0. Full scan uses sg13g2_sdfrbpq_1 in eight
-chains, scan_in[6:0] and scan_out[6:0] on clk_core, balanced by location, and
-chain 7 on clk_cfg, so no chain crosses a domain. In scan_mode the reset
+chains, scan_in[6:0] and scan_out[6:0] on clk_core, of equal length and ordered clock
+gate by gate by location, and chain 7 on clk_cfg, so no chain crosses a domain. In scan_mode the reset
 synchronizers are bypassed by the raw reset pins and the SRAM enables are forced
 off.
 

@@ -148,9 +148,26 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 744,272 um2, 55.4%
+   * - layout cells (make signoff --record, committed as d49a4ab: grouped ties, scan-enable tree, gate-ordered chains, 150 ps clock slew aim)
+     - GDS, views, SIGNOFF PASS, own checks passed; not a clean checkout
+     - +0.798 (func), +6.296 (shift)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 731,552 um2, 54.8%
+   * - release 2.0 (make signoff on a clean checkout of commit d49a4ab, empty build folder)
+     - GDS, views, SIGNOFF PASS (also with --release), own checks passed
+     - +0.798 (func), +6.296 (shift)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 731,552 um2, 54.8%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0 and Release 1.1. The folded design's synthesis, floorplan and first full pass
+Release 1.0, Release 1.1 and Release 2.0. The cells that release 2.0's layout adds, and
+what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass
 are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass and the freeze; its rows
 are at N_BINS = 6 with about 49,100 placed cells in a core of 1,873 x 1,172 um. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.
