@@ -40,8 +40,10 @@ holds the synthesized netlist after the scan swap:
   need at least ceil(N / 8) tie cells.
 
 The "before" counts come from the same two scripts, run on the stage databases of the
-first pass. The "after" counts come from the layout whose sign-off is recorded in Release 2.0,
-sign-off of the frozen outline.
+first pass. The "after" counts come from the layout of release 2.0 (runs record Release
+2.0). The script counts instances with the SRAMs and without fill, decap and antenna cells;
+the sign-off's placed-cell figure counts otherwise and reads 48,709 and 46,713 for the same
+two layouts.
 
 By step
 -------
@@ -379,5 +381,4 @@ Result
   - shift setup: +6.434 ns (first pass +6.359)
   - slew, load and fanout: no violations
 
-The sign-off's figures for this layout are in the record Release 2.0, sign-off of the
-frozen outline.
+The sign-off's figures for this layout are in the record Release 2.0.
