@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function mutant-proofs ci check-tools versions clean decap-capacitance FORCE
+        gated-flops unit function mutant-proofs gating-proofs ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -173,6 +173,18 @@ mutant-proofs:
 	done; \
 	BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/test_proof_fails.sh || failed="$$failed test_proof_fails"; \
 	if [ -n "$$failed" ]; then echo "mutant-proofs failed:$$failed"; exit 1; fi
+
+# GATING PROOFS
+# Each module that gained clock gates after release 2.0 is proved equal, output by output, to
+# release 2.0's module in a harness of tests/gating, and each harness must find the difference of
+# a gate that misses a load.
+GATING_PROOFS := slot_control register_port sample_input
+gating-proofs:
+	@failed=; for harness in $(GATING_PROOFS); do \
+	    BUILD_DIR=$(abspath $(BUILD))/gating_proofs sh tests/gating/prove.sh $$harness || failed="$$failed $$harness"; \
+	done; \
+	BUILD_DIR=$(abspath $(BUILD))/gating_proofs sh tests/gating/test_proof_fails.sh || failed="$$failed test_proof_fails"; \
+	if [ -n "$$failed" ]; then echo "gating-proofs failed:$$failed"; exit 1; fi
 
 # POWER
 POWER_DIR     := $(BUILD)/power

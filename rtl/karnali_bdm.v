@@ -382,6 +382,7 @@ module karnali_bdm #(
     slot_control u_slot_control (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .smp_valid        (smp_valid),
         .slot_strobe      (slot_strobe),
         .control_enable   (control_enable),
@@ -435,6 +436,7 @@ module karnali_bdm #(
         .cfg_rdata         (cfg_rdata),
         .clk_core          (clk_core),
         .rst_core_n        (core_rst_n),
+        .scan_en           (scan_en),
         .bank0_state       (bank0_state),
         .bank1_state       (bank1_state),
         .searching         (searching),

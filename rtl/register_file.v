@@ -2,6 +2,7 @@
 module register_file (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             access,
     input             access_write,
     input      [5:0]  access_address,
@@ -62,8 +63,73 @@ module register_file (
 
     wire write = access & access_write;
 
+    // CLOCK GATES
+    // Each group of registers below loads only under its own condition, so
+    // each has a clock gate that opens in those cycles alone, and the
+    // registers keep their load conditions behind it. The gates are also
+    // open while the reset is on, so that the registers see clock edges in
+    // reset as they did without gates: a simulator whose reset starts low
+    // sees no falling edge of it and sets them on a clock edge alone.
+    wire reset_on = ~rst_n;
+    wire config_clk;
+    wire burst_clk;
+    wire drop_clk;
+    wire miss_clk;
+    wire reject_clk;
+    wire found_clk;
+    wire handoff_clk;
+
+    clock_gate u_config_clock_gate (
+        .clk         (clk),
+        .enable      (write | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    clock_gate u_burst_clock_gate (
+        .clk         (clk),
+        .enable      (burst_event | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (burst_clk)
+    );
+
+    clock_gate u_drop_clock_gate (
+        .clk         (clk),
+        .enable      (drop_event | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clk)
+    );
+
+    clock_gate u_miss_clock_gate (
+        .clk         (clk),
+        .enable      (miss_event | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (miss_clk)
+    );
+
+    clock_gate u_reject_clock_gate (
+        .clk         (clk),
+        .enable      (reject_event | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (reject_clk)
+    );
+
+    clock_gate u_found_clock_gate (
+        .clk         (clk),
+        .enable      (peak_found | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (found_clk)
+    );
+
+    clock_gate u_handoff_clock_gate (
+        .clk         (clk),
+        .enable      (handoff_load | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (handoff_clk)
+    );
+
     // CONFIGURATION
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             control_enable <= 1'b0;
             search_offset <= 12'd16;
@@ -95,29 +161,44 @@ module register_file (
     reg [15:0] reject_count;
     reg        collision_seen;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge burst_clk or negedge rst_n) begin
         if (!rst_n) begin
             burst_count <= 16'd0;
+        end else if (burst_event) begin
+            burst_count <= burst_count + 16'd1;
+        end
+    end
+
+    always @(posedge drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drop_count <= 16'd0;
+        end else if (drop_event) begin
+            drop_count <= drop_count + 16'd1;
+        end
+    end
+
+    always @(posedge miss_clk or negedge rst_n) begin
+        if (!rst_n) begin
             miss_count <= 16'd0;
+        end else if (miss_event) begin
+            miss_count <= miss_count + 16'd1;
+        end
+    end
+
+    always @(posedge reject_clk or negedge rst_n) begin
+        if (!rst_n) begin
             reject_count <= 16'd0;
+        end else if (reject_event) begin
+            reject_count <= reject_count + 16'd1;
+        end
+    end
+
+    // A single flag bit gains nothing from a gate of its own.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             collision_seen <= 1'b0;
-        end else begin
-            if (burst_event) begin
-                burst_count <= burst_count + 16'd1;
-            end
-            if (drop_event) begin
-                drop_count <= drop_count + 16'd1;
-            end
-            if (miss_event) begin
-                miss_count <= miss_count + 16'd1;
-            end
-            if (reject_event) begin
-                reject_count <= reject_count + 16'd1;
-            end
-            if (collision_event) begin
-                collision_seen <= 1'b1;
-            end
+        end else if (collision_event) begin
+            collision_seen <= 1'b1;
         end
     end
 
@@ -128,23 +209,25 @@ module register_file (
     reg [15:0] last_index;
     reg [10:0] last_timing;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge found_clk or negedge rst_n) begin
         if (!rst_n) begin
             found_bin <= 4'd0;
+        end else if (peak_found) begin
+            found_bin <= peak_bin;
+        end
+    end
+
+    always @(posedge handoff_clk or negedge rst_n) begin
+        if (!rst_n) begin
             last_handoff <= 16'd0;
             last_freq <= 20'd0;
             last_index <= 16'd0;
             last_timing <= 11'd0;
-        end else begin
-            if (peak_found) begin
-                found_bin <= peak_bin;
-            end
-            if (handoff_load) begin
-                last_handoff <= {found_bin, 2'b00, handoff_candidate, 2'b00, handoff_cycles};
-                last_freq <= est_freq;
-                last_index <= est_index;
-                last_timing <= est_timing;
-            end
+        end else if (handoff_load) begin
+            last_handoff <= {found_bin, 2'b00, handoff_candidate, 2'b00, handoff_cycles};
+            last_freq <= est_freq;
+            last_index <= est_index;
+            last_timing <= est_timing;
         end
     end
 

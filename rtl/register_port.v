@@ -10,6 +10,7 @@ module register_port (
     output reg [31:0] cfg_rdata,
     input             clk_core,
     input             rst_core_n,
+    input             scan_en,
     input      [1:0]  bank0_state,
     input      [1:0]  bank1_state,
     input             searching,
@@ -77,8 +78,27 @@ module register_port (
     end
 
     // The hold registers have no reset, so a reset of the host side never
-    // changes a value that the core side may be sampling.
-    always @(posedge clk_cfg) begin
+    // changes a value that the core side may be sampling. They load only at
+    // the start of an access, and the read data only at its end, so each
+    // group has a clock gate that opens in that cycle alone.
+    wire hold_clk;
+    wire rdata_clk;
+
+    clock_gate u_hold_clock_gate (
+        .clk         (clk_cfg),
+        .enable      (access_start),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    clock_gate u_rdata_clock_gate (
+        .clk         (clk_cfg),
+        .enable      (access_done),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge hold_clk) begin
         if (access_start) begin
             hold_write <= cfg_we;
             hold_address <= cfg_addr;
@@ -86,7 +106,7 @@ module register_port (
         end
     end
 
-    always @(posedge clk_cfg) begin
+    always @(posedge rdata_clk) begin
         if (access_done) begin
             cfg_rdata <= core_read_data;
         end
@@ -129,7 +149,26 @@ module register_port (
         end
     end
 
-    always @(posedge clk_core) begin
+    // The core copies load when an access starts on the core side, and the
+    // read data one cycle later, each behind a clock gate of its own.
+    wire copy_clk;
+    wire read_clk;
+
+    clock_gate u_copy_clock_gate (
+        .clk         (clk_core),
+        .enable      (core_start),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    clock_gate u_read_clock_gate (
+        .clk         (clk_core),
+        .enable      (access_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge copy_clk) begin
         if (core_start) begin
             core_write <= hold_write;
             core_address <= hold_address;
@@ -137,7 +176,7 @@ module register_port (
         end
     end
 
-    always @(posedge clk_core) begin
+    always @(posedge read_clk) begin
         if (access_pending) begin
             core_read_data <= read_value;
         end
@@ -147,6 +186,7 @@ module register_port (
     register_file u_register_file (
         .clk               (clk_core),
         .rst_n             (rst_core_n),
+        .scan_en           (scan_en),
         .access            (access_pending),
         .access_write      (core_write),
         .access_address    (core_address),

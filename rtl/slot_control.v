@@ -2,6 +2,7 @@
 module slot_control (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             smp_valid,
     input             slot_strobe,
     input             control_enable,
@@ -177,50 +178,134 @@ module slot_control (
     // index of the sample leaving the delay line of the sample input.
     wire [11:0] track_index_next = tracking_active ? (sample_present ? track_index + 12'd1 : track_index) : search_index_next;
 
-    always @(posedge clk or negedge rst_n) begin
+    // CLOCK GATES
+    // Counters, indices and copies that move only on a sample, a new slot or
+    // a state change have clock gates that open in those cycles alone, since
+    // samples come at most every third cycle and slots far more seldom. Each
+    // enable is the condition under which the register's next value differs
+    // from its value or a superset of it, and the registers keep their load
+    // conditions behind the gate. delayed_index has no gate: its reset value
+    // is not track_index less DELAY_SAMPLES, so it must load in the cycle
+    // after the reset whatever the gate of track_index does. The gates are
+    // also open while the reset is on, so that the registers see clock edges
+    // in reset as they did without gates: a simulator whose reset starts low
+    // sees no falling edge of it and sets them on a clock edge alone.
+    wire reset_on = ~rst_n;
+    wire count_load = new_slot | sample_present;
+    wire index_load = open_search | sample_present;
+    wire track_load = index_load | (~tracking_active & (track_index != search_index));
+    wire drain_load = (search_state_next != SEARCH_DRAIN) ? (drain_count != DRAIN_CYCLES) : (search_state == SEARCH_DRAIN);
+    wire count_clk;
+    wire window_clk;
+    wire index_clk;
+    wire track_clk;
+    wire drain_clk;
+
+    clock_gate u_count_clock_gate (
+        .clk         (clk),
+        .enable      (count_load | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    clock_gate u_window_clock_gate (
+        .clk         (clk),
+        .enable      (new_slot | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    clock_gate u_index_clock_gate (
+        .clk         (clk),
+        .enable      (index_load | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    clock_gate u_track_clock_gate (
+        .clk         (clk),
+        .enable      (track_load | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (track_clk)
+    );
+
+    clock_gate u_drain_clock_gate (
+        .clk         (clk),
+        .enable      (drain_load | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_count <= 12'd0;
-            window_pending <= 1'b0;
+        end else if (new_slot) begin
+            slot_count <= sample_present ? 12'd1 : 12'd0;
+        end else if (sample_present) begin
+            slot_count <= slot_count + 12'd1;
+        end
+    end
+
+    always @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
             open_point <= 12'd0;
             length_copy <= 12'd1;
+        end else if (new_slot) begin
+            open_point <= offset_effective - 12'd1;
+            length_copy <= length_effective;
+        end
+    end
+
+    always @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
             window_remaining <= 12'd0;
             search_index <= 12'd0;
-            search_state <= SEARCH_IDLE;
+        end else if (index_load) begin
+            window_remaining <= remaining_next;
+            search_index <= search_index_next;
+        end
+    end
+
+    always @(posedge track_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_index <= 12'd0;
+        end else if (track_load) begin
+            track_index <= track_index_next;
+        end
+    end
+
+    always @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drain_count <= 6'd0;
+        end else if (search_state_next != SEARCH_DRAIN) begin
+            drain_count <= DRAIN_CYCLES;
+        end else if (search_state == SEARCH_DRAIN) begin
+            drain_count <= drain_count - 6'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_pending <= 1'b0;
+            search_state <= SEARCH_IDLE;
             search_sample <= 1'b0;
             search_first <= 1'b0;
             estimate_seen <= 1'b0;
             tracking_active <= 1'b0;
-            track_index <= 12'd0;
             delayed_index <= 12'd0;
             capture_bank <= 1'b0;
             write_bank <= 1'b0;
         end else begin
             if (new_slot) begin
-                slot_count <= sample_present ? 12'd1 : 12'd0;
-                open_point <= offset_effective - 12'd1;
-                length_copy <= length_effective;
-            end else if (sample_present) begin
-                slot_count <= slot_count + 12'd1;
-            end
-            if (new_slot) begin
                 window_pending <= 1'b1;
             end else if (open_now) begin
                 window_pending <= 1'b0;
             end
-            window_remaining <= remaining_next;
-            search_index <= search_index_next;
             search_state <= search_state_next;
-            if (search_state_next != SEARCH_DRAIN) begin
-                drain_count <= DRAIN_CYCLES;
-            end else if (search_state == SEARCH_DRAIN) begin
-                drain_count <= drain_count - 6'd1;
-            end
             search_sample <= search_sample_next;
             search_first <= search_first_next;
             estimate_seen <= estimate_seen_next;
             tracking_active <= tracking_active_next;
-            track_index <= track_index_next;
             delayed_index <= track_index_next - DELAY_SAMPLES;
             if (open_search) begin
                 capture_bank <= open_bank;
@@ -264,19 +349,33 @@ module slot_control (
         if (!rst_n) begin
             detector_state <= DETECTOR_IDLE;
             detector_bank <= 1'b0;
-            read_bank <= 1'b0;
             detector_start <= 1'b0;
-            detector_beats <= 7'd0;
         end else begin
             detector_state <= detector_state_next;
             if (detector_arm) begin
                 detector_bank <= ~bank0_full;
             end
             detector_start <= detector_launch;
-            if (detector_launch) begin
-                read_bank <= detector_bank;
-                detector_beats <= bank_beats[detector_bank];
-            end
+        end
+    end
+
+    // The bank and length of a detector run load only at its launch.
+    wire launch_clk;
+
+    clock_gate u_launch_clock_gate (
+        .clk         (clk),
+        .enable      (detector_launch | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (launch_clk)
+    );
+
+    always @(posedge launch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank <= 1'b0;
+            detector_beats <= 7'd0;
+        end else if (detector_launch) begin
+            read_bank <= detector_bank;
+            detector_beats <= bank_beats[detector_bank];
         end
     end
 
@@ -287,7 +386,6 @@ module slot_control (
         if (!rst_n) begin
             for (bank = 0; bank < 2; bank = bank + 1) begin
                 bank_state[bank] <= BANK_FREE;
-                bank_beats[bank] <= 7'd0;
             end
         end else begin
             for (bank = 0; bank < 2; bank = bank + 1) begin
@@ -302,8 +400,31 @@ module slot_control (
                 end else if (detector_release & (read_bank == bank[0])) begin
                     bank_state[bank] <= BANK_FREE;
                 end
-                if (peak_accept & (capture_bank == bank[0])) begin
-                    bank_beats[bank] <= beats_effective;
+            end
+        end
+    end
+
+    // A bank's burst length loads only when a peak is accepted.
+    wire beats_clk;
+
+    clock_gate u_beats_clock_gate (
+        .clk         (clk),
+        .enable      (peak_accept | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (beats_clk)
+    );
+
+    integer beats_bank;
+
+    always @(posedge beats_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (beats_bank = 0; beats_bank < 2; beats_bank = beats_bank + 1) begin
+                bank_beats[beats_bank] <= 7'd0;
+            end
+        end else begin
+            for (beats_bank = 0; beats_bank < 2; beats_bank = beats_bank + 1) begin
+                if (peak_accept & (capture_bank == beats_bank[0])) begin
+                    bank_beats[beats_bank] <= beats_effective;
                 end
             end
         end
@@ -315,7 +436,16 @@ module slot_control (
 
     // The tracking loops take their length at the hand-off, before write_bank
     // has moved to the new burst, so the copy follows the acquiring bank.
-    always @(posedge clk or negedge rst_n) begin
+    wire track_beats_clk;
+
+    clock_gate u_track_beats_clock_gate (
+        .clk         (clk),
+        .enable      (acquiring_now | reset_on),
+        .test_enable (scan_en),
+        .gated_clk   (track_beats_clk)
+    );
+
+    always @(posedge track_beats_clk or negedge rst_n) begin
         if (!rst_n) begin
             track_beats <= 7'd0;
         end else if (acquiring_now) begin

@@ -57,6 +57,7 @@ module capture_tb;
     slot_control u_slot_control (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .smp_valid        (smp_valid),
         .slot_strobe      (slot_strobe),
         .control_enable   (1'b1),

@@ -77,6 +77,7 @@ module register_port_tb;
         .cfg_rdata         (cfg_rdata),
         .clk_core          (clk_core),
         .rst_core_n        (core_rst_n),
+        .scan_en           (1'b0),
         .bank0_state       (bank0_state),
         .bank1_state       (bank1_state),
         .searching         (searching),
