@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function mutant-proofs gating-proofs ci check-tools versions clean decap-capacitance FORCE
+        gated-flops unit function mutant-proofs gating-proofs clock-power clock-power-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -191,6 +191,18 @@ POWER_DIR     := $(BUILD)/power
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 include tools/power.mk
 
+# CLOCK POWER
+# The clock network's power by tree level and domain, and each unit's by cell group, from the final
+# power runs of make signoff (power_final) and the final layout's cells.
+clock-power: $(FLOW_DIR)/cells/7_final.tsv
+	python3 scripts/clock_power.py --cells $< $(foreach load,$(POWER_LOADS),--load $(load)=$(BUILD)/power_final/$(load)) \
+	    > $(BUILD)/power_final/clock_power.txt
+	sed -n '1,/^CLOCK DOMAINS/p' $(BUILD)/power_final/clock_power.txt
+	sed -n '/^DOMAINS BY UNIT/,/^UNGATED FLOPS/p' $(BUILD)/power_final/clock_power.txt
+
+clock-power-test:
+	BUILD_DIR=$(abspath $(BUILD))/clock_power_test sh tests/power/clock_power_test.sh
+
 # SIGN-OFF
 # The whole sign-off runs on the final database, then the project's own checks run on the final
 # netlist: scan shift through every chain, the four-state reset check, the gated-flop share, the
@@ -225,7 +237,7 @@ equiv-final: $(FLOW_RESULTS)/7_final.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
-CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test
+CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:

@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds clock-report reset-report backend layout-cells
+.PHONY: cts route eco finish gds clock-report reset-report backend layout-cells scan-enable-timing
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -54,6 +54,14 @@ backend: gds clock-report reset-report
 define clock_report
 	$(call run_layout_script,scripts/clock_report.tcl,clock_report_$(1)_$(2),CLOCK_REPORT_DB=$(FLOW_RESULTS)/$(1).odb CLOCK_REPORT_MODE=$(2) CLOCK_REPORT_SDC=constraints/$(2).sdc CLOCK_REPORT_PARASITICS=$(3) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_$(1)_$(2).rpt)
 endef
+
+# SCAN ENABLE TIMING
+# scan_en and scan_mode are held by case analysis in both modes, so their delays to the pins are
+# reported here, one corner a session, against the shift clock with the scan inputs' budget.
+scan-enable-timing: $(FLOW_RESULTS)/7_final.odb
+	$(call run_layout_script,scripts/scan_enable_timing.tcl,scan_enable_timing_slow,SCAN_TIMING_DB=$(FLOW_RESULTS)/7_final.odb SCAN_TIMING_CORNER=slow SCAN_TIMING_FILE=$(FLOW_REPORTS)/scan_enable_timing_slow.rpt)
+	$(call run_layout_script,scripts/scan_enable_timing.tcl,scan_enable_timing_fast,SCAN_TIMING_DB=$(FLOW_RESULTS)/7_final.odb SCAN_TIMING_CORNER=fast SCAN_TIMING_FILE=$(FLOW_REPORTS)/scan_enable_timing_fast.rpt)
+	cat $(FLOW_REPORTS)/scan_enable_timing_slow.rpt $(FLOW_REPORTS)/scan_enable_timing_fast.rpt
 
 clock-report: $(FLOW_RESULTS)/5_cts.odb $(FLOW_RESULTS)/7_final.odb
 	$(call clock_report,5_cts,func,placement)
