@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function mutant-proofs gating-proofs clock-power clock-power-test ci check-tools versions clean decap-capacitance FORCE
+        gated-flops unit function mutant-proofs gating-proofs clock-power clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -191,6 +191,20 @@ POWER_DIR     := $(BUILD)/power
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 include tools/power.mk
 
+# FOOTPRINT
+# The built abstract and final layout against release 2.0's footprint: outline, pins, blockages,
+# macro places and supply stripes must be the same, so that the chip can take this release in
+# place of release 2.0.
+FOOTPRINT_REFERENCE := tests/footprint/release_2_0.footprint
+footprint: $(FLOW_RESULTS)/7_final.odb
+	test -f $(VIEWS_DIR)/$(TOP).lef || { echo "footprint: no built LEF in $(VIEWS_DIR); run make views"; exit 1; }
+	python3 scripts/compare_footprint.py dump --lef $(VIEWS_DIR)/$(TOP).lef --def $(FLOW_RESULTS)/7_final.def --top $(TOP) \
+	    > $(BUILD)/footprint.txt
+	python3 scripts/compare_footprint.py compare $(FOOTPRINT_REFERENCE) $(BUILD)/footprint.txt
+
+footprint-test:
+	BUILD_DIR=$(abspath $(BUILD))/footprint_test sh tests/footprint/test_compare_footprint.sh
+
 # CLOCK POWER
 # The clock network's power by tree level and domain, and each unit's by cell group, from the final
 # power runs of make signoff (power_final) and the final layout's cells.
@@ -228,6 +242,7 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
 	BUILD_DIR=$(abspath $(BUILD))/fourstate_final sh tests/fourstate/run.sh netlist $(FLOW_RESULTS)/7_final.v || failed="$$failed fourstate"; \
 	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) || failed="$$failed gated-flops"; \
+	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(BUILD)/power_final || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
@@ -237,7 +252,7 @@ equiv-final: $(FLOW_RESULTS)/7_final.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
-CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test
+CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:
