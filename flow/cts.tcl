@@ -12,12 +12,16 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
-# SRAM CLOCKS AHEAD OF THE LEAVES
-# The SRAM inputs need about 0.9 ns of hold at the slow corner, so their clock pins must arrive
-# sram_lead ahead of the registers (slow corner). A negative latency on those pins asks the tree
-# builder for that skew, which it builds into the tree and then drops. The pins stay on their own
-# unit's gated branch, so no clock gate is copied.
-set sram_lead 0.75
+# SRAM CLOCKS
+# The SRAM inputs need about 0.9 ns of hold at the slow corner. Up to release 2.0 their clock pins
+# arrived 0.75 ns ahead of the registers, which the tree builder built as skew: every subtree
+# behind the burst buffer's and the detector's gates carried that lead as padding, and the rest of
+# the tree was balanced to it, so the tree ran 1.5 to 2.3 ns deep and took about 1 mW more at full
+# load (runs record Clock and idle power). The SRAM clocks now arrive with the registers, and hold
+# repair delays the SRAM inputs instead, on data that toggles only while the unit works. A
+# negative latency on the pins would ask the tree builder for a lead again; sram_lead keeps that
+# choice in one place.
+set sram_lead 0.0
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend sram_clock_pins "[$inst getName]/A_CLK" }
@@ -26,10 +30,13 @@ set_clock_latency [expr {-$sram_lead}] [get_pins $sram_clock_pins]
 
 # CLOCK TREE
 # The cell library limits fanout to 8, clock nets included, so leaf clusters hold at most 8 pins.
-# The tree builder's own options (skew bound, latency built as skew) come from the tool settings.
+# The tree is built of 2x to 8x buffers and inverters: the 16x cells served mostly as single
+# padding stages, each with an input of 17 to 44 fF that switches in every cycle. The tree
+# builder's own options (skew bound, slew aim, latency built as skew) come from the tool settings.
 set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 if {![info exists ::env(CTS_TOOL_ARGS)]} { error "cts: CTS_TOOL_ARGS is not set" }
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers {*}$::env(CTS_TOOL_ARGS)
 unset_clock_latency [get_pins $sram_clock_pins]
 save_stage 5_1_cts_tree
 
