@@ -34,6 +34,12 @@ Release 2.0 froze its RTL at commit 6ca0a13, with a die of 1,891.20 x 1,194.48 u
 the folded synthesis by the rule of section Floorplan. From here on an RTL change
 needs a reason from a report, a review or a failing test.
 
+Release 2.1 is a drop-in replacement for release 2.0 that draws less clock and
+always-on power (section Power plan). The function, every output bit and cycle, the
+ports with their pins, the outline, the macro places and the supply stripes stay as in
+release 2.0. The RTL changes are clock gates and load conditions only; each changed
+module is proved equal to release 2.0's, output by output.
+
 Rates and burst format
 ----------------------
 
@@ -453,7 +459,26 @@ enable driven by scan_en. Each unit has one unit-level gate whose enable is a
 register inside that unit, loaded a cycle ahead from slot_control. The path from
 slot_control to those registers is an ordinary register-to-register path, and
 each gate's own enable path stays inside its unit. Register banks below a unit
-gate get inferred gates on their load enables.
+gate get inferred gates on their load enables, so a unit that is off stops its
+whole subtree.
+
+From release 2.1 the always-on logic has gates of its own in the RTL, each on the
+load condition of its registers and open while the reset is on (so that a simulator
+whose reset starts low still sets them on a clock edge). The register port has four:
+the host's hold registers at an access start and the host's read data at its end
+(both on clk_cfg), and the core's copies and read data (on clk_core). The register
+file has seven: configuration writes, each of the four event counters, the peak bin
+and the hand-off record. slot_control has eight: the slot count (new slot or
+sample), the window's opening point and length (new slot), the window count and
+search index (window open or sample), the track index (sample, window open, or a
+track index that differs from the search index while no burst is tracked), the drain
+count (while it differs from its next value), the burst lengths (peak accepted),
+the tracking length (acquiring) and the detector's bank and length (detector
+launch). The sample input's delay line takes its unit's enable register into its
+load condition, which its gated clock already implies, so that the gates inferred
+on it stay shut while the unit is off. What stays on the free clock: the eight
+synchronizer stages, each unit's enable register and strobes, slot_control's state
+and event bits and delayed_index, whose reset value is not the track index less 16.
 
 Memories
 --------
@@ -481,9 +506,13 @@ straight into a capture register with no logic in between. The burst buffer also
 registers every request at the macro inputs, so read data is valid in the third
 cycle after a request.
 
-The SRAM inputs need about 0.9 ns of hold at the slow corner. With balanced clocks
-several hundred SRAM inputs would miss hold, so the SRAM clock pins are taken
-about 0.75 ns ahead of the register leaves.
+The SRAM inputs need about 0.9 ns of hold at the slow corner. Up to release 2.0 the
+SRAM clock pins were taken about 0.75 ns ahead of the register leaves, so that few
+SRAM inputs needed hold cells. That lead padded every subtree behind the burst
+buffer's and the detector's gates and, by balancing, the rest of the tree. From
+release 2.1 the SRAM clocks arrive with the registers and hold repair delays the
+SRAM inputs, whose hold cells switch only with the data that the units write and
+address.
 
 Timing budgets
 --------------
@@ -695,3 +724,65 @@ SRAM power comes from the kit's typical Liberty only, so those figures are estim
 Acquisition-only stays below 55%, so the bank was not changed. On the synthesized netlist
 of release 2.0, before any layout, the same runs gave 45.7% and 8.6% (runs record Folded
 synthesis).
+
+Release 2.1 power plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 draws 24.23 mW at full load, 12.11 mW in acquisition and 3.24 mW in idle.
+Its clock tree takes 5.49 mW of the full load (the top's split), and in idle the
+free clock's tree and the register port, slot_control and reset synchronizers, which
+draw the same 1.155 mW at every load, make up most of the 3.24 mW (runs record Clock
+and idle power). Release 2.1 aims, without limits, at idle of at most 2.4 mW, a tree at
+least a quarter lower at full load (at most 4.1 mW), and no load above release 2.0.
+The estimates below were made from release 2.0's breakdown, before the release build;
+the runs record gives each change's measured gain beside them.
+
+.. list-table:: Release 2.1 changes, estimated gain (full / acquisition / idle, mW) and cost
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Estimated gain
+     - Cost and reason
+   * - Gates on the register port and register file (11)
+     - 1.0 / 1.0 / 1.0
+     - The 311 flops' clock pins draw 0.686 mW at every load and about 39 free-clock
+       leaves drive them. 11 gate cells and their leaves, which run only in the
+       cycles of an access or an event; the enables are short paths of one clock
+   * - Gates in slot_control (8)
+     - 0.3 / 0.3 / 0.3
+     - 107 of its 154 free flops; the counters still run at the sample rate, a third
+       of the cycles. 8 gates, a 12-bit compare for the track index's enable
+   * - Sample input's load condition with the unit enable
+     - 0 / 0 / 0.15
+     - its 83 inferred gates' latches follow smp_valid while the unit is off. No cell
+   * - Tree: no SRAM clock lead
+     - 0.8 / 0.5 / 0.3
+     - the lead's padding goes from every subtree behind the burst buffer's and the
+       detector's gates and from the balancing of the rest. Several hundred hold cells
+       on SRAM inputs, which switch with the data only; more routing near the SRAMs
+   * - Tree: slew aim 190 ps at slow and no 16x cells
+     - 0.6 / 0.4 / 0.2
+     - smaller cells with smaller inputs (the tree's cells' inputs switch 10.8 pF of
+       its 43.5 pF). The aim comes to about 120 ps at typical against the sign-off's
+       150 ps, a fifth of margin; flops' clock pins draw a little more on slower edges
+   * - All
+     - 2.7 / 2.2 / 1.95
+     - idle near 1.3 mW, the tree near 3.8 mW at full load
+
+Judged and left:
+
+- Clock gates as tree nodes placed by their flops: release 2.0 has them. Each unit
+  gate heads its unit's subtree, and the gates inferred on register banks stand
+  behind it, so a unit that is off stops its whole subtree; the placer puts each
+  gate among the flops that it drives. Copies of the unit gates at the leaves would
+  run the tree above them in every cycle, so none are made.
+- Synchronizers: the four two-flop synchronizers of the resets and the register
+  port's handshake sample in every cycle by need and stay on the free clock.
+- The clk_cfg tree: 17 cells at 0.06 mW. Its hold and read-data registers get gates;
+  the rest of it is the host's handshake, which runs whenever the host's clock runs.
+- Single-bit state, event and enable registers: a gate draws about what one or two
+  flops' clock pins do, and the enable registers drive the unit gates themselves.
+- SRAM clocks: each SRAM's clock already stops while its unit is off. A gate of its
+  own on each burst buffer SRAM would save about 0.11 mW of SRAM power in acquisition
+  and none of the standard-cell figures, and the SRAM wrappers stay as they are.
