@@ -178,7 +178,7 @@ mutant-proofs:
 # Each module that gained clock gates after release 2.0 is proved equal, output by output, to
 # release 2.0's module in a harness of tests/gating, and each harness must find the difference of
 # a gate that misses a load.
-GATING_PROOFS := slot_control register_port sample_input
+GATING_PROOFS := slot_control register_port
 gating-proofs:
 	@failed=; for harness in $(GATING_PROOFS); do \
 	    BUILD_DIR=$(abspath $(BUILD))/gating_proofs sh tests/gating/prove.sh $$harness || failed="$$failed $$harness"; \

@@ -474,9 +474,7 @@ search index (window open or sample), the track index (sample, window open, or a
 track index that differs from the search index while no burst is tracked), the drain
 count (while it differs from its next value), the burst lengths (peak accepted),
 the tracking length (acquiring) and the detector's bank and length (detector
-launch). The sample input's delay line takes its unit's enable register into its
-load condition, which its gated clock already implies, so that the gates inferred
-on it stay shut while the unit is off. What stays on the free clock: the eight
+launch). What stays on the free clock: the eight
 synchronizer stages, each unit's enable register and strobes, slot_control's state
 and event bits and delayed_index, whose reset value is not the track index less 16.
 
@@ -753,9 +751,6 @@ the runs record gives each change's measured gain beside them.
      - 0.3 / 0.3 / 0.3
      - 107 of its 154 free flops; the counters still run at the sample rate, a third
        of the cycles. 8 gates, a 12-bit compare for the track index's enable
-   * - Sample input's load condition with the unit enable
-     - 0 / 0 / 0.15
-     - its 83 inferred gates' latches follow smp_valid while the unit is off. No cell
    * - Tree: no SRAM clock lead
      - 0.8 / 0.5 / 0.3
      - the lead's padding goes from every subtree behind the burst buffer's and the
@@ -767,8 +762,8 @@ the runs record gives each change's measured gain beside them.
        its 43.5 pF). The aim comes to about 120 ps at typical against the sign-off's
        150 ps, a fifth of margin; flops' clock pins draw a little more on slower edges
    * - All
-     - 2.7 / 2.2 / 1.95
-     - idle near 1.3 mW, the tree near 3.8 mW at full load
+     - 2.7 / 2.2 / 1.8
+     - idle near 1.4 mW, the tree near 3.8 mW at full load
 
 Judged and left:
 
@@ -783,6 +778,15 @@ Judged and left:
   the rest of it is the host's handshake, which runs whenever the host's clock runs.
 - Single-bit state, event and enable registers: a gate draws about what one or two
   flops' clock pins do, and the enable registers drive the unit gates themselves.
+- The sample input's 83 inferred gates draw 0.15 mW in idle: their clock is off, but
+  their enables follow smp_valid, which their latches pass while the clock is low.
+  Two forms were tried and left. With the unit's enable register in the delay line's
+  load condition, synthesis put no gates on the delay line, which cost about 1.4 mW at
+  full load and in acquisition for 0.17 mW in idle. With the sample in the unit gate's
+  own enable, the enable comes straight from a port into the gate's latch, and the
+  front end's unit bench, which changes smp_valid at the clock edge, failed in
+  Verilator (17,765 errors) while it passed in the event simulator. Release 2.1 keeps
+  release 2.0's sample input.
 - SRAM clocks: each SRAM's clock already stops while its unit is off. A gate of its
   own on each burst buffer SRAM would save about 0.11 mW of SRAM power in acquisition
   and none of the standard-cell figures, and the SRAM wrappers stay as they are.

@@ -52,11 +52,8 @@ module sample_input (
     reg [11:0] line_q [0:15];
     integer k;
 
-    // The load condition includes the unit's enable, which the gated clock
-    // already implies, so that the gates that synthesis infers on it stay
-    // shut while the unit is off instead of following smp_valid.
     always @(posedge gated_clk) begin
-        if (smp_valid & enable_register) begin
+        if (smp_valid) begin
             sample_i <= smp_i;
             sample_q <= smp_q;
             line_i[0] <= sample_i;

@@ -260,3 +260,143 @@ How idle adds up
 Of release 2.0's 3.24 mW in idle, the free clock's tree takes 1.740 mW, the free flops' clock pins
 1.155 mW, the sample input's gates 0.150 mW, and slot_control's counters with their logic
 0.064 mW; the rest is leakage and the units' enable paths.
+
+Trials for release 2.1
+----------------------
+
+Each trial ran ``make gds`` from one placed database, in a work tree of its own, then ``make
+power`` with parasitics that the layout tool extracted with the platform's rules (not the
+sign-off's extraction, which the release figures use). Release 2.0's layout, extracted the same
+way, reads 24.49 / 12.26 / 3.31 mW (full, acquisition, idle) with a tree of 5.605 / 3.749 / 1.529
+mW, where the sign-off's parasitics give 24.23 / 12.11 / 3.24 and 5.493 / 3.682 / 1.510, so the
+trial figures run about 1% high. Trials from "gates" on share the placement of the RTL with the
+register port, register file and slot_control gates (commit 08ac725 without its sample input
+change); they differ from the clock tree on. Tree is the top's split (tree cells only). Slack is
+after the ECO stage, setup at slow and hold at fast in func.
+
+.. list-table:: Trial layouts (mW: full / acquisition / idle)
+   :header-rows: 1
+   :widths: 24 10 14 12 20 20
+
+   * - Trial
+     - Tree cells
+     - Tree builder's latency
+     - Setup, hold
+     - Standard cells
+     - Tree
+   * - release 2.0 (slew aim 150 ps, SRAM lead 0.75 ns, all sizes)
+     - 1,089
+     - 1.48 to 2.33 ns
+     - +0.893, +0.126
+     - 24.49 / 12.26 / 3.31
+     - 5.605 / 3.749 / 1.529
+   * - gates: release 2.0's tree settings
+     - 1,167
+     - 1.42 to 2.29 ns
+     - +0.848, +0.132
+     - 23.32 / 10.66 / 1.87
+     - 5.252 / 3.210 / 1.161
+   * - gates, slew aim 190 ps
+     - 1,124
+     - 1.20 to 2.03 ns
+     - +0.871, +0.125
+     - 22.88 / 10.33 / 1.60
+     - 4.868 / 2.879 / 0.889
+   * - as above with a skew bound of 0.3 ns
+     - the same tree as the line above, cell for cell in its figures
+     -
+     -
+     -
+     -
+   * - gates, 190 ps, SRAM lead 0.5 ns
+     - 1,121
+     - 1.57 to 2.18 ns
+     - +0.866, +0.136
+     - 22.63 / 10.19 / 1.46
+     - 4.553 / 2.734 / 0.747
+   * - gates, 190 ps, no 16x cells
+     - 1,115
+     - 1.11 to 1.98 ns
+     - +0.881, +0.127
+     - 22.18 / 10.47 / 1.59
+     - 4.195 / 2.996 / 0.862
+   * - gates, 190 ps, no 16x, lead 0.5 ns
+     - 1,165
+     - 1.29 to 1.90 ns
+     - +0.887, +0.132
+     - 22.38 / 10.40 / 1.54
+     - 4.384 / 2.947 / 0.823
+   * - gates, 190 ps, no 16x, lead 0.25 ns
+     - 1,142
+     - 1.79 to 2.14 ns
+     - +0.874, +0.127
+     - 22.27 / 10.40 / 1.56
+     - 4.258 / 2.923 / 0.835
+   * - gates, 190 ps, no 16x, no lead (taken)
+     - 1,051
+     - 1.76 to 1.93 ns
+     - +0.872, +0.138
+     - 21.28 / 9.37 / 1.27
+     - 3.291 / 1.937 / 0.553
+   * - gates, 190 ps, no 16x or 8x, no lead
+     - 1,318
+     - 2.58 to 2.74 ns
+     - +0.831, +0.130
+     - 21.58 / 9.65 / 1.53
+     - 3.545 / 2.207 / 0.819
+   * - gates, 190 ps, 16x allowed, no lead
+     - 1,072 at the tree stage
+     - 1.46 to 1.64 ns
+     - global route left one track over on one gcell edge in the detector, so the trial
+       stopped there
+     -
+     -
+   * - gates, 190 ps, no 16x, sinks' insertion delays ignored
+     - stopped after the tree
+     - 0.87 to 3.30 ns
+     - a skew of 2.4 ns, which hold repair could only buy back with cells on every path
+     -
+     -
+
+The lead is what made the tree deep: it asks every register behind the burst buffer's and the
+detector's gates to come 0.75 ns after their SRAM clock pins, and the tree builder balances every
+other subtree and the free clock against those. Without it the hold repair puts 294 to 302 cells
+in front of SRAM inputs, against 12 with release 2.0's tree settings and 88 to 239 in the other
+trials with a lead, and those switch only with the data. The 16x cells stood mostly as single padding stages with
+inputs of 17 to 44 fF; without them the tree builder used more 2x and 4x cells and fewer levels of
+padding. Without 8x cells as well it needed 2.6 ns of insertion and more cells. The measured gain
+of each step, beside the plan's estimate (specification, section Power plan):
+
+.. list-table:: Measured gain of each change (trial layouts, mW: full / acquisition / idle)
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Measured
+   * - gates on the register port, register file and slot_control (19)
+     - 1.3 / 1.3 / 1.3
+     - 1.17 / 1.60 / 1.44
+   * - slew aim 190 ps and no 16x cells
+     - 0.6 / 0.4 / 0.2
+     - 1.14 / 0.19 / 0.28
+   * - no SRAM clock lead
+     - 0.8 / 0.5 / 0.3
+     - 0.90 / 1.10 / 0.32
+   * - all three
+     - 2.7 / 2.2 / 1.8
+     - 3.21 / 2.89 / 2.04
+
+The gates came out near their estimate at full load and above it in acquisition and idle, where
+the free-clock leaves that they freed made up more of the tree than estimated. The slew aim and
+cell sizes saved more at full load and less in acquisition than estimated. The trials with a lead
+of 0.25 and 0.5 ns, which should fall between their neighbours, show that the tree builder's
+choices move a tree by a few tenths of a mW from run to run, so the split between the second and
+third changes is rough; their sum is not.
+
+Two forms of a fourth change, for the 0.15 mW that the sample input's inferred gates draw in idle
+while their enables follow smp_valid, were tried and left (specification, section Power plan):
+with the unit's enable register in the delay line's load condition, synthesis gave the delay line
+no gates (its report counted 457 bits in small sets), and the trial layout drew 22.74 / 10.70 /
+1.10 mW, 1.46 and 1.33 mW more than the taken trial at full load and in acquisition for 0.17 mW
+less in idle; with the sample in the unit gate's own enable, the front end's unit bench failed in
+Verilator.

@@ -1,8 +1,7 @@
 #!/bin/sh
 # Each harness must find a difference in a gated module whose gate enable misses a load: the track
-# index gate without the term that lets it follow the search index, the burst counter's gate
-# opened by the drop event, and the sample input's load condition on the unit enable input, which
-# leads the enable register by a cycle.
+# index gate without the term that lets it follow the search index, and the burst counter's gate
+# opened by the drop event.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -38,8 +37,5 @@ check_bad track_gate_short slot_control slot_control.v \
 check_bad burst_gate_wrong register_port register_file.v \
     "        .enable      (burst_event | reset_on)," \
     "        .enable      (drop_event | reset_on),"
-check_bad load_early sample_input sample_input.v \
-    "        if (smp_valid & enable_register) begin" \
-    "        if (smp_valid & unit_enable) begin"
 
 exit $failed
