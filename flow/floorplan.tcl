@@ -38,8 +38,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area_target * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+set rule_width [snap [expr {sqrt($core_area_target * $core_aspect)}] $site_width]
+set rule_height [snap [expr {$rule_width / $core_aspect}] $row_height]
+lassign $core_size core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not on the site grid"
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -322,6 +327,7 @@ cut_rows
 set core_box [$block getCoreArea]
 set core_um2 [expr {[microns [$core_box dx]] * [microns [$core_box dy]]}]
 set report [open $reports_dir/floorplan.rpt w]
+puts $report "rule_core_um $rule_width x $rule_height"
 puts $report "core_width_um [microns [$core_box dx]]"
 puts $report "core_height_um [microns [$core_box dy]]"
 puts $report "scan_flops $flop_count"

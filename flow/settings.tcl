@@ -35,6 +35,9 @@ if {[info exists ::env(FLOW_UTILIZATION)]} {
     set core_utilization $::env(FLOW_UTILIZATION)
 }
 set core_aspect       1.6
+# Release 2.0's core, which the rule above gave from its folded synthesis. Later releases keep it,
+# so that the chip can take them in place of release 2.0.
+set core_size         {1871.04 1171.80}
 set site_name         CoreSite
 set core_margin_x     10.08
 set core_margin_y     11.34
@@ -79,7 +82,7 @@ set macro_strap_gap   4.0
 # ROUTING
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
-set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density     0.60

@@ -209,6 +209,14 @@ def check_utilization(failures, design, masters, target):
     return utilization
 
 
+def check_core_size(failures, design, settings):
+    core = core_of(design)
+    units = design["units"]
+    width, height = (float(value) for value in settings["core_size"].split())
+    failures.expect((core[2] - core[0], core[3] - core[1]) == (round(width * units), round(height * units)),
+                    f"core is {(core[2] - core[0]) / units} x {(core[3] - core[1]) / units} um, the settings fix {width} x {height} um")
+
+
 def check_macros(failures, design, masters, settings):
     units = design["units"]
     core = core_of(design)
@@ -452,6 +460,7 @@ def main():
 
     failures = Failures()
     utilization = check_utilization(failures, floorplan, masters, target)
+    check_core_size(failures, floorplan, settings)
     check_macros(failures, placed, masters, settings)
     check_channels(failures, placed, masters)
     check_pins(failures, placed, args.pins, {"Metal2", "Metal3"})

@@ -78,5 +78,27 @@ open(sys.argv[2], "w").write(text)
 PY
 expect_failure chain_broken "chain 3" "$work/chain_broken.def"
 
+# CORE WIDENED
+# Every row of the floorplan takes six more sites, so the core is 2.88 um wider than the settings fix.
+python3 - "$results/2_scan_swap.def" "$work/core_wide.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^(ROW \S+ CoreSite \d+ \d+ \S+ DO )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 6), text, flags=re.M)
+assert count > 0
+open(sys.argv[2], "w").write(text)
+PY
+if python3 scripts/check_floorplan.py --results "$results" --settings flow/settings.tcl --pins flow/karnali_bdm.pins \
+        --floorplan-def "$work/core_wide.def" > "$work/core_wide.log" 2>&1; then
+    echo "FAIL core_wide: the check passed a faulty floorplan"
+    failed=$((failed + 1))
+elif ! grep -q -- "the settings fix" "$work/core_wide.log"; then
+    echo "FAIL core_wide: the check failed without naming the fault (the settings fix)"
+    tail -5 "$work/core_wide.log"
+    failed=$((failed + 1))
+else
+    echo "PASS core_wide"
+    passed=$((passed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
