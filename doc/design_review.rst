@@ -5,7 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
 it. A second reading of the plan added S1 to S3, and a reading of the fold of
-release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. Bench runs
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. Bench runs
 are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -152,6 +152,31 @@ are named by their ``+test`` plusarg.
      - serious
      - slot_control drops capture_enable in the cycle that peak_found is accepted. The samples from that cycle on lie after the 129 words that the estimator reads.
      - unit testbench capture (a preamble at every spacing from 3 to 12 cycles, gaps of 3, 3 and 4 in every rotation and random gaps, at every peak_found offset, checking for a collision and every word the estimator reads: 27 of 305 preambles failed before the fix, none after)
+   * - P1
+     - Release 2.0's power stood in the plan twice: 24.71, 12.03 and 3.16 mW in the measured table (the RTL freeze's layout) and 24.23, 12.11 and 3.24 mW in the release 2.1 aims (the release layout), so the aims and estimates had no single base.
+     - minor
+     - The aims and estimates rest on the release layout's figures, and the measured table gives release 2.1 with release 2.0's release figures beside it.
+     - ``make power`` in release 2.1's ``make signoff``, against release 2.0's record
+   * - P2
+     - The plan called the new gate enables short paths of one clock. peak_found (from the peak search) reaches the peak bin's gate and, through the accepted peak and the new slot, four of slot_control's gates, and handoff_load (from the sync correlator) the hand-off gate. Each ends at a gate whose clock arrives about 0.6 ns ahead of the leaves, which leaves about 7.3 ns.
+     - minor
+     - The plan names these paths and the time they keep, and holds them to the sign-off's gating checks. The enables of the slot count and index gates could drop peak_found (the index enable equals the sample strobe), but the RTL was frozen with them as they are.
+     - the sign-off's slack check (setup and gating at every corner) of release 2.1
+   * - P3
+     - Without the SRAM clock lead all 176 switching inputs of the four 512x32 macros need about 0.65 ns of delay at the slow corner, and hold cells that stay out of the channel regions send their nets out through the channel mouths and back, which overflowed in release 2.0's first floorplans.
+     - serious
+     - None in the plan. The channel bands take repair and hold buffers whose nets end only in the band (clock tree stage), and the route is judged at global routing before the lead is dropped.
+     - global route of the trial and release layouts: no overflow at the channel mouths (runs records Clock and idle power and Release 2.1)
+   * - P4
+     - The SRAM inputs need 0.92 to 1.02 ns of hold at the slow corner at a clock slew of 190 ps, not about 0.9 ns, and the read path keeps about 0.75 ns less slack without the lead.
+     - minor
+     - The plan gives both.
+     - the sign-off's hold and setup checks of release 2.1
+   * - P5
+     - Wording against the RTL: 301 of the 311 free flops of the register port and file go behind gates, not 311; the register port's gates do not open in reset (their registers have none); the register port's read data loads at an access's end; the slew aim leaves 10 to 20% of margin at typical, not a fifth.
+     - minor
+     - The plan and the power estimate were corrected.
+     - the sign-off's clock-slew figure of release 2.1 (clocks check)
 
 Results at release 2.0
 ----------------------

@@ -443,9 +443,9 @@ what an access in flight does, and each reset's minimum length.
 The register port crosses with a four-phase request/acknowledge. The request and
 the acknowledge each pass a two-flop synchronizer, and address, write data and
 read data are held stable while they are sampled. The registers that hold
-address, write data, write enable and read data have no reset and load only when
-an access starts, so a reset of either side can cancel a handshake but never
-change data that the other side is sampling.
+address, write data and write enable have no reset and load only when an access
+starts, and the read data only when it ends, so a reset of either side can cancel a
+handshake but never change data that the other side is sampling.
 
 The modes are func and shift. In shift, scan_mode and scan_en are 1 and both
 clocks run at 25 MHz. In func both are 0. Full scan uses sg13g2_sdfrbpq_1 in eight
@@ -463,8 +463,14 @@ gate get inferred gates on their load enables, so a unit that is off stops its
 whole subtree.
 
 From release 2.1 the always-on logic has gates of its own in the RTL, each on the
-load condition of its registers and open while the reset is on (so that a simulator
-whose reset starts low still sets them on a clock edge). The register port has four:
+load condition of its registers. The gates of registers with a reset are also open
+while the reset is on, so that a simulator whose reset starts low still sets them
+on a clock edge. The register port's gates, whose registers have no reset, are not.
+Some of these enables come from other units (peak_found from the peak search into
+the peak bin's gate and, through the accepted peak and the new slot, into four of
+slot_control's, and handoff_load from the sync correlator), and they end at a gate,
+whose clock arrives ahead of the leaves, so they are timed as gating checks (section
+Timing budgets). The register port has four:
 the host's hold registers at an access start and the host's read data at its end
 (both on clk_cfg), and the core's copies and read data (on clk_core). The register
 file has seven: configuration writes, each of the four event counters, the peak bin
@@ -474,9 +480,10 @@ search index (window open or sample), the track index (sample, window open, or a
 track index that differs from the search index while no burst is tracked), the drain
 count (while it differs from its next value), the burst lengths (peak accepted),
 the tracking length (acquiring) and the detector's bank and length (detector
-launch). What stays on the free clock: the eight
-synchronizer stages, each unit's enable register and strobes, slot_control's state
-and event bits and delayed_index, whose reset value is not the track index less 16.
+launch). What stays on the free clock: the eight synchronizer stages, the register
+port's handshake flops and collision flag, each unit's enable register and strobes,
+slot_control's state and event bits and delayed_index, whose reset value is not the
+track index less 16.
 
 Memories
 --------
@@ -504,7 +511,8 @@ straight into a capture register with no logic in between. The burst buffer also
 registers every request at the macro inputs, so read data is valid in the third
 cycle after a request.
 
-The SRAM inputs need about 0.9 ns of hold at the slow corner. Up to release 2.0 the
+The SRAM inputs need 0.9 to 1.0 ns of hold at the slow corner for rising data at the
+tree's clock slews. Up to release 2.0 the
 SRAM clock pins were taken about 0.75 ns ahead of the register leaves, so that few
 SRAM inputs needed hold cells. That lead padded every subtree behind the burst
 buffer's and the detector's gates and, by balancing, the rest of the tree. From
@@ -560,7 +568,7 @@ The register port's crossings have no clock relation. Each path into a
 synchronizer's first stage, and each path from a held register (address, write
 data, write enable, read data) into the other domain, is bounded by a maximum delay
 of 8.0 ns without clock latency and has no hold check. The held registers change
-only when an access starts and are sampled only after the synchronized request or
+only at an access's start or end and are sampled only after the synchronized request or
 acknowledge, which is at least two cycles of the sampling clock later, so 8.0 ns is
 below every sampling window. The raw reset pins get the same bound, because they
 enter through the reset synchronizers.
@@ -570,6 +578,13 @@ into the capture register), the detector's compare-select, partial maximum and
 saturation of one state group in one cycle (+0.90 ns after placement), the bank's compressor trees (registered every five
 full-adder levels), and the unit-enable registers, which sit at their units and are
 loaded a cycle ahead from slot_control across the die.
+
+From release 2.1 some enables of the always-on gates come from other units and end
+at a gate's enable pin, whose clock arrives ahead of the leaves by the gate and a
+buffer (about 0.6 ns at the slow corner). They keep about 7.3 ns of the period and
+are held to the sign-off's gating checks. Without the SRAM clock lead the 512x32
+read path keeps about 0.85 ns after its 6.5 to 6.7 ns access time at the slow
+corner, 0.75 ns less than with the lead.
 
 Floorplan
 ---------
@@ -688,8 +703,9 @@ full load. The bank is the risk for the second bound, since it runs all the time
 while searching. It evaluates on every second sample, its delay line and tree input
 registers load only while it runs, and the estimator's operand registers load only
 while it runs. Each unit has one unit-level clock gate, and synthesis infers gates
-on the register banks below it, so only the synchronizers, slot_control and the
-register file stay on the free clock. The three figures are measured on the netlist
+on the register banks below it. Up to release 2.0 slot_control and the register port
+with its register file stayed on the free clock; from release 2.1 they have gates of
+their own in the RTL (section Clocks, resets and modes). The three figures are measured on the netlist
 with activity from the bench runs workload, acquisition and idle, by the project's
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
@@ -744,8 +760,8 @@ the runs record gives each change's measured gain beside them.
      - Cost and reason
    * - Gates on the register port and register file (11)
      - 1.0 / 1.0 / 1.0
-     - The 311 flops' clock pins draw 0.686 mW at every load and about 39 free-clock
-       leaves drive them. 11 gate cells and their leaves, which run only in the
+     - Of the 311 free flops, 301 go behind the gates; their clock pins draw about
+       0.66 mW at every load, and about 39 free-clock leaves drive them. 11 gate cells and their leaves, which run only in the
        cycles of an access or an event; the enables are short paths of one clock
    * - Gates in slot_control (8)
      - 0.3 / 0.3 / 0.3
@@ -755,12 +771,14 @@ the runs record gives each change's measured gain beside them.
      - 0.8 / 0.5 / 0.3
      - the lead's padding goes from every subtree behind the burst buffer's and the
        detector's gates and from the balancing of the rest. Several hundred hold cells
-       on SRAM inputs, which switch with the data only; more routing near the SRAMs
+       on SRAM inputs, which switch with the data only; more routing near the SRAMs and
+       out of the burst buffer's channels; 0.75 ns less slack on the 512x32 read path
    * - Tree: slew aim 190 ps at slow and no 16x cells
      - 0.6 / 0.4 / 0.2
      - smaller cells with smaller inputs (the tree's cells' inputs switch 10.8 pF of
-       its 43.5 pF). The aim comes to about 120 ps at typical against the sign-off's
-       150 ps, a fifth of margin; flops' clock pins draw a little more on slower edges
+       its 43.5 pF). The aim comes to about 120 to 135 ps at typical against the
+       sign-off's 150 ps, 10 to 20% of margin; flops' clock pins draw a little more on
+       slower edges
    * - All
      - 2.7 / 2.2 / 1.8
      - idle near 1.4 mW, the tree near 3.8 mW at full load

@@ -271,8 +271,11 @@ way, reads 24.49 / 12.26 / 3.31 mW (full, acquisition, idle) with a tree of 5.60
 mW, where the sign-off's parasitics give 24.23 / 12.11 / 3.24 and 5.493 / 3.682 / 1.510, so the
 trial figures run about 1% high. Trials from "gates" on share the placement of the RTL with the
 register port, register file and slot_control gates (commit 08ac725 without its sample input
-change); they differ from the clock tree on. Tree is the top's split (tree cells only). Slack is
-after the ECO stage, setup at slow and hold at fast in func.
+change); they differ from the clock tree on. That placement's core is 1,873.92 um wide, 2.88 um
+wider than release 2.0's, since the floorplan then still derived the outline from the netlist's
+cell area; the footprint check found it, and the release keeps release 2.0's core. Tree is the
+top's split (tree cells only). Slack is after the ECO stage, setup at slow and hold at fast in
+func.
 
 .. list-table:: Trial layouts (mW: full / acquisition / idle)
    :header-rows: 1
