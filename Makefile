@@ -166,12 +166,19 @@ unit:
 # tests/mutants/proofs (patch:harness). Only a finished proof passes, and the harness must still
 # find the difference of a mutant that does change an output.
 MUTANT_PROOFS := slot_miss:slot_miss sample_round_bit6:sample_round
+# The gated slot control with the mutant against release 2.0's with the same mutant, in the gating
+# harness, which carries release 2.0's closed-loop proof over where the closed loop gives no answer.
+MUTANT_GATING_PROOFS := slot_miss:slot_control
 mutant-proofs:
 	@failed=; for pair in $(MUTANT_PROOFS); do \
 	    BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/prove.sh $${pair%%:*} $${pair##*:} \
 	        || failed="$$failed $${pair%%:*}"; \
 	done; \
 	BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/test_proof_fails.sh || failed="$$failed test_proof_fails"; \
+	for pair in $(MUTANT_GATING_PROOFS); do \
+	    BUILD_DIR=$(abspath $(BUILD))/mutant_proofs sh tests/mutants/prove_through_gating.sh $${pair%%:*} $${pair##*:} \
+	        || failed="$$failed $${pair%%:*}_through_gating"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "mutant-proofs failed:$$failed"; exit 1; fi
 
 # GATING PROOFS

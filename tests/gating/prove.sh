@@ -1,20 +1,21 @@
 #!/bin/sh
-# prove.sh HARNESS [RTL_FOLDER]: proves the harness tests/gating/HARNESS.sby, which holds a module
-# with clock gates against release 2.0's module without them (tests/gating/release_2_0). The gated
-# module comes from rtl/, or from RTL_FOLDER. Exit 0 when proved, 1 when the proof finds a
-# difference, 2 for anything else (build error, time-out, undecided).
+# prove.sh HARNESS [RTL_FOLDER [RELEASE_FOLDER]]: proves the harness tests/gating/HARNESS.sby, which
+# holds a module with clock gates against release 2.0's module without them (tests/gating/release_2_0,
+# or RELEASE_FOLDER). The gated module comes from rtl/, or from RTL_FOLDER. Exit 0 when proved, 1
+# when the proof finds a difference, 2 for anything else (build error, time-out, undecided).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 harness=$1
 rtl=${2:-$root/rtl}
+release=${3:-$root/tests/gating/release_2_0}
 folder=${BUILD_DIR:-$root/build/gating_proofs}/$harness
 limit=${PROOF_SECONDS:-3600}
 
 rm -rf "$folder"
 mkdir -p "$folder/release"
 # Release 2.0's modules take the suffix _release, so that both designs stand in one proof.
-for file in "$root"/tests/gating/release_2_0/*.v; do
+for file in "$release"/*.v; do
     sed -E -e 's/^module ([a-z_0-9]+)/module \1_release/' \
         -e 's/^( +)register_file u_register_file/\1register_file_release u_register_file/' \
         "$file" > "$folder/release/$(basename "$file")"
