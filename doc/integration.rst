@@ -254,27 +254,28 @@ Clocks
      - Sinks
    * - clk_core
      - 8.33 ns (func), 40 ns (shift)
-     - 2.099 ns
-     - 0.904 ns
+     - 1.480 ns (2.099)
+     - 0.635 ns (0.904)
      - 5,193 registers, 7 SRAM clock pins
    * - clk_cfg
      - 40 ns
-     - 0.475 ns
-     - 0.206 ns
+     - 0.518 ns (0.475)
+     - 0.220 ns (0.206)
      - 58 registers
 
 The arrivals are from the port to the register clock pins, with the final parasitics
 (``make clock-report``, the same in both modes), and are what the chip's tree must
-balance the macro against. The port budgets of the
+balance the macro against; release 2.0's are in brackets. The port budgets of the
 interface count from these mean arrivals, so a chip that drives clk_core with the mean
-insertion delay of its own registers meets the budgets as specified. The SRAM clock pins
-of clk_core are taken ahead of the registers on purpose, for the SRAMs' input hold, by
-0.713 ns at the slow corner and 0.314 ns at the fast one. Inside the block the registers
-of clk_core spread over 0.178 ns at the slow corner and 0.110 ns at the fast one. The
-report puts the SDC's driving cell on the clock port. The ``.arrival`` files are written
-without that driving cell and read 2.0340 and 0.8817 ns for clk_core. The tree aims at a
-clock-pin slew of 150 ps at the slow corner, which made it about 0.45 ns longer than
-release 1.1's; the sign-off read 95 ps at the typical corner against its 150 ps bound. The two clocks are
+insertion delay of its own registers meets the budgets as specified. From release 2.1
+the SRAM clock pins of clk_core arrive with the registers (0.037 ns ahead of their mean
+at the slow corner and 0.019 ns at the fast one, where release 2.0 took them 0.713 and
+0.314 ns ahead), and the SRAM inputs carry hold cells instead. Inside the block the
+registers of clk_core spread over 0.290 ns at the slow corner and 0.107 ns at the fast
+one (release 2.0: 0.178 and 0.110 ns). The report puts the SDC's driving cell on the clock
+port; the ``.arrival`` files are written without it. The tree aims at a clock-pin slew of
+190 ps at the slow corner (150 ps in release 2.0), and the sign-off reads the slew at the
+typical corner against its 150 ps bound (figures in the section Release 2.1). The two clocks are
 asynchronous. clk_cfg may run at any rate up to 25 MHz, and the register port's
 handshake takes care of the crossing.
 
@@ -293,26 +294,27 @@ corner they leave, against the budgets of the interface, these margins:
      - Least hold margin
    * - smp_i, smp_q, smp_valid
      - 3.3 ns in
-     - 2.550 ns
-     - 0.494 ns
+     - 2.718 ns (2.550)
+     - 0.465 ns (0.494)
    * - slot_strobe
      - 4.2 ns in
-     - 2.405 ns
-     - 0.827 ns
+     - 2.941 ns (2.405)
+     - 0.429 ns (0.827)
    * - llr_ready
      - 3.8 ns in
-     - 1.128 ns
-     - 0.908 ns
+     - 1.863 ns (1.128)
+     - 0.561 ns (0.908)
    * - llr_data, llr_valid, llr_last
      - 3.8 ns out
-     - 3.162 ns
-     - 0.318 ns
+     - 3.050 ns (3.162)
+     - 0.423 ns (0.318)
    * - cfg_* (40 ns)
      - 20 ns in and out
-     - 18.056 ns
-     - 0.418 ns
+     - 18.053 ns (18.056)
+     - 0.394 ns (0.418)
 
-At the fast corner the least hold margin is 0.143 ns (llr_data and the register port). The margins are
+Release 2.0's margins are in brackets. At the fast corner the least hold margin is 0.136 ns at
+the register port (release 2.0: 0.143 ns, llr_data and the register port). The margins are
 those that the views check (``scripts/check_views.py``) reads from the Liberty views. The clock-to-output
 arcs hold no on-chip-variation derate, so the chip's timer must apply its own cell derate
 to the macro, as the sign-off does with 5%. The resets are modelled by setup arcs derived
@@ -382,7 +384,43 @@ In shift, scan_mode and scan_en are 1 and both clocks run at 25 MHz. The shift b
 synchronizers with the reset pins and holds the SRAM enables off. No chain crosses a
 clock domain and no chain ends on a synchronizer's first stage, so no lockup latch is
 needed at the chip. Capture is not a signed-off mode: the chip's test plan must time
-capture itself if it uses one. The chain order is in ``scan_chains.txt`` beside the final
+capture itself if it uses one.
+
+Both modes hold scan_en and scan_mode by case analysis, so the sign-off times neither of
+them. ``make scan-enable-timing`` times them on the final layout, one corner a session,
+with the extracted parasitics of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Delay to the pins, slow (fast)
+     - Worst transition, slow (fast)
+     - Slack with the scan inputs' budget, setup / hold, slow (fast)
+   * - scan_en
+     - 5,426 (through 813 buffers)
+     - 1.063 to 1.973 ns (0.491 to 0.846 ns)
+     - 0.790 ns (0.348 ns)
+     - +19.722 / +1.047 ns (+21.596 / +0.434 ns)
+   * - scan_mode
+     - 9 (through 10 buffers)
+     - 0.332 to 1.331 ns (0.141 to 0.541 ns)
+     - 0.709 ns (0.300 ns)
+     - +20.241 / +0.499 ns (+22.016 / +0.156 ns)
+
+The registers' clock pins see clk_core 0.428 to 1.878 ns after the port at the slow corner
+(0.177 to 0.815 ns fast). Driven like a scan input, from 0 to 16 ns after the mean clock
+arrival, scan_en meets setup and hold at every register and gate with the margins above, so
+the tester needs no idle shift period around a scan_en change. The change may fall in the
+shift period just before the capture edge and is seen at that edge. A tester that moves
+scan_en with the rising clock edge at the port falls outside that window: the pins see
+scan_en 1.06 to 1.97 ns after the port and the registers see the clock 0.43 to 1.88 ns
+after it, so some registers would take the change at that same edge. Such a tester should
+move scan_en with the falling edge of the shift clock, 20 ns after the rising one, which
+leaves more than 15 ns of setup at the slow corner. The worst transition is at the test
+enable of the clock gates that synthesis inferred in the detector, within the library's
+2.5 ns limit. The chain order is in ``scan_chains.txt`` beside the final
 database, and ``tests/scan`` flushes every chain through the final netlist.
 
 SRAMs

@@ -341,6 +341,12 @@ func.
      - +0.872, +0.138
      - 21.28 / 9.37 / 1.27
      - 3.291 / 1.937 / 0.553
+   * - the same on release 2.0's core with the Metal3 adjustment at 0.45 (the release layout)
+     - 1,082
+     - 1.53 to 1.73 ns
+     - +0.871, +0.123
+     - 21.35 / 9.33 / 1.37
+     - 3.182 / 1.863 / 0.646
    * - gates, 190 ps, no 16x or 8x, no lead
      - 1,318
      - 2.58 to 2.74 ns
