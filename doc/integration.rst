@@ -7,19 +7,91 @@ test the macro. Port behaviour and the register map are in the Karnali-BDM inter
 the block's own plan is in the Karnali-BDM specification.
 
 The figures below come from the views and reports of the whole sign-off run of release
-2.0's layout, ``make signoff SIGNOFF_ARGS=--record``, whose figures and views were committed
-as commit d49a4ab (the RTL frozen at commit 6ca0a13), unless a line names another run. It
-ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own check passed. The figures of
-that run are recorded in ``runs/signoff.csv``, and its views are the ones committed in
-``views/``. The release runs of that commit are in the record Release 2.0 of ``runs/``.
+2.1's layout, ``make signoff SIGNOFF_ARGS=--record``, whose figures and views were committed
+as commit 75a9255 (the RTL frozen at commit 09721b3), unless a line names another run or
+release 2.0 in brackets. It ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own
+check passed. The figures of that run are recorded in ``runs/signoff.csv``, and its views are
+the ones committed in ``views/``. The release runs of that commit are in the record Release 2.1
+of ``runs/``.
+
+Release 2.1
+-----------
+
+Release 2.1 takes the place of release 2.0 with no other change at the chip: it draws less
+clock and always-on power, and its function, every output bit and cycle, the register map and
+the LLR stream are release 2.0's. The chip takes the new timing views and netlists; the LEF's
+outline, pins and blockages, the macro places and the supply stripes are the same.
+``make footprint`` dumps the outline, every pin with its shapes, the blockages, the macro
+places and the supply stripes from the built LEF and the final DEF and compares them with
+release 2.0's (``tests/footprint/release_2_0.footprint``, from d49a4ab's LEF and final DEF).
+For 75a9255 it reported::
+
+    outline: 2 and 2 lines, same
+    pin: 174 and 174 lines, same
+    blockage: 6 and 6 lines, same
+    macro: 7 and 7 lines, same
+    stripe: 151 and 151 lines, same
+    FOOTPRINT SAME: outline, pins in order, blockages, macros and supply stripes
+
+The same comparison fails, naming the pin, when one pin moves by 0.48 um
+(``tests/footprint/test_compare_footprint.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.1
+     - Release 2.0
+   * - die, core, pins, supply pins, macro places
+     - the same (footprint check)
+     - 1,891.20 x 1,194.48 um; 15 VDD and 16 VSS TopMetal2 stripes
+   * - mean register arrival of clk_core, slow / fast (``make clock-report``)
+     - 1.480 / 0.635 ns
+     - 2.099 / 0.904 ns
+   * - SRAM clock lead, slow / fast
+     - none (0.037 / 0.019 ns)
+     - 0.713 / 0.314 ns
+   * - register spread of clk_core, slow / fast
+     - 0.290 / 0.107 ns
+     - 0.178 / 0.110 ns
+   * - clock-pin slew at typical (sign-off), bound 150 ps
+     - 109 ps
+     - 95 ps
+   * - least setup margin of an input (slow)
+     - 1.863 ns, llr_ready
+     - 1.128 ns, llr_ready
+   * - least hold margin of a port (fast)
+     - 0.136 ns, the register port
+     - 0.143 ns, llr_data and the register port
+   * - static drop at full load, worst rail
+     - 0.082%
+     - 0.090%
+   * - standard-cell power, full / acquisition / idle
+     - 21.10 / 9.19 / 1.31 mW
+     - 24.23 / 12.11 / 3.24 mW
+   * - sign-off power check, workload
+     - 21.38 mW
+     - 25.03 mW
+   * - decap in the rows
+     - 55,441 decap_8 and 9,225 decap_4, about 2.13 nF
+     - 55,848 decap_8 and 8,967 decap_4, about 2.14 nF
+   * - scan_en
+     - timed by ``make scan-enable-timing`` (section Scan)
+     - not reported
+
+The earlier mean arrival moves every port's timing point: the port budgets of the interface
+count from the mean arrival, so a chip that balanced clk_core for release 2.0 must take the
+new ``.arrival`` figures and timing views. The hand-off count and the full-load search lead
+are release 2.0's.
 
 Release 2.0
 -----------
 
 Release 2.0 is the same block in fewer cells. The ports, their order and edges, the
 register map and the LLR stream stay as they are, but the outline is new, so the chip
-takes a new LEF. The views and the layout figures of these notes are those of release
-2.0. Two figures that the chip's slot plan and software rely on change with release 2.0
+takes a new LEF. The table of this section gives release 2.0's own figures (commit d49a4ab),
+which release 2.1 changed where its section says so. Two figures that the chip's slot plan and software rely on change with release 2.0
 (below), and the table lists what else the chip sees change. Release 1.1's figures are
 those of its own integration notes at commit d10c3cd.
 
@@ -438,12 +510,12 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows carry the kit's decap cells wherever they fit (55,848 sg13g2_decap_8 and 8,967
-sg13g2_decap_4, 774,393 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
+The rows carry the kit's decap cells wherever they fit (55,441 sg13g2_decap_8 and 9,225
+sg13g2_decap_4, 771,096 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
 the narrower gaps. At the per-cell figures of the AC analysis in the record Decap in the
-rows (35.5 fF and 17.9 fF) the decap adds about 2.14 nF between VDD and VSS, derived from
-the counts. Over a 60 mV droop it holds 129 pC, about 74% of the 174 pC that the block
-draws in one cycle at full load (25.03 mW at 1.2 V and 120 MHz, the sign-off's power
+rows (35.5 fF and 17.9 fF) the decap adds about 2.13 nF between VDD and VSS, derived from
+the counts. Over a 60 mV droop it holds 128 pC, about 86% of the 148 pC that the block
+draws in one cycle at full load (21.38 mW at 1.2 V and 120 MHz, the sign-off's power
 check). The
 sign-off's DRC and LVS passed with the decap in place. No metal fill is drawn. It is left
 to the chip, whose fill must cover the macro's area with the block's shapes as keep-outs,
@@ -487,7 +559,9 @@ What was not checked
 - Dynamic drop was not analysed.
 - Crosstalk, signal integrity and electromigration were not analysed. The drop analysis
   is static only, with ideal supplies at the pins.
-- Timing of the scan capture mode, and of any chip-level SRAM test, was not signed off.
+- Timing of the scan capture mode, and of any chip-level SRAM test, was not signed off. The
+  scan_en and scan_mode figures of section Scan come from the flow's own timing with its
+  extraction, not from the sign-off, which holds both by case analysis.
 - The SRAMs' insides were checked neither by LVS nor by DRC beyond what the kit's views
   carry.
 - The hand-off SDCs were read by one timer; another timer's reading of ``-reference_pin``

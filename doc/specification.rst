@@ -710,7 +710,7 @@ with activity from the bench runs workload, acquisition and idle, by the project
 power scripts (``scripts/power.tcl`` and ``scripts/power_check.tcl``). If
 acquisition-only comes out above 55% of full load, the bank is changed first.
 
-.. list-table:: Measured standard-cell power, typical corner (release 2.0 layout at the RTL freeze, sign-off's extracted parasitics, ``make power``; release 1.1 in brackets)
+.. list-table:: Measured standard-cell power, typical corner (release 2.1's layout, sign-off's extracted parasitics, ``make power``; release 2.0's release layout in brackets)
    :header-rows: 1
 
    * - Load
@@ -720,24 +720,25 @@ acquisition-only comes out above 55% of full load, the bank is changed first.
      - Of full load
    * - full
      - workload, 204.7 us
-     - 24.71 mW (25.23)
-     - 3.78 mW (2.79)
+     - 21.10 mW (24.23)
+     - 3.78 mW (3.78)
      -
    * - acquisition only
      - acquisition, 102.4 us
-     - 12.03 mW (12.89)
+     - 9.19 mW (12.11)
      - 0.99 mW (0.99)
-     - 48.7% (51.1%), bound 65%
+     - 43.6% (50.0%), bound 65%
    * - idle
      - idle, 102.4 us
-     - 3.16 mW (2.90)
+     - 1.31 mW (3.24)
      - 0.00 mW
-     - 12.8% (11.5%), bound 15%
+     - 6.2% (13.4%), bound 15%
 
 SRAM power comes from the kit's typical Liberty only, so those figures are estimates.
 Acquisition-only stays below 55%, so the bank was not changed. On the synthesized netlist
 of release 2.0, before any layout, the same runs gave 45.7% and 8.6% (runs record Folded
-synthesis).
+synthesis). Release 2.0's layout at its RTL freeze gave 24.71, 12.03 and 3.16 mW; the
+figures in brackets are those of its release layout (runs record Release 2.0).
 
 Release 2.1 power plan
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -164,10 +164,35 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 731,552 um2, 54.8%
+   * - release 2.1 trial (make gds in a work tree: the 19 new gates, no SRAM lead, 190 ps slew aim, no 16x cells; core 2.88 um too wide)
+     - GDS, power with the layout tool's extraction
+     - +0.872 (func, after the ECO)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - not recorded
+   * - release 2.1 (make signoff --record, committed as 75a9255: release 2.0's core, Metal3 adjustment 0.45)
+     - GDS, views, SIGNOFF PASS, own checks passed (footprint the same as release 2.0's); not a clean checkout
+     - +0.763 (func), +5.658 (shift)
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 734,449 um2, 55.0%
+   * - release 2.1 (make signoff on a clean checkout of commit 75a9255, empty build folder)
+     - GDS, views, SIGNOFF PASS (also with --release), own checks passed
+     - +0.763 (func), +5.658 (shift)
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 734,449 um2, 55.0%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1 and Release 2.0. The cells that release 2.0's layout adds, and
+Release 1.0, Release 1.1, Release 2.0 and Release 2.1. The trials of release 2.1's clock tree
+and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass
 are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass and the freeze; its rows
 are at N_BINS = 6 with about 49,100 placed cells in a core of 1,873 x 1,172 um. The SRAM clock lead and the tree settings are described in the record SRAM clocks and the tree, and the bin count in the record First synthesis and the bin count.

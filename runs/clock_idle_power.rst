@@ -394,6 +394,10 @@ of each step, beside the plan's estimate (specification, section Power plan):
    * - all three
      - 2.7 / 2.2 / 1.8
      - 3.21 / 2.89 / 2.04
+   * - all three, release layouts with the sign-off's parasitics (24.23 / 12.11 / 3.24 to
+       21.10 / 9.19 / 1.31 mW, records Release 2.0 and Release 2.1)
+     - 2.7 / 2.2 / 1.8
+     - 3.13 / 2.92 / 1.93
 
 The gates came out near their estimate at full load and above it in acquisition and idle, where
 the free-clock leaves that they freed made up more of the tree than estimated. The slew aim and
@@ -409,3 +413,47 @@ no gates (its report counted 457 bits in small sets), and the trial layout drew 
 1.10 mW, 1.46 and 1.33 mW more than the taken trial at full load and in acquisition for 0.17 mW
 less in idle; with the sample in the unit gate's own enable, the front end's unit bench failed in
 Verilator.
+
+Release 2.1 by level and domain
+-------------------------------
+
+``make clock-power`` on release 2.1's ``make signoff`` (the ``--record`` run at commit 75a9255),
+beside release 2.0 (mW, full / acquisition / idle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.1
+     - Release 2.0
+   * - clk_core trunk
+     - 30 cells, 0.226 at every load
+     - 33 cells, 0.635
+   * - clk_core leaves on the free clock
+     - 58 cells, 0.433 at every load
+     - 68 cells, 1.046
+   * - branches behind gates
+     - 231 cells, 1.067 / 0.515 / 0.005
+     - 271 cells, 2.171 / 1.221 / 0.000
+   * - leaves behind gates
+     - 746 cells, 2.489 / 1.186 / 0.015
+     - 700 cells, 2.912 / 1.465 / 0.000
+   * - clk_cfg
+     - 17 cells, 0.009 at every load
+     - 17 cells, 0.059
+   * - all tree cells, with their nets
+     - 1,082 cells, 4.224 / 2.368 / 0.687
+     - 1,089 cells, 6.823 / 4.425 / 1.740
+   * - free flops' clock pins
+     - 84 flops, 0.204 at every load
+     - 492 flops, 1.155
+   * - register port and file behind their 11 gates
+     - 301 flops, 0.017 / 0.017 / 0.018
+     - on the free clock
+   * - slot_control behind its 8 gates
+     - 107 flops, 0.084 / 0.083 / 0.083
+     - on the free clock
+
+The free clock's tree is 8 levels deep where it was 12, and no 16x cell is left (271 buf_2,
+59 buf_4, 80 buf_8, 585 inv_2, 46 inv_4, 41 inv_8). The sample input's inferred gates still draw
+0.155 mW in idle, as in release 2.0.
