@@ -200,7 +200,7 @@ pins draw 1.155 mW at every load.
 What does not move with the load
 --------------------------------
 
-Most of release 2.0's idle figure is the 1.155 mW of u_register_port (0.686), u_slot_control
+Release 2.0's idle figure holds the 1.155 mW of u_register_port (0.686), u_slot_control
 (0.463) and the two reset synchronizers (0.006), the same at every load, beside the free clock's
 tree (1.740 mW with clk_cfg).
 
