@@ -38,7 +38,8 @@ Release 2.1 is a drop-in replacement for release 2.0 that draws less clock and
 always-on power (section Power plan). The function, every output bit and cycle, the
 ports with their pins, the outline, the macro places and the supply stripes stay as in
 release 2.0. The RTL changes are clock gates and load conditions only; each changed
-module is proved equal to release 2.0's, output by output.
+module is proved equal to release 2.0's, output by output. Release 2.1 froze its RTL at
+commit 09721b3 and is commit 75a9255.
 
 Rates and burst format
 ----------------------
