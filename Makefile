@@ -57,7 +57,7 @@ $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
 $(STAMPS)/pdn.sha: $(FLOW_RESULTS)/2_scan_swap.odb FORCE
 	$(call stamp,pdn,$(FLOW_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS),)
 $(STAMPS)/place.sha: $(FLOW_RESULTS)/3_pdn.odb FORCE
-	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/reset_tree.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/spare_islands.tcl flow/reset_tree.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -147,7 +147,7 @@ fourstate: $(SYNTH_NETLIST)
 	BUILD_DIR=$(abspath $(BUILD))/fourstate_bad sh tests/fourstate/test_bad_reset.sh
 
 gated-flops: $(FLOW_RESULTS)/4_place.odb
-	python3 scripts/gated_flops.py $(FLOW_RESULTS)/4_place.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+	python3 scripts/gated_flops.py $(FLOW_RESULTS)/4_place.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --unclocked 'spare_*'
 	BUILD_DIR=$(abspath $(BUILD))/gated_flops_test sh scripts/test_gated_flops.sh
 
 # Every unit bench runs, and the target fails if any of them fails.
@@ -248,7 +248,7 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	@failed=; \
 	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
 	BUILD_DIR=$(abspath $(BUILD))/fourstate_final sh tests/fourstate/run.sh netlist $(FLOW_RESULTS)/7_final.v || failed="$$failed fourstate"; \
-	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) || failed="$$failed gated-flops"; \
+	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --unclocked 'spare_*' || failed="$$failed gated-flops"; \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(BUILD)/power_final || failed="$$failed power"; \

@@ -1,6 +1,7 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds clock-report reset-report backend layout-cells scan-enable-timing
+.PHONY: cts route eco finish gds clock-report reset-report backend layout-cells scan-enable-timing spare-plan \
+        spare-wire-delay
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
@@ -86,7 +87,7 @@ include flow/views.mk
 # CELLS THE LAYOUT ADDS
 # Each saved stage's instances are written out, and scripts/layout_cells.py counts the cells that the
 # layout adds to the synthesized netlist by the step that inserted them and by unit and net class.
-CELL_STAGES := 3_pdn 4_1_global_place 4_2_scan_stitch 4_3_repair_design 4_4_repair_timing 4_place \
+CELL_STAGES := 3_pdn 4_0_spares 4_1_global_place 4_2_scan_stitch 4_3_repair_design 4_4_repair_timing 4_place \
                5_1_cts_tree 5_2_channel_bands 5_cts 6_route 6_eco 7_final
 
 $(FLOW_DIR)/cells/%.tsv: $(FLOW_RESULTS)/%.odb scripts/cell_dump.tcl
@@ -97,3 +98,26 @@ layout-cells: $(foreach stage,$(CELL_STAGES),$(FLOW_DIR)/cells/$(stage).tsv) scr
 	python3 scripts/layout_cells.py $(foreach stage,$(CELL_STAGES),--dump $(stage)=$(FLOW_DIR)/cells/$(stage).tsv) \
 	    --out $(FLOW_REPORTS)/layout_cells.rpt --csv $(FLOW_DIR)/cells/layout_cells.csv
 	grep -v '^class_master\|^unit_class' $(FLOW_REPORTS)/layout_cells.rpt
+
+# SPARE PLAN
+# The islands are planned from a routed layout and its sign-off timing, release 2.1's for the
+# committed plan: SPARE_PLAN_DEF is its final DEF and SPARE_PLAN_SLACK the sign-off's endpoint
+# slacks of func at the slow corner (timing/func/slow_1p08V_125C/sta.tsv in its sign-off folder).
+# The island table and the plan's figures are written again into the flow and runs/.
+SPARE_PLAN_DEF ?=
+SPARE_PLAN_SLACK ?=
+SPARE_PLAN_CELLS := 47585
+spare-plan:
+	test -f "$(SPARE_PLAN_DEF)" && test -f "$(SPARE_PLAN_SLACK)" \
+	    || { echo "spare-plan: give SPARE_PLAN_DEF and SPARE_PLAN_SLACK of release 2.1's build"; exit 1; }
+	python3 scripts/plan_spares.py --def $(SPARE_PLAN_DEF) --slack $(SPARE_PLAN_SLACK) --settings $(FLOW_SETTINGS) \
+	    --lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --placed-cells $(SPARE_PLAN_CELLS) \
+	    --source "release 2.1's final layout and sign-off timing (commit 75a9255)" \
+	    --islands-out flow/spare_islands.tcl --report-out runs/spare_plan.txt
+	cat runs/spare_plan.txt
+
+# The slack that a metal-only change loses with the distance to a spare, at the slow corner.
+spare-wire-delay:
+	$(call run_layout_script,scripts/spare_wire_delay.tcl,spare_wire_delay,SPARE_DELAY_FILE=$(BUILD)/spare_delay/spare_wire_delay.rpt)
+	cat $(BUILD)/spare_delay/spare_wire_delay.rpt

@@ -144,6 +144,7 @@ proc build_tie_cells {block report} {
     set ports 0
     set ties {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
     }
     foreach inst $ties {

@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
     incr macros
 }
 
+# SPARE CELLS
+source flow/fanout_trees.tcl
+source flow/spares.tcl
+set report [open $reports_dir/spares.rpt w]
+set spare_count [place_spares $block $report]
+close $report
+save_stage 4_0_spares
+
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 save_stage 4_1_global_place
@@ -95,7 +103,7 @@ proc clock_gate {inst} {
 set core_flops {}
 set cfg_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_cell_sizes} continue
+    if {[[$inst getMaster] getName] ni $scan_cell_sizes || [string match spare_* [$inst getName]]} continue
     switch [clock_source $inst] {
         clk_core { lappend core_flops [concat [centre $inst] [list "[clock_gate $inst] [band $inst]"]] }
         clk_cfg { lappend cfg_flops [centre $inst] }
@@ -241,7 +249,6 @@ build_reset_tree $block rst_cfg_n cfg $report
 close $report
 
 # TIES AND THE SCAN ENABLE TREE
-source flow/fanout_trees.tcl
 set report [open $reports_dir/fanout_trees.rpt w]
 build_tie_cells $block $report
 build_port_tree $block scan_en scan_enable $report
@@ -280,4 +287,4 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports_dir/place_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports_dir/place_hold_paths.rpt
 report_design_area > $reports_dir/place_area.rpt
-puts "place: $macros macros fixed, [llength $core_flops] clk_core and [llength $cfg_flops] clk_cfg flops in [expr {[llength $chains] / 2}] chains"
+puts "place: $macros macros fixed, $spare_count spare cells, [llength $core_flops] clk_core and [llength $cfg_flops] clk_cfg flops in [expr {[llength $chains] / 2}] chains"

@@ -89,6 +89,27 @@ set place_density     0.60
 set repair_max_util   85
 set hold_margin       0.1
 
+# SPARES
+# Each island holds one set of the mix and its ties. The islands' places come from the plan's
+# generator (spare_islands.tcl) and the cells are fixed before the first global placement.
+set spare_mix {
+    sg13g2_inv_1 4 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+    sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_sdfrbpq_1 2 sg13g2_antennanp 2
+}
+set spare_high_pins     {RESET_B}
+set spare_share_aim     0.015
+set spare_dense_units   {register_port slot_control llr_output}
+set spare_dense_weight  2.0
+set spare_island_width  50.0
+set spare_island_height 7.56
+set spare_edge_band     40.0
+set spare_macro_keepout 20.0
+set spare_tile          40.0
+set spare_crowded_use   0.35
+set spare_search        30.0
+source flow/spare_islands.tcl
+
 # ECO
 # The repairs before routing stop at zero slack on estimated wires, and routing left some drivers
 # weak for their wires (a 1x gate on 380 um of wire cost 0.9 ns). The ECO repair on extracted wires

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -522,6 +523,8 @@ def trace_clock(net, nets, drivers, ports, pins_of):
         if len(found) > 1:
             return gates, "net with several drivers"
         name, cell, pin = found[0]
+        if cell.functions.get(pin) in ("0", "1") and not cell.inputs:
+            return gates, f"tied to {cell.functions[pin]} by {cell.name}"
         if cell.kind == "gate" and pin == cell.gate_out_pin:
             # A gate with an enable tied high passes every edge and saves nothing.
             for enable in cell.gate_enable_pins:
@@ -555,6 +558,8 @@ def main():
     parser.add_argument("--minimum", type=float, default=90.0, help="least gated share in percent")
     parser.add_argument("--depth", type=int, default=1, help="instance name levels in the ungated grouping")
     parser.add_argument("--list", action="store_true", help="print every ungated flop")
+    parser.add_argument("--unclocked", action="append", default=[],
+                        help="name pattern of flops meant to have a tied clock pin (spares), left out of the share")
     args = parser.parse_args()
 
     try:
@@ -580,6 +585,8 @@ def main():
     pins_of = {name: pins for name, _, pins in leaves}
     total = 0
     gated = 0
+    unclocked = Counter()
+    unclocked_count = 0
     ungated = defaultdict(list)
     kinds = Counter()
     roots = Counter()
@@ -594,6 +601,14 @@ def main():
             count, root = 0, "clock pin not connected"
         else:
             count, root = trace_clock(clock_bits[0], nets, drivers, ports, pins_of)
+        plain = name.replace("\\", "")
+        if root.startswith("tied to ") and any(fnmatch.fnmatchcase(plain, pattern) for pattern in args.unclocked):
+            # No clock reaches these flops, so they are neither gated nor free-running.
+            total -= 1
+            kinds[cell.name] -= 1
+            unclocked[root] += 1
+            unclocked_count += 1
+            continue
         if count > 0 and root.startswith("port "):
             gated += 1
         else:
@@ -608,6 +623,11 @@ def main():
     if total == 0:
         print("error: no flip-flop found", file=sys.stderr)
         return 1
+    if args.unclocked:
+        print(f"flip-flops that no clock reaches, matching {' '.join(args.unclocked)}: {unclocked_count}, "
+              "left out of the share")
+        for root, count in unclocked.most_common():
+            print(f"  {root:40s} {count}")
     share = 100.0 * gated / total
     print(f"gated {gated} of {total} ({share:.2f} %), minimum {args.minimum:.1f} %")
     print(f"ungated {total - gated}")

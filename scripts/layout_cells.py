@@ -21,6 +21,7 @@ PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp", "sg13g2_filler"
 
 # Step by the first stage that holds a cell, refined by name where one stage runs several steps.
 STAGE_STEP = {
+    "4_0_spares": "placement: spare cells and their ties",
     "4_1_global_place": "placement: timing-driven global placement's repair",
     "4_2_scan_stitch": "placement: scan stitching",
     "4_3_repair_design": "placement: design repair (slew, capacitance, fanout)",
@@ -76,6 +77,8 @@ def is_physical(master):
 
 def step_of(name, master, stage):
     base = STAGE_STEP[stage]
+    if name.startswith("spare_"):
+        return STAGE_STEP["4_0_spares"]
     if master in ("sg13g2_tielo", "sg13g2_tiehi"):
         if name.startswith("tie_"):
             return "placement: tie cells by place, 8 pins at most"
@@ -196,6 +199,8 @@ def main():
     def net_class(name):
         inst = insts[name]
         master = inst["master"]
+        if name.startswith("spare_"):
+            return "spare cells and their ties", "spares"
         if master in ("sg13g2_tielo", "sg13g2_tiehi"):
             return "tie cells", "top" if unit_of(name) == "top" else unit_of(name)
         if name.startswith(("clkbuf", "clkload", "clkinv")) or "clkbuf" in master or output_net(name) in clock_nets:

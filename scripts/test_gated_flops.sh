@@ -7,10 +7,14 @@ library=${STDCELL_LIB:-$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1
 mkdir -p "$work"
 failures=0
 
-# expect NAME STATUS PATTERN: run the check on NAME.v, compare the exit status and look for PATTERN
+# expect NAME STATUS PATTERN [OPTION...]: run the check on NAME.v, compare the exit status and look
+# for PATTERN
 expect() {
     status=0
-    python3 "$root/scripts/gated_flops.py" "$work/$1.v" --liberty "$library" > "$work/$1.log" 2>&1 || status=$?
+    name=$1 wanted=$2 pattern=$3
+    shift 3
+    python3 "$root/scripts/gated_flops.py" "$work/$name.v" --liberty "$library" "$@" > "$work/$name.log" 2>&1 || status=$?
+    set -- "$name" "$wanted" "$pattern"
     if [ "$status" -ne "$2" ]; then
         echo "FAIL $1: exit status $status, expected $2"
         cat "$work/$1.log"
@@ -96,8 +100,20 @@ sed -e 's/sg13g2_inv_4 tree_second/sg13g2_clkinv_9 tree_second/' \
     -e 's/^module gated/module unknown/' "$work/gated.v" > "$work/unknown.v"
 expect unknown 1 "cells missing from the Liberty files: sg13g2_clkinv_9"
 
+# SPARE FLOP
+# A spare flop with its clock pin tied low is counted apart, not as an ungated flop.
+sed -e 's/^  sg13g2_fill_2 filler ();/  wire spare_tie;\n  sg13g2_tielo spare_island_tie_lo_0 (.L_LO(spare_tie));\n  sg13g2_sdfrbpq_1 spare_island_sdfrbpq_1_0 (.CLK(spare_tie), .D(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .RESET_B(rst_n));/' \
+    -e 's/^module gated/module spare/' "$work/gated.v" > "$work/spare.v"
+expect spare 0 "matching spare_\*: 1, left out of the share" --unclocked 'spare_*'
+expect spare 0 "gated 10 of 11 (90.91 %)" --unclocked 'spare_*'
+
+# TIED CLOCK ON A FLOP THAT IS NO SPARE
+# The same flop under another name counts as ungated, so the share falls below the minimum.
+sed -e 's/spare_island_sdfrbpq_1_0/stuck_reg/' -e 's/^module spare/module stuck/' "$work/spare.v" > "$work/stuck.v"
+expect stuck 1 "gated 10 of 12 (83.33 %)" --unclocked 'spare_*'
+
 if [ "$failures" -ne 0 ]; then
-    echo "$failures of 8 cases failed"
+    echo "$failures of 11 cases failed"
     exit 1
 fi
-echo "8 passed, 0 failed"
+echo "11 passed, 0 failed"
