@@ -14,6 +14,8 @@ PLANNED = {
     "u_trellis_detector?u_mb0?*": "MX", "u_trellis_detector?u_mb1?*": "MX", "u_trellis_detector?u_mb2?*": "MX",
 }
 TOLERANCE = 0.01
+SPARE_PREFIX = "spare_"
+FANOUT_LIMIT = 8  # the cell library's max_fanout
 ROW_HEIGHT = 3780
 
 
@@ -32,10 +34,10 @@ class Failures:
 # READERS
 def read_settings(path):
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match and match.group(1) not in values:
-            values[match.group(1)] = match.group(2).strip("{}")
+    text = open(path).read()
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|.+?)\s*$", text, re.M):
+        if match.group(1) not in values:
+            values[match.group(1)] = " ".join(match.group(2).strip("{}").split())
     return values
 
 
@@ -404,7 +406,8 @@ def check_scan(failures, design, masters, settings):
                 reached += follow(pins_of[inst].get("X") or pins_of[inst].get("Y"), seen)
         return reached
 
-    flops = {name for name, c in design["components"].items() if c["master"].startswith(scan_family + "_")}
+    flops = {name for name, c in design["components"].items()
+             if c["master"].startswith(scan_family + "_") and not name.startswith(SPARE_PREFIX)}
     stitched = set()
     for chain in range(8):
         port = f"scan_in[{chain}]"
@@ -436,7 +439,120 @@ def check_scan(failures, design, masters, settings):
                         f"chain {chain} ends on the synchronizer first stage {members[-1]}")
     failures.expect(core_chains == 7 and cfg_chain == 7, "the settings do not give 7 clk_core chains and chain 7 on clk_cfg")
     failures.expect(stitched == flops, f"{len(flops - stitched)} scan flops are in no chain")
-    return len(stitched)
+    return stitched
+
+
+def read_islands(path):
+    text = open(path).read()
+    islands = {}
+    for name, unit, x, y in re.findall(r"\{(\S+) (\S+) (\S+) (\S+)\}", text.split("set spare_regions")[0]):
+        islands[name] = (unit, float(x), float(y))
+    regions = {}
+    for unit, box in re.findall(r"^\s+(\S+) \{([^}]*)\}", text.split("set spare_regions")[1], re.M):
+        regions[unit] = tuple(float(value) for value in box.split())
+    return islands, regions
+
+
+def check_spares(failures, design, masters, settings, islands_file, stitched):
+    # The spares against the plan: count by kind in each island, each island in its unit's region
+    # and near its planned place, every input tied through a spare tie cell, no output used, none on
+    # a scan chain or a clock net, none in a keep-out.
+    units = design["units"]
+    core = core_of(design)
+    islands, regions = read_islands(islands_file)
+    words = settings["spare_mix"].split()
+    mix = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    high_pins = set(settings["spare_high_pins"].split())
+    fanout = FANOUT_LIMIT
+    band = float(settings["spare_edge_band"]) * units
+    search = float(settings["spare_search"]) * units
+    macro_keepout = float(settings["spare_macro_keepout"]) * units
+    width = float(settings["spare_island_width"]) * units
+    spares = {name: c for name, c in design["components"].items() if name.startswith(SPARE_PREFIX)}
+    pins_of = defaultdict(dict)
+    for net, ends in design["nets"].items():
+        for inst, pin in ends:
+            pins_of[inst][pin] = net
+
+    keepouts = [("blockage", b["box"]) for b in design["blockages"]]
+    for region, boxes in design["regions"].items():
+        if region.startswith("channel_"):
+            keepouts += [("channel " + region, box) for box in boxes]
+    for name, component in design["components"].items():
+        if masters[component["master"]]["block"]:
+            box = box_of(component, masters[component["master"]], units)
+            keepouts.append(("macro " + name, (box[0] - macro_keepout, box[1] - macro_keepout,
+                                               box[2] + macro_keepout, box[3] + macro_keepout)))
+
+    by_island = defaultdict(list)
+    for name in spares:
+        island = next((island for island in sorted(islands, key=len, reverse=True)
+                       if name.startswith(f"{SPARE_PREFIX}{island}_")), None)
+        failures.expect(island is not None, f"spare {name} belongs to no planned island")
+        if island is not None:
+            by_island[island].append(name)
+    failures.expect(set(by_island) == set(islands),
+                    f"planned islands without spares: {sorted(set(islands) - set(by_island))[:3]}")
+
+    cells = 0
+    for island, (unit, x_plan, y_plan) in sorted(islands.items()):
+        names = by_island.get(island, [])
+        kinds = defaultdict(int)
+        boxes = []
+        for name in names:
+            component = spares[name]
+            master = component["master"]
+            if component["location"] is None:
+                failures.expect(False, f"spare {name} is not placed")
+                continue
+            box = box_of(component, masters[master], units)
+            boxes.append(box)
+            failures.expect(component["status"] == "FIXED", f"spare {name} is {component['status']}, not FIXED")
+            for reason, keepout in keepouts:
+                failures.expect(not overlaps(box, keepout), f"spare {name} lies in a keep-out ({reason})")
+            failures.expect(box[0] >= core[0] + band and box[2] <= core[2] - band and
+                            box[1] >= core[1] + band and box[3] <= core[3] - band,
+                            f"spare {name} lies in the {settings['spare_edge_band']} um edge band")
+            if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+                continue
+            kinds[master] += 1
+            cells += 1
+            for pin, info in masters[master]["pins"].items():
+                net = pins_of[name].get(pin)
+                if info["direction"] == "OUTPUT":
+                    loads = [end for end in design["nets"].get(net, []) if end != (name, pin)] if net else []
+                    failures.expect(not loads, f"spare {name} drives {loads[:2]} from {pin}")
+                    continue
+                if info["direction"] != "INPUT" or pin in ("VDD", "VSS"):
+                    continue
+                wanted = "sg13g2_tiehi" if pin in high_pins else "sg13g2_tielo"
+                ends = design["nets"].get(net, []) if net else []
+                drivers = [inst for inst, _ in ends if inst in spares and spares[inst]["master"] in ("sg13g2_tielo", "sg13g2_tiehi")]
+                tied = (len(drivers) == 1 and spares[drivers[0]]["master"] == wanted
+                        and drivers[0].startswith(f"{SPARE_PREFIX}{island}_"))
+                failures.expect(tied, f"spare {name} pin {pin} is not tied through a {wanted} of its island (net {net})")
+                if net:
+                    others = [inst for inst, _ in ends if not inst.startswith(SPARE_PREFIX)]
+                    failures.expect(not others, f"spare tie net {net} also reaches {others[:2]}")
+                    failures.expect(len(ends) - 1 <= fanout, f"spare tie net {net} has {len(ends) - 1} loads")
+                    failures.expect(net.startswith(SPARE_PREFIX), f"spare {name} pin {pin} is on net {net}, not a spare tie net")
+            failures.expect(name not in stitched, f"spare {name} is on a scan chain")
+        failures.expect(dict(kinds) == mix, f"island {island} holds {dict(kinds)}, planned {mix}")
+        if boxes:
+            low_x = min(b[0] for b in boxes) / units
+            low_y = min(b[1] for b in boxes) / units
+            high_x = max(b[2] for b in boxes) / units
+            high_y = max(b[3] for b in boxes) / units
+            region = regions.get(unit)
+            failures.expect(region is not None and region[0] <= low_x and high_x <= region[2]
+                            and region[1] <= low_y and high_y <= region[3],
+                            f"island {island} ({low_x:.1f} {low_y:.1f} {high_x:.1f} {high_y:.1f}) leaves the region of {unit} {region}")
+            failures.expect(abs((low_x + high_x) / 2 - x_plan) * units <= search + width / 2
+                            and abs((low_y + high_y) / 2 - y_plan) * units <= search + width / 2,
+                            f"island {island} stands more than {settings['spare_search']} um from its planned place")
+    planned = len(islands) * sum(mix.values())
+    failures.expect(cells == planned, f"{cells} spare cells, planned {planned}")
+    return cells
 
 
 def main():
@@ -446,6 +562,7 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--floorplan-def")
     parser.add_argument("--placed-def")
+    parser.add_argument("--islands", default="flow/spare_islands.tcl")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -466,8 +583,9 @@ def main():
     check_pins(failures, placed, args.pins, {"Metal2", "Metal3"})
     check_layers(failures, settings)
     stitched = check_scan(failures, placed, masters, settings)
+    spares = check_spares(failures, placed, masters, settings, args.islands, stitched)
 
-    print(f"utilization {100 * utilization:.2f}%, {stitched} flops in scan chains")
+    print(f"utilization {100 * utilization:.2f}%, {len(stitched)} flops in scan chains, {spares} spare cells")
     for item in failures.items:
         print("FAIL " + item)
     print(f"{failures.checked - len(failures.items)} passed, {len(failures.items)} failed")

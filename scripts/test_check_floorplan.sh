@@ -78,6 +78,41 @@ open(sys.argv[2], "w").write(text)
 PY
 expect_failure chain_broken "chain 3" "$work/chain_broken.def"
 
+# SPARE REMOVED
+# One spare gate of a slot-control island is gone.
+python3 - "$results/4_place.def" "$work/spare_removed.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^ *- spare_slot_control_0_xor2_1_0 .*\n", "", text, count=1, flags=re.M)
+assert count == 1
+text = re.sub(r"^COMPONENTS (\d+)", lambda m: f"COMPONENTS {int(m.group(1)) - 1}", text, count=1, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure spare_removed "island slot_control_0 holds" "$work/spare_removed.def"
+
+# SPARE INPUT UNTIED
+# A spare NAND input leaves its tie net.
+python3 - "$results/4_place.def" "$work/spare_untied.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r" \( spare_slot_control_0_nand2_1_1 B \)", "", text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure spare_untied "spare_slot_control_0_nand2_1_1 pin B is not tied" "$work/spare_untied.def"
+
+# SPARE IN A CHANNEL
+# A spare inverter moves into the channel band of u_mb1.
+python3 - "$results/4_place.def" "$work/spare_channel.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+band = re.search(r"- channel_u_mb1 \( (\d+) (\d+) \)", text)
+text, count = re.subn(r"(- spare_slot_control_0_inv_1_0 \S+ \+ FIXED \( )\d+ \d+", lambda m: f"{m.group(1)}{int(band.group(1)) + 96000} {int(band.group(2)) + 3780}", text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure spare_channel "spare_slot_control_0_inv_1_0 lies in a keep-out (channel channel_u_mb1)" "$work/spare_channel.def"
+
 # CORE WIDENED
 # Every row of the floorplan takes six more sites, so the core is 2.88 um wider than the settings fix.
 python3 - "$results/2_scan_swap.def" "$work/core_wide.def" <<'PY'
