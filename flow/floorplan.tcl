@@ -320,6 +320,28 @@ if {[lindex $output_box 3] > $metric_bottom - $macro_halo || [lindex $bank_box 3
 }
 puts "floorplan: guides bank $bank_box detector $detector_box output $output_box"
 
+# slot_control and the register port get fixed boxes, at their places in release 2.1, because the
+# spare islands planned for their likely changes stand there and the placer otherwise moved them.
+foreach {unit box} $unit_guides {
+    set members [unit_insts u_$unit]
+    lassign $box x0 y0 x1 y1
+    if {[unit_area $members] / $guide_density > ($x1 - $x0) * ($y1 - $y0)} {
+        error "floorplan: u_$unit does not fit its guide at $guide_density"
+    }
+    foreach other [list $bank_box $detector_box $output_box {*}[lmap {name other} $unit_guides {
+            if {$name eq $unit} continue; set other }]] {
+        if {[boxes_overlap $box $other]} { error "floorplan: the guide of u_$unit overlaps another" }
+    }
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[boxes_overlap $box [list [microns [$area xMin]] [microns [$area yMin]] [microns [$area xMax]] [microns [$area yMax]]]]} {
+            error "floorplan: the guide of u_$unit overlaps a blockage"
+        }
+    }
+    make_region guide_$unit $members [list $box]
+    puts "floorplan: guide $unit [llength $members] cells in $box"
+}
+
 # ROWS
 cut_rows
 

@@ -57,6 +57,7 @@ set pin_pitch_max     8.4
 set pin_window_margin 30.0
 set bank_setback      60.0
 set guide_density     0.6
+set unit_guides       {slot_control {795.0 185.0 965.0 345.0} register_port {1003.52 540.0 1063.52 1100.0}}
 
 # SCAN
 set scan_cell              sg13g2_sdfrbpq_1
@@ -93,21 +94,22 @@ set hold_margin       0.1
 # Each island holds one set of the mix and its ties. The islands' places come from the plan's
 # generator (spare_islands.tcl) and the cells are fixed before the first global placement.
 set spare_mix {
-    sg13g2_inv_1 4 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+    sg13g2_inv_1 6 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
     sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
     sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_sdfrbpq_1 2 sg13g2_antennanp 2
 }
 set spare_high_pins     {RESET_B}
-set spare_share_aim     0.015
+set spare_share_aim     0.02
 set spare_dense_units   {register_port slot_control llr_output}
-set spare_dense_weight  2.0
-set spare_island_width  50.0
+set spare_dense_weight  4.0
+set spare_island_width  52.0
 set spare_island_height 7.56
-set spare_edge_band     40.0
+set spare_edge_band     20.0
 set spare_macro_keepout 20.0
 set spare_tile          40.0
 set spare_crowded_use   0.35
 set spare_search        30.0
+set spare_unit_reach    100.0
 source flow/spare_islands.tcl
 
 # ECO

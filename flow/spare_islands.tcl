@@ -22,26 +22,33 @@ set spare_islands {
     {sample_input_1 sample_input 104.16 389.34}
     {burst_buffer_0 burst_buffer 520.24 975.24}
     {burst_buffer_1 burst_buffer 518.48 884.52}
-    {register_port_0 register_port 965.76 525.42}
-    {register_port_1 register_port 1042.28 786.24}
-    {register_port_2 register_port 1469.76 1024.38}
-    {llr_output_0 llr_output 1567.68 59.14}
-    {llr_output_1 llr_output 1802.36 57.92}
-    {slot_control_0 slot_control 908.16 230.58}
-    {slot_control_1 slot_control 954.72 71.82}
-    {peak_search_0 peak_search 870.24 56.46}
+    {register_port_0 register_port 1041.02 697.50}
+    {register_port_1 register_port 1031.02 872.50}
+    {register_port_2 register_port 1031.02 962.50}
+    {register_port_3 register_port 1036.02 587.50}
+    {register_port_4 register_port 1041.02 782.50}
+    {register_port_5 register_port 1036.02 1052.50}
+    {llr_output_0 llr_output 1494.24 60.48}
+    {llr_output_1 llr_output 1579.68 41.58}
+    {llr_output_2 llr_output 1656.96 56.70}
+    {llr_output_3 llr_output 1741.92 39.14}
+    {llr_output_4 llr_output 1833.60 52.92}
+    {slot_control_0 slot_control 837.50 302.50}
+    {slot_control_1 slot_control 862.50 217.50}
+    {slot_control_2 slot_control 932.50 272.50}
+    {peak_search_0 peak_search 870.24 36.46}
     {peak_search_1 peak_search 1078.56 56.70}
 }
 set spare_regions {
-    trellis_detector {1057.88 200.34 1864.32 850.50}
+    trellis_detector {1026.88 200.34 1864.32 850.50}
     tracking_loops {118.08 177.66 894.24 979.02}
     sync_correlator {212.64 245.70 1320.00 1145.34}
     correlator_bank {11.04 71.82 927.84 170.10}
     ls_estimator {685.44 389.34 1779.84 1171.80}
     sample_input {10.08 64.26 206.40 457.38}
     burst_buffer {47.52 343.98 915.36 1062.18}
-    register_port {930.72 328.86 1754.40 1152.90}
-    llr_output {1460.64 11.34 1863.84 86.94}
-    slot_control {764.64 30.24 1005.60 510.30}
-    peak_search {804.96 11.34 1190.88 102.06}
+    register_port {975.02 552.50 1097.02 1087.50}
+    llr_output {1438.24 5.36 1889.60 94.26}
+    slot_control {781.50 183.72 988.50 342.50}
+    peak_search {804.96 2.68 1190.88 102.06}
 }

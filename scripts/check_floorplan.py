@@ -484,6 +484,13 @@ def check_spares(failures, design, masters, settings, islands_file, stitched):
             keepouts.append(("macro " + name, (box[0] - macro_keepout, box[1] - macro_keepout,
                                                box[2] + macro_keepout, box[3] + macro_keepout)))
 
+    scan_family = settings["scan_cell"].rsplit("_", 1)[0]
+    unit_flops = defaultdict(list)
+    for name, component in design["components"].items():
+        if component["master"].startswith(scan_family + "_") and not name.startswith(SPARE_PREFIX) \
+                and component["location"] is not None:
+            unit_flops[re.split(r"[./]", name)[0][2:]].append(component["location"])
+
     by_island = defaultdict(list)
     for name in spares:
         island = next((island for island in sorted(islands, key=len, reverse=True)
@@ -547,6 +554,12 @@ def check_spares(failures, design, masters, settings, islands_file, stitched):
             failures.expect(region is not None and region[0] <= low_x and high_x <= region[2]
                             and region[1] <= low_y and high_y <= region[3],
                             f"island {island} ({low_x:.1f} {low_y:.1f} {high_x:.1f} {high_y:.1f}) leaves the region of {unit} {region}")
+            reach = float(settings["spare_unit_reach"])
+            centre = ((low_x + high_x) / 2, (low_y + high_y) / 2)
+            nearest = min((abs(x / units - centre[0]) + abs(y / units - centre[1])
+                           for x, y in unit_flops.get(unit, [])), default=float("inf"))
+            failures.expect(nearest <= reach, f"island {island} stands {nearest:.0f} um from the nearest register of "
+                                              f"{unit}, more than {settings['spare_unit_reach']} um")
             failures.expect(abs((low_x + high_x) / 2 - x_plan) * units <= search + width / 2
                             and abs((low_y + high_y) / 2 - y_plan) * units <= search + width / 2,
                             f"island {island} stands more than {settings['spare_search']} um from its planned place")

@@ -583,6 +583,13 @@ def main():
         return 1
 
     pins_of = {name: pins for name, _, pins in leaves}
+    read_nets = set()
+    for _, cell, pins in leaves:
+        for pin in cell.inputs:
+            read_nets.update(nets.find(bit) for bit in pins.get(pin, []))
+    for port, direction in modules[top].directions.items():
+        if direction == "output":
+            read_nets.update(nets.find(bit) for bit in bits(modules[top], "", [(port, None)]))
     total = 0
     gated = 0
     unclocked = Counter()
@@ -603,7 +610,14 @@ def main():
             count, root = trace_clock(clock_bits[0], nets, drivers, ports, pins_of)
         plain = name.replace("\\", "")
         if root.startswith("tied to ") and any(fnmatch.fnmatchcase(plain, pattern) for pattern in args.unclocked):
-            # No clock reaches these flops, so they are neither gated nor free-running.
+            # No clock reaches these flops, so they are neither gated nor free-running, unless a
+            # change has put one to use without a clock.
+            output_nets = {nets.find(bit) for pin in cell.outputs for bit in pins.get(pin, [])}
+            if output_nets & read_nets:
+                root = root + ", output used"
+                ungated[prefix(name, args.depth)].append((name, count, root))
+                roots[root] += 1
+                continue
             total -= 1
             kinds[cell.name] -= 1
             unclocked[root] += 1

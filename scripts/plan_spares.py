@@ -182,6 +182,10 @@ def main():
     core_margin_x = float(settings_value(settings, "core_margin_x"))
     core_margin_y = float(settings_value(settings, "core_margin_y"))
 
+    guide_line = re.search(r"^set\s+unit_guides\s+(.*)$", settings, re.M)
+    guides = {unit: [float(value) for value in box.split()]
+              for unit, box in re.findall(r"(\w+) \{([^}]*)\}", guide_line.group(1))} if guide_line else {}
+
     units, die, components, blockages, regions, segments = read_def(args.def_file)
     core = [core_margin_x * units, core_margin_y * units, die[2] - core_margin_x * units, die[3] - core_margin_y * units]
 
@@ -246,7 +250,8 @@ def main():
     # ISLAND COUNT
     placed = args.placed_cells
     island_count = round(aim * placed / per_island)
-    weights = {unit: len(flops[unit]) * (dense_weight if unit in dense_units else 1.0) for unit in UNITS}
+    registers = {unit: len(flops[unit]) for unit in UNITS}
+    weights = {unit: registers[unit] * (dense_weight if unit in dense_units else 1.0) for unit in UNITS}
     counts = shares(weights, island_count)
 
     # PLACES
@@ -255,8 +260,14 @@ def main():
     half_width = float(settings_value(settings, "spare_island_width")) / 2.0
     half_height = float(settings_value(settings, "spare_island_height")) / 2.0
     step = 5.0
+    search = float(settings_value(settings, "spare_search"))
     islands = []
     moves = []
+    # A guided unit's registers fill its guide box, so its islands are spread over the box, and
+    # points of the box on a 5 um grid stand in for its registers in the spacing figures.
+    for unit, (x0, y0, x1, y1) in guides.items():
+        flops[unit] = [(x0 + 2.5 + 5 * i, y0 + 2.5 + 5 * j, f"{unit}_point_{i}_{j}")
+                       for i in range(int((x1 - x0) / 5)) for j in range(int((y1 - y0) / 5))]
     for unit in UNITS:
         points = [(x, y) for x, y, _ in flops[unit]]
         centres = kmeans(points, counts[unit])
@@ -286,7 +297,7 @@ def main():
 
     # UNIT REGIONS
     # A unit's region is the box of the middle 96% of its registers in each axis, widened to hold its
-    # islands.
+    # islands with the distance that the layout may move them.
     regions_out = {}
     for unit in UNITS:
         xs = sorted(p[0] for p in flops[unit])
@@ -296,8 +307,8 @@ def main():
         box = [xs[low], ys[low], xs[high], ys[high]]
         for name, island_unit, x, y in islands:
             if island_unit == unit:
-                box = [min(box[0], x - half_width), min(box[1], y - half_height),
-                       max(box[2], x + half_width), max(box[3], y + half_height)]
+                box = [min(box[0], x - half_width - search), min(box[1], y - half_height - search),
+                       max(box[2], x + half_width + search), max(box[3], y + half_height + search)]
         regions_out[unit] = [round(value, 2) for value in box]
 
     # SPACING
@@ -350,7 +361,8 @@ def main():
         for unit in UNITS:
             distances = sorted(nearest[name][1] for _, _, name in flops[unit])
             own = max(nearest[name][2] for _, _, name in flops[unit])
-            out.write(f"{unit} {len(flops[unit])} {weights[unit]:.0f} {counts[unit]} {slack[unit]:.3f} "
+            out.write(f"{unit}{' (guided, distances to points of the guide)' if unit in guides else ''} "
+                  f"{registers[unit]} {weights[unit]:.0f} {counts[unit]} {slack[unit]:.3f} "
                       f"{'x'.join(f'{value:.0f}' for value in regions_out[unit])} {distances[-1]:.1f} "
                       f"{distances[int(0.95 * (len(distances) - 1))]:.1f} {own:.1f}\n")
         out.write(f"ports and top worst_setup_slack_ns {slack['ports and top']:.3f}\n")

@@ -29,9 +29,13 @@ set cells {
     sg13g2_buf_4   A {}
 }
 set handle [open $work_dir/spare_path.v w]
-puts $handle "module spare_path (clk, q_out);"
+puts $handle "module spare_path (clk, q_out, q_direct);"
 puts $handle "  input clk;"
 puts $handle "  output \[3:0\] q_out;"
+puts $handle "  output q_direct;"
+puts $handle "  wire direct_q;"
+puts $handle "  sg13g2_dfrbpq_1 launch_direct (.CLK(clk), .D(q_direct), .RESET_B(1'b1), .Q(direct_q));"
+puts $handle "  sg13g2_dfrbpq_1 capture_direct (.CLK(clk), .D(direct_q), .RESET_B(1'b1), .Q(q_direct));"
 set index 0
 foreach {cell pin others} $cells {
     puts $handle "  wire launch_q_$index, spare_y_$index;"
@@ -88,10 +92,12 @@ proc write_spef {file distance} {
 }
 
 # DELAYS
-# The loss of slack against the same path with the spare beside both registers.
+# The loss of slack against the same path with the spare beside both registers, and the spare's own
+# delay against the two registers joined directly.
 set report [open $out_file w]
 puts $report "# slow corner, signal wire [format %.3f $ohm_per_um] ohm/um and [format %.4f $ff_per_um] fF/um, two wires of the distance"
 puts $report "distance_um [join [lmap {cell pin others} $cells { set cell }] { }]"
+set direct_slack [get_property [lindex [find_timing_paths -to [get_pins capture_direct/D] -path_delay max] 0] slack]
 set base {}
 foreach distance {0 50 100 150 200 250 300 400 500} {
     write_spef $work_dir/spare_path_$distance.spef $distance
@@ -106,5 +112,13 @@ foreach distance {0 50 100 150 200 250 300 400 500} {
         incr index
     }
     puts $report [join $row " "]
+    if {$distance == 0} {
+        set own [list cell_alone]
+        foreach index [lsort -integer [dict keys $base]] {
+            lappend own [format %.3f [expr {$direct_slack - [dict get $base $index]}]]
+        }
+        set own_row [join $own " "]
+    }
 }
+puts $report $own_row
 close $report

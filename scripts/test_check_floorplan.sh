@@ -113,6 +113,17 @@ open(sys.argv[2], "w").write(text)
 PY
 expect_failure spare_channel "spare_slot_control_0_inv_1_0 lies in a keep-out (channel channel_u_mb1)" "$work/spare_channel.def"
 
+# UNIT MOVED AWAY FROM ITS ISLANDS
+# Every slot_control register moves 600 um east, so its islands no longer stand among them.
+python3 - "$results/4_place.def" "$work/unit_moved.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(- u_slot_control\.\S+ sg13g2_sdfrbpq_\d \+ (?:PLACED|FIXED) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 600000), text)
+assert count > 0
+open(sys.argv[2], "w").write(text)
+PY
+expect_failure unit_moved "from the nearest register of slot_control" "$work/unit_moved.def"
+
 # CORE WIDENED
 # Every row of the floorplan takes six more sites, so the core is 2.88 um wider than the settings fix.
 python3 - "$results/2_scan_swap.def" "$work/core_wide.def" <<'PY'

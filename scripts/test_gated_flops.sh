@@ -112,8 +112,16 @@ expect spare 0 "gated 10 of 11 (90.91 %)" --unclocked 'spare_*'
 sed -e 's/spare_island_sdfrbpq_1_0/stuck_reg/' -e 's/^module spare/module stuck/' "$work/spare.v" > "$work/stuck.v"
 expect stuck 1 "gated 10 of 12 (83.33 %)" --unclocked 'spare_*'
 
+# SPARE PUT TO USE WITHOUT A CLOCK
+# The spare flop's output now drives a port while its clock pin stays tied, so it counts as an
+# ungated flop with its output used.
+sed -e 's/^  output q_free;/  output q_free, q_spare;/' -e 's/(spare_tie), .RESET_B(rst_n));/(spare_tie), .RESET_B(rst_n), .Q(q_spare));/' \
+    -e 's/^module spare (clk, rst_n, enable, scan_en, d, q, q_free);/module spare_used (clk, rst_n, enable, scan_en, d, q, q_free, q_spare);/' \
+    "$work/spare.v" > "$work/spare_used.v"
+expect spare_used 1 "tied to 0 by sg13g2_tielo, output used" --unclocked 'spare_*'
+
 if [ "$failures" -ne 0 ]; then
-    echo "$failures of 11 cases failed"
+    echo "$failures of 12 cases failed"
     exit 1
 fi
-echo "11 passed, 0 failed"
+echo "12 passed, 0 failed"
