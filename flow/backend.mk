@@ -100,20 +100,22 @@ layout-cells: $(foreach stage,$(CELL_STAGES),$(FLOW_DIR)/cells/$(stage).tsv) scr
 	grep -v '^class_master\|^unit_class' $(FLOW_REPORTS)/layout_cells.rpt
 
 # SPARE PLAN
-# The islands are planned from a routed layout and its sign-off timing, release 2.1's for the
-# committed plan: SPARE_PLAN_DEF is its final DEF and SPARE_PLAN_SLACK the sign-off's endpoint
-# slacks of func at the slow corner (timing/func/slow_1p08V_125C/sta.tsv in its sign-off folder).
-# The island table and the plan's figures are written again into the flow and runs/.
+# The islands are planned from a routed layout and a sign-off's timing. For the committed plan,
+# SPARE_PLAN_DEF is the final DEF of commit ebf5661's build, whose islands were planned on
+# release 2.1's layout, and SPARE_PLAN_SLACK the endpoint slacks of release 2.1's sign-off, func
+# at the slow corner (timing/func/slow_1p08V_125C/sta.tsv in its sign-off folder). The island
+# table and the plan's figures are written again into the flow and runs/.
 SPARE_PLAN_DEF ?=
 SPARE_PLAN_SLACK ?=
+SPARE_PLAN_SOURCE ?= the final layout of commit ebf5661 and release 2.1's sign-off timing (commit 75a9255)
 SPARE_PLAN_CELLS := 47585
 spare-plan:
 	test -f "$(SPARE_PLAN_DEF)" && test -f "$(SPARE_PLAN_SLACK)" \
-	    || { echo "spare-plan: give SPARE_PLAN_DEF and SPARE_PLAN_SLACK of release 2.1's build"; exit 1; }
+	    || { echo "spare-plan: give SPARE_PLAN_DEF and SPARE_PLAN_SLACK"; exit 1; }
 	python3 scripts/plan_spares.py --def $(SPARE_PLAN_DEF) --slack $(SPARE_PLAN_SLACK) --settings $(FLOW_SETTINGS) \
 	    --lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --placed-cells $(SPARE_PLAN_CELLS) \
-	    --source "release 2.1's final layout and sign-off timing (commit 75a9255)" \
+	    --source "$(SPARE_PLAN_SOURCE)" \
 	    --islands-out flow/spare_islands.tcl --report-out runs/spare_plan.txt
 	cat runs/spare_plan.txt
 
