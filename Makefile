@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
-        gated-flops unit function mutant-proofs gating-proofs clock-power clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
+        gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
 # INPUT STAMPS
@@ -220,6 +220,23 @@ clock-power: $(FLOW_DIR)/cells/7_final.tsv
 	    > $(BUILD)/power_final/clock_power.txt
 	sed -n '1,/^CLOCK DOMAINS/p' $(BUILD)/power_final/clock_power.txt
 	sed -n '/^DOMAINS BY UNIT/,/^UNGATED FLOPS/p' $(BUILD)/power_final/clock_power.txt
+
+# SPARE COVERAGE
+# Distance from each register to the nearest spare island in the final layout, by unit.
+spare-coverage: $(FLOW_RESULTS)/7_final.odb
+	python3 scripts/spare_coverage.py --def $(FLOW_RESULTS)/7_final.def --islands flow/spare_islands.tcl
+
+# SPARE POWER
+# The spare cells' and their ties' own power in the final power runs, from the per-instance report.
+spare-power:
+	@for load in $(POWER_LOADS); do \
+	    file=$(BUILD)/power_final/$$load.rpt.instances; \
+	    test -f $$file || { echo "spare-power: no $$file; run make signoff first"; exit 1; }; \
+	    awk -v load=$$load '$$5 ~ /^spare_/ { count++; leakage += $$3; total += $$4 } \
+	        END { if (count == 0) { print "spare-power: no spare cell in " load; exit 1 } \
+	              printf "%s: %d spare and tie cells, leakage %.3f uW, total %.3f uW\n", load, count, leakage * 1e6, total * 1e6 }' $$file \
+	        || exit 1; \
+	done
 
 clock-power-test:
 	BUILD_DIR=$(abspath $(BUILD))/clock_power_test sh tests/power/clock_power_test.sh

@@ -2,12 +2,14 @@ include tools/views_tools.mk
 
 .PHONY: views views-commit
 
-# The committed views: abstract, timing models, constraints and pin order. The sign-off's [[rebuilt]]
-# entries compare them with the ones that each run builds.
-COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc pins)
+# The committed views: abstract, timing models, constraints, pin order, spare-cell map and the
+# spares' clock and reset taps. The sign-off's [[rebuilt]] entries compare them with the ones that
+# each run builds.
+COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc pins spares.csv spare_taps.csv)
 
 # GDS, abstract LEF, Liberty at the slow and fast corners, one SPEF, the final netlist with and
-# without supply pins, the constraints of both modes and the pin order, in one folder.
+# without supply pins, the constraints of both modes, the pin order, the spare-cell map and the
+# spares' taps, in one folder.
 VIEWS_DIR := $(BUILD)/views
 
 # The source constraints and the hand-off ones are timed alike on the hand-off netlist, and every
@@ -31,6 +33,8 @@ views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
 	$(call run_layout_script,flow/views.tcl,views_shift,VIEW_STEP=constraints VIEW_MODE=shift VIEW_DIR=$(VIEWS_DIR))
 	cp $(FLOW_RESULTS)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp flow/$(TOP).pins $(VIEWS_DIR)/$(TOP).pins
+	python3 scripts/spare_map.py --def $(FLOW_RESULTS)/7_final.def --islands flow/spare_islands.tcl --out $(VIEWS_DIR)/$(TOP).spares.csv \
+	    --taps $(VIEWS_DIR)/$(TOP).spare_taps.csv
 	$(call neutral_header,$(addprefix $(VIEWS_DIR)/$(TOP).,lef slow.lib fast.lib func.sdc shift.sdc))
 	$(call check_handoff_sdc,func)
 	$(call check_handoff_sdc,shift)

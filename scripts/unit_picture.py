@@ -18,6 +18,7 @@ UNITS = {
     "u_llr_output": 0x9acd32,
     "u_slot_control": 0x469990,
     "u_register_port": 0x9a6324,
+    "spare cells": 0x000000,
     "other": 0xc0c0c0,
 }
 PIN_GROUPS = {"sample": ("sample", 0x000080), "llr": ("LLR", 0x800000), "control": ("control / scan", 0x006400)}
@@ -113,6 +114,8 @@ def read_congestion(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare cells"
     first = re.split(r"[./]", name, maxsplit=1)[0]
     return first if first in UNITS else "other"
 

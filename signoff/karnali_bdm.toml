@@ -72,6 +72,10 @@ what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no writable register has a field above bit 11, and the interface gives write-data bits of unlisted fields as ignored"
 
+# The spare cells (spare_*) have every input tied and every output open. The structure check
+# finds no constant output and no unread input on them, and an [[allow]] entry whose names match
+# no finding fails that check, so none is listed for them.
+
 [files]
 synth = "build/synth/karnali_bdm.v"
 def = "build/flow/results/7_final.def"
@@ -118,6 +122,14 @@ built = "build/views/karnali_bdm.*.lib"
 [[rebuilt]]
 committed = "views/karnali_bdm.*.sdc"
 built = "build/views/karnali_bdm.*.sdc"
+
+[[rebuilt]]
+committed = "views/karnali_bdm.spares.csv"
+built = "build/views/karnali_bdm.spares.csv"
+
+[[rebuilt]]
+committed = "views/karnali_bdm.spare_taps.csv"
+built = "build/views/karnali_bdm.spare_taps.csv"
 
 [[rebuilt]]
 committed = "views/karnali_bdm.pins"
