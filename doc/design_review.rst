@@ -5,7 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
 it. A second reading of the plan added S1 to S3, and a reading of the fold of
-release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. Bench runs
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. A reading of release 2.2's spare plan, with the layout's spare map, the RTL and release 2.1's sign-off timing at hand, worked three changes through the islands (a reset value in the register file, a saturating counter in slot_control and a polarity at the LLR output) and added SP1 to SP14. Bench runs
 are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -177,6 +177,76 @@ are named by their ``+test`` plusarg.
      - minor
      - The plan and the power estimate were corrected.
      - the sign-off's clock-slew figure of release 2.1 (clocks check)
+   * - SP1
+     - Three changes worked through the first plan (31 islands of 23 spares, 4 inverters each) fit no single island: LOOP_GAINS[3:0] from 0xC to 0xB takes 6 inverters against 4; a saturating 12-bit slot_count takes 11 tree gates and a block against 2 NAND2, 2 NOR2 and 2 AND2; negating one LLR lane takes 5 XOR-type cells against one XOR2 and one XNOR2. The next islands were 71 to 236 um away, two of them in other units.
+     - serious
+     - The aim rose to 2% (38 islands of 25 spares, 6 inverters each), and the register port, slot_control and the LLR output count four times instead of twice, so they hold 6, 3 and 5 islands. The LOOP_GAINS change now fits one island, the lane's negation takes the XOR2 and XNOR2 of three of the LLR output's five islands, and the claim that one island serves one change is gone.
+     - ``make spare-plan`` (runs/spare_plan.txt) and the floorplan check's count by kind in every island
+   * - SP2
+     - The cell counts came from the RTL. 64 of the 68 configuration flops already have an inverter at D or after Q, and slot_count's incrementer already has a carry out, so the reset change and the saturation need two cells or none.
+     - minor
+     - The recipes of the specification (section Spare cells) take existing inverters and carry nets first.
+     - not covered (the next functional change's ECO)
+   * - SP3
+     - A reset-value change named "one inverter after Q" but not its loads. With the read mux left on the old polarity LOOP_GAINS reads back inverted bits; with the hold mux left, the bits flip on every write to another register.
+     - serious
+     - The recipe says that the inverter after Q takes every functional load of Q, and that the scan chain stays on the raw Q. A change's sign-off proves the new netlist against the edited RTL.
+     - not covered here; the equivalence steps of the change's own sign-off
+   * - SP4
+     - The polarity row gave one inverter for an LLR sign, but a lane is a 6-bit two's complement number: one inverted bit turns +5 into -27, six give -x-1 and the excluded code -32.
+     - serious
+     - A one-bit signal's polarity and a lane's sign are separate rows. The sign takes a negation (about nine cells a lane, from the LLR output's islands); all eight lanes need new base layers.
+     - the specification's table of likely changes; not covered by a run
+   * - SP5
+     - "An XOR2 where a register bit chooses" assumed a free register bit. CONTROL has bit 0 only, and a new bit needs a spare flop, a read-mux term and a 1.3 mm wire from the register file to the LLR output (1.74 ns through four BUF4), and the port would no longer come straight from a register.
+     - serious
+     - A register-chosen polarity is out of the plan and needs new base layers. The one-bit polarity goes on the D of the register that drives the port.
+     - not covered
+   * - SP6
+     - A spare flop had no clock, reset or scan-enable tap, and in the layout 381 of 723 clock leaves and 63 of 111 reset leaves already drive eight loads.
+     - serious
+     - The hand-off view ``karnali_bdm.spare_taps.csv`` gives for each island the nearest leaf of the free clk_core, of a gated clk_core, of clk_cfg and of each reset tree that drives fewer than eight loads. A used spare flop stays off the chains (SCE tied low) unless the change stitches it and writes new patterns.
+     - the sign-off's rebuilt check of the view; skew and hold of a tapped flop rest on the change's own sign-off
+   * - SP7
+     - The loss table left out the spare's own delay and covered one stage only.
+     - minor
+     - ``make spare-wire-delay`` also gives each spare's own delay against the two registers joined directly (0.04 ns inverter to 0.16 ns MUX2), and the specification adds it a stage.
+     - ``make spare-wire-delay``
+   * - SP8
+     - The 40 um edge band pushed the LLR output's islands away from its registers, which stand within 40 um of the south edge, onto busier tiles.
+     - minor
+     - The band is 20 um, and the LLR output's five islands stand among its registers.
+     - the floorplan check (every island within 100 um of a register of its unit)
+   * - SP9
+     - The counters load behind clock gates, and slot_count's gate shares its enable term with another gate, so "block the increment" needs a term of its own into the gate's enable.
+     - minor
+     - The recipe says so.
+     - not covered (the gating proof of the change's own sign-off)
+   * - SP10
+     - A reset change inverts the stored value of scan cells, and a used spare changes the test model; nothing said that patterns must be written again.
+     - minor
+     - The integration notes (section Spare cells and metal-only changes) ask for new patterns after every metal-only change.
+     - not covered
+   * - SP11
+     - The floorplan check would fail on every layout with a used spare, while the gated-flop check left out every spare flop with a tied clock, so a used spare flop left without a clock would pass.
+     - minor
+     - The gated-flop check counts a spare flop with a tied clock and a loaded output as an ungated flop. The floorplan check's spare rules are for an unchanged release; the change's own configuration must name its used spares.
+     - the gated-flop check's test (case spare_used); the floorplan check's ECO form is not written
+   * - SP12
+     - Each island ties a flop's CLK on the same tie net as the inverters, so an ECO that rips the net's wire and routes only the new pins could leave CLK open.
+     - minor
+     - The notes say that the tie net of every taken pin is routed again whole and that no tie cell goes while a pin is on its net.
+     - the routing and LVS checks of the change's own sign-off
+   * - SP13
+     - The antenna diodes stand in the islands, but new wires also end on existing cells far from them.
+     - note
+     - The plan says the island diodes serve receivers in the islands; elsewhere a jumper to a higher metal near the receiver mends the rule.
+     - the antenna check of the change's own sign-off
+   * - SP14
+     - The distances were to the nearest island of any unit, while those to the unit's own islands were 411 and 422 um for the register port and slot_control. The plan also named a slot_control mode bit that does not exist.
+     - note
+     - The table gives both. slot_control and the register port are guided to fixed boxes and their islands spread over them (85 and 115 um at most). The example is gone.
+     - ``make spare-plan`` and the floorplan check's distance from each island to its unit's registers
 
 Results at release 2.0
 ----------------------

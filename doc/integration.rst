@@ -433,7 +433,8 @@ interface, sections Register port and Register map, is the reference.
 Scan
 ----
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1), in eight chains.
+Every flop is a scan flop (sg13g2_sdfrbpq_1), in eight chains. The 76 spare flops of release
+2.2 are on no chain (section Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +521,100 @@ check). The
 sign-off's DRC and LVS passed with the decap in place. No metal fill is drawn. It is left
 to the chip, whose fill must cover the macro's area with the block's shapes as keep-outs,
 so that density is judged over the whole chip.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.2 the base layers carry 950 spare cells in 38 islands, so that a functional
+change that fits them can be made on the routed database in the metal layers alone (the
+specification, section Spare cells, with the likely changes and the cells that each
+takes). Two hand-off views serve such a change:
+
+- ``karnali_bdm.spares.csv`` lists every spare and tie cell with its cell, island, unit,
+  place (lower-left corner, um), orientation, placement status and the net on each pin;
+- ``karnali_bdm.spare_taps.csv`` gives for each island the nearest leaf net of the free
+  clk_core, of a gated clk_core (with its gate), of clk_cfg and of each reset tree whose
+  driver has fewer than eight loads, with its distance, for a spare flop that a change puts
+  to use.
+
+Every island offers the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Pins tied to
+   * - sg13g2_inv_1
+     - 6
+     - A low
+   * - sg13g2_buf_2, sg13g2_buf_4
+     - 1, 1
+     - A low
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_and2_1
+     - 2, 2, 2
+     - A, B low
+   * - sg13g2_or2_1, sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1, 1, 1
+     - A, B low
+   * - sg13g2_mux2_1
+     - 1
+     - A0, A1, S low
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 1, 1, 1
+     - every input low
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - CLK, D, SCD, SCE low, RESET_B high
+   * - sg13g2_antennanp
+     - 2
+     - A low
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 7, 1
+     - the ties themselves, eight pins at most each
+
+The islands by unit: trellis_detector 6, register_port (with the register file) 6,
+llr_output 5, tracking_loops 4, sync_correlator 3, correlator_bank 3, slot_control 3, and
+2 each for ls_estimator, sample_input, burst_buffer and peak_search. A change may take the
+spares of any island; the places are in the map. Spare outputs are open, and no spare is on
+a scan chain or a clock net, so the spares switch nothing and draw only leakage.
+
+A metal-only change may redraw Metal1 to Metal5 and Via1 to Via4. Everything below Metal1
+(the wells, implants, Activ, GatPoly and Cont) is the base and stays, with every cell, fill
+and decap cell in its place. TopVia1, TopMetal1, TopVia2 and TopMetal2 carry the supply
+stripes and the block's supply pins, and the signal pins on Metal2 are the footprint, so
+these stay too.
+
+To use a spare, the change takes the input off its tie net (``spare_<island>_tie_lo_<n>_net``
+or ``spare_<island>_tie_hi_0_net``), connects it to the new signal and connects the open
+output to its loads. The tie net of every taken pin is routed again whole, since a tie net
+may run through several pins, and no tie cell is removed while a pin is on its net. A spare
+flop also takes its CLK from a leaf of the taps view, which adds one sink to that leaf, and
+its RESET_B from a reset leaf; it joins a scan chain only if the change stitches it. The
+antenna diodes serve receivers in their island; a long new wire to a receiver elsewhere is
+mended by a jumper to a higher metal near the receiver. Existing inverters at a register's
+D or Q and existing carry nets are taken before spares where the netlist has them.
+
+A change that takes a register's output to an island and back loses about 0.33 ns of
+slack a 100 um of distance at the slow corner with a NAND2, 0.25 ns with an inverter and
+0.17 ns with a BUF4, plus each spare's own delay (``make spare-wire-delay``). The register
+port, slot_control and the LLR output have every register within 115 um of an island.
+
+A change is signed off again as a whole, from a copy of release 2.2's routed database:
+
+- the RTL change, its unit benches and the locked bench, and a new synthesis whose netlist
+  gives the changed registers' logic;
+- the ECO on the copy: the spares connected, an incremental global route, detailed routing
+  of the changed nets, the antenna check, extraction, and the views written again;
+- the whole sign-off in a configuration of its own, whose [frozen] table starts from release
+  2.2's final database and keeps the base layers (fill and decap included), the pins, the pin
+  order and the outline, with Metal1 to Metal5 and their vias as the layers that may change;
+  its equivalence step compares the new final netlist with the new synthesis;
+- the project's own checks: scan shift, the four-state reset, the gated flops, the footprint,
+  both equivalence steps and the power at three loads; the floorplan check's spare rules
+  then take the list of spares that the change uses;
+- new scan patterns, since a change of a reset value or a used spare changes the test model.
 
 Power
 -----

@@ -17,7 +17,8 @@ it bit for bit at the LLR output.
 Releases
 --------
 
-Release 1.1 (commit d10c3cd) froze its RTL at commit da4c006, with a die of
+Release 1.0 (commit fead860) was the first release. Release 1.1 (commit d10c3cd) is a
+layout revision of it with the same RTL, last changed at commit 33aea2b, with a die of
 2,073.60 x 1,307.88 um (2,712,020 um2) around a core of 2,053.44 x 1,285.20 um, and
 was signed off at 57,821 synthesized logic cells.
 
@@ -29,10 +30,10 @@ Folded schedules). The function, the ports with their pin order and edges, the
 register map, the LLR stream and every output bit stay as they are, and so does
 the arithmetic of the reference model. Only schedule figures change: the hand-off
 counts, the detector time and, with it, the search lead that full load allows.
-Release 2.0 froze its RTL at commit 6ca0a13, with a die of 1,891.20 x 1,194.48 um
-(2,259,001 um2) around a core of 1,871.04 x 1,171.80 um (2,192,485 um2), derived from
-the folded synthesis by the rule of section Floorplan. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+Release 2.0 is commit d49a4ab. It froze its RTL at commit 6ca0a13, with a die of
+1,891.20 x 1,194.48 um (2,259,001 um2) around a core of 1,871.04 x 1,171.80 um
+(2,192,485 um2), derived from the folded synthesis by the rule of section Floorplan. From
+here on an RTL change needs a reason from a report, a review or a failing test.
 
 Release 2.1 is a drop-in replacement for release 2.0 that draws less clock and
 always-on power (section Power plan). The function, every output bit and cycle, the
@@ -40,6 +41,11 @@ ports with their pins, the outline, the macro places and the supply stripes stay
 release 2.0. The RTL changes are clock gates and load conditions only; each changed
 module is proved equal to release 2.0's, output by output. Release 2.1 froze its RTL at
 commit 09721b3 and is commit 75a9255.
+
+Release 2.2 is a drop-in replacement for release 2.1 whose base layers carry spare cells
+for metal-only changes (section Spare cells). The RTL (09721b3), the function, the ports
+with their pins, the outline, the macro places and the supply stripes stay as in release
+2.1, and so do the testbench, the constraints, the clocks and the limits.
 
 Rates and burst format
 ----------------------
@@ -661,6 +667,12 @@ burst buffer and the metric buffer, above the LLR output in the south-east.
   corridor between its guide and the burst buffer. Without the corridor the nets
   between the north-east quarter and the units west of the stack crossed the
   detector and overflowed global routing by 11 tracks beside u_bb3.
+- From release 2.2 slot_control and the register port have guides of their own, fixed
+  boxes at their places in release 2.1: slot_control 795 to 965 um east and 185 to 345 um
+  north, the register port in the corridor west of the detector, 1,003.52 to 1,063.52 um
+  east and 540 to 1,100 um north. The spare islands planned for their likely changes stand
+  there, and without the guides the placer moved both units to the north, away from them
+  (section Spare cells).
 - Guides are regions at 60% density, not fences. They steer the global placement and
   come off after it, because the placer keeps every cell that is not a member out of
   a region, and port, repair and clock buffers join none. Each macro channel has a
@@ -683,6 +695,271 @@ it. The block's VDD and VSS pins are its TopMetal2 stripes, so the chip grid fee
 across its whole area. Signals use Metal1 to Metal5 only. Static drop must stay
 within 3% per rail at the full-load workload's power, and that 3% is the block's
 whole share, since it has no level below it.
+
+Spare cells
+-----------
+
+Once the chip's masks are made, a change to this block that needs new cells needs new base
+layers. From release 2.2 the base layers carry spare cells, so that the changes most
+likely in this block can be made in the metal layers alone. The spares stand in islands
+among the registers they would serve. Each island holds the same set of cells and its own
+tie cells, every spare input is tied to a constant, every spare output is left open, and
+the spare flip-flops' clock pins are tied low, so the spares switch nothing. The plan
+below was derived by ``scripts/plan_spares.py`` (``make spare-plan``), which writes the
+island table of the flow and the figures in ``runs/spare_plan.txt``. Its first form was read against three
+worked changes (design review, rows SP1 to SP14), and the mix, the count, the edge band and
+the recipes below carry the fixes.
+
+.. list-table:: Likely changes and the cells they take
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change
+     - Where in this block
+     - Cells
+   * - A register's reset value
+     - a field of the register file whose default turns out wrong (LOOP_GAINS, the search
+       window)
+     - two inverters a changed bit, one before D and one after Q, since the flop's reset
+       stays low. The inverter after Q takes every functional load of Q (the hold mux, the
+       read mux and the copies in other units); the scan chain stays on the raw Q. Where the
+       netlist already has an inverter at D or after Q, moving it saves the spare (64 of the
+       68 configuration flops of release 2.1 have one)
+   * - An added or qualified enable or clear
+     - a counter enable qualified by a register bit, a synchronous clear of a status or
+       count register, an LLR lane valid qualified by a new condition
+     - one AND2, NAND2 or NOR2 a term. Registers that load behind a clock gate take the
+       term on the gate's enable, with a term of its own where the gate's enable is shared.
+       A clear on an n-bit register takes n AND2 or NOR2; an enable on a register without
+       one takes a MUX2 or an AOI22 with an inverter a bit
+   * - A counter that saturates instead of wrapping
+     - slot_control's slot and drain counters, the burst and error counts of the register
+       file
+     - where the incrementer's carry out exists in the netlist, an AND2 and an O21AI on the
+       enable; otherwise the terminal-count detect as a NAND2/NOR2 tree (11 gates for 12
+       bits) and one AND2 or AOI21 that blocks the increment
+   * - A sticky status bit
+     - a new error or overflow flag in the register file
+     - one flop with reset, an OR2 set term and an AND2 clear (or AOI21 and an inverter),
+       its clock from a leaf with room and its reset from a reset-tree leaf
+       (``views/karnali_bdm.spare_taps.csv``), and a read-mux term
+   * - A polarity of a one-bit signal
+     - a valid, strobe or ready that the chip wants inverted (llr_valid, say)
+     - one inverter on the D of the register that drives the port, so that the port stays
+       a register output
+   * - The sign of an LLR lane
+     - the decoder wants the other sign convention on a 6-bit two's complement lane
+     - a negation, not an inversion: about five XOR-type and four OR-type cells a lane,
+       from the LLR output's five islands. All eight lanes (about 72 cells) exceed them and
+       need new base layers
+   * - One more decode of a register field
+     - a new value of an existing control field
+     - an XNOR2 or inverter a compared bit and a NAND2/NOR2 tree, about four gates for
+       three bits
+   * - A long new wire
+     - a signal taken from one unit to another
+     - a BUF4 repeater in each island on the way; antenna diodes for receivers in the
+       islands, and a jumper to a higher metal near any other receiver
+
+A polarity that a register bit chooses is left out: the register file has no free bit to
+choose it (CONTROL has bit 0 only), and a new bit needs a spare flop, a read-mux term and a
+wire of 1.3 mm from the register file to the LLR output. Such a change needs new base layers.
+
+The mix follows from the table, with the design's own cells at the drive that it uses
+most (the 1x gates, scan flops with reset at 1x). A change of a few bits takes one or two
+islands of its unit, and any island of a neighbouring unit serves as well.
+
+.. list-table:: One island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_inv_1
+     - 6
+     - reset values (two a bit, so a 3-bit field in one island), one-bit polarities,
+       inverted terms
+   * - sg13g2_buf_2, sg13g2_buf_4
+     - 1, 1
+     - a repeater for a new wire, a stronger driver where a change loads a weak output
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_and2_1
+     - 2, 2, 2
+     - enable and clear terms, terminal-count and decode trees
+   * - sg13g2_or2_1
+     - 1
+     - a sticky bit's set term, an added enable source, a negation's carry
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1, 1
+     - a negation's bits, a compare bit of a decode
+   * - sg13g2_mux2_1
+     - 1
+     - a hold or select on a register without an enable
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 1, 1, 1
+     - a qualified term, a saturation's enable, a two-way select in one cell
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a sticky bit or a pipeline stage; the scan flop, so that a change can stitch it
+       into a chain
+   * - sg13g2_antennanp
+     - 2
+     - antenna diodes for receivers in the island
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 7, 1
+     - ties of the spare inputs, at most eight pins each as for the design's own ties;
+       RESET_B is tied high, every other input low
+
+An island thus holds 25 spares and 8 ties in two rows of 52 um. We aim at 2% of release
+2.1's 47,585 placed cells, the top of the usual 1 to 2%, since the three worked changes
+need six to ten cells each: that gives 38 islands, 950 spares and 304 ties. The islands are
+shared among the units in proportion to their registers, with the register port and
+register file, slot_control and the LLR output counted four times, since most of the likely
+changes fall on their control and status registers.
+
+.. list-table:: Islands by unit, with the distance from each register to the nearest island in the release layout (``make spare-coverage``) and the slack of the unit's paths (release 2.1's sign-off, func, slow corner)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Islands
+     - Farthest, um (own unit's island)
+     - 95th percentile, um
+     - Worst setup slack, ns
+     - Loss at the farthest, ns (NAND2 / BUF4)
+   * - trellis_detector
+     - 1,262
+     - 6
+     - 327 (535)
+     - 218
+     - 0.763
+     - 1.08 / 0.54
+   * - tracking_loops
+     - 827
+     - 4
+     - 274 (644)
+     - 232
+     - 0.854
+     - 0.91 / 0.45
+   * - sync_correlator
+     - 552
+     - 3
+     - 259 (486)
+     - 181
+     - 0.814
+     - 0.86 / 0.43
+   * - correlator_bank
+     - 519
+     - 3
+     - 208 (214)
+     - 182
+     - 2.526
+     - 0.69 / 0.35
+   * - ls_estimator
+     - 472
+     - 2
+     - 371 (851)
+     - 278
+     - 0.848
+     - 1.22 / 0.61
+   * - sample_input
+     - 410
+     - 2
+     - 201 (696)
+     - 164
+     - 2.591
+     - 0.67 / 0.34
+   * - burst_buffer
+     - 378
+     - 2
+     - 520 (849)
+     - 457
+     - 0.995
+     - 1.68 / 0.86
+   * - register_port (with the register file)
+     - 311
+     - 6
+     - 89 (89)
+     - 75
+     - 2.422
+     - 0.29 / 0.15
+   * - llr_output
+     - 225
+     - 5
+     - 115 (115)
+     - 77
+     - 1.303
+     - 0.38 / 0.20
+   * - slot_control
+     - 154
+     - 3
+     - 95 (99)
+     - 85
+     - 1.860
+     - 0.31 / 0.16
+   * - peak_search
+     - 137
+     - 2
+     - 141 (908)
+     - 116
+     - 1.469
+     - 0.46 / 0.24
+
+The farthest distance is to the nearest island of any unit; the one in brackets to the
+nearest of the unit's own, which is large where a few of a unit's registers stand among
+another unit's. The loss is the slack that a change gives up when it takes a register's
+output to a spare at that distance and the spare's output back to a register over the same
+distance, timed at the slow corner with the platform's signal wire values (2.07 ohm and
+0.173 fF a micron) against the same path with the spare beside both registers (``make
+spare-wire-delay``, ``scripts/spare_wire_delay.tcl``). It grows by about 0.33 ns a 100 um
+with a NAND2, 0.25 ns with an inverter and 0.17 ns with a BUF4. Each spare on the path adds
+its own delay on top: 0.04 ns for an inverter, 0.06 ns for a NAND2, 0.13 ns for a BUF4 and
+0.16 ns for a MUX2, so a tree of five levels costs about 0.3 ns more.
+
+Every unit where the likely changes fall has its farthest register within its slack with
+a 1x spare: the register port loses 0.29 of its 2.42 ns, slot_control 0.31 of 1.86 ns and
+the LLR output 0.38 of 1.30 ns. In the detector, the tracking loops, the estimator and the
+sync correlator the worst slack belongs to the arithmetic (the add-compare-select, the
+Farrow interpolator, the correlation magnitudes and the estimator's sums), which none of the
+likely changes touches, and their control registers have more. The LLR output's worst path
+is its scale product, and the register port's its read-data capture. In the burst buffer,
+whose capture registers stand in the SRAM channels where no island may go, and at the
+farthest registers of the detector and the estimator, a change must drive its wires with a
+BUF4 spare or with the ECO's resizing, and must be timed before it is taken.
+
+The islands go to the median register of as many groups of the unit's registers as the
+unit has islands. slot_control and the register port are guided to boxes at their release
+2.1 places (section Floorplan), and their islands are spread evenly over the boxes. An
+island that would fall in a keep-out or on a crowded spot moves to the nearest free spot on
+a 5 um grid:
+
+- no island in a macro channel (the channel regions and the soft blockages of their
+  mouths), in a halo (the hard blockages and 20 um round every SRAM), or within 20 um of a
+  core edge, where the pins' nets come in. The LLR output's registers stand within 40 um of
+  the south edge, next to their pins, and the band is no wider so that its islands can
+  stand among them;
+- no island on a 40 um tile whose routed wire uses more than 35% of the Metal2 or Metal3
+  tracks (98 of 799 free tiles, about the 90th percentile), since global routing leaves
+  those layers 50% and 55% of their tracks;
+- at least 20 um between islands.
+
+The plan was made in two passes. The first took the registers and the congestion map from
+release 2.1's final layout. With its islands fixed, the placer moved slot_control and the
+register port to the north, away from their islands, so both got guides; the guides in
+turn moved part of the tracking loops to the north-east. The second pass took the
+unguided units' registers and the congestion map from the final layout of that build
+(commit ebf5661), with release 2.1's slacks, and the layout of the second plan kept every
+island within 100 um of a register of its unit. In it 14 islands moved: nine by 5 to 40 um
+off crowded tiles, two by 15 and 30 um out of the south edge band, and the median spots of
+two burst-buffer groups and one detector group, which lie in channels, by 145 to 285 um
+(the plan's figures in ``runs/spare_plan.txt``).
+
+The layout's script takes the free place on the row and site grid nearest each island's
+planned centre, within 30 um, and fixes the cells before the first global placement. The
+floorplan check in CI holds the layout to this plan: the cells of each kind in every
+island, each island in its unit's region, near its planned place and within 100 um of a
+register of its unit, every input tied through a tie cell of its island, no output used,
+no spare on a scan chain or a clock net, and none in a keep-out.
 
 Power plan
 ----------

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fead860. It was cloned into a fresh folder whose ``build`` link
+Release 1.0 is commit fead860, without decap in the rows and with the reset strung
+through repair buffers. It was cloned into a fresh folder whose ``build`` link
 pointed to an empty folder, and two runs were made there, one after the other, on
 2026-12-23.
 

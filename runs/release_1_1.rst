@@ -4,8 +4,9 @@ Release 1.1
 Release 1.1 is commit d10c3cd, the first layout revision after release 1.0 (record
 Release 1.0). Its RTL is release 1.0's (last changed at 33aea2b). It changes the layout,
 the tests and the documents: a planned reset tree for each domain, decap in the rows, a
-setup margin in the ECO repair, a LEF that blocks TopMetal1 over the whole die, the split
-of the top's power, and proofs for surviving mutants.
+setup margin in the ECO repair, a LEF that blocks TopMetal1 over the whole die and leaves
+TopMetal2 open between the pin stripes (the integration notes, section Routing layers), the
+split of the top's power, and proofs for surviving mutants.
 
 The commit was cloned into a fresh folder whose ``build`` link pointed to an empty folder,
 and two runs were made there, one after the other, on 2026-12-24.
@@ -55,7 +56,8 @@ just built; ``record`` found the run's figures within 2% of ``runs/signoff.csv``
 ``--record`` run of commit 77cb851 wrote. They are equal to the digits recorded: setup
 0.7396 ns, hold 0.12179 ns, cell area 994,193 um2, synthesis cells 60,239. The DRC's nine
 marker databases (front and back end, wells and six of the kit's extra rule sets) hold
-no item.
+no item. Every own check passed (scan shift, four-state reset, gated flops 92.76%,
+equivalence of the routed netlist, power).
 
 signoff --release
 -----------------
@@ -175,4 +177,48 @@ detector's add-compare-select, a different path from 1.0's; it follows the place
 which the reset tree changed. The ECO keeps 0.9 ns of setup margin on extracted wires,
 and the sign-off, with its 5% derate, gives +0.740 ns.
 
-What the release leaves open is listed in the README's section Release 1.1.
+Against the limits of later releases
+------------------------------------
+
+A checkout of d10c3cd still builds as it did. Against the locked limits since release 2.0
+its sign-off would not pass, because they give the die-area goal at release 2.0's outline
+(2,258,900 to 2,259,100 um2), while d10c3cd carries its own limits file with the goal at its
+own outline (2,711,900 to 2,712,100 um2). The lock check was run on a checkout of d10c3cd
+beside the later lock (``signoff run signoff/karnali_bdm.toml --only lock``) and failed on
+``signoff/karnali_bdm.limits.toml``. That its die of 2,712,020 um2 would fail the later goal
+was read from the two limits files, not run.
+
+Closed and open items
+---------------------
+
+Closed at release 1.1:
+
+- every target of the README's targets table at release 1.1, with its limit, and the lock;
+- timing in both modes at three corners, DRC (with the kit's extra rules in the ``make
+  signoff`` run), LVS and antennas, and IR drop;
+- the goals (hand-off latency, burst time, die area);
+- the hand-off views and their check, the integration notes and the power report.
+
+Open at release 1.1, with the reason:
+
+- The setup slack in func is 0.19 ns below release 1.0's. The worst path is now in the
+  trellis detector's add-compare-select, a different path from 1.0's, and follows the
+  placement, which the reset tree changed.
+- The cell count, 68,130 placed, is about twice the requirements' estimate of about
+  31,000. It is not a locked limit, and the size check passes.
+- Mutants 15 (``square_first[7]`` inverted) and 108 (``angle_done`` inverted) survive the
+  bench. Their closed-loop proofs gave no answer within an hour, and the equivalence
+  checker none within its budget (notes RTL mutants, in tests/mutants). Mutant 13
+  (``peak_accept`` stuck at 0) is proved equal to the original in closed loop with the
+  search units under the interface's sample spacing (``make mutant-proofs``, whose harness
+  is seen to find a window-floor mutant different). The sign-off still lists 13 among its
+  survivors, as it does not read that proof.
+- The static drop rose slightly, and its worst VDD point moved next to a burst-buffer SRAM.
+  Decap does not enter a static analysis, and dynamic drop was not analysed.
+- The reset report times the trees with the layout tool's extraction and no derate. It was
+  compared with the sign-off only at the recovery slack and the shift bound.
+- What the sign-off notes leave out: the density check was not run, and the ``--release``
+  run leaves out the kit's extra DRC rules (the ``make signoff`` run ran them, with no
+  marker). The SRAMs are black boxes to LVS and DRC, 493 of 21,694 compare points of the
+  RTL-to-netlist check rest on random cycles, not proof, and equivalence is compared in
+  functional mode only. Power leaves glitches out.

@@ -240,4 +240,82 @@ Where each figure comes from:
      - 90.0%, 90.0%; survivors 13, 14, 15, 94, 108
      - 93.3%, 100%; survivors 11 and 33, both proved equal to the original outside the bench
 
-What these runs leave open is listed in the README's section Release 2.0.
+Changes from release 1.1
+------------------------
+
+Release 2.0 folded release 1.1's units over the cycles that each sample and each bank
+evaluation give them (the specification, section Folded schedules), with the function,
+ports, register map and every output bit of release 1.1 and new schedule figures (hand-off
+16, 19, 22, a full-load search lead of at most 1,084 samples). It also has a new outline and
+floorplan (die 1,891.20 x 1,194.48 um, burst-buffer pairs on the north edge, the metric stack
+on the east edge), and a layout that adds fewer cells of its own:
+
+- tie cells grouped by place, at most 8 pins to a tie, and a scan-enable tree cut from the
+  placed pins (``flow/fanout_trees.tcl``), where the repairs had given 1,928 cells to the
+  two constants and 1,035 to scan_en;
+- scan chains stitched clock gate by gate, which took the hold cells on scan hops from
+  285 to 39;
+- a clock tree that aims at 150 ps at the registers at the slow corner (the sign-off's
+  bound is 150 ps at typical, and it read 95 ps), 1,089 tree cells where the first pass had
+  1,341.
+
+Placed cells fell from 48,709 in the first full pass of the frozen RTL to 46,713, and cell
+area from 744,272 to 731,552 um2 (record Cells that the layout adds).
+
+Closed and open items
+---------------------
+
+Closed at release 2.0:
+
+- every target of the README's targets table, with its limit; the lock, with the die-area goal at
+  release 2.0's outline; timing in func and shift at three corners; DRC (with the kit's
+  extra rules in the ``make signoff`` run), LVS and antennas; static IR drop; the goals
+  (hand-off latency, burst time, die area);
+- the hand-off views written again from the release layout, which the sign-off's rebuilt
+  check finds equal to the committed ones (6 of 6), and the integration notes for release
+  2.0 with what changed from release 1.1;
+- power at three loads on the release layout (section Figures, release 1.1 beside release
+  2.0);
+- the design review's rows A1 to A4 and C1, each with its result at the release commit
+  (the design review).
+
+Open at release 2.0, with the reason:
+
+- Mutants 11 and 33 survive the sign-off's bench, which still lists them. Both are proved
+  equal to the original by ``make mutant-proofs`` at the frozen RTL, outside the bench: 11
+  (``peak_accept`` stuck at 0 in the miss condition) in closed loop in 204 s, and 33 (a
+  rounding compare bit) for every input. On the RTL before the capture stop the
+  closed-loop proof gave no answer within its hour, which was not explained (notes RTL
+  mutants, in tests/mutants).
+- The shared estimator and sync correlator came out at 11,828 cells against an aim of
+  10,500 (13% over).
+- The gated share is 90.63%, 33 flops above the 90% floor, because the fold removed gated
+  datapath registers and left the ungated ones.
+- The search lead allowed at full load rests on the model's bound on the bank release time
+  (9,036 cycles), which is 36 cycles over the plan's 9,000-cycle budget because the model
+  allows 360 cycles of tracking lag. The measured time is 8,604 cycles.
+- For 7, 9 and 11 bins the peak search masks the unused slot of its last group, but the
+  bank fills that slot with bin 0's reference, which cannot win, so no bench can show the
+  mask working. The block is built with six bins, where the mask has no slot to hide.
+- The hand-off keeps one idle cycle after estimate-only terms are ready, so the table
+  reads 16, 19 and 22 as planned. It could be one cycle shorter.
+- The layout still adds 7,658 cells and takes out or rebuilds 3,463 of synthesis's
+  (record Cells that the layout adds). Of the added cells, 2,305 buffer high-fanout data
+  nets where the fanout limit of 8 asks for at least 1,677. The rest of the gap is
+  inverter pairs that timing repair chose for delay. The SRAM clock lead keeps the tree at
+  1,089 cells, since a tree without it cost more hold cells at the SRAM inputs than it
+  saved. The requirements' estimate of about 31,000 placed cells is not met.
+- The layout tool warns that 191 of the grouped tie cells hold more pins or wire than it
+  would give one tie. No limit of the kit or of the sign-off names such a bound, and the
+  sign-off's electrical and antenna checks passed.
+- The clock tree's insertion delay grew to 2.10 ns (mean at the slow corner, from 1.65 ns
+  in release 1.1) with its slew aim. The idle share rose from 12.8% in the first full pass
+  to 13.4%, 1.6 points under its bound. The top's tree draws 1.51 mW idle, against 1.43 mW
+  in the first pass.
+- Not analysed: dynamic IR drop and the decap's capacitance on this layout (derived from
+  the cell counts, the integration notes). The sign-off's density check was not run.
+- What the sign-off notes leave out: the ``--release`` run leaves out the kit's extra DRC
+  rules (the ``make signoff`` run ran them, with no marker), the SRAMs are black boxes to
+  LVS and DRC, and 434 of 17,296 compare points of the RTL-to-netlist check rest on random
+  cycles, not proof. Equivalence is compared in functional mode only, and power leaves
+  glitches out.

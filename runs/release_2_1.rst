@@ -243,3 +243,215 @@ takes, and the new ones are the arms in which a gated register keeps its value a
 clock came through the gate: the gate opens only on the load condition or in reset, so those
 arms are taken only in scan shift, which the benches do not run. They were kept so that each
 gated register holds the load condition that the proofs compare with release 2.0's.
+
+Changes from release 2.0
+------------------------
+
+The changes follow the specification, section Power plan, and record Clock and idle power,
+which breaks release 2.0's clock and idle power down. Each change's measured gain stands
+there beside the plan's estimate.
+
+- Clock gates in the RTL on the register port and register file (11) and in slot_control (8),
+  each opened on its registers' load condition, and those with a reset also while the reset
+  is on. 408 flops left the free clock, and the gated share went from 90.63% to 98.40%.
+  ``make gating-proofs`` proves each changed module equal to release 2.0's at every output
+  for every input (tests/gating), and sees each harness find a gate that misses a load.
+- A clock tree without the SRAM clock lead, with a slew aim of 190 ps at the slow corner
+  (109 ps at typical against the sign-off's 150 ps) and no 16x cells. The free clock's
+  trunk is 8 levels deep where it was 12, and the mean insertion delay at the slow corner
+  fell from 2.25 to 1.59 ns. Hold repair delays the SRAM inputs instead of the lead.
+- The floorplan keeps release 2.0's core instead of deriving it again, with a Metal3
+  global-route adjustment of 0.45 (0.5 before), which cleared one track of overflow in the
+  detector. ``make footprint``, among the own checks, finds outline, pins, blockages, macro
+  places and supply stripes the same as release 2.0's.
+
+``make scan-enable-timing`` times scan_en and scan_mode, which both modes hold by case
+analysis, and the integration notes give the tester's rule.
+
+Targets
+-------
+
+This is the README's targets table at release 2.1, with the source of each figure. Release 2.1's
+figures come from the ``--record`` run committed as 75a9255 unless the cell names another
+source, and release 2.0's from record Release 2.0.
+
+.. list-table:: Targets and measured results, release 2.1 (release 2.0 in the last column)
+   :header-rows: 1
+   :widths: 26 16 34 24
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Release 2.0
+   * - clk_core at the slow corner, 5% OCV, 0.25 ns setup uncertainty
+     - 8.33 ns
+     - setup slack +0.763 ns (func); +5.658 ns (shift, worst of setup and recovery)
+     - +0.798 ns; +6.296 ns
+   * - hold, every mode and corner, 0.05 ns uncertainty
+     - slack >= 0
+     - +0.124 ns (fast corner)
+     - +0.118 ns
+   * - port budgets (3.3, 3.8, 4.2, 20 ns), 5% derates
+     - as specified
+     - met, port registers within 0.093 ns of the mean arrival (sign-off clocks)
+     - met, 0.086 ns
+   * - hand-off latency
+     - 32 cycles
+     - 22 worst (16, 19, 22 by candidate)
+     - 22
+   * - one burst every 12,288 cycles
+     - 12,288 cycles
+     - 8,604 cycles from the last data sample to the last beat
+     - 8,604 cycles
+   * - acquisition-only standard-cell power
+     - 65% of full load
+     - 43.6% (9.19 of 21.10 mW), ``make power`` on the routed netlist
+     - 50.0% (12.11 of 24.23 mW)
+   * - idle standard-cell power
+     - 15% of full load
+     - 6.2% (1.31 of 21.10 mW), ``make power`` on the routed netlist
+     - 13.4% (3.24 mW)
+   * - flops behind clock gates, full scan
+     - 90%
+     - 98.40% of 5,251 flops, 8 chains (7 x 741 or 742 on clk_core, 58 on clk_cfg)
+     - 90.63%
+   * - outline by the rule, 1.6:1 at 53% on the scan-inserted netlist
+     - locked goal: die 2,258,900 to 2,259,100 um2
+     - release 2.0's: die 1,891.20 x 1,194.48 um (2,259,001 um2), core 1,871.04 x 1,171.80 um,
+       53.03% at the floorplan
+     - the same
+   * - static IR drop per rail
+     - 3%
+     - 0.082% (0.98 mV) on the worse rail
+     - 0.090%
+   * - DRC, LVS, antennas, routing
+     - none
+     - 0 markers, LVS clean, no antenna violation, 0 router markers, no global-route overflow
+     - the same
+   * - cell count
+     - about 31,000 (requirements' estimate)
+     - 41,195 logic cells synthesized, 47,585 placed
+     - 41,035, 46,713
+
+Power report
+------------
+
+``make power`` (run by ``make signoff``) simulates the routed netlist with the kit's cell models
+through three bench runs, reads the activity of a fixed window of each, and times it at the
+typical corner (1.20 V, 25 C) with the sign-off's typical-corner SPEF. Release 2.0's figures
+are those of the same step in its clean-checkout ``make signoff`` of d49a4ab (record Release
+2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Bench run and window
+     - Standard cells, release 2.1
+     - Share of full load
+     - Release 2.0
+     - SRAMs, release 2.1 (estimate)
+   * - full load
+     - workload, samples 4,864 to 13,056 (204,718 ns), three back-to-back bursts
+     - 21.10 mW
+     - 100%
+     - 24.23 mW
+     - 3.78 mW
+   * - acquisition only
+     - acquisition, samples 768 to 4,864 (102,359 ns), search without a burst
+     - 9.19 mW
+     - 43.6% (bound 65%)
+     - 12.11 mW, 50.0%
+     - 0.99 mW
+   * - idle
+     - idle, samples 768 to 4,864 (102,359 ns), no strobe
+     - 1.31 mW
+     - 6.2% (bound 15%)
+     - 3.24 mW, 13.4%
+     - 0.001 mW
+
+The per-unit table stands in section Figures, release 2.0 beside release 2.1. The sign-off's
+own power check read 21.38 mW for the workload (release 2.0: 25.03 mW). The top's power is
+split by part (``clock_split.txt``, same runs, mW, release 2.0 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top
+     - Full load
+     - Acquisition
+     - Idle
+   * - clock tree buffers and inverters: 1,082 (1,089)
+     - 3.08 (5.49)
+     - 1.81 (3.68)
+     - 0.64 (1.51)
+   * - flops' clock pins at the top's tree
+     - 1.14 (1.33)
+     - 0.56 (0.74)
+     - 0.05 (0.23)
+   * - port buffers: 211 (181)
+     - 0.03 (0.02)
+     - 0.03 (0.02)
+     - 0.03 (0.02)
+   * - the rest: repair buffers, ties, the scan-enable tree and the top's logic, 7,201 (7,192)
+     - 2.10 (2.02)
+     - 0.49 (0.47)
+     - 0.07 (0.08)
+   * - top
+     - 6.36 (8.87)
+     - 2.89 (4.92)
+     - 0.78 (1.84)
+
+By tree level (``make clock-power``, tree cells with the nets that they drive): the free
+clock's trunk and leaves draw 0.66 mW at every load (1.68 in release 2.0), the branches and
+leaves behind gates 3.56 mW at full load (5.08). The 175 clock gates sit inside the units and
+draw 0.59 mW at full load and 0.21 mW in idle (156 gates, 0.53 and 0.16 mW). SRAM power rests
+on the kit's typical Liberty alone and is an estimate.
+
+Closed and open items
+---------------------
+
+Closed at release 2.1:
+
+- the aims of the power plan: idle at most 2.4 mW (1.31 mW), the top's tree at least a quarter
+  lower at full load (44% lower) and no load above release 2.0;
+- the function unchanged: the locked testbench passes, the bench's hand-off and burst figures
+  are 22 and 8,604 cycles as in release 2.0, ``scripts/compare_cases.py`` finds no case
+  different, and the gating proofs hold for the two changed modules;
+- every target of section Targets, the lock, timing in func and shift at three corners, DRC,
+  LVS, antennas, static IR and the goals; the views written again and the integration notes
+  for release 2.1.
+
+Open at release 2.1, with release 2.0's open items as they stood at release 2.1:
+
+- Mutants 12 (release 2.0's 11) and 33 survive the sign-off's bench, which still lists them.
+  33 is proved equal to the original for every input. 12's closed-loop proof gave no answer
+  within its hour on the gated slot control. It is carried over instead by proving the mutated
+  gated slot control equal to release 2.0's mutated one (145 s), beside release 2.0's own
+  closed-loop proof, which ran again in a checkout of d49a4ab (182 s) (notes RTL mutants, in
+  tests/mutants).
+- RTL-to-RTL equivalence with release 2.0 was tried with the equivalence checker on the whole
+  block. It ended without an answer after its budget (the detector's SRAM inputs undecided),
+  so the proof of function rests on the module harnesses of tests/gating, which cover the two
+  modules that changed, and on the checker's proof of each netlist against its own RTL.
+- Branch coverage fell from 96.31% to 94.78%, because the arms in which a gated register keeps
+  its value cannot be taken while its gate is shut, only in scan shift (section Figures,
+  release 2.0 beside release 2.1).
+- The sample input's 83 inferred gates still draw 0.15 mW in idle while their enables follow
+  smp_valid. Two ways to stop that were tried and left (the specification, section Power
+  plan).
+- The shared estimator and sync correlator stay 13% over their aim. The search lead allowed at
+  full load rests on the model's bound of 9,036 cycles, 36 over the plan's budget. The peak
+  search's mask for 7, 9 and 11 bins cannot be shown by a bench, and the hand-off keeps its
+  idle cycle. None of these changed.
+- 47,585 cells are placed for 41,195 synthesized (release 2.0: 46,713 for 41,035). The repairs
+  after the tree put 253 cells before SRAM inputs where the lead left few. The requirements'
+  estimate of about 31,000 placed cells is not met.
+- The layout tool still warns that 191 grouped tie cells hold more pins or wire than it would
+  give one tie, as in release 2.0.
+- Not analysed: dynamic IR drop, the decap's capacitance on this layout (derived from the
+  counts) and glitch power. The sign-off's density check was not run.
+- What the sign-off notes leave out: the ``--release`` run leaves out the kit's extra DRC rules
+  (the ``make signoff`` run ran them), the SRAMs are black boxes to LVS and DRC, 419 of 17,296
+  RTL compare points rest on random cycles, and equivalence is compared in functional mode
+  only.
