@@ -314,7 +314,10 @@ def main():
     print('UNITS BY CELL GROUP (flop clock pins; rest of the flops; clock gates; logic)')
     roles = {}
     for cell, (master, pins) in cells.items():
-        if FLOP.match(master):
+        if cell.startswith('spare_'):
+            # Spare cells and their ties switch nothing; their flops' clock pins are tied.
+            roles[cell] = 'spare cells and ties'
+        elif FLOP.match(master):
             roles[cell] = 'flops'
         elif GATE.match(master):
             roles[cell] = 'clock gates'

@@ -112,7 +112,8 @@ foreach cell [get_cells * -filter "is_memory == 0"] {
         dict set roles [get_full_name $cell] clock_gate
     } elseif {[get_property $library_cell is_sequential]} {
         dict set roles [get_full_name $cell] flop
-        lappend flops $cell
+        # Spare flops have their clock pins tied, so they have no clock share to report.
+        if {![string match spare_* [get_full_name $cell]]} { lappend flops $cell }
     }
 }
 

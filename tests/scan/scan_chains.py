@@ -4,6 +4,7 @@ import sys
 CHAINS = 8
 CHAIN_CLOCKS = ["clk_core"] * 7 + ["clk_cfg"]
 SCAN_CELL = re.compile(r"sg13g2_sdfrbpq_[0-9]+$")
+SPARE_PREFIX = "spare_"
 ANY_REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")
 MEMORY_CELL = re.compile(r"RM_IHPSG13_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -73,6 +74,10 @@ def read_netlist(path):
 
 
 def tied_high(cells):
+    return {net for net, value in constant_levels(cells).items() if value == 1}
+
+
+def constant_levels(cells):
     # Ties reach their loads through buffers and inverters once the design is repaired.
     level = {"1'b1": 1, "1'h1": 1, "1'b0": 0, "1'h0": 0}
     for cell, pins in cells.values():
@@ -93,7 +98,24 @@ def tied_high(cells):
             if source in level and sink not in level:
                 level[sink] = level[source] ^ inverting
                 changed = True
-    return {net for net, value in level.items() if value == 1}
+    return level
+
+
+def idle_spares(cells):
+    # Spare flops with the clock pin tied low and Q open stay off the chains; a spare that a change
+    # has clocked or whose output it reads is a register like any other.
+    levels = constant_levels(cells)
+    uses = {}
+    for _, pins in cells.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    idle = set()
+    for name, (cell, pins) in cells.items():
+        if not name.startswith(SPARE_PREFIX) or not ANY_REGISTER.match(cell):
+            continue
+        if levels.get(pins.get("CLK")) == 0 and uses.get(pins.get("Q"), 0) <= 1:
+            idle.add(name)
+    return idle
 
 
 def main():
@@ -114,8 +136,10 @@ def main():
                 fail(f"chain {index} names {name}, which the netlist lacks")
             if not SCAN_CELL.match(cells[name][0]):
                 fail(f"chain {index} names {name}, a {cells[name][0]}, which is no scan flop")
-    registers = [name for name, (cell, _) in cells.items() if ANY_REGISTER.match(cell)]
+    spares = idle_spares(cells)
+    registers = [name for name, (cell, _) in cells.items() if ANY_REGISTER.match(cell) and name not in spares]
     off_chain = [name for name in registers if name not in seen]
+    print(f"scan_chains: {len(spares)} idle spare flops (clock tied low, output open) left off the chains")
     if off_chain:
         fail(f"{len(off_chain)} registers are on no chain, such as {off_chain[0]} ({cells[off_chain[0]][0]})")
     memories = sorted(name for name, (cell, _) in cells.items() if MEMORY_CELL.match(cell))

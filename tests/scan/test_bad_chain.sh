@@ -20,6 +20,8 @@ build=$(realpath "$build")
 # takes the first flop out of the chain and leaves it holding itself.
 # unreset: a netlist copy with the first flop that has a reset, on the first chain that holds one, moved onto scan_mode.
 # enabled: a netlist copy with the first memory's enable on scan_en.
+# spare_clocked: a netlist copy with the first spare flop's clock on clk_core, so it is a register
+# that no chain holds.
 python3 - "$netlist" "$chains" "$build" "$root/tests/scan" <<'EOF'
 import re
 import sys
@@ -92,6 +94,9 @@ with open(f"{build}/unreset_chain.txt", "w") as chosen:
     chosen.write(f"{index}\n")
 write_netlist(f"{build}/unreset_netlist.v", text, [(reset, "scan_mode")])
 
+spare = re.search(scan_flop + r"\s+\\?(spare_\S+)\s*\(", text).group(1)
+write_netlist(f"{build}/spare_clocked_netlist.v", text, [(connection(text, scan_flop, spare, "CLK"), "clk_core")])
+
 memory = re.search(r"RM_IHPSG13_\S+\s+(\\?\S+)\s*\(", text).group(1).lstrip("\\")
 enable = connection(text, r"RM_IHPSG13_\S+", memory, "A_MEN")
 write_netlist(f"{build}/enabled_netlist.v", text, [(enable, "scan_en")])
@@ -119,6 +124,15 @@ expect_failure reordered "chain 5 flop" "$netlist" "$build/reordered_chains.txt"
 expect_failure swapped "scan_out\[2\] is" "$build/swapped_netlist.v" "$chains"
 expect_failure unreset "reset pins low: chain $(cat "$build/unreset_chain.txt")" "$build/unreset_netlist.v" "$chains"
 expect_failure enabled "memory enables" "$build/enabled_netlist.v" "$chains"
+if BUILD_DIR="$build/spare_clocked" "$root/tests/scan/run.sh" "$build/spare_clocked_netlist.v" "$chains" > "$build/spare_clocked.log" 2>&1; then
+    echo "spare_clocked: the scan check passed on a bad input" >&2
+    failures=$((failures + 1))
+elif ! grep -q "registers are on no chain, such as spare_" "$build/spare_clocked.log"; then
+    echo "spare_clocked: the scan check failed, but not on the clocked spare" >&2
+    failures=$((failures + 1))
+else
+    echo "spare_clocked: failed as expected"
+fi
 
 if [ "$failures" -ne 0 ]; then
     exit 1
