@@ -6,13 +6,67 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The figures below come from the views and reports of the whole sign-off run of release
-2.1's layout, ``make signoff SIGNOFF_ARGS=--record``, whose figures and views were committed
-as commit 75a9255 (the RTL frozen at commit 09721b3), unless a line names another run or
-release 2.0 in brackets. It ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own
-check passed. The figures of that run are recorded in ``runs/signoff.csv``, and its views are
-the ones committed in ``views/``. The release runs of that commit are in the record Release 2.1
-of ``runs/``.
+The sections Release 2.2, Fill and decoupling, Spare cells and metal-only changes and Power
+give the figures of the whole sign-off run of release 2.2's layout, ``make signoff
+SIGNOFF_ARGS=--record``, whose figures and views were committed as commit 5aee984 (the RTL
+frozen at commit 09721b3). It ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own
+check passed once the scan and power checks left the idle spare flops apart. Its figures are
+recorded in ``runs/signoff.csv``, its views are the ones committed in ``views/``, and the
+release runs of that commit are in the record Release 2.2 of ``runs/``. The other sections
+keep the figures of release 2.1's record run (commit 75a9255) unless a line names another
+run; release 2.2 changes none of their rules.
+
+Release 2.2
+-----------
+
+Release 2.2 takes the place of release 2.1 with no other change at the chip: its function, the
+register map, the LLR stream and every output bit and cycle are release 2.1's, and its base
+layers carry 950 spare cells for metal-only changes (section Spare cells and metal-only
+changes). The chip takes the new timing views and netlists; ``make footprint`` finds the
+LEF's outline, pins and blockages, the macro places and the supply stripes the same as
+release 2.0's, and so the same as release 2.1's::
+
+    outline: 2 and 2 lines, same
+    pin: 174 and 174 lines, same
+    blockage: 6 and 6 lines, same
+    macro: 7 and 7 lines, same
+    stripe: 151 and 151 lines, same
+    FOOTPRINT SAME: outline, pins in order, blockages, macros and supply stripes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.2
+     - Release 2.1
+   * - mean register arrival of clk_core, slow / fast (``make clock-report``)
+     - 1.506 / 0.649 ns
+     - 1.480 / 0.635 ns
+   * - register spread of clk_core, slow / fast
+     - 0.300 / 0.127 ns
+     - 0.290 / 0.107 ns
+   * - port skew, clock-pin slew at typical (sign-off)
+     - 0.140 ns, 111 ps
+     - 0.093 ns, 109 ps
+   * - static drop at full load, worst rail
+     - 0.072%
+     - 0.082%
+   * - standard-cell power, full / acquisition / idle
+     - 21.08 / 8.99 / 1.14 mW
+     - 21.10 / 9.19 / 1.31 mW
+   * - sign-off power check, workload
+     - 21.31 mW
+     - 21.38 mW
+   * - decap in the rows
+     - 54,439 decap_8 and 9,085 decap_4
+     - 55,441 decap_8 and 9,225 decap_4
+   * - spare cells and ties
+     - 950 and 304, 0.156 uW of leakage
+     - none
+
+The port budgets count from the mean arrival, so a chip that balanced clk_core for release
+2.1 takes the new ``.arrival`` figures and timing views.
 
 Release 2.1
 -----------
@@ -222,11 +276,15 @@ Views
      - pin order: edge, group and pin name, west to east
    * - karnali_bdm.slow.arrival, karnali_bdm.fast.arrival
      - mean clock arrival at the registers, per clock
+   * - karnali_bdm.spares.csv
+     - spare-cell map: each spare and tie cell with its cell, island, unit, place and pin nets
+   * - karnali_bdm.spare_taps.csv
+     - for each island, the nearest clock and reset leaves with room under the fanout limit
 
 The kit's extraction rules give one RC model, so the one SPEF serves both corners. The
 sign-off scales its capacitance by 1.12 and 0.88 for the slow and fast corners, and the
-Liberty views were written from the nominal SPEF. The LEF, both Liberty views, both SDCs
-and the pin order are committed in ``views/`` (copied there by ``make views-commit``), and
+Liberty views were written from the nominal SPEF. The LEF, both Liberty views, both SDCs,
+the pin order and the two spare views are committed in ``views/`` (copied there by ``make views-commit``), and
 each sign-off run compares them with the ones it has just built. The GDS, SPEF and netlists
 are rebuilt from the repository by ``make views``. The first line of each committed view
 says that ``make views`` wrote it; the tools' versions are in tools/README.rst.
@@ -511,13 +569,14 @@ power figure is an estimate. LVS treats the SRAMs as black boxes.
 Fill and decoupling
 -------------------
 
-The rows carry the kit's decap cells wherever they fit (55,441 sg13g2_decap_8 and 9,225
-sg13g2_decap_4, 771,096 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
+The rows carry the kit's decap cells wherever they fit (54,439 sg13g2_decap_8 and 9,085
+sg13g2_decap_4, 757,354 um2, from the flow's ``final.rpt``), and fill_2 and fill_1 close
 the narrower gaps. At the per-cell figures of the AC analysis in the record Decap in the
-rows (35.5 fF and 17.9 fF) the decap adds about 2.13 nF between VDD and VSS, derived from
-the counts. Over a 60 mV droop it holds 128 pC, about 86% of the 148 pC that the block
-draws in one cycle at full load (21.38 mW at 1.2 V and 120 MHz, the sign-off's power
-check). The
+rows (35.5 fF and 17.9 fF) the decap adds about 2.10 nF between VDD and VSS, derived from
+the counts. Over a 60 mV droop it holds 126 pC, about 85% of the 148 pC that the block
+draws in one cycle at full load (21.31 mW at 1.2 V and 120 MHz, the sign-off's power
+check). The spare cells stand in the rows like any other cell, and the decap fills round
+them. The
 sign-off's DRC and LVS passed with the decap in place. No metal fill is drawn. It is left
 to the chip, whose fill must cover the macro's area with the block's shapes as keep-outs,
 so that density is judged over the whole chip.
@@ -628,21 +687,21 @@ Power
      - Share of full load
      - Activity
    * - full load
-     - see the README
+     - 21.08 mW
      - 100%
      - bench run workload: three back-to-back full-length bursts
    * - acquisition only
-     - see the README
-     - bound 65%
+     - 8.99 mW
+     - 42.7%, bound 65%
      - bench run acquisition: search running, no burst found
    * - idle
-     - see the README
-     - bound 15%
+     - 1.14 mW
+     - 5.4%, bound 15%
      - bench run idle: no slot strobe
 
-The figures, their windows, the share of annotated pins and a per-unit breakdown are in
-the README's power report, measured by ``make power`` on the routed netlist with the
-sign-off's typical-corner parasitics.
+The figures are measured by ``make power`` on the routed netlist with the sign-off's
+typical-corner parasitics. Their windows and a per-unit breakdown are in the record
+Release 2.2 of ``runs/``, and earlier releases' in their records.
 
 What was not checked
 --------------------

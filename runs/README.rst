@@ -189,9 +189,43 @@ fill, with utilization over the core including the macros.
      - 0
      - 734,449 um2, 55.0%
 
+   * - release 2.2 first plan (make gds at commit c14bf94: 31 islands of 23 spares; partial sign-off runs, all passed)
+     - GDS
+     - +0.874 (flow, after the ECO)
+     - 0
+     - +0.136
+     - 1, then 0 after the second route
+     - 0
+     - not recorded
+   * - release 2.2, 38 islands without unit guides (make gds, not committed)
+     - GDS
+     - +0.888 (flow)
+     - 0
+     - +0.124
+     - 1, then 0
+     - 0
+     - not recorded
+   * - release 2.2 guides (make gds at commit ebf5661)
+     - GDS
+     - +0.866 (flow)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - not recorded
+   * - release 2.2 (make signoff --record at commit c93eb25, committed as 5aee984: second spare plan)
+     - GDS, views, SIGNOFF PASS, own checks passed after fe59da2; not a clean checkout
+     - +0.821 (func), +5.576 (shift)
+     - 0
+     - +0.127
+     - 3, then 0
+     - 0
+     - 748,926 um2, 55.6%
+
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1, Release 2.0 and Release 2.1. The trials of release 2.1's clock tree
+Release 1.0, Release 1.1, Release 2.0, Release 2.1 and Release 2.2. The spare plan's figures are in
+``spare_plan.txt``, written by ``make spare-plan``. The trials of release 2.1's clock tree
 and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass
 are in Folded synthesis, Release 2.0 floorplan and Release 2.0, first full pass and the freeze; its rows
