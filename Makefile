@@ -244,7 +244,8 @@ clock-power-test:
 # SIGN-OFF
 # The whole sign-off runs on the final database, then the project's own checks run on the final
 # netlist: scan shift through every chain, the four-state reset check, the gated-flop share, the
-# equivalence proof of the routed netlist, and the three power figures with the sign-off's parasitics.
+# floorplan and spare rules on the final DEF, the footprint, the equivalence proof of the routed
+# netlist, and the three power figures with the sign-off's parasitics.
 # Every step runs, and the target fails unless the verdict line is SIGNOFF PASS and every own check
 # passed. SIGNOFF_CONFIG and SIGNOFF_ARGS let a faulty configuration show that.
 SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
@@ -266,6 +267,9 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
 	BUILD_DIR=$(abspath $(BUILD))/fourstate_final sh tests/fourstate/run.sh netlist $(FLOW_RESULTS)/7_final.v || failed="$$failed fourstate"; \
 	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --unclocked 'spare_*' || failed="$$failed gated-flops"; \
+	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --settings $(FLOW_SETTINGS) --pins flow/$(TOP).pins \
+	    --placed-def $(FLOW_RESULTS)/7_final.def > $(BUILD)/floorplan_final.txt || failed="$$failed floorplan"; \
+	grep -E '^FAIL|passed,' $(BUILD)/floorplan_final.txt; \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(BUILD)/power_final || failed="$$failed power"; \

@@ -289,3 +289,14 @@ was left out::
 
 Not run or not checked for this release: density, dynamic drop, glitch power, a metal-only
 change on the release (the next job's), and the timing of a spare flop on a clock tap.
+
+After the release
+-----------------
+
+On the clean build's final DEF the floorplan check first failed its chain rule, which followed
+buffers, inverters and cells named ``dlygate_*`` only, and broke at the resized scan-input
+buffers (sg13g2_dlygate4sd3_1) on chains 2 and 4; its spare rules passed. With the rule taking
+every delay cell it passed on that DEF (69,321 items), and the 1,254 spare and tie cells stand in
+the final DEF with the place, orientation and status they had when they were created
+(``4_0_spares``). ``make signoff-own`` now also runs the check on the final DEF, and passed on
+the record build. Neither change touches a build input of the release.

@@ -401,7 +401,7 @@ def check_scan(failures, design, masters, settings):
             master = design["components"][inst]["master"]
             if master.startswith(scan_family + "_") and pin == "SCD":
                 reached.append((inst, pin))
-            elif re.match(r"sg13g2_(buf|dlygate|inv)_", master) and pin == "A" and inst not in seen:
+            elif re.match(r"sg13g2_(buf_|inv_|dlygate)", master) and pin == "A" and inst not in seen:
                 seen.add(inst)
                 reached += follow(pins_of[inst].get("X") or pins_of[inst].get("Y"), seen)
         return reached
