@@ -5,13 +5,13 @@ SYNTH_THREADS := 4
 SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 \
                   sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
 
-# $(1) output folder, $(2) bin count
+# $(1) output folder, $(2) bin count, $(3) RTL files (the design's when empty)
 define run_synthesis
 	mkdir -p $(1)
 	env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_STAGES=$(1)/stages SYNTH_HINTS=$(1)/hints \
 	    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_TECH_LEF=$(TECH_LEF) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_UNITS='$(UNITS)' SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	    SYNTH_PARAMETERS='N_BINS=$(2)' SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' \
+	    SYNTH_PARAMETERS='N_BINS=$(2)' SYNTH_FILES='$(or $(3),$(RTL_FILES))' SYNTH_SDC='$(FUNC_SDC)' \
 	    SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    gatesyn --run-record $(1)/synth_record.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
