@@ -34,7 +34,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 synth-2-3 signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -277,6 +277,34 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 
 equiv-final: $(FLOW_RESULTS)/7_final.odb
 	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
+
+# RELEASE 2.3
+# Release 2.3 is release 2.2's base layers with a metal-only change. Its RTL is the frozen RTL with
+# the patches of eco/ applied, in a copy under the build folder, so that rtl/ stays release 2.2's
+# and release 2.2 keeps building. eco/design.json names the copy.
+RELEASE_2_3          := $(BUILD)/release_2_3
+RELEASE_2_3_RTL      := $(RELEASE_2_3)/rtl
+ECO_PATCHES          := eco/register_saturation.patch
+RELEASE_2_3_FILES    := $(addprefix $(RELEASE_2_3_RTL)/,$(notdir $(RTL_FILES)))
+SYNTH_2_3_DIR        := $(BUILD)/synth_2_3
+SYNTH_2_3_NETLIST    := $(SYNTH_2_3_DIR)/$(TOP).v
+
+$(STAMPS)/rtl_2_3.sha: FORCE
+	$(call stamp,rtl_2_3,$(RTL_FILES) $(ECO_PATCHES),)
+$(RELEASE_2_3_RTL)/patched: $(STAMPS)/rtl_2_3.sha
+	rm -rf $(RELEASE_2_3_RTL) && mkdir -p $(RELEASE_2_3_RTL)
+	cp $(RTL_FILES) $(RELEASE_2_3_RTL)/
+	for patch in $(ECO_PATCHES); do patch -d $(RELEASE_2_3_RTL) -p2 --no-backup-if-mismatch < $$patch || exit 1; done
+	sha256sum $(RELEASE_2_3_FILES) > $@
+
+$(STAMPS)/synth_2_3.sha: $(RELEASE_2_3_RTL)/patched FORCE
+	$(call stamp,synth_2_3,$(RELEASE_2_3_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
+$(SYNTH_2_3_NETLIST): $(STAMPS)/synth_2_3.sha
+	$(call run_synthesis,$(SYNTH_2_3_DIR),$(N_BINS),$(RELEASE_2_3_FILES))
+	python3 tools/unit_counts.py $(SYNTH_2_3_DIR)/synth_hierarchy.rpt > $(SYNTH_2_3_DIR)/unit_counts.rpt
+
+rtl-2-3: $(RELEASE_2_3_RTL)/patched
+synth-2-3: $(SYNTH_2_3_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
