@@ -7,6 +7,21 @@ N_BINS     := 6
 UNITS      := sample_input correlator_bank peak_search sync_correlator ls_estimator tracking_loops \
               burst_buffer trellis_detector llr_output slot_control
 RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# RELEASE
+# RELEASE=2.2 (the default) builds release 2.2: synthesis of rtl/ and the layout from the floorplan
+# to the final database, in build/synth and build/flow. RELEASE=2.3 takes release 2.2's final
+# database as its start and makes the metal-only change of eco/ on it, in build/flow_2_3, with the
+# RTL that the patches of eco/ give and its own synthesis and stamps. Targets that read a final
+# database (gds, views, footprint, power, signoff-own) read that of the release. make signoff signs
+# off release 2.3 unless RELEASE is given.
+RELEASE      ?= 2.2
+BASE_RTL     := $(RTL_FILES)
+ECO_START    := $(BUILD)/flow/results
+ECO_PATCHES  := eco/register_saturation.patch
+ECO_CHANGE   := eco/register_saturation.tcl
+RTL_2_3_DIR  := $(BUILD)/release_2_3/rtl
+RTL_2_3      := $(addprefix $(RTL_2_3_DIR)/,$(notdir $(BASE_RTL)))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 
@@ -28,13 +43,26 @@ FLOW_ENV      :=
 STAMPS        := $(BUILD)/stamps
 FLOW_SETTINGS := flow/settings.tcl
 
+ifeq ($(RELEASE),2.3)
+RTL_FILES     := $(RTL_2_3)
+SYNTH_DIR     := $(BUILD)/synth_2_3
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR      := $(BUILD)/flow_2_3
+FLOW_RESULTS  := $(FLOW_DIR)/results
+FLOW_REPORTS  := $(FLOW_DIR)/reports
+FLOW_LOGS     := $(FLOW_DIR)/logs
+STAMPS        := $(BUILD)/stamps_2_3
+else ifneq ($(RELEASE),2.2)
+$(error RELEASE is 2.2 or 2.3)
+endif
+
 comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 synth-2-3 signoff signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -48,8 +76,9 @@ define stamp
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "inputs of $(1) changed"; fi
 endef
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(if $(filter 2.3,$(RELEASE)),$(RTL_2_3_DIR)/patched) FORCE
 	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
+ifeq ($(RELEASE),2.2)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) flow/$(TOP).pins,$(FLOW_ENV))
 $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
@@ -58,6 +87,7 @@ $(STAMPS)/pdn.sha: $(FLOW_RESULTS)/2_scan_swap.odb FORCE
 	$(call stamp,pdn,$(FLOW_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS),)
 $(STAMPS)/place.sha: $(FLOW_RESULTS)/3_pdn.odb FORCE
 	$(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/spare_islands.tcl flow/reset_tree.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FUNC_SDC),)
+endif
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -89,6 +119,8 @@ decap-capacitance:
 	test $$(wc -l < $(BUILD)/decap/decap_capacitance.txt) -eq 2
 
 # LAYOUT
+# Release 2.3 builds none of these stages: its start is release 2.2's final database.
+ifeq ($(RELEASE),2.2)
 $(FLOW_RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_layout,floorplan)
 $(FLOW_RESULTS)/2_scan_swap.odb: $(STAMPS)/scan.sha
@@ -101,6 +133,7 @@ $(FLOW_RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha
 $(FLOW_RESULTS)/4_place.odb: $(STAMPS)/place.sha
 	$(call run_layout,place)
 	awk '/place: constraints read/ { exit } /WARNING STA-/ { print; bad = 1 } END { exit bad }' $(FLOW_LOGS)/place.log
+endif
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 scan: $(FLOW_RESULTS)/2_scan_swap.odb
@@ -212,14 +245,16 @@ footprint: $(FLOW_RESULTS)/7_final.odb
 footprint-test:
 	BUILD_DIR=$(abspath $(BUILD))/footprint_test sh tests/footprint/test_compare_footprint.sh
 
+POWER_FINAL_DIR := $(BUILD)/power_final$(if $(filter 2.3,$(RELEASE)),_2_3)
+
 # CLOCK POWER
 # The clock network's power by tree level and domain, and each unit's by cell group, from the final
 # power runs of make signoff (power_final) and the final layout's cells.
 clock-power: $(FLOW_DIR)/cells/7_final.tsv
-	python3 scripts/clock_power.py --cells $< $(foreach load,$(POWER_LOADS),--load $(load)=$(BUILD)/power_final/$(load)) \
-	    > $(BUILD)/power_final/clock_power.txt
-	sed -n '1,/^CLOCK DOMAINS/p' $(BUILD)/power_final/clock_power.txt
-	sed -n '/^DOMAINS BY UNIT/,/^UNGATED FLOPS/p' $(BUILD)/power_final/clock_power.txt
+	python3 scripts/clock_power.py --cells $< $(foreach load,$(POWER_LOADS),--load $(load)=$(POWER_FINAL_DIR)/$(load)) \
+	    > $(POWER_FINAL_DIR)/clock_power.txt
+	sed -n '1,/^CLOCK DOMAINS/p' $(POWER_FINAL_DIR)/clock_power.txt
+	sed -n '/^DOMAINS BY UNIT/,/^UNGATED FLOPS/p' $(POWER_FINAL_DIR)/clock_power.txt
 
 # SPARE COVERAGE
 # Distance from each register to the nearest spare island in the final layout, by unit.
@@ -230,7 +265,7 @@ spare-coverage: $(FLOW_RESULTS)/7_final.odb
 # The spare cells' and their ties' own power in the final power runs, from the per-instance report.
 spare-power:
 	@for load in $(POWER_LOADS); do \
-	    file=$(BUILD)/power_final/$$load.rpt.instances; \
+	    file=$(POWER_FINAL_DIR)/$$load.rpt.instances; \
 	    test -f $$file || { echo "spare-power: no $$file; run make signoff first"; exit 1; }; \
 	    awk -v load=$$load '$$5 ~ /^spare_/ { count++; leakage += $$3; total += $$4 } \
 	        END { if (count == 0) { print "spare-power: no spare cell in " load; exit 1 } \
@@ -248,63 +283,58 @@ clock-power-test:
 # netlist, and the three power figures with the sign-off's parasitics.
 # Every step runs, and the target fails unless the verdict line is SIGNOFF PASS and every own check
 # passed. SIGNOFF_CONFIG and SIGNOFF_ARGS let a faulty configuration show that.
-SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# make signoff signs off release 2.3 unless RELEASE is given on the command line.
+SIGNOFF_NAME   := $(TOP)$(if $(filter 2.3,$(RELEASE)),_2_3)
+SIGNOFF_DIR    := $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_ARGS   :=
-signoff: gds clock-report reset-report views
+SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),2.3)
+signoff:
+	$(MAKE) --no-print-directory RELEASE=$(SIGNOFF_RELEASE) signoff-release
+
+signoff-release: gds clock-report reset-report views
 	@failed=; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run.log 2>&1; status=$$?; \
-	tail -40 $(BUILD)/signoff_run.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff_run.log | tail -1); \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run_$(RELEASE).log 2>&1; status=$$?; \
+	tail -40 $(BUILD)/signoff_run_$(RELEASE).log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff_run_$(RELEASE).log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS"*) [ $$status -eq 0 ] || failed=" sign-off (exit $$status)";; \
 	    *) failed=" sign-off ($${verdict:-no verdict line}, exit $$status)";; esac; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: $$verdict"
 
+# Release 2.3's layout is checked in the form for used spares, and that form is seen to fail.
+ECO_FORM := $(if $(filter 2.3,$(RELEASE)),--eco-change $(ECO_CHANGE))
 signoff-own: $(FLOW_RESULTS)/7_final.odb
 	@failed=; \
 	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
 	BUILD_DIR=$(abspath $(BUILD))/fourstate_final sh tests/fourstate/run.sh netlist $(FLOW_RESULTS)/7_final.v || failed="$$failed fourstate"; \
 	python3 scripts/gated_flops.py $(FLOW_RESULTS)/7_final.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --unclocked 'spare_*' || failed="$$failed gated-flops"; \
-	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --settings $(FLOW_SETTINGS) --pins flow/$(TOP).pins \
-	    --placed-def $(FLOW_RESULTS)/7_final.def > $(BUILD)/floorplan_final.txt || failed="$$failed floorplan"; \
-	grep -E '^FAIL|passed,' $(BUILD)/floorplan_final.txt; \
+	python3 scripts/check_floorplan.py --results $(ECO_START) --settings $(FLOW_SETTINGS) --pins flow/$(TOP).pins \
+	    --placed-def $(FLOW_RESULTS)/7_final.def $(ECO_FORM) > $(FLOW_REPORTS)/floorplan_final.txt || failed="$$failed floorplan"; \
+	grep -E '^FAIL|passed,' $(FLOW_REPORTS)/floorplan_final.txt; \
+	$(if $(ECO_FORM),bash scripts/test_check_floorplan.sh $(ECO_START) $(FLOW_RESULTS)/7_final.def $(ECO_CHANGE) \
+	    > $(FLOW_REPORTS)/floorplan_test.txt || failed="$$failed floorplan-test"; tail -3 $(FLOW_REPORTS)/floorplan_test.txt;) \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
-	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(BUILD)/power_final || failed="$$failed power"; \
+	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(POWER_FINAL_DIR) || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 equiv-final: $(FLOW_RESULTS)/7_final.odb
 	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
 
-# RELEASE 2.3
-# Release 2.3 is release 2.2's base layers with a metal-only change. Its RTL is the frozen RTL with
-# the patches of eco/ applied, in a copy under the build folder, so that rtl/ stays release 2.2's
-# and release 2.2 keeps building. eco/design.json names the copy.
-RELEASE_2_3          := $(BUILD)/release_2_3
-RELEASE_2_3_RTL      := $(RELEASE_2_3)/rtl
-ECO_PATCHES          := eco/register_saturation.patch
-RELEASE_2_3_FILES    := $(addprefix $(RELEASE_2_3_RTL)/,$(notdir $(RTL_FILES)))
-SYNTH_2_3_DIR        := $(BUILD)/synth_2_3
-SYNTH_2_3_NETLIST    := $(SYNTH_2_3_DIR)/$(TOP).v
-
+# RELEASE 2.3 RTL
+# The frozen RTL with the patches of eco/ applied, in a copy under the build folder, so that rtl/
+# stays release 2.2's. eco/design.json names the copy.
 $(STAMPS)/rtl_2_3.sha: FORCE
-	$(call stamp,rtl_2_3,$(RTL_FILES) $(ECO_PATCHES),)
-$(RELEASE_2_3_RTL)/patched: $(STAMPS)/rtl_2_3.sha
-	rm -rf $(RELEASE_2_3_RTL) && mkdir -p $(RELEASE_2_3_RTL)
-	cp $(RTL_FILES) $(RELEASE_2_3_RTL)/
-	for patch in $(ECO_PATCHES); do patch -d $(RELEASE_2_3_RTL) -p2 --no-backup-if-mismatch < $$patch || exit 1; done
-	sha256sum $(RELEASE_2_3_FILES) > $@
+	$(call stamp,rtl_2_3,$(BASE_RTL) $(ECO_PATCHES),)
+$(RTL_2_3_DIR)/patched: $(STAMPS)/rtl_2_3.sha
+	rm -rf $(RTL_2_3_DIR) && mkdir -p $(RTL_2_3_DIR)
+	cp $(BASE_RTL) $(RTL_2_3_DIR)/
+	for patch in $(ECO_PATCHES); do patch -d $(RTL_2_3_DIR) -p2 --no-backup-if-mismatch < $$patch || exit 1; done
+	sha256sum $(RTL_2_3) > $@
 
-$(STAMPS)/synth_2_3.sha: $(RELEASE_2_3_RTL)/patched FORCE
-	$(call stamp,synth_2_3,$(RELEASE_2_3_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
-$(SYNTH_2_3_NETLIST): $(STAMPS)/synth_2_3.sha
-	$(call run_synthesis,$(SYNTH_2_3_DIR),$(N_BINS),$(RELEASE_2_3_FILES))
-	python3 tools/unit_counts.py $(SYNTH_2_3_DIR)/synth_hierarchy.rpt > $(SYNTH_2_3_DIR)/unit_counts.rpt
-
-rtl-2-3: $(RELEASE_2_3_RTL)/patched
-synth-2-3: $(SYNTH_2_3_NETLIST)
+rtl-2-3: $(RTL_2_3_DIR)/patched
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.

@@ -268,7 +268,9 @@ Register map
 
 Addresses are word addresses on cfg_addr. Unlisted bits and unlisted addresses read
 0. Writes to read-only or unlisted addresses are ignored, and so are the write-data
-bits of unlisted fields. The 16-bit counters wrap.
+bits of unlisted fields. BURST_COUNT wraps. From release 2.3, DROP_COUNT, MISS_COUNT and
+REJECT_COUNT stop at 0xFFFF, and STATUS[5] is set by an event that finds its counter at
+0xFFFF. In release 2.2 and earlier these three counters wrap too, and STATUS[5] reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +331,8 @@ bits of unlisted fields. The 16-bit counters wrap.
      - STATUS
      - RO
      - 0
-     - [1:0] bank 0 state, [3:2] bank 1 state, [4] searching
+     - [1:0] bank 0 state, [3:2] bank 1 state, [4] searching, [5] count saturated
+       (release 2.3)
    * - 0x11
      - BURST_COUNT
      - RO
@@ -339,17 +342,17 @@ bits of unlisted fields. The 16-bit counters wrap.
      - DROP_COUNT
      - RO
      - 0
-     - [15:0] windows not opened because no bank was free
+     - [15:0] windows not opened because no bank was free, up to 0xFFFF (release 2.3)
    * - 0x13
      - MISS_COUNT
      - RO
      - 0
-     - [15:0] windows closed without a burst
+     - [15:0] windows closed without a burst, up to 0xFFFF (release 2.3)
    * - 0x14
      - REJECT_COUNT
      - RO
      - 0
-     - [15:0] sync word rejections
+     - [15:0] sync word rejections, up to 0xFFFF (release 2.3)
    * - 0x15
      - LAST_HANDOFF
      - RO
@@ -380,6 +383,13 @@ Reads return the bits as written, and the limits given above apply where the val
 used. LAST_HANDOFF, LAST_FREQ, LAST_INDEX and LAST_TIMING load together at each hand-off
 and describe the last burst handed to the tracking loops. STATUS[4] is high while a
 window is open and its search is running.
+
+STATUS[5] rises at the clock edge of the first event that arrives at DROP_COUNT,
+MISS_COUNT or REJECT_COUNT while that counter holds 0xFFFF. The event that takes a counter
+from 0xFFFE to 0xFFFF does not set it. Only rst_core_n clears it, so a host that reads 1
+knows that at least one of the three counts is short, and which by the counters at 0xFFFF.
+A read returns the registers of the core's access cycle, so an event in that cycle shows
+in the next read.
 
 PEAK_THRESHOLD, SYNC_THRESHOLD, LLR_SCALE and LOOP_GAINS are used live. A write to
 them takes effect from the cycle after the core's access cycle, so it should be made

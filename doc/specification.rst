@@ -47,6 +47,13 @@ for metal-only changes (section Spare cells). The RTL (09721b3), the function, t
 with their pins, the outline, the macro places and the supply stripes stay as in release
 2.1, and so do the testbench, the constraints, the clocks and the limits.
 
+Release 2.3 is release 2.2's base layers with new metal and via layers (section
+Saturating counters). DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF instead of
+wrapping, and STATUS[5] flags an event that found its counter full. Every other output bit
+and cycle, the ports with their pins, the outline and the placed cells stay as in release
+2.2. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL, and the
+layout change is made on release 2.2's final database through its spare cells.
+
 Rates and burst format
 ----------------------
 
@@ -960,6 +967,130 @@ floorplan check in CI holds the layout to this plan: the cells of each kind in e
 island, each island in its unit's region, near its planned place and within 100 um of a
 register of its unit, every input tied through a tie cell of its island, no output used,
 no spare on a scan chain or a clock net, and none in a keep-out.
+
+Saturating counters
+-------------------
+
+In release 2.2 the three event counters DROP_COUNT, MISS_COUNT and REJECT_COUNT wrap at
+0xFFFF, so a count read after a long run without lock can read small. From release 2.3 they
+stop at 0xFFFF, and STATUS[5] records that an event was lost there. BURST_COUNT keeps
+wrapping, as a running count.
+
+- An event steps its counter when the counter holds less than 0xFFFF. The event that takes
+  a counter from 0xFFFE to 0xFFFF steps it, and the flag stays low.
+- An event that finds its counter at 0xFFFF leaves it there and sets STATUS[5] at the same
+  clock edge. The flag stays set until rst_core_n.
+- A read captures the registers as they stand in the core's access cycle, so an event in
+  that cycle shows in the next read, and so does the flag that it sets.
+- A full counter's clock gate stays shut for its events, since the gate's enable is the
+  step term.
+
+The RTL change is ``eco/register_saturation.patch`` on ``rtl/register_file.v``. Each
+counter gets a full term (&count) and a step term (event & ~full), which drives both its
+clock gate and its load condition, and the flag is a new flop with reset on the free clock.
+
+Change on the spares
+~~~~~~~~~~~~~~~~~~~~
+
+The change reuses what release 2.2's netlist already has. The incrementer of each counter
+adds the event itself, so the carry into bit 15 is event & count[14:0] == 0x7FFF, and the
+event & full term needs only bit 15 beside it. The drop and miss carries are active low
+(an xnor2 forms bit 15), the reject carry active high (an xor2). Each clock gate's enable
+is a nand2b of the event and the reset (event | ~rst_n), whose event pin moves to the step
+term. Bit 5 of the read multiplexer reaches the read data register through an a22oi that
+holds the register between accesses, and its input from the multiplexer moves to the
+multiplexer's output ORed with the flag under the STATUS decode, which bits 0 to 4 share.
+``eco/register_saturation.tcl`` names each spare and finds each existing net by this
+structure, checking the cell kinds as it goes.
+
+.. list-table:: Terms, cells and islands
+   :header-rows: 1
+   :widths: 28 34 16 22
+
+   * - Term
+     - Cells (inputs)
+     - Island
+     - New wire, um
+   * - drop full, active low
+     - inv_1 (count[15]), or2 (carry, ~count[15])
+     - register_port_4
+     - 27, 106
+   * - miss full, active low
+     - xor2 (count[15], carry), nand2 (count[15], xor2)
+     - register_port_4
+     - 15, 103
+   * - reject full, active low
+     - nand2 (carry, count[15])
+     - register_port_4
+     - 305
+   * - drop and miss steps
+     - and2 (event, full_n) each, into the gate's nand2b
+     - register_port_4
+     - 44, 54
+   * - reject step
+     - and2 (event, full_n), into the gate's nand2b
+     - register_port_3
+     - 94
+   * - saturation event
+     - and2, nand2 (the three full_n)
+     - register_port_1
+     - 8, 13
+   * - flag
+     - or2 (event, flag), sdfrbpq_1
+     - register_port_1
+     - 31, 80
+   * - STATUS[5] read
+     - a21oi (decode, flag, bit 5), inv_1, into the a22oi
+     - register_port_1
+     - 42, 142
+
+The wire lengths are half-perimeters of the new nets on release 2.2's placement. The
+change takes 14 spares: seven of register_port_4, six of register_port_1 and one of
+register_port_3. register_port_4 keeps 18 of its 25 spares but none of its and2, nand2,
+or2 and xor2, so a later change there takes those from register_port_0 (95 um south) or
+register_port_1 (93 um north). Islands 0, 2 and 5 of the register port stay whole. A term that finds no spare of its kind in its
+island takes one of a neighbouring island, or the same function from other kinds (an or2
+is an inverter and a nand2, an and2 a nand2 and an inverter).
+
+The flop takes the free clk_core leaf clknet_leaf_35_clk_core (12.8 um from the island),
+the rst_core_n leaf reset_core_l0_45_net (29.6 um), both from
+``views/karnali_bdm.spare_taps.csv``, and the scan-enable leaf scan_enable_l0_673_net
+(91 um), since the leaves nearer the island drive eight loads, the Liberty limit. It joins
+chain 4 between last_index[4] and last_freq[9], the link that it lengthens least, and the
+chain grows from 742 to 743 flops.
+
+.. list-table:: Paths the change joins, setup at the slow corner
+   :header-rows: 1
+
+   * - Path
+     - Release 2.2 slack, ns
+     - Added wire and cells
+     - Estimate, ns
+   * - reject event, carry, full, step to the gate's enable
+     - 2.67 (to reject_count[15])
+     - 400 um, nand2, and2, nand2b
+     - 1.2
+   * - miss event, carry, full, step to the gate's enable
+     - 2.86 (to miss_count[15])
+     - 160 um, xor2, nand2, and2, nand2b
+     - 2.0
+   * - drop event, carry, full, step to the gate's enable
+     - 3.33 (to drop_count[15])
+     - 150 um, or2, and2, nand2b
+     - 2.6
+   * - a full term to the flag
+     - new
+     - 120 to 320 um, and2, nand2, or2
+     - above 1.5
+   * - flag and read multiplexer to the read data register
+     - 3.48 (to core_read_data[5])
+     - 180 um, a21oi, inv_1
+     - 2.7
+
+The estimates take release 2.2's sign-off slack of the path that the new one shares and
+subtract 0.33 ns a 100 um of new wire (section Spare cells) and the delay of each added
+cell. Each leaves more than the ECO's setup margin of 0.9 ns, so no repeater is planned.
+A new path that misses gets a BUF4 of an island on its way, never a new or resized cell.
 
 Power plan
 ----------

@@ -10,7 +10,9 @@ COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc 
 # GDS, abstract LEF, Liberty at the slow and fast corners, one SPEF, the final netlist with and
 # without supply pins, the constraints of both modes, the pin order, the spare-cell map and the
 # spares' taps, in one folder.
-VIEWS_DIR := $(BUILD)/views
+# Release 2.3's views are built and committed apart from release 2.2's, which stay in views/.
+VIEWS_DIR := $(BUILD)/views$(if $(filter 2.3,$(RELEASE)),_2_3)
+COMMITTED_VIEWS_DIR := views$(if $(filter 2.3,$(RELEASE)),/release_2_3)
 
 # The source constraints and the hand-off ones are timed alike on the hand-off netlist, and every
 # port slack must agree. $(1) mode
@@ -42,7 +44,7 @@ views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_NETLIST=$(SYNTH_NETLIST) VIEW_TIMER='$(VIEW_TIMER)' \
 	    bash scripts/test_check_views.sh $(VIEWS_DIR) $(FLOW_RESULTS)/7_final.def $(FLOW_REPORTS)
 
-# Copies the built views into views/ to be committed; run it after make views.
+# Copies the built views into the committed folder; run it after make views.
 views-commit:
-	mkdir -p views
-	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$view views/$$view; done
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$view $(COMMITTED_VIEWS_DIR)/$$view; done

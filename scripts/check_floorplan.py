@@ -352,7 +352,7 @@ def check_layers(failures, settings):
         failures.expect(high == "Metal5", f"{key} tops out at {high}, planned Metal5")
 
 
-def check_scan(failures, design, masters, settings):
+def check_scan(failures, design, masters, settings, used):
     scan_family = settings["scan_cell"].rsplit("_", 1)[0]
     core_chains = int(settings["scan_core_chains"])
     cfg_chain = int(settings["scan_cfg_chain"])
@@ -407,7 +407,7 @@ def check_scan(failures, design, masters, settings):
         return reached
 
     flops = {name for name, c in design["components"].items()
-             if c["master"].startswith(scan_family + "_") and not name.startswith(SPARE_PREFIX)}
+             if c["master"].startswith(scan_family + "_") and (not name.startswith(SPARE_PREFIX) or name in used)}
     stitched = set()
     for chain in range(8):
         port = f"scan_in[{chain}]"
@@ -453,10 +453,12 @@ def read_islands(path):
     return islands, regions
 
 
-def check_spares(failures, design, masters, settings, islands_file, stitched):
+def check_spares(failures, design, masters, settings, islands_file, stitched, used):
     # The spares against the plan: count by kind in each island, each island in its unit's region
     # and near its planned place, every input tied through a spare tie cell, no output used, none on
-    # a scan chain or a clock net, none in a keep-out.
+    # a scan chain or a clock net, none in a keep-out. A spare that a metal-only change uses keeps
+    # its place, and each of its inputs is driven by logic and each output has loads. A used flop
+    # takes a clock leaf, a reset leaf and a scan-enable leaf and stands on a chain.
     units = design["units"]
     core = core_of(design)
     islands, regions = read_islands(islands_file)
@@ -501,7 +503,9 @@ def check_spares(failures, design, masters, settings, islands_file, stitched):
     failures.expect(set(by_island) == set(islands),
                     f"planned islands without spares: {sorted(set(islands) - set(by_island))[:3]}")
 
+    failures.expect(used <= set(spares), f"used spares that the layout lacks: {sorted(used - set(spares))[:3]}")
     cells = 0
+    used_cells = 0
     for island, (unit, x_plan, y_plan) in sorted(islands.items()):
         names = by_island.get(island, [])
         kinds = defaultdict(int)
@@ -524,6 +528,10 @@ def check_spares(failures, design, masters, settings, islands_file, stitched):
                 continue
             kinds[master] += 1
             cells += 1
+            if name in used:
+                used_cells += 1
+                check_used_spare(failures, design, masters, name, pins_of, spares, stitched)
+                continue
             for pin, info in masters[master]["pins"].items():
                 net = pins_of[name].get(pin)
                 if info["direction"] == "OUTPUT":
@@ -565,7 +573,40 @@ def check_spares(failures, design, masters, settings, islands_file, stitched):
                             f"island {island} stands more than {settings['spare_search']} um from its planned place")
     planned = len(islands) * sum(mix.values())
     failures.expect(cells == planned, f"{cells} spare cells, planned {planned}")
-    return cells
+    return cells, used_cells
+
+
+def check_used_spare(failures, design, masters, name, pins_of, spares, stitched):
+    master = spares[name]["master"]
+    leaves = {"CLK": "clknet_leaf_", "RESET_B": "reset_core_l0_", "SCE": "scan_enable_l0_"}
+    for pin, info in masters[master]["pins"].items():
+        net = pins_of[name].get(pin)
+        ends = design["nets"].get(net, []) if net else []
+        if info["direction"] == "OUTPUT":
+            failures.expect(len(ends) > 1, f"used spare {name} drives nothing from {pin}")
+            continue
+        if info["direction"] != "INPUT" or pin in ("VDD", "VSS"):
+            continue
+        drivers = [(inst, end_pin) for inst, end_pin in ends if inst != "PIN" and inst != name
+                   and masters[design["components"][inst]["master"]]["pins"].get(end_pin, {}).get("direction") == "OUTPUT"]
+        tie = [inst for inst, _ in drivers if design["components"][inst]["master"] in ("sg13g2_tielo", "sg13g2_tiehi")]
+        failures.expect(len(drivers) == 1 and not tie,
+                        f"used spare {name} pin {pin} is not driven by logic (net {net})")
+        if pin in leaves:
+            failures.expect(bool(net) and net.startswith(leaves[pin]),
+                            f"used spare {name} pin {pin} is on {net}, not a {leaves[pin]}* leaf")
+    if master.startswith("sg13g2_sdf"):
+        failures.expect(name in stitched, f"used spare flop {name} is on no scan chain")
+
+
+def read_used_spares(path):
+    # The spares that a change file connects, by its use_spare lines.
+    if path is None:
+        return set()
+    used = set(re.findall(r"^use_spare (\S+)", open(path).read(), re.M))
+    if not used:
+        raise SystemExit(f"{path} uses no spare")
+    return used
 
 
 def main():
@@ -576,6 +617,7 @@ def main():
     parser.add_argument("--floorplan-def")
     parser.add_argument("--placed-def")
     parser.add_argument("--islands", default="flow/spare_islands.tcl")
+    parser.add_argument("--eco-change", help="change file of a metal-only ECO, whose used spares are checked as such")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -595,10 +637,12 @@ def main():
     check_channels(failures, placed, masters)
     check_pins(failures, placed, args.pins, {"Metal2", "Metal3"})
     check_layers(failures, settings)
-    stitched = check_scan(failures, placed, masters, settings)
-    spares = check_spares(failures, placed, masters, settings, args.islands, stitched)
+    used = read_used_spares(args.eco_change)
+    stitched = check_scan(failures, placed, masters, settings, used)
+    spares, used_cells = check_spares(failures, placed, masters, settings, args.islands, stitched, used)
 
-    print(f"utilization {100 * utilization:.2f}%, {len(stitched)} flops in scan chains, {spares} spare cells")
+    print(f"utilization {100 * utilization:.2f}%, {len(stitched)} flops in scan chains, {spares} spare cells, "
+          f"{used_cells} of them used by a change")
     for item in failures.items:
         print("FAIL " + item)
     print(f"{failures.checked - len(failures.items)} passed, {len(failures.items)} failed")

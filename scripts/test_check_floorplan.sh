@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Feeds the floorplan check layouts with one fault each; every one must fail, with the fault named.
+# Arguments: the results folder, and for a metal-only change its final DEF and change file.
 set -u
 results=$1
 work=$(mktemp -d)
@@ -144,6 +145,42 @@ elif ! grep -q -- "the settings fix" "$work/core_wide.log"; then
 else
     echo "PASS core_wide"
     passed=$((passed + 1))
+fi
+
+# USED SPARE LEFT ON ITS TIE
+# With a metal-only change's final layout and change file, the layout passes in the change's form,
+# and fails once one used input goes back to its tie net.
+eco_def=${2:-}
+eco_change=${3:-}
+if [ -n "$eco_def" ]; then
+    if python3 scripts/check_floorplan.py --results "$results" --settings flow/settings.tcl --pins flow/karnali_bdm.pins \
+            --placed-def "$eco_def" --eco-change "$eco_change" > "$work/eco.log" 2>&1; then
+        echo "PASS eco_layout"
+        passed=$((passed + 1))
+    else
+        echo "FAIL eco_layout: the change's own layout fails"
+        grep '^FAIL' "$work/eco.log" | head -5
+        failed=$((failed + 1))
+    fi
+    python3 - "$eco_def" "$work/spare_still_tied.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = " ( spare_register_port_4_and2_1_0 A )"
+text, count = re.subn(re.escape(pin), "", text, count=1)
+assert count == 1
+text, count = re.subn(r"(\n *- spare_register_port_4_tie_lo_0_net \( spare_register_port_4_tie_lo_0 L_LO \))", lambda m: m.group(1) + pin, text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(text)
+PY
+    python3 scripts/check_floorplan.py --results "$results" --settings flow/settings.tcl --pins flow/karnali_bdm.pins \
+        --placed-def "$work/spare_still_tied.def" --eco-change "$eco_change" > "$work/spare_still_tied.log" 2>&1
+    if [ $? -ne 0 ] && grep -q "used spare spare_register_port_4_and2_1_0 pin A is not driven by logic" "$work/spare_still_tied.log"; then
+        echo "PASS spare_still_tied"
+        passed=$((passed + 1))
+    else
+        echo "FAIL spare_still_tied: the check did not name the used input left on its tie"
+        failed=$((failed + 1))
+    fi
 fi
 
 echo "$passed passed, $failed failed"
