@@ -62,7 +62,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -338,11 +338,24 @@ rtl-2-3: $(RTL_2_3_DIR)/patched
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
-CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test
+CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test \
+            function-2-3 saturation-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+# Release 2.3's function: the locked testbench and the saturation testbench on the patched RTL,
+# with coverage and mutants.
+function-2-3: $(RTL_2_3_DIR)/patched
+	signoff run signoff/$(TOP)_2_3.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_2_3
+
+# The saturation testbench with its preloads on the patched RTL, or on a netlist given as
+# SATURATION_NETLIST, and its mutant run over the patch's lines.
+SATURATION_NETLIST ?=
+saturation-test: $(RTL_2_3_DIR)/patched
+	BUILD_DIR=$(abspath $(BUILD))/saturation sh tests/saturation/run.sh \
+	    $(if $(SATURATION_NETLIST),netlist $(SATURATION_NETLIST),rtl $(RTL_2_3_DIR))
 
 ci:
 	@failed=; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \

@@ -986,8 +986,14 @@ wrapping, as a running count.
   step term.
 
 The RTL change is ``eco/register_saturation.patch`` on ``rtl/register_file.v``. Each
-counter gets a full term (&count) and a step term (event & ~full), which drives both its
-clock gate and its load condition, and the flag is a new flop with reset on the free clock.
+counter gets a full term (&count) and a step term (event & ~full), which becomes its clock
+gate's enable, and the flag is a new flop with reset on the free clock. The counters keep
+the event as their load condition, so the gate alone holds a full counter. That is the
+structure of the metal-only change, since release 2.2's incrementers add the event itself,
+and with it the equivalence steps compare the changed netlist with the patched RTL
+register by register. A patch that also put the step into the load condition gave a
+netlist whose counter inputs differ from the layout's wherever the gate is shut, and the
+layout step of the equivalence ended without an answer after its budget.
 
 Change on the spares
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,14 +1,16 @@
 --- a/rtl/register_file.v
 +++ b/rtl/register_file.v
-@@ -63,6 +63,27 @@
+@@ -63,6 +63,29 @@
  
      wire write = access & access_write;
  
 +    // SATURATION (release 2.3)
 +    // DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF: an event that
-+    // finds its counter full neither opens the counter's clock gate nor
-+    // loads it, and sets the sticky flag STATUS[5] instead. BURST_COUNT
-+    // keeps wrapping.
++    // finds its counter full does not open the counter's clock gate, and
++    // sets the sticky flag STATUS[5] instead. BURST_COUNT keeps wrapping.
++    // The counters keep the event as their load condition, so the gate alone
++    // holds a full counter, as in the metal-only change of release 2.2's
++    // netlist, whose incrementers add the event.
 +    reg [15:0] burst_count;
 +    reg [15:0] drop_count;
 +    reg [15:0] miss_count;
@@ -28,7 +30,7 @@
      // CLOCK GATES
      // Each group of registers below loads only under its own condition, so
      // each has a clock gate that opens in those cycles alone, and the
-@@ -95,21 +116,21 @@
+@@ -95,21 +118,21 @@
  
      clock_gate u_drop_clock_gate (
          .clk         (clk),
@@ -53,7 +55,7 @@
          .test_enable (scan_en),
          .gated_clk   (reject_clk)
      );
-@@ -155,11 +176,6 @@
+@@ -155,11 +178,6 @@
      end
  
      // EVENT COUNTERS
@@ -65,34 +67,7 @@
  
      always @(posedge burst_clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -172,7 +188,7 @@
-     always @(posedge drop_clk or negedge rst_n) begin
-         if (!rst_n) begin
-             drop_count <= 16'd0;
--        end else if (drop_event) begin
-+        end else if (drop_step) begin
-             drop_count <= drop_count + 16'd1;
-         end
-     end
-@@ -180,7 +196,7 @@
-     always @(posedge miss_clk or negedge rst_n) begin
-         if (!rst_n) begin
-             miss_count <= 16'd0;
--        end else if (miss_event) begin
-+        end else if (miss_step) begin
-             miss_count <= miss_count + 16'd1;
-         end
-     end
-@@ -188,7 +204,7 @@
-     always @(posedge reject_clk or negedge rst_n) begin
-         if (!rst_n) begin
-             reject_count <= 16'd0;
--        end else if (reject_event) begin
-+        end else if (reject_step) begin
-             reject_count <= reject_count + 16'd1;
-         end
-     end
-@@ -202,6 +218,16 @@
+@@ -202,6 +220,16 @@
          end
      end
  
@@ -109,7 +84,7 @@
      // LAST BURST
      reg [3:0]  found_bin;
      reg [15:0] last_handoff;
-@@ -243,7 +269,7 @@
+@@ -243,7 +271,7 @@
              ADDRESS_SYNC_THRESHOLD: read_value = {24'd0, sync_threshold};
              ADDRESS_LLR_SCALE: read_value = {24'd0, llr_scale};
              ADDRESS_LOOP_GAINS: read_value = {20'd0, loop_gains};

@@ -60,6 +60,7 @@ endif
 
 # The merge reads the final DEF with absolute LEF paths, so vias do not depend on the DEF's folder.
 $(FLOW_RESULTS)/7_final.gds: $(STAMPS)/gds.sha
+	mkdir -p $(FLOW_LOGS)
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_RESULTS)/7_final.def --map $(GDS_MAP) --top $(TOP) \
 	    $(foreach lef,$(LAYOUT_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(KIT_GDS),--cells $(gds)) \
 	    --out $@ > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }

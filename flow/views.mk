@@ -36,7 +36,7 @@ views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
 	cp $(FLOW_RESULTS)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp flow/$(TOP).pins $(VIEWS_DIR)/$(TOP).pins
 	python3 scripts/spare_map.py --def $(FLOW_RESULTS)/7_final.def --islands flow/spare_islands.tcl --out $(VIEWS_DIR)/$(TOP).spares.csv \
-	    --taps $(VIEWS_DIR)/$(TOP).spare_taps.csv
+	    --taps $(VIEWS_DIR)/$(TOP).spare_taps.csv $(if $(filter 2.3,$(RELEASE)),--eco-change $(ECO_CHANGE))
 	$(call neutral_header,$(addprefix $(VIEWS_DIR)/$(TOP).,lef slow.lib fast.lib func.sdc shift.sdc))
 	$(call check_handoff_sdc,func)
 	$(call check_handoff_sdc,shift)

@@ -2,6 +2,8 @@
 """Spare-cell map of a layout: each spare's cell, island, place and the tie net on each input."""
 import argparse
 import csv
+import os
+import re
 import sys
 from collections import defaultdict
 
@@ -85,7 +87,12 @@ def main():
     parser.add_argument("--islands", required=True, help="island table of the flow")
     parser.add_argument("--out", required=True)
     parser.add_argument("--taps", required=True, help="nearest clock and reset leaves with room, per island")
+    parser.add_argument("--eco-change", help="change file of a metal-only ECO; adds a column that says which spares it uses")
     args = parser.parse_args()
+    used = set(re.findall(r"^use_spare (\S+)", open(args.eco_change).read(), re.M)) if args.eco_change else None
+    if used is not None and not used:
+        print(f"spare_map: {args.eco_change} uses no spare", file=sys.stderr)
+        return 1
 
     design = read_def(args.def_file)
     islands, _ = read_islands(args.islands)
@@ -109,15 +116,20 @@ def main():
             return 1
         x, y = component["location"]
         ties = " ".join(f"{pin}={unescape(net)}" for pin, net in sorted(pins_of[name].items()))
-        rows.append([name, component["master"], island, islands[island][0], f"{x / units:.2f}", f"{y / units:.2f}",
-                     component["orientation"], component["status"], ties])
+        row = [name, component["master"], island, islands[island][0], f"{x / units:.2f}", f"{y / units:.2f}",
+               component["orientation"], component["status"], ties]
+        if used is not None:
+            row.append(os.path.basename(args.eco_change) if name in used else
+                       ("tie" if component["master"] in ("sg13g2_tielo", "sg13g2_tiehi") else "free"))
+        rows.append(row)
     if not rows:
         print("spare_map: no spare cells in the layout", file=sys.stderr)
         return 1
     rows.sort(key=lambda row: (row[2], row[1], row[0]))
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["instance", "cell", "island", "unit", "x_um", "y_um", "orientation", "status", "nets"])
+        writer.writerow(["instance", "cell", "island", "unit", "x_um", "y_um", "orientation", "status", "nets"]
+                        + (["use"] if used is not None else []))
         writer.writerows(rows)
     taps = island_taps(design, rows, pins_of)
     with open(args.taps, "w", newline="") as handle:
@@ -126,6 +138,16 @@ def main():
         writer.writerows(taps)
     cells = sum(1 for row in rows if row[1] not in ("sg13g2_tielo", "sg13g2_tiehi"))
     print(f"spare_map: {cells} spare cells and {len(rows) - cells} tie cells in {len({row[2] for row in rows})} islands")
+    if used is not None:
+        missing = used - {row[0] for row in rows}
+        if missing:
+            print(f"spare_map: the change uses spares that the layout lacks: {sorted(missing)[:3]}", file=sys.stderr)
+            return 1
+        by_island = defaultdict(int)
+        for row in rows:
+            if row[0] in used:
+                by_island[row[2]] += 1
+        print("spare_map: used by the change: " + ", ".join(f"{island} {count}" for island, count in sorted(by_island.items())))
     return 0
 
 

@@ -86,11 +86,14 @@ def = "build/flow_2_3/results/7_final.def"
 gds = "build/flow_2_3/results/7_final.gds"
 
 # The change may alter only the metal and via layers that its wires need. Release 2.2's final layout,
-# built again from its commit's files, is the start.
+# built again from its commit's files, is the start. Metal1 to Metal5 and Via1 to Via4 change (the
+# router takes Metal5 for some of the rerouted nets), the top metals and their vias stay.
 [frozen]
 start = "build/flow/results/7_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopMetal2"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_register_port_1_sdfrbpq_1_0"]
+reason = "the STATUS[5] flag is a spare flop that the change takes onto the clk_core leaf clknet_leaf_35_clk_core, so the clock tree gains it as a sink; its cell, place and the tree's cells stay"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
