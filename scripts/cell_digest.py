@@ -22,7 +22,7 @@ class DigestError(Exception):
 # DEF READING
 
 def component_section(path):
-    """Returns the declared count, the tokens of the COMPONENTS section and its first line number."""
+    """Returns the declared count, the split lines of the section and its first line number."""
     try:
         stream = open(path, encoding="utf-8", errors="surrogateescape")
     except OSError as error:
@@ -208,7 +208,8 @@ def write_digest(arguments):
     command = "%s write --def %s --out %s --source %s" % (
         GENERATOR, arguments.def_file, arguments.out, quoted(arguments.source))
     text = "# Generated file, do not edit. Made by: %s. Source: %s\n" % (command, arguments.source)
-    text += "# row <y in DEF units> <components> <sha256 of the sorted lines 'name master x y orientation status'>\n"
+    text += ("# row <y in DEF units> <components> "
+             "<sha256 of the sorted lines 'name master x y orientation status'>\n")
     text += row_text(rows)
     text += "total %d %s\n" % (count, digest)
     try:
@@ -289,7 +290,8 @@ def main():
     write.add_argument("--out", required=True, help="digest file to write")
     write.add_argument("--source", required=True,
                        help="what the DEF is, written into the digest (release, commit)")
-    check = commands.add_parser("check", help="compare a DEF with a digest; exit 0 same, 1 different, 2 error")
+    check = commands.add_parser(
+        "check", help="compare a DEF with a digest; exit 0 same, 1 different, 2 error")
     check.add_argument("--def", dest="def_file", required=True, help="DEF file")
     check.add_argument("--digest", required=True, help="digest written by 'write'")
     arguments = parser.parse_args()

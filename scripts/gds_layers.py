@@ -124,8 +124,8 @@ def compare_layer(key, old, new, store):
 
 
 # WORKERS
-# The XOR of one layer runs on one core whatever the store's thread count, so the layers are
-# shared out to forked worker processes instead. They inherit the two layouts read before the
+# The deep XOR stayed on one core on release 2.2's GDS with the store's threads set, so the layers
+# are shared out to forked worker processes instead. They inherit the two layouts read before the
 # fork and each keeps a deep shape store of its own.
 shared = {}
 
@@ -211,8 +211,10 @@ def main():
     parser.add_argument("--old", required=True, help="reference GDS")
     parser.add_argument("--new", required=True, help="GDS to compare with it")
     parser.add_argument("--top", required=True, help="top cell in both files")
-    parser.add_argument("--layers", required=True, help="KLayout layer properties file (.lyp) naming the layers")
-    parser.add_argument("--same", help="comma-separated layers that must not differ, by name or as layer/datatype")
+    parser.add_argument("--layers", required=True,
+                        help="KLayout layer properties file (.lyp) naming the layers")
+    parser.add_argument("--same",
+                        help="comma-separated layers that must not differ, by name or layer/datatype")
     parser.add_argument("--report", help="also write the table to this file")
     parser.add_argument("--jobs", type=int, default=MAX_JOBS,
                         help="worker processes of one thread each, 1 to %d" % MAX_JOBS)

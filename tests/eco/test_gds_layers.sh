@@ -99,6 +99,20 @@ elif kind == "via_moved":
     windows = [before.enlarged(micron, micron)]
     made_on = [(layout.get_info(index).layer, layout.get_info(index).datatype)
                for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+elif kind in ("via_added", "via_new_cell"):
+    instance = next(via_instances(), None)
+    if instance is None:
+        sys.exit("no via instance in the top cell")
+    cell = instance.cell
+    if kind == "via_new_cell":
+        copied = layout.create_cell(cell.name + "_eco")
+        copied.copy_shapes(cell)
+        cell = copied
+    placement = db.Trans(db.Vector(step, 0)) * instance.trans
+    added = top.insert(db.CellInstArray(cell.cell_index(), placement))
+    windows = [added.bbox().enlarged(micron, micron)]
+    made_on = [(layout.get_info(index).layer, layout.get_info(index).datatype)
+               for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
 elif kind == "subcell":
     counts = {}
     for instance in via_instances():
@@ -164,9 +178,9 @@ fi
 
 # CHANGES TO CATCH
 # The layout must differ on exactly the layers the windowed XOR found, among them a layer the
-# change was made on, and fail with those layers in --same. A via moved by 5 nm may keep its metal
-# inside the wires, so only its cut is sure to show.
-for kind in metal2 via_moved subcell; do
+# change was made on, and fail with those layers in --same. A via moved or added 5 nm beside
+# another may keep its metal inside the wires, so only its cut is sure to show.
+for kind in metal2 via_moved via_added via_new_cell subcell; do
     copy="$work/$kind.gds"
     if ! answer=$(edit "$kind" "$copy") || [ -z "$(echo "$answer" | sed -n 1p)" ]; then
         fail "$kind: cannot make a visible change"
