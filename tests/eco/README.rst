@@ -28,7 +28,8 @@ section, a component it cannot parse, a COMPONENTS count that the section does n
 given twice, or a digest whose total does not match its groups.
 
 On release 2.2's final DEF (61 MB, 134,736 components in 315 groups) ``write`` and ``check``
-each took 1.1 to 1.2 s, and the digest has 318 lines.
+each took 1.1 to 1.2 s, and the digest has 318 lines. That digest is
+tests/eco/release_2_2.digest.
 
 .. code-block:: sh
 
