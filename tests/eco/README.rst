@@ -76,8 +76,9 @@ differs. An unreadable file, a missing top cell, a cell used but not defined, ot
 units or a ``--same`` name the layer file does not know give exit 2. The layers are shared out to
 three forked worker processes (``--jobs``, at most 3).
 
-Release 2.2's final GDS (64 MB, 37 layers) against itself took 131 s with one process and 41 to
-56 s with three, with 0.8 GB of memory at most per process. A bit cell contact moved by 5 nm in a
+Release 2.2's final GDS (64 MB, 37 layers) against itself took 131 to 151 s with one process and
+41 to 72 s with three, with 0.8 GB of memory at most per process; the longer times were taken
+with a load average of 9 on the machine. A bit cell contact moved by 5 nm in a
 copy showed as 104.8576 um2 of Cont.drawing XOR; a tiled flat XOR of the same two files gave the
 same area.
 
@@ -90,7 +91,7 @@ then writes copies with one change each. For each copy it finds the layers the c
 with a flat XOR clipped to windows reaching 1 um around the change, and fails unless the script
 reports exactly those layers DIFFERENT, among them a layer the change was made on, and exits with
 1 with them in ``--same``. It also needs exit 2 for a missing file, a missing top cell and a
-misspelt layer name. It runs seven comparisons, about 6 min on release 2.2's GDS.
+misspelt layer name. It runs seven comparisons, 6 to 8 min on release 2.2's GDS.
 
 ============= ======================================================================== ============
 Copy          Change                                                                   Layers
