@@ -41,6 +41,10 @@ def label(key, names):
     return names.get(key, "-")
 
 
+def title(key, names):
+    return "%s (%d/%d)" % (names.get(key, "unnamed"), key[0], key[1])
+
+
 def resolve_same(text, names):
     """Turns the --same list (names or layer/datatype) into a set of (layer, datatype)."""
     by_name = collections.defaultdict(set)
@@ -184,18 +188,17 @@ def run(arguments):
                 counts[1][1], verdict, area * dbu * dbu, seconds,
                 "  " + "; ".join(notes) if notes else ""))
 
-    emit("layers different: %s" % (", ".join(
-        "%s (%d/%d)" % (label(key, names), key[0], key[1]) for key in different) or "none"))
+    emit("layers different: %s" % (", ".join(title(key, names) for key in different) or "none"))
     status = 0
     if arguments.same is not None:
         absent = sorted(wanted - set(keys))
         if absent:
-            emit("--same layers in neither file: %s" % ", ".join(
-                "%s (%d/%d)" % (label(key, names), key[0], key[1]) for key in absent))
+            emit("--same layers in neither file: %s"
+                 % ", ".join(title(key, names) for key in absent))
         broken = [key for key in different if key in wanted]
         if broken:
-            emit("gds layers: FAIL, --same layers differ: %s" % ", ".join(
-                "%s (%d/%d)" % (label(key, names), key[0], key[1]) for key in broken))
+            emit("gds layers: FAIL, --same layers differ: %s"
+                 % ", ".join(title(key, names) for key in broken))
             status = 1
         else:
             emit("gds layers: PASS, all %d --same layers SAME" % len(wanted))

@@ -50,7 +50,8 @@ add                 an sg13g2_fill_1 copied under a new name, count raised      
 remove_keep_count   first component removed, count kept                          exit 2
 garbled             first component's place written ``( x )``                    exit 2
 no_components       COMPONENTS section removed                                   exit 2
-missing_def         no such file                                                 exit 2
+missing_def         no such DEF                                                  exit 2
+missing_digest      no such digest                                               exit 2
 edited_digest       one count of the digest changed                              exit 2
 split_lines         one component spread over three lines with ``+ WEIGHT 1``    SAME
 =================== ============================================================ ==============

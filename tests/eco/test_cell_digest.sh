@@ -149,7 +149,9 @@ broken remove_keep_count
 broken garbled
 broken no_components
 expect missing_def 2 "cell digest: ERROR" "$work/none.def"
-cp "$digest" "$work/digest_kept.txt"
+mv "$digest" "$work/digest_kept.txt"
+expect missing_digest 2 "cell digest: ERROR" "$source_def"
+cp "$work/digest_kept.txt" "$digest"
 sed -i '0,/^row /s/^row \([0-9]*\) \([0-9]*\) /row \1 1\2 /' "$digest"
 expect edited_digest 2 "does not match its rows" "$source_def"
 cp "$work/digest_kept.txt" "$digest"
