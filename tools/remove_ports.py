@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into internal wires."""
+"""Copy a flat Verilog netlist with some output ports turned into internal wires, and some
+instances renamed."""
 import argparse
 import re
 import sys
@@ -10,6 +11,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="an instance to take another name, such as a used spare flop its register's")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -26,6 +29,12 @@ def main():
         text, count = declaration.subn(r"\1wire\2", text, count=1)
         if count != 1:
             sys.exit(f"remove_ports: no output declaration of {port}")
+    for pair in args.rename:
+        old, new = pair.split("=", 1)
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2).lstrip(), text)
+        if count != 1:
+            sys.exit(f"remove_ports: instance {old} found {count} times")
     open(args.output, "w").write(text)
 
 

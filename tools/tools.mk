@@ -59,7 +59,8 @@ define equiv_job
 	    "log_file: 'equiv.log'" > $(1)/job.yaml
 endef
 
-# $(1) netlist of the layout
+# $(1) netlist of the layout. EQUIV_RENAMES gives a spare flop that a metal-only change uses the
+# instance name of its register in the synthesized netlist, so that the job pairs the two.
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/synthesis/in $(EQUIV_DIR)/layout/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G N_BINS=$(N_BINS) \
@@ -77,7 +78,7 @@ define run_equivalence
 	cd $(EQUIV_DIR)/synthesis && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/synthesis/run.log
 	cp $(EQUIV_DIR)/synthesis/in/net.v $(EQUIV_DIR)/layout/in/synthesis.v
-	python3 tools/remove_ports.py $(1) $(EQUIV_DIR)/layout/in/net.v --port scan_out
+	python3 tools/remove_ports.py $(1) $(EQUIV_DIR)/layout/in/net.v --port scan_out $(foreach rename,$(EQUIV_RENAMES),--rename '$(rename)')
 	$(call equiv_job,$(EQUIV_DIR)/layout,'in/synthesis.v','in/net.v')
 	cd $(EQUIV_DIR)/layout && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/layout/run.log
