@@ -52,6 +52,7 @@ FLOW_RESULTS  := $(FLOW_DIR)/results
 FLOW_REPORTS  := $(FLOW_DIR)/reports
 FLOW_LOGS     := $(FLOW_DIR)/logs
 STAMPS        := $(BUILD)/stamps_2_3
+EQUIV_RENAMES := spare_register_port_1_sdfrbpq_1_0=u_register_port.u_register_file.count_saturated$$_DFFE_PP0P_
 else ifneq ($(RELEASE),2.2)
 $(error RELEASE is 2.2 or 2.3)
 endif

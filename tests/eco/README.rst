@@ -29,7 +29,7 @@ given twice, or a digest whose total does not match its groups.
 
 On release 2.2's final DEF (61 MB, 134,736 components in 315 groups) ``write`` and ``check``
 each took 1.1 to 1.2 s, and the digest has 318 lines. That digest is
-tests/eco/release_2_2.digest.
+``eco/release_2_2_cells.digest``, which the release 2.3 flow checks before and after the change.
 
 .. code-block:: sh
 
