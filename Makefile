@@ -63,7 +63,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -317,12 +317,41 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	$(if $(ECO_FORM),bash scripts/test_check_floorplan.sh $(ECO_START) $(FLOW_RESULTS)/7_final.def $(ECO_CHANGE) \
 	    > $(FLOW_REPORTS)/floorplan_test.txt || failed="$$failed floorplan-test"; tail -3 $(FLOW_REPORTS)/floorplan_test.txt;) \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
+	$(if $(ECO_FORM),$(MAKE) --no-print-directory gds-layers > $(FLOW_REPORTS)/gds_layers.log 2>&1 || failed="$$failed gds-layers"; \
+	    tail -2 $(FLOW_REPORTS)/gds_layers.log; \
+	    $(MAKE) --no-print-directory gds-layers-test > $(FLOW_REPORTS)/gds_layers_test.log 2>&1 || failed="$$failed gds-layers-test"; \
+	    tail -1 $(FLOW_REPORTS)/gds_layers_test.log;) \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(POWER_FINAL_DIR) || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 equiv-final: $(FLOW_RESULTS)/7_final.odb
 	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
+
+# RELEASE 2.2 DIGEST AND RELEASE 2.3 MASKS
+# The committed digest of release 2.2's placed cells (instance, cell, place, orientation, status),
+# written from release 2.2's final DEF.
+release-2-2-digest:
+	python3 scripts/cell_digest.py write --def $(ECO_START)/7_final.def --out eco/release_2_2_cells.digest \
+	    --source "release 2.2 (commit 5aee984), its final DEF built from a clean checkout"
+
+# The GDS layers of release 2.3 against release 2.2's: every layer but the metal and via layers
+# that the change's wires take must be the same.
+GDS_LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_SAME_LAYERS := Activ.drawing,GatPoly.drawing,Cont.drawing,pSD.drawing,NWell.drawing,DigiBnd.drawing,SRAM.drawing,\
+                   Metal1.drawing,Metal1.pin,Metal1.text,Metal1.res,Metal2.pin,Metal2.text,Metal2.res,Metal3.pin,\
+                   Metal3.text,Metal3.res,Metal4.pin,Metal4.text,TEXT.drawing,Recog.diode,TopVia1.drawing,\
+                   TopMetal1.drawing,TopVia2.drawing,TopMetal2.drawing,TopMetal2.pin,TopMetal2.text,prBoundary.boundary
+gds-layers:
+	$(PYTHON_EXE) scripts/gds_layers.py --old $(ECO_START)/7_final.gds --new $(FLOW_RESULTS)/7_final.gds --top $(TOP) \
+	    --layers $(GDS_LAYER_NAMES) --same $(subst $(space),,$(ECO_SAME_LAYERS)) --jobs 3 --report $(FLOW_REPORTS)/gds_layers.txt
+
+# Both checks must fail on a changed input: the digest on copies of a DEF, the layer comparison on
+# copies of a GDS.
+eco-checks-test:
+	BUILD_DIR=$(abspath $(BUILD))/eco_checks_test bash tests/eco/test_cell_digest.sh $(ECO_START)/4_place.def
+gds-layers-test:
+	BUILD_DIR=$(abspath $(BUILD))/gds_layers_test bash tests/eco/test_gds_layers.sh $(ECO_START)/7_final.gds $(TOP)
 
 # RELEASE 2.3 RTL
 # The frozen RTL with the patches of eco/ applied, in a copy under the build folder, so that rtl/
@@ -340,7 +369,7 @@ rtl-2-3: $(RTL_2_3_DIR)/patched
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
 CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test \
-            function-2-3 saturation-test
+            function-2-3 saturation-test eco-checks-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:

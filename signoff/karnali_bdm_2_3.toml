@@ -86,8 +86,10 @@ def = "build/flow_2_3/results/7_final.def"
 gds = "build/flow_2_3/results/7_final.gds"
 
 # The change may alter only the metal and via layers that its wires need. Release 2.2's final layout,
-# built again from its commit's files, is the start. Metal1 to Metal5 and Via1 to Via4 change (the
-# router takes Metal5 for some of the rerouted nets), the top metals and their vias stay.
+# built again from its commit's files, is the start. Via1 to Via4 and Metal2 to Metal5 change (the
+# router takes Metal5 for some of the rerouted nets), the top metals and their vias stay. Metal1 is
+# not listed: this check counts the new Via1 landings as Metal1 wiring (23 of them), although the
+# merged GDS's Metal1 geometry stays the same, since each landing lies inside its cell's pin.
 [frozen]
 start = "build/flow/results/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]

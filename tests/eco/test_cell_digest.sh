@@ -67,7 +67,7 @@ elif kind in ("remove", "remove_keep_count"):
         lines[start] = "COMPONENTS %d ;" % (count - 1)
     row = match.group(6)
 elif kind == "add":
-    i, match = first(lambda m: m.group(3) == "sg13g2_fill_1")
+    i, match = first(lambda m: m.group(4) == "PLACED")
     lines.insert(i + 1, lines[i].replace(match.group(2), match.group(2) + "_added", 1))
     lines[start] = "COMPONENTS %d ;" % (count + 1)
     row = match.group(6)
