@@ -50,8 +50,8 @@ with their pins, the outline, the macro places and the supply stripes stay as in
 Release 2.3 is release 2.2's base layers with new metal and via layers (section
 Saturating counters). DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF instead of
 wrapping, and STATUS[5] flags an event that found its counter full. Every other output bit
-and cycle, the ports with their pins, the outline and the placed cells stay as in release
-2.2. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL, and the
+and cycle in func mode, the ports with their pins, the outline and the placed cells stay
+as in release 2.2. In shift, scan chain 4 holds one more flop. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL, and the
 layout change is made on release 2.2's final database through its spare cells.
 
 Rates and burst format
@@ -1006,8 +1006,13 @@ is a nand2b of the event and the reset (event | ~rst_n), whose event pin moves t
 term. Bit 5 of the read multiplexer reaches the read data register through an a22oi that
 holds the register between accesses, and its input from the multiplexer moves to the
 multiplexer's output ORed with the flag under the STATUS decode, which bits 0 to 4 share.
-``eco/register_saturation.tcl`` names each spare and finds each existing net by this
-structure, checking the cell kinds as it goes.
+``eco/register_saturation.tcl`` names each spare and finds the counters' nets and the read
+path by this structure, checking the cell kinds as it goes. The STATUS decode is taken by
+its name in release 2.2's netlist (_0654_, driven by a nor2), which only the equivalence
+step proves to be the decode of address 0x10. The change stops before routing if a spare
+input is not on its tie or an output is already used, and after routing if a path through
+a touched net has less than the ECO's setup margin (0.9 ns, slow corner) or the flow's
+hold margin (0.1 ns, fast corner) in func, or a touched driver more than eight loads.
 
 .. list-table:: Terms, cells and islands
    :header-rows: 1
@@ -1053,17 +1058,20 @@ structure, checking the cell kinds as it goes.
 The wire lengths are half-perimeters of the new nets on release 2.2's placement. The
 change takes 14 spares: seven of register_port_4, six of register_port_1 and one of
 register_port_3. register_port_4 keeps 18 of its 25 spares but none of its and2, nand2,
-or2 and xor2, so a later change there takes those from register_port_0 (95 um south) or
-register_port_1 (93 um north). Islands 0, 2 and 5 of the register port stay whole. A term that finds no spare of its kind in its
-island takes one of a neighbouring island, or the same function from other kinds (an or2
-is an inverter and a nand2, an and2 a nand2 and an inverter).
+or2 and xor2, and register_port_1 keeps one and2, one nand2 and its xor2 but no or2. A later
+change there takes those kinds from register_port_0 (95 um south), which is whole, as are
+islands 2 and 5. A term that finds no spare of its kind in its island takes one of a
+neighbouring island, or the same function from other kinds: an or2 is a nor2 and an
+inverter, an and2 a nand2 and an inverter, a nand2 an and2 and an inverter.
 
 The flop takes the free clk_core leaf clknet_leaf_35_clk_core (12.8 um from the island),
 the rst_core_n leaf reset_core_l0_45_net (29.6 um), both from
 ``views/karnali_bdm.spare_taps.csv``, and the scan-enable leaf scan_enable_l0_673_net
 (91 um), since the leaves nearer the island drive eight loads, the Liberty limit. It joins
-chain 4 between last_index[4] and last_freq[9], the link that it lengthens least, and the
-chain grows from 742 to 743 flops.
+chain 4 between last_index[4] and last_freq[9], a link of register-file flops beside the
+island, and the chain grows from 742 to 743 flops. In shift, scan_out[4] therefore gives
+each bit one cycle later than in release 2.2, and the chip's scan patterns must be made
+again for release 2.3.
 
 .. list-table:: Paths the change joins, setup at the slow corner
    :header-rows: 1

@@ -267,23 +267,33 @@ foreach corner {slow fast} {
 foreach name $::used_spares { puts $report "spare_used $name" }
 close $report
 
-# Worst path through each touched net, setup at the slow corner and hold at the fast one.
+# Worst path through each touched net, setup at the slow corner and hold at the fast one. A path
+# of the change must keep the ECO's setup margin and the flow's hold margin, and a touched driver
+# the Liberty fanout limit, since no repair may follow on base layers.
+set short {}
 set paths [open $reports_dir/eco_metal_paths.rpt w]
 foreach name [lsort $::touched_nets] {
     set net [get_nets -quiet $name]
     if {$net eq ""} continue
-    foreach {delay corner} {max slow min fast} {
+    foreach {delay corner margin} [list max slow $eco_setup_margin min fast $hold_margin] {
         set ends [find_timing_paths -through $net -path_delay $delay -corner $corner -group_path_count 1]
         if {[llength $ends] == 0} {
             puts $paths "$name $delay unconstrained"
-        } else {
-            puts $paths "$name $delay [format %.3f [expr {[[lindex $ends 0] slack] * 1e9}]]"
+            continue
         }
+        set slack [expr {[[lindex $ends 0] slack] * 1e9}]
+        puts $paths "$name $delay [format %.3f $slack]"
+        if {$slack < $margin} { lappend short "$name $delay [format %.3f $slack]" }
     }
+    set loads [expr {[llength [[$block findNet $name] getITerms]] - 1}]
+    if {$loads > 8} { lappend short "$name fanout $loads" }
 }
 close $paths
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports_dir/eco_metal_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports_dir/eco_metal_hold_paths.rpt
 if {$router_markers > 0 || $antenna_nets > 0} {
     error "eco: $router_markers router markers and $antenna_nets antenna violations remain"
+}
+if {[llength $short] > 0} {
+    error "eco: paths or drivers of the change short of their margins: $short"
 }
