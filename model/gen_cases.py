@@ -164,7 +164,7 @@ def expected_registers(result, end):
                 (k.ID, k.ID_VALUE)]
     window_open = any(w["first"] <= end < w["close"] for w in result.windows)
     if not window_open:
-        expected.append((k.STATUS, 0))
+        expected.append((k.STATUS, result.counters.status_bits()))
     if result.bursts:
         last = result.bursts[-1]
         estimate = last["estimate"]
@@ -641,10 +641,10 @@ def case_windows_full_load(n_bins):
 
 # RUN
 
-def simulate(case):
+def simulate(case, release=k.RELEASE_DEFAULT):
     case.samples = case.stream.quantised()
     events = list(case.events)
-    result = k.run(case.samples[0], case.samples[1], events, case.n_bins, case.drops, case.ready)
+    result = k.run(case.samples[0], case.samples[1], events, case.n_bins, case.drops, case.ready, release)
     last_close = max([w["close"] for w in result.windows] + [0])
     end = max(result.busy_until // 3, last_close, case.minimum_end) + END_MARGIN
     end = max(end, max(e[1] for e in events) + k.WRITE_SETTLE)
@@ -706,13 +706,15 @@ def main():
     parser.add_argument("--bins", type=int, default=c.N_BINS_DEFAULT)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--release", choices=k.RELEASES, default=k.RELEASE_DEFAULT,
+                        help="counter rules of this release (2.2 wraps every counter)")
     args = parser.parse_args()
 
     for name, make in all_cases(args.bins):
         if args.only and name not in args.only:
             continue
         case = make()
-        result, end = simulate(case)
+        result, end = simulate(case, args.release)
         expected = expected_registers(result, end)
         write_case(case, result, end, args.out, expected)
         compared, errors = bit_errors(case, result)

@@ -40,6 +40,15 @@ COLLISION = 0x19
 ID_VALUE = 0x4B424431
 MAX_BEATS = 118
 
+# RELEASES
+# Release 2.3 stops DROP_COUNT, MISS_COUNT and REJECT_COUNT at 0xFFFF and sets STATUS[5] at the first
+# event that finds one of them there. Release 2.2 and earlier wrap every counter.
+RELEASES = ("2.2", "2.3")
+RELEASE_DEFAULT = "2.3"
+COUNTER_LIMIT = 0xFFFF
+SATURATING = (DROP_COUNT, MISS_COUNT, REJECT_COUNT)
+STATUS_SATURATED = 1 << 5
+
 
 def register_defaults():
     return {
@@ -162,14 +171,35 @@ def detector_bounds(start, bits, ready):
     return done_min, done_max
 
 
+# EVENT COUNTERS
+
+class Counters(dict):
+    def __init__(self, release=RELEASE_DEFAULT):
+        if release not in RELEASES:
+            raise ValueError("release %s is not one of %s" % (release, ", ".join(RELEASES)))
+        super().__init__({BURST_COUNT: 0, DROP_COUNT: 0, MISS_COUNT: 0, REJECT_COUNT: 0})
+        self.release = release
+        self.saturated = False
+
+    def step(self, address):
+        if self.release != "2.2" and address in SATURATING and self[address] == COUNTER_LIMIT:
+            self.saturated = True
+        else:
+            self[address] = (self[address] + 1) & COUNTER_LIMIT
+
+    def status_bits(self):
+        # STATUS[5] alone
+        return STATUS_SATURATED if self.saturated else 0
+
+
 # CASE RUN
 
 class Result:
-    def __init__(self):
+    def __init__(self, release=RELEASE_DEFAULT):
         self.beats = []
         self.bursts = []
         self.windows = []
-        self.counters = {BURST_COUNT: 0, DROP_COUNT: 0, MISS_COUNT: 0, REJECT_COUNT: 0}
+        self.counters = Counters(release)
         self.busy_until = 0
 
 
@@ -180,7 +210,8 @@ def window_slice(values, first, count):
     return out
 
 
-def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_pattern=None):
+def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_pattern=None,
+        release=RELEASE_DEFAULT):
     samples_i = np.asarray(samples_i, dtype=np.int64)
     samples_q = np.asarray(samples_q, dtype=np.int64)
     rounded_i = c.r8(samples_i)
@@ -193,7 +224,7 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
     registers = Registers(writes)
     ready = Ready(stalls, ready_pattern)
     drops = set(drops)
-    result = Result()
+    result = Result(release)
 
     banks = []                       # (taken, free_min, free_max) in cycles
     detector_free = (0, 0)
@@ -226,7 +257,7 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
             raise AssertionError("slot %d: drop is %s by the schedule, %s by the case"
                                  % (slot, dropped, slot in drops))
         if dropped:
-            result.counters[DROP_COUNT] += 1
+            result.counters.step(DROP_COUNT)
             result.windows.append(dict(slot=slot, first=first, close=close, outcome="drop"))
             continue
         banks = [b for b in banks if b[2] + MARGIN > opening]
@@ -265,7 +296,7 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
                 burst = dict(peak=found, peak_index=peak_index, p_bank=p_bank, estimate=estimate,
                              handoff=handoff)
                 break
-            result.counters[REJECT_COUNT] += 1
+            result.counters.step(REJECT_COUNT)
             restart = restart_index(p_bank, handoff)
             if restart >= length - 1:
                 raise AssertionError("slot %d: rejection at or after the window's end" % slot)
@@ -273,7 +304,7 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
             start = restart
 
         if burst is None:
-            result.counters[MISS_COUNT] += 1
+            result.counters.step(MISS_COUNT)
             closing = CYCLES_PER_SAMPLE * (close - 1) + WINDOW_CLOSE_DELAY
             banks.append((opening, closing, closing + 8))
             result.windows.append(dict(slot=slot, first=first, close=close, outcome="miss", rejects=rejects))
@@ -333,7 +364,7 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
                       detector_start=start_window, detector_done=done, rejects=rejects)
         result.bursts.append(record)
         result.windows.append(dict(slot=slot, first=first, close=close, outcome="burst", rejects=rejects))
-        result.counters[BURST_COUNT] += 1
+        result.counters.step(BURST_COUNT)
 
     return result
 
