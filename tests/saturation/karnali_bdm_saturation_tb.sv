@@ -39,7 +39,10 @@ module karnali_bdm_saturation_tb;
     add_events(MISS, 3);
     check_counters("CONTROL set again", STATUS_SATURATED | STATUS_SEARCHING);
 
-    // a core reset clears the flag and the counter, which counts again from 0
+    // the clk_cfg reset alone leaves them, a core reset clears the flag and the counter, which
+    // then counts again from 0
+    apply_cfg_reset();
+    check_counters("after a clk_cfg reset alone", STATUS_SATURATED | STATUS_SEARCHING);
     apply_core_reset();
     clear_expected();
     check_counters("after the core reset", 32'd0);
@@ -48,12 +51,26 @@ module karnali_bdm_saturation_tb;
     check_counters("two misses after the core reset", STATUS_SEARCHING);
   endtask
 
+  // REJECTIONS AND DROPS
+  // A few real rejections and drops of the workload stream, at low counts and with the flag clear.
+  task automatic run_events();
+    load_samples();
+    apply_resets();
+    clear_expected();
+    check_counters("after reset", 32'd0);
+    stream_rejects();
+    check_reset("core reset after the rejections");
+    stream_drops();
+    check_reset("core reset after the drops");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test))
       test = "miss";
     case (test)
       "miss": run_miss();
+      "events": run_events();
       default: fail($sformatf("unknown test %0s", test));
     endcase
     $display("%0d checks, %0d failed", checks, errors);

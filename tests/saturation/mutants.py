@@ -104,8 +104,11 @@ def apply(text, changes):
 def run_bench(rtl, build, bench):
     environment = dict(os.environ, BUILD_DIR=build, SATURATION_BENCHES=bench)
     result = subprocess.run(["sh", RUN, "rtl", rtl], cwd=ROOT, env=environment, capture_output=True, text=True)
-    log = os.path.join(build, "rtl.%s.log" % bench)
-    lines = open(log).read().splitlines() if os.path.isfile(log) else []
+    lines = []
+    for name in sorted(os.listdir(build)) if os.path.isdir(build) else []:
+        if name.startswith("rtl.%s." % bench) and name.endswith(".log"):
+            with open(os.path.join(build, name)) as stream:
+                lines += stream.read().splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if result.returncode == 0:
         return "passed", ""
@@ -115,7 +118,7 @@ def run_bench(rtl, build, bench):
     return "failed", failures[0] if failures else verdicts[-1]
 
 
-def judge(source, work, mutant):
+def judge(source, work, mutant, benches):
     name, _, changes = mutant
     folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -125,9 +128,9 @@ def judge(source, work, mutant):
         text = stream.read()
     with open(path, "w") as stream:
         stream.write(apply(text, changes))
-    # The preload bench is quick and kills most mutants, so the bench through the ports runs only
-    # for those that it leaves.
-    for bench in ("preload", "ports"):
+    # The preload bench is quick and kills most mutants, so by default the bench through the ports
+    # runs only for those that it leaves.
+    for bench in benches:
         outcome, detail = run_bench(os.path.join(folder, "rtl"), os.path.join(folder, "run"), bench)
         if outcome == "error":
             return "error", bench, detail
@@ -143,6 +146,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--control", action="store_true", help="add a mutant that changes nothing")
+    parser.add_argument("--benches", nargs="+", choices=("preload", "ports"), default=["preload", "ports"],
+                        help="benches to run on each mutant, in order")
     args = parser.parse_args()
 
     source = os.path.abspath(args.rtl)
@@ -160,13 +165,13 @@ def main():
 
     # The unchanged design must pass first.
     unchanged = ("unchanged", "", [])
-    verdict, _, detail = judge(source, args.work, unchanged)
+    verdict, _, detail = judge(source, args.work, unchanged, args.benches)
     if verdict != "survived":
         print("the unchanged RTL does not pass: %s %s" % (verdict, detail))
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda m: judge(source, args.work, m), mutants))
+        results = list(pool.map(lambda m: judge(source, args.work, m, args.benches), mutants))
 
     print("%-32s %-58s %-9s %-8s %s" % ("mutant", "change", "verdict", "bench", "first failure"))
     survivors = []

@@ -65,25 +65,28 @@ done
 # The bench through the ports takes MISS_COUNT to 0xFFFF by some 790,000 core cycles of misses.
 # SATURATION_BENCHES chooses the benches, for instance preload alone on a slow netlist.
 . "$root/tools/simulator.sh"
+samples=+samples=$root/tests/cases/workload/samples.hex
 failed=
 for bench in ${SATURATION_BENCHES:-ports preload}; do
     top=$(bench_top "$bench")
     case $bench in
-        ports) plusargs=+test=miss ;;
-        preload) plusargs="+test=preload +samples=$root/tests/cases/workload/samples.hex" ;;
+        ports) tests="miss events" ;;
+        preload) tests=preload ;;
     esac
-    log=$build/$mode.$bench.log
-    status=0
-    start=$(date +%s)
-    (cd "$build" && simulate "$build/$mode.$bench.f" "$top" 1 $plusargs) > "$log" 2>&1 || status=$?
-    seconds=$(( $(date +%s) - start ))
-    grep -E "^(BENCH|access cycle|[0-9]+ checks)" "$log" || true
-    if [ "$status" -ne 0 ] || [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ] \
-            || grep -q "^BENCH FAIL" "$log"; then
-        echo "saturation $bench failed ($mode, ${seconds} s), log in $log"
-        failed="$failed $bench"
-    else
-        echo "saturation $bench passed ($mode, ${seconds} s)"
-    fi
+    for test in $tests; do
+        log=$build/$mode.$bench.$test.log
+        status=0
+        start=$(date +%s)
+        (cd "$build" && simulate "$build/$mode.$bench.f" "$top" 1 +test=$test $samples) > "$log" 2>&1 || status=$?
+        seconds=$(( $(date +%s) - start ))
+        grep -E "^(BENCH|access cycle|[0-9]+ checks)" "$log" || true
+        if [ "$status" -ne 0 ] || [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ] \
+                || grep -q "^BENCH FAIL" "$log"; then
+            echo "saturation $bench +test=$test failed ($mode, ${seconds} s), log in $log"
+            failed="$failed $bench:$test"
+        else
+            echo "saturation $bench +test=$test passed ($mode, ${seconds} s)"
+        fi
+    done
 done
 [ -z "$failed" ]

@@ -13,6 +13,7 @@
   localparam logic [31:0] STATUS_SATURATED = 32'h20;
   localparam logic [31:0] STATUS_SEARCHING = 32'h11;   // searching, bank 0 filling, bank 1 free
   localparam real CFG_PERIOD_NS = 40.0;
+  localparam int SAMPLE_CAPACITY = 1 << 14;
   localparam int ACK_LIMIT = 400;                     // clk_cfg cycles
 
   // PORTS
@@ -70,6 +71,8 @@
   longint  core_edges;
   int      errors;
   int      checks;
+  logic [23:0] samples [0:SAMPLE_CAPACITY-1];   // {q, i} of the case stream
+  int      next_sample;                          // next sample of the stream to drive
 
   // CLOCKS
   initial begin
@@ -90,6 +93,7 @@
   initial begin
     core_edges = 0;
     core_rise_time = 0;
+    next_sample = 0;
     errors = 0;
     checks = 0;
     rst_core_n = 1'b0;
@@ -136,6 +140,15 @@
     #(period_ns / 4.0);
     rst_core_n = 1'b1;
     repeat (8) @(posedge clk_core);
+  endtask
+
+  task automatic apply_cfg_reset();
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
   endtask
 
   task automatic apply_resets();
@@ -260,6 +273,7 @@
   localparam int DROP = 1;
 
   logic [15:0] expected [REG_BURST_COUNT:REG_REJECT_COUNT];   // counters the block must hold
+  bit          saturated;      // STATUS[5] that the block must hold
   int          access_delay;   // core cycles from the request edge to the access cycle
 
   function automatic string counter_name(input logic [5:0] address);
@@ -279,11 +293,18 @@
   task automatic clear_expected();
     for (int a = REG_BURST_COUNT; a <= REG_REJECT_COUNT; a++)
       expected[a] = 16'd0;
+    saturated = 1'b0;
+  endtask
+
+  task automatic step_counter(input logic [5:0] address);
+    if (address != REG_BURST_COUNT && expected[address] == 16'hFFFF)
+      saturated = 1'b1;
+    else
+      expected[address] = expected[address] + 16'd1;
   endtask
 
   task automatic count_event(input int kind);
-    if (expected[counter_of(kind)] != 16'hFFFF)
-      expected[counter_of(kind)] = expected[counter_of(kind)] + 16'd1;
+    step_counter(counter_of(kind));
   endtask
 
   task automatic reopen();
@@ -412,3 +433,103 @@
     add_events(kind, 40);
     check_counters({name, " 40 events after saturation"}, status_idle | STATUS_SATURATED);
   endtask
+
+  // CASE STREAM
+  // Samples and strobes of the workload case (tests/cases/workload), whose first three slots carry a
+  // burst each.
+  localparam logic [31:0] STATUS_HELD = 32'h0B;   // bank 0 reading, bank 1 full
+
+  task automatic load_samples();
+    string path;
+    if (!$value$plusargs("samples=%s", path))
+      path = "tests/cases/workload/samples.hex";
+    for (int k = 0; k < SAMPLE_CAPACITY; k++)
+      samples[k] = 24'hxxxxxx;
+    $readmemh(path, samples);
+    if ($isunknown(samples[10000]))
+      fail($sformatf("%0s holds fewer than 10001 samples", path));
+  endtask
+
+  // Plays samples first to last, with strobes at the given samples (-1 for none).
+  task automatic play(input int first, input int last, input int strobe0, input int strobe1, input int strobe2);
+    next_sample = first;
+    for (int s = first; s <= last; s++) begin
+      drive_sample(s == strobe0 || s == strobe1 || s == strobe2, samples[s]);
+      next_sample = s + 1;
+    end
+  endtask
+
+  task automatic wait_sample(input int sample);
+    while (next_sample < sample)
+      @(negedge clk_core);
+  endtask
+
+  task automatic check_flag(input string when);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    expect_value({when, ": STATUS[5]"}, {31'd0, data[5]}, {31'd0, saturated});
+  endtask
+
+  task automatic check_count(input string when, input logic [5:0] address);
+    check_register({when, ": ", counter_name(address)}, address, {16'd0, expected[address]});
+  endtask
+
+  task automatic check_reset(input string when);
+    apply_core_reset();
+    llr_ready = 1'b1;
+    clear_expected();
+    check_counters(when, 32'd0);
+  endtask
+
+  // Slot 0 (strobe at sample 768) carries a burst whose detector starts by sample 4987. With
+  // SYNC_THRESHOLD 255 from sample 4600 on, slot 1 (strobe 4864) rejects its sync word near sample
+  // 5189 and slot 2 (strobe 8960) near sample 9287, and both windows then close as misses. The
+  // reference model gives the same outcomes for these settings.
+  task automatic stream_rejects();
+    write_register(REG_SEARCH_OFFSET, 32'd4);
+    write_register(REG_SEARCH_LENGTH, 32'd1024);
+    write_register(REG_CONTROL, 32'd1);
+    next_sample = 0;
+    fork
+      play(0, 10200, 768, 4864, 8960);
+      begin
+        wait_sample(4600);
+        write_register(REG_SYNC_THRESHOLD, 32'd255);
+
+        wait_sample(5040);
+        step_counter(REG_BURST_COUNT);
+        check_count("burst 0 handed to the detector", REG_BURST_COUNT);
+        check_flag("burst 0 handed to the detector");
+        check_count("before the slot 1 rejection", REG_REJECT_COUNT);
+
+        wait_sample(6000);
+        step_counter(REG_REJECT_COUNT);
+        step_counter(REG_MISS_COUNT);
+        check_count("slot 1 rejected", REG_REJECT_COUNT);
+        check_flag("slot 1 rejected");
+        check_count("slot 1 closed", REG_MISS_COUNT);
+
+        wait_sample(10100);
+        step_counter(REG_REJECT_COUNT);
+        step_counter(REG_MISS_COUNT);
+        check_counters("slot 2 rejected", saturated ? STATUS_SATURATED : 32'd0);
+        check_flag("later read");
+      end
+    join
+    write_register(REG_SYNC_THRESHOLD, 32'd36);
+  endtask
+
+  // llr_ready stays low, so the detector keeps bank 0 with burst 0 and bank 1 stays full with
+  // burst 1 (last data sample 8962). Every later window then finds no free bank.
+  task automatic stream_drops();
+    llr_ready = 1'b0;
+    write_register(REG_SEARCH_OFFSET, 32'd4);
+    write_register(REG_SEARCH_LENGTH, 32'd1024);
+    write_register(REG_CONTROL, 32'd1);
+    play(0, 9400, 768, 4864, -1);
+    step_counter(REG_BURST_COUNT);
+    check_counters("two bursts held", STATUS_HELD);
+    add_events(DROP, 3);
+    check_counters("three drops", STATUS_HELD);
+  endtask
+
