@@ -5,6 +5,16 @@ design = "eco/design.json"
 # cells. The design is the RTL that the patches of eco/ give (make rtl-2-3 writes it), and files.synth
 # the netlist synthesised from it.
 
+# The saturation testbench, through the ports alone: MISS_COUNT to 0xFFFF by real misses, the
+# flag, its stickiness and reset, and reads in the cycle of an event. Its preload bench, which
+# reaches the other counters and BURST_COUNT's wrap, runs by make saturation-test.
+[[extra_bench]]
+top = "karnali_bdm_saturation_tb"
+files = ["tests/saturation/karnali_bdm_saturation_tb.sv"]
+inc = ["tests/saturation"]
+plusargs = ["+test=miss", "+test=events"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
