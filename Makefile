@@ -63,7 +63,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 saturation-mutants release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -386,6 +386,14 @@ SATURATION_NETLIST ?=
 saturation-test: $(RTL_2_3_DIR)/patched
 	BUILD_DIR=$(abspath $(BUILD))/saturation sh tests/saturation/run.sh \
 	    $(if $(SATURATION_NETLIST),netlist $(SATURATION_NETLIST),rtl $(RTL_2_3_DIR))
+
+# Every mutant of the patch's lines must fail a saturation testbench, and a mutant that changes
+# nothing must survive and fail the run.
+saturation-mutants: $(RTL_2_3_DIR)/patched
+	python3 tests/saturation/mutants.py --rtl $(RTL_2_3_DIR) --work $(abspath $(BUILD))/saturation_mutants --jobs 4
+	python3 tests/saturation/mutants.py --rtl $(RTL_2_3_DIR) --work $(abspath $(BUILD))/saturation_mutants_control \
+	    --jobs 4 --control --only comment_only > $(BUILD)/saturation_mutants_control.log 2>&1; test $$? -eq 1
+	grep "^comment_only .*survived" $(BUILD)/saturation_mutants_control.log
 
 ci:
 	@failed=; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \

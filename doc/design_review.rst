@@ -5,7 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
 it. A second reading of the plan added S1 to S3, and a reading of the fold of
-release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. A reading of release 2.2's spare plan, with the layout's spare map, the RTL and release 2.1's sign-off timing at hand, worked three changes through the islands (a reset value in the register file, a saturating counter in slot_control and a polarity at the LLR output) and added SP1 to SP14. Bench runs
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. A reading of release 2.2's spare plan, with the layout's spare map, the RTL and release 2.1's sign-off timing at hand, worked three changes through the islands (a reset value in the register file, a saturating counter in slot_control and a polarity at the LLR output) and added SP1 to SP14. A reading of release 2.3's change plan, with the patch, the change file, release 2.2's netlist and a trial of the change at hand, worked its cases (a counter at 0xFFFE and 0xFFFF with an event, an event and a read in one cycle, reset, a full counter's gate shut, scan shift through the new flop, a term with no spare of its kind) and added E1 to E8. Bench runs
 are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -247,6 +247,47 @@ are named by their ``+test`` plusarg.
      - note
      - The table gives both. slot_control and the register port are guided to fixed boxes and their islands spread over them (85 and 115 um at most). The example is gone.
      - ``make spare-plan`` and the floorplan check's distance from each island to its unit's registers
+
+   * - E1
+     - The layout step of the equivalence ended without an answer after its 517 s search, twice. With the step term in the counters' load condition, the synthesized counter inputs took count + step while the changed netlist keeps release 2.2's count + event behind the gate, and 48 counter inputs differed wherever a full counter's gate is shut. With that fixed, the flag's flop still had no partner: it is the spare instance spare_register_port_1_sdfrbpq_1_0 in the layout and count_saturated in the synthesis, with the same output net.
+     - serious
+     - The patch keeps the event as the counters' load condition, so the gate alone holds a full counter. The layout job's copy of the netlist gives the spare flop its register's instance name (EQUIV_RENAMES in the Makefile, a rename in the equivalence hook); the layout keeps the spare's name.
+     - ``make equiv-final RELEASE=2.3`` (both steps EQUIVALENT) and the sign-off's equiv and rtl checks of release 2.3
+   * - E2
+     - No test of the new function was in the tree. Reaching 0xFFFF takes 65,535 events, so no run of the locked testbench saturates a counter. The locked testbench masks STATUS with 0x1F, so a run in which STATUS[5] read 1 would fail there.
+     - serious
+     - tests/saturation holds a ports-only testbench (MISS_COUNT to 0xFFFF by real misses, the flag, its stickiness, reset and reads in an event's cycle) and a preload testbench (DROP_COUNT, REJECT_COUNT and BURST_COUNT's wrap from preloaded values). The locked testbench stays as it is; none of its runs comes near 0xFFFF.
+     - ``make saturation-test`` in CI on the patched RTL, and on the final netlist in the release run; the extra bench of release 2.3's sign-off; the patch's own mutant run
+   * - E3
+     - A term with no spare of its kind: the plan said an or2 is an inverter and a nand2, which gives an and2. register_port_4 has no nand2 left after the change, and register_port_1, named for a later or2, gives its only one to the flag.
+     - minor
+     - The plan gives or2 = nor2 + inverter, and2 = nand2 + inverter, nand2 = and2 + inverter, lists what register_port_1 and 4 keep, and names register_port_0 for a later change's kinds.
+     - not covered (the next change's mapping and its floorplan check)
+   * - E4
+     - The STATUS decode is taken by its synthesis name _0654_, checked only for a nor2 driver, while the plan said every existing net is found by structure.
+     - minor
+     - The plan says that the decode is taken by name and that the equivalence step proves it. The start is also held to release 2.2's placed-cell digest.
+     - the equivalence steps and the cell digest check of ``make RELEASE=2.3``
+   * - E5
+     - The ECO stage checked no timing and no fanout: it timed func and wrote slacks but stopped only on router markers and antennas. The new chain link had 0.125 ns of hold at the fast corner, against the flow's margin of 0.1 ns.
+     - minor
+     - The stage stops when a path through a touched net has less than 0.9 ns of setup at the slow corner or 0.1 ns of hold at the fast corner in func, or a touched driver more than eight loads. Shift is left to the sign-off's slack check.
+     - the ECO stage (seen to stop with the setup margin raised to 3 ns) and the sign-off's slack and electrical checks
+   * - E6
+     - The plan's wire column counted the new nets alone, not the branches that existing nets gain (190 to 205 um on each carry net, 79 to 195 um on the event nets).
+     - minor
+     - The table gives the measured slack of each path beside its estimate.
+     - ``build/flow_2_3/reports/eco_metal_paths.rpt``
+   * - E7
+     - The releases paragraph said every output bit and cycle stays as in release 2.2, but chain 4 grows to 743 flops and scan_out[4] shifts one cycle later. The link choice was called the least lengthening one, which another link beats.
+     - minor
+     - The paragraph keeps function in func mode and names chain 4's extra flop; the integration notes give the chain table and the need for new patterns. The word "least" is gone.
+     - the scan shift test on the final netlist (chain 4 of 743 flops)
+   * - E8
+     - The release 2.3 rule named a digest script and digest that were not yet in the tree, so make RELEASE=2.3 stopped before the change.
+     - minor
+     - The script and the digest (eco/release_2_2_cells.digest) are committed, and CI runs the digest's fault test.
+     - ``make eco-checks-test`` in CI; ``make signoff`` from a clean checkout
 
 Results at release 2.0
 ----------------------
