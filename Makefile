@@ -317,6 +317,8 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	$(if $(ECO_FORM),bash scripts/test_check_floorplan.sh $(ECO_START) $(FLOW_RESULTS)/7_final.def $(ECO_CHANGE) \
 	    > $(FLOW_REPORTS)/floorplan_test.txt || failed="$$failed floorplan-test"; tail -3 $(FLOW_REPORTS)/floorplan_test.txt;) \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
+	$(if $(ECO_FORM),$(MAKE) --no-print-directory saturation-test SATURATION_NETLIST=$(FLOW_RESULTS)/7_final.v \
+	    > $(FLOW_REPORTS)/saturation_final.log 2>&1 || failed="$$failed saturation"; grep passed $(FLOW_REPORTS)/saturation_final.log;) \
 	$(if $(ECO_FORM),$(MAKE) --no-print-directory gds-layers > $(FLOW_REPORTS)/gds_layers.log 2>&1 || failed="$$failed gds-layers"; \
 	    tail -2 $(FLOW_REPORTS)/gds_layers.log; \
 	    $(MAKE) --no-print-directory gds-layers-test > $(FLOW_REPORTS)/gds_layers_test.log 2>&1 || failed="$$failed gds-layers-test"; \
