@@ -1,0 +1,135 @@
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's base layers with new metal and via layers. DROP_COUNT, MISS_COUNT
+and REJECT_COUNT saturate at 0xFFFF, and STATUS[5] flags an event that found its counter full
+(the specification, section Saturating counters). The RTL change is ``eco/register_saturation.patch``
+on a copy of the frozen RTL, and the layout change is made on release 2.2's final database by
+``flow/eco_metal.tcl`` with the change file ``eco/register_saturation.tcl``. It holds:
+
+- 14 of the register port's spares in use (seven of register_port_4, six of register_port_1,
+  one of register_port_3), with the flag flop on the free clk_core leaf, a rst_core_n leaf, a
+  scan-enable leaf and chain 4;
+- no cell added, moved, resized or removed, checked against the committed digest of release
+  2.2's placed cells before and after the change and by the sign-off's ``[frozen]`` table;
+- new wires on Via1 to Via4 and Metal2 to Metal5; Metal1's geometry and every base, pin and top
+  layer are the same as release 2.2's in the GDS;
+- the floorplan check's form for used spares, the saturation testbenches and the patch's own
+  mutant run.
+
+Routing the change
+------------------
+
+Every trial below ran on release 2.2's record build in a scratch folder, and each took under a
+minute. "Changed" counts the existing nets whose DEF wiring differs from release 2.2's; the
+trials' slacks are the flow's own extraction, setup at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Trial
+     - Changed nets
+     - Result
+   * - top routing layer Metal4
+     - stopped
+     - the router reported 4,825 nets with wire above Metal4 to be routed again (DRT-9675)
+   * - layers as routed (Metal2 to Metal5), wires of all 29 touched existing nets destroyed
+     - 33
+     - 29 touched and 4 neighbours moved on Metal2 and Metal3; new wire on Metal5 on 9 nets;
+       +0.890 / +0.128 ns
+   * - as above, Metal5 given no capacity in the incremental global route
+     - 33
+     - the new nets' guides held Metal1 to Metal3, but the router still took Metal5
+   * - a Metal5 obstruction over the die during the global route, ``-first_nets`` the touched
+       nets, with and without ``-no_timing``
+     - 32, 32
+     - Metal5 still taken; with ``-no_timing`` on 22 nets, among them tie nets
+   * - the other nets held as special wires in a session from the DEF, top layer Metal4
+     - stopped
+     - 48,135 nets held; three spare outputs without an access point (DRT-0073). Freeing the 113
+       nets near the spares that have no Metal5 left two; 165 near nets carry Metal5
+   * - only the 19 nets that lost a pin lose their wires (the release's stage)
+     - 32
+     - 14 new nets; Metal5 on 10 nets; +0.890 / +0.125 ns
+
+The router places the new wires by resistance rather than by the guides' layers, and holding
+the other nets fixed shut the spares' pins in. We kept the last form: it moves the fewest
+existing wires (the four neighbours by a track or two on Metal2 and Metal3), and Metal5 is the
+one layer it changes beyond what a metal-only change in this block needs. The supply straps on
+Metal5 and the top metals are untouched.
+
+The change file's first form drove each counter from count + step, as the first patch had it.
+The equivalence step of the layout then ended without an answer after 517 s on the 48 counter
+inputs (design review, row E1). The patch now keeps the event as the load condition, as release
+2.2's incrementers have it, so the gate alone holds a full counter. The layout job's copy of
+the netlist gives the spare flag flop its register's name; with both, each equivalence step
+took under a minute.
+
+Masks
+-----
+
+``make gds-layers`` compares release 2.3's GDS with release 2.2's layer by layer (an exact XOR
+of the flattened geometry, ``scripts/gds_layers.py``):
+
+.. code-block:: text
+
+   10/0     Metal2.drawing            1549237    1549387   DIFFERENT     341.492750
+   19/0     Via1.drawing              1068034    1068048   DIFFERENT       1.005100
+   29/0     Via2.drawing               600037     600103   DIFFERENT       8.341000
+   30/0     Metal3.drawing             724256     724418   DIFFERENT     359.902000
+   49/0     Via3.drawing               297216     297246   DIFFERENT       2.527000
+   50/0     Metal4.drawing             134477     134574   DIFFERENT     320.260200
+   66/0     Via4.drawing               183967     183997   DIFFERENT       2.093800
+   67/0     Metal5.drawing              58168      58218   DIFFERENT     146.455000
+   gds layers: PASS, all 28 --same layers SAME
+
+The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1's
+drawing has 14 more shapes, the new Via1 landings, but each lies inside its cell's pin, so the
+mask is the same. The sign-off's ``[frozen]`` table counts those landings as Metal1 wiring, so
+it holds the top metals and their vias alone. The comparison's own test (``make gds-layers-test``)
+plants a Metal2 box, moves and adds a via and changes a via cell's cut in copies of release
+2.2's GDS, and passed only when each was reported (10 of 10 cases). The digest check's test
+(``make eco-checks-test``, in CI) passed 14 of 14 faulty copies of a DEF.
+
+Timing of the new paths
+-----------------------
+
+The flow's extraction after the change (``build/flow_2_3/reports/eco_metal_paths.rpt``), worst
+setup at the slow corner and hold at the fast one in func, beside the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate, ns
+     - Setup, ns
+     - Hold, ns
+   * - reject event to its gate (through reject_step)
+     - 1.2
+     - +1.507
+     - +0.554
+   * - miss event to its gate (through miss_step)
+     - 2.0
+     - +2.158
+     - +0.596
+   * - drop event to its gate (through drop_step)
+     - 2.6
+     - +2.591
+     - +0.577
+   * - full terms to the flag (through saturation_event)
+     - above 1.5
+     - +1.998
+     - +0.615
+   * - flag and read multiplexer to the read data register (through eco_read_status)
+     - 2.7
+     - +3.409
+     - +0.392
+   * - flag through chain 4 to last_freq[9] (through count_saturated)
+     - not estimated
+     - +6.594
+     - +0.125
+
+The stage stops when a path through a touched net has less than 0.9 ns of setup or 0.1 ns of
+hold, or a touched driver more than eight loads. It was seen to stop with the setup margin
+raised to 3 ns. No path needed a repeater.
