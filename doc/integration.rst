@@ -6,15 +6,104 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The sections Release 2.2, Fill and decoupling, Spare cells and metal-only changes and Power
-give the figures of the whole sign-off run of release 2.2's layout, ``make signoff
-SIGNOFF_ARGS=--record``, whose figures and views were committed as commit 5aee984 (the RTL
-frozen at commit 09721b3). It ended in ``SIGNOFF PASS karnali_bdm: 30 passed``, and every own
-check passed once the scan and power checks left the idle spare flops apart. Its figures are
-recorded in ``runs/signoff.csv``, its views are the ones committed in ``views/``, and the
-release runs of that commit are in the record Release 2.2 of ``runs/``. The other sections
-keep the figures of release 2.1's record run (commit 75a9255) unless a line names another
-run; release 2.2 changes none of their rules.
+The section Release 2.3 gives the figures of the sign-off of release 2.3's layout, ``signoff
+run signoff/karnali_bdm_2_3.toml --record`` (SIGNOFF PASS, 31 passed), whose figures are
+recorded in ``runs/signoff.csv`` and whose views are committed in ``views/release_2_3/``. The
+sections Release 2.2, Fill and decoupling, Spare cells and metal-only changes and Power give
+the figures of release 2.2's record run, ``make signoff SIGNOFF_ARGS=--record``, committed as
+commit 5aee984 (the RTL frozen at commit 09721b3), whose views are the ones in ``views/``.
+Release 2.3 changes none of those figures by more than the section Release 2.3 says. The
+release runs of each are in the records Release 2.3 and Release 2.2 of ``runs/``. The other
+sections keep the figures of release 2.1's record run (commit 75a9255) unless a line names
+another run; releases 2.2 and 2.3 change none of their rules.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's base layers with new metal and via layers. A chip built with
+release 2.2's base masks takes release 2.3 through the masks of Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5 alone; every other mask, the LEF, the pins and the pin order are
+release 2.2's (``make gds-layers`` and ``make footprint``).
+
+The change in function, seen at the register port (the interface, section Register map):
+
+- DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF, where release 2.2 wraps them.
+  BURST_COUNT still wraps.
+- STATUS[5] rises at the clock edge of the first event that arrives at one of those three
+  counters while it holds 0xFFFF, and only rst_core_n clears it. In release 2.2 it reads 0.
+
+Every other output bit and cycle in func mode is release 2.2's. In shift, chain 4 holds 743
+flops where release 2.2 has 742: the new flag flop stands between last_index[4] and
+last_freq[9], so scan_out[4] gives the bits after it one cycle later, and the scan patterns
+must be made again. The other chains keep 741, 742 and 58 flops.
+
+The change takes 14 of the register port's spares, listed with their nets in
+``views/release_2_3/karnali_bdm.spares.csv`` (column ``use``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Island
+     - Used
+     - Left
+   * - register_port_4
+     - inv_1, or2, xor2, two nand2, two and2 (the three counters' full and step terms)
+     - five inv_1, buf_2, buf_4, two nor2, xnor2, mux2, a21oi, o21ai, a22oi, two sdfrbpq_1,
+       two antennanp
+   * - register_port_1
+     - and2, nand2, or2 and sdfrbpq_1 (the flag), a21oi and inv_1 (the STATUS read)
+     - five inv_1, buf_2, buf_4, and2, nand2, two nor2, xor2, xnor2, mux2, o21ai, a22oi,
+       sdfrbpq_1, two antennanp
+   * - register_port_3
+     - and2 (the reject step)
+     - the rest of its 25
+   * - every other island
+     - none
+     - all 25
+
+The flag flop takes the free clk_core leaf clknet_leaf_35_clk_core, the rst_core_n leaf
+reset_core_l0_45_net and the scan-enable leaf scan_enable_l0_673_net, so the free clock gains
+one sink. The gated-flop check counts it as an ungated flop on the free clock (under the top
+level, since spares carry no unit prefix): 5,167 of 5,252 gated, 98.38% (release 2.2:
+98.40% of 5,251), with the 75 idle spare flops still left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (sign-off, unless named)
+     - Release 2.3
+     - Release 2.2
+   * - setup, func / shift, slow
+     - +0.821 / +5.575 ns
+     - +0.821 / +5.576 ns
+   * - hold, fast
+     - +0.111 ns, on the new chain link from the flag flop to last_freq[9]/SCD
+     - +0.127 ns
+   * - worst setup of the new paths (flow extraction, slow)
+     - +1.507 ns (reject event to its gate)
+     - none
+   * - mean register arrival of clk_core, slow / fast (``make clock-report``)
+     - 1.506 / 0.650 ns
+     - 1.506 / 0.649 ns
+   * - port skew, clock-pin slew at typical
+     - 0.140 ns, 111 ps
+     - 0.140 ns, 111 ps
+   * - static drop at full load, worst rail
+     - 0.072%
+     - 0.072%
+   * - standard-cell power, full / acquisition / idle (``make power``)
+     - 21.08 / 9.00 / 1.15 mW
+     - 21.08 / 8.99 / 1.14 mW
+   * - cells added, moved, resized, removed; nets rerouted (``[frozen]``)
+     - 0, 0, 0, 0; 46
+     - none
+
+The power differs by 3 to 4 uW at each load (21.082 / 8.997 / 1.146 against 21.079 / 8.993 /
+1.143 mW): the flag flop's clock pin on the free clock and the new wires. No figure changed by
+0.1 mW. The hand-off views of release 2.3 are in ``views/release_2_3/``; the chip takes its
+timing views and netlists, since the Liberty values move by up to 3.7 ps.
 
 Release 2.2
 -----------

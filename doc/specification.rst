@@ -1080,31 +1080,42 @@ again for release 2.3.
      - Release 2.2 slack, ns
      - Added wire and cells
      - Estimate, ns
+     - Measured, ns
    * - reject event, carry, full, step to the gate's enable
      - 2.67 (to reject_count[15])
      - 400 um, nand2, and2, nand2b
      - 1.2
+     - 1.507
    * - miss event, carry, full, step to the gate's enable
      - 2.86 (to miss_count[15])
      - 160 um, xor2, nand2, and2, nand2b
      - 2.0
+     - 2.158
    * - drop event, carry, full, step to the gate's enable
      - 3.33 (to drop_count[15])
      - 150 um, or2, and2, nand2b
      - 2.6
+     - 2.591
    * - a full term to the flag
      - new
      - 120 to 320 um, and2, nand2, or2
      - above 1.5
+     - 1.998
    * - flag and read multiplexer to the read data register
      - 3.48 (to core_read_data[5])
      - 180 um, a21oi, inv_1
      - 2.7
+     - 3.409
 
 The estimates take release 2.2's sign-off slack of the path that the new one shares and
 subtract 0.33 ns a 100 um of new wire (section Spare cells) and the delay of each added
 cell. Each leaves more than the ECO's setup margin of 0.9 ns, so no repeater is planned.
 A new path that misses gets a BUF4 of an island on its way, never a new or resized cell.
+The wire column counts the new nets alone; the existing carry and event nets also gain
+branches of 79 to 205 um to the islands. The measured slacks are the flow's extraction after
+the change (``eco_metal_paths.rpt``). The new chain link from the flag flop to
+last_freq[9]/SCD has the least hold of the block, +0.125 ns in the flow and +0.111 ns at
+sign-off, above the flow's hold margin of 0.1 ns.
 
 Power plan
 ----------

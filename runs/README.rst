@@ -221,10 +221,26 @@ fill, with utilization over the core including the macros.
      - 3, then 0
      - 0
      - 748,926 um2, 55.6%
+   * - release 2.3 ECO trials on release 2.2's record build (record Release 2.3)
+     - metal-only ECO to the final database
+     - +0.890 (flow)
+     - 0
+     - +0.125 to +0.128
+     - 0
+     - 0
+     - 748,926 um2, 55.6% (unchanged)
+   * - release 2.3 (make signoff at commit 79884b8: sign-off failed only its record item; signoff --record on that build, committed in e1293e4)
+     - GDS, views, SIGNOFF PASS, own checks passed
+     - +0.821 (func), +5.575 (shift)
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 748,926 um2, 55.6%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1, Release 2.0, Release 2.1 and Release 2.2. The spare plan's figures are in
+Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2 and Release 2.3. The spare plan's figures are in
 ``spare_plan.txt``, written by ``make spare-plan``. The trials of release 2.1's clock tree
 and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass

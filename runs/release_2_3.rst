@@ -133,3 +133,95 @@ setup at the slow corner and hold at the fast one in func, beside the plan's est
 The stage stops when a path through a touched net has less than 0.9 ns of setup or 0.1 ns of
 hold, or a touched driver more than eight loads. It was seen to stop with the setup margin
 raised to 3 ns. No path needed a repeater.
+
+Figures, release 2.2 beside release 2.3
+---------------------------------------
+
+Release 2.2's figures are those of its record; release 2.3's come from its ``--record``
+sign-off (``signoff run signoff/karnali_bdm_2_3.toml --record`` on the build of commit 79884b8,
+whose ``make signoff`` had failed only the record item) and the own checks of that build's
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2 (5aee984)
+     - Release 2.3
+   * - placed cells, standard-cell area
+     - 48,746, 748,926 um2
+     - the same cells in the same places (``[frozen]``: 0 added, moved, resized, removed)
+   * - nets rerouted
+     - -
+     - 46 (32 existing, 14 new)
+   * - synthesized cells (files.synth)
+     - 41,195 logic
+     - 41,338 logic, 42,779 in all
+   * - clock gates, flops behind them
+     - 175, 98.40% of 5,251
+     - 175, 98.38% of 5,252 (the flag flop on the free clock; 75 idle spare flops apart)
+   * - clk_core mean arrival, sign-off, slow / typical / fast
+     - 1.623 / 1.021 / 0.673 ns
+     - 1.623 / 1.021 / 0.673 ns
+   * - clock skew, port skew, clock slew at typical
+     - 0.313 ns, 0.140 ns, 111 ps
+     - 0.314 ns, 0.140 ns, 111 ps
+   * - setup slack, func / shift, slow
+     - +0.821 / +5.576 ns
+     - +0.821 / +5.575 ns
+   * - hold slack, fast
+     - +0.127 ns
+     - +0.111 ns (flag flop to last_freq[9]/SCD, func and shift)
+   * - static drop, worst rail
+     - 0.072%
+     - 0.072%
+   * - wire length, vias
+     - 2,807,513 um, 375,277
+     - 2,809,470 um, 375,417
+   * - standard-cell power, full / acquisition / idle (``make power``)
+     - 21.079 / 8.993 / 1.143 mW
+     - 21.082 / 8.997 / 1.146 mW
+   * - sign-off power check, workload
+     - 21.31 mW
+     - 21.32 mW
+   * - scan chains
+     - 741, 742 x 6, 58 flops
+     - chain 4 of 743, the others the same
+   * - coverage, lines and branches; mutants caught (all, control)
+     - 97.12%, 94.78%; 93.3%, 100%
+     - 97.44%, 95.06% with the extra bench (97.0% and 94.7% by the locked bench alone);
+       93.3%, 95.0%
+
+The power moved by 3 to 4 uW at each load, the flag flop's clock pin on the free clock and
+the new wires; no figure changed by 0.1 mW. The control mutants fell from 100% to 95.0% (19 of
+20, against a bar of 14): survivor 107 holds the reject gate's full term at 1, so REJECT_COUNT
+wraps again. Only a preload reaches REJECT_COUNT's 0xFFFF, and the sign-off's extra bench
+uses the ports alone, so the preload bench kills it in ``make saturation-mutants``, which
+killed all 32 of the patch's mutants and let the no-change control survive as it must.
+
+Own checks
+----------
+
+From the ``make signoff`` of commit 79884b8 (every own check passed):
+
+.. code-block:: text
+
+   scan_chains: 75 idle spare flops (clock tied low, output open) left off the chains
+   scan_chains: 8 chains, lengths 741 742 742 742 743 742 742 58, 5252 registers, 604 with reset, 7 memories
+   PASS: 8 chains, 2424 output bits and all flop states checked in two phases
+   utilization 53.03%, 5252 flops in scan chains, 950 spare cells, 14 of them used by a change
+   69222 passed, 0 failed
+   PASS eco_layout / PASS spare_still_tied (floorplan check's form for used spares and its fault)
+   FOOTPRINT SAME: outline, pins in order, blockages, macros and supply stripes
+   saturation ports +test=miss passed (netlist, 17 s)
+   saturation ports +test=events passed (netlist, 3 s)
+   saturation preload +test=preload passed (netlist, 3 s)
+   gds layers: PASS, all 28 --same layers SAME
+   gds layers test: 10 passed, 0 failed
+   [eqcheck] Verdict: EQUIVALENT (synthesis of the patched RTL against it, and the layout against the synthesis)
+   POWER PASS
+
+The cell digest check passed before and after the change (``cell digest: SAME (134736 cells
+in 315 rows)``), and ``scripts/compare_cases.py`` found 0 of 10 cases different with the model
+at release 2.3 (the change shows in none of them, since no case reaches 0xFFFF).
