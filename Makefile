@@ -63,7 +63,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 saturation-mutants release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-2-3 eco-picture saturation-mutants release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -347,6 +347,12 @@ ECO_SAME_LAYERS := Activ.drawing,GatPoly.drawing,Cont.drawing,pSD.drawing,NWell.
 gds-layers:
 	$(PYTHON_EXE) scripts/gds_layers.py --old $(ECO_START)/7_final.gds --new $(FLOW_RESULTS)/7_final.gds --top $(TOP) \
 	    --layers $(GDS_LAYER_NAMES) --same $(subst $(space),,$(ECO_SAME_LAYERS)) --jobs 3 --report $(FLOW_REPORTS)/gds_layers.txt
+
+# The wires that release 2.3 adds (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red) and
+# removes (black) round the register port's islands, drawn into runs/.
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --old $(ECO_START)/7_final.gds --new $(FLOW_RESULTS)/7_final.gds --top $(TOP) \
+	    --area 940 560 1180 960 --out runs/eco_wires_2_3.png
 
 # Both checks must fail on a changed input: the digest on copies of a DEF, the layer comparison on
 # copies of a GDS.

@@ -66,6 +66,15 @@ inputs (design review, row E1). The patch now keeps the event as the load condit
 the netlist gives the spare flag flop its register's name; with both, each equivalence step
 took under a minute.
 
+``make eco-picture RELEASE=2.3`` draws what the change adds round the register port's islands,
+from the two GDS (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, removed wire black;
+x 940 to 1180 um, y 560 to 960 um, with register_port_1 near the top, register_port_4 in the
+middle and register_port_3 at the bottom):
+
+.. image:: eco_wires_2_3.png
+   :width: 400
+   :alt: wires added and removed by the release 2.3 change
+
 Masks
 -----
 
