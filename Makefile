@@ -293,7 +293,9 @@ SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),2.3)
 signoff:
 	$(MAKE) --no-print-directory RELEASE=$(SIGNOFF_RELEASE) signoff-release
 
-signoff-release: gds clock-report reset-report views
+# Release 2.3's layout reads no synthesis, but its sign-off and equivalence compare the layout
+# with the synthesis of the patched RTL, so both are made first.
+signoff-release: gds clock-report reset-report views $(SYNTH_NETLIST)
 	@failed=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff_run_$(RELEASE).log 2>&1; status=$$?; \
 	tail -40 $(BUILD)/signoff_run_$(RELEASE).log; \
@@ -327,7 +329,7 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(SIGNOFF_DIR)/layout/final.v POWER_SPEF=$(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef POWER_DIR=$(POWER_FINAL_DIR) || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-equiv-final: $(FLOW_RESULTS)/7_final.odb
+equiv-final: $(FLOW_RESULTS)/7_final.odb $(SYNTH_NETLIST)
 	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
 
 # RELEASE 2.2 DIGEST AND RELEASE 2.3 MASKS
