@@ -52,7 +52,8 @@ Saturating counters). DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF ins
 wrapping, and STATUS[5] flags an event that found its counter full. Every other output bit
 and cycle in func mode, the ports with their pins, the outline and the placed cells stay
 as in release 2.2. In shift, scan chain 4 holds one more flop. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL, and the
-layout change is made on release 2.2's final database through its spare cells.
+layout change is made on release 2.2's final database through its spare cells. Release 2.3
+is commit f25d58d.
 
 Rates and burst format
 ----------------------
