@@ -234,3 +234,30 @@ From the ``make signoff`` of commit 79884b8 (every own check passed):
 The cell digest check passed before and after the change (``cell digest: SAME (134736 cells
 in 315 rows)``), and ``scripts/compare_cases.py`` found 0 of 10 cases different with the model
 at release 2.3 (the change shows in none of them, since no case reaches 0xFFFF).
+
+Release runs
+------------
+
+A first clean checkout (commit e1293e4, empty build folder) ran ``make signoff`` to SIGNOFF
+FAIL: make built release 2.2's layout and the change but not the patched RTL and its
+synthesis, which nothing in the ECO reads, so the sign-off found no design files (design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, goals and record
+failed) and the own equivalence step no synthesis. The 19 layout checks passed, frozen among
+them. Commit f25d58d makes both before the sign-off.
+
+From a clean checkout of f25d58d with an empty build folder, beside the lock:
+
+- ``make signoff``: release 2.2's layout, the change and the views, then ``SIGNOFF PASS
+  karnali_bdm_2_3: 32 passed; not applicable: levels, faults`` and ``own checks passed``
+  (scan shift with chain 4 of 743, four-state, gated flops 98.38%, the floorplan check's form
+  for used spares and its fault case, the footprint, the saturation testbenches on the final
+  netlist, the GDS layers against release 2.2's and their fault test, both equivalence steps
+  EQUIVALENT, the power at three loads), in 43 min 28 s. The cell digest was SAME before and
+  after the change. 100 of the 101 sign-off figures equal the ``--record`` run's, all but the
+  RTL simulation time (3.081 against 3.148 s).
+- ``signoff run signoff/karnali_bdm_2_3.toml --release``: ``SIGNOFF PASS karnali_bdm_2_3: 32
+  passed; not applicable: levels, faults`` in 14 min 19 s (the extra bench not counted, as at
+  every release).
+
+Release 2.2's configuration, unchanged, was run again on release 2.2's build at head:
+RELEASE_22_RUN.
