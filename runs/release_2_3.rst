@@ -260,4 +260,7 @@ From a clean checkout of f25d58d with an empty build folder, beside the lock:
   every release).
 
 Release 2.2's configuration, unchanged, was run again on release 2.2's build at head:
-RELEASE_22_RUN.
+``signoff run signoff/karnali_bdm.toml --release`` gave ``SIGNOFF PASS karnali_bdm: 31
+passed; not applicable: frozen, levels, faults`` in 13 min 33 s, on the build in which
+release 2.3 was recorded. CI (``make ci``) passed on a clean clone of 677d80c with an empty
+home folder in 10 min 4 s.
