@@ -33,7 +33,7 @@ trials' slacks are the flow's own extraction, setup at the slow corner and hold 
      - Result
    * - top routing layer Metal4
      - stopped
-     - the router reported 4,825 nets with wire above Metal4 to be routed again (DRT-9675)
+     - the router reported 4,825 nets with wire above Metal4 to be routed again
    * - layers as routed (Metal2 to Metal5), wires of all 29 touched existing nets destroyed
      - 33
      - 29 touched and 4 neighbours moved on Metal2 and Metal3; new wire on Metal5 on 9 nets;
@@ -47,7 +47,7 @@ trials' slacks are the flow's own extraction, setup at the slow corner and hold 
      - Metal5 still taken; with ``-no_timing`` on 22 nets, among them tie nets
    * - the other nets held as special wires in a session from the DEF, top layer Metal4
      - stopped
-     - 48,135 nets held; three spare outputs without an access point (DRT-0073). Freeing the 113
+     - 48,135 nets held; three spare outputs without an access point. Freeing the 113
        nets near the spares that have no Metal5 left two; 165 near nets carry Metal5
    * - only the 19 nets that lost a pin lose their wires (the release's stage)
      - 32
@@ -228,7 +228,7 @@ From the ``make signoff`` of commit 79884b8 (every own check passed):
    saturation preload +test=preload passed (netlist, 3 s)
    gds layers: PASS, all 28 --same layers SAME
    gds layers test: 10 passed, 0 failed
-   [eqcheck] Verdict: EQUIVALENT (synthesis of the patched RTL against it, and the layout against the synthesis)
+   equivalence: EQUIVALENT (synthesis of the patched RTL against it, and the layout against the synthesis)
    POWER PASS
 
 The cell digest check passed before and after the change (``cell digest: SAME (134736 cells
