@@ -378,6 +378,25 @@ REJECT_COUNT stop at 0xFFFF, and STATUS[5] is set by an event that finds its cou
      - RO
      - 0
      - [0] burst buffer collision seen since reset
+   * - 0x30
+     - MBIST_CONTROL
+     - WO
+     - 0
+     - [0] start: a write with bit 0 set requests a memory self-test (section Memory
+       self-test). Reads 0. From release 3.0; unlisted in earlier releases.
+   * - 0x31
+     - MBIST_STATUS
+     - RO
+     - 0
+     - [0] busy, [1] done, [2] refused, [3] pass, [10:4] fail flag of macro m in bit 4 + m
+       (m = 0 to 3 u_bb0 to u_bb3, 4 to 6 u_mb0 to u_mb2). From release 3.0.
+   * - 0x32
+     - MBIST_FAIL
+     - RO
+     - 0
+     - First failing compare of the last test: [31] valid, [23:21] macro m, [20:18] March
+       element, [17:15] background, [14:6] address, [5:0] lowest failing bit. From
+       release 3.0.
 
 Reads return the bits as written, and the limits given above apply where the value is
 used. LAST_HANDOFF, LAST_FREQ, LAST_INDEX and LAST_TIMING load together at each hand-off
@@ -394,6 +413,41 @@ in the next read.
 PEAK_THRESHOLD, SYNC_THRESHOLD, LLR_SCALE and LOOP_GAINS are used live. A write to
 them takes effect from the cycle after the core's access cycle, so it should be made
 while STATUS reads 0.
+
+Memory self-test
+----------------
+
+From release 3.0 the seven SRAMs have a built-in self-test (March C- with the solid and
+stripe backgrounds, at speed on clk_core; the specification, section Memory self-test,
+gives the algorithm and the fault classes that it finds and does not find). A host or a
+tester runs it through the register port:
+
+1. Bring the block to idle: write 0 to CONTROL, and wait until STATUS reads 0 in bits 4:0
+   (no search, both banks free) and any burst in flight has left on the LLR stream.
+   A window that a slot strobe armed before CONTROL.enable fell still opens at
+   SEARCH_OFFSET, so wait at least SEARCH_OFFSET + SEARCH_LENGTH + 64 samples after the last
+   strobe, or reset the core.
+2. Write 1 to MBIST_CONTROL (0x30).
+3. Read MBIST_STATUS (0x31). busy = 1: the test runs. refused = 1: the start was refused
+   (a test was running, CONTROL.enable was 1, a window was pending or open, a bank was not
+   free, or the detector or LLR output still held a burst); nothing else changed, and the
+   host may try again.
+4. Poll MBIST_STATUS until busy = 0 and done = 1. A test takes 30,752 clk_core cycles
+   (256.3 us at 120 MHz) from the core cycle of the start write; polling faster does not
+   slow it.
+5. pass = 1: every macro passed. Otherwise bits 10:4 name each failing macro, and
+   MBIST_FAIL the first failing compare: macro, March element (0 to 5), background (0
+   solid, k the stripe of bit k-1 of the bit index), word address and lowest failing bit.
+
+While a test runs, writes to CONTROL are ignored, slot strobes are ignored (CONTROL.enable
+is 0), samples are not taken and llr_valid stays low. All other registers read and write
+as usual. rst_core_n stops a test and clears its results, and the SRAMs then hold
+undefined data, as after power-up; the function needs no initial content. After a test
+the function runs as before: write CONTROL to 1 and strobe slots.
+
+The test does not cover the macros' functional inputs behind their BIST multiplexers, the
+bit masks or data retention; a chip's production test adds a functional pattern for them
+(integration notes, section Memory self-test).
 
 Bank states
 -----------

@@ -55,6 +55,13 @@ as in release 2.2. In shift, scan chain 4 holds one more flop. The RTL change is
 layout change is made on release 2.2's final database through its spare cells. Release 2.3
 is commit f25d58d.
 
+Release 3.0 is a drop-in replacement for release 2.3 with a memory built-in self-test of
+the seven SRAMs (section Memory self-test), run through three new registers at 0x30 to
+0x32. It is a new RTL freeze and new base layers. The ports with their pins and pin order,
+the outline, the macro places and the supply stripes stay as in release 2.3, and so do the
+function and every output bit and cycle whenever no test is started. The saturating
+counters of release 2.3 are in ``rtl/``.
+
 Rates and burst format
 ----------------------
 
@@ -1117,6 +1124,234 @@ branches of 79 to 205 um to the islands. The measured slacks are the flow's extr
 the change (``eco_metal_paths.rpt``). The new chain link from the flag flop to
 last_freq[9]/SCD has the least hold of the block, +0.125 ns in the flow and +0.111 ns at
 sign-off, above the flow's hold margin of 0.1 ns.
+
+Memory self-test
+----------------
+
+Release 3.0 adds a memory built-in self-test (MBIST) of the seven SRAMs. A host or a tester
+starts it and reads its result through the register port, so it needs no new port. It uses
+each macro's own BIST port (A_BIST_*, selected by A_BIST_EN), so nothing is put in front of
+the functional inputs A_MEN, A_WEN, A_REN, A_ADDR and A_DIN, whose paths and hold repair stay
+as in release 2.3.
+
+Algorithm
+~~~~~~~~~
+
+March C- on every macro, once for each data background:
+
+.. list-table:: March elements
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each word
+   * - 0
+     - up
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - up
+     - r0
+
+"0" is the background word D and "1" its complement. Background 0 is solid (D = 0).
+Background k, for k = 1 to log2(W), is the stripe whose bit i is bit k-1 of i: for the
+512x32 macros backgrounds 1 to 5 (D = 0xAAAAAAAA, 0xCCCCCCCC, 0xF0F0F0F0, 0xFF00FF00,
+0xFFFF0000), six in all, and for the 64x64 backgrounds 1 to 6, seven in all. The
+backgrounds run in order 0, 1, 2 and so on, each a whole March C- of ten operations a word.
+
+Fault classes that it finds, on the words and bits that it writes and reads:
+
+- stuck-at cells, and stuck read-data bits (A_DOUT to the capture register);
+- transition faults (a cell that fails to rise or to fall);
+- address-decoder faults: an address that reaches no word, a second word, or the same
+  word as another address;
+- inversion and idempotent coupling between cells of different words (March C-), and
+  between cells of one word that some background writes to different values (the stripes
+  put every pair of bit positions in one word at different values in at least one
+  background);
+- a BIST write enable that stays low, and stuck bits of the BIST address path behind the
+  macro's own multiplexer.
+
+Fault classes that it does not find:
+
+- faults of the functional-side inputs (A_MEN, A_WEN, A_REN, A_ADDR, A_DIN and the
+  functional A_BM) behind the macro's BIST multiplexer, since the test drives the BIST
+  side. The functional side is exercised only by the function; the chip's production test
+  needs a functional pattern for it (integration notes, section Memory self-test);
+- bit-mask faults: A_BIST_BM is tied high, as the functional A_BM is, and the function never
+  writes part of a word, so no test writes part of a word;
+- retention (data-retention) faults: the test has no pause, and a word is read again at
+  most about 10 x 512 cycles (43 us) after it is written;
+- faults that depend on more than two cells (pattern-sensitive and neighbourhood faults),
+  read-disturb faults that need two reads in a row of one word, and faults of the
+  macro's delay setting A_DLY, which is tied to 1;
+- faults in the test's own data decoder before the point where its output splits to the
+  A_BIST_DIN pin and to the comparator (a wrong background is written and expected alike).
+
+Run time and cycle timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test runs at speed on clk_core, one operation a cycle on every macro at once. Each
+background takes 10 x W words' operations plus four idle cycles in which the last reads are
+compared: 5,124 cycles for the 512x32 macros and 644 for the 64x64. The burst buffer's
+macros take 6 x 5,124 = 30,744 cycles and the metric buffer's 7 x 644 = 4,508, so a test takes
+30,744 cycles plus entry and exit, 30,752 clk_core cycles from the start write's core
+cycle to the cycle in which busy falls (256.3 us at 120 MHz). The metric buffer's macros
+finish first and keep their BIST enable low from then on.
+
+A test read is compared a fixed two cycles after it is issued. In the cycle of issue
+(cycle t) the sequencer drives A_BIST_MEN, A_BIST_WEN = 0, A_BIST_REN = 1 and A_BIST_ADDR; the
+macro reads at the clock edge that ends cycle t; the wrapper's capture register loads
+A_DOUT at the edge that ends cycle t+1, as after a functional read; in cycle t+2 the
+comparator beside the macro compares it with the expected word, and the result is
+registered at the edge that ends cycle t+2.
+
+Structure
+~~~~~~~~~
+
+memory_bist (instance u_memory_bist) has:
+
+- a sequencer for each macro group, u_sequencer_bb for the burst buffer's four 512x32 and
+  u_sequencer_mb for the metric buffer's three 64x64. It holds the background number, an
+  operation counter, the entry and exit state and the macros' BIST enable, and sends each
+  cycle, on nets shared by its group, the BIST enable, memory enable and write enable, the
+  address, and a data code: the background number and a polarity. It also keeps its
+  group's sticky fail flags' inputs and its group's first failure.
+- a check block for each macro, u_check_bb0 to u_check_bb3 and u_check_mb0 to u_check_mb2,
+  placed in the macro's channel beside its pins. It decodes the data code into the W bits
+  of A_BIST_DIN, and compares the wrapper's capture register with the same W bits in the
+  compare cycle. It returns a fail bit and the lowest failing bit's index to its sequencer.
+- a status block u_status beside the register file: the start and its refusal, busy, done,
+  the sticky fail flags and which group failed first, and the read values of MBIST_STATUS
+  and MBIST_FAIL.
+
+Decoding beside each macro keeps the nets shared across a group to about 20 (enable, memory
+and write enable, 9 or 6 address bits, 3 background bits, polarity), instead of the 32 or 64
+data bits of each macro, and puts the hold repair of the macro inputs on those few nets
+before the decoder as far as it can.
+
+Data code. The sequencer drives the polarity of the operation in a write cycle. In every
+other cycle (a read, or one of the four idle cycles after a background) it drives the
+polarity that the read issued two cycles earlier expects. In March C- with one operation a
+cycle, a read's compare cycle is always a read or an idle cycle: elements 1 to 4 alternate
+read and write over an even number of cycles, element 5 reads every cycle, and element 0,
+which only writes, follows the four idle cycles. So one decoder per macro drives A_BIST_DIN
+and gives the expected word, and the comparator compares the capture register with A_BIST_DIN
+itself. The background does not change within a compare's two cycles.
+
+The operation counter u of a group of W words runs from W to 11W + 3 in each background.
+The element is u[A+3:A+1] (A = log2 W), so element 0 takes u = W to 2W - 1, elements 1 to 4
+take 2W each from 2W, and element 5 takes 10W to 11W - 1; u = 11W to 11W + 3 are the idle
+cycles. The address is u[A-1:0] in elements 0 and 5, u[A:1] in elements 1 and 2 and its
+complement in elements 3 and 4; in elements 1 to 4, u[0] = 0 is the read and u[0] = 1 the
+write. The first failure keeps u of its compare cycle, and MBIST_FAIL gives the element and
+address of u - 2.
+
+Group enable and clocks. The wrappers' capture registers and the macros' clock pins run on
+a clock gate of their own in each unit, u_macro_clock_gate in burst_buffer and in
+trellis_detector, beside the unit's own gate. Its enable is the unit's enable register or
+the unit's test enable register, which loads the group's test enable from memory_bist. So in
+a test only the wrappers see clock edges, and every other register of burst_buffer and
+trellis_detector sees none (a case compares them before and after a test). With no test the
+two gates of a unit have the same enable, so the function's clocks are release 2.3's.
+A_BIST_CLK is tied to the net of A_CLK in each wrapper, so the A_CLK arcs of the kit's
+Liberty time the test read, and a change of A_BIST_EN switches the macro's clock multiplexer
+between equal clocks. There is no clock gate of the test's own at the macros.
+
+Inside the wrapper in a test: the request registers of the 512x32 wrappers see no request
+and keep A_MEN low (the start requires the burst buffer idle, whose requests are registered
+with three cycles of tail after its last use); the detector drives its buffer enables only
+while it runs. read_pending follows the macro's own multiplexer: it is set by A_MEN and not
+A_WEN while A_BIST_EN is 0, and by A_BIST_MEN and not A_BIST_WEN while A_BIST_EN is 1, so a
+test read loads the capture register as a functional read does. A_BIST_REN is the
+complement of A_BIST_WEN, and A_BIST_BM is tied high.
+
+memory_bist's own clock gate opens while a test runs, in the cycle of a write to
+MBIST_CONTROL and while the core reset is on. Its flops are scan flops on the existing
+chains. In scan_mode the wrappers force A_BIST_EN and A_BIST_MEN low, as they force the
+functional enable.
+
+Start, refusal and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to MBIST_CONTROL with bit 0 set is a start request, decided in the core cycle of the
+access. It is taken only when all of these hold in that cycle, and refused otherwise:
+
+- no test is running;
+- CONTROL.enable is 0;
+- no window is pending or open: no slot strobe's window is armed (a window armed by a strobe
+  taken before enable fell still opens at SEARCH_OFFSET), and the search is idle;
+- both banks are free, so no burst is captured, acquired, tracked or detected;
+- the detector is idle and the LLR output holds no lane (its occupancy count is 0).
+
+A taken start clears done, refused, the fail flags and the first failure, and sets busy from
+the next cycle. A refused start sets refused and changes nothing else; a running test goes
+on. While a test runs, writes to CONTROL are ignored, so CONTROL.enable stays 0 and no slot
+can begin.
+
+Entry. One cycle after the start is taken, the status block's start register reaches both
+sequencers. A sequencer then sets its group's test enable and its BIST enable in its first
+entry cycle, keeps A_BIST_MEN low for two more cycles, and issues the first write (element 0,
+address 0, background 0) in the fourth. A_MEN is 0 in the cycle before and the cycle after
+A_BIST_EN rises, on both ports, as the macro's datasheet requires: the functional side is
+idle by the start rule, and the BIST side issues nothing in the entry cycles. The macros'
+clocks run from the second entry cycle, one cycle after the test enable, through the units'
+test enable registers.
+
+Exit. After the four idle cycles of the last background, the sequencer clears its BIST
+enable, keeps its test enable one more cycle and returns to idle; its group is then done.
+A_BIST_MEN is low in the cycles before and after A_BIST_EN falls. When both groups are done,
+the status block clears busy and sets done in the same cycle, and pass if no fail flag is set.
+
+Core reset. rst_core_n clears memory_bist like every core register: the sequencers return
+to idle and A_BIST_EN and A_BIST_MEN fall as the reset asserts, without the idle cycle
+round the change. The test's results are cleared, and the macros' contents are undefined, as
+after power-up. A reset in the entry cycle is no different. The register port's clk_cfg side
+is not reset by rst_core_n, as for any access.
+
+Scan. Shifting with a test running forces A_BIST_EN and A_BIST_MEN low, so shifting never
+operates a macro; the sequencers' state is then what was shifted in, and a tester resets the
+core after a scan test, as for the function.
+
+Function after a test. A test leaves every word holding a background. The function already
+starts from SRAMs with undefined content after power-up: each unit reads only words that it
+has written in the same window or burst. The burst buffer's estimator reads the preamble
+words that the capture wrote in the same window and the detector the data words that the
+tracking loops wrote for the same burst; the detector reads metric-buffer words of a pass
+only after its earlier passes of the same burst wrote them, and starts window 0 from its
+start metrics, not from memory. The read-data capture registers are loaded by every read
+before their value is used. So a test changes no output after it; a case runs a full load
+after a test and checks every LLR against the model.
+
+Registers
+~~~~~~~~~
+
+MBIST_CONTROL (0x30, write-only, reads 0): [0] start. A write with bit 0 set is a start
+request. Writes with bit 0 clear, and other bits, are ignored.
+
+MBIST_STATUS (0x31, read-only, reset 0): [0] busy, [1] done, [2] refused, [3] pass (done
+and no fail flag), [10:4] fail flags, bit 4 + m for macro m: 0 to 3 u_bb0 to u_bb3, 4 to 6
+u_mb0 to u_mb2. A flag sets in the cycle after its macro's failing compare and stays set until
+the next taken start or reset, so flags read during a test show the failures so far.
+
+MBIST_FAIL (0x32, read-only, reset 0): the first failing compare of the test, 0 while none:
+[31] valid, [23:21] macro m, [20:18] March element, [17:15] background, [14:6] address,
+[5:0] the lowest failing bit of the word. If compares of several macros fail first in the
+same cycle, it gives the lowest m.
+
+A read takes its value in the core cycle of the access, as for every register, so a flag
+set in that cycle shows in the next read.
 
 Power plan
 ----------
