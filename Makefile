@@ -5,23 +5,23 @@ N_BINS     := 6
 # flattened into the top because its crossing constraints name its inner registers, which must
 # carry the same names in synthesis and in the flat layout.
 UNITS      := sample_input correlator_bank peak_search sync_correlator ls_estimator tracking_loops \
-              burst_buffer trellis_detector llr_output slot_control
+              burst_buffer trellis_detector llr_output slot_control memory_bist mbist_sequencer mbist_check \
+              mbist_status mbist_decoder
 RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # RELEASE
-# RELEASE=2.2 (the default) builds release 2.2: synthesis of rtl/ and the layout from the floorplan
-# to the final database, in build/synth and build/flow. RELEASE=2.3 takes release 2.2's final
-# database as its start and makes the metal-only change of eco/ on it, in build/flow_2_3, with the
+# RELEASE=3.0 (the default) builds release 3.0: synthesis of rtl/ and the layout from the floorplan
+# to the final database, in build/synth and build/flow. RELEASE=eco takes release 3.0's final
+# database as its start and makes the metal-only change of eco/ on it, in build/flow_eco, with the
 # RTL that the patches of eco/ give and its own synthesis and stamps. Targets that read a final
-# database (gds, views, footprint, power, signoff-own) read that of the release. make signoff signs
-# off release 2.3 unless RELEASE is given.
-RELEASE      ?= 2.2
+# database (gds, views, footprint, power, signoff-own) read that of the release.
+RELEASE      ?= 3.0
 BASE_RTL     := $(RTL_FILES)
 ECO_START    := $(BUILD)/flow/results
-ECO_PATCHES  := eco/register_saturation.patch
-ECO_CHANGE   := eco/register_saturation.tcl
-RTL_2_3_DIR  := $(BUILD)/release_2_3/rtl
-RTL_2_3      := $(addprefix $(RTL_2_3_DIR)/,$(notdir $(BASE_RTL)))
+ECO_PATCHES  :=
+ECO_CHANGE   := eco/trial_3_0.tcl
+ECO_RTL_DIR  := $(BUILD)/release_eco/rtl
+ECO_RTL      := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(BASE_RTL)))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 
@@ -43,18 +43,17 @@ FLOW_ENV      :=
 STAMPS        := $(BUILD)/stamps
 FLOW_SETTINGS := flow/settings.tcl
 
-ifeq ($(RELEASE),2.3)
-RTL_FILES     := $(RTL_2_3)
-SYNTH_DIR     := $(BUILD)/synth_2_3
+ifeq ($(RELEASE),eco)
+RTL_FILES     := $(ECO_RTL)
+SYNTH_DIR     := $(BUILD)/synth_eco
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-FLOW_DIR      := $(BUILD)/flow_2_3
+FLOW_DIR      := $(BUILD)/flow_eco
 FLOW_RESULTS  := $(FLOW_DIR)/results
 FLOW_REPORTS  := $(FLOW_DIR)/reports
 FLOW_LOGS     := $(FLOW_DIR)/logs
-STAMPS        := $(BUILD)/stamps_2_3
-EQUIV_RENAMES := spare_register_port_1_sdfrbpq_1_0=u_register_port.u_register_file.count_saturated$$_DFFE_PP0P_
-else ifneq ($(RELEASE),2.2)
-$(error RELEASE is 2.2 or 2.3)
+STAMPS        := $(BUILD)/stamps_eco
+else ifneq ($(RELEASE),3.0)
+$(error RELEASE is 3.0 or eco)
 endif
 
 comma := ,
@@ -63,7 +62,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-2-3 eco-picture saturation-mutants release-2-2-digest gds-layers eco-checks-test gds-layers-test function-2-3 saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -77,9 +76,9 @@ define stamp
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "inputs of $(1) changed"; fi
 endef
 
-$(STAMPS)/synth.sha: $(if $(filter 2.3,$(RELEASE)),$(RTL_2_3_DIR)/patched) FORCE
+$(STAMPS)/synth.sha: $(if $(filter eco,$(RELEASE)),$(ECO_RTL_DIR)/patched) FORCE
 	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
-ifeq ($(RELEASE),2.2)
+ifeq ($(RELEASE),3.0)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) flow/$(TOP).pins,$(FLOW_ENV))
 $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
@@ -120,8 +119,8 @@ decap-capacitance:
 	test $$(wc -l < $(BUILD)/decap/decap_capacitance.txt) -eq 2
 
 # LAYOUT
-# Release 2.3 builds none of these stages: its start is release 2.2's final database.
-ifeq ($(RELEASE),2.2)
+# The ECO variant builds none of these stages: its start is release 3.0's final database.
+ifeq ($(RELEASE),3.0)
 $(FLOW_RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_layout,floorplan)
 $(FLOW_RESULTS)/2_scan_swap.odb: $(STAMPS)/scan.sha
@@ -246,7 +245,7 @@ footprint: $(FLOW_RESULTS)/7_final.odb
 footprint-test:
 	BUILD_DIR=$(abspath $(BUILD))/footprint_test sh tests/footprint/test_compare_footprint.sh
 
-POWER_FINAL_DIR := $(BUILD)/power_final$(if $(filter 2.3,$(RELEASE)),_2_3)
+POWER_FINAL_DIR := $(BUILD)/power_final$(if $(filter eco,$(RELEASE)),_eco)
 
 # CLOCK POWER
 # The clock network's power by tree level and domain, and each unit's by cell group, from the final
@@ -284,16 +283,15 @@ clock-power-test:
 # netlist, and the three power figures with the sign-off's parasitics.
 # Every step runs, and the target fails unless the verdict line is SIGNOFF PASS and every own check
 # passed. SIGNOFF_CONFIG and SIGNOFF_ARGS let a faulty configuration show that.
-# make signoff signs off release 2.3 unless RELEASE is given on the command line.
-SIGNOFF_NAME   := $(TOP)$(if $(filter 2.3,$(RELEASE)),_2_3)
+SIGNOFF_NAME   := $(TOP)$(if $(filter eco,$(RELEASE)),_eco)
 SIGNOFF_DIR    := $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_ARGS   :=
-SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),2.3)
+SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),3.0)
 signoff:
 	$(MAKE) --no-print-directory RELEASE=$(SIGNOFF_RELEASE) signoff-release
 
-# Release 2.3's layout reads no synthesis, but its sign-off and equivalence compare the layout
+# The ECO variant's layout reads no synthesis, but its sign-off and equivalence compare the layout
 # with the synthesis of the patched RTL, so both are made first.
 signoff-release: gds clock-report reset-report views $(SYNTH_NETLIST)
 	@failed=; \
@@ -306,8 +304,8 @@ signoff-release: gds clock-report reset-report views $(SYNTH_NETLIST)
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: $$verdict"
 
-# Release 2.3's layout is checked in the form for used spares, and that form is seen to fail.
-ECO_FORM := $(if $(filter 2.3,$(RELEASE)),--eco-change $(ECO_CHANGE))
+# The ECO variant's layout is checked in the form for used spares, and that form is seen to fail.
+ECO_FORM := $(if $(filter eco,$(RELEASE)),--eco-change $(ECO_CHANGE))
 signoff-own: $(FLOW_RESULTS)/7_final.odb
 	@failed=; \
 	BUILD_DIR=$(abspath $(BUILD))/scan_final sh tests/scan/run.sh $(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/scan_chains.txt || failed="$$failed scan"; \
@@ -319,8 +317,10 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 	$(if $(ECO_FORM),bash scripts/test_check_floorplan.sh $(ECO_START) $(FLOW_RESULTS)/7_final.def $(ECO_CHANGE) \
 	    > $(FLOW_REPORTS)/floorplan_test.txt || failed="$$failed floorplan-test"; tail -3 $(FLOW_REPORTS)/floorplan_test.txt;) \
 	$(MAKE) --no-print-directory footprint || failed="$$failed footprint"; \
-	$(if $(ECO_FORM),$(MAKE) --no-print-directory saturation-test SATURATION_NETLIST=$(FLOW_RESULTS)/7_final.v \
-	    > $(FLOW_REPORTS)/saturation_final.log 2>&1 || failed="$$failed saturation"; grep passed $(FLOW_REPORTS)/saturation_final.log;) \
+	$(MAKE) --no-print-directory saturation-test SATURATION_NETLIST=$(FLOW_RESULTS)/7_final.v \
+	    > $(FLOW_REPORTS)/saturation_final.log 2>&1 || failed="$$failed saturation"; grep passed $(FLOW_REPORTS)/saturation_final.log; \
+	$(MAKE) --no-print-directory mbist-test MBIST_NETLIST=$(FLOW_RESULTS)/7_final.v \
+	    > $(FLOW_REPORTS)/mbist_final.log 2>&1 || failed="$$failed mbist"; grep -E "passed|failed" $(FLOW_REPORTS)/mbist_final.log; \
 	$(if $(ECO_FORM),$(MAKE) --no-print-directory gds-layers > $(FLOW_REPORTS)/gds_layers.log 2>&1 || failed="$$failed gds-layers"; \
 	    tail -2 $(FLOW_REPORTS)/gds_layers.log; \
 	    $(MAKE) --no-print-directory gds-layers-test > $(FLOW_REPORTS)/gds_layers_test.log 2>&1 || failed="$$failed gds-layers-test"; \
@@ -332,14 +332,14 @@ signoff-own: $(FLOW_RESULTS)/7_final.odb
 equiv-final: $(FLOW_RESULTS)/7_final.odb $(SYNTH_NETLIST)
 	$(call run_equivalence,$(FLOW_RESULTS)/7_final.v)
 
-# RELEASE 2.2 DIGEST AND RELEASE 2.3 MASKS
-# The committed digest of release 2.2's placed cells (instance, cell, place, orientation, status),
-# written from release 2.2's final DEF.
-release-2-2-digest:
-	python3 scripts/cell_digest.py write --def $(ECO_START)/7_final.def --out eco/release_2_2_cells.digest \
-	    --source "release 2.2 (commit 5aee984), its final DEF built from a clean checkout"
+# RELEASE DIGEST AND ECO MASKS
+# The committed digest of release 3.0's placed cells (instance, cell, place, orientation, status),
+# written from release 3.0's final DEF.
+release-digest:
+	python3 scripts/cell_digest.py write --def $(ECO_START)/7_final.def --out eco/release_3_0_cells.digest \
+	    --source "release 3.0, its final DEF"
 
-# The GDS layers of release 2.3 against release 2.2's: every layer but the metal and via layers
+# The GDS layers of the ECO variant against release 3.0's: every layer but the metal and via layers
 # that the change's wires take must be the same.
 GDS_LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_SAME_LAYERS := Activ.drawing,GatPoly.drawing,Cont.drawing,pSD.drawing,NWell.drawing,DigiBnd.drawing,SRAM.drawing,\
@@ -350,11 +350,12 @@ gds-layers:
 	$(PYTHON_EXE) scripts/gds_layers.py --old $(ECO_START)/7_final.gds --new $(FLOW_RESULTS)/7_final.gds --top $(TOP) \
 	    --layers $(GDS_LAYER_NAMES) --same $(subst $(space),,$(ECO_SAME_LAYERS)) --jobs 3 --report $(FLOW_REPORTS)/gds_layers.txt
 
-# The wires that release 2.3 adds (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red) and
-# removes (black) round the register port's islands, drawn into runs/.
+# The wires that the ECO variant adds (Metal2 blue, Metal3 green, Metal4 orange, Metal5 red) and
+# removes (black) in a window of the die, drawn into runs/.
+ECO_PICTURE_AREA ?= 940 560 1180 960
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py --old $(ECO_START)/7_final.gds --new $(FLOW_RESULTS)/7_final.gds --top $(TOP) \
-	    --area 940 560 1180 960 --out runs/eco_wires_2_3.png
+	    --area $(ECO_PICTURE_AREA) --out runs/eco_wires_trial.png
 
 # Both checks must fail on a changed input: the digest on copies of a DEF, the layer comparison on
 # copies of a GDS.
@@ -363,45 +364,40 @@ eco-checks-test:
 gds-layers-test:
 	BUILD_DIR=$(abspath $(BUILD))/gds_layers_test bash tests/eco/test_gds_layers.sh $(ECO_START)/7_final.gds $(TOP)
 
-# RELEASE 2.3 RTL
+# ECO RTL
 # The frozen RTL with the patches of eco/ applied, in a copy under the build folder, so that rtl/
-# stays release 2.2's. eco/design.json names the copy.
-$(STAMPS)/rtl_2_3.sha: FORCE
-	$(call stamp,rtl_2_3,$(BASE_RTL) $(ECO_PATCHES),)
-$(RTL_2_3_DIR)/patched: $(STAMPS)/rtl_2_3.sha
-	rm -rf $(RTL_2_3_DIR) && mkdir -p $(RTL_2_3_DIR)
-	cp $(BASE_RTL) $(RTL_2_3_DIR)/
-	for patch in $(ECO_PATCHES); do patch -d $(RTL_2_3_DIR) -p2 --no-backup-if-mismatch < $$patch || exit 1; done
-	sha256sum $(RTL_2_3) > $@
+# stays release 3.0's.
+$(STAMPS)/rtl_eco.sha: FORCE
+	$(call stamp,rtl_eco,$(BASE_RTL) $(ECO_PATCHES),)
+$(ECO_RTL_DIR)/patched: $(STAMPS)/rtl_eco.sha
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR)
+	cp $(BASE_RTL) $(ECO_RTL_DIR)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_RTL_DIR) -p2 --no-backup-if-mismatch < $$patch || exit 1; done
+	sha256sum $(ECO_RTL) > $@
 
-rtl-2-3: $(RTL_2_3_DIR)/patched
+rtl-eco: $(ECO_RTL_DIR)/patched
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
 CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test \
-            function-2-3 saturation-test eco-checks-test
+            saturation-test eco-checks-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-# Release 2.3's function: the locked testbench and the saturation testbench on the patched RTL,
-# with coverage and mutants.
-function-2-3: $(RTL_2_3_DIR)/patched
-	signoff run signoff/$(TOP)_2_3.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_2_3
-
 # The saturation testbench with its preloads on the patched RTL, or on a netlist given as
 # SATURATION_NETLIST, and its mutant run over the patch's lines.
 SATURATION_NETLIST ?=
-saturation-test: $(RTL_2_3_DIR)/patched
+saturation-test:
 	BUILD_DIR=$(abspath $(BUILD))/saturation sh tests/saturation/run.sh \
-	    $(if $(SATURATION_NETLIST),netlist $(SATURATION_NETLIST),rtl $(RTL_2_3_DIR))
+	    $(if $(SATURATION_NETLIST),netlist $(SATURATION_NETLIST),rtl rtl)
 
 # Every mutant of the patch's lines must fail a saturation testbench, and a mutant that changes
 # nothing must survive and fail the run.
-saturation-mutants: $(RTL_2_3_DIR)/patched
-	python3 tests/saturation/mutants.py --rtl $(RTL_2_3_DIR) --work $(abspath $(BUILD))/saturation_mutants --jobs 4
-	python3 tests/saturation/mutants.py --rtl $(RTL_2_3_DIR) --work $(abspath $(BUILD))/saturation_mutants_control \
+saturation-mutants:
+	python3 tests/saturation/mutants.py --rtl rtl --work $(abspath $(BUILD))/saturation_mutants --jobs 4
+	python3 tests/saturation/mutants.py --rtl rtl --work $(abspath $(BUILD))/saturation_mutants_control \
 	    --jobs 4 --control --only comment_only > $(BUILD)/saturation_mutants_control.log 2>&1; test $$? -eq 1
 	grep "^comment_only .*survived" $(BUILD)/saturation_mutants_control.log
 

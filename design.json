@@ -23,6 +23,11 @@
     "rtl/llr_queue.v",
     "rtl/ls_estimator.v",
     "rtl/ls_weight_table.v",
+    "rtl/mbist_check.v",
+    "rtl/mbist_decoder.v",
+    "rtl/mbist_sequencer.v",
+    "rtl/mbist_status.v",
+    "rtl/memory_bist.v",
     "rtl/nco.v",
     "rtl/peak_search.v",
     "rtl/popcount_128.v",

@@ -22,7 +22,14 @@ module burst_buffer (
     input         detector_read,
     input  [9:0]  detector_address,
     output [31:0] detector_data,
-    output reg    collision
+    output reg    collision,
+    input          test_enable,
+    input          bist_enable,
+    input          bist_memory_enable,
+    input          bist_write,
+    input  [8:0]   bist_address,
+    input  [127:0] bist_data,
+    output [127:0] test_read_data
 );
 
     // CLOCK GATE
@@ -42,6 +49,27 @@ module burst_buffer (
         .enable      (enable_register),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    // MACRO CLOCK GATE
+    // The wrappers run on a gate of their own, which the memory self-test also opens, so that in
+    // a test no other register of the unit sees a clock edge.
+    reg  test_register;
+    wire macro_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_register <= 1'b0;
+        end else begin
+            test_register <= test_enable;
+        end
+    end
+
+    clock_gate u_macro_clock_gate (
+        .clk         (clk),
+        .enable      (enable_register | test_register),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
     );
 
     // CAPTURE WORDS
@@ -129,43 +157,67 @@ module burst_buffer (
     wire [31:0] macro_data [0:3];
 
     sram_512x32 u_bb0 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
+        .rst_n      (rst_n),
         .scan_mode  (scan_mode),
         .enable     (bank_request[0] & ~bank_address[0][9]),
         .write      (bank_write[0]),
         .address    (bank_address[0][8:0]),
         .write_data (bank_data[0]),
-        .read_data  (macro_data[0])
+        .read_data  (macro_data[0]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[32*0 +: 32])
     );
 
     sram_512x32 u_bb1 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
+        .rst_n      (rst_n),
         .scan_mode  (scan_mode),
         .enable     (bank_request[0] & bank_address[0][9]),
         .write      (bank_write[0]),
         .address    (bank_address[0][8:0]),
         .write_data (bank_data[0]),
-        .read_data  (macro_data[1])
+        .read_data  (macro_data[1]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[32*1 +: 32])
     );
 
     sram_512x32 u_bb2 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
+        .rst_n      (rst_n),
         .scan_mode  (scan_mode),
         .enable     (bank_request[1] & ~bank_address[1][9]),
         .write      (bank_write[1]),
         .address    (bank_address[1][8:0]),
         .write_data (bank_data[1]),
-        .read_data  (macro_data[2])
+        .read_data  (macro_data[2]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[32*2 +: 32])
     );
 
     sram_512x32 u_bb3 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
+        .rst_n      (rst_n),
         .scan_mode  (scan_mode),
         .enable     (bank_request[1] & bank_address[1][9]),
         .write      (bank_write[1]),
         .address    (bank_address[1][8:0]),
         .write_data (bank_data[1]),
-        .read_data  (macro_data[3])
+        .read_data  (macro_data[3]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[32*3 +: 32])
     );
 
     // READ RETURN
@@ -188,6 +240,7 @@ module burst_buffer (
     end
 
     assign est_data = macro_data[est_select_3];
+    assign test_read_data = {macro_data[3], macro_data[2], macro_data[1], macro_data[0]};
     assign detector_data = macro_data[detector_select_3];
 
 endmodule

@@ -158,6 +158,28 @@ module karnali_bdm #(
     wire        bit_stall;
     wire        collision;
 
+    // MEMORY SELF-TEST
+    wire         slot_idle;
+    wire         output_empty;
+    wire         mbist_start_request;
+    wire         mbist_busy;
+    wire [10:0]  mbist_status;
+    wire [31:0]  mbist_fail;
+    wire         burst_test_enable;
+    wire         burst_bist_enable;
+    wire         burst_bist_memory_enable;
+    wire         burst_bist_write;
+    wire [8:0]   burst_bist_address;
+    wire [127:0] burst_bist_data;
+    wire [127:0] burst_read_data;
+    wire         metric_test_enable;
+    wire         metric_bist_enable;
+    wire         metric_bist_memory_enable;
+    wire         metric_bist_write;
+    wire [5:0]   metric_bist_address;
+    wire [191:0] metric_bist_data;
+    wire [191:0] metric_read_data;
+
     // FRONT END
     sample_input u_sample_input (
         .clk            (clk_core),
@@ -340,7 +362,14 @@ module karnali_bdm #(
         .detector_read    (detector_read),
         .detector_address (detector_address),
         .detector_data    (detector_data),
-        .collision        (collision)
+        .collision        (collision),
+        .test_enable        (burst_test_enable),
+        .bist_enable        (burst_bist_enable),
+        .bist_memory_enable (burst_bist_memory_enable),
+        .bist_write         (burst_bist_write),
+        .bist_address       (burst_bist_address),
+        .bist_data          (burst_bist_data),
+        .test_read_data     (burst_read_data)
     );
 
     // DETECTOR AND OUTPUT
@@ -359,7 +388,14 @@ module karnali_bdm #(
         .bit_valid        (bit_valid),
         .bit_llr          (bit_llr),
         .bit_last         (bit_last),
-        .bit_stall        (bit_stall)
+        .bit_stall        (bit_stall),
+        .test_enable        (metric_test_enable),
+        .bist_enable        (metric_bist_enable),
+        .bist_memory_enable (metric_bist_memory_enable),
+        .bist_write         (metric_bist_write),
+        .bist_address       (metric_bist_address),
+        .bist_data          (metric_bist_data),
+        .test_read_data     (metric_read_data)
     );
 
     llr_output u_llr_output (
@@ -375,7 +411,8 @@ module karnali_bdm #(
         .bit_stall     (bit_stall),
         .llr_data      (llr_data),
         .llr_valid     (llr_valid),
-        .llr_last      (llr_last)
+        .llr_last      (llr_last),
+        .empty         (output_empty)
     );
 
     // CONTROL
@@ -422,7 +459,8 @@ module karnali_bdm #(
         .burst_event      (burst_event),
         .drop_event       (drop_event),
         .miss_event       (miss_event),
-        .reject_event     (reject_event)
+        .reject_event     (reject_event),
+        .block_idle       (slot_idle)
     );
 
     register_port u_register_port (
@@ -460,7 +498,37 @@ module karnali_bdm #(
         .peak_threshold    (cfg_peak_threshold),
         .sync_threshold    (cfg_sync_threshold),
         .llr_scale         (cfg_llr_scale),
-        .loop_gains        (cfg_loop_gains)
+        .loop_gains        (cfg_loop_gains),
+        .mbist_busy          (mbist_busy),
+        .mbist_status        (mbist_status),
+        .mbist_fail          (mbist_fail),
+        .mbist_start_request (mbist_start_request)
+    );
+
+    memory_bist u_memory_bist (
+        .clk                       (clk_core),
+        .rst_n                     (core_rst_n),
+        .scan_en                   (scan_en),
+        .start_request             (mbist_start_request),
+        .control_enable            (control_enable),
+        .block_idle                (slot_idle & output_empty),
+        .busy                      (mbist_busy),
+        .status                    (mbist_status),
+        .fail                      (mbist_fail),
+        .burst_test_enable         (burst_test_enable),
+        .burst_bist_enable         (burst_bist_enable),
+        .burst_bist_memory_enable  (burst_bist_memory_enable),
+        .burst_bist_write          (burst_bist_write),
+        .burst_bist_address        (burst_bist_address),
+        .burst_bist_data           (burst_bist_data),
+        .burst_read_data           (burst_read_data),
+        .metric_test_enable        (metric_test_enable),
+        .metric_bist_enable        (metric_bist_enable),
+        .metric_bist_memory_enable (metric_bist_memory_enable),
+        .metric_bist_write         (metric_bist_write),
+        .metric_bist_address       (metric_bist_address),
+        .metric_bist_data          (metric_bist_data),
+        .metric_read_data          (metric_read_data)
     );
 
 endmodule

@@ -12,7 +12,8 @@ module llr_output (
     output reg        bit_stall,
     output reg [47:0] llr_data,
     output reg        llr_valid,
-    output reg        llr_last
+    output reg        llr_last,
+    output            empty
 );
 
     // CLOCK GATE
@@ -206,5 +207,7 @@ module llr_output (
             bit_stall <= (occupancy_next >= 5'd23);
         end
     end
+
+    assign empty = ~busy;
 
 endmodule

@@ -31,7 +31,11 @@ module register_file (
     output reg [7:0]  peak_threshold,
     output reg [7:0]  sync_threshold,
     output reg [7:0]  llr_scale,
-    output reg [11:0] loop_gains
+    output reg [11:0] loop_gains,
+    input             mbist_busy,
+    input      [10:0] mbist_status,
+    input      [31:0] mbist_fail,
+    output            mbist_start_request
 );
 
     localparam [31:0] IDENTIFIER = 32'h4B42_4431;
@@ -60,8 +64,13 @@ module register_file (
     localparam [5:0] ADDRESS_LAST_INDEX = 6'h17;
     localparam [5:0] ADDRESS_LAST_TIMING = 6'h18;
     localparam [5:0] ADDRESS_COLLISION = 6'h19;
+    localparam [5:0] ADDRESS_MBIST_CONTROL = 6'h30;
+    localparam [5:0] ADDRESS_MBIST_STATUS = 6'h31;
+    localparam [5:0] ADDRESS_MBIST_FAIL = 6'h32;
 
     wire write = access & access_write;
+
+    assign mbist_start_request = write & (access_address == ADDRESS_MBIST_CONTROL) & access_data[0];
 
     // SATURATION (release 2.3)
     // DROP_COUNT, MISS_COUNT and REJECT_COUNT stop at 0xFFFF: an event that
@@ -164,7 +173,7 @@ module register_file (
             loop_gains <= LOOP_GAINS_RESET;
         end else if (write) begin
             case (access_address)
-                ADDRESS_CONTROL: control_enable <= access_data[0];
+                ADDRESS_CONTROL: if (!mbist_busy) control_enable <= access_data[0];
                 ADDRESS_SEARCH_OFFSET: search_offset <= access_data[11:0];
                 ADDRESS_SEARCH_LENGTH: search_length <= access_data[11:0];
                 ADDRESS_DATA_BEATS: data_beats <= access_data[6:0];
@@ -281,6 +290,8 @@ module register_file (
             ADDRESS_LAST_INDEX: read_value = {16'd0, last_index};
             ADDRESS_LAST_TIMING: read_value = {21'd0, last_timing};
             ADDRESS_COLLISION: read_value = {31'd0, collision_seen};
+            ADDRESS_MBIST_STATUS: read_value = {21'd0, mbist_status};
+            ADDRESS_MBIST_FAIL: read_value = mbist_fail;
             default: read_value = 32'd0;
         endcase
     end

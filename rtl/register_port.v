@@ -34,7 +34,11 @@ module register_port (
     output     [7:0]  peak_threshold,
     output     [7:0]  sync_threshold,
     output     [7:0]  llr_scale,
-    output     [11:0] loop_gains
+    output     [11:0] loop_gains,
+    input             mbist_busy,
+    input      [10:0] mbist_status,
+    input      [31:0] mbist_fail,
+    output            mbist_start_request
 );
 
     reg         request_in;
@@ -215,7 +219,11 @@ module register_port (
         .peak_threshold    (peak_threshold),
         .sync_threshold    (sync_threshold),
         .llr_scale         (llr_scale),
-        .loop_gains        (loop_gains)
+        .loop_gains        (loop_gains),
+        .mbist_busy          (mbist_busy),
+        .mbist_status        (mbist_status),
+        .mbist_fail          (mbist_fail),
+        .mbist_start_request (mbist_start_request)
     );
 
 endmodule

@@ -42,7 +42,8 @@ module slot_control (
     output reg        burst_event,
     output reg        drop_event,
     output reg        miss_event,
-    output reg        reject_event
+    output reg        reject_event,
+    output            block_idle
 );
 
     localparam [1:0] SEARCH_IDLE = 2'd0;
@@ -429,6 +430,12 @@ module slot_control (
             end
         end
     end
+
+    // IDLE FOR THE MEMORY SELF-TEST
+    // No window armed or open, both banks free, the detector idle, and the burst buffer's and the
+    // detector's enables off, so their unit clocks have stopped by the self-test's entry.
+    assign block_idle = ~window_pending & (search_state == SEARCH_IDLE) & bank0_free & bank1_free &
+                        (detector_state == DETECTOR_IDLE) & ~enable_buffer & ~enable_detector;
 
     assign bank0_state = bank_state[0];
     assign bank1_state = bank_state[1];

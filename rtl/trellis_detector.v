@@ -14,7 +14,14 @@ module trellis_detector (
     output        bit_valid,
     output [11:0] bit_llr,
     output        bit_last,
-    input         bit_stall
+    input         bit_stall,
+    input          test_enable,
+    input          bist_enable,
+    input          bist_memory_enable,
+    input          bist_write,
+    input  [5:0]   bist_address,
+    input  [191:0] bist_data,
+    output [191:0] test_read_data
 );
 
     localparam [1:0] STATE_IDLE = 2'd0;
@@ -53,6 +60,27 @@ module trellis_detector (
         .enable      (enable_register),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    // MACRO CLOCK GATE
+    // The wrappers run on a gate of their own, which the memory self-test also opens, so that in
+    // a test no other register of the unit sees a clock edge.
+    reg  test_register;
+    wire macro_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_register <= 1'b0;
+        end else begin
+            test_register <= test_enable;
+        end
+    end
+
+    clock_gate u_macro_clock_gate (
+        .clk         (clk),
+        .enable      (enable_register | test_register),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
     );
 
     // SEQUENCER STATE
@@ -359,6 +387,8 @@ module trellis_detector (
     wire [191:0] buffer_read_data;
     wire [179:0] stored_flat;
 
+    assign test_read_data = buffer_read_data;
+
     genvar stored_state;
     generate
         for (stored_state = 0; stored_state < 20; stored_state = stored_state + 1) begin : stored
@@ -371,33 +401,48 @@ module trellis_detector (
     endgenerate
 
     sram_64x64 u_mb0 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
         .scan_mode  (scan_mode),
         .enable     (buffer_enable[0]),
         .write      (buffer_write),
         .address    (buffer_address),
         .write_data (buffer_write_data),
-        .read_data  (buffer_read_data[63:0])
+        .read_data  (buffer_read_data[63:0]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[63:0])
     );
 
     sram_64x64 u_mb1 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
         .scan_mode  (scan_mode),
         .enable     (buffer_enable[1]),
         .write      (buffer_write),
         .address    (buffer_address),
         .write_data (buffer_write_data),
-        .read_data  (buffer_read_data[127:64])
+        .read_data  (buffer_read_data[127:64]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[127:64])
     );
 
     sram_64x64 u_mb2 (
-        .clk        (gated_clk),
+        .clk        (macro_clk),
         .scan_mode  (scan_mode),
         .enable     (buffer_enable[2]),
         .write      (buffer_write),
         .address    (buffer_address),
         .write_data (buffer_write_data),
-        .read_data  (buffer_read_data[191:128])
+        .read_data  (buffer_read_data[191:128]),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data[191:128])
     );
 
     // DATAPATH
