@@ -289,6 +289,37 @@ are named by their ``+test`` plusarg.
      - The script and the digest (eco/release_2_2_cells.digest) are committed, and CI runs the digest's fault test.
      - ``make eco-checks-test`` in CI; ``make signoff`` from a clean checkout
 
+   * - M1
+     - A test read never reaches the comparison: the wrapper's capture register loads only after a functional read, and it runs on burst_buffer's unit gate, which is shut in the idle state that a start requires (the detector's likewise). A fault-free run would flag every macro, or compare X in simulation.
+     - serious
+     - read_pending follows the macro's own BIST multiplexer, so a test read loads the capture register. The wrappers run on a macro clock gate of their own in each unit, opened by the unit's enable register or its test enable register, so in a test only the wrappers see clock edges.
+     - the fault-free run of the memory self-test bench on the RTL and the final netlist (``make mbist-test``, and the extra bench of release 3.0's sign-off), and its state_equal case, which compares every other register of both units before and after a test
+   * - M2
+     - The locked testbench writes all ones to every non-writable address from 0x00 to 0x1F and to 0x20, 0x2A and 0x3F, then reads 0. With MBIST_CONTROL at 0x20 the read-back fails, and the write starts a test in the middle of the bench.
+     - serious
+     - MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL are at 0x30, 0x31 and 0x32, and the start is a write of 1 that reads 0.
+     - the locked testbench, unchanged, on release 3.0 (make function and the sign-off's bench)
+   * - M3
+     - A window armed before CONTROL.enable falls opens during a test: SEARCH_OFFSET 1,000, a strobe with enable 1, enable written 0 and a start some 80 cycles later. At about cycle 3,000 the window opens, bank 0 fills and the capture drives A_MEN high while A_BIST_EN is 1.
+     - serious
+     - A start is taken only with no window pending or open, besides CONTROL.enable 0, both banks free, and the detector and LLR output empty.
+     - the refused_window case of the memory self-test bench
+   * - M4
+     - The test read is untimed, and no clock samples A_BIST_EN. The kit's Liberty gives A_DOUT arcs from A_CLK alone and A_BIST_EN no timing group, and the macro model selects its clock with A_BIST_EN, so a separately gated A_BIST_CLK arriving 1.0 ns after A_CLK would fail the read at 120 MHz while sign-off passes.
+     - serious
+     - A_BIST_CLK is tied to the A_CLK net in each wrapper, with no clock gate of the test's own at the macros, so the A_CLK arcs time the test read and a change of A_BIST_EN switches between equal clocks. A_MEN and A_BIST_MEN stay low in the cycles round the change.
+     - the sign-off's timing of the test read in func at the slow corner (record Release 3.0), and the SRAM model's check of the cycles round each A_BIST_EN change in every run of the memory self-test bench
+   * - M5
+     - The added cells push the starting utilization out of the floorplan check's band: release 2.3 starts at 53.03% of a fixed core of about 2,192,000 um2, which leaves about 21,000 um2 up to 54%, and the planned 1,500 cells, heavy in scan flops at 63.5 um2, come to about 54.1%.
+     - serious
+     - memory_bist has an area budget of about 21,000 um2 at first synthesis, and any excess is taken from memory_bist's own design or from the spare plan, never by moving the outline or widening the band.
+     - the floorplan check at the fixed outline, and the unit counts at first synthesis (record Release 3.0)
+   * - M6
+     - Shared nets across the metric stack leave the channels twice: the 64x64 macros block Metal1 to Metal4 over 784 um, so each of 74 shared data and control nets runs round the macro ends, through the strip east of the stack that overflowed first in the release 2.0 floorplan trials.
+     - minor
+     - The data go as a background number and a polarity and are decoded beside each macro's pins, so about 20 nets cross each group, and the channels are read at global route first.
+     - the global-route congestion of the first placement (record Release 3.0)
+
 Results at release 2.0
 ----------------------
 

@@ -394,9 +394,8 @@ REJECT_COUNT stop at 0xFFFF, and STATUS[5] is set by an event that finds its cou
      - MBIST_FAIL
      - RO
      - 0
-     - First failing compare of the last test: [31] valid, [23:21] macro m, [20:18] March
-       element, [17:15] background, [14:6] address, [5:0] lowest failing bit. From
-       release 3.0.
+     - First failing compare of the last test: [31] valid, [17:15] macro m, [14:12] March
+       element, [11:9] background, [8:0] address. From release 3.0.
 
 Reads return the bits as written, and the limits given above apply where the value is
 used. LAST_HANDOFF, LAST_FREQ, LAST_INDEX and LAST_TIMING load together at each hand-off
@@ -428,16 +427,18 @@ tester runs it through the register port:
    SEARCH_OFFSET, so wait at least SEARCH_OFFSET + SEARCH_LENGTH + 64 samples after the last
    strobe, or reset the core.
 2. Write 1 to MBIST_CONTROL (0x30).
-3. Read MBIST_STATUS (0x31). busy = 1: the test runs. refused = 1: the start was refused
-   (a test was running, CONTROL.enable was 1, a window was pending or open, a bank was not
-   free, or the detector or LLR output still held a burst); nothing else changed, and the
-   host may try again.
-4. Poll MBIST_STATUS until busy = 0 and done = 1. A test takes 30,752 clk_core cycles
-   (256.3 us at 120 MHz) from the core cycle of the start write; polling faster does not
-   slow it.
+3. Read MBIST_STATUS (0x31). busy = 1: the test runs. refused = 1 with busy = 0: the start
+   was refused (a test was running, CONTROL.enable was 1, a window was pending or open, a
+   bank was not free, the detector or LLR output still held a burst, or their clocks were
+   still in their last cycles of use); nothing else changed, and the host may try again.
+   refused tells of the last start request and stays set until a start is taken.
+4. Poll MBIST_STATUS until busy = 0. Then done = 1 means that the test ran to its end. A
+   test takes 30,752 clk_core cycles (256.3 us at 120 MHz) from the core cycle of the start
+   write; polling faster does not slow it. busy = 0 with done = 0 means that no test ran or
+   that rst_core_n stopped it: start again from step 1.
 5. pass = 1: every macro passed. Otherwise bits 10:4 name each failing macro, and
    MBIST_FAIL the first failing compare: macro, March element (0 to 5), background (0
-   solid, k the stripe of bit k-1 of the bit index), word address and lowest failing bit.
+   solid, k the stripe of bit k-1 of the bit index) and word address.
 
 While a test runs, writes to CONTROL are ignored, slot strobes are ignored (CONTROL.enable
 is 0), samples are not taken and llr_valid stays low. All other registers read and write

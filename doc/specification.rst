@@ -1206,16 +1206,18 @@ The test runs at speed on clk_core, one operation a cycle on every macro at once
 background takes 10 x W words' operations plus four idle cycles in which the last reads are
 compared: 5,124 cycles for the 512x32 macros and 644 for the 64x64. The burst buffer's
 macros take 6 x 5,124 = 30,744 cycles and the metric buffer's 7 x 644 = 4,508, so a test takes
-30,744 cycles plus entry and exit, 30,752 clk_core cycles from the start write's core
-cycle to the cycle in which busy falls (256.3 us at 120 MHz). The metric buffer's macros
-finish first and keep their BIST enable low from then on.
+30,744 cycles plus entry and exit: busy reads 0 from the 30,752nd clk_core cycle after the
+start write's core cycle (256.3 us at 120 MHz). The metric buffer's macros finish first and
+keep their BIST enable low from then on.
 
 A test read is compared a fixed two cycles after it is issued. In the cycle of issue
 (cycle t) the sequencer drives A_BIST_MEN, A_BIST_WEN = 0, A_BIST_REN = 1 and A_BIST_ADDR; the
 macro reads at the clock edge that ends cycle t; the wrapper's capture register loads
 A_DOUT at the edge that ends cycle t+1, as after a functional read; in cycle t+2 the
-comparator beside the macro compares it with the expected word, and the result is
-registered at the edge that ends cycle t+2.
+comparator beside the macro compares it with the expected word while the sequencer drives
+the shared compare net, and at the edge that ends cycle t+2 the sequencer loads its sticky
+flags and, on the group's first failure, its record, with u of cycle t+2. A flag therefore
+reads 1 from cycle t+3.
 
 Structure
 ~~~~~~~~~
@@ -1226,29 +1228,34 @@ memory_bist (instance u_memory_bist) has:
   u_sequencer_mb for the metric buffer's three 64x64. It holds the background number, an
   operation counter, the entry and exit state and the macros' BIST enable, and sends each
   cycle, on nets shared by its group, the BIST enable, memory enable and write enable, the
-  address, and a data code: the background number and a polarity. It also keeps its
-  group's sticky fail flags' inputs and its group's first failure.
+  address, a data code (the background number and a polarity) and a compare enable. It
+  also keeps its group's sticky fail flags and its group's first failure.
+- decoders, placed in the macro channels beside the pins that they drive, which turn the
+  data code into the W bits of A_BIST_DIN: u_decoder_bb01 for the facing pair u_bb0 and
+  u_bb1, which share a channel, u_decoder_bb23 for u_bb2 and u_bb3, and u_decoder_mb0 to
+  u_decoder_mb2, one for each stacked 64x64.
 - a check block for each macro, u_check_bb0 to u_check_bb3 and u_check_mb0 to u_check_mb2,
-  placed in the macro's channel beside its pins. It decodes the data code into the W bits
-  of A_BIST_DIN, and compares the wrapper's capture register with the same W bits in the
-  compare cycle. It returns a fail bit and the lowest failing bit's index to its sequencer.
-- a status block u_status beside the register file: the start and its refusal, busy, done,
-  the sticky fail flags and which group failed first, and the read values of MBIST_STATUS
-  and MBIST_FAIL.
+  beside the decoder in the macro's channel. In the compare cycle it compares the wrapper's
+  capture register with the decoder's W bits and returns a fail bit to its sequencer.
+- a status block u_status beside the register file: the start and its refusal, busy, done
+  and which group failed first, and the read values of MBIST_STATUS and MBIST_FAIL.
 
-Decoding beside each macro keeps the nets shared across a group to about 20 (enable, memory
-and write enable, 9 or 6 address bits, 3 background bits, polarity), instead of the 32 or 64
-data bits of each macro, and puts the hold repair of the macro inputs on those few nets
-before the decoder as far as it can.
+Decoding beside the macros keeps the nets shared across a group to about 20 (enable, memory
+and write enable, 9 or 6 address bits, 3 background bits, polarity, compare), instead of the
+32 or 64 data bits of each macro, and puts the hold repair of the macro inputs on those few
+nets before the decoder as far as it can. The first failure gives no failing bit. A
+lowest-failing-bit encoder for each macro and its record bits came to about 6,000 um2 at
+first synthesis, which the area budget of the floorplan's utilization band does not leave
+(design review, M11).
 
 Data code. The sequencer drives the polarity of the operation in a write cycle. In every
 other cycle (a read, or one of the four idle cycles after a background) it drives the
 polarity that the read issued two cycles earlier expects. In March C- with one operation a
 cycle, a read's compare cycle is always a read or an idle cycle: elements 1 to 4 alternate
 read and write over an even number of cycles, element 5 reads every cycle, and element 0,
-which only writes, follows the four idle cycles. So one decoder per macro drives A_BIST_DIN
-and gives the expected word, and the comparator compares the capture register with A_BIST_DIN
-itself. The background does not change within a compare's two cycles.
+which only writes, follows the four idle cycles. So one decoder drives A_BIST_DIN and gives
+the expected word, and the comparator compares the capture register with A_BIST_DIN itself.
+The background does not change within a compare's two cycles.
 
 The operation counter u of a group of W words runs from W to 11W + 3 in each background.
 The element is u[A+3:A+1] (A = log2 W), so element 0 takes u = W to 2W - 1, elements 1 to 4
@@ -1269,10 +1276,10 @@ A_BIST_CLK is tied to the net of A_CLK in each wrapper, so the A_CLK arcs of the
 Liberty time the test read, and a change of A_BIST_EN switches the macro's clock multiplexer
 between equal clocks. There is no clock gate of the test's own at the macros.
 
-Inside the wrapper in a test: the request registers of the 512x32 wrappers see no request
-and keep A_MEN low (the start requires the burst buffer idle, whose requests are registered
-with three cycles of tail after its last use); the detector drives its buffer enables only
-while it runs. read_pending follows the macro's own multiplexer: it is set by A_MEN and not
+Inside the wrapper in a test: the request enable of each 512x32 wrapper has a reset, so A_MEN
+is low after a reset or a scan test although the unit's clock has not run since, and it sees
+no request while the burst buffer is idle; the detector drives its buffer enables, which have
+a reset, only while it runs. read_pending follows the macro's own multiplexer: it is set by A_MEN and not
 A_WEN while A_BIST_EN is 0, and by A_BIST_MEN and not A_BIST_WEN while A_BIST_EN is 1, so a
 test read loads the capture register as a functional read does. A_BIST_REN is the
 complement of A_BIST_WEN, and A_BIST_BM is tied high.
@@ -1293,7 +1300,10 @@ access. It is taken only when all of these hold in that cycle, and refused other
 - no window is pending or open: no slot strobe's window is armed (a window armed by a strobe
   taken before enable fell still opens at SEARCH_OFFSET), and the search is idle;
 - both banks are free, so no burst is captured, acquired, tracked or detected;
-- the detector is idle and the LLR output holds no lane (its occupancy count is 0).
+- the detector is idle and the LLR output holds no lane (its occupancy count is 0);
+- slot_control's enables of the burst buffer and the detector are off, so their unit clocks
+  have stopped by the first entry cycle (the burst buffer's enable has three cycles of tail
+  after its last use).
 
 A taken start clears done, refused, the fail flags and the first failure, and sets busy from
 the next cycle. A refused start sets refused and changes nothing else; a running test goes
@@ -1303,16 +1313,19 @@ can begin.
 Entry. One cycle after the start is taken, the status block's start register reaches both
 sequencers. A sequencer then sets its group's test enable and its BIST enable in its first
 entry cycle, keeps A_BIST_MEN low for two more cycles, and issues the first write (element 0,
-address 0, background 0) in the fourth. A_MEN is 0 in the cycle before and the cycle after
-A_BIST_EN rises, on both ports, as the macro's datasheet requires: the functional side is
-idle by the start rule, and the BIST side issues nothing in the entry cycles. The macros'
-clocks run from the second entry cycle, one cycle after the test enable, through the units'
-test enable registers.
+address 0, background 0) in the fourth. A_MEN and A_BIST_MEN are 0 at the macro clock edges
+before and after A_BIST_EN rises, as the macro's datasheet requires: the functional side is
+idle by the start rule, and the BIST side issues nothing in the entry cycles. A_BIST_EN
+rises while the macro clock is stopped, and the macros' clocks run from the end of the
+second entry cycle, one cycle after the test enable, through the units' test enable
+registers.
 
-Exit. After the four idle cycles of the last background, the sequencer clears its BIST
-enable, keeps its test enable one more cycle and returns to idle; its group is then done.
-A_BIST_MEN is low in the cycles before and after A_BIST_EN falls. When both groups are done,
-the status block clears busy and sets done in the same cycle, and pass if no fail flag is set.
+Exit. After the four idle cycles of the last background, the sequencer clears its test
+enable, and two cycles later, once the unit's test enable register has stopped the macro
+clock, its BIST enable; its group is then done. A_BIST_EN therefore changes only while the
+macro clock is low, although the kit's Liberty gives that pin no timing check, and A_MEN and
+A_BIST_MEN are 0 at the clock edges round the change. When both groups are done, the status
+block clears busy and sets done in the same cycle, and pass if no fail flag is set.
 
 Core reset. rst_core_n clears memory_bist like every core register: the sequencers return
 to idle and A_BIST_EN and A_BIST_MEN fall as the reset asserts, without the idle cycle
@@ -1342,13 +1355,12 @@ request. Writes with bit 0 clear, and other bits, are ignored.
 
 MBIST_STATUS (0x31, read-only, reset 0): [0] busy, [1] done, [2] refused, [3] pass (done
 and no fail flag), [10:4] fail flags, bit 4 + m for macro m: 0 to 3 u_bb0 to u_bb3, 4 to 6
-u_mb0 to u_mb2. A flag sets in the cycle after its macro's failing compare and stays set until
-the next taken start or reset, so flags read during a test show the failures so far.
+u_mb0 to u_mb2. A flag reads 1 from the cycle after its macro's failing compare and stays set
+until the next taken start or reset, so flags read during a test show the failures so far.
 
 MBIST_FAIL (0x32, read-only, reset 0): the first failing compare of the test, 0 while none:
-[31] valid, [23:21] macro m, [20:18] March element, [17:15] background, [14:6] address,
-[5:0] the lowest failing bit of the word. If compares of several macros fail first in the
-same cycle, it gives the lowest m.
+[31] valid, [17:15] macro m, [14:12] March element, [11:9] background, [8:0] address. If
+compares of several macros fail first in the same cycle, it gives the lowest m.
 
 A read takes its value in the core cycle of the access, as for every register, so a flag
 set in that cycle shows in the next read.

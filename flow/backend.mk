@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds release-2-2-base clock-report reset-report backend layout-cells scan-enable-timing spare-plan \
+.PHONY: cts route eco finish gds eco-base clock-report reset-report backend layout-cells scan-enable-timing spare-plan \
         spare-wire-delay
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -12,7 +12,7 @@ LAYOUT_LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 
 # INPUT STAMPS
-ifeq ($(RELEASE),2.2)
+ifeq ($(RELEASE),3.0)
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/4_place.odb FORCE
 	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(CTS_TOOL_ARGS))
 $(STAMPS)/route.sha: $(FLOW_RESULTS)/5_cts.odb FORCE
@@ -26,7 +26,7 @@ $(STAMPS)/gds.sha: $(FLOW_RESULTS)/7_final.odb FORCE
 	$(call stamp,gds,$(FLOW_RESULTS)/7_final.def flow/gds.py $(KIT_GDS) $(LAYOUT_LEFS) $(GDS_MAP),)
 
 # CLOCK TREE, ROUTING, ECO AND FINISH
-ifeq ($(RELEASE),2.2)
+ifeq ($(RELEASE),3.0)
 # The ECO stage repairs the routed database on extracted wires in both modes and routes the
 # changes again.
 $(FLOW_RESULTS)/5_cts.odb: FLOW_ENV += CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
@@ -39,15 +39,15 @@ $(FLOW_RESULTS)/6_eco.odb: $(STAMPS)/eco.sha
 $(FLOW_RESULTS)/7_final.odb: $(STAMPS)/finish.sha
 	$(call run_layout,finish)
 else
-# RELEASE 2.3: METAL-ONLY ECO
-# Release 2.2's layout is built first, in its own make run. Before the change, the start's placed
-# cells must match the committed digest of release 2.2's, and after it the final layout's too.
-ECO_DIGEST := eco/release_2_2_cells.digest
+# METAL-ONLY ECO
+# Release 3.0's layout is built first, in its own make run. Before the change, the start's placed
+# cells must match the committed digest of release 3.0's, and after it the final layout's too.
+ECO_DIGEST := eco/release_3_0_cells.digest
 
-release-2-2-base:
-	$(MAKE) --no-print-directory RELEASE=2.2 gds
+eco-base:
+	$(MAKE) --no-print-directory RELEASE=3.0 gds
 
-$(STAMPS)/eco_metal.sha: release-2-2-base FORCE
+$(STAMPS)/eco_metal.sha: eco-base FORCE
 	$(call stamp,eco_metal,$(ECO_START)/7_final.def $(ECO_START)/scan_chains.txt flow/eco_metal.tcl $(ECO_CHANGE) \
 	    $(FLOW_SETTINGS) $(FUNC_SDC) $(ECO_DIGEST),)
 
@@ -87,8 +87,8 @@ scan-enable-timing: $(FLOW_RESULTS)/7_final.odb
 	$(call run_layout_script,scripts/scan_enable_timing.tcl,scan_enable_timing_fast,SCAN_TIMING_DB=$(FLOW_RESULTS)/7_final.odb SCAN_TIMING_CORNER=fast SCAN_TIMING_FILE=$(FLOW_REPORTS)/scan_enable_timing_fast.rpt)
 	cat $(FLOW_REPORTS)/scan_enable_timing_slow.rpt $(FLOW_REPORTS)/scan_enable_timing_fast.rpt
 
-# Release 2.3 has no tree stage of its own.
-TREE_STAGE := $(if $(filter 2.2,$(RELEASE)),5_cts)
+# The ECO variant has no tree stage of its own.
+TREE_STAGE := $(if $(filter 3.0,$(RELEASE)),5_cts)
 clock-report: $(FLOW_RESULTS)/7_final.odb $(if $(TREE_STAGE),$(FLOW_RESULTS)/5_cts.odb)
 	$(if $(TREE_STAGE),$(call clock_report,5_cts,func,placement))
 	$(if $(TREE_STAGE),$(call clock_report,5_cts,shift,placement))

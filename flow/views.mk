@@ -10,9 +10,9 @@ COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc 
 # GDS, abstract LEF, Liberty at the slow and fast corners, one SPEF, the final netlist with and
 # without supply pins, the constraints of both modes, the pin order, the spare-cell map and the
 # spares' taps, in one folder.
-# Release 2.3's views are built and committed apart from release 2.2's, which stay in views/.
-VIEWS_DIR := $(BUILD)/views$(if $(filter 2.3,$(RELEASE)),_2_3)
-COMMITTED_VIEWS_DIR := views$(if $(filter 2.3,$(RELEASE)),/release_2_3)
+# The ECO variant's views are built apart from release 3.0's, which are committed in views/.
+VIEWS_DIR := $(BUILD)/views$(if $(filter eco,$(RELEASE)),_eco)
+COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(RELEASE)),/eco)
 
 # The source constraints and the hand-off ones are timed alike on the hand-off netlist, and every
 # port slack must agree. $(1) mode
@@ -36,7 +36,7 @@ views: $(FLOW_RESULTS)/7_final.odb $(FLOW_RESULTS)/7_final.gds
 	cp $(FLOW_RESULTS)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp flow/$(TOP).pins $(VIEWS_DIR)/$(TOP).pins
 	python3 scripts/spare_map.py --def $(FLOW_RESULTS)/7_final.def --islands flow/spare_islands.tcl --out $(VIEWS_DIR)/$(TOP).spares.csv \
-	    --taps $(VIEWS_DIR)/$(TOP).spare_taps.csv $(if $(filter 2.3,$(RELEASE)),--eco-change $(ECO_CHANGE))
+	    --taps $(VIEWS_DIR)/$(TOP).spare_taps.csv $(if $(filter eco,$(RELEASE)),--eco-change $(ECO_CHANGE))
 	$(call neutral_header,$(addprefix $(VIEWS_DIR)/$(TOP).,lef slow.lib fast.lib func.sdc shift.sdc))
 	$(call check_handoff_sdc,func)
 	$(call check_handoff_sdc,shift)
