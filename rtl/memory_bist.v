@@ -43,6 +43,8 @@ module memory_bist (
     wire        metric_running;
     wire [3:0]  burst_flags;
     wire [2:0]  metric_flags;
+    wire [2:0]  burst_background;
+    wire [2:0]  metric_background;
     wire [12:0] burst_count;
     wire [9:0]  metric_count;
 
@@ -68,7 +70,6 @@ module memory_bist (
 
     // BURST BUFFER GROUP
     // Each facing pair of macros shares its channel and one decoder.
-    wire [2:0]  burst_background;
     wire [7:0]  burst_low_term;
     wire [3:1]  burst_high_term;
     wire        burst_compare;
@@ -144,7 +145,6 @@ module memory_bist (
 
     // METRIC BUFFER GROUP
     // The stacked macros each have a decoder in their own channel.
-    wire [2:0]  metric_background;
     wire [7:0]  metric_low_term;
     wire [7:1]  metric_high_term;
     wire        metric_compare;
