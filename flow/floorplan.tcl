@@ -204,8 +204,12 @@ foreach {x upper_path upper lower_path lower} [list $pair_x0 u_bb0 $bb0_y u_bb1 
         $pair_x1 u_bb2 $bb2_y u_bb3 [expr {$bb3_y + $burst_height}]] {
     set band_east [expr {$x + $burst_width - $channel_mouth}]
     set band_width [expr {$band_east - $x}]
-    set upper_members [wrapper_insts u_burst_buffer?$upper_path]
-    set lower_members [wrapper_insts u_burst_buffer?$lower_path]
+    # The self-test's decoder of the facing pair and each macro's comparator share the bands.
+    set pair [expr {$upper_path eq "u_bb0" ? "bb01" : "bb23"}]
+    set upper_members [concat [wrapper_insts u_burst_buffer?$upper_path] \
+        [wrapper_insts u_memory_bist?u_decoder_$pair] [wrapper_insts u_memory_bist?u_check_[string range $upper_path 2 end]]]
+    set lower_members [concat [wrapper_insts u_burst_buffer?$lower_path] \
+        [wrapper_insts u_memory_bist?u_check_[string range $lower_path 2 end]]]
     set upper_band [band_height $upper_members $band_width [expr {$macro_channel / 2.0}]]
     set lower_band [band_height $lower_members $band_width [expr {$macro_channel / 2.0}]]
     soft_blockage $band_east $lower [expr {$x + $burst_width + $macro_halo}] $upper
@@ -221,7 +225,9 @@ set band_width [expr {$core_x1 - $band_west}]
 foreach path {u_mb0 u_mb1 u_mb2} {
     set channel_low [expr {$metric_y($path) + $metric_height}]
     set channel_high [expr {$channel_low + $metric_channel}]
-    set members [wrapper_insts u_trellis_detector?$path]
+    set name [string range $path 2 end]
+    set members [concat [wrapper_insts u_trellis_detector?$path] \
+        [wrapper_insts u_memory_bist?u_decoder_$name] [wrapper_insts u_memory_bist?u_check_$name]]
     set band [band_height $members $band_width [expr {$metric_channel / 2.0}]]
     soft_blockage [expr {$metric_x - $macro_halo}] $channel_low $band_west $channel_high
     soft_blockage $band_west [expr {$channel_low + $band}] $core_x1 $channel_high
@@ -322,13 +328,15 @@ puts "floorplan: guides bank $bank_box detector $detector_box output $output_box
 
 # slot_control and the register port get fixed boxes, at their places in release 2.1, because the
 # spare islands planned for their likely changes stand there and the placer otherwise moved them.
-foreach {unit box} $unit_guides {
+set guides $unit_guides
+foreach {part box} $mbist_guides { lappend guides memory_bist.u_$part $box }
+foreach {unit box} $guides {
     set members [unit_insts u_$unit]
     lassign $box x0 y0 x1 y1
     if {[unit_area $members] / $guide_density > ($x1 - $x0) * ($y1 - $y0)} {
         error "floorplan: u_$unit does not fit its guide at $guide_density"
     }
-    foreach other [list $bank_box $detector_box $output_box {*}[lmap {name other} $unit_guides {
+    foreach other [list $bank_box $detector_box $output_box {*}[lmap {name other} $guides {
             if {$name eq $unit} continue; set other }]] {
         if {[boxes_overlap $box $other]} { error "floorplan: the guide of u_$unit overlaps another" }
     }

@@ -40,6 +40,20 @@ set spare_count [place_spares $block $report]
 close $report
 save_stage 4_0_spares
 
+# SELF-TEST DECODERS
+# The decoders beside each macro have the same inputs, so the repairs would merge them into one
+# and run the decoded bits from channel to channel round the macro ends. Their cells are kept; the
+# nets they drive can still be buffered.
+set decoder_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_memory_bist.u_decoder_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr decoder_cells
+    }
+}
+if {$decoder_cells == 0} { error "place: no self-test decoder cells found" }
+puts "place: $decoder_cells decoder cells kept"
+
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 save_stage 4_1_global_place

@@ -58,9 +58,11 @@ proc reset_driver {net} {
 }
 
 # The bypass mux is found from the port: the mux2 cell that the port's net reaches through port
-# buffers, with scan_mode at its select. Its output is the domain's reset.
+# buffers, with scan_mode at its select. Its output is the domain's reset, or its complement where
+# synthesis put inverters ahead of both mux inputs; the second item of the result says which.
 proc reset_bypass {block port} {
     set net [[$block findBTerm $port] getNet]
+    set inverted 0
     for {set depth 0} {$depth < 8} {incr depth} {
         set next NULL
         foreach iterm [$net getITerms] {
@@ -70,12 +72,16 @@ proc reset_bypass {block port} {
                 if {[reset_source [[$inst findITerm S] getNet]] ne "scan_mode"} {
                     error "reset tree: the mux [$inst getName] on $port is not selected by scan_mode"
                 }
-                return $inst
+                return [list $inst $inverted]
             }
-            if {[reset_repeater $inst]} { set next [[reset_output $inst] getNet] }
+            if {[reset_repeater $inst]} {
+                set next [[reset_output $inst] getNet]
+                set next_inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+            }
         }
         if {$next eq "NULL"} break
         set net $next
+        set inverted $next_inverted
     }
     error "reset tree: no bypass mux behind $port"
 }
@@ -119,11 +125,14 @@ proc build_reset_tree {block port domain report} {
     global reset_leaf_cell reset_branch_cell reset_root_cell reset_leaf_span
 
     # SINKS BEHIND THE SYNTHESIZED REPEATERS
-    set mux [reset_bypass $block $port]
+    # Sinks that take the reset inverted (clock gate enables that open in reset) are logic inputs,
+    # never a flop's reset pin; they keep one inverter or the mux's complement output.
+    lassign [reset_bypass $block $port] mux mux_inverted
     set root_net [[reset_output $mux] getNet]
     set sinks {}
+    set inverted_sinks {}
     set repeaters {}
-    set stack [list [list $root_net 0]]
+    set stack [list [list $root_net $mux_inverted]]
     while {[llength $stack] > 0} {
         lassign [lindex $stack end] net inverted
         set stack [lrange $stack 0 end-1]
@@ -134,8 +143,10 @@ proc build_reset_tree {block port domain report} {
                 lappend repeaters $inst
                 set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
                 lappend stack [list [[reset_output $inst] getNet] [expr {$inverted ^ $flip}]]
+            } elseif {$inverted} {
+                if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { error "reset tree: [$inst getName] takes $port inverted" }
+                lappend inverted_sinks $iterm
             } else {
-                if {$inverted} { error "reset tree: [$inst getName] takes $port inverted" }
                 lappend sinks $iterm
             }
         }
@@ -185,7 +196,29 @@ proc build_reset_tree {block port domain report} {
         set items $parents
         if {$last} break
     }
-    [lindex $items 0 2] connect $root_net
+    lassign [reset_pin_location [reset_output $mux]] mux_x mux_y
+    set true_net $root_net
+    if {$mux_inverted} {
+        set inverter [reset_buffer $block sg13g2_inv_8 "reset_${domain}_true" $mux_x $mux_y]
+        set true_net [odb::dbNet_create $block "reset_${domain}_true_net"]
+        [$inverter findITerm A] connect $root_net
+        [reset_output $inverter] connect $true_net
+        lappend kept $inverter $true_net
+    }
+    [lindex $items 0 2] connect $true_net
+
+    # ACTIVE-HIGH LOADS
+    set high_net [expr {$mux_inverted ? $root_net : "NULL"}]
+    if {[llength $inverted_sinks] > 0 && $high_net eq "NULL"} {
+        set inverter [reset_buffer $block sg13g2_inv_4 "reset_${domain}_high" $mux_x $mux_y]
+        set high_net [odb::dbNet_create $block "reset_${domain}_high_net"]
+        [$inverter findITerm A] connect $root_net
+        [reset_output $inverter] connect $high_net
+    }
+    foreach iterm $inverted_sinks {
+        $iterm disconnect
+        $iterm connect $high_net
+    }
 
     # SYNCHRONIZER BESIDE THE ROOT
     # The tree draws the mux to the middle of its sinks, and the two stages are moved beside it so
@@ -213,18 +246,22 @@ proc build_reset_tree {block port domain report} {
     set feed [reset_buffer $block $reset_root_cell "reset_${domain}_feed" $feed_x $feed_y]
     set feed_net [odb::dbNet_create $block "reset_${domain}_feed_net"]
     set feed_loads {}
+    set inverted_feed_loads {}
     set port_repeaters {}
-    set stack [list $port_net]
+    set stack [list [list $port_net 0]]
     while {[llength $stack] > 0} {
-        set net [lindex $stack end]
+        lassign [lindex $stack end] net inverted
         set stack [lrange $stack 0 end-1]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[reset_repeater $inst]} {
-                if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { error "reset tree: $port passes the inverter [$inst getName]" }
                 lappend port_repeaters $inst
-                lappend stack [[reset_output $inst] getNet]
+                set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                lappend stack [list [[reset_output $inst] getNet] [expr {$inverted ^ $flip}]]
+            } elseif {$inverted} {
+                if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { error "reset tree: [$inst getName] takes $port inverted" }
+                lappend inverted_feed_loads $iterm
             } else {
                 lappend feed_loads $iterm
             }
@@ -243,10 +280,22 @@ proc build_reset_tree {block port domain report} {
     [reset_output $feed] connect $feed_net
     lappend kept $feed $feed_net
     incr buffers
+    if {[llength $inverted_feed_loads] > 0} {
+        lassign [reset_pin_location [reset_output $mux]] mux_x mux_y
+        set inverter [reset_buffer $block sg13g2_inv_4 "reset_${domain}_feed_invert" $mux_x $mux_y]
+        set inverted_feed_net [odb::dbNet_create $block "reset_${domain}_feed_invert_net"]
+        [$inverter findITerm A] connect $feed_net
+        [reset_output $inverter] connect $inverted_feed_net
+        foreach iterm $inverted_feed_loads {
+            $iterm disconnect
+            $iterm connect $inverted_feed_net
+        }
+        lappend kept $inverter $inverted_feed_net
+    }
 
     foreach object [concat $kept [list $root_net]] { $object setDoNotTouch 1 }
 
     puts $report "$domain port $port bypass [$mux getName] net [$root_net getName]"
-    puts $report "$domain sinks [llength $sinks] removed_repeaters [llength $repeaters] tree_buffers $buffers levels $level feed_loads [llength $feed_loads] feed_removed_repeaters [llength $port_repeaters]"
+    puts $report "$domain sinks [llength $sinks] inverted_sinks [llength $inverted_sinks] mux_inverted $mux_inverted removed_repeaters [llength $repeaters] tree_buffers $buffers levels $level feed_loads [llength $feed_loads] inverted_feed_loads [llength $inverted_feed_loads] feed_removed_repeaters [llength $port_repeaters]"
     return $level
 }

@@ -58,6 +58,11 @@ set pin_window_margin 30.0
 set bank_setback      60.0
 set guide_density     0.6
 set unit_guides       {slot_control {795.0 185.0 965.0 345.0} register_port {1003.52 540.0 1063.52 1100.0}}
+# The self-test's sequencers stand by their macro groups, the burst buffer's in the junction of
+# the two channels and the metric buffer's west of the top macro's channel mouth, and its status
+# block beside the register file, south of the burst buffer and west of the register port, out of
+# the path of the burst buffer's read data to the estimator and the detector.
+set mbist_guides      {sequencer_bb {476.88 896.0 556.88 968.0} sequencer_mb {896.0 446.0 976.0 508.0} status {883.52 552.0 1003.52 640.0}}
 
 # SCAN
 set scan_cell              sg13g2_sdfrbpq_1
@@ -83,7 +88,7 @@ set macro_strap_gap   4.0
 # ROUTING
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
-set layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density     0.60
@@ -100,8 +105,11 @@ set spare_mix {
 }
 set spare_high_pins     {RESET_B}
 set spare_share_aim     0.02
-set spare_dense_units   {register_port slot_control llr_output}
+set spare_dense_units   {register_port slot_control llr_output memory_bist}
 set spare_dense_weight  4.0
+# memory_bist's registers stand in three places (a sequencer by each macro group and the status
+# block by the register file), so it has an island by each.
+set spare_minimum_islands {memory_bist 3}
 set spare_island_width  52.0
 set spare_island_height 7.56
 set spare_edge_band     20.0

@@ -224,6 +224,8 @@ def main():
             return "SRAM outputs", unit
         if any(leaf[0] == "port" for leaf in own):
             return "port paths (outputs)", unit
+        if any(leaf[0] == "inst" and is_macro(leaf[1]) and leaf[2].startswith("A_BIST_") for leaf in own):
+            return "SRAM BIST inputs", unit
         if any(leaf[0] == "inst" and is_macro(leaf[1]) for leaf in own):
             return "SRAM inputs", unit
         if own and all(leaf[0] == "inst" and leaf[2] == "SCD" for leaf in own):

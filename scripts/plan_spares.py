@@ -10,7 +10,8 @@ from collections import defaultdict
 # UNITS
 # Registers are found by their instance prefix. The register port holds the register file.
 UNITS = ["trellis_detector", "tracking_loops", "sync_correlator", "correlator_bank", "ls_estimator",
-         "sample_input", "burst_buffer", "register_port", "llr_output", "slot_control", "peak_search"]
+         "sample_input", "burst_buffer", "register_port", "llr_output", "slot_control", "peak_search",
+         "memory_bist"]
 FLOP_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 VERTICAL = {"Metal2": 0.48, "Metal4": 0.48}
 HORIZONTAL = {"Metal3": 0.42, "Metal5": 0.42}
@@ -143,16 +144,22 @@ def kmeans(points, count, rounds=60):
     return centres
 
 
-def shares(weights, total):
-    # Largest remainder, at least one island a unit.
+def shares(weights, total, minimum=None):
+    # Largest remainder, at least one island a unit, or the unit's own minimum, which the units with
+    # the most islands give up.
+    minimum = minimum or {}
     whole = sum(weights.values())
     exact = {unit: total * weight / whole for unit, weight in weights.items()}
-    counts = {unit: max(1, int(value)) for unit, value in exact.items()}
+    counts = {unit: max(minimum.get(unit, 1), int(value)) for unit, value in exact.items()}
     order = sorted(weights, key=lambda unit: -(exact[unit] - int(exact[unit])))
     index = 0
     while sum(counts.values()) < total:
         counts[order[index % len(order)]] += 1
         index += 1
+    while sum(counts.values()) > total:
+        largest = max((unit for unit in counts if counts[unit] > minimum.get(unit, 1)),
+                      key=lambda unit: (counts[unit] - exact[unit], counts[unit]))
+        counts[largest] -= 1
     return counts
 
 
@@ -252,7 +259,9 @@ def main():
     island_count = round(aim * placed / per_island)
     registers = {unit: len(flops[unit]) for unit in UNITS}
     weights = {unit: registers[unit] * (dense_weight if unit in dense_units else 1.0) for unit in UNITS}
-    counts = shares(weights, island_count)
+    minimum_line = settings_value(settings, "spare_minimum_islands")
+    minimum = {minimum_line[index]: int(minimum_line[index + 1]) for index in range(0, len(minimum_line), 2)}
+    counts = shares(weights, island_count, minimum)
 
     # PLACES
     # Each unit's registers are cut into as many groups as it gets islands, and each island goes to

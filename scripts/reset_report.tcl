@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # TREE WALK
 # From the bypass mux through buffers and inverters to the reset pins, with the depth of each.
 proc walk_reset {port} {
-    set mux [reset_bypass [ord::get_db_block] $port]
+    lassign [reset_bypass [ord::get_db_block] $port] mux
     set sinks {}
     set repeaters 0
     set widest 0

@@ -18,6 +18,7 @@ UNITS = {
     "u_llr_output": 0x9acd32,
     "u_slot_control": 0x469990,
     "u_register_port": 0x9a6324,
+    "u_memory_bist": 0x800000,
     "spare cells": 0x000000,
     "other": 0xc0c0c0,
 }
