@@ -62,7 +62,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: mbist-test release-equivalence rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -380,11 +380,26 @@ rtl-eco: $(ECO_RTL_DIR)/patched
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
 CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test \
-            saturation-test eco-checks-test
+            saturation-test mbist-test release-equivalence eco-checks-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+# MEMORY SELF-TEST
+# The memory self-test benches: the SRAM-level bench of the reference model and the plant models,
+# then every case of the block bench (planted faults, refusals, mode changes, state before and
+# after a test, a full load after a test) on rtl/, or on a netlist given as MBIST_NETLIST.
+MBIST_NETLIST ?=
+mbist-test:
+	BUILD_DIR=$(abspath $(BUILD))/mbist sh tests/mbist/run.sh sram
+	BUILD_DIR=$(abspath $(BUILD))/mbist sh tests/mbist/run.sh $(if $(MBIST_NETLIST),netlist $(MBIST_NETLIST),rtl rtl)
+
+# Release 3.0's RTL against release 2.3's while no MBIST register is written, module by module, and
+# each harness seen to fail on a wrong module.
+release-equivalence:
+	BUILD_DIR=$(abspath $(BUILD))/equivalence_3_0 sh tests/equivalence_3_0/prove.sh
+	BUILD_DIR=$(abspath $(BUILD))/equivalence_3_0 sh tests/equivalence_3_0/test_proof_fails.sh
 
 # The saturation testbench with its preloads on the patched RTL, or on a netlist given as
 # SATURATION_NETLIST, and its mutant run over the patch's lines.
