@@ -5,7 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below is a failing case that they worked
 through, with the fix that the plan now carries and the test or run that covers
 it. A second reading of the plan added S1 to S3, and a reading of the fold of
-release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. A reading of release 2.2's spare plan, with the layout's spare map, the RTL and release 2.1's sign-off timing at hand, worked three changes through the islands (a reset value in the register file, a saturating counter in slot_control and a polarity at the LLR output) and added SP1 to SP14. A reading of release 2.3's change plan, with the patch, the change file, release 2.2's netlist and a trial of the change at hand, worked its cases (a counter at 0xFFFE and 0xFFFF with an event, an event and a read in one cycle, reset, a full counter's gate shut, scan shift through the new flop, a term with no spare of its kind) and added E1 to E8. Bench runs
+release 2.0, with the documents of release 1.1 at hand, added A1 to A4. C1 was found by a unit testbench during the fold. A reading of release 2.1's power plan, with the RTL and constraints at hand to work cases, added P1 to P5. A reading of release 2.2's spare plan, with the layout's spare map, the RTL and release 2.1's sign-off timing at hand, worked three changes through the islands (a reset value in the register file, a saturating counter in slot_control and a polarity at the LLR output) and added SP1 to SP14. A reading of release 2.3's change plan, with the patch, the change file, release 2.2's netlist and a trial of the change at hand, worked its cases (a counter at 0xFFFE and 0xFFFF with an event, an event and a read in one cycle, reset, a full counter's gate shut, scan shift through the new flop, a term with no spare of its kind) and added E1 to E8. An independent reading of release 3.0's memory self-test plan and specification, with the RTL of release 2.3 and the kit's SRAM datasheets, models and Liberty at hand, worked the first and last operations of each March element on both macro kinds, a start with a window armed, a reset in the entry cycle, scan shift with a test running and the slowest test read, and added M7 to M13 to the plan's M1 to M6. Bench runs
 are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -308,7 +308,7 @@ are named by their ``+test`` plusarg.
      - The test read is untimed, and no clock samples A_BIST_EN. The kit's Liberty gives A_DOUT arcs from A_CLK alone and A_BIST_EN no timing group, and the macro model selects its clock with A_BIST_EN, so a separately gated A_BIST_CLK arriving 1.0 ns after A_CLK would fail the read at 120 MHz while sign-off passes.
      - serious
      - A_BIST_CLK is tied to the A_CLK net in each wrapper, with no clock gate of the test's own at the macros, so the A_CLK arcs time the test read and a change of A_BIST_EN switches between equal clocks. A_MEN and A_BIST_MEN stay low in the cycles round the change.
-     - the sign-off's timing of the test read in func at the slow corner (record Release 3.0), and the SRAM model's check of the cycles round each A_BIST_EN change in every run of the memory self-test bench
+     - the sign-off's timing of the test read in func at the slow corner (record Release 3.0), and the project's SRAM simulation model's check of the clock edges round each A_BIST_EN change (M13) in every run of the memory self-test bench
    * - M5
      - The added cells push the starting utilization out of the floorplan check's band: release 2.3 starts at 53.03% of a fixed core of about 2,192,000 um2, which leaves about 21,000 um2 up to 54%, and the planned 1,500 cells, heavy in scan flops at 63.5 um2, come to about 54.1%.
      - serious
@@ -319,6 +319,41 @@ are named by their ``+test`` plusarg.
      - minor
      - The data go as a background number and a polarity and are decoded beside each macro's pins, so about 20 nets cross each group, and the channels are read at global route first.
      - the global-route congestion of the first placement (record Release 3.0)
+   * - M7
+     - A_MEN can be 1 at the first macro clock edge after A_BIST_EN rises: the 512x32 wrapper's request enable had no reset and loads only on the wrapper's clock, so after a reset during a burst-buffer access, after a scan test and then a reset, or after power-up and a reset, it held 1 (or X) into the test's entry.
+     - serious
+     - The request enable has an asynchronous reset, so A_MEN is low after any reset although the unit's clock has not run.
+     - the SRAM simulation model's check of the clock edges round each A_BIST_EN change in every run of the memory self-test bench, and its reset_during and state_equal cases
+   * - M8
+     - The cycle in which the first failure and the flags load was not pinned down, and the obvious reading (a registered compare in the check block, the sequencer's count a cycle later, decoded as u - 2) reports element 5 failures one address high; the shared nets had no compare enable.
+     - minor
+     - The compare is combinational in the check block, the compare enable is a shared net, the flags load at the end of the compare cycle, and the status block's record a cycle later with the sequencer's count, which MBIST_FAIL decodes as count - 3. The specification gives the cycles.
+     - the planted-fault cases of the memory self-test bench, whose first failure must equal the reference model's, on one macro of each kind
+   * - M9
+     - A_BIST_EN changed while the macro clock was high at every exit (and at entry when the start fell in the burst buffer's enable tail), with no timing check on that pin in the kit's Liberty.
+     - minor
+     - At exit the sequencer clears the test enable first and the BIST enable two cycles later, once the unit's test enable register has stopped the macro clock; at entry the start rule's enable terms (M10) keep the macro clock stopped when A_BIST_EN rises.
+     - the SRAM simulation model's check, which also fails a change of A_BIST_EN while the macro's clock pin is high
+   * - M10
+     - "In a test only the wrappers see clock edges" was false when the start came within the burst buffer's three-cycle enable tail after a missed window: pair_data and the select pipes still clocked in the first entry cycles.
+     - minor
+     - The start rule also needs slot_control's enables of the burst buffer and the detector off.
+     - the state_equal case of the memory self-test bench
+   * - M11
+     - The structure as planned did not fit the area budget: a reading estimated about 34,000 um2; the first synthesis gave about 27,900 um2 with scan flops at their own area and a floorplan utilization of 54.09%, outside the band.
+     - serious
+     - No failing-bit encoder (MBIST_FAIL has no bit field), one decoder for each facing pair of burst-buffer macros, the background terms formed once in each sequencer, one first-failure record in the status block, the sequencers' state folded into their operation counters: memory_bist came to 17,700 um2 in synthesis and the utilization to 53.94%.
+     - the unit counts at first synthesis and the floorplan check at the fixed outline (record Release 3.0)
+   * - M12
+     - A host following the interface's procedure could poll for done forever after a core reset during a test, and a refused bit from a repeated start stayed next to done.
+     - minor
+     - The interface says that busy = 0 with done = 0 means no test ran or a reset stopped it, and that refused tells of the last start request and stays until a start is taken.
+     - the reset_during case of the memory self-test bench
+   * - M13
+     - The coverage named for M4, a check in the SRAM model round each A_BIST_EN change, did not exist in the kit's models, which is what hid M7.
+     - minor
+     - The project's SRAM simulation model checks, at every clock edge of each macro, that A_MEN and A_BIST_MEN are 0 at the edges before and after an A_BIST_EN change and that A_BIST_EN does not change while the clock pin is high.
+     - every run of the memory self-test bench on the RTL and the final netlist
 
 Results at release 2.0
 ----------------------

@@ -1216,8 +1216,9 @@ macro reads at the clock edge that ends cycle t; the wrapper's capture register 
 A_DOUT at the edge that ends cycle t+1, as after a functional read; in cycle t+2 the
 comparator beside the macro compares it with the expected word while the sequencer drives
 the shared compare net, and at the edge that ends cycle t+2 the sequencer loads its sticky
-flags and, on the group's first failure, its record, with u of cycle t+2. A flag therefore
-reads 1 from cycle t+3.
+flags, so a flag reads 1 from cycle t+3. On the test's first failure, the status block loads
+its record at the edge that ends cycle t+3, with the failing group's background and its
+operation counter u of cycle t+3.
 
 Structure
 ~~~~~~~~~
@@ -1229,7 +1230,7 @@ memory_bist (instance u_memory_bist) has:
   operation counter, the entry and exit state and the macros' BIST enable, and sends each
   cycle, on nets shared by its group, the BIST enable, memory enable and write enable, the
   address, a data code (the background number and a polarity) and a compare enable. It
-  also keeps its group's sticky fail flags and its group's first failure.
+  also keeps its group's sticky fail flags.
 - decoders, placed in the macro channels beside the pins that they drive, which turn the
   data code into the W bits of A_BIST_DIN: u_decoder_bb01 for the facing pair u_bb0 and
   u_bb1, which share a channel, u_decoder_bb23 for u_bb2 and u_bb3, and u_decoder_mb0 to
@@ -1237,8 +1238,8 @@ memory_bist (instance u_memory_bist) has:
 - a check block for each macro, u_check_bb0 to u_check_bb3 and u_check_mb0 to u_check_mb2,
   beside the decoder in the macro's channel. In the compare cycle it compares the wrapper's
   capture register with the decoder's W bits and returns a fail bit to its sequencer.
-- a status block u_status beside the register file: the start and its refusal, busy, done
-  and which group failed first, and the read values of MBIST_STATUS and MBIST_FAIL.
+- a status block u_status beside the register file: the start and its refusal, busy, done,
+  the record of the first failure, and the read values of MBIST_STATUS and MBIST_FAIL.
 
 Decoding beside the macros keeps the nets shared across a group to about 20 (enable, memory
 and write enable, 9 or 6 address bits, 3 background bits, polarity, compare), instead of the
@@ -1262,8 +1263,8 @@ The element is u[A+3:A+1] (A = log2 W), so element 0 takes u = W to 2W - 1, elem
 take 2W each from 2W, and element 5 takes 10W to 11W - 1; u = 11W to 11W + 3 are the idle
 cycles. The address is u[A-1:0] in elements 0 and 5, u[A:1] in elements 1 and 2 and its
 complement in elements 3 and 4; in elements 1 to 4, u[0] = 0 is the read and u[0] = 1 the
-write. The first failure keeps u of its compare cycle, and MBIST_FAIL gives the element and
-address of u - 2.
+write. MBIST_FAIL gives the element and address of u - 3 for the u that the record keeps, which
+is the failing read's own u.
 
 Group enable and clocks. The wrappers' capture registers and the macros' clock pins run on
 a clock gate of their own in each unit, u_macro_clock_gate in burst_buffer and in
