@@ -37,6 +37,12 @@ power_window = +power_from=$(word 1,$(POWER_WINDOW_$(1))) +power_to=$(word 2,$(P
 power_simulate = $(POWER_SIM) +define+FUNCTIONAL -nospecify -initreg 0 --threads $(POWER_THREADS) --top power_harness \
                  $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) +test=$(1) $(call power_window,$(1))
 
+# A running memory self-test, the fourth figure: its own harness starts the test through the
+# register port and gives a window of 20,000 clk_core cycles inside it.
+MBIST_POWER_BENCH := tests/power/mbist_power_harness.sv
+mbist_power_simulate = $(POWER_SIM) +define+FUNCTIONAL -nospecify -initreg 0 --threads $(POWER_THREADS) \
+                       --top mbist_power_harness $(POWER_MODELS) $(POWER_NETLIST) $(MBIST_POWER_BENCH)
+
 .PHONY: power power-test
 .SECONDARY: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).start $(POWER_DIR)/$(load).saif)
 
@@ -60,6 +66,23 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.start
 	  --activity-scope power_harness.u_bench.dut --activity-from $$(cat $<) > $(POWER_DIR)/$*.sim.log 2>&1
 	grep -q "^power window closes" $(POWER_DIR)/$*.sim.log || (rm -f $@; echo "window not closed in $(POWER_DIR)/$*.sim.log"; exit 1)
 
+$(POWER_DIR)/mbist_test.start: $(POWER_STAMP) $(MBIST_POWER_BENCH)
+	mkdir -p $(POWER_DIR)
+	$(mbist_power_simulate) +power_probe > $(POWER_DIR)/mbist_test.probe.log 2>&1
+	sed -n 's/^power window opens at \([0-9]*\) ps$$/\1/p' $(POWER_DIR)/mbist_test.probe.log > $@
+	test -s $@ || (rm -f $@; echo "no window start in $(POWER_DIR)/mbist_test.probe.log"; exit 1)
+
+$(POWER_DIR)/mbist_test.saif: $(POWER_DIR)/mbist_test.start
+	$(mbist_power_simulate) +power_start_ps=$$(cat $<) --activity $@ \
+	  --activity-scope mbist_power_harness.dut --activity-from $$(cat $<) > $(POWER_DIR)/mbist_test.sim.log 2>&1
+	grep -q "^power window closes" $(POWER_DIR)/mbist_test.sim.log || (rm -f $@; echo "window not closed in $(POWER_DIR)/mbist_test.sim.log"; exit 1)
+
+$(POWER_DIR)/mbist_test.rpt: $(POWER_DIR)/mbist_test.saif $(POWER_STAMP)
+	POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_TOP=karnali_bdm \
+	POWER_SDC=constraints/func.sdc POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$< POWER_SCOPE=mbist_power_harness/dut \
+	POWER_REPORT=$@ $(POWER_PNR) -threads $(POWER_THREADS) -exit scripts/power.tcl > $(POWER_DIR)/mbist_test.log 2>&1 \
+	  || (rm -f $@; echo "power run failed, see $(POWER_DIR)/mbist_test.log"; exit 1)
+
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
 	POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_TOP=karnali_bdm \
 	POWER_SDC=constraints/func.sdc POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$< POWER_SCOPE=power_harness/u_bench/dut \
@@ -67,11 +90,12 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
 	  || (rm -f $@; echo "power run failed, see $(POWER_DIR)/$*.log"; exit 1)
 	sed -n 's/^power window closes .*, testbench errors \([0-9]*\)$$/bench_errors \1/p' $(POWER_DIR)/$*.sim.log >> $@.activity
 
-power: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).rpt)
+power: $(foreach load,$(POWER_LOADS) mbist_test,$(POWER_DIR)/$(load).rpt)
 	tclsh scripts/power_units.tcl $(foreach load,$(POWER_LOADS),$(load) $(POWER_DIR)/$(load).rpt.instances) \
 	  | tee $(POWER_DIR)/units.txt
 	tclsh scripts/power_clock_split.tcl $(POWER_DIR)/units.txt $(foreach load,$(POWER_LOADS),$(load) $(POWER_DIR)/$(load).rpt) \
 	  > $(POWER_DIR)/clock_split.txt 2>&1; status=$$?; cat $(POWER_DIR)/clock_split.txt; exit $$status
+	grep -H "^Total" $(POWER_DIR)/mbist_test.rpt
 	tclsh scripts/power_check.tcl $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).rpt) > $(POWER_DIR)/check.txt; \
 	  status=$$?; cat $(POWER_DIR)/check.txt; exit $$status
 
