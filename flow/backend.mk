@@ -1,6 +1,6 @@
 include tools/backend_tools.mk
 
-.PHONY: cts route eco finish gds eco-base clock-report reset-report backend layout-cells scan-enable-timing spare-plan \
+.PHONY: cts route eco finish gds eco-base clock-report reset-report backend layout-cells scan-enable-timing mbist-timing spare-plan \
         spare-wire-delay
 
 KIT_GDS   := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -86,6 +86,12 @@ scan-enable-timing: $(FLOW_RESULTS)/7_final.odb
 	$(call run_layout_script,scripts/scan_enable_timing.tcl,scan_enable_timing_slow,SCAN_TIMING_DB=$(FLOW_RESULTS)/7_final.odb SCAN_TIMING_CORNER=slow SCAN_TIMING_FILE=$(FLOW_REPORTS)/scan_enable_timing_slow.rpt)
 	$(call run_layout_script,scripts/scan_enable_timing.tcl,scan_enable_timing_fast,SCAN_TIMING_DB=$(FLOW_RESULTS)/7_final.odb SCAN_TIMING_CORNER=fast SCAN_TIMING_FILE=$(FLOW_REPORTS)/scan_enable_timing_fast.rpt)
 	cat $(FLOW_REPORTS)/scan_enable_timing_slow.rpt $(FLOW_REPORTS)/scan_enable_timing_fast.rpt
+
+# SELF-TEST TIMING
+# The setup of the memory self-test's paths beside the functional ones, slow corner, func.
+mbist-timing: $(FLOW_RESULTS)/7_final.odb
+	$(call run_layout_script,scripts/mbist_timing.tcl,mbist_timing,MBIST_TIMING_DB=$(FLOW_RESULTS)/7_final.odb MBIST_TIMING_FILE=$(FLOW_REPORTS)/mbist_timing.rpt)
+	cat $(FLOW_REPORTS)/mbist_timing.rpt
 
 # The ECO variant has no tree stage of its own.
 TREE_STAGE := $(if $(filter 3.0,$(RELEASE)),5_cts)
