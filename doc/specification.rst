@@ -1165,7 +1165,7 @@ March C- on every macro, once for each data background:
      - r0
 
 "0" is the background word D and "1" its complement. Background 0 is solid (D = 0).
-Background k, for k = 1 to log2(W), is the stripe whose bit i is bit k-1 of i: for the
+Background k, for k = 1 to log2 of the word width, is the stripe whose bit i is bit k-1 of i: for the
 512x32 macros backgrounds 1 to 5 (D = 0xAAAAAAAA, 0xCCCCCCCC, 0xF0F0F0F0, 0xFF00FF00,
 0xFFFF0000), six in all, and for the 64x64 backgrounds 1 to 6, seven in all. The
 backgrounds run in order 0, 1, 2 and so on, each a whole March C- of ten operations a word.
@@ -1203,7 +1203,7 @@ Run time and cycle timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The test runs at speed on clk_core, one operation a cycle on every macro at once. Each
-background takes 10 x W words' operations plus four idle cycles in which the last reads are
+background takes ten operations on each of its N words plus four idle cycles in which the last reads are
 compared: 5,124 cycles for the 512x32 macros and 644 for the 64x64. The burst buffer's
 macros take 6 x 5,124 = 30,744 cycles and the metric buffer's 7 x 644 = 4,508, so a test takes
 30,744 cycles plus entry and exit: busy reads 0 from the 30,752nd clk_core cycle after the
@@ -1258,10 +1258,10 @@ which only writes, follows the four idle cycles. So one decoder drives A_BIST_DI
 the expected word, and the comparator compares the capture register with A_BIST_DIN itself.
 The background does not change within a compare's two cycles.
 
-The operation counter u of a group of W words runs from W to 11W + 3 in each background.
-The element is u[A+3:A+1] (A = log2 W), so element 0 takes u = W to 2W - 1, elements 1 to 4
-take 2W each from 2W, and element 5 takes 10W to 11W - 1; u = 11W to 11W + 3 are the idle
-cycles. The address is u[A-1:0] in elements 0 and 5, u[A:1] in elements 1 and 2 and its
+The operation counter u of a group of N words (N = 512 or 64) runs from N to 11N + 3 in each
+background. The element is u[A+3:A+1] (A = log2 N), so element 0 takes u = N to 2N - 1,
+elements 1 to 4 take 2N each from 2N, and element 5 takes 10N to 11N - 1; u = 11N to 11N + 3
+are the idle cycles. The address is u[A-1:0] in elements 0 and 5, u[A:1] in elements 1 and 2 and its
 complement in elements 3 and 4; in elements 1 to 4, u[0] = 0 is the read and u[0] = 1 the
 write. MBIST_FAIL gives the element and address of u - 3 for the u that the record keeps, which
 is the failing read's own u.
@@ -1331,8 +1331,10 @@ block clears busy and sets done in the same cycle, and pass if no fail flag is s
 Core reset. rst_core_n clears memory_bist like every core register: the sequencers return
 to idle and A_BIST_EN and A_BIST_MEN fall as the reset asserts, without the idle cycle
 round the change. The test's results are cleared, and the macros' contents are undefined, as
-after power-up. A reset in the entry cycle is no different. The register port's clk_cfg side
-is not reset by rst_core_n, as for any access.
+after power-up. A reset in the entry cycles is no different for the registers. The register
+port's clk_cfg side is not reset by rst_core_n, so a start write whose acknowledge has not yet
+reached the host can, by the register port's reset rules, be taken again after the release and
+start a new test; the host reads MBIST_STATUS to see which happened.
 
 Scan. Shifting with a test running forces A_BIST_EN and A_BIST_MEN low, so shifting never
 operates a macro; the sequencers' state is then what was shifted in, and a tester resets the
