@@ -1,162 +1,0 @@
-include = "signoff/karnali_bdm.limits.toml"
-design = "eco/design.json"
-
-# Release 2.3: release 2.2's base layers with the saturating counters made metal-only through spare
-# cells. The design is the RTL that the patches of eco/ give (make rtl-2-3 writes it), and files.synth
-# the netlist synthesised from it.
-
-# The saturation testbench, through the ports alone: MISS_COUNT to 0xFFFF by real misses, the
-# flag, its stickiness and reset, and reads in the cycle of an event. Its preload bench, which
-# reaches the other counters and BURST_COUNT's wrap, runs by make saturation-test.
-[[extra_bench]]
-top = "karnali_bdm_saturation_tb"
-files = ["tests/saturation/karnali_bdm_saturation_tb.sv"]
-inc = ["tests/saturation"]
-plusargs = ["+test=miss", "+test=events"]
-timescale = "1ns/1ps"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Ports that the limits leave open in a mode keep the budgets of their neighbours there.
-[[timing.port]]
-name = "rst_*"
-modes = ["func", "shift"]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 3.8]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "llr_*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "slot_*"
-modes = ["shift"]
-input_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# The widest writable register field is 12 bits (SEARCH_OFFSET, SEARCH_LENGTH, LOOP_GAINS), so
-# write data bits 12 to 31 reach no register.
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no writable register has a field above bit 11, and the interface gives write-data bits of unlisted fields as ignored"
-
-# The spare cells (spare_*) have every input tied and every output open. The structure check
-# finds no constant output and no unread input on them, and an [[allow]] entry whose names match
-# no finding fails that check, so none is listed for them.
-
-[files]
-synth = "build/synth_2_3/karnali_bdm.v"
-def = "build/flow_2_3/results/7_final.def"
-gds = "build/flow_2_3/results/7_final.gds"
-
-# The change may alter only the metal and via layers that its wires need. Release 2.2's final layout,
-# built again from its commit's files, is the start. Via1 to Via4 and Metal2 to Metal5 change (the
-# router takes Metal5 for some of the rerouted nets), the top metals and their vias stay. Metal1 is
-# not listed: this check counts the new Via1 landings as Metal1 wiring (23 of them), although the
-# merged GDS's Metal1 geometry stays the same, since each landing lies inside its cell's pin.
-[frozen]
-start = "build/flow/results/7_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_register_port_1_sdfrbpq_1_0"]
-reason = "the STATUS[5] flag is a spare flop that the change takes onto the clk_core leaf clknet_leaf_35_clk_core, so the clock tree gains it as a sink; its cell, place and the tree's cells stay"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request_out", "u_register_port.acknowledge_core"]
-reason = "register port request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.hold_write", "u_register_port.hold_address", "u_register_port.hold_data", "u_register_port.core_read_data"]
-reason = "held address, write data, write enable and read data, loaded only when an access starts and sampled after the synchronized request or acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in scan the reset pins drive the flops directly, past the synchronizers, under the tester's control"
-
-# Release 2.3's committed hand-off views (views/release_2_3/, written by make views-commit RELEASE=2.3)
-# equal those that make views builds from the final database.
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.lef"
-built = "build/views_2_3/karnali_bdm.lef"
-
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.*.lib"
-built = "build/views_2_3/karnali_bdm.*.lib"
-
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.*.sdc"
-built = "build/views_2_3/karnali_bdm.*.sdc"
-
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.spares.csv"
-built = "build/views_2_3/karnali_bdm.spares.csv"
-
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.spare_taps.csv"
-built = "build/views_2_3/karnali_bdm.spare_taps.csv"
-
-[[rebuilt]]
-committed = "views/release_2_3/karnali_bdm.pins"
-built = "build/views_2_3/karnali_bdm.pins"
