@@ -647,13 +647,58 @@ SRAMs
 -----
 
 The macros are the kit's RM_IHPSG13_1P_512x32_c2_bm_bist (four) and
-RM_IHPSG13_1P_64x64_c2_bm_bist (three). Their wrappers tie every BIST input low, so the
-BIST port is never selected, tie the bit mask high so that a write changes every bit, and
-tie A_DLY to 1 as the kit asks. No BIST controller is built, and no SRAM test pin reaches a block port, so the SRAMs can
-be tested only through the function or by a chip-level test that this macro does not
-support. The SRAMs' timing comes from the kit's Liberty at the slow, typical and fast
+RM_IHPSG13_1P_64x64_c2_bm_bist (three). Their wrappers tie the bit masks high so that a
+write changes every bit, and tie A_DLY to 1 as the kit asks. From release 3.0 the BIST port of
+each macro is driven by the block's memory self-test (section Memory self-test), with
+A_BIST_CLK on the net of A_CLK; up to release 2.3 every BIST input was tied low and the SRAMs
+could be tested only through the function. No SRAM test pin reaches a block port. The SRAMs' timing comes from the kit's Liberty at the slow, typical and fast
 corners. Their power comes from the typical Liberty alone, so the SRAM share of every
 power figure is an estimate. LVS treats the SRAMs as black boxes.
+
+Memory self-test
+----------------
+
+From release 3.0 the block tests its seven SRAMs itself, with March C- and the solid and
+stripe backgrounds at speed on clk_core, through the register port alone (the specification,
+section Memory self-test; the interface, section Memory self-test). The chip runs it from its
+host or its test controller's register access:
+
+1. Hold CONTROL.enable at 0 and let any burst finish, or reset the core (rst_core_n, at least
+   24 clk_core cycles), which leaves every unit idle.
+2. Write 1 to MBIST_CONTROL (0x30).
+3. Poll MBIST_STATUS (0x31) until busy (bit 0) reads 0. refused (bit 2) with busy 0 means the
+   block was not idle: repeat from step 1. done (bit 1) and pass (bit 3) both 1: every macro
+   passed.
+4. On a failure, bits 10:4 name the failing macros (u_bb0 to u_bb3, then u_mb0 to u_mb2) and
+   MBIST_FAIL (0x32) the first failing compare: macro, March element, background and word
+   address.
+
+The test takes 30,752 clk_core cycles from the start write's core cycle, 256.3 us at 120 MHz,
+and needs clk_core at its functional frequency; clk_cfg only carries the accesses. The SRAMs
+hold backgrounds afterwards, which the function does not depend on: after a test the block
+runs as after a reset. A core reset stops a test and clears its results.
+
+What the test covers, per macro: stuck-at cells, transition faults, address-decoder faults,
+inversion and idempotent coupling between words and between the bits of one word that a
+background sets apart, stuck read-data bits to the capture register, a BIST write enable that
+stays low, and the BIST address and data paths behind the macro's multiplexer. The block's
+memory self-test testbench plants each class on a 512x32 and a 64x64 in the project's SRAM
+simulation model and finds it with the right macro and first failure, on the RTL and on the
+final netlist.
+
+What it does not cover, and what the chip's production test must add:
+
+- The macros' functional inputs behind their BIST multiplexers (A_MEN, A_WEN, A_REN, A_ADDR,
+  A_DIN and A_BM on the functional side): a functional pattern must reach them, for example
+  a burst through the block at full load with its LLRs compared, which writes and reads every
+  word of both banks and the metric buffer's words in use. Scan does not reach them, since the
+  SRAMs are held disabled in scan_mode.
+- The bit masks (A_BM and A_BIST_BM are tied high; the function never writes part of a word).
+- Data retention: the test has no pause between a write and the next read of a word, and no
+  register of the block makes one.
+- Faults in the test's own decoders before the split to the A_BIST_DIN pins and the comparators,
+  and faults that depend on more than two cells or on two reads in a row of one word.
+- At-speed margin beyond 120 MHz at the test's own corner: the test runs at the clock it is given.
 
 Fill and decoupling
 -------------------

@@ -88,7 +88,11 @@ module register_port_gating_proof (
         .peak_threshold    (gated_outputs[72:65]),
         .sync_threshold    (gated_outputs[80:73]),
         .llr_scale         (gated_outputs[88:81]),
-        .loop_gains        (gated_outputs[100:89])
+        .loop_gains        (gated_outputs[100:89]),
+        .mbist_busy          (1'b0),
+        .mbist_status        (11'd0),
+        .mbist_fail          (32'd0),
+        .mbist_start_request ()
     );
 
     register_port_release u_release (

@@ -165,7 +165,14 @@ module capture_tb;
         .detector_read    (1'b0),
         .detector_address (10'd0),
         .detector_data    (detector_data),
-        .collision        (collision)
+        .collision        (collision),
+        .test_enable        (1'b0),
+        .bist_enable        (1'b0),
+        .bist_memory_enable (1'b0),
+        .bist_write         (1'b0),
+        .bist_address       (9'd0),
+        .bist_data          (128'd0),
+        .test_read_data     ()
     );
 
     // ESTIMATOR

@@ -101,7 +101,11 @@ module register_port_tb;
         .peak_threshold    (peak_threshold),
         .sync_threshold    (sync_threshold),
         .llr_scale         (llr_scale),
-        .loop_gains        (loop_gains)
+        .loop_gains        (loop_gains),
+        .mbist_busy          (1'b0),
+        .mbist_status        (11'd0),
+        .mbist_fail          (32'd0),
+        .mbist_start_request ()
     );
 
     // REGISTER MODEL

@@ -38,7 +38,14 @@ module trellis_detector_tb;
         .bit_valid        (bit_valid),
         .bit_llr          (bit_llr),
         .bit_last         (bit_last),
-        .bit_stall        (bit_stall)
+        .bit_stall        (bit_stall),
+        .test_enable        (1'b0),
+        .bist_enable        (1'b0),
+        .bist_memory_enable (1'b0),
+        .bist_write         (1'b0),
+        .bist_address       (6'd0),
+        .bist_data          (192'd0),
+        .test_read_data     ()
     );
 
     // VECTORS
