@@ -160,8 +160,10 @@ estimate_parasitics -placement
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 repair_design -max_utilization $repair_max_util
+keep_decoders 1
 repair_timing -setup -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+keep_decoders 0
 
 # The new buffers join their bands too, and timing is repaired again where the moves cost it.
 # Setup repair leaves cells of its own far from the SRAM inputs that they drive, so slew and load
@@ -169,9 +171,13 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
 join_channel_bands
 detailed_placement
 estimate_parasitics -placement
+keep_decoders 1
 repair_timing -setup -max_utilization $repair_max_util
+keep_decoders 0
 repair_design -max_utilization $repair_max_util
+keep_decoders 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+keep_decoders 0
 
 detailed_placement
 check_placement -verbose

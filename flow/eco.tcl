@@ -70,8 +70,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -max_utilization $repair_max_util
+keep_decoders 1
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+keep_decoders 0
 detailed_placement
 check_placement -verbose
 

@@ -41,18 +41,7 @@ close $report
 save_stage 4_0_spares
 
 # SELF-TEST DECODERS
-# The decoders beside each macro have the same inputs, so the repairs would merge them into one
-# and run the decoded bits from channel to channel round the macro ends. Their cells are kept; the
-# nets they drive can still be buffered.
-set decoder_cells 0
-foreach inst [$block getInsts] {
-    if {[string match u_memory_bist.u_decoder_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr decoder_cells
-    }
-}
-if {$decoder_cells == 0} { error "place: no self-test decoder cells found" }
-puts "place: $decoder_cells decoder cells kept"
+puts "place: [keep_decoders 1] decoder cells kept through the timing-driven placement"
 
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -271,13 +260,16 @@ close $report
 # PORT BUFFERS AND REPAIR
 buffer_ports
 estimate_parasitics -placement
+keep_decoders 0
 repair_design -case_ports -max_utilization $repair_max_util
 save_stage 4_3_repair_design
 
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
+keep_decoders 1
 repair_timing -setup -max_utilization $repair_max_util
+keep_decoders 0
 save_stage 4_4_repair_timing
 
 # DETAILED PLACEMENT

@@ -58,8 +58,10 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 unset_case_analysis [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 repair_design -max_utilization $repair_max_util
+keep_decoders 1
 repair_timing -setup -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+keep_decoders 0
 detailed_placement
 clear_congestion $reports_dir/route_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt

@@ -126,6 +126,22 @@ source flow/spare_islands.tcl
 # therefore works on every path under this slack, mostly by resizing.
 set eco_setup_margin  0.9
 
+# The self-test's decoders beside each macro have the same inputs, so the timing repair would merge
+# them into one and run the decoded bits from channel to channel round the macro ends. They are
+# kept from the timing repairs, and left to the design repairs, which size and buffer their long
+# nets to the macro pins.
+proc keep_decoders {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_memory_bist.u_decoder_* [$inst getName]]} {
+            $inst setDoNotTouch $keep
+            incr count
+        }
+    }
+    if {$count == 0} { error "keep_decoders: no self-test decoder cells found" }
+    return $count
+}
+
 proc read_libraries {} {
     global tech_lef cell_lef macro_lefs slow_libs fast_libs
     define_corners slow fast
