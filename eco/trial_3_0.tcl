@@ -3,7 +3,14 @@
 # as it is. It shows the ECO stage, the cell digest, the GDS layer comparison and the floorplan
 # check's form for used spares on release 3.0's database; it is no part of release 3.0.
 
-set refused [pin_net [flop u_memory_bist.u_status.refused] Q]
+# The flag's flop, by its instance name, since its output net takes a synthesis name.
+set refused_flop {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_memory_bist.u_status.refused$*} [$inst getName]]} { lappend refused_flop $inst }
+}
+if {[llength $refused_flop] != 1} { error "trial: [llength $refused_flop] flops for MBIST_STATUS.refused" }
+expect_master [lindex $refused_flop 0] sg13g2_sdfrbpq_1
+set refused [pin_net [lindex $refused_flop 0] Q]
 
 # READ LOAD
 # The one load of the flag outside the status block that is no scan input.

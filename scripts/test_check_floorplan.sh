@@ -162,19 +162,26 @@ if [ -n "$eco_def" ]; then
         grep '^FAIL' "$work/eco.log" | head -5
         failed=$((failed + 1))
     fi
-    python3 - "$eco_def" "$work/spare_still_tied.def" <<'PY'
+    # The change's first used spare puts its first input back on its island's first tie.
+    tied=$(python3 - "$eco_def" "$work/spare_still_tied.def" "$eco_change" flow/spare_islands.tcl <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-pin = " ( spare_register_port_4_and2_1_0 A )"
+name, pin_name = re.search(r"^use_spare (\S+) \[list (\S+) ", open(sys.argv[3]).read(), re.M).groups()
+islands = re.findall(r"\{(\S+) \S+ \S+ \S+\}", open(sys.argv[4]).read())
+island = max((island for island in islands if name.startswith("spare_" + island + "_")), key=len)
+pin = f" ( {name} {pin_name} )"
 text, count = re.subn(re.escape(pin), "", text, count=1)
 assert count == 1
-text, count = re.subn(r"(\n *- spare_register_port_4_tie_lo_0_net \( spare_register_port_4_tie_lo_0 L_LO \))", lambda m: m.group(1) + pin, text, count=1)
+tie = f"spare_{island}_tie_lo_0"
+text, count = re.subn(r"(\n *- " + tie + r"_net \( " + tie + r" L_LO \))", lambda m: m.group(1) + pin, text, count=1)
 assert count == 1
 open(sys.argv[2], "w").write(text)
+print(f"{name} pin {pin_name}")
 PY
+)
     python3 scripts/check_floorplan.py --results "$results" --settings flow/settings.tcl --pins flow/karnali_bdm.pins \
         --placed-def "$work/spare_still_tied.def" --eco-change "$eco_change" > "$work/spare_still_tied.log" 2>&1
-    if [ $? -ne 0 ] && grep -q "used spare spare_register_port_4_and2_1_0 pin A is not driven by logic" "$work/spare_still_tied.log"; then
+    if [ $? -ne 0 ] && [ -n "$tied" ] && grep -q "used spare $tied is not driven by logic" "$work/spare_still_tied.log"; then
         echo "PASS spare_still_tied"
         passed=$((passed + 1))
     else
