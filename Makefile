@@ -62,7 +62,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mbist-test release-equivalence rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: mbist-test release-equivalence eco-trial rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -363,6 +363,19 @@ eco-checks-test:
 	BUILD_DIR=$(abspath $(BUILD))/eco_checks_test bash tests/eco/test_cell_digest.sh $(ECO_START)/4_place.def
 gds-layers-test:
 	BUILD_DIR=$(abspath $(BUILD))/gds_layers_test bash tests/eco/test_gds_layers.sh $(ECO_START)/7_final.gds $(TOP)
+
+# ECO TRIAL
+# The metal-only stage and its checks on release 3.0's final database with the trial change: the
+# cell digest before and after, the GDS layers against release 3.0's and that comparison's fault
+# test, the floorplan check's form for used spares and its fault case, and both equivalence steps.
+eco-trial:
+	$(MAKE) --no-print-directory RELEASE=eco gds
+	$(MAKE) --no-print-directory RELEASE=eco gds-layers
+	$(MAKE) --no-print-directory RELEASE=eco gds-layers-test
+	python3 scripts/check_floorplan.py --results $(ECO_START) --settings $(FLOW_SETTINGS) --pins flow/$(TOP).pins \
+	    --placed-def $(BUILD)/flow_eco/results/7_final.def --eco-change $(ECO_CHANGE)
+	bash scripts/test_check_floorplan.sh $(ECO_START) $(BUILD)/flow_eco/results/7_final.def $(ECO_CHANGE)
+	$(MAKE) --no-print-directory RELEASE=eco equiv-final
 
 # ECO RTL
 # The frozen RTL with the patches of eco/ applied, in a copy under the build folder, so that rtl/
