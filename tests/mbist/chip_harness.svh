@@ -3,7 +3,11 @@
   localparam logic [5:0] REG_CONTROL = 6'h01;
   localparam logic [5:0] REG_SEARCH_OFFSET = 6'h02;
   localparam logic [5:0] REG_SEARCH_LENGTH = 6'h03;
+  localparam logic [5:0] REG_DATA_BEATS = 6'h04;
+  localparam logic [5:0] REG_PEAK_THRESHOLD = 6'h05;
+  localparam logic [5:0] REG_SYNC_THRESHOLD = 6'h06;
   localparam logic [5:0] REG_STATUS = 6'h10;
+  localparam logic [5:0] REG_BURST_COUNT = 6'h11;
   localparam logic [5:0] REG_MISS_COUNT = 6'h13;
   localparam logic [5:0] REG_MBIST_CONTROL = 6'h30;
   localparam logic [5:0] REG_MBIST_STATUS = 6'h31;

@@ -333,6 +333,157 @@ module karnali_bdm_mbist_tb;
     run_test("start after the window closed", -1, MBIST_CLEAN, 32'd0);
   endtask
 
+  // ENABLE TAIL
+  // After a search's last cycle the burst buffer's enable stays on for three cycles, and in
+  // these alone the enable refuses a start. A window that misses is run again for each probe,
+  // and requests are placed on exact core cycles counted from its last sample: a STATUS read
+  // finds the first cycle with the search idle and both banks free, starts in it and in the two
+  // after it are refused, and a start in the third after it is taken.
+  localparam int TAIL_OFFSET = 4;
+  localparam int TAIL_LENGTH = 8;
+  localparam int TAIL_EARLY = 30;
+  localparam int TAIL_LATE = 200;
+  localparam int TAIL_CYCLES = 3;
+
+  // Falling clk_cfg edge whose request the core takes at core edge target, with one high phase of
+  // clk_cfg stretched if needed; -1 when there is none.
+  function automatic longint fall_for_edge(input longint target);
+    for (longint stretch = 0; stretch < CFG_PERIOD_PS; stretch += 250) begin
+      cfg_stretch_fall = next_fall() + 2;
+      cfg_stretch_ps = stretch;
+      for (longint fall = next_fall() + 4; seen_edge(fall) <= target; fall++)
+        if (aligned(fall) && seen_edge(fall) == target)
+          return fall;
+    end
+    cfg_stretch_fall = -1;
+    return -1;
+  endfunction
+
+  // Arms and runs a window that misses; returns the core edge after its last sample.
+  task automatic missed_window(output longint last_sample);
+    write_register(REG_CONTROL, 32'd1);
+    drive_sample(1'b1, 24'd0);
+    write_register(REG_CONTROL, 32'd0);
+    drive_zeros(TAIL_OFFSET + TAIL_LENGTH);
+    last_sample = core_edges;
+  endtask
+
+  // One access at core edge last_sample + offset of a new missed window.
+  task automatic access_after_window(input int offset, input bit write, input logic [5:0] address,
+                                     output logic [31:0] read_data);
+    longint last_sample;
+    longint fall;
+    longint request_at;
+    missed_window(last_sample);
+    fall = fall_for_edge(last_sample + offset);
+    read_data = 32'hxxxx_xxxx;
+    if (fall < 0) begin
+      fail($sformatf("no request edge at %0d core cycles after the window", offset));
+      return;
+    end
+    if (write)
+      note_counts();
+    access_at(fall, write, address, write ? 32'd1 : 32'd0, read_data, request_at);
+  endtask
+
+  task automatic case_refused_tail();
+    logic [31:0] data;
+    int early;
+    int late;
+    int first_idle;
+    bit finished;
+    apply_resets();
+    write_register(REG_SEARCH_OFFSET, TAIL_OFFSET);
+    write_register(REG_SEARCH_LENGTH, TAIL_LENGTH);
+
+    // first cycle with the search idle and both banks free
+    early = TAIL_EARLY;
+    late = TAIL_LATE;
+    access_after_window(early, 1'b0, REG_STATUS, data);
+    check("refused", $sformatf("STATUS %0d cycles after the window", early), data & STATUS_SEARCHING,
+          STATUS_SEARCHING);
+    access_after_window(late, 1'b0, REG_STATUS, data);
+    check("refused", $sformatf("STATUS %0d cycles after the window", late), data, 32'd0);
+    while (late - early > 1) begin
+      int middle;
+      middle = (early + late) / 2;
+      access_after_window(middle, 1'b0, REG_STATUS, data);
+      if (data == 32'd0)
+        late = middle;
+      else
+        early = middle;
+    end
+    first_idle = late;
+    $display("search idle and banks free from %0d core cycles after the window's last sample", first_idle);
+
+    // the tail refuses
+    for (int cycle = 0; cycle < TAIL_CYCLES; cycle++) begin
+      access_after_window(first_idle + cycle, 1'b1, REG_MBIST_CONTROL, data);
+      read_register(REG_MBIST_STATUS, data);
+      check("refused", $sformatf("start %0d cycles into the enable tail: MBIST_STATUS", cycle), data,
+            MBIST_REFUSED);
+      check_register("refused", $sformatf("start %0d cycles into the enable tail: MBIST_FAIL", cycle),
+                     REG_MBIST_FAIL, 32'd0);
+      check_counts($sformatf("start %0d cycles into the enable tail", cycle), 0);
+    end
+
+    // the cycle after it takes the start
+    access_after_window(first_idle + TAIL_CYCLES, 1'b1, REG_MBIST_CONTROL, data);
+    test_running = 1'b1;
+    finished = 1'b0;
+    for (int polls = 0; polls < 2 * RUN_CYCLES && !finished; polls++) begin
+      read_register(REG_MBIST_STATUS, data);
+      finished = (data[0] !== 1'b1);
+    end
+    test_running = 1'b0;
+    check("refused", "start after the enable tail: MBIST_STATUS after the test", data, MBIST_CLEAN);
+    check_register("refused", "start after the enable tail: MBIST_FAIL", REG_MBIST_FAIL, 32'd0);
+    check_counts("start after the enable tail", 1);
+  endtask
+
+  // BANK LEFT FILLING
+  // With both thresholds at 0 every window of zero samples finds a peak and hands off. Burst A
+  // (one beat) is captured in bank 0, burst B (117 beats) in bank 1 while A is tracked, and burst
+  // C in bank 0 after A was detected. C's hand-off comes while B is tracked, so the tracking
+  // loops take C and bank 1 is left filling: the search idle, bank 0 free, the detector idle and
+  // both enables off, and only bank 1 refuses a start. A core reset frees it, and a start is
+  // taken after it. The gaps put each strobe after the hand-off before it, as a strobe in an
+  // acquisition is not taken.
+  localparam int LEFT_BEATS [0:2] = '{1, 117, 1};
+  localparam int LEFT_GAPS [0:2] = '{345, 345, 5000};
+  localparam logic [31:0] STATUS_BANK1_FILLING = 32'h4;
+
+  task automatic case_refused_bank();
+    logic [31:0] data;
+    apply_resets();
+    write_register(REG_PEAK_THRESHOLD, 32'd0);
+    write_register(REG_SYNC_THRESHOLD, 32'd0);
+    write_register(REG_SEARCH_OFFSET, 4);
+    write_register(REG_SEARCH_LENGTH, 400);
+    write_register(REG_CONTROL, 32'd1);
+    for (int burst = 0; burst < 3; burst++) begin
+      write_register(REG_DATA_BEATS, LEFT_BEATS[burst] - 1);
+      drive_sample(1'b1, 24'd0);
+      drive_zeros(LEFT_GAPS[burst]);
+    end
+    write_register(REG_CONTROL, 32'd0);
+
+    // A and C detected, bank 1 still filling
+    check_register("refused", "BURST_COUNT after the three bursts", REG_BURST_COUNT, 32'd2);
+    check_register("refused", "STATUS after the three bursts", REG_STATUS, STATUS_BANK1_FILLING);
+    check_refused("bank 1 left filling", 0);
+    repeat (2000) @(posedge clk_core);
+    check_register("refused", "STATUS 2,000 cycles later", REG_STATUS, STATUS_BANK1_FILLING);
+    check_refused("bank 1 left filling, 2,000 cycles later", 0);
+
+    // a core reset frees the bank
+    pulse_core_reset();
+    write_register(REG_CONTROL, 32'd0);
+    check_register("refused", "STATUS after a core reset", REG_STATUS, 32'd0);
+    reset_bracket();
+    run_test("start after the core reset", -1, MBIST_CLEAN, 32'd0);
+  endtask
+
   // CONTROL WRITES DURING A TEST
   task automatic case_enable_during();
     logic [31:0] data;
@@ -373,6 +524,112 @@ module karnali_bdm_mbist_tb;
     drive_sample(1'b1, 24'd0);
     drive_zeros(40);
     check_register("enable", "STATUS in a window after the test", REG_STATUS, STATUS_SEARCHING);
+  endtask
+
+  // START REQUESTS IN A TEST
+  // Writes to MBIST_CONTROL with bit 0 clear, and a read of it with write data 1, start and
+  // refuse nothing. A start in a test is refused and changes nothing else: the flags and the
+  // record of the planted fault, which fails early, stay, and the test ends at its run time.
+  task automatic case_start_during();
+    logic [31:0] want_status;
+    logic [31:0] want_fail;
+    logic [31:0] flags;
+    logic [31:0] data;
+    longint start_edge;
+    longint request_at;
+    expected_results(want_status, want_fail);
+    flags = want_status & MBIST_FLAGS;
+    apply_resets();
+
+    note_counts();
+    write_register(REG_MBIST_CONTROL, 32'hFFFF_FFFE);
+    write_register(REG_MBIST_CONTROL, 32'd0);
+    access_at(-1, 1'b0, REG_MBIST_CONTROL, 32'd1, data, request_at);
+    check("refused", "MBIST_CONTROL read with write data 1", data, 32'd0);
+    check_register("refused", "MBIST_STATUS after writes without bit 0", REG_MBIST_STATUS, 32'd0);
+    if (PLANT)
+      for (int m = 0; m < MACROS; m++)
+        check_number("refused", $sformatf("A_BIST_EN rises of macro %0d without a start", m),
+                     counted_since(PLANT_RISES, m), 0);
+
+    note_counts();
+    access_at(-1, 1'b1, REG_MBIST_CONTROL, 32'd1, data, start_edge);
+    test_running = 1'b1;
+    if (flags != 32'd0) begin
+      do
+        read_register(REG_MBIST_STATUS, data);
+      while ((data & flags) == 32'd0 && core_edges - start_edge < RUN_CYCLES / 2);
+      check("refused", "MBIST_STATUS with the first failure", data, MBIST_BUSY | flags);
+    end
+    write_register(REG_MBIST_CONTROL, 32'd1);
+    check_register("refused", "MBIST_STATUS after a start in a test", REG_MBIST_STATUS,
+                   MBIST_BUSY | MBIST_REFUSED | flags);
+    check_register("refused", "MBIST_FAIL after a start in a test", REG_MBIST_FAIL, want_fail);
+    write_register(REG_MBIST_CONTROL, 32'hFFFF_FFFE);
+    do
+      access_at(-1, 1'b0, REG_MBIST_STATUS, 32'd0, data, request_at);
+    while (data[0] === 1'b1 && request_at - start_edge < 2 * RUN_CYCLES);
+    test_running = 1'b0;
+    checks++;
+    if (request_at - start_edge < RUN_CYCLES || request_at - start_edge > RUN_CYCLES + 100)
+      fail($sformatf("busy fell between %0d core cycles before and the read %0d cycles after the start",
+                     request_at - start_edge, request_at - start_edge));
+    check("refused", "MBIST_STATUS after the test", data, want_status | MBIST_REFUSED);
+    check_register("refused", "MBIST_FAIL after the test", REG_MBIST_FAIL, want_fail);
+    check_counts("start_during", 1);
+
+    // the next start clears refused
+    plant_fault(1'b0);
+    reset_bracket();
+    run_test("test after the refusal", -1, MBIST_CLEAN, 32'd0);
+  endtask
+
+  // SCAN MODE DURING A TEST
+  // scan_mode forces A_BIST_EN and A_BIST_MEN low in every wrapper at once, so no macro is
+  // operated while it is high. A tester resets the core before it leaves scan; a test afterwards
+  // passes. The plant models excuse A_BIST_EN falling right after an operation, as in a reset.
+  task automatic case_scan_during();
+    logic [31:0] data;
+    longint start_edge;
+    int operations [0:MACROS-1];
+    apply_resets();
+    note_counts();
+    access_at(-1, 1'b1, REG_MBIST_CONTROL, 32'd1, data, start_edge);
+    test_running = 1'b1;
+    while (core_edges - start_edge < 2000)
+      @(posedge clk_core);
+    check_register("scan", "MBIST_STATUS before scan_mode", REG_MBIST_STATUS, MBIST_BUSY);
+
+    @(negedge clk_core);
+    #2.0;
+    plant_reset_switch(1'b1);
+    for (int m = 0; m < MACROS; m++)
+      operations[m] = plant(PLANT_BIST_WRITES, m) + plant(PLANT_BIST_READS, m) + plant(PLANT_FUNCTIONAL, m);
+    scan_mode = 1'b1;
+    #1.0;
+    if (PLANT)
+      for (int m = 0; m < MACROS; m++)
+        check_number("scan", $sformatf("A_BIST_EN of macro %0d in scan_mode", m), plant(PLANT_ENABLED, m), 0);
+    repeat (100) @(posedge clk_core);
+    if (PLANT)
+      for (int m = 0; m < MACROS; m++) begin
+        check_number("scan", $sformatf("operations of macro %0d in scan_mode", m),
+                     plant(PLANT_BIST_WRITES, m) + plant(PLANT_BIST_READS, m) + plant(PLANT_FUNCTIONAL, m)
+                     - operations[m], 0);
+        check_number("scan", $sformatf("switch rule violations of macro %0d", m),
+                     counted_since(PLANT_VIOLATIONS, m), 0);
+      end
+    test_running = 1'b0;
+    pulse_core_reset();
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    plant_reset_switch(1'b0);
+    repeat (8) @(posedge clk_core);
+    check_register("scan", "MBIST_STATUS after scan and reset", REG_MBIST_STATUS, 32'd0);
+    check_register("scan", "MBIST_FAIL after scan and reset", REG_MBIST_FAIL, 32'd0);
+
+    reset_bracket();
+    run_test("test after scan", -1, MBIST_CLEAN, 32'd0);
   endtask
 
   // CORE RESET DURING A TEST
@@ -460,6 +717,38 @@ module karnali_bdm_mbist_tb;
     run_test("test after the resets", -1, MBIST_CLEAN, 32'd0);
   endtask
 
+  // MACRO CLOCKS
+  // Edges at the macros' clock pins, counted at the SRAM models in rtl mode. The macro gate opens
+  // only with its unit's enable or in a test, so none come while the block is idle or in a reset.
+  // A_MEN is known 0 after the first reset, although no macro clock edge has come yet.
+`ifdef STATE_REGISTERS
+  int macro_edges [0:MACROS-1];
+
+  initial
+    for (int m = 0; m < MACROS; m++)
+      macro_edges[m] = 0;
+
+  always @(posedge dut.u_burst_buffer.u_bb0.u_macro.A_CLK) macro_edges[0]++;
+  always @(posedge dut.u_burst_buffer.u_bb1.u_macro.A_CLK) macro_edges[1]++;
+  always @(posedge dut.u_burst_buffer.u_bb2.u_macro.A_CLK) macro_edges[2]++;
+  always @(posedge dut.u_burst_buffer.u_bb3.u_macro.A_CLK) macro_edges[3]++;
+  always @(posedge dut.u_trellis_detector.u_mb0.u_macro.A_CLK) macro_edges[4]++;
+  always @(posedge dut.u_trellis_detector.u_mb1.u_macro.A_CLK) macro_edges[5]++;
+  always @(posedge dut.u_trellis_detector.u_mb2.u_macro.A_CLK) macro_edges[6]++;
+
+  function automatic logic [MACROS-1:0] macro_memory_enables();
+    return {dut.u_trellis_detector.u_mb2.u_macro.A_MEN, dut.u_trellis_detector.u_mb1.u_macro.A_MEN,
+            dut.u_trellis_detector.u_mb0.u_macro.A_MEN, dut.u_burst_buffer.u_bb3.u_macro.A_MEN,
+            dut.u_burst_buffer.u_bb2.u_macro.A_MEN, dut.u_burst_buffer.u_bb1.u_macro.A_MEN,
+            dut.u_burst_buffer.u_bb0.u_macro.A_MEN};
+  endfunction
+
+  task automatic check_macro_edges(input string when, input int counted [0:MACROS-1]);
+    for (int m = 0; m < MACROS; m++)
+      check_number("state", $sformatf("macro %0d clock edges %0s", m, when), macro_edges[m] - counted[m], 0);
+  endtask
+`endif
+
   // STATE OF THE UNITS
   // The registers of u_burst_buffer and u_trellis_detector, listed from the RTL by run.sh, hold
   // through a test. The full workload runs first, so they hold real values.
@@ -473,19 +762,30 @@ module karnali_bdm_mbist_tb;
     int unknown_bits;
     int different;
     logic [31:0] data;
+    int counted [0:MACROS-1];
     folder = case_folder();
     load_case(folder);
     apply_resets();
+    check("state", "A_MEN of every macro after the first reset", macro_memory_enables(), 32'd0);
+    counted = macro_edges;
+    pulse_core_reset();
+    check_macro_edges("in a core reset", counted);
     play_case();
     finish_case();
     write_register(REG_CONTROL, 32'd0);
     repeat (200) @(posedge clk_core);
     check_register("state", "STATUS before the test", REG_STATUS, 32'd0);
+    counted = macro_edges;
+    repeat (64) @(posedge clk_core);
+    check_macro_edges("with the block idle before the test", counted);
 
     record_state(values_before, names, bits);
     reset_bracket();
     run_test("state_equal", -1, MBIST_CLEAN, 32'd0);
-    repeat (64) @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+    counted = macro_edges;
+    repeat (56) @(posedge clk_core);
+    check_macro_edges("after the test", counted);
     names.delete();
     record_state(values_after, names, bits);
 
@@ -564,8 +864,12 @@ module karnali_bdm_mbist_tb;
       "flag_timing": case_flag_timing();
       "refused_slot": case_refused_slot();
       "refused_window": case_refused_window();
+      "refused_tail": case_refused_tail();
+      "refused_bank": case_refused_bank();
       "enable_during": case_enable_during();
       "reset_during": case_reset_during();
+      "start_during": case_start_during();
+      "scan_during": case_scan_during();
       "state_equal": case_state_equal();
       "load_after": case_load_after();
       default: fail($sformatf("unknown test '%0s'", test));

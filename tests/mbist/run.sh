@@ -138,7 +138,7 @@ run_sram() {
     top=mbist_sram_tb
     python3 "$root/model/mbist.py" --self-check
 
-    case_run kit pass "$list" $top +test=kit +seed=7
+    case_run kit pass "$list" $top +test=kit +seed=7 +no_background_check
     # shellcheck disable=SC2046
     case_run fault_free pass "$list" $top +test=march $(expected --detail)
     for name in $(fault_cases | awk '{ print $1 }'); do
@@ -157,7 +157,7 @@ run_sram() {
             case_run negative_counts fail "$list" $top +test=march $(expected --detail) +negate=counts
             case_run negative_model fail "$list" $top +test=march $(expected --detail) +fault=transition \
                 +fault_macro=mb2 +fault_address=5 +fault_bit=5 +fault_direction=fall
-            case_run negative_kit fail "$list" $top +test=kit +seed=7 +negate=kit
+            case_run negative_kit fail "$list" $top +test=kit +seed=7 +negate=kit +no_background_check
             case_run negative_entry fail "$list" $top +test=march $(expected --detail) +skip_entry
             case_run negative_clock fail "$list" $top +test=march $(expected --detail) +untied_clock
         }
@@ -192,8 +192,12 @@ run_chip() {
         case_run fault_free pass "$list" $top +test=fault_free $clean
         case_run refused_slot pass "$list" $top +test=refused_slot $workload
         case_run refused_window pass "$list" $top +test=refused_window
+        case_run refused_tail pass "$list" $top +test=refused_tail
+        case_run refused_bank pass "$list" $top +test=refused_bank
         case_run enable_during pass "$list" $top +test=enable_during
         case_run reset_during pass "$list" $top +test=reset_during $reset_fault
+        case_run start_during pass "$list" $top +test=start_during $reset_fault
+        case_run scan_during pass "$list" $top +test=scan_during
         if [ "$mode" = rtl ]; then
             case_run state_equal pass "$list" $top +test=state_equal $workload
         else

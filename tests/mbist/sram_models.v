@@ -12,6 +12,7 @@ package sram_plant;
   int  functional_writes [0:MACROS-1];
   int  functional_reads [0:MACROS-1];
   int  bist_enable_rises [0:MACROS-1];
+  int  background_errors [0:MACROS-1];
   int  switch_violations [0:MACROS-1];
   bit  bist_enabled [0:MACROS-1];
   bit  registered [0:MACROS-1];
@@ -273,6 +274,45 @@ module sram_plant_core #(
         else if (A_REN == 1'b1)
           sram_plant::functional_reads[macro]++;
       end
+    end
+  end
+
+  // WRITTEN BACKGROUNDS
+  // Every BIST write must carry the word of the specification: write n after A_BIST_EN rises
+  // belongs to background n / 5N, and to element (n mod 5N) / N, which writes the background in
+  // elements 0, 2 and 4 and its complement in 1 and 3. This sees a decoder or a background
+  // decode that writes and expects the same wrong word, which the self-test itself cannot. The
+  // comparison with the kit's model under random traffic turns it off (+no_background_check).
+  int unsigned bist_write_count;
+  bit          background_check;
+
+  initial background_check = !$test$plusargs("no_background_check");
+
+  function automatic logic [WIDTH-1:0] background_word(input int unsigned background);
+    logic [WIDTH-1:0] word;
+    word = '0;
+    if (background > 0)
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+        word[bit_index] = (bit_index >> (background - 1)) & 1;
+    return word;
+  endfunction
+
+  always @(posedge A_BIST_EN)
+    bist_write_count = 0;
+
+  always @(posedge clock) begin
+    logic [WIDTH-1:0] wanted;
+    int unsigned      element;
+    if (background_check && select_bist && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1) begin
+      element = (bist_write_count % (5 * WORDS)) / WORDS;
+      wanted = background_word(bist_write_count / (5 * WORDS)) ^ {WIDTH{element[0]}};
+      if (A_BIST_DIN !== wanted) begin
+        if (macro >= 0)
+          sram_plant::background_errors[macro]++;
+        $error("%m: BIST write %0d at address %0d carries %h, the background word is %h", bist_write_count,
+               A_BIST_ADDR, A_BIST_DIN, wanted);
+      end
+      bist_write_count++;
     end
   end
 
