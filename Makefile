@@ -62,7 +62,7 @@ space := $(subst ,, )
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mbist-test release-equivalence eco-trial rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
+.PHONY: mbist-test mbist-mutants release-equivalence eco-trial rtl-eco eco-picture saturation-mutants release-digest gds-layers eco-checks-test gds-layers-test saturation-test signoff signoff-release signoff-own equiv-final all synth floorplan scan pdn place picture unit-picture unit-counts bins equiv early check-floorplan scan-test fourstate \
         gated-flops unit function mutant-proofs gating-proofs clock-power spare-power spare-coverage clock-power-test footprint footprint-test ci check-tools versions clean decap-capacitance FORCE
 all: place
 
@@ -407,6 +407,11 @@ MBIST_NETLIST ?=
 mbist-test:
 	BUILD_DIR=$(abspath $(BUILD))/mbist sh tests/mbist/run.sh sram
 	BUILD_DIR=$(abspath $(BUILD))/mbist sh tests/mbist/run.sh $(if $(MBIST_NETLIST),netlist $(MBIST_NETLIST),rtl rtl)
+
+# Every mutant of the self-test's lines must fail a case, be proved equal, or fail the netlist scan
+# test, and a mutant that changes only a comment must survive.
+mbist-mutants:
+	python3 tests/mbist/mutants.py --rtl rtl --work $(abspath $(BUILD))/mbist_mutants --jobs 4
 
 # Release 3.0's RTL against release 2.3's while no MBIST register is written, module by module, and
 # each harness seen to fail on a wrong module.
