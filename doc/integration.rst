@@ -6,16 +6,91 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The section Release 2.3 gives the figures of the sign-off of release 2.3's layout, ``signoff
-run signoff/karnali_bdm_2_3.toml --record`` (SIGNOFF PASS, 31 passed), whose figures are
-recorded in ``runs/signoff.csv`` and whose views are committed in ``views/release_2_3/``. The
-sections Release 2.2, Fill and decoupling, Spare cells and metal-only changes and Power give
-the figures of release 2.2's record run, ``make signoff SIGNOFF_ARGS=--record``, committed as
-commit 5aee984 (the RTL frozen at commit 09721b3), whose views are the ones in ``views/``.
-Release 2.3 changes none of those figures by more than the section Release 2.3 says. The
-release runs of each are in the records Release 2.3 and Release 2.2 of ``runs/``. The other
-sections keep the figures of release 2.1's record run (commit 75a9255) unless a line names
-another run; releases 2.2 and 2.3 change none of their rules.
+The section Release 3.0 gives the figures of the sign-off of release 3.0's layout, ``signoff
+run signoff/karnali_bdm.toml --record`` (SIGNOFF PASS, 30 passed), whose figures are recorded in
+``runs/signoff.csv`` and whose views are committed in ``views/``. The sections Release 2.3 and
+Release 2.2 keep the figures of those releases, whose views stand at their commits (release
+2.3's also in ``views/release_2_3/``). The release runs of each are in the records of ``runs/``.
+The other sections keep the figures of release 2.1's record run (commit 75a9255) unless a line
+names another run; releases 2.2 to 3.0 change none of their rules.
+
+Release 3.0
+-----------
+
+Release 3.0 is a drop-in replacement for release 2.3 with a memory self-test of the seven SRAMs
+(section Memory self-test). The ports, pins, pin order, outline, blockages, macro places and
+supply stripes are release 2.3's (``make footprint``: SAME); the LEF's pin shapes and outline
+equal release 2.3's, and only the pins' antenna areas change with the wiring behind them. It is
+a new base-layer release: every mask changes.
+
+The function with no test started is release 2.3's: the locked testbench passes unchanged, the
+reference model's cases give the same output, and each changed module is proved equal to
+release 2.3's while no MBIST register is written (``make release-equivalence``; karnali_bdm's
+wiring by composition, see the Open items of the README). What a chip sees new:
+
+- MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL at 0x30 to 0x32 (the interface, section Register
+  map); in release 2.3 these addresses read 0 and ignore writes, as they do in release 3.0 until
+  a test is started.
+- While a test runs, CONTROL writes are ignored and the SRAMs hold test data; afterwards the
+  block runs as after a reset.
+- Scan: memory_bist's 66 flops join the clk_core chains, which are 753 and 754 flops long
+  (release 2.3: 741 to 743); chain 7 on clk_cfg keeps 58. New scan patterns are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (sign-off, unless named)
+     - Release 3.0
+     - Release 2.3
+   * - setup, func / shift, slow
+     - +0.641 / +5.431 ns; the worst functional path +0.845 ns
+     - +0.821 / +5.575 ns
+   * - worst setup of the self-test (func, slow)
+     - +0.641 ns, the metric group's compare into its flags; the test read's capture is the
+       functional read's path (+1.02 ns at the burst buffer in the flow's own timing,
+       ``make mbist-timing``)
+     - none
+   * - hold, fast
+     - +0.113 ns (u_bb3's request to its macro)
+     - +0.111 ns
+   * - static drop at full load, worst rail
+     - 0.08% (1.01 mV on VDD)
+     - 0.072%
+   * - placed cells, of them spares and ties
+     - 50,591, 1,320
+     - 48,746, 1,254
+   * - cell area, utilization over the core
+     - 771,055 um2
+     - 748,926 um2
+   * - spare cells
+     - 1,000 in 40 islands, three of them for memory_bist
+     - 950 in 38 islands
+   * - gated flops
+     - 98.37% of 5,332
+     - 98.38% of 5,252
+   * - standard-cell power, full / acquisition / idle (``make power``)
+     - 20.94 / 9.22 / 1.27 mW
+     - 21.08 / 9.00 / 1.15 mW
+   * - a running memory self-test (``make power``), cells and SRAMs
+     - 20.39 mW: 3.53 mW of cells, 16.86 mW of SRAMs
+     - none
+
+The free-running part of clk_core's tree draws 0.626 mW at every load (59 buffers, up to ten
+levels), against 0.516 mW in release 2.2's record (58 buffers): the tree reaches three more gates
+on the free clock (the burst buffer's and the detector's macro gates and memory_bist's) and the
+two units' test enable registers, and its insertion at the slow corner rose from 1.51 to 1.78
+ns. That is most of the change in acquisition (+0.22 mW) and idle (+0.12 mW). At full load the
+detector draws 0.18 mW less; its wrappers' clock now comes from a gate of their own, and the
+tree's share of that was not separated from the logic's. memory_bist itself draws 2 uW when
+idle. A running test draws less than full load in all (20.39 against 24.94 mW with the SRAMs),
+so no drop was analysed at its activity; its SRAM share, from the typical Liberty alone, is four
+times full load's.
+
+The hold repair of the self-test's SRAM inputs is counted apart (``make layout-cells``, class
+SRAM BIST inputs): 19 hold cells among 319 cells on those nets, most of the rest the design
+repair's buffers on the decoders' nets along the macro edges; the functional SRAM inputs carry
+459 hold cells.
 
 Release 2.3
 -----------
@@ -674,7 +749,9 @@ host or its test controller's register access:
    address.
 
 The test takes 30,752 clk_core cycles from the start write's core cycle, 256.3 us at 120 MHz,
-and needs clk_core at its functional frequency; clk_cfg only carries the accesses. The SRAMs
+and needs clk_core at its functional frequency; clk_cfg only carries the accesses. It draws
+20.39 mW at the typical corner (3.53 mW of cells and 16.86 mW of SRAMs, the latter from the
+typical Liberty alone), against 24.94 mW at full load. The SRAMs
 hold backgrounds afterwards, which the function does not depend on: after a test the block
 runs as after a reset. A core reset stops a test and clears its results.
 
