@@ -1,10 +1,12 @@
 Metal-only change checks
 ========================
 
-Release 2.3 keeps release 2.2's base layers and changes metal and via layers only. Two checks
-hold a new layout to that: the placed-cell digest compares the placement of every component of
-the DEF with a committed digest of release 2.2's DEF, and the per-layer GDS comparison XORs the
-geometry of the two GDS files layer by layer.
+A metal-only change keeps a release's base layers and changes metal and via layers only. Two
+checks hold a new layout to that: the placed-cell digest compares the placement of every
+component of the DEF with a committed digest of the release's DEF (``eco/release_3_0_cells.digest``
+for release 3.0; release 2.3 used release 2.2's at its commit), and the per-layer GDS comparison
+XORs the geometry of the two GDS files layer by layer. ``make eco-trial`` runs both on release
+3.0 with a trial change.
 
 Placed-cell digest
 ------------------
