@@ -795,8 +795,9 @@ so that density is judged over the whole chip.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 2.2 the base layers carry 950 spare cells in 38 islands, so that a functional
-change that fits them can be made on the routed database in the metal layers alone (the
+From release 2.2 the base layers carry spare cells, 1,000 in 40 islands in release 3.0 (950 in
+38 in releases 2.2 and 2.3), so that a functional change that fits them can be made on the
+routed database in the metal layers alone (the
 specification, section Spare cells, with the likely changes and the cells that each
 takes). Two hand-off views serve such a change:
 
@@ -844,9 +845,10 @@ Every island offers the same cells:
      - 7, 1
      - the ties themselves, eight pins at most each
 
-The islands by unit: trellis_detector 6, register_port (with the register file) 6,
-llr_output 5, tracking_loops 4, sync_correlator 3, correlator_bank 3, slot_control 3, and
-2 each for ls_estimator, sample_input, burst_buffer and peak_search. A change may take the
+The islands by unit in release 3.0: trellis_detector 6, register_port (with the register file)
+6, llr_output 5, tracking_loops 4, sync_correlator 3, correlator_bank 3, slot_control 3,
+memory_bist 3 (one by each sequencer and one by the status block), 2 each for ls_estimator,
+sample_input and burst_buffer, and 1 for peak_search. A change may take the
 spares of any island; the places are in the map. Spare outputs are open, and no spare is on
 a scan chain or a clock net, so the spares switch nothing and draw only leakage.
 
