@@ -966,8 +966,15 @@ unguided units' registers and the congestion map from the final layout of that b
 (commit ebf5661), with release 2.1's slacks, and the layout of the second plan kept every
 island within 100 um of a register of its unit. In it 14 islands moved: nine by 5 to 40 um
 off crowded tiles, two by 15 and 30 um out of the south edge band, and the median spots of
-two burst-buffer groups and one detector group, which lie in channels, by 145 to 285 um
-(the plan's figures in ``runs/spare_plan.txt``).
+two burst-buffer groups and one detector group, which lie in channels, by 145 to 285 um.
+
+Release 3.0 planned the islands again by the same rule, from its own layouts: 2% of 49,420
+placed cells gives 40 islands and 1,000 spares with 320 ties. memory_bist is a dense unit (its
+registers weigh four times) and has a minimum of three islands, one by each of its parts (the
+two sequencers and the status block), which it gets from the units with the most islands over
+their share; peak_search keeps one. The plan was made on the first release 3.0 layout and again
+on the layout with the self-test's guides, and the final layout keeps every island within 100 um
+of a register of its unit (the plan's figures in ``runs/spare_plan.txt``).
 
 The layout's script takes the free place on the row and site grid nearest each island's
 planned centre, within 30 um, and fixes the cells before the first global placement. The
