@@ -60,7 +60,8 @@ the seven SRAMs (section Memory self-test), run through three new registers at 0
 0x32. It is a new RTL freeze and new base layers. The ports with their pins and pin order,
 the outline, the macro places and the supply stripes stay as in release 2.3, and so do the
 function and every output bit and cycle whenever no test is started. The saturating
-counters of release 2.3 are in ``rtl/``.
+counters of release 2.3 are in ``rtl/``. Release 3.0 froze its RTL at commit 5c959dd and is
+commit 4f14512.
 
 Rates and burst format
 ----------------------

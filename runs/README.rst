@@ -237,10 +237,42 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 748,926 um2, 55.6%
+   * - release 3.0 global-route trials (record Release 3.0): guides, decoders kept, adjustments, spare plans, status box
+     - global route, 16 runs from synthesis
+     - not recorded for each trial
+     - 0
+     - not recorded for each trial
+     - 7 down to 0
+     - routed only where 0
+     - not recorded
+   * - release 3.0, decoders kept from every repair (make gds before commit 4f37b79; its record sign-off was stopped)
+     - GDS, sign-off electrical failed (one A_BIST_DIN slew 0.641 ns)
+     - +0.878 (flow)
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - not recorded
+   * - release 3.0 (signoff --record at commit 4f37b79, committed as 4f14512)
+     - GDS, views, SIGNOFF PASS, own checks passed
+     - +0.641 (func), +5.431 (shift)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 771,055 um2, 56.6%
+   * - release 3.0 (make signoff at commit 4f14512 from a clean checkout)
+     - GDS, views, SIGNOFF PASS (31 passed, record 19 of 19), own checks passed
+     - +0.641 (func), +5.431 (shift)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 771,055 um2, 56.6%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2 and Release 2.3. The spare plan's figures are in
+Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2, Release 2.3 and Release 3.0. The spare plan's figures are in
 ``spare_plan.txt``, written by ``make spare-plan``. The trials of release 2.1's clock tree
 and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass

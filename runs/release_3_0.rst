@@ -266,3 +266,17 @@ touched; Metal2 to Metal4 and Via1 to Via3 changed and the 28 other compared lay
 floorplan check's form for used spares passes and its fault case fails as it must (12 of 12);
 both equivalence steps EQUIVALENT. The spare map and taps views are written from release 3.0's
 layout.
+
+Release runs
+------------
+
+From a clean checkout of 4f14512 with an empty build folder, beside the lock:
+
+- ``make signoff``: synthesis, the layout, the views, then ``SIGNOFF PASS karnali_bdm: 31 passed;
+  not applicable: frozen, levels, faults`` (record 19 of 19) and ``own checks passed``: scan shift
+  through 8 chains (753 and 754, 58), four-state, gated flops 98.37%, the floorplan rules on the
+  final DEF (72,936 passed), the footprint SAME, the saturation testbenches and the self-test
+  benches (45 SRAM-level runs, 47 block cases) on the final netlist, both equivalence steps
+  EQUIVALENT, and the power at three loads and of a running test, in 37 min 37 s. Its final DEF
+  is byte for byte the record build's.
+- RELEASE_ITEM
