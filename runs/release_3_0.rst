@@ -279,4 +279,10 @@ From a clean checkout of 4f14512 with an empty build folder, beside the lock:
   benches (45 SRAM-level runs, 47 block cases) on the final netlist, both equivalence steps
   EQUIVALENT, and the power at three loads and of a running test, in 37 min 37 s. Its final DEF
   is byte for byte the record build's.
-- RELEASE_ITEM
+- ``signoff run signoff/karnali_bdm.toml --release`` on that build: ``SIGNOFF FAIL karnali_bdm
+  (not signed off): 30 passed; failed: mutants`` in 17 min 24 s. At a release the extra benches
+  do not count, and the locked testbench catches 25 of the 30 drawn mutants (83.3%, bar 85%).
+  The survivors are 9, 17, 19 and 21 in memory_bist and 15 in slot_control. The locked testbench
+  cannot start or read a memory self-test: its register checks fail a read of 0x31 that is not 0
+  (tried by appending a self-test to the idle case, which the bench then failed; taken back). The
+  record run, with the extra benches, read 90% on the same draw.
