@@ -39,6 +39,9 @@ module karnali_bdm_tb;
   localparam logic [5:0] REG_LAST_INDEX = 6'h17;
   localparam logic [5:0] REG_LAST_TIMING = 6'h18;
   localparam logic [5:0] REG_COLLISION = 6'h19;
+  localparam logic [5:0] REG_MBIST_CONTROL = 6'h30;
+  localparam logic [5:0] REG_MBIST_STATUS = 6'h31;
+  localparam logic [5:0] REG_MBIST_FAIL = 6'h32;
 
   // EVENT KINDS
   localparam int EVENT_LIST_END = 0;
@@ -310,7 +313,7 @@ module karnali_bdm_tb;
       REG_SYNC_THRESHOLD: return 32'h0000_00FF;
       REG_LLR_SCALE:      return 32'h0000_00FF;
       REG_LOOP_GAINS:     return 32'h0000_0FFF;
-      REG_STATUS:         return 32'h0000_001F;
+      REG_STATUS:         return 32'h0000_003F;
       REG_BURST_COUNT:    return 32'h0000_FFFF;
       REG_DROP_COUNT:     return 32'h0000_FFFF;
       REG_MISS_COUNT:     return 32'h0000_FFFF;
@@ -320,6 +323,9 @@ module karnali_bdm_tb;
       REG_LAST_INDEX:     return 32'h0000_FFFF;
       REG_LAST_TIMING:    return 32'h0000_07FF;
       REG_COLLISION:      return 32'h0000_0001;
+      REG_MBIST_CONTROL:  return 32'h0000_0000;
+      REG_MBIST_STATUS:   return 32'h0000_07FF;
+      REG_MBIST_FAIL:     return 32'h8003_FFFF;
       default:            return 32'd0;
     endcase
   endfunction
@@ -349,6 +355,9 @@ module karnali_bdm_tb;
       REG_LAST_INDEX:     return "LAST_INDEX";
       REG_LAST_TIMING:    return "LAST_TIMING";
       REG_COLLISION:      return "COLLISION";
+      REG_MBIST_CONTROL:  return "MBIST_CONTROL";
+      REG_MBIST_STATUS:   return "MBIST_STATUS";
+      REG_MBIST_FAIL:     return "MBIST_FAIL";
       default:            return $sformatf("address 0x%02h", address);
     endcase
   endfunction
@@ -393,6 +402,8 @@ module karnali_bdm_tb;
     for (int a = 0; a < 32; a++)
       if (a <= int'(REG_LOOP_GAINS) || (a >= int'(REG_STATUS) && a <= int'(REG_COLLISION)))
         read_expect(6'(a), reset_value(6'(a)), context_text);
+    for (int a = int'(REG_MBIST_CONTROL); a <= int'(REG_MBIST_FAIL); a++)
+      read_expect(6'(a), reset_value(6'(a)), context_text);
     read_expect(6'h09, 32'd0, context_text);
     read_expect(6'h3F, 32'd0, context_text);
   endtask
@@ -1070,6 +1081,7 @@ module karnali_bdm_tb;
       timed_access(1'b1, unlisted[k], 32'hFFFF_FFFF, "write to an unlisted address");
       timed_access(1'b0, unlisted[k], 32'd0, "unlisted address after a write");
     end
+    mbist_register_traffic();
     for (int a = int'(REG_CONTROL); a <= int'(REG_LOOP_GAINS); a++)
       timed_access(1'b1, 6'(a), reset_value(6'(a)), "register restore");
   endtask
@@ -1471,6 +1483,609 @@ module karnali_bdm_tb;
     return u_sink.ready_low_cycles(3 * sample_count) > 0;
   endfunction
 
+  // MEMORY SELF-TEST AND SATURATION PHASES (release 3.0)
+  // Runs take these phases after all that they checked before, through the ports alone and with
+  // the kit's SRAM models: the idle run a fault-free test with its run time to the cycle and a full
+  // load of the workload case after a test, with starts refused while its bursts run; the windows run
+  // starts refused while a window is armed and open; the acquisition run CONTROL and start writes
+  // during a test and the function after it; the core-reset run a core reset during a test; the
+  // thresholds run MISS_COUNT to 0xFFFF by real misses and STATUS[5]. The specification, section
+  // Memory self-test, and the interface, section Register map, give the rules.
+  localparam int MBIST_CYCLES = 30752;               // start write's core cycle to busy falling
+  localparam logic [31:0] MBIST_BUSY = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam logic [31:0] MBIST_REFUSED = 32'h4;
+  localparam logic [31:0] MBIST_PASS = 32'h8;
+  localparam logic [31:0] MBIST_CLEAN = 32'hA;       // done and pass, no flag: model/mbist.py, fault-free
+  localparam logic [31:0] STATUS_SEARCHING = 32'h11; // searching, bank 0 filling
+  localparam logic [31:0] STATUS_SATURATED = 32'h20;
+  localparam int PHASE_BASE = 3 << 15;               // first sample of the phases' own stimulus
+  localparam int PHASE_STROBES = (SAMPLE_CAPACITY - PHASE_BASE) / 4;
+  localparam longint CFG_FIRST_FALL_PS = 57900;      // first falling clk_cfg edge
+  localparam longint CFG_PERIOD_PS = 40000;
+  localparam longint CORE_START_PS = 1300;           // clk_core's first rise comes half a period later
+
+  bit     mbist_running;        // a test runs, so llr_valid must stay low
+  longint request_rise_ps;      // time at which cfg_req last rose
+  longint request_core_edge;    // core_edges when that request reached the core side, 60 ns later
+
+  initial begin
+    mbist_running = 1'b0;
+    request_rise_ps = -1;
+    request_core_edge = -1;
+  end
+
+  always @(posedge clk_core)
+    if (mbist_running && rst_core_n === 1'b1 && llr_valid !== 1'b0)
+      fail($sformatf("llr_valid is %b while a memory self-test runs", llr_valid));
+
+  // The register port holds a request at the next rising clk_cfg edge and passes it to the core
+  // side at the one after, 60 ns after the falling edge that raised it.
+  always @(posedge cfg_req) begin
+    request_rise_ps = now_ps();
+    repeat (2) @(posedge clk_cfg);
+    request_core_edge = core_edges;
+  end
+
+  // $realtime is taken into a real variable first: in an expression the simulator takes it in whole ns.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'($rtoi(now_ns * 1000.0 + 0.5));
+  endfunction
+
+  // REQUEST PLANNING
+  // Both clocks start from fixed phases, so the core edge that sees a request raised at a given
+  // falling clk_cfg edge is known in advance. Requests are raised only where that point lies 1 ns
+  // or more from every rising core edge; two such requests then reach the core exactly
+  // core_edge_of(n1) - core_edge_of(n0) cycles apart.
+  function automatic longint half_period_ps();
+    real half_ps;
+    half_ps = period_ns * 500.0;
+    return longint'($rtoi(half_ps + 0.5));
+  endfunction
+
+  function automatic longint fall_ps(input longint fall);
+    return CFG_FIRST_FALL_PS + CFG_PERIOD_PS * fall;
+  endfunction
+
+  // Index of the first falling clk_cfg edge after now.
+  function automatic longint next_fall();
+    longint t;
+    t = now_ps();
+    if (t < CFG_FIRST_FALL_PS)
+      return 0;
+    return (t - CFG_FIRST_FALL_PS) / CFG_PERIOD_PS + 1;
+  endfunction
+
+  function automatic longint fall_of_request();
+    return (request_rise_ps - CFG_FIRST_FALL_PS + CFG_PERIOD_PS / 2) / CFG_PERIOD_PS;
+  endfunction
+
+  function automatic longint core_edge_of(input longint fall);
+    return (fall_ps(fall) + 3 * CFG_PERIOD_PS / 2 - CORE_START_PS - half_period_ps()) / (2 * half_period_ps()) + 1;
+  endfunction
+
+  function automatic bit fall_aligned(input longint fall);
+    longint phase;
+    phase = (fall_ps(fall) + 3 * CFG_PERIOD_PS / 2 - CORE_START_PS - half_period_ps()) % (2 * half_period_ps());
+    return phase > 1000 && phase < 2 * half_period_ps() - 1000;
+  endfunction
+
+  // One access whose request rises at falling edge fall. The port must be free.
+  task automatic access_at_fall(input longint fall, input bit write, input logic [5:0] address,
+                                input logic [31:0] data, output logic [31:0] read_data, output int status);
+    if (fall <= next_fall() || u_host.busy || cfg_ack !== 1'b0) begin
+      fail($sformatf("planned request at clk_cfg fall %0d cannot be raised (next fall %0d, port busy %0d)",
+                     fall, next_fall(), u_host.busy));
+      status = TIMEOUT;
+      return;
+    end
+    while (next_fall() < fall)
+      @(negedge clk_cfg);
+    access(write, address, data, 1'b0, read_data, status);
+    if (fall_of_request() != fall)
+      fail($sformatf("request planned at clk_cfg fall %0d rose at fall %0d", fall, fall_of_request()));
+    else if (request_core_edge != core_edge_of(fall))
+      fail($sformatf("request at clk_cfg fall %0d reached the core at edge %0d, planned %0d", fall,
+                     request_core_edge, core_edge_of(fall)));
+  endtask
+
+  // REGISTER STEPS
+  task automatic expect_read(input logic [5:0] address, input logic [31:0] value, input string context_text);
+    read_expect(address, value, context_text);
+  endtask
+
+  task automatic read_value(input logic [5:0] address, output logic [31:0] data, input string context_text);
+    int status;
+    access(1'b0, address, 32'd0, 1'b0, data, status);
+    if (status != DONE)
+      fail($sformatf("%0s: read of %0s did not complete (status %0d)", context_text, register_name(address),
+                     status));
+  endtask
+
+  // A write to MBIST_CONTROL returns its read value, 0, and starts a test when bit 0 is set.
+  // start_edge is the core edge that took the request.
+  task automatic mbist_write(input logic [31:0] value, input string context_text, output longint start_edge);
+    logic [31:0] data;
+    int status;
+    access(1'b1, REG_MBIST_CONTROL, value, 1'b0, data, status);
+    start_edge = request_core_edge;
+    if (status != DONE)
+      fail($sformatf("%0s: write to MBIST_CONTROL did not complete (status %0d)", context_text, status));
+    else if (data !== 32'd0)
+      fail($sformatf("%0s: write to MBIST_CONTROL returned %h, expected 0", context_text, data));
+  endtask
+
+  // A start that must be refused: refused reads 1 and nothing else changes, so busy stays 0 and
+  // done, pass, the flags and MBIST_FAIL keep the last test's values, which status_before gives.
+  task automatic start_refused(input string context_text, input logic [31:0] status_before);
+    longint start_edge;
+    expect_read(REG_MBIST_STATUS, status_before, {context_text, ", MBIST_STATUS before the start"});
+    mbist_write(32'd1, context_text, start_edge);
+    expect_read(REG_MBIST_STATUS, status_before | MBIST_REFUSED, {context_text, ", MBIST_STATUS after the start"});
+    wait_core_edges(64);
+    expect_read(REG_MBIST_STATUS, status_before | MBIST_REFUSED, {context_text, ", MBIST_STATUS 64 cycles later"});
+    expect_read(REG_MBIST_FAIL, 32'd0, {context_text, ", MBIST_FAIL"});
+  endtask
+
+  // Polls MBIST_STATUS until busy falls, at most twice the run time after the start.
+  task automatic mbist_wait_end(input longint start_edge, input logic [31:0] final_status, input string context_text);
+    logic [31:0] data;
+    longint end_edge;
+    do begin
+      read_value(REG_MBIST_STATUS, data, context_text);
+      end_edge = request_core_edge;
+    end while (data[0] === 1'b1 && end_edge - start_edge < 2 * MBIST_CYCLES && total_errors() < 40);
+    mbist_running = 1'b0;
+    if (data !== final_status)
+      fail($sformatf("%0s: MBIST_STATUS reads %h after the test, expected %h", context_text, data, final_status));
+    if (end_edge - start_edge < MBIST_CYCLES)
+      fail($sformatf("%0s: busy fell before %0d core cycles", context_text, end_edge - start_edge));
+    expect_read(REG_MBIST_FAIL, 32'd0, {context_text, ", MBIST_FAIL after the test"});
+  endtask
+
+  // A start that must be taken, busy read at once, and the test's end.
+  task automatic mbist_test(input string context_text, input logic [31:0] final_status);
+    longint start_edge;
+    mbist_write(32'd1, context_text, start_edge);
+    mbist_running = 1'b1;
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY, {context_text, ", MBIST_STATUS after the start"});
+    mbist_wait_end(start_edge, final_status, context_text);
+  endtask
+
+  // CONTROL to 0, then STATUS[4:0] 0: no search, both banks free.
+  task automatic bring_to_idle(input string context_text);
+    logic [31:0] data;
+    int tries;
+    write_expect(REG_CONTROL, 32'd0, context_text);
+    tries = 0;
+    do begin
+      read_value(REG_STATUS, data, context_text);
+      tries = tries + 1;
+    end while (data[4:0] !== 5'd0 && tries < 200);
+    if (data[4:0] !== 5'd0)
+      fail($sformatf("%0s: STATUS reads %h, the block does not come to idle", context_text, data));
+  endtask
+
+  // Drives samples PHASE_BASE + first to PHASE_BASE + first + count - 1, zeros with the strobes set
+  // there, and returns after the last one.
+  task automatic drive_phase_samples(input int first, input int count);
+    if (first + count > SAMPLE_CAPACITY - PHASE_BASE) begin
+      fail($sformatf("phase samples %0d to %0d lie past the sample source", first, first + count - 1));
+      return;
+    end
+    u_source.start_at(PHASE_BASE + first, count);
+    while (u_source.running)
+      @(posedge clk_core);
+  endtask
+
+  // MBIST REGISTER TRAFFIC
+  // With CONTROL.enable 1 as register_traffic leaves it: MBIST_STATUS and MBIST_FAIL ignore writes,
+  // a write to MBIST_CONTROL without bit 0 starts nothing, and a start is refused.
+  task automatic mbist_register_traffic();
+    if (shadow[REG_CONTROL][0] !== 1'b1)
+      fail("register traffic: CONTROL.enable is not 1 before the MBIST writes");
+    timed_access(1'b1, REG_MBIST_STATUS, 32'hFFFF_FFFF, "write to a read-only address");
+    timed_access(1'b0, REG_MBIST_STATUS, 32'd0, "read-only address after a write");
+    timed_access(1'b1, REG_MBIST_FAIL, 32'hFFFF_FFFF, "write to a read-only address");
+    timed_access(1'b0, REG_MBIST_FAIL, 32'd0, "read-only address after a write");
+    timed_access(1'b1, REG_MBIST_CONTROL, 32'hFFFF_FFFE, "write to MBIST_CONTROL without bit 0");
+    timed_access(1'b0, REG_MBIST_CONTROL, 32'd0, "MBIST_CONTROL after a write");
+    timed_access(1'b0, REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after a write without bit 0");
+    timed_access(1'b1, REG_MBIST_CONTROL, 32'hFFFF_FFFF, "start with CONTROL.enable 1");
+    timed_access(1'b0, REG_MBIST_STATUS, MBIST_REFUSED, "MBIST_STATUS after a start with CONTROL.enable 1");
+    timed_access(1'b0, REG_MBIST_FAIL, 32'd0, "MBIST_FAIL after a refused start");
+  endtask
+
+  // PHASE: IDLE RUN
+  // The run time is found to the cycle by two tests with a read planned at a known core cycle after
+  // the start write's: busy at 30,751 cycles and not busy at 30,752.
+  task automatic timed_test(input int offset, input logic [31:0] probe_value, input string context_text);
+    longint start_fall;
+    longint probe_fall;
+    longint first;
+    logic [31:0] data;
+    int status;
+    longint start_edge;
+    start_fall = -1;
+    probe_fall = -1;
+    first = next_fall() + 4;
+    for (longint s = first; s < first + 200 && probe_fall < 0; s++) begin
+      longint near;
+      if (!fall_aligned(s))
+        continue;
+      near = s + longint'(offset) * 2 * half_period_ps() / CFG_PERIOD_PS;
+      for (longint p = near - 3; p <= near + 3; p++)
+        if (fall_aligned(p) && core_edge_of(p) - core_edge_of(s) == longint'(offset)) begin
+          start_fall = s;
+          probe_fall = p;
+          break;
+        end
+    end
+    if (probe_fall < 0) begin
+      fail($sformatf("%0s: no pair of request edges %0d core cycles apart", context_text, offset));
+      return;
+    end
+    access_at_fall(start_fall, 1'b1, REG_MBIST_CONTROL, 32'd1, data, status);
+    start_edge = request_core_edge;
+    mbist_running = 1'b1;
+    if (status != DONE || data !== 32'd0)
+      fail($sformatf("%0s: start write returned %h (status %0d)", context_text, data, status));
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY, {context_text, ", MBIST_STATUS after the start"});
+    access_at_fall(probe_fall, 1'b0, REG_MBIST_STATUS, 32'd0, data, status);
+    $display("%0s: MBIST_STATUS %h at core edge %0d, %0d cycles after the start write's", context_text, data,
+             request_core_edge, request_core_edge - start_edge);
+    if (status != DONE)
+      fail($sformatf("%0s: planned read did not complete", context_text));
+    else if (data !== probe_value)
+      fail($sformatf("%0s: MBIST_STATUS reads %h %0d core cycles after the start write's, expected %h",
+                     context_text, data, request_core_edge - start_edge, probe_value));
+    mbist_wait_end(start_edge, MBIST_CLEAN, context_text);
+  endtask
+
+  task automatic phase_idle();
+    bit refused_before;
+    longint edge_unused;
+    $display("phase: memory self-test at idle, run time, full load after the test");
+    expect_read(REG_MBIST_STATUS, 32'd0, "idle case end: MBIST_STATUS");
+    expect_read(REG_MBIST_FAIL, 32'd0, "idle case end: MBIST_FAIL");
+    expect_read(REG_MBIST_CONTROL, 32'd0, "idle case end: MBIST_CONTROL");
+    refused_before = (shadow[REG_CONTROL][0] === 1'b1);
+    if (refused_before)
+      start_refused("start with CONTROL.enable 1", 32'd0);
+    bring_to_idle("before the test");
+    mbist_write(32'hFFFF_FFFE, "write without bit 0", edge_unused);
+    expect_read(REG_MBIST_STATUS, refused_before ? MBIST_REFUSED : 32'd0, "MBIST_STATUS after a write without bit 0");
+    timed_test(MBIST_CYCLES - 1, MBIST_BUSY, "fault-free test, read at the run time less one");
+    timed_test(MBIST_CYCLES, MBIST_CLEAN, "fault-free test, read at the run time");
+    expect_read(REG_CONTROL, 32'd0, "CONTROL after the tests");
+    load_after_test("workload");
+  endtask
+
+  // FULL LOAD AFTER A TEST
+  // Another case of the model, played after the test without a reset, from the reset
+  // configuration, with every beat, hand-off and counter checked as in its own run. Starts are
+  // refused while its bursts are captured, tracked and detected: first with CONTROL.enable 1 as the
+  // case leaves it, then with enable cleared where no strobe falls, so that only the busy block refuses.
+  task automatic load_after_test(input string name);
+    longint drain_limit;
+    longint quiet_until;
+    int points [0:2];
+    folder = {"tests/cases/", name};
+    $display("full load after the test: case %0s", name);
+    u_source.clear_strobes();
+    u_sink.clear_case();
+    event_count = 0;
+    burst_count = 0;
+    sample_count = 0;
+    beat_count = 0;
+    stalls_present = 1'b0;
+    for (int b = 0; b < BURST_CAPACITY; b++) begin
+      burst_lost[b] = 1'b0;
+      burst_checked[b] = 1'b0;
+    end
+    worst_handoff = -1;
+    worst_burst_cycles = -1;
+    handoffs_checked = 0;
+    event_next = 0;
+    write_head = 0;
+    write_tail = 0;
+    stream_done = 1'b0;
+    handoffs_done = 1'b0;
+    load_case();
+    if (total_errors() > 0)
+      return;
+    for (int a = int'(REG_CONTROL); a <= int'(REG_LOOP_GAINS); a++) begin
+      if (shadow[a] !== reset_value(6'(a)))
+        write_expect(6'(a), reset_value(6'(a)), "reset configuration before the load");
+      wanted[a] = reset_value(6'(a));
+    end
+    if (burst_count < 1) begin
+      fail($sformatf("case %0s has no burst", name));
+      return;
+    end
+    points[0] = int'(bursts[0][55:32]) - 4 * (80 + 8 * int'(bursts[0][7:0])) + 1 + 100;
+    points[1] = int'(bursts[0][55:32]) - 16 * int'(bursts[0][7:0]);
+    points[2] = int'(bursts[burst_count - 1][55:32]) + 20;
+
+    u_source.start(sample_count);
+    register_stalls();
+    dispatching = 1'b1;
+    fork
+      begin
+        check_handoffs();
+        handoffs_done = 1'b1;
+      end
+    join_none
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] data;
+      int strobe;
+      while (u_source.next_sample <= points[p] && !stream_done && u_source.running)
+        @(posedge clk_cfg);
+      read_value(REG_STATUS, data, "refusal point");
+      $display("refusal point %0d at sample %0d: STATUS %h", p, points[p], data);
+      if (data[4:0] === 5'd0)
+        fail($sformatf("refusal point %0d at sample %0d: STATUS %h, the block is idle", p, points[p], data));
+      start_refused($sformatf("start at sample %0d with CONTROL.enable 1", points[p]),
+                    (p == 0) ? MBIST_CLEAN : MBIST_CLEAN | MBIST_REFUSED);
+      strobe = strobe_after(u_source.next_sample);
+      if (strobe >= 0 && strobe - u_source.next_sample < 200) begin
+        fail($sformatf("refusal point %0d: a strobe at sample %0d is too near", p, strobe));
+        continue;
+      end
+      write_expect(REG_CONTROL, 32'd0, "refusal point");
+      start_refused($sformatf("start at sample %0d with CONTROL.enable 0", points[p]), MBIST_CLEAN | MBIST_REFUSED);
+      write_expect(REG_CONTROL, 32'd1, "refusal point");
+      if (strobe >= 0 && strobe < u_source.next_sample)
+        fail($sformatf("the strobe at sample %0d fell while CONTROL.enable was 0", strobe));
+    end
+    while (u_source.running)
+      @(posedge clk_core);
+    stream_done = 1'b1;
+    drain_limit = core_edges + 2 * SLOT_CYCLES;
+    while (u_sink.position < beat_count && core_edges < drain_limit)
+      @(posedge clk_core);
+    while (!handoffs_done)
+      @(posedge clk_core);
+    quiet_until = core_edges + 2048;
+    while (core_edges < quiet_until)
+      @(posedge clk_core);
+    dispatching = 1'b0;
+    if (u_sink.position < beat_count)
+      fail($sformatf("full load after the test: %0d of %0d expected beats came out", u_sink.position, beat_count));
+    if (write_head != write_tail)
+      fail($sformatf("full load after the test: %0d case writes never went out", write_tail - write_head));
+    check_counters();
+    for (int b = 0; b < burst_count; b++) begin
+      if (u_sink.burst_end_edge[b] < 0)
+        fail($sformatf("full load after the test: burst %0d never gave its last beat", b));
+      else if (!burst_checked[b])
+        fail($sformatf("full load after the test: LAST_HANDOFF of burst %0d was not read", b));
+      else if (u_sink.burst_end_edge[b] - u_source.port_edge(int'(bursts[b][55:32])) > longint'(SLOT_CYCLES))
+        fail($sformatf("full load after the test: burst %0d took more than %0d cycles", b, SLOT_CYCLES));
+    end
+    expect_read(REG_MBIST_STATUS, MBIST_CLEAN | MBIST_REFUSED, "MBIST_STATUS after the load");
+    $display("full load after the test: %0d beats of %0d bursts, %0d hand-offs checked", u_sink.position,
+             burst_count, handoffs_checked);
+  endtask
+
+  // PHASE: WINDOWS RUN
+  // A window armed by a strobe with CONTROL.enable 1 refuses a start after enable fell, before it
+  // opens and while it is open. Once it has closed as a miss, a start is refused while
+  // CONTROL.enable is 1 and taken after it is cleared.
+  localparam int WINDOW_OFFSET = 1000;
+  localparam int WINDOW_LENGTH = 200;
+
+  task automatic phase_windows();
+    logic [31:0] misses;
+    $display("phase: memory self-test starts with a window armed and open");
+    bring_to_idle("before the window");
+    read_value(REG_MISS_COUNT, misses, "before the window");
+    write_expect(REG_SEARCH_OFFSET, WINDOW_OFFSET, "window for the refusals");
+    write_expect(REG_SEARCH_LENGTH, WINDOW_LENGTH, "window for the refusals");
+    write_expect(REG_CONTROL, 32'd1, "window for the refusals");
+    u_source.add_strobe(PHASE_BASE);
+    drive_phase_samples(0, 1);
+    write_expect(REG_CONTROL, 32'd0, "window armed");
+    expect_read(REG_STATUS, 32'd0, "window armed, not yet open: STATUS");
+    start_refused("start with a window armed, not yet open", 32'd0);
+    drive_phase_samples(1, WINDOW_OFFSET + WINDOW_LENGTH / 2);
+    expect_read(REG_STATUS, STATUS_SEARCHING, "window open: STATUS");
+    start_refused("start with the window open", MBIST_REFUSED);
+    drive_phase_samples(1 + WINDOW_OFFSET + WINDOW_LENGTH / 2, WINDOW_LENGTH / 2 + 64 + 16);
+    expect_read(REG_STATUS, 32'd0, "window closed: STATUS");
+    expect_read(REG_MISS_COUNT, misses + 32'd1, "window closed: MISS_COUNT");
+    write_expect(REG_CONTROL, 32'd1, "block idle");
+    start_refused("start with CONTROL.enable 1 and the block idle", MBIST_REFUSED);
+    write_expect(REG_CONTROL, 32'd0, "block idle");
+    mbist_test("start after the window closed", MBIST_CLEAN);
+  endtask
+
+  // PHASE: ACQUISITION RUN
+  // While a test runs, a write of 1 to CONTROL is ignored, a strobe is ignored, and a start is
+  // refused without changing the test, which ends at its time with refused still set. After it,
+  // the function runs again: a window opens and closes as a miss, and a new start clears refused.
+  task automatic phase_acquisition();
+    logic [31:0] misses;
+    logic [31:0] data;
+    int status;
+    longint start_edge;
+    longint unused_edge;
+    $display("phase: CONTROL, strobes and starts during a memory self-test");
+    bring_to_idle("before the test");
+    read_value(REG_MISS_COUNT, misses, "before the test");
+    write_expect(REG_SEARCH_OFFSET, 32'd4, "short window");
+    write_expect(REG_SEARCH_LENGTH, 32'd8, "short window");
+    mbist_write(32'd1, "start", start_edge);
+    mbist_running = 1'b1;
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after the start");
+
+    access(1'b1, REG_CONTROL, 32'd1, 1'b0, data, status);
+    if (status != DONE || data !== 32'd0)
+      fail($sformatf("write of 1 to CONTROL during a test returned %h (status %0d)", data, status));
+    expect_read(REG_CONTROL, 32'd0, "CONTROL after a write of 1 during a test");
+    u_source.add_strobe(PHASE_BASE);
+    drive_phase_samples(0, 40);
+    expect_read(REG_STATUS, 32'd0, "STATUS after a strobe during a test");
+    expect_read(REG_MISS_COUNT, misses, "MISS_COUNT after a strobe during a test");
+    write_expect(REG_SEARCH_LENGTH, 32'd9, "register write during a test");
+    expect_read(REG_SEARCH_LENGTH, 32'd9, "register read during a test");
+
+    mbist_write(32'd1, "start during a test", unused_edge);
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY | MBIST_REFUSED, "MBIST_STATUS after a start during a test");
+    expect_read(REG_MBIST_FAIL, 32'd0, "MBIST_FAIL after a start during a test");
+    mbist_write(32'hFFFF_FFFE, "write without bit 0 during a test", unused_edge);
+    mbist_wait_end(start_edge, MBIST_CLEAN | MBIST_REFUSED, "test with a refused start");
+    expect_read(REG_CONTROL, 32'd0, "CONTROL after the test");
+
+    write_expect(REG_CONTROL, 32'd1, "function after the test");
+    drive_phase_samples(0, 8);
+    expect_read(REG_STATUS, STATUS_SEARCHING, "STATUS in a window after the test");
+    drive_phase_samples(8, 40);
+    expect_read(REG_STATUS, 32'd0, "STATUS after the window");
+    expect_read(REG_MISS_COUNT, misses + 32'd1, "MISS_COUNT after a window after the test");
+    write_expect(REG_CONTROL, 32'd0, "before a new test");
+    mbist_test("new test after a refused start", MBIST_CLEAN);
+  endtask
+
+  // PHASE: CORE RESET RUN
+  // rst_core_n in the middle of a test stops it and clears its results, the registers read their
+  // reset values, and a new test passes.
+  task automatic phase_core_reset();
+    longint start_edge;
+    $display("phase: core reset during a memory self-test");
+    bring_to_idle("before the test");
+    mbist_write(32'd1, "start", start_edge);
+    mbist_running = 1'b1;
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after the start");
+    while (core_edges - start_edge < MBIST_CYCLES / 2)
+      @(posedge clk_core);
+    expect_read(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS before the reset");
+    align_core();
+    pulse_core_reset(core_reset_ns());
+    mbist_running = 1'b0;
+    for (int a = 0; a < 64; a++)
+      shadow[a] = reset_value(6'(a));
+    check_reset_values("after rst_core_n during a memory self-test");
+    mbist_test("test after the core reset", MBIST_CLEAN);
+  endtask
+
+  // PHASE: THRESHOLDS RUN
+  // With SEARCH_OFFSET 4 a window opens at the third sample after its strobe, and the next strobe
+  // closes it as a miss; SEARCH_LENGTH 4095 keeps it open while no samples come. One strobe every
+  // fourth sample then gives a miss every 12 cycles. MISS_COUNT goes to 0xFFFE with the flag
+  // clear, to 0xFFFF with it still clear, and the first miss at 0xFFFF sets STATUS[5]. The flag and
+  // the counter then stay through more misses, CONTROL writes, ignored strobes, a rst_cfg_n, the
+  // window's own close and a memory self-test; rst_core_n clears both.
+  bit window_open;
+
+  task automatic add_misses(input int count);
+    int strobes;
+    int first;
+    strobes = window_open ? count : count + 1;
+    first = 0;
+    while (strobes > 0) begin
+      int now_strobes;
+      now_strobes = (strobes > PHASE_STROBES) ? PHASE_STROBES : strobes;
+      drive_phase_samples(0, 4 * now_strobes);
+      strobes = strobes - now_strobes;
+    end
+    window_open = 1'b1;
+  endtask
+
+  task automatic phase_thresholds();
+    logic [31:0] counts_before [REG_STATUS:REG_REJECT_COUNT];
+    logic [31:0] misses;
+    $display("phase: MISS_COUNT to 0xFFFF by real misses, STATUS[5]");
+    bring_to_idle("before the misses");
+    for (int a = int'(REG_STATUS); a <= int'(REG_REJECT_COUNT); a++)
+      read_value(6'(a), counts_before[a], "before the misses");
+    if (counts_before[REG_STATUS] !== 32'd0)
+      fail($sformatf("STATUS reads %h before the misses", counts_before[REG_STATUS]));
+    for (int k = 0; k < PHASE_STROBES; k++)
+      u_source.add_strobe(PHASE_BASE + 4 * k);
+    write_expect(REG_SEARCH_OFFSET, 32'd4, "windows for misses");
+    write_expect(REG_SEARCH_LENGTH, 32'hFFF, "windows for misses");
+    write_expect(REG_CONTROL, 32'd1, "windows for misses");
+    window_open = 1'b0;
+    misses = counts_before[REG_MISS_COUNT];
+    add_misses(int'(32'hFFF0 - misses));
+    expect_read(REG_MISS_COUNT, 32'hFFF0, "MISS_COUNT after misses to 0xFFF0");
+    expect_read(REG_STATUS, STATUS_SEARCHING, "STATUS at 0xFFF0");
+    add_misses(14);
+    expect_read(REG_MISS_COUNT, 32'hFFFE, "MISS_COUNT at 0xFFFE");
+    expect_read(REG_STATUS, STATUS_SEARCHING, "STATUS at 0xFFFE");
+    add_misses(1);
+    expect_read(REG_MISS_COUNT, 32'hFFFF, "MISS_COUNT after the miss at 0xFFFE");
+    expect_read(REG_STATUS, STATUS_SEARCHING, "STATUS after the miss at 0xFFFE");
+    add_misses(1);
+    expect_read(REG_MISS_COUNT, 32'hFFFF, "MISS_COUNT after the first miss at 0xFFFF");
+    expect_read(REG_STATUS, STATUS_SATURATED | STATUS_SEARCHING, "STATUS after the first miss at 0xFFFF");
+    add_misses(3);
+    expect_read(REG_MISS_COUNT, 32'hFFFF, "MISS_COUNT after more misses");
+    expect_read(REG_STATUS, STATUS_SATURATED | STATUS_SEARCHING, "STATUS after more misses");
+    for (int a = int'(REG_BURST_COUNT); a <= int'(REG_REJECT_COUNT); a++)
+      if (a != int'(REG_MISS_COUNT))
+        expect_read(6'(a), counts_before[a], "other counters after the misses");
+
+    // sticky
+    write_expect(REG_CONTROL, 32'd0, "strobes ignored");
+    drive_phase_samples(0, 8);
+    expect_read(REG_STATUS, STATUS_SATURATED | STATUS_SEARCHING, "STATUS after ignored strobes");
+    align_cfg();
+    pulse_cfg_reset(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+    expect_read(REG_STATUS, STATUS_SATURATED | STATUS_SEARCHING, "STATUS after rst_cfg_n alone");
+    expect_read(REG_MISS_COUNT, 32'hFFFF, "MISS_COUNT after rst_cfg_n alone");
+    drive_phase_samples(0, 4096 + 40);
+    expect_read(REG_STATUS, STATUS_SATURATED, "STATUS after the window closed");
+    expect_read(REG_MISS_COUNT, 32'hFFFF, "MISS_COUNT after the window closed");
+    mbist_test("memory self-test with STATUS[5] set", MBIST_CLEAN);
+    expect_read(REG_STATUS, STATUS_SATURATED, "STATUS after a memory self-test");
+
+    // cleared by rst_core_n alone
+    align_core();
+    pulse_core_reset(core_reset_ns());
+    for (int a = 0; a < 64; a++)
+      shadow[a] = reset_value(6'(a));
+    check_reset_values("after rst_core_n with STATUS[5] set");
+    write_expect(REG_SEARCH_OFFSET, 32'd4, "misses after the reset");
+    write_expect(REG_SEARCH_LENGTH, 32'hFFF, "misses after the reset");
+    write_expect(REG_CONTROL, 32'd1, "misses after the reset");
+    window_open = 1'b0;
+    add_misses(2);
+    expect_read(REG_MISS_COUNT, 32'd2, "MISS_COUNT after two misses after the reset");
+    expect_read(REG_STATUS, STATUS_SEARCHING, "STATUS after two misses after the reset");
+  endtask
+
+  task automatic run_phases();
+    if (mode == "core")
+      phase_core_reset();
+    else if (test == "idle")
+      phase_idle();
+    else if (test == "windows")
+      phase_windows();
+    else if (test == "acquisition")
+      phase_acquisition();
+    else if (test == "thresholds")
+      phase_thresholds();
+  endtask
+
+  // Core cycles that a run's phases may take, for the watchdog.
+  function automatic longint phase_cycles();
+    if (mode == "core")
+      return 3 * longint'(MBIST_CYCLES) + 20000;
+    if (test == "idle")
+      return 4 * longint'(MBIST_CYCLES) + 3 * longint'(SAMPLE_CAPACITY) / 2 + 3 * longint'(SLOT_CYCLES) + 40000;
+    if (test == "windows")
+      return 2 * longint'(MBIST_CYCLES) + 20000;
+    if (test == "acquisition")
+      return 3 * longint'(MBIST_CYCLES) + 20000;
+    if (test == "thresholds")
+      return 12 * 65600 + 3 * 4200 + 2 * longint'(MBIST_CYCLES) + 20000;
+    return 0;
+  endfunction
+
   // WATCHDOG
   initial begin : watchdog
     longint limit;
@@ -1482,6 +2097,7 @@ module karnali_bdm_tb;
       limit = 3 * longint'(sample_count) + 3 * longint'(SLOT_CYCLES) + 40000;
     for (int s = 0; s < u_sink.stall_count; s++)
       limit = limit + (u_sink.stall_to[s] - u_sink.stall_from[s]);
+    limit = limit + phase_cycles();
     while (core_edges < limit)
       @(posedge clk_core);
     fail($sformatf("watchdog: still running after %0d clk_core cycles (beat %0d of %0d, sample %0d)", limit,
@@ -1533,6 +2149,8 @@ module karnali_bdm_tb;
       run_sweep();
     end else if (test != "") begin
       run_case();
+      if (total_errors() == 0)
+        run_phases();
     end
     $display("ended at clk_core edge %0d", core_edges);
     finish();

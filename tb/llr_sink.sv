@@ -152,6 +152,23 @@ module llr_sink #(
       random_state = 32'h1;
   endtask
 
+  // Empties the expectation, so that the testbench can load and play another case in the same run.
+  task automatic clear_case();
+    burst_count = 0;
+    position = 0;
+    expected_count = 0;
+    stall_count = 0;
+    stall_next = 0;
+    stall_until = 0;
+    ready_base = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int k = 0; k < CAPACITY; k++)
+      expected[k] = {52{1'b1}};
+    for (int k = 0; k < BURSTS; k++)
+      burst_end_edge[k] = -1;
+    for (int k = 0; k < READY_WORDS; k++)
+      ready_words[k] = 32'hFFFF_FFFF;
+  endtask
+
   // Moves the expectation to the first beat of a burst, for beats lost to a core reset.
   task automatic skip_to_burst(input int burst);
     if (burst >= burst_count)

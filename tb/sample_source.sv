@@ -61,6 +61,22 @@ module sample_source #(
     running = 1'b1;
   endtask
 
+  // Drives samples first to first + count - 1, with their strobes, as start does from sample 0.
+  // The testbench's phases after a case use entries past the case's samples, which hold zeros.
+  task automatic start_at(input int first, input int count);
+    @(posedge clk_core);
+    sample_count = first + count;
+    next_sample = first;
+    phase = 0;
+    start_edge = core_edges + 1 - 3 * longint'(first);
+    running = 1'b1;
+  endtask
+
+  task automatic clear_strobes();
+    for (int k = 0; k < CAPACITY; k++)
+      strobe_at[k] = 1'b0;
+  endtask
+
   function automatic longint port_edge(input int sample);
     return start_edge + 3 * longint'(sample) + 1;
   endfunction
