@@ -1,23 +1,18 @@
 include = "signoff/karnali_bdm.limits.toml"
 design = "design.json"
 
-# Release 3.0. The saturation testbench through the ports (MISS_COUNT to 0xFFFF by real misses, the
-# flag, its stickiness and reset, reads in the cycle of an event) and the memory self-test
-# testbench through the ports (a fault-free run of all seven SRAMs, the refusals, a CONTROL write and
-# a core reset during a test, a full load after a test). The preload bench of the saturating
-# counters and the planted-fault runs of the self-test reach inside the design, so make runs them.
+# Release 3.0.1. The design's own testbench (tb/) runs the memory self-test and the saturation flag
+# through the ports, so the self-test testbench's six port cases, which it repeats, are no longer
+# listed here; make mbist-test still runs them with every planted-fault case. The saturation
+# testbench stays: it reads STATUS and the counters in the exact core cycle of an event and takes
+# real rejections and drops with the flag clear, which tb/ does not. The preload bench of the
+# saturating counters and the planted-fault runs of the self-test reach inside the design, so make
+# runs them.
 [[extra_bench]]
 top = "karnali_bdm_saturation_tb"
 files = ["tests/saturation/karnali_bdm_saturation_tb.sv"]
 inc = ["tests/saturation"]
 plusargs = ["+test=miss", "+test=events"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top = "karnali_bdm_mbist_tb"
-files = ["tests/mbist/karnali_bdm_mbist_tb.sv"]
-inc = ["tests/mbist"]
-plusargs = ["+test=fault_free", "+test=refused_window", "+test=refused_slot", "+test=enable_during", "+test=reset_during", "+test=load_after"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -200,6 +200,20 @@ MUTANTS = [
        "assign data[k] = (k == 13) ? high_term[k / 8] : low_term[k % 8] ^ high_term[k / 8];")]),
     ("sequencer_stripe_constant", "stripe line k decoded from background (k ^ 2) + 1", SEQUENCER,
      [("assign stripe[k] = (background == k + 1);", "assign stripe[k] = (background == (k ^ 2) + 1);")]),
+    # The sign-off's release draw leaves these, which the ports cannot show with fault-free SRAMs:
+    # the wrong word is written and expected alike. Mutant 17 inverts bit 1 of the 2-bit constant
+    # k + 1 of one stripe line of u_sequencer_mb (k = 1 or 2; the draw does not say which), mutant 19
+    # holds low term 5 at 0 in the upper bits of a metric decoder (here of all three, which share
+    # their parameters).
+    ("signoff_17_stripe_1_metric", "metric stripe line 1 decoded from background 0", SEQUENCER,
+     [("assign stripe[k] = (background == k + 1);",
+       "assign stripe[k] = (A == 6 && k == 1) ? (background == 0) : (background == k + 1);")]),
+    ("signoff_17_stripe_2_metric", "metric stripe line 2 decoded from background 1", SEQUENCER,
+     [("assign stripe[k] = (background == k + 1);",
+       "assign stripe[k] = (A == 6 && k == 2) ? (background == 1) : (background == k + 1);")]),
+    ("signoff_19_low_term_5_metric", "metric decoders' low term 5 at 0 above bit 7", DECODER,
+     [("assign data[k] = low_term[k % 8] ^ high_term[k / 8];",
+       "assign data[k] = ((WIDTH == 64 && k % 8 == 5) ? 1'b0 : low_term[k % 8]) ^ high_term[k / 8];")]),
     ("check_and_reduction", "check fails only when every bit differs", CHECK,
      [("assign fail = compare & |(read_data ^ expected);", "assign fail = compare & &(read_data ^ expected);")]),
     ("check_no_compare", "check without compare", CHECK,
