@@ -14,6 +14,12 @@ Release 2.2 keep the figures of those releases, whose views stand at their commi
 The other sections keep the figures of release 2.1's record run (commit 75a9255) unless a line
 names another run; releases 2.2 to 3.0 change none of their rules.
 
+Release 3.0.1 (commit d6414dd) changes only the block's own testbench and the sign-off
+configuration's list of extra benches. The RTL, the layout, the GDS and the views in ``views/``
+are release 3.0's, and so is every figure in these notes. The testbench, which a chip team may
+take as the block's function, now also starts and reads the memory self-test and the saturation
+flag through the ports (the runs record Release 3.0.1).
+
 Release 3.0
 -----------
 

@@ -63,6 +63,11 @@ function and every output bit and cycle whenever no test is started. The saturat
 counters of release 2.3 are in ``rtl/``. Release 3.0 froze its RTL at commit 5c959dd and is
 commit 4f14512.
 
+Release 3.0.1 is release 3.0's design, layout and views with the block's own testbench taught
+release 3.0's function: the register map with MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL and
+STATUS[5], and the memory self-test and the saturation flag driven and read through the ports.
+Nothing that the chip receives changes. Release 3.0.1 is commit d6414dd.
+
 Rates and burst format
 ----------------------
 

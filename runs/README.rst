@@ -269,10 +269,26 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 771,055 um2, 56.6%
+   * - release 3.0.1, release 3.0's layout with the testbench's self-test phases (make signoff at commit d6414dd from a clean checkout; final DEF byte for byte release 3.0's)
+     - GDS, views, SIGNOFF PASS (31 passed, record 19 of 19), own checks passed
+     - +0.641 (func), +5.431 (shift)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 771,055 um2, 56.6%
+   * - release 3.0.1 (signoff --release on that build)
+     - SIGNOFF PASS at release (31 passed; tb/ alone: mutants 27 of 30, control 19 of 20)
+     - +0.641 (func), +5.431 (shift)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 771,055 um2, 56.6%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2, Release 2.3 and Release 3.0. The spare plan's figures are in
+Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2, Release 2.3, Release 3.0 and Release 3.0.1. The spare plan's figures are in
 ``spare_plan.txt``, written by ``make spare-plan``. The trials of release 2.1's clock tree
 and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass
