@@ -639,6 +639,165 @@ def case_windows_full_load(n_bins):
     return case
 
 
+# SEARCH START
+# A preamble found at the first entry of a search starts one sample before the search's first
+# sample, at the window's first sample less one or at a resumed search's first sample less one.
+# Before each such burst a window leaves its samples in the same bank: a loud one (I = Q = +1900,
+# PEAK_THRESHOLD 255, so that it misses) or a quiet one (I = Q = +2). The bursts after a loud and
+# after a quiet window are the same samples, so the estimates and beats of each pair must be equal,
+# which the generator checks on the model before it writes the case. Every bank is free at every
+# opening, so each window takes bank 0. In the last two slots the window first finds a preamble
+# whose sync word arrives a sample late or early and which SYNC_THRESHOLD 255 rejects, so that the
+# late and the early candidate win a rejection. The correlation resumes on an even sample, and the
+# next burst's preamble starts one sample earlier, on the sample that the burst buffer captured in
+# the cycle of the rejection.
+
+START_SLOT = SLOT // 2
+START_OFFSET = 8
+START_LENGTH = 700
+START_BEATS = 8
+START_LOUD = 1900
+START_QUIET = 2
+START_NOISE_SIGMA = 3.0
+START_STRONG = 1000.0
+START_WEAK = 150.0
+START_REJECTED = 20                # window position of the rejected preamble, or one more
+START_TAUS = (0.0, 0.1, -0.1, 0.2, -0.2, 0.3, -0.3, 0.4, -0.4)
+START_WRITE_LEAD = 200
+START_SYNC_BACK = 370              # window samples from the rejected preamble to SYNC_THRESHOLD's return
+
+
+def start_plan():
+    # (kind, burst amplitude, slip of the rejected preamble) per slot; copy slots repeat the samples
+    # of the slot two before
+    return [("loud", None, 0), ("burst", START_STRONG, 0), ("quiet", None, 0), ("copy", None, 0),
+            ("loud", None, 0), ("burst", START_WEAK, 0), ("quiet", None, 0), ("copy", None, 0),
+            ("loud", None, 0), ("resumed", START_STRONG, 1), ("loud", None, 0), ("resumed", START_STRONG, -1)]
+
+
+def build_search_start(n_bins, taus, rejected, resumed):
+    # rejected and resumed: window positions of each resumed slot's two preambles (None: no burst)
+    plan = start_plan()
+    case = Case("search_start", 1111, len(plan), n_bins, slot_samples=START_SLOT)
+    common_setup(case, offset=START_OFFSET, length=START_LENGTH, beats=START_BEATS)
+    s = case.slot_start
+    for slot, (kind, amplitude, slip) in enumerate(plan):
+        threshold = 255 if kind in ("loud", "quiet") else frontend.PEAK_THRESHOLD_DEFAULT
+        case.write(s(slot) - START_WRITE_LEAD, k.PEAK_THRESHOLD, threshold)
+        case.strobe(slot)
+        first = s(slot) + START_OFFSET
+        if kind in ("loud", "quiet"):
+            level = START_LOUD if kind == "loud" else START_QUIET
+            case.stream.x[first:first + START_LENGTH] += level + 1j * level
+        elif kind == "burst":
+            case.burst(slot, START_OFFSET, 8 * START_BEATS, freq_hz=37e3, tau=taus[slot], phase=1.0,
+                       amplitude=amplitude)
+        elif kind == "resumed":
+            case.write(s(slot) - START_WRITE_LEAD + WRITE_SPACING, k.SYNC_THRESHOLD, 255)
+            case.burst(slot, START_OFFSET + rejected[slot], 0, freq_hz=-20e3, tau=0.0, phase=2.0, slip=slip,
+                       amplitude=amplitude)
+            case.write(first + rejected[slot] + START_SYNC_BACK, k.SYNC_THRESHOLD, sync.THRESHOLD_DEFAULT)
+            if resumed[slot] is not None:
+                case.burst(slot, START_OFFSET + resumed[slot], 8 * START_BEATS, freq_hz=55e3, tau=taus[slot],
+                           phase=0.5, amplitude=amplitude)
+    sigma_db = 10.0 * np.log10(c.AMPLITUDE ** 2 / (2.0 * START_NOISE_SIGMA ** 2))
+    case.stream.add_noise(sigma_db)
+    for slot, (kind, _, _) in enumerate(plan):
+        if kind == "copy":
+            source = s(slot - 2)
+            case.stream.x[s(slot):s(slot) + START_SLOT] = case.stream.x[source:source + START_SLOT]
+            for record in [b for b in case.stream.bursts if b["slot"] == slot - 2]:
+                copy = dict(record)
+                copy["slot"] = slot
+                for field in ("offset", "first_data", "last_data"):
+                    copy[field] += s(slot) - source
+                case.stream.bursts.append(copy)
+    case.es_n0 = [sigma_db] * (len(plan) + 2)
+    return case
+
+
+def start_result(case):
+    samples = case.stream.quantised()
+    return k.run(samples[0], samples[1], case.events, case.n_bins)
+
+
+def start_window(result, slot):
+    return next(w for w in result.windows if w["slot"] == slot)
+
+
+def start_burst(result, slot):
+    return next((b for b in result.bursts if b["slot"] == slot), None)
+
+
+def case_search_start(n_bins):
+    plan = start_plan()
+    taus = [0.0] * len(plan)
+    rejected = [START_REJECTED] * len(plan)
+    resumed = [None] * len(plan)
+    build = lambda: build_search_start(n_bins, taus, rejected, resumed)
+
+    # Each burst's fraction of a sample is chosen so that the peak search confirms its preamble at
+    # its search's first entry; the samples of the other slots do not depend on it.
+    for slot, (kind, _, _) in enumerate(plan):
+        if kind != "burst":
+            continue
+        for tau in START_TAUS:
+            taus[slot] = tau
+            burst = start_burst(start_result(build()), slot)
+            if burst is not None and burst["p_bank"] == -1:
+                break
+        else:
+            raise AssertionError("search_start: no fraction puts slot %d's peak at the first entry" % slot)
+
+    # The rejected preamble's position makes the resumed search start on an even sample, the late or
+    # early candidate must win the rejection, and the next preamble starts one sample before the
+    # resumed search's first sample.
+    restarts = {}
+    for slot, (kind, _, slip) in enumerate(plan):
+        if kind != "resumed":
+            continue
+        for position in (START_REJECTED, START_REJECTED + 1):
+            rejected[slot] = position
+            window = start_window(start_result(build()), slot)
+            rejects = window["rejects"]
+            if len(rejects) != 1 or rejects[0]["candidate"] != slip:
+                raise AssertionError("search_start: slot %d's preamble is not rejected once with candidate %+d"
+                                     % (slot, slip))
+            if rejects[0]["restart"] % 2 == 0:
+                break
+        else:
+            raise AssertionError("search_start: no rejected position gives an even restart in slot %d" % slot)
+        restart = rejects[0]["restart"]
+        resumed[slot] = restart - 1
+        for tau in START_TAUS:
+            taus[slot] = tau
+            result = start_result(build())
+            window = start_window(result, slot)
+            burst = start_burst(result, slot)
+            if burst is not None and [r["restart"] for r in window["rejects"]] == [restart] \
+                    and burst["p_bank"] == restart - 1:
+                break
+        else:
+            raise AssertionError("search_start: no fraction puts slot %d's resumed peak at its first entry" % slot)
+        restarts[slot] = (rejected[slot], slip, restart)
+
+    # The bursts after a loud and after a quiet window are the same samples and must give the same
+    # estimates and beats
+    case = build()
+    result = start_result(case)
+    for slot, (kind, _, _) in enumerate(plan):
+        if kind != "copy":
+            continue
+        first = start_burst(result, slot - 2)
+        again = start_burst(result, slot)
+        if first is None or again is None or estimate_word(first["estimate"]) != estimate_word(again["estimate"]) \
+                or first["llrs"] != again["llrs"]:
+            raise AssertionError("search_start: slots %d and %d differ in the model" % (slot - 2, slot))
+    print("search_start  fractions %s; rejected preamble at, candidate, resumed search at: %s"
+          % (taus, restarts))
+    return case
+
+
 # RUN
 
 def simulate(case, release=k.RELEASE_DEFAULT):
@@ -697,6 +856,7 @@ def all_cases(n_bins):
         ("resets", lambda: case_resets(n_bins)),
         ("margins", lambda: case_margins(n_bins)),
         ("thresholds", lambda: case_thresholds(n_bins)),
+        ("search_start", lambda: case_search_start(n_bins)),
     ]
 
 

@@ -272,7 +272,8 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
         stream_r8_i = window_slice(rounded_i, first, span)
         stream_r8_q = window_slice(rounded_q, first, span)
 
-        start = 0
+        start = 0                    # first sample that the correlator bank takes
+        captured = 0                 # first sample that the burst buffer captures
         burst = None
         rejects = []
         while start < length:
@@ -282,10 +283,13 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
             peak_index = int(found["peak_index"])
             peak_bin = int(found["bin"])
             p_bank = peak_index - 255
-            if p_bank - 1 < 0:
-                raise AssertionError("slot %d: preamble before the window" % slot)
-            pre_i = stream_r8_i[p_bank - 1:p_bank + 257]
-            pre_q = stream_r8_q[p_bank - 1:p_bank + 257]
+            # The search's first entry can confirm a preamble that starts one sample before the
+            # search's first sample; the estimator reads a sample that the burst buffer did not
+            # capture in this search as zero.
+            if p_bank < start - 1:
+                raise AssertionError("slot %d: preamble starts before the search" % slot)
+            pre_i = searched_samples(stream_r8_i, captured, p_bank - 1, c.PREAMBLE_SAMPLES + 2)
+            pre_q = searched_samples(stream_r8_q, captured, p_bank - 1, c.PREAMBLE_SAMPLES + 2)
             estimate = dict(estimator.estimate(pre_i, pre_q, peak_bin, n_bins))
             estimate.setdefault("bin", peak_bin)
             estimate.setdefault("n_bins", n_bins)
@@ -297,10 +301,11 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
                              handoff=handoff)
                 break
             result.counters.step(REJECT_COUNT)
-            restart = restart_index(p_bank, handoff)
+            captured, restart = restart_indices(p_bank, handoff)
             if restart >= length - 1:
                 raise AssertionError("slot %d: rejection at or after the window's end" % slot)
-            rejects.append(dict(peak_index=peak_index, bin=peak_bin, restart=restart))
+            rejects.append(dict(peak_index=peak_index, bin=peak_bin, restart=restart, captured=captured,
+                                candidate=int(handoff["candidate"])))
             start = restart
 
         if burst is None:
@@ -369,9 +374,24 @@ def run(samples_i, samples_q, events, n_bins=c.N_BINS_DEFAULT, drops=(), ready_p
     return result
 
 
-def restart_index(p_bank, handoff):
-    # The rejection comes in the cycle a hand-off would have, so the search resumes with the first
-    # sample whose cycle follows it
+def searched_samples(stream, captured, first, count):
+    # Samples first to first + count - 1 as the estimator reads them: the burst buffer holds the
+    # search's samples from captured on, and one before them reads as zero.
+    out = np.zeros(count, dtype=np.int64)
+    for k in range(count):
+        if first + k >= captured:
+            out[k] = stream[first + k]
+    return out
+
+
+def restart_indices(p_bank, handoff):
+    # The rejection comes REJECT_LATENCY cycles after the port cycle of the late candidate's last
+    # sync sample. The burst buffer captures again from the first sample at the port in that cycle
+    # or later, and the correlator bank takes samples again from the first one at the port in a later
+    # cycle, since its clock starts a cycle after the capture's.
     nominal = p_bank + c.PREAMBLE_SAMPLES + c.SYNC_SAMPLES
-    winner_last = nominal - 1 + ((int(handoff["start"]) - nominal + 2048) % 4096 - 2048)
-    return winner_last + int(handoff["cycles"]) // CYCLES_PER_SAMPLE + 1
+    winner_start = nominal + ((int(handoff["start"]) - nominal + 2048) % 4096 - 2048)
+    late_last = winner_start - int(handoff["candidate"])
+    captured = late_last + -(-sync.REJECT_LATENCY // CYCLES_PER_SAMPLE)
+    search = late_last + -(-(sync.REJECT_LATENCY + 1) // CYCLES_PER_SAMPLE)
+    return captured, search

@@ -1,18 +1,36 @@
 include = "signoff/karnali_bdm.limits.toml"
 design = "design.json"
 
-# Release 3.0.1. The design's own testbench (tb/) runs the memory self-test and the saturation flag
-# through the ports, so the self-test testbench's six port cases, which it repeats, are no longer
-# listed here; make mbist-test still runs them with every planted-fault case. The saturation
-# testbench stays: it reads STATUS and the counters in the exact core cycle of an event and takes
-# real rejections and drops with the flag clear, which tb/ does not. The preload bench of the
-# saturating counters and the planted-fault runs of the self-test reach inside the design, so make
-# runs them.
+# The design's own testbench (tb/) runs the memory self-test and the saturation flag through the
+# ports, so the self-test testbench's six port cases, which it repeats, are not listed here; make
+# mbist-test runs them with every planted-fault case. The saturation testbench stays: it reads
+# STATUS and the counters in the exact core cycle of an event and takes real rejections and drops
+# with the flag clear, which tb/ does not. The strobe testbench puts a strobe in every core cycle
+# around an accepted peak and reads COLLISION, which the cases of tb/ cannot, since they place a
+# strobe only with a sample. The preload bench of the saturating counters and the planted-fault
+# runs of the self-test reach inside the design, so make runs them.
 [[extra_bench]]
 top = "karnali_bdm_saturation_tb"
 files = ["tests/saturation/karnali_bdm_saturation_tb.sv"]
 inc = ["tests/saturation"]
 plusargs = ["+test=miss", "+test=events"]
+timescale = "1ns/1ps"
+
+# The design's bench runs the search_start case of tests/cases as an extra bench, since its own
+# list of runs is full: windows that leave loud and quiet samples in a bank, each followed by a
+# burst whose preamble starts one sample before its search's first sample, checked against the
+# reference model.
+[[extra_bench]]
+top = "karnali_bdm_tb"
+files = ["tb/cfg_host.sv", "tb/sample_source.sv", "tb/llr_sink.sv", "tb/karnali_bdm_tb.sv"]
+plusargs = ["+test=search_start"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "karnali_bdm_strobe_tb"
+files = ["tests/strobe/karnali_bdm_strobe_tb.sv"]
+inc = ["tests/saturation"]
+plusargs = ["+test=sweep"]
 timescale = "1ns/1ps"
 
 [[mode]]
