@@ -7,6 +7,7 @@ module burst_buffer (
     input         unit_enable,
     input         sample_valid,
     input  [11:0] search_index,
+    input         search_first,
     input  [7:0]  sample_round_i,
     input  [7:0]  sample_round_q,
     input         capture_enable,
@@ -77,6 +78,12 @@ module burst_buffer (
     // search that restarts on an odd index still writes a whole word. Capture
     // words are registered once before arbitration because the rounded
     // samples arrive late in the cycle.
+    // A search whose first sample has an even index S writes a zero word at
+    // the word of samples S - 2 and S - 1, since a preamble found at the first
+    // entry of the search starts at S - 1, which the search never captured:
+    // the estimator then reads a zero for it, not a word of an earlier window
+    // or search. The search's next sample, S + 1, is written three cycles or
+    // more later.
     reg  [15:0] pair_data;
     reg         capture_write;
     reg         capture_target;
@@ -84,15 +91,16 @@ module burst_buffer (
     reg  [31:0] capture_data;
     wire        even_sample = sample_valid & ~search_index[0];
     wire        odd_capture = sample_valid & search_index[0] & capture_enable;
+    wire        first_clear = sample_valid & ~search_index[0] & search_first & capture_enable;
 
     always @(posedge gated_clk) begin
         if (even_sample) begin
             pair_data <= {sample_round_q, sample_round_i};
         end
-        if (odd_capture) begin
+        if (odd_capture | first_clear) begin
             capture_target <= capture_bank;
-            capture_address <= {2'b11, search_index[8:1]};
-            capture_data <= {sample_round_q, sample_round_i, pair_data};
+            capture_address <= {2'b11, search_index[8:1] - {7'd0, first_clear}};
+            capture_data <= first_clear ? 32'd0 : {sample_round_q, sample_round_i, pair_data};
         end
     end
 
@@ -100,7 +108,7 @@ module burst_buffer (
         if (!rst_n) begin
             capture_write <= 1'b0;
         end else begin
-            capture_write <= odd_capture;
+            capture_write <= odd_capture | first_clear;
         end
     end
 

@@ -109,7 +109,11 @@ module karnali_bdm #(
     wire [11:0]           corr_index;
     wire [9*LANES-1:0]    corr_re_flat;
     wire [9*LANES-1:0]    corr_im_flat;
+    // peak_found comes from the peak search; peak_accept is the peak that slot control accepts
+    // while its search runs, and the only one that the estimator, the sync correlator and the
+    // register port are given.
     wire                  peak_found;
+    wire                  peak_accept;
     wire [3:0]            peak_bin;
     wire [11:0]           peak_index;
 
@@ -249,7 +253,7 @@ module karnali_bdm #(
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .unit_enable       (enable_estimator),
-        .peak_found        (peak_found),
+        .peak_found        (peak_accept),
         .peak_bin          (peak_bin),
         .peak_index        (peak_index),
         .est_read          (est_read),
@@ -286,7 +290,7 @@ module karnali_bdm #(
         .tap_round_i        (tap_round_i),
         .tap_round_q        (tap_round_q),
         .tap_select         (tap_select),
-        .peak_found         (peak_found),
+        .peak_found         (peak_accept),
         .peak_bin           (peak_bin),
         .peak_index         (peak_index),
         .estimate_done      (estimate_done),
@@ -347,6 +351,7 @@ module karnali_bdm #(
         .unit_enable      (enable_buffer),
         .sample_valid     (sample_valid),
         .search_index     (search_index),
+        .search_first     (search_first),
         .sample_round_i   (sample_round_i),
         .sample_round_q   (sample_round_q),
         .capture_enable   (capture_enable),
@@ -434,6 +439,7 @@ module karnali_bdm #(
         .detector_done    (detector_done),
         .search_sample    (search_sample),
         .search_first     (search_first),
+        .peak_accept      (peak_accept),
         .search_index     (search_index),
         .slot_index       (slot_index),
         .delayed_index    (delayed_index),
@@ -483,7 +489,7 @@ module karnali_bdm #(
         .miss_event        (miss_event),
         .reject_event      (reject_event),
         .collision_event   (collision),
-        .peak_found        (peak_found),
+        .peak_found        (peak_accept),
         .peak_bin          (peak_bin),
         .handoff_load      (handoff_load),
         .handoff_cycles    (handoff_cycles),

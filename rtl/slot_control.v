@@ -17,6 +17,7 @@ module slot_control (
     input             detector_done,
     output reg        search_sample,
     output reg        search_first,
+    output            peak_accept,
     output reg [11:0] search_index,
     output     [11:0] slot_index,
     output reg [11:0] delayed_index,
@@ -101,7 +102,10 @@ module slot_control (
     // SLOT EVENTS
     wire searching_now = (search_state == SEARCH_RUN) | (search_state == SEARCH_DRAIN);
     wire acquiring_now = (search_state == SEARCH_ACQUIRE);
-    wire peak_accept = peak_found & searching_now;
+    // A peak counts only while the search runs: one that comes after a strobe
+    // has ended the search is dropped, and peak_accept is the only peak that
+    // the estimator, the sync correlator and the register file see.
+    assign peak_accept = peak_found & searching_now;
     wire new_slot = strobe_present & control_enable & ~acquiring_now & ~peak_accept;
     wire open_now = window_pending & sample_present & ~new_slot & (slot_count == open_point);
     wire bank0_free = (bank_state[0] == BANK_FREE);

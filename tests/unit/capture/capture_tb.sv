@@ -150,6 +150,7 @@ module capture_tb;
         .unit_enable      (enable_buffer),
         .sample_valid     (sample_valid),
         .search_index     (search_index),
+        .search_first     (search_first),
         .sample_round_i   (sample_round_i),
         .sample_round_q   (sample_round_q),
         .capture_enable   (capture_enable),
