@@ -633,7 +633,8 @@ Resets
 
 rst_core_n and rst_cfg_n are asynchronous, active low, and released through a two-flop
 synchronizer in their own domain. rst_core_n must be low for at least 24 clk_core cycles
-(200 ns) and rst_cfg_n for at least 4 clk_cfg cycles (160 ns). Either may be applied
+(200 ns), and at least 3 clk_cfg cycles unless rst_cfg_n is low as well, and rst_cfg_n for
+at least 4 clk_cfg cycles (160 ns). Either may be applied
 alone. A reset of clk_core alone clears the register file, the counters, both banks and
 every unit's state, drops any burst in flight and lowers llr_valid, while the clk_cfg side
 keeps waiting and still gets its acknowledge. A reset of clk_cfg alone lowers cfg_ack and
@@ -654,8 +655,9 @@ Register port
 
 The host makes one access at a time with a four-phase request/acknowledge handshake on
 clk_cfg: it sets cfg_we, cfg_addr and cfg_wdata, raises cfg_req, waits for cfg_ack, lowers
-cfg_req and waits for cfg_ack to fall. cfg_ack rises in the fifth or sixth clk_cfg cycle
-with clk_core at 120 MHz, and the host must wait for it rather than count cycles. The
+cfg_req and waits for cfg_ack to fall. cfg_ack rises at the fifth or sixth rising edge of
+clk_cfg after the host raises cfg_req, with clk_core at 120 MHz, and the host must wait for
+it rather than count cycles. The
 interface, sections Register port and Register map, is the reference.
 
 Scan
@@ -744,8 +746,8 @@ stripe backgrounds at speed on clk_core, through the register port alone (the sp
 section Memory self-test; the interface, section Memory self-test). The chip runs it from its
 host or its test controller's register access:
 
-1. Hold CONTROL.enable at 0 and let any burst finish, or reset the core (rst_core_n, at least
-   24 clk_core cycles), which leaves every unit idle.
+1. Hold CONTROL.enable at 0 and let any burst finish, or reset the core (rst_core_n, as long
+   as section Resets gives), which leaves every unit idle.
 2. Write 1 to MBIST_CONTROL (0x30).
 3. Poll MBIST_STATUS (0x31) until busy (bit 0) reads 0. refused (bit 2) with busy 0 means the
    block was not idle: repeat from step 1. done (bit 1) and pass (bit 3) both 1: every macro

@@ -151,7 +151,10 @@ also the minimum lead from the strobe to the first preamble sample.
 
 A burst is found when its whole preamble lies in the window, together with the samples
 that peak confirmation needs after the correlation maximum (see the peak search
-section of the specification). Once a burst is found the search stops. The estimates
+section of the specification). A preamble that starts at a search's first sample can be
+confirmed at the search's first entry, which places it one sample earlier; the estimator
+then takes that earlier sample, which the search did not capture, as zero, so the
+estimates depend only on the window's samples. Once a burst is found the search stops. The estimates
 are taken from the preamble, the sync word is correlated, and tracking starts at the
 first data sample. The next strobe may come before the burst ends, so the next
 window can open during the previous burst's last data bits.
@@ -205,7 +208,9 @@ winning candidate d (in samples, relative to the predicted sync position):
      - 22
      - 25
 
-The count of each burst is readable in LAST_HANDOFF and never exceeds 32. Release 2.0
+The count of each burst is readable in LAST_HANDOFF and never exceeds 32 with samples
+three cycles apart. With samples further apart the count is 16 plus the cycles from the
+winning candidate's last sample to the late candidate's, saturated at 63. Release 2.0
 shortens every count by three cycles, because the part of the hand-off phase that
 depends on the estimate alone is formed before the last sync-word sample. LAST_HANDOFF
 keeps its fields and their meaning, so only a host that checks the count against a
@@ -252,8 +257,8 @@ The host makes one access at a time with a four-phase handshake on clk_cfg:
    cycle in which cfg_req is low. The host may raise cfg_req for the next access once
    it has seen cfg_ack low.
 
-With clk_core at 120 MHz, cfg_ack rises in the fifth or sixth clk_cfg cycle after the
-first cycle in which cfg_req is high. The host must wait for cfg_ack rather than count
+With clk_core at 120 MHz, cfg_ack rises at the fifth or sixth rising edge of clk_cfg
+after the host raises cfg_req. The host must wait for cfg_ack rather than count
 cycles. A request raised while the previous access is still completing inside the
 block is held off until it is done.
 
@@ -481,13 +486,17 @@ The transitions are:
   taken. If neither bank is free then, the window is not opened, the slot's burst is
   dropped and DROP_COUNT steps.
 - filling to free when the window closes without a burst (MISS_COUNT steps), and
-  when the sync word is rejected after the window has closed.
+  when the sync word is rejected after the window has closed (REJECT_COUNT steps,
+  MISS_COUNT does not).
 - filling to full when the last data word of the burst is written.
 - full to reading when the detector is idle. BURST_COUNT steps then.
 - reading to free when the detector has produced its last bit.
 
 When the sync word is rejected (REJECT_COUNT steps) while the window is still open,
-the search resumes in the same bank from the next sample, and the correlator's
+the search resumes in the same bank. The rejection comes six cycles after the port cycle
+of the late candidate's last sample; the burst buffer captures again from the first
+sample at the port in the cycle of the rejection or later, the correlator bank takes
+samples again from the first one at the port after that cycle, and the correlator's
 start-up blanking applies again. A window closes 64 clk_core cycles after its last
 sample, so that a peak still in the correlator pipeline is counted. A burst is found
 in a bank, not in a register write. DATA_BEATS is copied into that bank when its burst
@@ -547,7 +556,9 @@ Concurrent events
      - Outcome
    * - Register write while a burst is in flight
      - The burst keeps the DATA_BEATS copy taken when it was found. Window settings
-       apply from the next strobe. The live registers apply at once.
+       apply from the next strobe. The live registers apply at once. LLR_SCALE applies
+       lane by lane, so a beat can hold lanes of the old value followed by lanes of the
+       new one.
    * - Counter read while it steps
      - Snapshot at the core's access cycle
    * - Bank swap during a register access
@@ -555,8 +566,10 @@ Concurrent events
    * - Burst found with no free bank
      - Cannot happen, because a window opens only with a free bank
    * - Strobe while a window is open
-     - The strobe's own sample still belongs to the open window. The window then
-       closes as a miss (MISS_COUNT steps, its bank is freed) and the new slot starts.
+     - The strobe's own sample still belongs to the open window. The window closes as
+       a miss at once, without the 64-cycle wait, and a peak not yet accepted is
+       dropped (MISS_COUNT steps, and its bank is free for the new slot's window). The
+       new slot starts.
    * - Strobe before the previous slot's window has opened
      - The earlier slot is given up without a count and the new slot starts
    * - Strobe after a peak but before the hand-off or rejection
@@ -569,6 +582,11 @@ Concurrent events
      - Outside the schedule. The capture write wins over the estimator read, which
        wins over the tracking write, which wins over the detector read. The others
        are lost and COLLISION[0] is set.
+
+A strobe acts in the cycle after its port cycle: one at the port 10 or more cycles after
+the port cycle of the confirming entry's sample (specification, Peak search) is after the
+peak, and one in the cycle of the hand-off or of the rejection, or later, starts the new
+slot.
 
 Resets
 ------
@@ -584,7 +602,8 @@ two-flop synchronizer in its own domain. Either can be applied alone, or both to
      - Minimum low time
      - Clears
    * - rst_core_n
-     - 24 clk_core cycles (200 ns)
+     - 24 clk_core cycles (200 ns), and 3 clk_cfg cycles unless rst_cfg_n is low as
+       well
      - Every clk_core register with a reset: the register file (back to its reset
        values), counters, bank states (both free), slot and search state, every
        unit's control state, the LLR output (llr_valid low) and the core side of the
@@ -615,7 +634,9 @@ An access in flight meets a reset as follows:
 - rst_cfg_n during an access: the host sees no acknowledge. If the core had already
   taken the request, the access is done once in the register file, otherwise not at
   all. A request still high after the release starts the access again from the
-  beginning and completes normally.
+  beginning and completes normally. A request that is high when rst_cfg_n rises is a
+  new access, even if the host saw cfg_ack before the reset, and the host holds cfg_req
+  until it sees cfg_ack again.
 - rst_core_n during an access: the clk_cfg side keeps waiting, and the core takes the
   request after its release, so the host always gets cfg_ack. A write lands after
   the release if the reset fell before the core's access cycle. If the acknowledge

@@ -163,9 +163,12 @@ offset after the bank reaches +/-75 kHz, and the estimator and the sync
 correlator are built for that residual.
 
 When the search opens, the free bank that it was given stores the last 512 input
-samples (8-bit I/Q, rounded) as a circular capture in words 768 to 1023. When
-peak_search confirms a preamble, capture stops and ls_estimator reads the 129
-words that hold the 256 preamble samples back, one per cycle, during the sync
+samples (8-bit I/Q, rounded) as a circular capture in words 768 to 1023. A search
+whose first sample has an even index S first writes a zero word at the word of samples
+S - 2 and S - 1: a preamble confirmed at the search's first entry starts at S - 1, which
+the search did not capture, and the estimator reads it as zero. When peak_search
+confirms a preamble and slot_control accepts it, capture stops and ls_estimator reads
+the 129 words that hold the 256 preamble samples back, one per cycle, during the sync
 word. The sync correlator has accumulated its candidates meanwhile, replaying
 the samples that passed before the confirmation from the sample delay line.
 After the last sync-word sample only the choice of the candidate, its angle and
@@ -313,7 +316,10 @@ peak_search has one magnitude and compare path per lane and forms the maximum ov
 the bins as the bank presents them. The opening, blanking, noise estimate, threshold
 and confirmation rules are unchanged, and so are peak_bin and peak_index. peak_found
 comes 11 cycles after the port cycle of the confirming entry's sample, four cycles
-later than in release 1.1. With samples three cycles apart and the peak at entry e,
+later than in release 1.1. slot_control accepts it only while its search runs, and only
+the accepted peak (peak_accept) starts the estimator and the sync correlator and loads
+the peak bin into the register file; a peak that comes after a strobe has ended the
+search is dropped. With samples three cycles apart and the peak at entry e,
 that is the cycle after the sample_valid of sample e + 7, 12 cycles before the latest
 peak_found that the estimator allows (below).
 
@@ -494,9 +500,9 @@ From release 2.1 the always-on logic has gates of its own in the RTL, each on th
 load condition of its registers. The gates of registers with a reset are also open
 while the reset is on, so that a simulator whose reset starts low still sets them
 on a clock edge. The register port's gates, whose registers have no reset, are not.
-Some of these enables come from other units (peak_found from the peak search into
-the peak bin's gate and, through the accepted peak and the new slot, into four of
-slot_control's, and handoff_load from the sync correlator), and they end at a gate,
+Some of these enables come from other units (the accepted peak from slot_control into
+the peak bin's gate and, with the new slot, into four of slot_control's, and
+handoff_load from the sync correlator), and they end at a gate,
 whose clock arrives ahead of the leaves, so they are timed as gating checks (section
 Timing budgets). The register port has four:
 the host's hold registers at an access start and the host's read data at its end
@@ -1356,7 +1362,8 @@ core after a scan test, as for the function.
 Function after a test. A test leaves every word holding a background. The function already
 starts from SRAMs with undefined content after power-up: each unit reads only words that it
 has written in the same window or burst. The burst buffer's estimator reads the preamble
-words that the capture wrote in the same window and the detector the data words that the
+words that the capture wrote in the same search, where a search that starts on an even
+sample first writes a zero word before it, and the detector the data words that the
 tracking loops wrote for the same burst; the detector reads metric-buffer words of a pass
 only after its earlier passes of the same burst wrote them, and starts window 0 from its
 start metrics, not from memory. The read-data capture registers are loaded by every read

@@ -323,7 +323,9 @@ outside the 129 words that the estimator reads, and the capture stops one cycle 
 than before with no other effect. The capture bench (tests/unit/capture) sends a
 preamble at every spacing from 3 to 12 cycles, with peak_found at every offset over two
 sample periods after the confirming entry and at random spacings, and checks for a
-collision and every word the estimator reads.
+collision and every word the estimator reads. Only a peak that slot_control accepts while its search
+runs (peak_accept) starts the estimator and the sync correlator and loads the register
+file's peak bin; a peak that comes after a strobe has ended the search starts nothing.
 
 .. list-table::
    :header-rows: 1
