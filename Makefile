@@ -10,12 +10,14 @@ UNITS      := sample_input correlator_bank peak_search sync_correlator ls_estima
 RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # RELEASE
-# RELEASE=3.0 (the default) builds release 3.0: synthesis of rtl/ and the layout from the floorplan
-# to the final database, in build/synth and build/flow. RELEASE=eco takes release 3.0's final
-# database as its start and makes the metal-only change of eco/ on it, in build/flow_eco, with the
+# RELEASE=3.1 (the default) builds release 3.1: synthesis of rtl/ and the layout from the floorplan
+# to the final database, in build/synth and build/flow. RELEASE=eco takes the final database of
+# build/flow as its start and makes the metal-only change of eco/ on it, in build/flow_eco, with the
 # RTL that the patches of eco/ give and its own synthesis and stamps. Targets that read a final
-# database (gds, views, footprint, power, signoff-own) read that of the release.
-RELEASE      ?= 3.0
+# database (gds, views, footprint, power, signoff-own) read that of the release. The trial change
+# and the cell digest in eco/ are release 3.0's, so make eco-trial and make release-digest run at
+# commit d6414dd (release 3.0.1, release 3.0's layout), and stop here.
+RELEASE      ?= 3.1
 BASE_RTL     := $(RTL_FILES)
 ECO_START    := $(BUILD)/flow/results
 ECO_PATCHES  :=
@@ -52,8 +54,8 @@ FLOW_RESULTS  := $(FLOW_DIR)/results
 FLOW_REPORTS  := $(FLOW_DIR)/reports
 FLOW_LOGS     := $(FLOW_DIR)/logs
 STAMPS        := $(BUILD)/stamps_eco
-else ifneq ($(RELEASE),3.0)
-$(error RELEASE is 3.0 or eco)
+else ifneq ($(RELEASE),3.1)
+$(error RELEASE is 3.1 or eco)
 endif
 
 comma := ,
@@ -78,7 +80,7 @@ endef
 
 $(STAMPS)/synth.sha: $(if $(filter eco,$(RELEASE)),$(ECO_RTL_DIR)/patched) FORCE
 	$(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(N_BINS) $(UNITS) $(SLOW_LIBS))
-ifeq ($(RELEASE),3.0)
+ifeq ($(RELEASE),3.1)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) flow/$(TOP).pins,$(FLOW_ENV))
 $(STAMPS)/scan.sha: $(FLOW_RESULTS)/1_floorplan.odb FORCE
@@ -119,8 +121,8 @@ decap-capacitance:
 	test $$(wc -l < $(BUILD)/decap/decap_capacitance.txt) -eq 2
 
 # LAYOUT
-# The ECO variant builds none of these stages: its start is release 3.0's final database.
-ifeq ($(RELEASE),3.0)
+# The ECO variant builds none of these stages: its start is the release's final database.
+ifeq ($(RELEASE),3.1)
 $(FLOW_RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_layout,floorplan)
 $(FLOW_RESULTS)/2_scan_swap.odb: $(STAMPS)/scan.sha
@@ -287,7 +289,7 @@ SIGNOFF_NAME   := $(TOP)$(if $(filter eco,$(RELEASE)),_eco)
 SIGNOFF_DIR    := $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_ARGS   :=
-SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),3.0)
+SIGNOFF_RELEASE := $(if $(filter command line,$(origin RELEASE)),$(RELEASE),3.1)
 signoff:
 	$(MAKE) --no-print-directory RELEASE=$(SIGNOFF_RELEASE) signoff-release
 
@@ -334,12 +336,14 @@ equiv-final: $(FLOW_RESULTS)/7_final.odb $(SYNTH_NETLIST)
 
 # RELEASE DIGEST AND ECO MASKS
 # The committed digest of release 3.0's placed cells (instance, cell, place, orientation, status),
-# written from release 3.0's final DEF.
+# written from release 3.0's final DEF at commit d6414dd. This build is release 3.1's, whose cells
+# differ, so the target stops here rather than write release 3.1's cells under release 3.0's name.
 release-digest:
+	$(eco_release_3_0)
 	python3 scripts/cell_digest.py write --def $(ECO_START)/7_final.def --out eco/release_3_0_cells.digest \
 	    --source "release 3.0, its final DEF"
 
-# The GDS layers of the ECO variant against release 3.0's: every layer but the metal and via layers
+# The GDS layers of the ECO variant against its start's: every layer but the metal and via layers
 # that the change's wires take must be the same.
 GDS_LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_SAME_LAYERS := Activ.drawing,GatPoly.drawing,Cont.drawing,pSD.drawing,NWell.drawing,DigiBnd.drawing,SRAM.drawing,\
@@ -368,7 +372,12 @@ gds-layers-test:
 # The metal-only stage and its checks on release 3.0's final database with the trial change: the
 # cell digest before and after, the GDS layers against release 3.0's and that comparison's fault
 # test, the floorplan check's form for used spares and its fault case, and both equivalence steps.
+# It runs at commit d6414dd, whose build is release 3.0's layout; here it stops.
+define eco_release_3_0
+	@echo "the trial change and the cell digest of eco/ are release 3.0's; run this target at commit d6414dd"; exit 1
+endef
 eco-trial:
+	$(eco_release_3_0)
 	$(MAKE) --no-print-directory RELEASE=eco gds
 	$(MAKE) --no-print-directory RELEASE=eco gds-layers
 	$(MAKE) --no-print-directory RELEASE=eco gds-layers-test
@@ -379,7 +388,7 @@ eco-trial:
 
 # ECO RTL
 # The frozen RTL with the patches of eco/ applied, in a copy under the build folder, so that rtl/
-# stays release 3.0's.
+# stays the release's.
 $(STAMPS)/rtl_eco.sha: FORCE
 	$(call stamp,rtl_eco,$(BASE_RTL) $(ECO_PATCHES),)
 $(ECO_RTL_DIR)/patched: $(STAMPS)/rtl_eco.sha
@@ -393,7 +402,7 @@ rtl-eco: $(ECO_RTL_DIR)/patched
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows all that fails.
 CI_STEPS := function unit place equiv early check-floorplan scan-test fourstate gated-flops power-test clock-power-test footprint-test \
-            saturation-test mbist-test release-equivalence eco-checks-test
+            saturation-test mbist-test eco-checks-test
 
 # The goals include the die area, which only a layout run measures, so the whole sign-off judges them.
 function:
@@ -414,7 +423,9 @@ mbist-mutants:
 	python3 tests/mbist/mutants.py --rtl rtl --work $(abspath $(BUILD))/mbist_mutants --jobs 4
 
 # Release 3.0's RTL against release 2.3's while no MBIST register is written, module by module, and
-# each harness seen to fail on a wrong module.
+# each harness seen to fail on a wrong module. It proves release 3.0's RTL and runs at commit d6414dd;
+# release 3.1's burst buffer and top-level wiring differ from release 2.3's by design, so it is no
+# CI step.
 release-equivalence:
 	BUILD_DIR=$(abspath $(BUILD))/equivalence_3_0 sh tests/equivalence_3_0/prove.sh
 	BUILD_DIR=$(abspath $(BUILD))/equivalence_3_0 sh tests/equivalence_3_0/test_proof_fails.sh

@@ -12,7 +12,7 @@ LAYOUT_LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 
 # INPUT STAMPS
-ifeq ($(RELEASE),3.0)
+ifeq ($(RELEASE),3.1)
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/4_place.odb FORCE
 	$(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(CTS_TOOL_ARGS))
 $(STAMPS)/route.sha: $(FLOW_RESULTS)/5_cts.odb FORCE
@@ -26,7 +26,7 @@ $(STAMPS)/gds.sha: $(FLOW_RESULTS)/7_final.odb FORCE
 	$(call stamp,gds,$(FLOW_RESULTS)/7_final.def flow/gds.py $(KIT_GDS) $(LAYOUT_LEFS) $(GDS_MAP),)
 
 # CLOCK TREE, ROUTING, ECO AND FINISH
-ifeq ($(RELEASE),3.0)
+ifeq ($(RELEASE),3.1)
 # The ECO stage repairs the routed database on extracted wires in both modes and routes the
 # changes again.
 $(FLOW_RESULTS)/5_cts.odb: FLOW_ENV += CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
@@ -40,12 +40,13 @@ $(FLOW_RESULTS)/7_final.odb: $(STAMPS)/finish.sha
 	$(call run_layout,finish)
 else
 # METAL-ONLY ECO
-# Release 3.0's layout is built first, in its own make run. Before the change, the start's placed
-# cells must match the committed digest of release 3.0's, and after it the final layout's too.
+# The release's layout is built first, in its own make run. Before the change, the start's placed
+# cells must match the committed digest of release 3.0's, and after it the final layout's too, so
+# the variant runs at commit d6414dd, whose layout is release 3.0's.
 ECO_DIGEST := eco/release_3_0_cells.digest
 
 eco-base:
-	$(MAKE) --no-print-directory RELEASE=3.0 gds
+	$(MAKE) --no-print-directory RELEASE=3.1 gds
 
 $(STAMPS)/eco_metal.sha: eco-base FORCE
 	$(call stamp,eco_metal,$(ECO_START)/7_final.def $(ECO_START)/scan_chains.txt flow/eco_metal.tcl $(ECO_CHANGE) \
@@ -94,7 +95,7 @@ mbist-timing: $(FLOW_RESULTS)/7_final.odb
 	cat $(FLOW_REPORTS)/mbist_timing.rpt
 
 # The ECO variant has no tree stage of its own.
-TREE_STAGE := $(if $(filter 3.0,$(RELEASE)),5_cts)
+TREE_STAGE := $(if $(filter 3.1,$(RELEASE)),5_cts)
 clock-report: $(FLOW_RESULTS)/7_final.odb $(if $(TREE_STAGE),$(FLOW_RESULTS)/5_cts.odb)
 	$(if $(TREE_STAGE),$(call clock_report,5_cts,func,placement))
 	$(if $(TREE_STAGE),$(call clock_report,5_cts,shift,placement))
@@ -132,14 +133,17 @@ layout-cells: $(foreach stage,$(CELL_STAGES),$(FLOW_DIR)/cells/$(stage).tsv) scr
 
 # SPARE PLAN
 # The islands are planned from a routed layout and a sign-off's timing. For the committed plan,
-# SPARE_PLAN_DEF is the final DEF of commit ebf5661's build, whose islands were planned on
-# release 2.1's layout, and SPARE_PLAN_SLACK the endpoint slacks of release 2.1's sign-off, func
-# at the slow corner (timing/func/slow_1p08V_125C/sta.tsv in its sign-off folder). The island
-# table and the plan's figures are written again into the flow and runs/.
+# SPARE_PLAN_DEF is the final DEF of commit 9e78062's build (release 3.1's RTL with release 3.0's
+# islands), SPARE_PLAN_SLACK the endpoint slacks of that build's sign-off, func at the slow corner
+# (timing/func/slow_1p08V_125C/sta.tsv in its sign-off folder). SPARE_PLAN_CELLS sets the island
+# count at the share aim: 47,585 (release 2.1's placed cells) gives 38 islands, whose layout routed
+# without overflow, where 49,619 (that build's placed cells without spares) gave 40 and left a track
+# of global-route overflow at the burst buffer's u_bb3 corner beside the register port (record
+# Release 3.1). The island table and the plan's figures are written again into the flow and runs/.
 SPARE_PLAN_DEF ?=
 SPARE_PLAN_SLACK ?=
-SPARE_PLAN_SOURCE ?= the final layout of commit ebf5661 and release 2.1's sign-off timing (commit 75a9255)
-SPARE_PLAN_CELLS := 47585
+SPARE_PLAN_SOURCE ?= the final layout of commit 9e78062's build (release 3.0's islands) and its sign-off timing
+SPARE_PLAN_CELLS ?= 47585
 spare-plan:
 	test -f "$(SPARE_PLAN_DEF)" && test -f "$(SPARE_PLAN_SLACK)" \
 	    || { echo "spare-plan: give SPARE_PLAN_DEF and SPARE_PLAN_SLACK"; exit 1; }

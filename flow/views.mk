@@ -10,7 +10,7 @@ COMMITTED_VIEWS := $(addprefix $(TOP).,lef slow.lib fast.lib func.sdc shift.sdc 
 # GDS, abstract LEF, Liberty at the slow and fast corners, one SPEF, the final netlist with and
 # without supply pins, the constraints of both modes, the pin order, the spare-cell map and the
 # spares' taps, in one folder.
-# The ECO variant's views are built apart from release 3.0's, which are committed in views/.
+# The ECO variant's views are built apart from the release's, which are committed in views/.
 VIEWS_DIR := $(BUILD)/views$(if $(filter eco,$(RELEASE)),_eco)
 COMMITTED_VIEWS_DIR := views$(if $(filter eco,$(RELEASE)),/eco)
 
