@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy as np
+
 # UNITS
 # Registers are found by their instance prefix. The register port holds the register file.
 UNITS = ["trellis_detector", "tracking_loops", "sync_correlator", "correlator_bank", "ls_estimator",
@@ -15,6 +17,7 @@ UNITS = ["trellis_detector", "tracking_loops", "sync_correlator", "correlator_ba
 FLOP_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 VERTICAL = {"Metal2": 0.48, "Metal4": 0.48}
 HORIZONTAL = {"Metal3": 0.42, "Metal5": 0.42}
+REACH_STEP = 25.0       # um
 
 
 def settings_value(text, name):
@@ -279,12 +282,21 @@ def main():
                        for i in range(int((x1 - x0) / 5)) for j in range(int((y1 - y0) / 5))]
     for unit in UNITS:
         points = [(x, y) for x, y, _ in flops[unit]]
+        register_x = np.array([point[0] for point in points])
+        register_y = np.array([point[1] for point in points])
         centres = kmeans(points, counts[unit])
-        for index, (x, y) in enumerate(sorted(centres, key=lambda point: (round(point[0], 3), round(point[1], 3)))):
+        for index, (cx, cy) in enumerate(sorted(centres, key=lambda point: (round(point[0], 3), round(point[1], 3)))):
+            # The group's median point can fall inside a macro, between the channels that hold the
+            # group's registers, so the search starts from the register nearest to it.
+            x, y = min(points, key=lambda point: (abs(point[0] - cx) + abs(point[1] - cy), point))
+            # Of the free and uncrowded spots, the island takes one nearest to a register of its unit,
+            # in steps of REACH_STEP, and of those the nearest to the start: where the start lies in a
+            # channel that islands keep out of, the nearest free spot to it can lie far from every
+            # register.
             best = None
             for ring in range(0, 80):
                 for dx in range(-ring, ring + 1):
-                    for dy in (-ring + abs(dx), ring - abs(dx)):
+                    for dy in sorted({-ring + abs(dx), ring - abs(dx)}):
                         px = x + dx * step
                         py = y + dy * step
                         if blocked(px, py, half_width, half_height) or tile_use(px, py) > crowded_limit:
@@ -292,11 +304,10 @@ def main():
                         if any(abs(px - other[2]) < 2 * half_width + 20 and abs(py - other[3]) < 2 * half_height + 20
                                for other in islands):
                             continue
+                        reach = math.ceil(float(np.min(np.abs(register_x - px) + np.abs(register_y - py))) / REACH_STEP)
                         distance = abs(dx * step) + abs(dy * step)
-                        if best is None or distance < best[0]:
-                            best = (distance, px, py)
-                if best is not None:
-                    break
+                        if best is None or (reach, distance) < (best[3], best[0]):
+                            best = (distance, px, py, reach)
             if best is None:
                 raise SystemExit(f"plan_spares: no place for an island of {unit} near {x:.0f} {y:.0f}")
             name = f"{unit}_{index}"
