@@ -6,22 +6,80 @@ two copies. These notes give what the chip team needs to place, supply, clock, t
 test the macro. Port behaviour and the register map are in the Karnali-BDM interface, and
 the block's own plan is in the Karnali-BDM specification.
 
-The section Release 3.0 gives the figures of the sign-off of release 3.0's layout, ``signoff
-run signoff/karnali_bdm.toml --record`` (SIGNOFF PASS, 30 passed), whose figures are recorded in
-``runs/signoff.csv`` and whose views are committed in ``views/``. The sections Release 2.3 and
+The section Release 3.1 gives the figures of the sign-off of release 3.1's layout, ``make
+signoff`` from a clean checkout of commit 80d5f4a (SIGNOFF PASS, 31 passed), whose views are
+committed in ``views/``. The section Release 3.0 gives those of release 3.0's record sign-off
+(``signoff run signoff/karnali_bdm.toml --record``, SIGNOFF PASS, 30 passed), whose figures are
+recorded in ``runs/signoff.csv``; its views stand at its commit. The sections Release 2.3 and
 Release 2.2 keep the figures of those releases, whose views stand at their commits (release
 2.3's also in ``views/release_2_3/``). The release runs of each are in the records of ``runs/``.
 The other sections keep the figures of release 2.1's record run (commit 75a9255) unless a line
-names another run; releases 2.2 to 3.0 change none of their rules.
+names another run; releases 2.2 to 3.1 change none of their rules.
 
-Release 3.0.1 (commit d6414dd) changes only the block's own testbench and the sign-off
-configuration's list of extra benches. The RTL, the layout, the GDS and the views in ``views/``
-are release 3.0's, and so is every figure in these notes. The testbench, which a chip team may
-take as the block's function, now also starts and reads the memory self-test and the saturation
-flag through the ports (the runs record Release 3.0.1).
+Release 3.1
+-----------
+
+Release 3.1 takes the place of release 3.0 (or 3.0.1) with no change at the chip's side of the
+footprint: the ports, pins and pin order, outline, blockages, macro places and supply stripes are
+release 3.0's (``make footprint``: SAME against release 2.0's footprint, as release 3.0). It is a
+new base-layer release: every mask changes. What a chip sees new:
+
+- A burst whose preamble starts at a window's first sample, and which the search confirms at its
+  first entry, gives estimates and LLRs that depend on the window's samples alone; in release 3.0
+  they depended on samples that the bank held from an earlier window.
+- A strobe two or three cycles before the peak search's peak no longer sets COLLISION.
+- The timing views, the spare map and taps are new (``views/``): 950 spares in 38 islands, the
+  islands placed again; the chains are 753 and 754 flops long and chain 7 keeps 58, as in
+  release 3.0, but their order follows the new placement, so new scan patterns are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (sign-off, unless named)
+     - Release 3.1
+     - Release 3.0
+   * - setup, func / shift, slow
+     - +0.700 / +5.117 ns (the metric group's sequencer counter into its flags); the worst
+       functional path +0.819 ns
+     - +0.641 / +5.431 ns; the worst functional path +0.845 ns
+   * - hold, fast
+     - +0.119 ns
+     - +0.113 ns
+   * - port skew
+     - 0.083 ns
+     - 0.098 ns
+   * - static drop at full load, worst rail
+     - 0.096% (1.15 mV)
+     - 0.08% (1.01 mV)
+   * - placed cells, of them spares and ties
+     - 50,728, 1,254
+     - 50,591, 1,320
+   * - cell area
+     - 773,949 um2
+     - 771,055 um2
+   * - gated flops
+     - 98.37% of 5,332
+     - 98.37% of 5,332
+   * - standard-cell power, full / acquisition / idle (``make power``)
+     - 21.41 / 9.46 / 1.43 mW
+     - 20.94 / 9.22 / 1.27 mW
+   * - a running memory self-test (``make power``)
+     - 20.56 mW
+     - 20.39 mW
+
+The free-running part of clk_core's tree draws 0.773 mW at every load (63 cells, ``make
+clock-power``) against release 3.0's 0.626 mW (59), with an insertion at the slow corner of
+1.83 to 2.06 ns (mean 1.94 ns, ``make clock-report``); that is most of the rise in idle power.
 
 Release 3.0
 -----------
+
+Release 3.0.1 (commit d6414dd) changes only the block's own testbench and the sign-off
+configuration's list of extra benches. The RTL, the layout, the GDS and the views at its commit
+are release 3.0's, and so are the figures of this section. The testbench, which a chip team may
+take as the block's function, now also starts and reads the memory self-test and the saturation
+flag through the ports (the runs record Release 3.0.1).
 
 Release 3.0 is a drop-in replacement for release 2.3 with a memory self-test of the seven SRAMs
 (section Memory self-test). The ports, pins, pin order, outline, blockages, macro places and
@@ -803,8 +861,8 @@ so that density is judged over the whole chip.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 2.2 the base layers carry spare cells, 1,000 in 40 islands in release 3.0 (950 in
-38 in releases 2.2 and 2.3), so that a functional change that fits them can be made on the
+From release 2.2 the base layers carry spare cells, 950 in 38 islands in release 3.1 (1,000 in
+40 in release 3.0, 950 in 38 in releases 2.2 and 2.3), so that a functional change that fits them can be made on the
 routed database in the metal layers alone (the
 specification, section Spare cells, with the likely changes and the cells that each
 takes). Two hand-off views serve such a change:
@@ -853,10 +911,10 @@ Every island offers the same cells:
      - 7, 1
      - the ties themselves, eight pins at most each
 
-The islands by unit in release 3.0: trellis_detector 6, register_port (with the register file)
-6, llr_output 5, tracking_loops 4, sync_correlator 3, correlator_bank 3, slot_control 3,
-memory_bist 3 (one by each sequencer and one by the status block), 2 each for ls_estimator,
-sample_input and burst_buffer, and 1 for peak_search. A change may take the
+The islands by unit in release 3.1: trellis_detector 6, register_port (with the register file)
+6, llr_output 4, tracking_loops 4, sync_correlator 3, slot_control 3, memory_bist 3 (by the two
+sequencers and the status block), 2 each for correlator_bank, ls_estimator, sample_input and
+burst_buffer, and 1 for peak_search. A change may take the
 spares of any island; the places are in the map. Spare outputs are open, and no spare is on
 a scan chain or a clock net, so the spares switch nothing and draw only leakage.
 

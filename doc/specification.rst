@@ -68,6 +68,15 @@ release 3.0's function: the register map with MBIST_CONTROL, MBIST_STATUS, MBIST
 STATUS[5], and the memory self-test and the saturation flag driven and read through the ports.
 Nothing that the chip receives changes. Release 3.0.1 is commit d6414dd.
 
+Release 3.1 mends two defects of release 3.0's RTL and is laid out again: a preamble confirmed at
+a search's first entry reads the sample before the search as zero, where the estimator read a word
+of an earlier window (section Data flow), and a peak that comes after a strobe
+has ended the search starts nothing, where the estimator read the bank of the new window and set
+COLLISION (section Correlator bank and peak search). The ports with their pins and pin order, the outline, the macro
+places and the supply stripes stay as in release 3.0, and so does every other output bit and
+cycle. Its spare islands are planned again (950 spares in 38 islands). Release 3.1 froze its RTL
+at commit 9e78062 and is commit 80d5f4a.
+
 Rates and burst format
 ----------------------
 
@@ -985,8 +994,19 @@ placed cells gives 40 islands and 1,000 spares with 320 ties. memory_bist is a d
 registers weigh four times) and has a minimum of three islands, one by each of its parts (the
 two sequencers and the status block), which it gets from the units with the most islands over
 their share; peak_search keeps one. The plan was made on the first release 3.0 layout and again
-on the layout with the self-test's guides, and the final layout keeps every island within 100 um
-of a register of its unit (the plan's figures in ``runs/spare_plan.txt``).
+on the layout with the self-test's guides, and its final layout kept every island within 100 um
+of a register of its unit.
+
+Release 3.1 planned them again from the layout of its RTL with release 3.0's islands, on which
+the sample input had moved away from its two islands. The search for each island now starts from
+the group's register nearest to the group's median point and takes, of the free and uncrowded
+spots, one nearest to a register of the unit (in 25 um steps), then the nearest to the start, so
+that a group whose median point lies in a macro between its channels gets a spot by its
+registers. The plan keeps 47,585 placed cells as its base, which gives 38 islands and 950 spares
+with 304 ties (1.9% of the layout's placed cells): the plan with 40 islands left one track of
+global-route overflow at burst macro u_bb3's corner beside the register port, where the 38-island
+layout routes clean. memory_bist keeps its three islands. The final layout keeps every island
+within 100 um of a register of its unit (the plan's figures in ``runs/spare_plan.txt``).
 
 The layout's script takes the free place on the row and site grid nearest each island's
 planned centre, within 30 um, and fixes the cells before the first global placement. The

@@ -285,10 +285,42 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 771,055 um2, 56.6%
+   * - release 3.1 RTL with release 3.0's islands (make signoff at commit 9e78062)
+     - GDS, views, SIGNOFF PASS (31 passed); own floorplan check failed (3 islands over 100 um)
+     - +0.786 (func), +5.472 (shift)
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 773,023 um2, 56.7%
+   * - release 3.1 global-route trials (record Release 3.1): a guide for the sample input, a partial blockage, adjustments, islands planned again, 38 and 40 islands
+     - global route, 11 runs from synthesis
+     - +0.73 to +0.85 (global route)
+     - 0
+     - not recorded for each trial
+     - 1 to 26 tracks; 0 in the kept run
+     - routed only where 0
+     - not recorded
+   * - release 3.1 (make signoff at commit 80d5f4a from a clean checkout; final DEF byte for byte the trial kept)
+     - GDS, views, SIGNOFF PASS (31 passed, record 19 of 19), own checks passed
+     - +0.700 (func), +5.117 (shift)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 773,949 um2, 56.8%
+   * - release 3.1 (signoff --release on that build)
+     - SIGNOFF PASS at release (31 passed; tb/ alone: mutants 27 of 30, control 19 of 20)
+     - +0.700 (func), +5.117 (shift)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 773,949 um2, 56.8%
 
 The reset trees and the decap are recorded in Reset trees and Decap in the rows.
 The whole sign-off runs are recorded in Whole sign-off runs, and the release runs in
-Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2, Release 2.3, Release 3.0 and Release 3.0.1. The spare plan's figures are in
+Release 1.0, Release 1.1, Release 2.0, Release 2.1, Release 2.2, Release 2.3, Release 3.0, Release 3.0.1 and Release 3.1. The spare plan's figures are in
 ``spare_plan.txt``, written by ``make spare-plan``. The trials of release 2.1's clock tree
 and its power breakdown are in Clock and idle power. The cells that release 2.0's layout adds, and
 what was recovered, are in Cells that the layout adds. The folded design's synthesis, floorplan and first full pass
