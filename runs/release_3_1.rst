@@ -236,6 +236,11 @@ Excerpt of the ``--release`` run's report (``build/signoff/release``)::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS karnali_bdm: 31 passed; not applicable: frozen, levels, faults
 
+CI (``make ci`` through ``.ci/run``, with an empty home folder) passed on a clean clone of
+3166df3 (80d5f4a with its docs) in 21 min 26 s; its function step, which now also runs the strobe
+bench and the search_start case, took 14 min 24 s of it (mutants 864 s), and read the coverage and
+mutant figures above.
+
 Other runs on release 3.1's RTL: ``make mbist-mutants`` 124 mutants, 117 killed, 4 proved, 3
 killed by the netlist scan test, none survived (644 s); ``prove_through_gating.sh slot_miss
 slot_control`` passed (232 s), comparing the outputs that release 2.0's module has (not
