@@ -285,7 +285,7 @@ fill, with utilization over the core including the macros.
      - 0
      - 0
      - 771,055 um2, 56.6%
-   * - release 3.1 RTL with release 3.0's islands (make signoff at commit 9e78062)
+   * - release 3.1 RTL with release 3.0's islands (make signoff at commit c67aecd, whose design is 9e78062's)
      - GDS, views, SIGNOFF PASS (31 passed); own floorplan check failed (3 islands over 100 um)
      - +0.786 (func), +5.472 (shift)
      - 0
